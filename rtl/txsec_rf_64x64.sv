@@ -1,0 +1,25 @@
+// 64x64 two-port register file with its write mask tied to whole words.
+module txsec_rf_64x64 (
+  input  logic        wclk,
+  input  logic        we,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        rclk,
+  input  logic        re,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_64x64 u_rf (
+    .wclk      (wclk),
+    .wen_in    (we),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (rclk),
+    .ren_in    (re),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule
