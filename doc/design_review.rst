@@ -1,0 +1,237 @@
+TXSEC design review
+===================
+
+The plan was reviewed before any design work. Its cases were worked step by step through the
+plan, and each fault was shown with a failing case. The plan was fixed, and the fixed plan
+was reviewed again. Rows O, E and B come from the first review (ordinary operation, limits
+and errors and mode changes, budgets) and rows R2 from the second. *TXSEC specification* and
+*TXSEC interface* carry every fix.
+
+The last column names what covers each case: a bench run by its plusargs, the PN model
+(make model), a check of the flow, a sign-off analysis or one of the project's scripts. It
+says what would fail on the fault, not that it has passed. Every serious case names a test
+or run that fails on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A GCMP-256 MPDU with a 26-byte header and 64 bytes of payload right behind it waits
+       for keystream, because the ring starts after the header and takes 28 cycles a block.
+       Its last MIC beat leaves about 46 cycles after its last payload beat, and the MIC
+       takes three beats, not two.
+     - serious
+     - Even injection, one block per R/U cycles. Payload at the engine's rate is defined by
+       the keystream schedule. Three MIC beats are budgeted. The H-squared form (R2-2)
+       completes the budget.
+     - +test=latency, which offers payload on that schedule and fails above 20 cycles. It
+       also reports the back-to-back latency without a bound.
+   * - O2
+     - A GCMP-128 J0 injected one cycle behind the last GCMP-256 block of the previous MPDU
+       leaves the ring seven cycles before it. A buffer filled in exit order gives the old
+       MPDU's last block the new MPDU's tag mask.
+     - serious
+     - Each block carries the keystream-buffer index taken at injection and writes that
+       entry. The merge reads in index order.
+     - +test=mixed +seed=1 and +seed=2, alternating ciphers back to back, every keystream
+       block checked against its counter.
+   * - O3
+     - With the framer ready every cycle, a maximal MPDU of about 1,430 beats would need
+       1,021 beats buffered before it could finish without a gap, twice the buffer. The
+       buffer fills and the block hangs.
+     - serious
+     - The framer pulls at no more than 11.5 Gbit/s from the PPDU's first beat. A PPDU
+       starts at 512 bytes or when its last MPDU is complete.
+     - +test=framer, a framer model draining at 1.28 bytes a cycle with an underrun
+       assertion, over long aggregates and key installs. A hang fails the run.
+   * - O4
+     - Running ahead by 23 queued TCP ACK jobs of 373 bits each would cost about 8,600
+       flops.
+     - moderate
+     - Two-entry job queue holding no AAD. The AAD is built as the merge reads the header.
+       The keystream buffer has eight entries credited at injection, since four would cap
+       the ring at 18 Gbit/s.
+     - +test=workload, whose rate figure fails below 20.55 Gbit/s. Cell count at synthesis.
+   * - O5
+     - Egress FIFO words of 64 bits leave no room for tkeep, tlast and tuser.
+     - minor
+     - One control word ahead of each packet. The output stage rebuilds tkeep and tlast.
+     - Every bench run checks tkeep, tlast and tuser on every beat.
+   * - O6
+     - A one-block GCMP-256 payload needs 16 multiplier cycles against 14 ring cycles, so
+       GHASH and not the ring sets the rate of short MPDUs.
+     - minor
+     - The rate is stated as the larger of the two. With the H-squared form that is
+       4(n + 4) against 7(n + 1) cycles.
+     - +test=short
+   * - E1
+     - The O1 case with a 64-byte payload, 46 cycles.
+     - serious
+     - As O1.
+     - As O1.
+   * - E2
+     - A pop from group 1 into the ingress FIFO in group 3 crosses two boundaries backward.
+       It needs about 510 ps of hold delay at FF in shift, which is 885 to 1,100 ps at SS
+       and breaks functional setup.
+     - serious
+     - A backward signal crosses one boundary per cycle and is registered again in each
+       group on the way.
+     - The flow's scan checks (group script, crossing rules), shift-mode hold at FF and
+       functional setup at SS in sign-off.
+   * - E3
+     - A key delete between the first and last MPDUs of one PPDU drops the last, and no
+       beat carries the PPDU's end.
+     - serious
+     - First fix, passing a dropped first flag on and closing with a tkeep 0 beat, was
+       replaced by R2-3.
+     - +test=config, a key delete inside a PPDU and a PN exhaustion on a first MPDU, with
+       the PPDU flags checked.
+   * - E4
+     - An 8,000-byte descriptor with tlast 8 bytes early is found only after about 1,800
+       bytes have reached the framer, and the FIFO's MPDU boundaries slip.
+     - serious
+     - Every MPDU is written at its descriptor length, padded or cut. A length error
+       aborts the MPDU with tuser[3] on its last beat. Only header-time errors drop.
+     - +test=errors, tlast early and late and tkeep wrong, each followed by good MPDUs
+       checked in full.
+   * - E5
+     - With one stage after the synchroniser, each port accepts a beat after rst_n falls.
+     - moderate
+     - The ports are gated by the reset controller, refined by R2-4.
+     - +test=reset
+   * - E6
+     - OpenSTA passes no edge through an ICG whose SE is held at 1, so the flow leaves the
+       gated flops untimed in shift, and sign-off then finds about -200 ps of hold at each
+       backward crossing into one.
+     - moderate
+     - The flow's shift constraints hold the clock mux selects by case analysis and leave
+       scan_en free. The sign-off shift mode holds scan_en at 1.
+     - Shift-mode timing at the fast corner in sign-off.
+   * - B1
+     - With OCV on separate delay lines, a pop from group 1 into group 3 needs about
+       1,100 ps at SS against at most 703 ps of functional room, and a one-step crossing
+       needs about 326 ps at FF, not 250.
+     - serious
+     - Backward crossings go flop to flop over one boundary, relayed beyond. The stagger is
+       measured at the flops with OCV, earlier group late and later group early. The shared
+       chain (R2-6) follows.
+     - The flow's scan checks on the placed design, shift-mode hold at the fast corner.
+   * - B2
+     - One controller drives all 24 scan_in on one edge. A group 3 chain head captures up
+       to 1,470 ps later at SS in the same cycle, a hold race that per-group port budgets
+       never show.
+     - serious
+     - Scan ports are timed against shift_clk0. Chains of groups 1 to 3 start with a
+       lockup latch on shift_clk0, open while it is low. Functional inputs are held static
+       in shift.
+     - Shift-mode timing at both corners, the fast one for hold. The scan shift simulation
+       through every chain with staggered clocks.
+   * - B3
+     - VDD and VSS alternating on one 50 um array leave each rail six bumps on a
+       196 x 140 um die, and a sheet model puts the drop at 4.3 to 7% against 2.4%
+       (estimate).
+     - serious
+     - The 50 um pitch is each rail's, VSS offset by 25 um. The bump map is an input of the
+       IR script, which also reports the alternating map.
+     - The IR script on the first floorplan, sign-off's IR check for the full-rate
+       workload, the IR script for the shift workload.
+   * - B4
+     - 1,558 macro inputs with 50 ps of hold at FF need two BUFx2 each, 5% of cell area, or
+       12.6% at five a pin, against the 8% cap.
+     - moderate
+     - Register-file write masks tied off (1,110 inputs left), HB cells allowed for hold,
+       macro clock pins on the register tree and clocked early. Budget about 6%.
+     - The hold-buffer area script from the first routed database.
+   * - B5
+     - One column of four egress macros is 134.4 um in a 136 um core, and a 2 x 2 block
+       turns the east column's 420 pins against the west column.
+     - moderate
+     - Two columns back to back, the east one mirrored to face east, 14 um or more from the
+       east edge, with the output stage in that strip.
+     - The flow's floorplan checks (macro placement, orientation, pin sides, keep-outs).
+   * - B6
+     - Taps add about 150 um2 and the netlist grows 8 to 24% to routing, so a core sized
+       from synthesis ends at 48 to 51%.
+     - moderate
+     - 46% is measured on the routed design with taps, and the outline is sized from the
+       first routed design.
+     - The flow's floorplan check of utilization.
+   * - B7
+     - A rate minimum of 20.5 Gbit/s lets the core lose 12 cycles in every 512 blocks.
+     - minor
+     - The minimum is 20.55 Gbit/s, which allows only the measurement window's few cycles.
+       The cell ceiling stays at 100,000 because synthesis settings alone move the count by
+       half.
+     - +test=workload against the limit.
+   * - B8
+     - H was loaded once per job while jobs run ahead of GHASH, so an MPDU followed by one
+       on another key was hashed partly with the next key's H.
+     - serious
+     - rk0 and H are registers per job entry, two of each.
+     - +test=mixed +seed=1, back-to-back MPDUs on different slots with every MIC checked
+       against the reference model, and +test=vectors.
+   * - R2-1
+     - An MPDU with an early tlast is padded with zero bytes. Encrypted, those bytes are
+       the keystream itself, and the MIC over them is a valid tag for bytes the queue
+       manager never sent.
+     - serious
+     - Output bytes that come from padding are zero, and the MIC of an aborted MPDU is
+       zero. An end record beside the FIFO carries the real byte count and the error.
+     - +test=errors, which checks that every padding-derived byte and the MIC of each
+       aborted MPDU are zero.
+   * - R2-2
+     - A 26-byte header with a 963-byte GCMP-256 payload puts the end of two blocks in the
+       last input beat. The multiplier then needs two blocks and the length block, 12
+       cycles, and the tag latency is 23.
+     - serious
+     - The H-squared form, S = (Y_{n-1} xor C_n) H^2 xor L H, with H^2 and L H computed
+       per job, leaves 8 multiplier cycles and a latency of 19.
+     - +test=latency with header and payload lengths that put two block ends in the last
+       beat.
+   * - R2-3
+     - With the first fix of E3, a PPDU whose MPDUs are all dropped passes its first flag
+       into the next PPDU, and a dropped MPDU shortens a PPDU that has already started.
+     - serious
+     - A dropped MPDU is replaced by zero bytes of its full output length, with tuser[3]
+       on its last beat and its PPDU flags kept.
+     - +test=config, a key delete inside a PPDU with the output length and flags of every
+       MPDU checked, and +test=framer.
+   * - R2-4
+     - An asynchronous clear of the synchroniser drops s_axis_tready at any point in a
+       cycle, so the queue manager can see a transfer that the block did not take, and
+       units that enter reset on different edges can take a beat while the port is open.
+     - serious
+     - rst_n is synchronised on both edges. A registered port_open gates both ports,
+       closing before the first unit enters reset and opening after the last leaves it.
+     - +test=reset, a reset in each cycle of a transfer, asserting no handshake from the
+       fourth edge, the release window and an access in the first cycle after reset. The
+       four-state reset simulation.
+   * - R2-5
+     - After a reset in the middle of a key install, the ingress parses the next key beat
+       as a descriptor and can act on packet data as a configuration packet.
+     - serious
+     - After reset the ingress discards every beat through the first tlast, and the queue
+       manager sends a no-op first.
+     - +test=reset, a reset in the middle of each packet kind, checking that the rest is
+       discarded and the next packet acts.
+   * - R2-6
+     - With a separate delay line per group, OCV acts on the whole line, so the stagger
+       from group 2 to group 3 is 0.95 x 3s - 1.05 x 2s = 0.75s. That needs a 333 ps step
+       at FF, and a backward crossing then needs about 800 ps at SS, which the functional
+       cycle cannot hold.
+     - moderate
+     - One shared chain tapped after each step, with the common path credited in the
+       stagger and hold checks. A step of about 265 ps at FF plus the tree allowance meets
+       250 ps.
+     - The flow's scan checks (stagger at the flops after clock tree synthesis, with OCV
+       and common-path credit), shift-mode hold at the fast corner.
+
+The PN model (make model) covers the PN read-increment-write pipeline for back-to-back
+MPDUs of one slot and for PN set, install and delete between them, which the requirements
+list as a known risk. Each counterexample it finds becomes a bench test.

@@ -1,0 +1,176 @@
+TXSEC integration notes
+=======================
+
+TXSEC sits between the transmit queue manager (west) and the framer (east) of one radio, and
+the SoC carries three instances. It has one functional clock, one reset and a scan interface
+to the SoC test controller. These notes give what the SoC must provide around the block.
+The ports and packet rules are in *TXSEC interface*, and the design in
+*TXSEC specification*.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 36 24
+
+   * - Ports
+     - Modes
+     - Budget outside the block
+     - Timed against
+   * - s_axis_*
+     - func, capture
+     - 400 ps in and out
+     - clk
+   * - m_axis_*
+     - func, capture
+     - 578 ps (65% of the period) in and out
+     - clk
+   * - scan_in, scan_out
+     - shift
+     - 2.0 ns (40% of 5 ns) in and out
+     - shift_clk0
+   * - scan_in, scan_out
+     - func, capture
+     - 356 ps (40% of the clk period) in and out
+     - clk
+   * - Other inputs
+     - shift
+     - held static
+     -
+   * - Other outputs
+     - shift
+     - 2.0 ns (40% of 5 ns)
+     - own group's shift clock
+   * - rst_n
+     - all
+     - asynchronous, synchronised inside
+     -
+
+Every input is modelled with a BUFx2 driver and every output with a 5 fF load. The ingress
+pins are on the west edge, the egress pins on the east edge, and clock, reset and test pins
+on the south edge. The framer computes the FCS in the same cycle, which is why the egress
+budget is 65%. m_axis_tready reaches only a register stage at the east edge.
+
+Queue manager
+-------------
+
+- After a reset the block discards every beat up to and including the first beat with
+  tlast. The queue manager sends a one-beat no-op configuration packet before anything
+  else. If it was in the middle of a packet when the reset came, it may finish that packet,
+  which is discarded, and then sends the no-op.
+- A reset invalidates every key slot and leaves the PN counters unspecified. The queue
+  manager installs every key again. A key install sets the counter to 0, so when a key is
+  installed again the queue manager follows it with a PN set to the last PN used with that
+  key, before any MPDU of the slot. A (key, PN) pair must never be used twice.
+- A key is installed in one slot only, because each slot counts its own PNs.
+- For the rate-buffer guarantee the queue manager offers the packets of a PPDU without
+  gaps, with MPDUs of at most 11,454 bytes. A key install inside a PPDU holds s_axis_tready
+  low for up to about 90 cycles (estimate), which the guarantee covers.
+- Status packets wait while a PPDU is open and the block holds eight. A queue manager that
+  keeps at most eight slot reads outstanding never loses one. Events beyond that are
+  counted in the next status packet sent.
+
+Framer
+------
+
+- The framer pulls each PPDU at no more than the PHY's rate, 11.5 Gbit/s or 1.28 bytes a
+  cycle, counted from the PPDU's first beat as *TXSEC interface* states under Rates. The
+  rate buffer then keeps m_axis_tvalid high inside the PPDU. A framer that pulls faster can
+  see tvalid drop inside a PPDU.
+- tuser[3] on an MPDU's last beat marks a dropped or aborted MPDU. The framer corrupts that
+  MPDU's FCS, so that the receiver discards it, and keeps the PPDU going.
+- tuser[0] marks a status packet. Status packets are not PHY data and go to the queue
+  manager's status path.
+- A reset can close m_axis in the middle of a PPDU. The framer then discards that PPDU. It
+  knows of the cut from the reset if it shares rst_n with the block. Otherwise the next beat
+  tells it, as long as the queue manager begins again with a new PPDU. That beat either
+  starts a PPDU (tuser[1]) or belongs to a status packet (tuser[0]), and neither can occur
+  inside an open PPDU. A drop of
+  tvalid alone does not mark a cut, because a framer that pulls faster than the PHY can see
+  one too.
+
+SoC test controller
+-------------------
+
+The block has three modes, selected by scan_mode and scan_en.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk at 1.125 GHz
+   * - shift
+     - 1
+     - 1
+     - scan_clk at 200 MHz, staggered inside by group
+   * - capture
+     - 1
+     - 0
+     - clk at 1.125 GHz
+
+The controller must keep to these rules.
+
+- Both clocks are stopped while scan_en changes. The clock muxes switch on scan_en, and a
+  change with a clock running could clip a clock pulse.
+- Functional inputs (s_axis_*, m_axis_tready, rst_n) are held static during shift. The
+  shift constraints assume so.
+- All 24 scan_in ports are driven, and all 24 scan_out ports sampled, on one scan_clk
+  edge. They are timed against group 0's shift clock at 40% of the shift period. scan_in may
+  change up to 2.0 ns after the edge, and scan_out is valid 3.0 ns after it.
+- In scan_mode the internal reset is held inactive, so rst_n has no effect in test. Before
+  functional traffic after a test, scan_mode and scan_en return to 0 and rst_n is held low
+  for at least 16 clk cycles, because every flop holds scan data.
+
+Inside the block the four shift groups take scan_clk from one shared delay line, each
+adjacent pair at least 250 ps apart at the flops. Group 0 takes it without delay and group 3
+latest, about 1.5 ns later at the slow corner. The chains of groups 1 to 3 start with a
+lockup latch clocked by group 0's clock, so the controller sees 24 chains that all shift on
+one edge.
+
+Scan chains
+~~~~~~~~~~~
+
+There are 24 chains, six in each of the four groups, balanced within 5%. Chain c of group g
+is on scan_in[6g + c] and scan_out[6g + c]. The two reset synchroniser flops are the only
+flops outside the chains.
+
+The flow writes the chain description with the hand-off views, after the chains are
+stitched and reordered in placement. It gives, for each chain:
+
+- its index, scan_in and scan_out ports, and shift group
+- its length in flops
+- whether it starts with a lockup latch, and the latch instance
+- its flops in shift order, by instance name
+
+It also gives the mode settings above and each group's stagger as measured on the routed
+design. The controller's patterns are built from that description, not from the RTL.
+
+Power and bumps
+---------------
+
+The block's IR analysis assumes that each rail has its own bumps on a 50 um pitch over the
+block, VDD on one grid and VSS on the same grid offset by 25 um in x and y. Each bump is a
+16 um pad over the M9 straps. On the first die estimate (196 x 140 um) that is about twelve
+bumps of each rail.
+
+The limit is a static drop of 3% per rail at 1.25 times the power of each workload, which
+is 2.4% at 1 times the power. It covers the block's own grid from the bumps to the cells.
+The drop of the package, the bumps and the SoC's own levels adds to it and is the SoC's to
+budget.
+
+The IR script takes the SoC's bump map as an input and also reports the drop with VDD and
+VSS alternating on one 50 um array. That map gives each rail about six bumps over the block
+and roughly doubles the drop, which the early estimate puts at 4.3 to 7%, above the limit.
+The SoC's bump map must therefore give each rail the 50 um pitch, or the block's IR result
+no longer holds.
+
+The macros' power figures used in every analysis are estimates (2.5 mW for each 256x128
+bank and 1.2 mW for each register file, active every cycle).

@@ -1,0 +1,989 @@
+TXSEC specification
+===================
+
+TXSEC encrypts every MPDU that one radio of the access point transmits. MPDUs arrive from
+the transmit queue manager on a 64-bit AXI4-Stream with a two-beat descriptor, are encrypted
+with GCMP-128 or GCMP-256, and leave on a second 64-bit stream to the framer with the 8-byte
+GCMP header after the MAC header and the 16-byte MIC after the payload. Keys, packet numbers
+and slot queries travel in band as configuration packets, and status packets go back out on
+the egress stream. One clock (clk, 1.125 GHz, 888.9 ps) runs the block, which is built flat
+in ASAP7 as the single level ``txsec``.
+
+The block is sized for a four-stream 320 MHz radio with an 11.5 Gbit/s PHY peak. Everything
+seen at the ports is specified in *TXSEC interface*, and this document gives the design and
+derives its sizes and margins. Cell counts and every figure that rests on the macros'
+typical-only views are estimates until trial synthesis and the first routed design.
+
+Data flow
+---------
+
+Packets move west to east through five stages in arrival order. Nothing in the block
+reorders MPDUs.
+
+1. Ingress. A skid buffer takes beats from the queue manager. The descriptor and the MAC
+   header are parsed as they pass, and every MPDU is written to the ingress FIFO at exactly
+   the length its descriptor gives. An early tlast is padded with zero bytes and a late one
+   is cut, so MPDU boundaries in the FIFO follow from the lengths alone. Beside the FIFO the
+   ingress pushes one end record per MPDU, with the number of bytes really received and the
+   length error if there was one.
+2. Job set-up. Once byte 15 (the end of A2) has been parsed, the PN unit assigns the PN and
+   a job enters the two-entry job queue. A job holds the slot, cipher, key ID, PN, A2, the
+   lengths, the PPDU flags and the drop code if the MPDU is dropped.
+3. AES core. The core encrypts J0 first and then the counter blocks, injected evenly at one
+   block per R/U cycles (R rounds, U round units), into the eight-entry keystream buffer.
+4. Merge and GHASH. The merge reads the FIFO, sends the MAC header with the Protected bit
+   set, builds the AAD from the same header words, inserts the GCMP header, XORs the payload
+   with the keystream at its byte offset, feeds AAD and ciphertext blocks to GHASH, and
+   appends the MIC after the last payload byte.
+5. Egress. The rate buffer holds the output and starts each PPDU by the start rule. Status
+   packets are sent only between PPDUs.
+
+Configuration packets act in stream order. A key install waits until every earlier MPDU has
+had all its AES blocks computed, writes the round keys, computes H = E_K(0) through the ring
+and then releases the stream. A PN set, a key delete and a slot read pass through the PN
+pipeline like an MPDU. Status packets are built from the PN store, the slot flags, the job
+records and the descriptor fields only, so no path exists from key material to the egress
+stream.
+
+Errors
+~~~~~~
+
+Errors known when the header has been parsed (slot not valid, PN exhausted, bad frame type
+or length) drop the MPDU. The merge reads a dropped MPDU from the FIFO like any other and
+sends zero bytes of its full output length, with the abort bit on the last beat and its PPDU
+flags kept. The PPDU therefore keeps its length, its start and its end, and a drop never
+shortens a PPDU that has already started.
+
+A length error is known only when the input ends, after part of the MPDU may have left. Such
+an MPDU is aborted. It is sent at full length with the abort bit on its last beat, every
+output byte that comes from a padding byte is zero and the MIC is zero. An encrypted padding
+byte would be the keystream itself, and a retry of the MPDU reuses its PN, so that keystream
+would later protect real bytes. For the same reason we never send a tag over bytes the
+queue manager did not supply, because the retry's tag would share its nonce. The merge learns of the
+error from the end record, which is pushed before any padding word is written, so it is
+visible before the first padding byte is read.
+
+Units
+-----
+
+Every unit belongs to one shift group (see `Shift groups and chains`_). The ingress FIFO and
+the end-record queue are written in group 3 and read in group 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 8 62
+
+   * - Unit
+     - Instance
+     - Group
+     - Function and main structure
+   * - Ingress
+     - u_ingress
+     - 3
+     - Input skid, descriptor and header parsing (frame control, header length, A2), pad and
+       cut to the descriptor length, end records, discard after reset
+   * - Ingress FIFO
+     - u_in_fifo
+     - 3, 0
+     - 256 x 64 bits in two 128x64 register files (even and odd words), end-record queue of
+       four in flops
+   * - PN unit
+     - u_pn
+     - 3
+     - 64x64 PN store, read, 48-bit increment and write, bypass of in-flight writes, slot
+       valid bits in flops
+   * - Configuration
+     - u_config
+     - 3
+     - Opcode decode, key capture (256 bits), install handshake, PN set, delete, slot read
+   * - Job queue
+     - u_job_queue
+     - 3
+     - Two job records, an AES side and a merge side
+   * - AES core
+     - u_aes
+     - 2
+     - Ring of two round units, injection, rk0 and H per job entry, key expander with four
+       S-boxes, four 256x128 round-key banks
+   * - Keystream buffer
+     - u_ks_buffer
+     - 1
+     - Eight 128-bit entries written by index, read in index order
+   * - GHASH
+     - u_ghash
+     - 1
+     - 128x32-bit digit-serial multiplier, four cycles a block, H-squared form
+   * - Merge
+     - u_merge
+     - 0
+     - MAC header, AAD, GCMP header, keystream XOR, block alignment, MIC, zero fill
+   * - Status queue
+     - u_status
+     - 0
+     - Eight entries, two push ports, lost count
+   * - Egress
+     - u_egress
+     - 0
+     - Rate buffer of 512 x 64 bits in four 128x64 register files, start rule, three-entry
+       output stage
+
+PN unit
+~~~~~~~
+
+The PN store holds one word per slot with the PN counter, key ID and cipher. An MPDU reads
+its slot's word, adds one and writes it back a few cycles later. Two MPDUs of one slot can
+follow each other closely enough that the second read returns a stale word. The unit
+compares the slot of every read with the slots of the writes still in flight, and the
+youngest matching write is bypassed into the increment. PN set, key
+install and key delete travel the same pipeline, so they are ordered against MPDUs by the
+same bypass. The slot valid bits are flops, so reset clears every slot without touching the
+macro.
+
+The PN model (make model) covers this pipeline cycle by cycle with its tables, at the
+smallest size at which two requests collide. It checks that new MPDUs of one slot get
+strictly increasing PNs in stream order, that a PN set, install or delete is seen by every
+later request and by no earlier one, and that the pipeline never deadlocks. What it leaves
+out is recorded with the model.
+
+AES core
+--------
+
+Each round unit has two pipeline stages. Stage A is SubBytes and ShiftRows. Stage B is
+MixColumns (bypassed in the last round) and AddRoundKey with the round key read from a bank.
+The two units form a ring of four stages with four blocks in flight. A block enters unit 0
+already whitened with rk0, makes R trips through a round unit and leaves after round R at
+unit 1. With U = 2 unit 0 runs the odd rounds and unit 1 the even ones, and both R = 10 and
+R = 14 end in unit 1.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+A slot's round keys are entries 0 to 14, and H is entry 15. Entry r lies in bank r mod 4 at
+address {slot, r[3:2]}, so each bank is one 256x128 macro holding four entries of each of 64
+slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 46
+
+   * - Bank
+     - Entries
+     - Read by
+     - Rounds
+   * - 0
+     - 0, 4, 8, 12
+     - unit 1, job fetch
+     - 4, 8, 12, and rk0 once per job
+   * - 1
+     - 1, 5, 9, 13
+     - unit 0
+     - 1, 5, 9, 13
+   * - 2
+     - 2, 6, 10, 14
+     - unit 1
+     - 2, 6, 10, 14
+   * - 3
+     - 3, 7, 11, 15
+     - unit 0, job fetch
+     - 3, 7, 11, and H once per job
+
+Each bank is read by one unit only, and a unit has one stage B, so no bank is asked for two
+words in one cycle. The address is computed in stage A and sampled by the macro at the start
+of stage B. The stage B path is then the macro's clock-to-output (0.218 ns typical, 0.240 ns
+with the 10% derate) plus wire, MixColumns and one XOR, which is why the banks stand right
+beside their units.
+
+rk0 and H are read once per job into registers that travel with it. Bank 0 is busy in stage
+B for rounds 4, 8 and 12 only, and bank 3 for rounds 3, 7 and 11, so with four blocks in
+flight each bank is free in more than half of the cycles and the fetch waits a few cycles at
+most. The fetch starts as soon as a job appears on the AES side, before the core takes it.
+Two jobs can be in flight, so there are two rk0 and two H registers, one per job entry, and
+an MPDU is never hashed with the following MPDU's H.
+
+Injection and the keystream buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The injector sends J0 first and then inc32 counters, one block every R/U cycles (7 for
+AES-256, 5 for AES-128), when a ring position, a keystream credit and rk0 are all ready. Even
+injection makes keystream block k of a job leave the ring 2R + (R/U)k cycles after J0 enters,
+which is the schedule that defines payload at the engine's rate.
+
+Each block takes its keystream-buffer index as a credit at injection and writes that entry
+when it leaves. A GCMP-128 block injected one cycle behind a GCMP-256 block leaves seven
+cycles before it, so the merge reads strictly in index order and never in exit order. The
+first entry of each job is E_K(J0), which the merge keeps aside as the tag mask.
+
+U = 3 is allowed by the requirements after trial synthesis. Because 14 is not a multiple of
+3, entry points rotate and the bank mapping above is no longer free of conflicts. If the cell
+count calls for U = 3, the bank schedule is designed and reviewed again before the RTL
+changes.
+
+Key install
+~~~~~~~~~~~
+
+The configuration unit holds s_axis_tready low from the install's last beat. It waits three
+cycles after its last job push, because aes_idle reaches group 3 over a backward crossing,
+then waits for aes_idle (no job waiting, ring empty). The key expander writes one round key a
+cycle into the banks, the ring computes E_K(0) with the new keys and writes it as entry 15,
+and kx_done releases the stream. The PN store word is written through the PN pipeline with
+counter 0, the new key ID and the cipher, and the slot becomes valid.
+
+GHASH
+-----
+
+The multiplier folds one 32-bit digit of the operand into the 128-bit accumulator every
+cycle, Z <= Z x^32 xor (digit H) mod the GCM polynomial. This step is one cycle and cannot be
+pipelined, because the tag bound leaves no room. The multiplicand (128 bits) fans out to the
+whole partial-product array, so it is registered next to the array and the array is placed
+compact.
+
+We use the H-squared form for the last block,
+
+   S = (Y_{n-1} xor C_n) H^2 xor L H,
+
+so the length block is off the critical path. H^2 and L H are computed per job on the same
+multiplier while the header and payload stream in. A job with n ciphertext blocks takes two
+AAD blocks, n - 1 chained blocks, the last block, H^2 and L H, which is n + 4
+multiplications or 4(n + 4) cycles.
+
+The AES core needs 7(n + 1) cycles for the same GCMP-256 job and 5(n + 1) for GCMP-128, and a
+job takes the larger of the two. GHASH therefore sets the rate for GCMP-256 payloads of up to
+three blocks and for GCMP-128 payloads of up to ten. Those MPDUs carry more header and MIC
+bytes per cycle than long ones, so the PHY margin holds in both cases (see
+`Sizes and margins`_).
+
+Tag latency
+-----------
+
+The bound is 20 cycles from the last payload beat accepted on s_axis to the last MIC beat
+sent on m_axis, with payload offered at the engine's rate as *TXSEC interface* defines it.
+The worst case is a last input beat that holds the end of two payload blocks, for example a
+26-byte QoS data header with a 963-byte payload, where block n - 1 ends in lane 1 and the
+partial block n in lane 4 of the same beat. Both blocks then pass through the multiplier
+after the last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - Input skid, ingress FIFO write and read
+     - 3
+   * - Keystream XOR and block alignment
+     - 1
+   * - Two blocks in the multiplier, the first with H and the second with H^2
+     - 8
+   * - S = product xor L H, tag XOR with E_K(J0) and merge
+     - 1
+   * - Egress FIFO write and read, output register
+     - 3
+   * - Three MIC beats, when the MPDU does not end on an 8-byte boundary
+     - 3
+   * - Total
+     - 19
+
+With one block end in the last beat the multiplier needs four cycles and the total is 15.
+Without the H-squared form the two blocks and the length block would take 12 cycles and the
+total would be 23.
+
+The merge is in group 0 and GHASH in group 1, so the ciphertext reaches the multiplier over
+a backward crossing, which must go flop to flop with no logic between. The budget above has
+no cycle for that crossing. The keystream XOR is fed from group 0, so its output register is
+a group 0 flop, and GHASH's input register in group 1 takes the word one cycle later. Counted that way the path is 20 cycles, exactly the bound.
+The latency run measures the real figure, and the RTL must not add any other stage on this
+path.
+
+The ring takes 2R cycles per block and starts only after the header, so a payload offered
+right behind its header waits for keystream, about 46 cycles for a GCMP-256 MPDU with a
+64-byte payload. The bench reports that figure without a bound.
+
+Egress and the rate buffer
+--------------------------
+
+The rate buffer is a FIFO of 512 x 64 bits in four register files, with one control word
+(length and tuser bits) ahead of each packet. The output stage rebuilds tkeep, tlast and
+tuser from the control word.
+
+m_axis_tready arrives 578 ps into the 888.9 ps cycle. It drives only the pop of a
+three-entry register stage next to the m_axis pins. The macro read enable depends on the
+stage's registered occupancy, so no path runs from tready to a macro pin. Three entries keep
+one beat a cycle flowing while the read decided one cycle earlier is still in the macro's
+output register.
+
+Start rule and underrun
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A PPDU starts on m_axis once 512 of its bytes are in the rate buffer or its last MPDU is
+complete there, whichever comes first. From then on m_axis_tvalid does not drop inside the
+PPDU, provided the framer pulls no faster than the PHY (1.28 bytes a cycle, counted from the
+PPDU's first beat) and the queue manager offers the PPDU's packets without gaps. The
+argument runs as follows.
+
+- While the engine runs, it writes the buffer faster than the framer drains it. Long
+  GCMP-256 MPDUs give 16 bytes per 7 cycles (2.29 bytes a cycle). The slowest stream is
+  one of GCMP-256 MPDUs with a 24-byte header and no payload, at about 1.9 bytes a cycle
+  (see `Job queue`_).
+- The buffer can lose bytes only while the engine stalls, at 1.28 bytes a cycle at most.
+  512 bytes cover a stall of 400 cycles.
+- Inside a PPDU the longest stall is a key install between two of its MPDUs, about 95
+  cycles (table below), which costs about 122 bytes. The threshold leaves a margin of four.
+- Dropped MPDUs are sent as zeros from the FIFO without AES work, so they never stall the
+  output. PN set, key delete, slot read and no-op cost a cycle or two.
+- The buffer holds 4 KB, so 512 bytes are always reached, even with one control word per
+  short MPDU, and a PPDU shorter than 512 bytes starts once it is complete.
+
+.. list-table:: Output stall caused by a key install inside a PPDU (estimate)
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - Round keys, one a cycle (AES-256)
+     - 15
+   * - H through the ring and write of entry 15
+     - 30
+   * - kx_done to group 3, stream released
+     - 2
+   * - Next descriptor and header up to byte 15, job push
+     - 6
+   * - Job to the AES side, rk0 fetch, J0 injection
+     - 5
+   * - First counter block, 7 cycles behind J0, through the ring
+     - 35
+   * - Merge XOR and rate-buffer write
+     - 2
+   * - Total
+     - 95
+
+The ring drains the earlier MPDUs' blocks before the install starts, while the merge is
+still sending those MPDUs, so that wait does not stall the output.
+
+The guarantee does not cover a PPDU that contains a late tlast, because the ingress discards
+the extra beats one a cycle and the stall grows with the error. It is stated for MPDU lengths
+up to 11,454 bytes, the largest MPDU of the standard.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 6 14 26 8
+
+   * - Macro
+     - Instances
+     - Count
+     - Size (um)
+     - Use and organisation
+     - mW
+   * - fakeram_256x128
+     - u_aes.u_bank0.u_ram to u_aes.u_bank3.u_ram
+     - 4
+     - 16.72 x 84.0
+     - Round-key banks, 64 slots x 4 entries each
+     - 2.5
+   * - fakeregfile_64x64
+     - u_pn.u_store.u_rf
+     - 1
+     - 8.36 x 28.0
+     - PN store, one word per slot (PN, key ID, cipher)
+     - 1.2
+   * - fakeregfile_128x64
+     - u_in_fifo.u_ram_even.u_rf, u_in_fifo.u_ram_odd.u_rf
+     - 2
+     - 8.36 x 33.6
+     - Ingress FIFO, 256 x 64, even and odd words
+     - 1.2
+   * - fakeregfile_128x64
+     - u_egress.u_ram0.u_rf to u_egress.u_ram3.u_rf
+     - 4
+     - 8.36 x 33.6
+     - Rate buffer, 512 x 64 with a control word per packet
+     - 1.2
+
+The macros cover 7,537 um2 and draw 18.4 mW (estimate). Both ports of every two-clock
+macro run on clk in functional mode, so the block has no functional clock-domain crossing.
+The ingress FIFO's write port takes group 3's clock and its read port group 0's clock in
+shift. The register files' write masks are tied to whole words in the wrappers, which
+removes 448 macro inputs from hold repair. The shipped register-file models have the wrong
+ports, so the project keeps its own models. Every macro sits behind a wrapper.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 22 40 14 24
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - clk
+     - port, south edge
+     - 0.8889 ns
+     - func, capture
+   * - scan_clk
+     - port, south edge, asynchronous to clk
+     - 5.0 ns
+     - shift
+   * - shift_clk0 to shift_clk3
+     - scan_clk at tap g of the shared delay line, through group g's clock mux
+     - 5.0 ns
+     - shift
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clock at the flops
+   * - func
+     - 0
+     - 0
+     - clk
+   * - shift
+     - 1
+     - 1
+     - shift_clk0 to shift_clk3, staggered by group
+   * - capture
+     - 1
+     - 0
+     - clk
+
+Each group has its own clock mux (u_clk_mux0 to u_clk_mux3), which selects the delayed
+scan_clk when scan_mode and scan_en are both 1. Clock gating uses a wrapper around ICGx1
+with its SE pin on scan_en. The SoC test controller stops both clocks while scan_en
+changes. The flow's shift constraints hold the four mux select pins by case analysis and
+leave scan_en free, because OpenSTA passes no edge through an ICG whose SE is held at 1 and
+would leave the gated flops untimed. The sign-off shift mode holds scan_en at 1.
+
+Reset
+~~~~~
+
+The block has one reset, rst_n, and one functional clock, so no part of it is ever reset
+alone. ASAP7 has no scan flop with an asynchronous reset, so every unit uses a synchronous,
+active-high reset. rst_n passes through a two-flop synchroniser on both edges, with no
+asynchronous clear, and then through reset registers per group to the units. A registered
+port_open gates s_axis_tready and m_axis_tvalid. It closes before the first unit enters
+reset and opens after the last unit leaves it. In scan_mode the internal reset is held
+inactive. The two synchroniser flops are the only flops outside the scan chains.
+
+.. list-table:: Reset entry, counted in edges of clk at which rst_n is sampled low
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - 1
+     - First synchroniser flop takes 0
+   * - 2
+     - Synchronised reset asserted
+   * - 3
+     - port_open falls. A handshake can still complete at this edge.
+   * - 4
+     - No handshake on either port from here on. The first unit takes its reset at this
+       edge or later.
+
+If rst_n falls inside the first flop's setup window, every event moves one edge later. That
+edge does not count as one at which rst_n is low, and the interface's bound of the fourth
+edge is counted the same way.
+
+On release the same path delays the rising edge, and port_open opens only after the last
+unit has left reset, which gives the release window of 3 to 12 cycles in *TXSEC interface*.
+After a reset the ingress discards every beat up to and including the first beat with tlast,
+because the queue manager may have been in the middle of a packet. The queue manager sends a
+one-beat no-op first so that nothing real is lost.
+
+The minimum rst_n low time of 16 cycles is derived under `Sizes and margins`_.
+
+Shift groups and chains
+-----------------------
+
+The flops form four shift groups, each with exactly a quarter of them, and 24 chains of six
+per group, balanced within 5%. No chain leaves its group. Chain c of group g is scan chain
+6g + c, on scan_in[6g + c] and scan_out[6g + c].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 52 30
+
+   * - Group
+     - Side
+     - Units
+     - Shift clock
+   * - 0
+     - east
+     - Ingress FIFO read side and end-record read, merge, status queue, egress
+     - scan_clk at tap 0, earliest edge
+   * - 1
+     -
+     - Keystream buffer, GHASH
+     - one step later
+   * - 2
+     -
+     - AES core, key expander, round-key banks
+     - two steps later
+   * - 3
+     - west
+     - Ingress, header, PN unit and PN store, configuration, job queue, ingress FIFO write
+       side
+     - three steps later
+
+Groups are assigned by unit, so their sizes will not come out equal by themselves. A data
+register whose source and enable are in group a and whose sink is in group b (a >= b) can
+be placed in any group from b to a without creating a backward path. Wide data (keystream
+entries, FIFO and output stage words, job records) is split between groups that way to
+balance the counts, and the group script checks the sizes.
+
+Each loop lies inside one group: the AES ring, the GHASH accumulator, the PN
+read-increment-write and the egress ready path. Each macro belongs to the group of the flops
+on its pins.
+
+Stagger
+~~~~~~~
+
+Group g takes scan_clk after g steps of one shared delay line (u_scan_delay), tapped after
+each step. Group 0 uses tap 0, with no step. Adjacent groups share the line up to tap g, so
+the stagger check and the hold checks credit that common path, and only the step itself and
+the two group trees differ.
+
+The requirement is a stagger of at least 250 ps at the flops with 5% OCV, the earlier group
+late and the later group early. With step s and tree insertion delays T_g and T_g+1 from the
+taps, the stagger between groups g and g + 1 is
+
+   0.95 (s + T_g+1) - 1.05 T_g >= 250 ps,
+
+so with matched trees of delay T and a mismatch m the step must be
+
+   s >= (250 + 0.10 T + m) / 0.95.
+
+With ideal trees that is 263 ps, so the line is built with a step of about 265 ps at the
+fast corner, and the flow lengthens it by the measured tree term after clock tree synthesis.
+For T = 80 ps and m = 10 ps the step comes to 282 ps. The line is about 1.8 times slower
+at SS, which puts a step near 490 ps and group 3 about 1,470 ps behind group 0 there.
+
+Separate lines per group would not meet this. OCV then acts on the whole of both lines, and
+the stagger from group g to g + 1 is 0.95 (g + 1) s - 1.05 g s = (0.95 - 0.10 g) s. For
+groups 2 and 3 that is 0.75 s, which needs 333 ps a step and makes every backward crossing
+too slow for the functional cycle.
+
+Backward crossings
+~~~~~~~~~~~~~~~~~~
+
+Data that moves west to east goes from a higher group number to a lower one. It is launched
+after the capturing group's edge and is safe for hold. Data that moves east to west is
+launched a step before its capture edge and needs that much delay at the fast corner. The
+flow's shift constraints leave scan_en free, so these functional paths are timed in shift
+and repaired there.
+
+.. list-table:: Hold requirement of a backward crossing over one boundary, FF (estimate)
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Term
+     - ps
+   * - Step, late (1.05 s, s = 265 ps)
+     - 278
+   * - OCV on the group trees (0.10 T, T = 80 ps)
+     - 8
+   * - Tree mismatch m
+     - 10
+   * - Flop hold
+     - 10
+   * - Hold uncertainty
+     - 8
+   * - Clock pin to D pin, at least
+     - 314
+
+The repair cells slow down by about 1.8 at SS, so the same path is about 565 ps there.
+Functional setup at SS leaves about 820 ps for a flop-to-flop path (888.9 ps less 27 ps of
+uncertainty, the setup time and OCV on the clock tree), so one boundary fits with about
+250 ps to spare and two do not. Hence these rules, which the group script checks:
+
+- A backward signal goes from a flop output straight to a flop input, with no logic
+  between, over one group boundary.
+- A signal that goes further is registered again in each group on the way (txsec_relay).
+  Credits, thresholds and the install wait count those cycles.
+
+.. list-table:: Backward signals
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Signal
+     - Groups
+     - Latency
+   * - ks_pop, merge to keystream buffer
+     - 0 to 1
+     - 1 cycle
+   * - Ciphertext and AAD words, merge to GHASH
+     - 0 to 1
+     - 1 cycle
+   * - Keystream credit return
+     - 1 to 2
+     - 1 cycle
+   * - job_aes_take, kx_done, aes_idle
+     - 2 to 3
+     - 1 cycle
+   * - job_merge_done
+     - 0 to 3
+     - 3 cycles, relayed in groups 1 and 2
+   * - Ingress FIFO read pointer, end-record pop
+     - 0 to 3
+     - 3 cycles, relayed in groups 1 and 2
+
+Chains and scan ports
+~~~~~~~~~~~~~~~~~~~~~
+
+One test controller drives all 24 scan_in ports on one edge, so every scan port is timed in
+shift against shift_clk0 at 40% of the shift period. A group 3 chain head captures up to
+1,470 ps after that edge at SS, which would race a scan_in change. The chains of groups 1 to
+3 therefore start with a lockup latch (DLLx1, u_lockup1_0 to u_lockup3_5) clocked by
+shift_clk0 and open while it is low. The latch is closed while scan_in may change and passes
+the new value only in the second half of the period. Chain tails reach scan_out within the
+3 ns that the 40% output budget leaves. Group 3's tail arrives at about 2 ns at SS
+(estimate).
+
+Functional inputs are held static by the SoC during shift, which the shift constraints state
+by case analysis. Functional outputs are timed in shift against their own group's clock.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 44 24
+
+   * - Interface
+     - Edge
+     - Ports
+     - Budget
+   * - Ingress (queue manager)
+     - west
+     - s_axis_tdata[63:0], s_axis_tkeep[7:0], s_axis_tlast, s_axis_tvalid, s_axis_tready
+     - 400 ps in and out
+   * - Egress (framer)
+     - east
+     - m_axis_tdata[63:0], m_axis_tkeep[7:0], m_axis_tlast, m_axis_tuser[3:0],
+       m_axis_tvalid, m_axis_tready
+     - 578 ps (65%) in and out
+   * - Clock and reset
+     - south
+     - clk, scan_clk, rst_n
+     - clocks, asynchronous reset
+   * - Test
+     - south
+     - scan_mode, scan_en, scan_in[23:0], scan_out[23:0]
+     - 40% of the shift period
+
+Every port has a BUFx2 driver and a 5 fF load. In func and capture the scan ports are timed
+at 40% of the clk period, so the chain ends are placed near the south edge.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.4:1 at 46% utilization, counting standard cells, taps and
+macros over the core of the routed design. The first die estimate starts from the
+estimated cell count and the macro views.
+
+.. list-table:: First die estimate
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - Standard cells, about 50,000 instances
+     - 4,500 um2
+   * - Macros, 4 x 1,404.5 + 6 x 280.9 + 234.1
+     - 7,537 um2
+   * - Core at 46%, (4,500 + 7,537) / 0.46
+     - 26,170 um2
+   * - Core at 1.4:1
+     - 191 x 137 um
+   * - Die with core margins
+     - about 196 x 140 um
+
+Scan insertion, the clock tree, repair and hold buffers add 8 to 24% to the synthesized
+cells, and taps add about 150 um2. In the estimated core that would give 48 to 51%. The
+outline is therefore fixed from the first routed design's area, as (routed cells + taps +
+macros) / 0.46 at 1.4:1, and joins the limits at RTL freeze. At the upper end of the growth
+that core is about 28,850 um2, or 201 x 144 um.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+::
+
+             north
+             +-----------------------------------------------------------------------------+
+             | ING  |        | RK1 | round  | RK3 | RK0 | round  | RK2 |         | EG   EG |
+             | FIFO |        | MY  | unit 0 | R0  | MY  | unit 1 | R0  | GHASH   | R0   MY |
+             | MY   | header |     |        |     |     |        |     | merge   |         |
+     s_axis  |------+ PN     +-----+--------+-----+-----+--------+-----+         | output  |  m_axis
+             | PNST | config | inject, rk0, H   key expander   exit    | ks buf  | stage   |
+             +----------------------- clk, rst_n, scan_clk, scan_* ------------------------+
+             south
+
+All macro pins are on one edge, on M4. In R0 that is the west edge. A bank's rd_out pins
+lie in the lower 37 um of that edge and its address and clock pins at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 12 22
+
+   * - Macro
+     - Position
+     - Orientation
+     - Pins face
+   * - Bank 1
+     - north edge, west of round unit 0
+     - MY
+     - east, unit 0
+   * - Bank 3
+     - north edge, east of round unit 0
+     - R0
+     - west, unit 0
+   * - Bank 0
+     - north edge, back to back with bank 3
+     - MY
+     - east, unit 1
+   * - Bank 2
+     - north edge, east of round unit 1
+     - R0
+     - west, unit 1
+   * - Ingress FIFO (2)
+     - west region, one above the other
+     - MY
+     - east, ingress and FIFO logic
+   * - PN store
+     - west region, south of the FIFO
+     - MY
+     - east, PN unit
+   * - Egress, west column (2)
+     - east region
+     - R0
+     - west, merge
+   * - Egress, east column (2)
+     - east region, back to back with the west column, 14 um or more from the east edge
+     - MY
+     - east, output stage
+
+- Each round unit lies between its two banks, whose pin edges face it. Both banks of a unit
+  keep the same vertical orientation, so their rd_out pins line up. The ring's paths
+  between the units cross banks 3 and 0 on M5 and above, over about 40 um.
+- The banks (84 um tall) stand against the north edge and leave a strip of about 50 um
+  below them for injection, rk0 and H, the key expander and the ring exit.
+- One column of four egress macros (134.4 um) would not fit the core's height with room for
+  taps, so they stand in two columns of two. The output stage sits in the strip between the
+  east column and the east edge, next to the m_axis pins.
+- A macro never faces the back of another.
+- Macros stand flush with the core edge or at least 14 um from it, because thinner rows get
+  no taps.
+- The clock muxes, the scan_clk delay line and the reset synchroniser sit at the middle of
+  the south edge.
+
+Pins and keep-outs
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - s_axis_*
+     - 75
+   * - East
+     - m_axis_*
+     - 79
+   * - South
+     - clk, scan_clk, rst_n, scan_mode, scan_en, scan_in[23:0], scan_out[23:0]
+     - 53
+   * - North
+     - none
+     - 0
+
+Every macro has a halo, and the channels between macros have soft blockages. Both are sized
+from the first placement and routing. Signals route on M1 to M7, and M8 and M9 carry power
+only.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - horizontal
+     - Rails on every row
+   * - M5
+     - vertical
+     - Straps, connect to the macros' M4 power pins and to the rails
+   * - M6
+     - horizontal
+     - Straps
+   * - M7
+     - vertical
+     - Mesh
+   * - M8
+     - horizontal
+     - Mesh, power only
+   * - M9
+     - vertical
+     - Mesh, power only, bump landing
+
+We read the requirement's bump pitch as the pitch of each rail. VDD bumps sit on a 50 um
+grid and VSS bumps on the same grid offset by 25 um in x and y, each a 16 um pad over the
+M9 straps. On a 196 x 140 um die that is about twelve bumps of each rail. The bumps are the
+only feed points in the IR analysis, given as points on the straps under each pad. The SoC's
+bump map is an input of the IR script, and the script also reports the drop with VDD and
+VSS alternating on one 50 um array. That map leaves each rail about six bumps and roughly
+doubles the drop.
+
+Static IR drop is at most 3% per rail at 1.25 times the power of each workload. Static drop
+scales with current, so the limit at 1 times the power is 3% / 1.25 = 2.4%, which is what
+sign-off checks. The two workloads are sustained full-rate GCMP-256, with activity from the
+bench's workload run, and shift of an alternating pattern through every chain, analysed by
+the project's IR script. The SRAM powers of the memory table (2.5 mW a bank, 1.2 mW a
+register file, 18.4 mW in all) are added at each macro in every analysis. Shift current is
+densest in the channels between macros, so the straps there are checked.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Setting
+   * - Level
+     - txsec, flat
+   * - Modes
+     - func, shift, capture
+   * - Corners
+     - SS (0.63 V, 100 C) and FF, setup and hold at both, TT reported
+   * - Derates
+     - 5% OCV, setup uncertainty 27 ps, hold uncertainty 8 ps
+   * - Bench figures
+     - gcmp256_gbps, the steady ciphertext rate over 512 blocks inside a maximal GCMP-256
+       MPDU, at least 20.55. tag_latency_cycles, the largest over the latency run, at most
+       20.
+   * - Limits
+     - IR drop 2.4% at 1 times the power, at most 100,000 cells, signals up to M7
+   * - Own scripts
+     - Scan shift simulation through every chain, four-state reset simulation, chain
+       balance, group sizes and stagger, hold-buffer area, SLVT share, utilization, outline
+       and pin sides, IR of the shift workload
+
+The cell ceiling of 100,000 is twice the estimate, because synthesis settings alone move the
+count by half. The size is checked against the 50,000 placed instances separately.
+
+SLVT is used only on paths that miss with LVT, and its share of cells (at most 35%) is
+watched from the first placement. Hold buffers are budgeted at about 6% of cell area against
+the 8% cap. The 1,110 macro inputs left after the write masks are tied off have 50 ps of
+hold at every corner, which costs about two buffers a pin, about 5% of cell area if the
+macros are clocked with the flops. HB delay cells are allowed for hold, and the macro clock
+pins are placed on the register tree after clock tree synthesis and clocked early enough to
+remove most of that. Scan hold and the backward crossings take the rest.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Size
+     - Value
+     - Set by
+   * - GCMP-256 rate
+     - 20.57 Gbit/s
+     - One block per 14/U cycles at U = 2
+   * - Keystream buffer
+     - 8 blocks
+     - Credit loop of 32 cycles at 7 cycles a block, plus job changes
+   * - Job queue
+     - 2 jobs
+     - Ring starts the next MPDU while the merge finishes the current one
+   * - Status queue
+     - 8 entries
+     - Slot reads outstanding during a PPDU
+   * - Rate-buffer threshold
+     - 512 bytes
+     - 400 cycles of stall at the PHY rate against about 95 for a key install
+   * - rst_n low time
+     - 16 cycles
+     - 8 cycles at the units, group skew, synchroniser
+
+Throughput
+~~~~~~~~~~
+
+A GCMP-256 block spends 2R = 28 cycles in the ring and four blocks are in flight, so the
+ring delivers one block per 14/U = 7 cycles, or 128 bits x 1.125 GHz / 7 = 20.57 Gbit/s.
+GCMP-128 gives one block per 5 cycles, 28.8 Gbit/s. Against the 11.5 Gbit/s PHY that is a margin of 1.79,
+which pays for J0 (one block per MPDU) and for key installs. The bench measures 512 blocks
+inside one MPDU, 3,584 cycles. The minimum of 20.55 Gbit/s corresponds to 3,587.7 cycles, so
+it allows only the few cycles of the measurement window.
+
+Keystream buffer
+~~~~~~~~~~~~~~~~
+
+A credit leaves the injector with its block and comes back when the merge pops the entry.
+The shortest loop is 28 cycles in the ring, one to write the entry, one for the merge's pop
+register, one for the pop to cross into group 1 and one for the credit to cross into group
+2, 32 cycles in all. At one block per 7 cycles the ring needs at least five credits. Four
+would cap it at one block per 8 cycles, 18 Gbit/s. Eight credits let the merge hold each
+block up to 24 cycles longer, which covers a job change, where the merge spends several
+cycles on the MAC header, GCMP header and MIC without popping while the next job's J0 and
+first blocks leave the ring.
+
+Job queue
+~~~~~~~~~
+
+A job entry is held from its push until the merge has sent the MIC and job_merge_done has
+crossed back to group 3 (three cycles). A single entry would leave the ring idle from the
+last injection of each job until the merge finishes it, about 50 cycles per MPDU. With two
+entries the core takes the next job as soon as it has injected the last block of the
+current one. A third entry would let the ring run further ahead on streams of short MPDUs,
+which already stay above the PHY rate with two, as follows.
+
+For a stream of short MPDUs of n payload blocks, the third job can be pushed only when the
+first one finishes, about 51 cycles after the first job's last injection, so two MPDUs take
+about 7n + 51 cycles. A GCMP-256 MPDU with a 24-byte header and no payload gives 48 output
+bytes per about 26 cycles, 1.9 bytes a cycle, and one with a one-block payload gives 2.2
+bytes a cycle. Both are above the PHY's 1.28 bytes a cycle.
+
+A record holds about 160 bits, and each entry also carries rk0 and H (256 bits). The end
+records need no more than the four entries they have, because an MPDU whose job cannot be
+pushed stalls the ingress before its input ends.
+
+Status queue
+~~~~~~~~~~~~
+
+Status packets go out only between PPDUs, so events raised during a PPDU wait. In normal
+operation the only events are slot reads, which the queue manager issues and can pace, and a
+queue manager that keeps at most eight slot reads outstanding never loses one. Drops and
+aborts are faults and can come in bursts (a key delete inside a long aggregate drops every
+later MPDU of that slot), so the queue keeps the first eight and counts the rest. The count
+is eight bits and saturates. Eight entries of about 75 bits cost about 600 flops.
+
+Reset length
+~~~~~~~~~~~~
+
+Both edges of rst_n pass through the same synchroniser and the same per-group registers, so
+every group sees a pulse as long as rst_n's, less one cycle when an edge lands in the first
+flop's setup window. We allow the groups to enter and leave reset up to three cycles apart,
+the depth of the relays. A unit in reset can still receive a stale event from a neighbour
+that entered reset up to three cycles later, through a relay up to three flops deep, so it
+must stay in reset for at least seven cycles, and we require eight at every unit. rst_n
+must therefore be low for at least nine cycles, and we specify 16, which keeps eight at every unit if the
+reset distribution gains register stages during timing closure.

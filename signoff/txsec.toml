@@ -1,0 +1,63 @@
+include = "signoff/txsec.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/txsec/1_synth.v"
+odb = "build/txsec/6_final.odb"
+gds = "build/txsec/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/txsec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txsec_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/txsec_capture.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the functional mode holds both test inputs low"
+
+[[allow]]
+what = "latch"
+names = ["u_lockup*"]
+reason = "lockup latches at the heads of the chains of shift groups 1 to 3"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and is synchronised on both edges by two plain flops"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode holds the internal reset inactive in both test modes"
+
+# POWER
+[power]
+workload = "test=workload"
