@@ -1,0 +1,266 @@
+// GHASH over the AAD, the ciphertext and the length block, one 32-bit digit a cycle.
+module txsec_ghash (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic                hash_start,
+  input  logic                hash_entry,
+  input  logic [4:0]          hash_aad_length,
+  input  logic [13:0]         hash_payload_length,
+  input  logic                hash_valid,
+  input  logic [63:0]         hash_data,
+  output logic                hash_credit,
+  input  logic [1:0][127:0]   h_key,
+  input  logic [1:0]          h_ready,
+  output logic                hash_done,
+  output logic [127:0]        hash_value
+);
+
+  // S = (Y[n-1] + X[n]) * H^2 + L * H over n blocks, with H^2 and L * H computed first on the same
+  // multiplier. A block is four digits: X * V with V = H * x^(32 j) for digit j.
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT_KEY,
+    SQUARE,
+    LENGTH,
+    DATA,
+    DONE
+  } state_t;
+
+  // INPUT REGISTERS
+  logic         start_q;
+  logic         entry_q;
+  logic [4:0]   aad_length_q;
+  logic [13:0]  payload_length_q;
+  logic         valid_q;
+  logic [63:0]  data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_q <= 1'b0;
+      valid_q <= 1'b0;
+    end else begin
+      start_q <= hash_start;
+      valid_q <= hash_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_q <= hash_entry;
+    aad_length_q <= hash_aad_length;
+    payload_length_q <= hash_payload_length;
+    data_q <= hash_data;
+  end
+
+  // CONTROL
+  state_t       state;
+  logic [1:0]   digit_index;
+  logic [10:0]  blocks_left;
+  logic         pad_block;        // last block, ciphertext in its first half only
+  logic [2:0]   queue_count;
+  logic [63:0]  queue [4];
+
+  logic [127:0] key;
+  logic [127:0] length_block;
+  logic         final_pad;
+  logic         pad_digit;
+  logic         data_ready;
+  logic         load_key;
+  logic         step;
+  logic         block_end;
+  logic         pop;
+  logic [31:0]  first_digit;
+  logic [31:0]  message_digit;
+
+  assign key = h_key[entry_q];
+  assign length_block = {56'd0, aad_length_q, 3'd0, 47'd0, payload_length_q, 3'd0};
+
+  // The last ciphertext block has one half when the payload ends in its first 8 bytes.
+  assign final_pad = payload_length_q[3:0] != 4'd0 && payload_length_q[3:0] <= 4'd8;
+  assign pad_digit = pad_block && digit_index[1];
+
+  assign data_ready = pad_digit || digit_index[0] || queue_count != 3'd0 || valid_q;
+  assign load_key = state == WAIT_KEY && h_ready[entry_q];
+  assign step = state == SQUARE || state == LENGTH || (state == DATA && data_ready);
+  assign block_end = step && digit_index == 2'd3;
+  assign pop = state == DATA && step && digit_index[0] && !pad_digit;
+  assign hash_credit = pop;
+
+  assign first_digit = queue_count != 3'd0 ? queue[0][63:32] : data_q[63:32];
+
+  always_comb begin
+    if (state != DATA || pad_digit) begin
+      message_digit = 32'd0;
+    end else if (digit_index[0]) begin
+      message_digit = queue[0][31:0];
+    end else begin
+      message_digit = first_digit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      digit_index <= 2'd0;
+      blocks_left <= 11'd0;
+      pad_block <= 1'b0;
+    end else begin
+      case (state)
+        IDLE, DONE: begin
+          if (start_q) begin
+            state <= WAIT_KEY;
+            blocks_left <= 11'd2 + 11'((payload_length_q + 14'd15) >> 4);
+          end
+        end
+        WAIT_KEY: begin
+          if (load_key) begin
+            state <= SQUARE;
+          end
+        end
+        SQUARE: begin
+          if (block_end) begin
+            state <= LENGTH;
+          end
+        end
+        LENGTH: begin
+          if (block_end) begin
+            state <= DATA;
+          end
+        end
+        DATA: begin
+          if (block_end) begin
+            blocks_left <= blocks_left - 11'd1;
+            pad_block <= final_pad && blocks_left == 11'd2;
+            if (blocks_left == 11'd1) begin
+              state <= DONE;
+            end
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+      if (step) begin
+        digit_index <= digit_index + 2'd1;
+      end
+    end
+  end
+
+  // HALF-BLOCK QUEUE
+  // Entry 0 is the head. The merge holds one credit per entry, so a half never finds it full.
+  logic push;
+
+  assign push = valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= 3'd0;
+    end else begin
+      queue_count <= queue_count + 3'(push) - 3'(pop);
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_queue
+    logic        gclk;
+    logic        write;
+    logic        fill;
+    logic [63:0] next;
+    logic [63:0] entry;
+
+    assign fill = push && 3'(k) == queue_count - 3'(pop);
+    assign write = fill || pop;
+    if (k < 3) begin : g_shift
+      assign next = fill ? data_q : queue[k + 1];
+    end else begin : g_tail
+      assign next = data_q;
+    end
+
+    txsec_clock_gate u_gate (
+      .clk_i     (clk),
+      .en_i      (write),
+      .scan_en_i (scan_en),
+      .gclk_o    (gclk)
+    );
+
+    always_ff @(posedge gclk) entry <= next;
+    assign queue[k] = entry;
+  end
+
+  // MULTIPLIER
+  logic [127:0] y_value;    // previous block result, shifted out a digit at a time
+  logic [127:0] z_value;    // product accumulator
+  logic [127:0] v_value;    // operand, H * x^(32 j)
+  logic [127:0] h_square;
+  logic [127:0] length_product;
+  logic [127:0] product;
+  logic [127:0] operand_next;
+
+  txsec_gf_mult u_mult (
+    .accumulator  (digit_index == 2'd0 ? 128'd0 : z_value),
+    .operand      (v_value),
+    .digit        (y_value[127:96] ^ message_digit),
+    .product      (product),
+    .operand_next (operand_next)
+  );
+
+  logic [127:0] y_next;
+  logic [127:0] v_next;
+  logic         core_gclk;
+
+  always_comb begin
+    if (load_key) begin
+      y_next = key;
+      v_next = key;
+    end else if (block_end) begin
+      case (state)
+        SQUARE: y_next = length_block;
+        LENGTH: y_next = 128'd0;
+        default: y_next = product;
+      endcase
+      v_next = state == DATA && blocks_left == 11'd2 ? h_square : key;
+    end else begin
+      y_next = {y_value[95:0], 32'd0};
+      v_next = operand_next;
+    end
+  end
+
+  txsec_clock_gate u_gate_core (
+    .clk_i     (clk),
+    .en_i      (step || load_key),
+    .scan_en_i (scan_en),
+    .gclk_o    (core_gclk)
+  );
+
+  always_ff @(posedge core_gclk) begin
+    y_value <= y_next;
+    z_value <= product;
+    v_value <= v_next;
+  end
+
+  // SUBKEY PRODUCTS
+  logic square_gclk;
+  logic length_gclk;
+
+  txsec_clock_gate u_gate_square (
+    .clk_i     (clk),
+    .en_i      (block_end && state == SQUARE),
+    .scan_en_i (scan_en),
+    .gclk_o    (square_gclk)
+  );
+
+  txsec_clock_gate u_gate_length (
+    .clk_i     (clk),
+    .en_i      (block_end && state == LENGTH),
+    .scan_en_i (scan_en),
+    .gclk_o    (length_gclk)
+  );
+
+  always_ff @(posedge square_gclk) h_square <= product;
+  always_ff @(posedge length_gclk) length_product <= product;
+
+  // RESULT
+  assign hash_done = state == DONE;
+  assign hash_value = y_value ^ length_product;
+
+endmodule

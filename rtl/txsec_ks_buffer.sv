@@ -1,0 +1,94 @@
+// Keystream buffer of eight blocks, written by index as blocks leave the ring and read in index order.
+module txsec_ks_buffer (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // blocks leaving the ring
+  input  logic         write_valid,
+  input  logic [2:0]   write_index,
+  input  logic         write_first,
+  input  logic [127:0] write_data,
+
+  // merge side
+  output logic         ks_valid,
+  output logic [127:0] ks_data,
+  output logic         ks_first,
+  input  logic         ks_pop,
+
+  // one pulse per freed entry, to the injector
+  output logic         credit_return
+);
+
+  // POP
+  // The pop comes from another shift group, so it lands in a flop before any logic.
+  logic       pop_sampled;
+  logic [2:0] head;
+  logic [2:0] read_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_sampled <= 1'b0;
+    end else begin
+      pop_sampled <= ks_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= 3'd0;
+    end else if (pop_sampled) begin
+      head <= head + 3'd1;
+    end
+  end
+
+  // The outputs move to the next entry as soon as the pop is sampled.
+  assign read_index = head + {2'd0, pop_sampled};
+
+  assign credit_return = pop_sampled;
+
+  // ENTRIES
+  logic [7:0]   entry_valid;
+  logic [7:0]   entry_first;
+  logic [127:0] entry_data [8];
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic         write_here;
+    logic         entry_gclk;
+    logic         first_bit;
+    logic [127:0] data;
+
+    assign write_here = write_valid & (write_index == i);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_valid[i] <= 1'b0;
+      end else if (write_here) begin
+        entry_valid[i] <= 1'b1;
+      end else if (pop_sampled && head == i) begin
+        entry_valid[i] <= 1'b0;
+      end
+    end
+
+    txsec_clock_gate u_gate (
+      .clk_i     (clk),
+      .en_i      (write_here),
+      .scan_en_i (scan_en),
+      .gclk_o    (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      first_bit <= write_first;
+      data      <= write_data;
+    end
+
+    assign entry_first[i] = first_bit;
+    assign entry_data[i]  = data;
+  end
+
+  // HEAD OUTPUT
+  assign ks_valid = entry_valid[read_index];
+  assign ks_first = entry_first[read_index];
+  assign ks_data  = entry_data[read_index];
+
+endmodule
