@@ -1,4 +1,4 @@
-// AES core: a ring of two round units with block injection, round-key banks and key install.
+// AES core with a ring of two round units, block injection, round-key banks and key install.
 module txsec_aes_core #(
   parameter int ROUND_UNITS = 2
 ) (
@@ -304,6 +304,8 @@ module txsec_aes_core #(
   logic start_job;
   logic drop_take;
 
+  // Past this point expected_entry stands for job_aes_entry, which it equals whenever
+  // job_present holds, so the port drives one comparator only.
   assign job_present   = job_aes_valid & (job_aes_entry == expected_entry);
   assign job_waiting   = job_present & ~install_active;
   assign job_fetchable = job_waiting & ~job_aes_drop;
@@ -312,24 +314,23 @@ module txsec_aes_core #(
   logic [1:0]        rk0_current;   // fetch issued for the job now in the entry
   logic [1:0]        rk0_loaded;
   logic              rk0_capture;
-  logic              rk0_capture_entry;
+  logic              capture_entry;
   logic [1:0][127:0] rk0;
   logic [1:0]        h_current;
   logic [1:0]        h_loaded;
   logic              h_capture;
-  logic              h_capture_entry;
   logic              rk0_issue;
   logic              h_issue;
   logic              install_fetch;
   logic              rk0_available;
   logic              h_available;
 
-  assign rk0_issue     = job_fetchable & ~rk0_current[job_aes_entry] & ~unit1_read_low;
-  assign h_issue       = job_fetchable & ~h_current[job_aes_entry] & ~unit0_read_high;
+  assign rk0_issue     = job_fetchable & ~rk0_current[expected_entry] & ~unit1_read_low;
+  assign h_issue       = job_fetchable & ~h_current[expected_entry] & ~unit0_read_high;
   assign install_fetch = install_state == INSTALL_FETCH;
 
-  assign rk0_available = rk0_current[job_aes_entry] & (rk0_loaded[job_aes_entry] | rk0_capture);
-  assign h_available   = h_current[job_aes_entry] & (h_loaded[job_aes_entry] | h_capture);
+  assign rk0_available = rk0_current[expected_entry] & (rk0_loaded[expected_entry] | rk0_capture);
+  assign h_available   = h_current[expected_entry] & (h_loaded[expected_entry] | h_capture);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -341,10 +342,7 @@ module txsec_aes_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    rk0_capture_entry <= job_aes_entry;
-    h_capture_entry   <= job_aes_entry;
-  end
+  always_ff @(posedge clk) capture_entry <= expected_entry;
 
   for (genvar e = 0; e < 2; e++) begin : g_job_entry
     logic         taken;
@@ -353,7 +351,7 @@ module txsec_aes_core #(
     logic [127:0] rk0_value;
     logic [127:0] h_value;
 
-    assign taken = (start_job | drop_take) & (job_aes_entry == e);
+    assign taken = (start_job | drop_take) & (expected_entry == e);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -362,13 +360,13 @@ module txsec_aes_core #(
       end else begin
         if (taken) begin
           rk0_current[e] <= 1'b0;
-        end else if (rk0_issue && job_aes_entry == e) begin
+        end else if (rk0_issue && expected_entry == e) begin
           rk0_current[e] <= 1'b1;
         end
 
-        if (rk0_issue && job_aes_entry == e) begin
+        if (rk0_issue && expected_entry == e) begin
           rk0_loaded[e] <= 1'b0;
-        end else if (rk0_capture && rk0_capture_entry == e) begin
+        end else if (rk0_capture && capture_entry == e) begin
           rk0_loaded[e] <= 1'b1;
         end
       end
@@ -382,24 +380,24 @@ module txsec_aes_core #(
       end else begin
         if (taken) begin
           h_current[e] <= 1'b0;
-        end else if (h_issue && job_aes_entry == e) begin
+        end else if (h_issue && expected_entry == e) begin
           h_current[e] <= 1'b1;
         end
 
-        if ((h_issue || drop_take) && job_aes_entry == e) begin
+        if ((h_issue || drop_take) && expected_entry == e) begin
           h_loaded[e] <= 1'b0;
-        end else if (h_capture && h_capture_entry == e) begin
+        end else if (h_capture && capture_entry == e) begin
           h_loaded[e] <= 1'b1;
         end
       end
     end
 
     // Hide the old H in the cycles between a new job showing up and its fetch.
-    assign h_ready[e] = h_loaded[e] & ~(job_present & (job_aes_entry == e) & ~h_current[e]);
+    assign h_ready[e] = h_loaded[e] & ~(job_present & (expected_entry == e) & ~h_current[e]);
 
     txsec_clock_gate u_gate_rk0 (
       .clk_i     (clk),
-      .en_i      (rk0_capture & (rk0_capture_entry == e)),
+      .en_i      (rk0_capture & (capture_entry == e)),
       .scan_en_i (scan_en),
       .gclk_o    (rk0_gclk)
     );
@@ -410,7 +408,7 @@ module txsec_aes_core #(
 
     txsec_clock_gate u_gate_h (
       .clk_i     (clk),
-      .en_i      (h_capture & (h_capture_entry == e)),
+      .en_i      (h_capture & (capture_entry == e)),
       .scan_en_i (scan_en),
       .gclk_o    (h_gclk)
     );
@@ -513,7 +511,7 @@ module txsec_aes_core #(
       inject_cipher    = job_aes_cipher;
       inject_slot      = job_aes_slot;
       inject_plain     = {job_aes_a2, job_aes_pn, 32'd1};
-      inject_whitening = rk0_capture ? bank_rdata[0] : rk0[job_aes_entry];
+      inject_whitening = rk0_capture ? bank_rdata[0] : rk0[expected_entry];
     end
   end
 
@@ -529,7 +527,7 @@ module txsec_aes_core #(
 
   always_ff @(posedge clk) begin
     if (start_job) begin
-      current_entry   <= job_aes_entry;
+      current_entry   <= expected_entry;
       current_cipher  <= job_aes_cipher;
       current_slot    <= job_aes_slot;
       current_counter <= 11'd2;
@@ -688,7 +686,7 @@ module txsec_aes_core #(
   assign bank_requests[3] = {unit0_read_high, expand_bank[3], subkey_write, h_issue};
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (rst) $onehot0(bank_requests[b]));
+    assert property (@(posedge clk) disable iff (rst) (bank_requests[b] & (bank_requests[b] - 4'd1)) == 4'd0);
   end
 
   assert property (@(posedge clk) disable iff (rst) !(inject && !ring_free));

@@ -1,4 +1,4 @@
-// AES round unit of the ring: SubBytes and ShiftRows, then MixColumns and AddRoundKey.
+// AES round unit with SubBytes and ShiftRows in stage A and MixColumns and AddRoundKey in stage B.
 module txsec_aes_round (
   input  logic         clk,
   input  logic         rst,

@@ -60,30 +60,37 @@ module txsec_key_expand (
   logic         key_gclk;
 
   // SUBWORD
+  // source_word holds the last word of the newest round key, already rotated when the next
+  // step rotates (SubWord and RotWord commute). The loop through the S-boxes is then one
+  // XOR and the register's input mux.
   logic [31:0] source_word;
-  logic [31:0] rotated_word;
   logic [31:0] substituted;
-  logic [31:0] temp_word;
+  logic        rotate_next;
 
-  assign source_word  = mode_256 ? key_b[31:0] : key_a[31:0];
-  assign rotated_word = rotate ? {source_word[23:0], source_word[31:24]} : source_word;
+  assign rotate_next = ~mode_256 | entry[0];
 
   for (genvar i = 0; i < 4; i++) begin : g_sbox
     txsec_sbox u_sbox (
-      .in_byte  (rotated_word[31 - 8 * i -: 8]),
+      .in_byte  (source_word[31 - 8 * i -: 8]),
       .out_byte (substituted[31 - 8 * i -: 8])
     );
   end
 
-  assign temp_word = substituted ^ {(rotate ? rcon : 8'h00), 24'h0};
-
   // NEXT ROUND KEY
+  // Word i is the XOR of old words 0 to i, rcon and the substituted word. The prefix XORs
+  // are formed while the S-boxes settle.
+  logic [31:0]  round_constant;
+  logic [127:0] prefix;
   logic [127:0] expanded;
 
-  assign expanded[127:96] = key_a[127:96] ^ temp_word;
-  assign expanded[95:64]  = key_a[95:64] ^ expanded[127:96];
-  assign expanded[63:32]  = key_a[63:32] ^ expanded[95:64];
-  assign expanded[31:0]   = key_a[31:0] ^ expanded[63:32];
+  assign round_constant = rotate ? {rcon, 24'h0} : 32'h0;
+
+  assign prefix[127:96] = key_a[127:96] ^ round_constant;
+  assign prefix[95:64]  = key_a[127:96] ^ key_a[95:64] ^ round_constant;
+  assign prefix[63:32]  = key_a[127:96] ^ key_a[95:64] ^ key_a[63:32] ^ round_constant;
+  assign prefix[31:0]   = key_a[127:96] ^ key_a[95:64] ^ key_a[63:32] ^ key_a[31:0] ^ round_constant;
+
+  assign expanded = prefix ^ {4{substituted}};
 
   txsec_clock_gate u_gate_key (
     .clk_i     (clk),
@@ -92,16 +99,16 @@ module txsec_key_expand (
     .gclk_o    (key_gclk)
   );
 
+  // The gate only opens for start or busy, so the load select is the local busy flop.
   always_ff @(posedge key_gclk) begin
-    if (start) begin
-      key_a <= key[255:128];
-      key_b <= key[127:0];
-    end else if (mode_256) begin
-      key_a <= key_b;
-      key_b <= expanded;
+    if (!busy) begin
+      key_a       <= key[255:128];
+      key_b       <= key[127:0];
+      source_word <= cipher ? {key[23:0], key[31:24]} : {key[151:128], key[159:152]};
     end else begin
-      key_a <= expanded;
-      key_b <= key_b;
+      key_a       <= mode_256 ? key_b : expanded;
+      key_b       <= mode_256 ? expanded : key_b;
+      source_word <= rotate_next ? {expanded[23:0], expanded[31:24]} : expanded[31:0];
     end
   end
 

@@ -8,6 +8,18 @@ package txsec_model_pkg;
     logic        last;
   } in_beat_t;
 
+  // Drops and configuration events come from the front end, aborts from the merge.
+  function automatic int status_source(logic [7:0] code);
+    return (code[7:4] == 4'h2) ? 1 : 0;
+  endfunction
+
+  function automatic bit known_status_code(logic [7:0] code);
+    case (code)
+      8'h01, 8'h10, 8'h11, 8'h12, 8'h20, 8'h21, 8'h22, 8'h30, 8'h31, 8'h32: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
   typedef struct packed {
     logic [7:0]  code;
     logic [5:0]  slot;
@@ -475,6 +487,7 @@ package txsec_model_pkg;
       logic [47:0] retry_pn = count > 1 ? beats[1].data[47:0] : '0;
       byte_q_t mpdu = {};
       bit padding[$];
+      int last_lanes = 8;
       logic [7:0] code = 8'h00;
       int header_length = 0;
       expected_mpdu e = new();
@@ -488,9 +501,14 @@ package txsec_model_pkg;
       e.new_pn = 0;
 
       // bytes at the descriptor length
+      // An early tlast on a data beat delivers only the lanes below its lowest clear tkeep bit.
+      if (count < expected_count && count > 2) begin
+        logic [7:0] keep = beats[count - 1].keep;
+        for (int k = 7; k >= 0; k--) if (!keep[k]) last_lanes = k;
+      end
       for (int i = 0; i < length; i++) begin
         int b = 2 + i / 8;
-        if (b < count) begin
+        if (b < count && !(b == count - 1 && i % 8 >= last_lanes)) begin
           mpdu.push_back(beats[b].data[8*(i % 8) +: 8]);
           padding.push_back(0);
         end else begin

@@ -142,6 +142,7 @@ module txsec_tb;
   int fr_mode = 0;                  // 0 ready always, 1 random, 2 token bucket at 1.28 bytes a cycle
   int fr_ready_percent = 100;
   int fr_credit = 0;                // hundredths of a byte
+  int fr_pause_percent = 0;
   bit random_pressure = 0;
   int pressure_countdown = 0;
 
@@ -166,11 +167,13 @@ module txsec_tb;
   logic [7:0]  in_tag = 0;
   bit          in_discard = 1;
   obs_beat_t   obs_beats[$];
-  obs_status_t obs_statuses[$];
+  obs_status_t obs_statuses [2][$];  // front end, merge
+  status_t     expected_statuses [2][$];
   obs_status_t status_log[$];
   int          match_index = 0;
   int          match_bad_beats = 0;
   int          code_count [256];
+  int          seen_code_count [256];
   bit          malformed_allowed = 0;
   byte_q_t     match_bytes;
   bit          armed = 0;
@@ -185,6 +188,8 @@ module txsec_tb;
   int          lost_reported = 0;
   int          lost_skipped = 0;
   bit          lost_saturated = 0;
+  longint      last_status_cycle = 0;
+  obs_status_t last_front_status = '0;
   longint      last_progress = 0;
   int          resets_done = 0;
   int          mpdus_checked = 0;
@@ -209,7 +214,8 @@ module txsec_tb;
   logic [79:0] vectors_in  [VECTOR_DEPTH];
   logic [79:0] vectors_out [VECTOR_DEPTH];
   logic [79:0] vector_mpdu_q[$];
-  logic [79:0] vector_status_q[$];
+  logic [159:0] vector_status_q [2][$];  // beat 1 and beat 0 of each status packet, by source
+  logic [79:0] vector_status_beat0 = '0;
   bit          vectors_active = 0;
   int          vector_statuses_expected = 0;
   int          vector_statuses_seen = 0;
@@ -332,30 +338,61 @@ module txsec_tb;
                      o.beat1[49:48], o.beat1[50], o.beat1[51], o.beat0, o.beat1);
   endfunction
 
-  // A status that matches a later event means that the events in between found no room in the block.
+  function automatic string source_name(int source);
+    return source == 0 ? "front-end" : "merge";
+  endfunction
+
+  // Each source keeps its own order, and the two interleave freely. A status that matches a later event of its
+  // source means that the events in between found no room in the block.
   function automatic void match_statuses();
-    while (obs_statuses.size() > 0) begin
-      int found = -1;
-      for (int i = 0; i < model.statuses.size(); i++)
-        if (status_matches(model.statuses[i], obs_statuses[0])) begin
-          found = i;
-          break;
-        end
-      if (found < 0) break;
-      lost_skipped += found;
-      repeat (found + 1) void'(model.statuses.pop_front());
-      void'(obs_statuses.pop_front());
-      statuses_checked++;
-    end
+    for (int source = 0; source < 2; source++)
+      while (obs_statuses[source].size() > 0) begin
+        int found = -1;
+        for (int i = 0; i < expected_statuses[source].size(); i++)
+          if (status_matches(expected_statuses[source][i], obs_statuses[source][0])) begin
+            found = i;
+            break;
+          end
+        if (found < 0) break;
+        lost_skipped += found;
+        seen_code_count[expected_statuses[source][found].code]++;
+        repeat (found + 1) void'(expected_statuses[source].pop_front());
+        void'(obs_statuses[source].pop_front());
+        statuses_checked++;
+      end
+  endfunction
+
+  function automatic bit statuses_pending();
+    return expected_statuses[0].size() > 0 || expected_statuses[1].size() > 0 || obs_statuses[0].size() > 0 ||
+           obs_statuses[1].size() > 0 || status_index != 0;
+  endfunction
+
+  function automatic void report_unmatched(string where);
+    for (int source = 0; source < 2; source++)
+      if (obs_statuses[source].size() > 0)
+        fail($sformatf("%s: %0d %s status packets match no expected event, the first at cycle %0d: %s; next expected of that source: %s",
+                       where, obs_statuses[source].size(), source_name(source), obs_statuses[source][0].cycle,
+                       observed_text(obs_statuses[source][0]),
+                       expected_statuses[source].size() > 0 ? status_text(expected_statuses[source][0]) : "none"));
   endfunction
 
   // RESET OF THE SCOREBOARD
   // Called at the fourth rising edge with rst_n low, after which nothing may transfer.
 
   function automatic void flush_for_reset();
+    // Lost events not yet reported are forgotten at a reset, so only an upper bound holds here. The packet being
+    // received may already have raised a drop that the model does not know yet.
+    int unseen = lost_skipped + expected_statuses[0].size() + expected_statuses[1].size() + (in_packet.size() > 0 ? 1 : 0);
+    if (lost_reported > unseen)
+      fail($sformatf("before reset %0d: status packets reported %0d lost events, at most %0d events were not sent",
+                     resets_done, lost_reported, unseen));
     model.reset_state();
     obs_beats.delete();
-    obs_statuses.delete();
+    for (int source = 0; source < 2; source++) begin
+      obs_statuses[source].delete();
+      expected_statuses[source].delete();
+      vector_status_q[source].delete();
+    end
     in_packet.delete();
     match_bytes.delete();
     match_index = 0;
@@ -369,7 +406,6 @@ module txsec_tb;
     lost_saturated = 0;
     for (int s = 0; s < 64; s++) pn_seen[s] = 0;
     vector_mpdu_q.delete();
-    vector_status_q.delete();
     armed = 1;
     resets_done++;
   endfunction
@@ -456,13 +492,14 @@ module txsec_tb;
       if (s_axis_tlast) begin
         if (in_discard) in_discard = 0;
         else begin
-          automatic int first_new = model.statuses.size();
           model.process(in_packet, cycle, int'(in_tag));
-          for (int i = first_new; i < model.statuses.size(); i++) begin
+          foreach (model.statuses[i]) begin
             code_count[model.statuses[i].code]++;
             if (model.statuses[i].code[7:4] == 4'h3 && !malformed_allowed)
               fail($sformatf("the bench sent a malformed configuration packet (descriptor %016h, %0d beats)", in_packet[0].data, in_packet.size()));
+            expected_statuses[status_source(model.statuses[i].code)].push_back(model.statuses[i]);
           end
+          model.statuses.delete();
         end
         in_packet.delete();
       end
@@ -489,12 +526,20 @@ module txsec_tb;
           fail($sformatf("status beat with tkeep %02h tuser %04b", m_axis_tkeep, m_axis_tuser));
         if (model.carries_secret(m_axis_tdata))
           fail($sformatf("status beat %016h carries key material", m_axis_tdata));
+        last_status_cycle = cycle;
         if (vectors_active) begin
-          if (vector_status_q.size() > 0) begin
-            automatic logic [79:0] v = vector_status_q.pop_front();
-            if (v[63:0] != m_axis_tdata || v[71:64] != m_axis_tkeep || v[75:72] != m_axis_tuser || v[76] != m_axis_tlast)
-              fail($sformatf("status beat %h differs from the known answer %h", {m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata}, v));
-            vector_statuses_seen++;
+          automatic logic [79:0] beat = {3'b000, m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata};
+          if (status_index == 0) begin
+            vector_status_beat0 = beat;
+          end else begin
+            automatic int source = status_source(vector_status_beat0[7:0]);
+            if (vector_status_q[source].size() > 0) begin
+              automatic logic [159:0] v = vector_status_q[source].pop_front();
+              if (v != {beat, vector_status_beat0})
+                fail($sformatf("%s status packet %h %h differs from the known answer %h %h", source_name(source),
+                               vector_status_beat0, beat, v[79:0], v[159:80]));
+              vector_statuses_seen += 2;
+            end
           end
         end
         if (status_index == 0) begin
@@ -507,7 +552,12 @@ module txsec_tb;
           o.beat0 = status_beat0;
           o.beat1 = m_axis_tdata;
           o.cycle = cycle;
-          obs_statuses.push_back(o);
+          if (known_status_code(status_beat0[7:0])) begin
+            obs_statuses[status_source(status_beat0[7:0])].push_back(o);
+            if (status_source(status_beat0[7:0]) == 0) last_front_status = o;
+          end else begin
+            fail($sformatf("status packet with an unknown code: %s", observed_text(o)));
+          end
           status_log.push_back(o);
           lost_reported += int'(status_beat0[31:24]);
           if (status_beat0[31:24] == 8'hff) lost_saturated = 1;
@@ -592,10 +642,12 @@ module txsec_tb;
     case (fr_mode)
       0: m_axis_tready <= 1'b1;
       1: m_axis_tready <= chance(fr_ready_percent);
+      // A fixed 1.28 bytes a cycle with a 9.28-byte bucket keeps every window from a PPDU's first beat within
+      // 1.28 t + 8 bytes. A random fill would overrun that bound on its upward runs.
       default: begin
-        fr_credit += random_below(257);
+        fr_credit += 128;
         if (fr_credit > 928) fr_credit = 928;
-        m_axis_tready <= (fr_credit >= 800);
+        m_axis_tready <= (fr_credit >= 800) && !chance(fr_pause_percent);
       end
     endcase
 
@@ -709,11 +761,12 @@ module txsec_tb;
     return model.header_length_of(m);
   endfunction
 
-  // early: tlast that many beats before the beat with byte length-1; late: that many extra beats.
+  // early: tlast that many beats before the beat with byte length-1, with early_keep on that beat; late: that many
+  // extra beats.
   // schedule: -1 back to back, 0 GCMP-128 engine rate, 1 GCMP-256 engine rate.
   function automatic void send_mpdu(bit retry, int slot, int tid, bit first, bit last, byte_q_t m,
                                     logic [47:0] retry_pn = '0, int early = 0, int late = 0, bit bad_keep = 0,
-                                    int schedule = -1, logic [7:0] tag = 0, int length = -1);
+                                    int schedule = -1, logic [7:0] tag = 0, int length = -1, int early_keep = 255);
     logic [63:0] d = '0;
     int beats, sent;
     int header_length = (m.size() >= 2) ? header_length_of(m) : 24;
@@ -748,7 +801,7 @@ module txsec_tb;
           keep = wrong;
         end
       end
-      if (b == sent - 1 && early > 0) keep = 8'hff;
+      if (b == sent - 1 && early > 0) keep = 8'(early_keep);
       beat = plain_beat(data, keep, b == sent - 1, 0);
       if (schedule >= 0) begin
         beat.base = 8'(6 + 2 * rounds);
@@ -792,7 +845,54 @@ module txsec_tb;
 
   task automatic wait_idle();
     wait_mpdus();
-    for (int i = 0; i < 400 && (model.statuses.size() > 0 || obs_statuses.size() > 0 || status_index != 0); i++) @(posedge clk);
+    for (int i = 0; i < 400 && statuses_pending(); i++) @(posedge clk);
+  endtask
+
+  // SETTLING THE STATUS ACCOUNT
+  // A slot read sent while the block is idle with no status waiting finds room, and once it has arrived every
+  // event lost before it has been counted by some status sent. Events never sent must then add up to the lost
+  // counts received, unless a count saturated.
+
+  task automatic settle_statuses(string where);
+    status_t flush;
+    longint  flush_cycle;
+    int      unseen;
+    random_pressure = 0;
+    fr_mode = 0;
+    qm_gap_percent = 0;
+    wait_mpdus();
+    for (int i = 0; i < 5000 && (cycle - last_status_cycle < 300 || status_index != 0); i++) @(posedge clk);
+    if (ppdu_open) fail($sformatf("%s: a PPDU is still open on m_axis with every MPDU sent", where));
+    send_read(0);
+    wait_sent();
+    if (expected_statuses[0].size() == 0) begin
+      fail($sformatf("%s: the model raised no event for the slot read", where));
+      return;
+    end
+    flush = expected_statuses[0][$];
+    flush_cycle = cycle;
+    for (int i = 0; i < 5000; i++) begin
+      @(posedge clk);
+      if (last_front_status.cycle > flush_cycle && obs_statuses[0].size() == 0 && obs_statuses[1].size() == 0 &&
+          status_index == 0 && cycle - last_status_cycle > 50)
+        break;
+    end
+    if (!(last_front_status.cycle > flush_cycle && status_matches(flush, last_front_status)))
+      fail($sformatf("%s: the status of a slot read sent with no status waiting did not arrive (%s)", where, status_text(flush)));
+    report_unmatched(where);
+    unseen = lost_skipped + expected_statuses[0].size() + expected_statuses[1].size();
+    if (lost_saturated ? (lost_reported > unseen) : (lost_reported != unseen))
+      fail($sformatf("%s: status packets reported %0d lost events, %0d events were never sent (%0d skipped, %0d front-end and %0d merge at the end, the first %s)",
+                     where, lost_reported, unseen, lost_skipped, expected_statuses[0].size(), expected_statuses[1].size(),
+                     expected_statuses[0].size() > 0 ? status_text(expected_statuses[0][0]) :
+                     (expected_statuses[1].size() > 0 ? status_text(expected_statuses[1][0]) : "none")));
+    for (int source = 0; source < 2; source++) begin
+      obs_statuses[source].delete();
+      expected_statuses[source].delete();
+    end
+    lost_reported = 0;
+    lost_skipped = 0;
+    lost_saturated = 0;
   endtask
 
   task automatic apply_reset(int low_cycles, bit random_phase);
@@ -877,6 +977,9 @@ module txsec_tb;
       return;
     end
     gbps = 512.0 * 128.0 / real'(measure_end - measure_start) * 1.125;
+    // one block of slack for the phase of the window against the 7-cycle block period
+    if (measure_end - measure_start > 7 * 512 + 7)
+      fail($sformatf("512 GCMP-256 blocks took %0d cycles, 7 a block allows %0d", measure_end - measure_start, 7 * 512));
     $display("FIGURE gcmp256_gbps %.2f", gbps);
     $display("FIGURE workload_cycles_per_512_blocks %0d", measure_end - measure_start);
     $display("FIGURE steady_start_ns %0d", start_ns);
@@ -1049,6 +1152,20 @@ module txsec_tb;
       send_mpdu(0, a, 3, 1, 1, make_mpdu(24, 100));
     end
 
+    // tlast early with tkeep clear from some lane on, inside the header and inside the payload
+    begin
+      logic [7:0] keeps[6] = '{8'h00, 8'h01, 8'h3f, 8'hfe, 8'hb7, 8'h7f};
+      foreach (keeps[i]) begin
+        int early = (i < 3) ? (236 + 7) / 8 - 1 - i : random_range(1, 20);
+        send_mpdu(i % 2, chance(50) ? a : b, 3, 1, 1, make_mpdu(36, 200), 48'(random64()), early, 0, 0, -1, 0, -1, keeps[i]);
+        send_mpdu(0, a, 3, 1, 1, make_mpdu(24, 100));
+      end
+    end
+
+    // a retry with tlast on its descriptor reads its PN from a missing beat 1 as zero
+    send_mpdu(1, b, 3, 1, 1, make_mpdu(26, 60), 48'h0000_0bad_0001, (86 + 7) / 8 + 1);
+    send_mpdu(1, a, 3, 1, 1, make_mpdu(26, 60), 48'h0000_0bad_0002, (86 + 7) / 8);
+
     // tlast late, also when the length ends right behind the header
     for (int i = 0; i < 6; i++) begin
       int header_length = random_header_length();
@@ -1147,6 +1264,7 @@ module txsec_tb;
     for (int ppdu = 0; ppdu < 6; ppdu++) begin
       int n = random_range(3, 6);
       wait_sent();
+      fr_pause_percent = (ppdu % 3 == 2) ? 10 : 0;
       if (ppdu > 0) send_install(installed_slots[random_below(4)], chance(50), 2'(random_below(4)), random_key());
       for (int i = 0; i < n; i++) begin
         int header_length = random_header_length();
@@ -1162,6 +1280,7 @@ module txsec_tb;
     wait_idle();
     check_underrun = 0;
     fr_mode = 0;
+    fr_pause_percent = 0;
   endtask
 
   task automatic run_short();
@@ -1263,7 +1382,7 @@ module txsec_tb;
     end
     for (int i = 0; i < out_count; i++)
       if (vectors_out[i][72]) begin
-        vector_status_q.push_back(vectors_out[i]);
+        if (vectors_out[i][76]) vector_status_q[status_source(vectors_out[i - 1][7:0])].push_back({vectors_out[i], vectors_out[i - 1]});
         vector_statuses_expected++;
       end else begin
         vector_mpdu_q.push_back(vectors_out[i]);
@@ -1317,6 +1436,52 @@ module txsec_tb;
       wait_idle();
       if (status_log.size() != 9 || status_log[8].beat0[31:24] != 8'd0)
         fail("the status after the lost events does not carry a lost count of 0");
+      settle_statuses($sformatf("after %0d events inside one PPDU", events));
+    end
+
+    // an MPDU without PPDU flags, sent while no PPDU is open, holds no status back
+    for (int round = 0; round < 2; round++) begin
+      bit arrived = 0;
+      wait_idle();
+      status_log.delete();
+      send_mpdu(0, a, 9, 0, 0, make_mpdu(26, random_range(600, 3000)));
+      if (round == 1) send_mpdu(0, a, 9, 0, 1, make_mpdu(26, 100));
+      send_read(b);
+      wait_mpdus();
+      for (int i = 0; i < 3000 && !arrived; i++) begin
+        @(posedge clk);
+        foreach (status_log[k]) if (status_log[k].beat0[7:0] == 8'h01 && status_log[k].beat0[13:8] == 6'(b)) arrived = 1;
+      end
+      if (!arrived)
+        fail($sformatf("the status of a slot read behind an MPDU with %s did not arrive in 3000 cycles",
+                       round == 0 ? "no PPDU flag" : "only the last flag"));
+    end
+
+    // each code alone, with no status waiting and no PPDU open, so none of them may be lost
+    for (int code = 0; code < 10; code++) begin
+      logic [7:0] codes[10] = '{8'h01, 8'h10, 8'h11, 8'h12, 8'h20, 8'h21, 8'h22, 8'h30, 8'h31, 8'h32};
+      int earlier = seen_code_count[codes[code]];
+      wait_idle();
+      case (codes[code])
+        8'h01: send_read(b);
+        8'h10: send_mpdu(0, 6, 3, 1, 1, make_mpdu(24, 50));
+        8'h11: begin
+          send_pn_set(b, 48'hffff_ffff_ffff);
+          send_mpdu(0, b, 8, 1, 1, make_mpdu(24, 30));
+          send_pn_set(b, 48'h0000_0000_1000);
+        end
+        8'h12: send_mpdu(0, a, 4, 1, 1, make_mpdu(26, 10), '0, 0, 0, 0, -1, 0, 20);
+        8'h20: send_mpdu(0, a, 5, 1, 1, make_mpdu(26, 300), '0, 5);
+        8'h21: send_mpdu(0, b, 6, 1, 1, make_mpdu(30, 200), '0, 0, 1);
+        8'h22: send_mpdu(0, a, 7, 1, 1, make_mpdu(30, 77), '0, 0, 0, 1);
+        8'h30: send_words({config_descriptor(b, 2, 3)});
+        8'h31: send_words({config_descriptor(a, 12), random64()});
+        default: send_words({config_descriptor(b, 1), 64'h1, random64(), random64()});
+      endcase
+      wait_mpdus();
+      for (int i = 0; i < 3000 && seen_code_count[codes[code]] == earlier; i++) @(posedge clk);
+      if (seen_code_count[codes[code]] == earlier)
+        fail($sformatf("an event with code %02h raised alone gave no matching status packet in 3000 cycles", codes[code]));
     end
 
     // every status code, with events inside PPDUs that must wait for the PPDU end
@@ -1358,7 +1523,10 @@ module txsec_tb;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d) ^ 64'(test_name.len());
     for (int i = 0; i < test_name.len(); i++) random_state = (random_state << 5) ^ (random_state >> 59) ^ 64'(test_name.getc(i));
     void'(random64());
-    for (int i = 0; i < 256; i++) code_count[i] = 0;
+    for (int i = 0; i < 256; i++) begin
+      code_count[i] = 0;
+      seen_code_count[i] = 0;
+    end
     malformed_allowed = (test_name == "errors" || test_name == "status" || test_name == "vectors");
     for (int s = 0; s < 64; s++) begin
       pn_last[s] = '0;
@@ -1407,26 +1575,15 @@ module txsec_tb;
       default: ;
     endcase
 
-    // A final slot read carries the count of any status lost since the last one sent.
-    random_pressure = 0;
-    fr_mode = 0;
-    qm_gap_percent = 0;
-    send_read(0);
-    wait_mpdus();
-    for (int i = 0; i < 5000 && (model.statuses.size() > 0 || obs_statuses.size() > 0); i++) @(posedge clk);
-    if (model.statuses.size() > 0)
-      fail($sformatf("%0d status packets did not arrive, the next expected: %s", model.statuses.size(), status_text(model.statuses[0])));
-    if (obs_statuses.size() > 0)
-      fail($sformatf("%0d status packets match no expected event, the first at cycle %0d: %s",
-                     obs_statuses.size(), obs_statuses[0].cycle, observed_text(obs_statuses[0])));
-    if (lost_saturated ? (lost_reported > lost_skipped) : (lost_reported != lost_skipped))
-      fail($sformatf("status packets reported %0d lost events, %0d were missing", lost_reported, lost_skipped));
+    settle_statuses("end of run");
     if (vectors_active && vector_statuses_seen != vector_statuses_expected)
       fail($sformatf("%0d known-answer status beats seen, %0d expected", vector_statuses_seen, vector_statuses_expected));
     if (in_packet.size() != 0) fail("an ingress packet was left incomplete");
     if (test_name == "errors" || test_name == "status") begin
       logic [7:0] codes[10] = '{8'h01, 8'h10, 8'h11, 8'h12, 8'h20, 8'h21, 8'h22, 8'h30, 8'h31, 8'h32};
       foreach (codes[i]) if (code_count[codes[i]] == 0) fail($sformatf("the run produced no event with status code %02h", codes[i]));
+      if (test_name == "status")
+        foreach (codes[i]) if (seen_code_count[codes[i]] == 0) fail($sformatf("no status packet with code %02h arrived", codes[i]));
     end
     $display("run %s: %0d MPDUs and %0d status packets checked, %0d resets, %0d cycles", test_name, mpdus_checked,
              statuses_checked, resets_done, cycle);
