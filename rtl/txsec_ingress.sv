@@ -139,7 +139,7 @@ module txsec_ingress (
 
   assign beat_kind      = beat_data[1:0];
   assign beat_length    = beat_data[29:16];
-  assign beat_words     = 12'((beat_length + 14'd7) >> 3);
+  assign beat_words     = 12'(({1'b0, beat_length} + 15'd7) >> 3);
   assign beat_last_lane = 3'(beat_length - 14'd1);
 
   always_comb begin
@@ -160,6 +160,28 @@ module txsec_ingress (
   assign word_zero  = word_count == 12'd0;
   assign word_one   = word_count == 12'd1;
   assign op_word    = word_one | (word_zero & final_word);
+
+  // RECEIVED LANES OF AN EARLY TLAST BEAT
+  // Only the lanes below the lowest clear keep bit count as received, and the
+  // lanes above are written as zero padding.
+  logic [7:0]  keep_prefix;
+  logic [3:0]  keep_lanes;
+  logic        cut_beat;
+  logic [63:0] cut_data;
+
+  always_comb begin
+    keep_prefix[0] = beat_keep[0];
+    for (int k = 1; k < 8; k++) begin
+      keep_prefix[k] = keep_prefix[k - 1] & beat_keep[k];
+    end
+    keep_lanes = 4'd0;
+    for (int k = 0; k < 8; k++) begin
+      keep_lanes = keep_lanes + {3'd0, keep_prefix[k]};
+    end
+    for (int k = 0; k < 8; k++) begin
+      cut_data[8 * k +: 8] = keep_prefix[k] ? beat_data[8 * k +: 8] : 8'd0;
+    end
+  end
 
   // STEP
   // Each step may write a word, request a PN and push an end record, and it
@@ -231,7 +253,7 @@ module txsec_ingress (
           state_next   = beat_last ? DESC0 : CUT;
         end else if (beat_last) begin
           push_record  = 1'b1;
-          record_bytes = {word_count[10:0] + 11'd1, 3'd0};
+          record_bytes = {word_count[10:0], 3'd0} + {10'd0, keep_lanes};
           state_next   = PAD;
         end
       end
@@ -277,7 +299,8 @@ module txsec_ingress (
 
   // OUTPUTS OF A STEP
   assign wr_en       = step & write_word;
-  assign wr_data     = (state == PAD) ? 64'd0 : beat_data;
+  assign cut_beat    = (state == DATA) & beat_last & ~final_word;
+  assign wr_data     = (state == PAD) ? 64'd0 : (cut_beat ? cut_data : beat_data);
   assign er_wr_en    = step & push_record;
   assign er_wr_bytes = record_bytes;
   assign er_wr_code  = record_code;

@@ -101,7 +101,9 @@ module txsec_job_queue (
     end
   end
 
-  assign job_free        = (write_pointer - merge_pointer) != 2'd2;
+  // A dropped job can be finished by the merge before the AES core takes it,
+  // so an entry is free only once both sides have moved past it.
+  assign job_free        = ((write_pointer - merge_pointer) != 2'd2) & ((write_pointer - aes_pointer) != 2'd2);
   assign job_aes_valid   = aes_pointer != write_pointer;
   assign job_merge_valid = merge_pointer != write_pointer;
 

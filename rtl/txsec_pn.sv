@@ -137,32 +137,35 @@ module txsec_pn (
 
   // BYPASS
   // The store returns the old word when the read is sampled on the edge that
-  // writes it, so the last write is kept one cycle and replaces that read.
-  logic        bypass_valid;
-  logic [5:0]  bypass_slot;
+  // writes it, so that write is kept one cycle and replaces the read. The hit
+  // and the slot flag are decided at issue to keep the write enable short.
+  logic        exec_bypass;
+  logic        exec_slot_valid;
   logic [50:0] bypass_word;
   logic [50:0] current_word;
+  logic [63:0] slot_valid;
+  logic        same_slot;
+  logic        flag_change;
+
+  assign same_slot   = result_slot == issue_slot;
+  assign flag_change = exec_valid & ((exec_op == OP_INSTALL) | (exec_op == OP_DELETE));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      bypass_valid <= 1'b0;
-    end else begin
-      bypass_valid <= store_write;
+    if (issue_valid) begin
+      exec_bypass     <= store_write & same_slot;
+      exec_slot_valid <= (flag_change & same_slot) ? (exec_op == OP_INSTALL) : slot_valid[issue_slot];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (store_write) begin
-      bypass_slot <= result_slot;
+    if (exec_valid) begin
       bypass_word <= store_word;
     end
   end
 
-  assign current_word = (bypass_valid & (bypass_slot == result_slot)) ? bypass_word : store_data[50:0];
+  assign current_word = exec_bypass ? bypass_word : store_data[50:0];
 
   // SLOT FLAGS
-  logic [63:0] slot_valid;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;
@@ -188,7 +191,7 @@ module txsec_pn (
   assign result_valid      = exec_valid & is_mpdu;
   assign result_keyid      = current_word[49:48];
   assign result_cipher     = current_word[50];
-  assign result_slot_valid = slot_valid[result_slot];
+  assign result_slot_valid = exec_slot_valid;
 
   // Drop checks in order: header, slot valid, PN exhaustion
   always_comb begin
@@ -221,9 +224,11 @@ module txsec_pn (
     store_word  = {exec_cipher, exec_keyid, 48'd0};
     if (exec_valid) begin
       case (exec_op)
+        // An exhausted counter is written back unchanged, so the write
+        // enable does not wait for the 48-bit compare.
         OP_NEW: begin
-          store_write = result_code == 8'h00;
-          store_word  = {current_word[50:48], counter_next};
+          store_write = exec_header_ok & exec_slot_valid;
+          store_word  = {current_word[50:48], counter_next | {48{exhausted}}};
         end
         OP_SET: begin
           store_write = 1'b1;
