@@ -164,22 +164,18 @@ module txsec_ingress (
   // RECEIVED LANES OF AN EARLY TLAST BEAT
   // Only the lanes below the lowest clear keep bit count as received, and the
   // lanes above are written as zero padding.
-  logic [7:0]  keep_prefix;
   logic [3:0]  keep_lanes;
   logic        cut_beat;
   logic [63:0] cut_data;
 
   always_comb begin
-    keep_prefix[0] = beat_keep[0];
-    for (int k = 1; k < 8; k++) begin
-      keep_prefix[k] = keep_prefix[k - 1] & beat_keep[k];
-    end
+    logic received;
+    received   = 1'b1;
     keep_lanes = 4'd0;
     for (int k = 0; k < 8; k++) begin
-      keep_lanes = keep_lanes + {3'd0, keep_prefix[k]};
-    end
-    for (int k = 0; k < 8; k++) begin
-      cut_data[8 * k +: 8] = keep_prefix[k] ? beat_data[8 * k +: 8] : 8'd0;
+      received             = received & beat_keep[k];
+      keep_lanes           = keep_lanes + {3'd0, received};
+      cut_data[8 * k +: 8] = received ? beat_data[8 * k +: 8] : 8'd0;
     end
   end
 

@@ -113,7 +113,11 @@ module txsec_merge #(
 
   assign accept = !busy && return_wait == 3'd0 && job_merge_valid;
 
-  logic job_gclk;
+  logic        job_gclk;
+  logic [11:0] job_words;
+
+  // Widened first, because 16,383 + 7 does not fit in 14 bits
+  assign job_words = 12'(({1'b0, job_merge_length} + 15'd7) >> 3);
 
   txsec_clock_gate u_gate_job (
     .clk_i     (clk),
@@ -127,10 +131,10 @@ module txsec_merge #(
     header_word <= job_merge_header_length[5:3];
     header_lane <= job_merge_header_length[2:0];
     end_lane <= job_merge_length[2:0];
-    word_count <= 12'((job_merge_length + 14'd7) >> 3);
-    last_word <= 12'((job_merge_length + 14'd7) >> 3) - 12'd1;
+    word_count <= job_words;
+    last_word <= job_words - 12'd1;
     mic_word <= 12'(job_merge_length >> 3) + 12'd1;
-    final_word <= 12'((job_merge_length + 14'd7) >> 3) + 12'd2;
+    final_word <= job_words + 12'd2;
     hash_entry <= job_merge_entry;
     hash_aad_length <= job_merge_aad_length;
     hash_payload_length <= job_merge_length - 14'(job_merge_header_length);
@@ -238,7 +242,9 @@ module txsec_merge #(
   assign j0_load = busy && !drop && !j0_loaded && ks_valid && ks_first && !ks_pop;
 
   assign all_sent = in_done && aad_count == 3'd4 && !pending;
-  assign tag_capture = busy && !drop && !tag_loaded && all_sent && hash_done;
+  // The tag waits for E_K(J0) as well, because a job without payload can finish its hash
+  // before the AES core has written that block.
+  assign tag_capture = busy && !drop && !tag_loaded && j0_loaded && all_sent && hash_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
