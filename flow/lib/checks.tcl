@@ -1,0 +1,72 @@
+# CONSTRAINTS
+# OpenSTA only warns when a name in the SDC matches nothing, so the warnings
+# are caught and turned into a failure
+proc read_constraints {path} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $path} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "constraints: $path: $message"
+  }
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $log]
+  if {$unmatched > 0} {
+    error "constraints: $unmatched names in $path match nothing"
+  }
+}
+
+# Scan inputs stay open until the chains are stitched, so an SI pin with no
+# net is the only unconstrained endpoint allowed
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set log [utl::teeStringEnd]
+  set open_scan_inputs [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm SI]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      dict set open_scan_inputs [string map {\\ {}} [$inst getName]]/SI 1
+    }
+  }
+  set problems 0
+  set open_inputs 0
+  set section ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Warning: (.*)$} $line -> section]} {
+      if {![string match "*unconstrained endpoint*" $section]} {
+        puts "constraints: $section"
+        incr problems
+      }
+      continue
+    }
+    if {![string match "*unconstrained endpoint*" $section] || [string trim $line] eq ""} {
+      continue
+    }
+    set pin [string map {\\ {}} [string trim $line]]
+    if {[dict exists $open_scan_inputs $pin]} {
+      incr open_inputs
+      continue
+    }
+    puts "constraints: unconstrained endpoint $pin"
+    incr problems
+  }
+  if {$problems > 0} {
+    error "constraints: check_setup found $problems problems"
+  }
+  puts "constraints: check_setup clean apart from $open_inputs open scan inputs"
+}
+
+# SUPPLIES
+proc check_supplies {} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "supply: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    error "supply: $unconnected supply pins unconnected"
+  }
+}

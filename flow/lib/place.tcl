@@ -1,0 +1,47 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/checks.tcl
+read_db $build/2_pdn.odb
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# KEPT CELLS
+# Kit cells that the RTL instantiates are never resized. This comes after the
+# grid because global_connect skips cells marked so.
+set kept 0
+foreach inst [$block getInsts] {
+  foreach pattern $kept_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+      break
+    }
+  }
+}
+puts "place: $kept kit cells kept as instantiated"
+
+# CELLS BARRED FROM REPAIR
+set_dont_use $dont_use
+
+# CONSTRAINTS
+read_constraints $::env(SDC_FILE)
+check_constraints
+
+# GLOBAL PLACEMENT
+global_placement -density $place_density -timing_driven -routability_driven \
+  -pad_left 1 -pad_right 1
+write_db $build/3_1_global.odb
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# FINAL CHECKS
+global_connect
+check_supplies
+check_constraints
+estimate_parasitics -placement
+
+write_db $build/3_place.odb

@@ -1,0 +1,91 @@
+# PLATFORM
+set design txsec
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Threshold flavours, first one for flops, ties and clock buffers
+set vt_flavours {LVT RVT SLVT}
+set vt_tags {L R SL}
+
+# CORNERS
+# Name, library corner, parasitic corner
+set corners {ss ff tt}
+set corner_lib(ss) SS
+set corner_lib(ff) FF
+set corner_lib(tt) TT
+set corner_rc(ss) max
+set corner_rc(ff) min
+set corner_rc(tt) nom
+
+foreach corner $corners {
+  set lib_files($corner) {}
+  foreach vt $vt_flavours {
+    set tag $corner_lib($corner)
+    lappend lib_files($corner) \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+}
+
+# MACROS
+# Typical-only views, used at every corner
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+set macro_libs {}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_libs $lib_dir/$master.lib
+  lappend macro_lefs $lef_dir/$master.lef
+}
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+# SYNTHESIS
+# DFFHQx4 has no scan twin, so it is barred and the flops map to DFFHQN
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set synth_corner ss
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set synth_buffer {BUFx2_ASAP7_75t_L A Y}
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.9
+set clock_period_ps 888.9
+
+# SCAN
+set scan_enable_port scan_en
+set scan_excluded {u_reset.*u_flop}
+set scan_chains 24
+
+# Kit cells behind the wrappers, kept as instantiated
+set kept_cells {u_clk_mux*.u_* u_scan_delay.* u_reset.*u_flop}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set outline_ratio 1.4 ;# width to height
+set target_utilisation 0.46
+# First pass: the core is sized from the scan netlist plus this margin for the tree, repair and hold buffers
+set growth_margin 1.15
+set macro_edge_keepout 14.0
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set power_only_layers {M8 M9}
+
+# PLACEMENT
+set place_density 0.60
