@@ -30,7 +30,7 @@ scan: $(BUILD)/1_scan.odb
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 place: $(BUILD)/3_place.odb
-ci-flow: place
+ci-flow: stitch
 
 # CONTENT HASHES
 # A stage's hash file is rewritten only when the content of its inputs changes,
@@ -81,8 +81,10 @@ $(BUILD)/3_place.odb: $(HASHES)/place
 	$(call run,3_place,$(OPENROAD) $(FLOW_DIR)/place.tcl)
 
 # CHECKS AND REPORTS
-check-floorplan: $(BUILD)/3_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(check|\[ERROR|Error)'
+check-floorplan: $(BUILD)/3_stitch.odb
+	@mkdir -p $(LOGS)
+	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || true
+	python3 scripts/own_checks.py $(LOGS)/check_floorplan.log signoff/pending
 
 # The picture is drawn without a display
 place-report: export QT_QPA_PLATFORM := offscreen
@@ -91,3 +93,6 @@ place-report: $(BUILD)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/stitch.mk
+include flow/back.mk

@@ -1,0 +1,367 @@
+source $::env(BLOCK_DIR)/setup.tcl
+source scripts/scan_trace.tcl
+set build $::env(BUILD_DIR)
+set database [expr {[info exists ::env(SCAN_DB)] ? $::env(SCAN_DB) : "$build/3_stitch.odb"}]
+read_db $database
+set block [ord::get_db_block]
+set groups {0 1 2 3}
+set chains_per_group [expr {$scan_chains / [llength $groups]}]
+set failures {}
+
+proc verdict {check passed detail} {
+  global failures
+  if {$passed} {
+    puts "check_scan: PASS $check: $detail"
+  } else {
+    puts "check_scan: FAIL $check: $detail"
+    lappend failures $check
+  }
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc listing {names} {
+  if {[llength $names] == 0} {
+    return ""
+  }
+  return " ([join [lrange $names 0 4] {, }][expr {[llength $names] > 5 ? ", ..." : ""}])"
+}
+
+# FLOPS AND THEIR GROUPS
+set flops {}
+set synchronisers {}
+set unclocked {}
+foreach inst [$block getInsts] {
+  set kind [scan_cell_kind $inst]
+  if {$kind ni {scan_flop flop}} {
+    continue
+  }
+  lappend flops $inst
+  set group [clock_group [[$inst findITerm CLK] getNet]]
+  set group_of($inst) $group
+  if {$group < 0} {
+    lappend unclocked [plain [$inst getName]]
+  }
+  foreach pattern $scan_excluded {
+    if {[string match $pattern [$inst getName]]} {
+      lappend synchronisers $inst
+    }
+  }
+}
+verdict clocks [expr {[llength $unclocked] == 0}] \
+  "[llength $flops] flops, [llength $unclocked] with a clock from no group mux[listing $unclocked]"
+
+# CHAINS
+set chains [scan_chains $block $scan_chains]
+set broken {}
+set on_chain [dict create]
+foreach chain $chains {
+  lassign $chain index status head latch members
+  if {$status ne "ok"} {
+    lappend broken "chain $index $status"
+  }
+  foreach inst $members {
+    dict set on_chain $inst $index
+  }
+}
+verdict chain_count [expr {[llength $chains] == $scan_chains && [llength $broken] == 0}] \
+  "[expr {[llength $chains] - [llength $broken]}] of $scan_chains chains traced whole from scan_out to scan_in[expr {[llength $broken] ? ", [join $broken {, }]" : ""}]"
+
+# EVERY FLOP ON A CHAIN
+set missing {}
+set plain_flops {}
+set chained_synchronisers {}
+foreach inst $flops {
+  set excluded [expr {$inst in $synchronisers}]
+  if {$excluded} {
+    if {[dict exists $on_chain $inst] || [scan_cell_kind $inst] eq "scan_flop"} {
+      lappend chained_synchronisers [plain [$inst getName]]
+    }
+    continue
+  }
+  if {[scan_cell_kind $inst] ne "scan_flop"} {
+    lappend plain_flops [plain [$inst getName]]
+  } elseif {![dict exists $on_chain $inst]} {
+    lappend missing [plain [$inst getName]]
+  }
+}
+verdict flops_on_chains [expr {[llength $missing] == 0 && [llength $plain_flops] == 0 && [llength $synchronisers] == 2}] \
+  "[dict size $on_chain] scan flops on chains, [llength $missing] scan flops off them[listing $missing], [llength $plain_flops] plain flops besides the synchronisers[listing $plain_flops], [llength $synchronisers] synchroniser flops"
+verdict synchronisers [expr {[llength $chained_synchronisers] == 0}] \
+  "synchroniser flops [join [lmap inst $synchronisers {plain [$inst getName]}]] are plain flops on no chain[expr {[llength $chained_synchronisers] ? ", except $chained_synchronisers" : ""}]"
+
+# CHAIN GROUPS, PORTS AND LOCKUP LATCHES
+set lengths {}
+set misplaced {}
+set mixed {}
+set latch_faults {}
+foreach chain $chains {
+  lassign $chain index status head latch members
+  if {$status ne "ok"} {
+    continue
+  }
+  lappend lengths [llength $members]
+  set expected [expr {$index / $chains_per_group}]
+  set member_groups [lsort -unique [lmap inst $members {set group_of($inst)}]]
+  if {[llength $member_groups] > 1} {
+    lappend mixed "chain $index spans groups $member_groups"
+  } elseif {$member_groups != $expected} {
+    lappend misplaced "chain $index on scan_in\[$index\] is in group $member_groups, not $expected"
+  }
+  if {$head ne "scan_in\[$index\]"} {
+    lappend misplaced "chain $index starts at $head"
+  }
+  set chain_in_group [expr {$index % $chains_per_group}]
+  if {$expected == 0} {
+    if {$latch ne ""} {
+      lappend latch_faults "chain $index starts at latch $latch"
+    }
+  } elseif {$latch ne "u_lockup${expected}_${chain_in_group}.u_latch"} {
+    lappend latch_faults "chain $index starts at [expr {$latch eq "" ? "no latch" : $latch}], not u_lockup${expected}_${chain_in_group}"
+  } elseif {[clock_group [[[$block findInst $latch] findITerm CLK] getNet]] != 0} {
+    lappend latch_faults "$latch is not clocked by group 0"
+  }
+}
+verdict chain_ports [expr {[llength $misplaced] == 0}] \
+  "chain c of group g on scan_in and scan_out 6g + c[expr {[llength $misplaced] ? ": [join $misplaced {, }]" : ""}]"
+verdict chain_groups [expr {[llength $mixed] == 0}] \
+  "no chain leaves its group[expr {[llength $mixed] ? ": [join $mixed {, }]" : ""}]"
+verdict lockups [expr {[llength $latch_faults] == 0}] \
+  "lockup latches on group 0's clock head the chains of groups 1 to 3 only[expr {[llength $latch_faults] ? ": [join $latch_faults {, }]" : ""}]"
+
+# SCAN ENABLE
+set off_enable {}
+foreach inst [dict keys $on_chain] {
+  lassign [scan_source [[$inst findITerm SE] getNet]] kind source
+  if {$kind ne "port" || $source ne $scan_enable_port} {
+    lappend off_enable [plain [$inst getName]]
+  }
+}
+verdict scan_enable [expr {[llength $off_enable] == 0}] \
+  "[llength $off_enable] scan flops with SE off $scan_enable_port[listing $off_enable]"
+
+# BALANCE
+if {[llength $lengths] > 0} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  verdict balance [expr {$longest <= 1.05 * $shortest}] \
+    [format "chain lengths %d to %d, longest %.1f%% over shortest (limit 5%%), lengths %s" \
+      $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}] [join $lengths { }]]
+}
+
+# GROUP SIZES
+# Every flop counts in the group of its clock, the synchronisers too. A
+# quarter is rounded up, since a count that is no multiple of four leaves one
+# group over an exact quarter in any split.
+set total [llength $flops]
+set limit [expr {($total + 3) / 4}]
+set oversized {}
+set figures {}
+foreach group $groups {
+  set count 0
+  foreach inst $flops {
+    if {$group_of($inst) == $group} {
+      incr count
+    }
+  }
+  lappend figures [format "group %d %d (%.1f%%)" $group $count [expr {100.0 * $count / max(1, $total)}]]
+  if {$count > $limit} {
+    lappend oversized $group
+  }
+}
+verdict group_sizes [expr {[llength $oversized] == 0}] \
+  "at most a quarter of $total flops ($limit) a group: [join $figures {, }][expr {[llength $oversized] ? ", over in groups $oversized" : ""}]"
+
+# SOURCE GROUPS OF EVERY NET
+# Each net gets the set of groups whose flops or macro outputs reach it
+# through combinational logic, as a bit mask. Scan inputs, clocks, ports and
+# lockup latches start no functional path.
+proc macro_pin_group {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  set clock clk
+  if {[$inst findITerm rclk] ne "NULL"} {
+    set clock [expr {[string match r* $pin] ? "rclk" : "wclk"}]
+  }
+  set clock_pin [$inst findITerm $clock]
+  if {$clock_pin eq "NULL"} {
+    error "check_scan: [$inst getName] has no pin $clock for $pin"
+  }
+  return [clock_group [$clock_pin getNet]]
+}
+
+proc source_mask {net} {
+  global mask_of
+  set key [$net getName]
+  if {[info exists mask_of($key)]} {
+    return $mask_of($key)
+  }
+  set mask_of($key) 0
+  set mask 0
+  set driver [scan_driver $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    switch [scan_cell_kind $inst] {
+      scan_flop - flop {
+        set mask [expr {1 << [clock_group [[$inst findITerm CLK] getNet]]}]
+      }
+      macro {
+        set mask [expr {1 << [macro_pin_group $driver]}]
+      }
+      buffer - inverter - logic {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            set mask [expr {$mask | [source_mask [$iterm getNet]]}]
+          }
+        }
+      }
+    }
+  }
+  set mask_of($key) $mask
+  return $mask
+}
+
+# Names the flops and macro pins of lower groups in the cone of a net
+proc lower_sources {net group limit} {
+  set found {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue] > 0 && [llength $found] < $limit} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    switch [scan_cell_kind $inst] {
+      scan_flop - flop {
+        set source [clock_group [[$inst findITerm CLK] getNet]]
+        if {$source < $group} {
+          lappend found "[plain [$inst getName]] (group $source)"
+        }
+      }
+      macro {
+        set source [macro_pin_group $driver]
+        if {$source < $group} {
+          lappend found "[plain [$inst getName]]/[[$driver getMTerm] getName] (group $source)"
+        }
+      }
+      buffer - inverter - logic {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Names the first gate behind a net and the groups that reach each of its inputs
+proc first_gate {net} {
+  while {[set driver [scan_driver $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[scan_cell_kind $inst] ni {buffer inverter}} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$driver eq "NULL"} {
+    return "no gate"
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      set mask [source_mask [$iterm getNet]]
+      set reached {}
+      foreach group {0 1 2 3} {
+        if {$mask & (1 << $group)} {
+          lappend reached $group
+        }
+      }
+      lappend inputs "[[$iterm getMTerm] getName] from [expr {$reached eq "" ? "no group" : "group [join $reached +]"}]"
+    }
+  }
+  return "[[$inst getMaster] getName] [plain [$inst getName]] ([join $inputs {, }])"
+}
+
+# BACKWARD CROSSINGS
+# Endpoints are flop D pins, macro inputs and clock gate enables. A crossing
+# from a lower group must reach its endpoint from one flop or macro output
+# through nothing but buffers and inverters, from the group just below.
+set endpoints {}
+foreach inst [$block getInsts] {
+  switch [scan_cell_kind $inst] {
+    scan_flop - flop {
+      lappend endpoints [list [$inst findITerm D] [clock_group [[$inst findITerm CLK] getNet]]]
+    }
+    clock_gate {
+      lappend endpoints [list [$inst findITerm ENA] [clock_group [[$inst findITerm CLK] getNet]]]
+    }
+    macro {
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" && ![regexp {clk$} $pin]} {
+          lappend endpoints [list $iterm [macro_pin_group $iterm]]
+        }
+      }
+    }
+  }
+}
+set allowed [dict create]
+set violations {}
+foreach endpoint $endpoints {
+  lassign $endpoint iterm group
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $group < 1} {
+    continue
+  }
+  set lower [expr {[source_mask $net] & ((1 << $group) - 1)}]
+  if {$lower == 0} {
+    continue
+  }
+  set target "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] (group $group)"
+  lassign [scan_source $net] kind source passed driver
+  if {$kind in {scan_flop flop}} {
+    set from [clock_group [[$source findITerm CLK] getNet]]
+    set source_name [plain [$source getName]]
+  } elseif {$kind eq "macro"} {
+    set from [macro_pin_group $driver]
+    set source_name [plain [$source getName]]
+  } else {
+    set from ""
+  }
+  if {$from ne "" && $from == $group - 1} {
+    dict incr allowed "$from to $group"
+  } elseif {$from ne ""} {
+    lappend violations "$target from $source_name (group $from) crosses [expr {$group - $from}] group boundaries"
+  } else {
+    lappend violations "$target has logic between it and [join [lower_sources $net $group 3] {, }]: [first_gate $net]"
+  }
+}
+file mkdir $build/reports
+set report [open $build/reports/check_scan_crossings.txt w]
+foreach line $violations {
+  puts $report $line
+}
+close $report
+set direct [join [lmap pair [lsort [dict keys $allowed]] {format "%s: %d" $pair [dict get $allowed $pair]}] {, }]
+verdict crossings [expr {[llength $violations] == 0}] \
+  "[llength $endpoints] endpoints, direct backward crossings by group ([expr {$direct eq "" ? "none" : $direct}]), [llength $violations] breaking the rule, listed in $build/reports/check_scan_crossings.txt"
+foreach line [lrange $violations 0 19] {
+  puts "check_scan:   $line"
+}
+
+# RESULT
+if {[llength $failures] > 0} {
+  error "check_scan: [llength $failures] checks failed: $failures"
+}
+puts "check_scan: all checks pass on $database"
