@@ -95,4 +95,4 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/stitch.mk
-include flow/back.mk
+-include flow/back.mk
