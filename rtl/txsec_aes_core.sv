@@ -131,6 +131,7 @@ module txsec_aes_core #(
   logic         unit1_out_first;
   logic         unit1_out_subkey;
   logic         unit1_out_final;
+  logic         unit1_out_return;
   logic [127:0] unit1_out_state;
 
   logic         ring_exit;
@@ -152,7 +153,6 @@ module txsec_aes_core #(
       unit0_in_index  = inject_index;
       unit0_in_first  = inject_first;
       unit0_in_subkey = inject_subkey;
-      unit0_in_state  = inject_state;
     end else begin
       unit0_in_valid  = unit1_out_valid & ~unit1_out_final;
       unit0_in_round  = unit1_out_round;
@@ -161,9 +161,12 @@ module txsec_aes_core #(
       unit0_in_index  = unit1_out_index;
       unit0_in_first  = unit1_out_first;
       unit0_in_subkey = unit1_out_subkey;
-      unit0_in_state  = unit1_out_state;
     end
   end
+
+  // A returning block and an injection never meet (the ring must be free to inject), so the
+  // wide state mux is steered by unit 1's return flop and not by the injection decision.
+  assign unit0_in_state = unit1_out_return ? unit1_out_state : inject_state;
 
   txsec_aes_round u_unit0 (
     .clk          (clk),
@@ -191,6 +194,7 @@ module txsec_aes_core #(
     .out_first    (unit0_out_first),
     .out_subkey   (unit0_out_subkey),
     .out_final    (),
+    .out_return   (),
     .out_state    (unit0_out_state)
   );
 
@@ -220,6 +224,7 @@ module txsec_aes_core #(
     .out_first    (unit1_out_first),
     .out_subkey   (unit1_out_subkey),
     .out_final    (unit1_out_final),
+    .out_return   (unit1_out_return),
     .out_state    (unit1_out_state)
   );
 

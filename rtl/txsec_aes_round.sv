@@ -31,6 +31,7 @@ module txsec_aes_round (
   output logic         out_first,
   output logic         out_subkey,
   output logic         out_final,
+  output logic         out_return,    // valid and not final, from a flop
   output logic [127:0] out_state
 );
 
@@ -104,14 +105,17 @@ module txsec_aes_round (
   logic         b_first;
   logic         b_subkey;
   logic         b_final;
+  logic         b_return;
   logic [127:0] b_state;
   logic         b_gclk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      b_valid <= 1'b0;
+      b_valid  <= 1'b0;
+      b_return <= 1'b0;
     end else begin
-      b_valid <= a_valid;
+      b_valid  <= a_valid;
+      b_return <= a_valid & (a_round != (a_cipher ? 4'd14 : 4'd10));
     end
   end
 
@@ -171,5 +175,6 @@ module txsec_aes_round (
   assign out_first  = b_first;
   assign out_subkey = b_subkey;
   assign out_final  = b_final;
+  assign out_return = b_return;
 
 endmodule

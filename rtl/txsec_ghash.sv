@@ -70,7 +70,7 @@ module txsec_ghash (
   logic         step;
   logic         block_end;
   logic         pop;
-  logic [31:0]  first_digit;
+  logic         push;
   logic [31:0]  message_digit;
 
   assign key = h_key[entry_q];
@@ -86,78 +86,98 @@ module txsec_ghash (
   assign block_end = step && digit_index == 2'd3;
   assign pop = state == DATA && step && digit_index[0] && !pad_digit;
   assign hash_credit = pop;
+  assign push = valid_q;
 
-  assign first_digit = queue_count != 3'd0 ? queue[0][63:32] : data_q[63:32];
+
+  // MESSAGE DIGIT
+  // The source of the next digit is chosen a cycle ahead from the next state, so the digit
+  // is a single AND-OR of flops.
+  state_t       state_next;
+  logic [1:0]   digit_index_next;
+  logic [10:0]  blocks_left_next;
+  logic         pad_block_next;
+  logic [2:0]   queue_count_next;
+  logic         message_next;
+  logic         take_low;
+  logic         take_high_queue;
+  logic         take_high_data;
+
+  assign message_digit = ({32{take_low}} & queue[0][31:0])
+                       | ({32{take_high_queue}} & queue[0][63:32])
+                       | ({32{take_high_data}} & data_q[63:32]);
 
   always_comb begin
-    if (state != DATA || pad_digit) begin
-      message_digit = 32'd0;
-    end else if (digit_index[0]) begin
-      message_digit = queue[0][31:0];
-    end else begin
-      message_digit = first_digit;
-    end
+    state_next       = state;
+    blocks_left_next = blocks_left;
+    pad_block_next   = pad_block;
+    case (state)
+      IDLE, DONE: begin
+        if (start_q) begin
+          state_next       = WAIT_KEY;
+          blocks_left_next = 11'd2 + 11'((payload_length_q + 14'd15) >> 4);
+        end
+      end
+      WAIT_KEY: begin
+        if (load_key) begin
+          state_next = SQUARE;
+        end
+      end
+      SQUARE: begin
+        if (block_end) begin
+          state_next = LENGTH;
+        end
+      end
+      LENGTH: begin
+        if (block_end) begin
+          state_next = DATA;
+        end
+      end
+      DATA: begin
+        if (block_end) begin
+          blocks_left_next = blocks_left - 11'd1;
+          pad_block_next   = final_pad && blocks_left == 11'd2;
+          if (blocks_left == 11'd1) begin
+            state_next = DONE;
+          end
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
   end
+
+  assign digit_index_next = step ? digit_index + 2'd1 : digit_index;
+  assign queue_count_next = queue_count + 3'(push) - 3'(pop);
+  assign message_next     = state_next == DATA && !(pad_block_next && digit_index_next[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
-      digit_index <= 2'd0;
-      blocks_left <= 11'd0;
-      pad_block <= 1'b0;
+      state           <= IDLE;
+      digit_index     <= 2'd0;
+      blocks_left     <= 11'd0;
+      pad_block       <= 1'b0;
+      take_low        <= 1'b0;
+      take_high_queue <= 1'b0;
+      take_high_data  <= 1'b0;
     end else begin
-      case (state)
-        IDLE, DONE: begin
-          if (start_q) begin
-            state <= WAIT_KEY;
-            blocks_left <= 11'd2 + 11'((payload_length_q + 14'd15) >> 4);
-          end
-        end
-        WAIT_KEY: begin
-          if (load_key) begin
-            state <= SQUARE;
-          end
-        end
-        SQUARE: begin
-          if (block_end) begin
-            state <= LENGTH;
-          end
-        end
-        LENGTH: begin
-          if (block_end) begin
-            state <= DATA;
-          end
-        end
-        DATA: begin
-          if (block_end) begin
-            blocks_left <= blocks_left - 11'd1;
-            pad_block <= final_pad && blocks_left == 11'd2;
-            if (blocks_left == 11'd1) begin
-              state <= DONE;
-            end
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
-      if (step) begin
-        digit_index <= digit_index + 2'd1;
-      end
+      state           <= state_next;
+      digit_index     <= digit_index_next;
+      blocks_left     <= blocks_left_next;
+      pad_block       <= pad_block_next;
+      take_low        <= message_next && digit_index_next[0];
+      take_high_queue <= message_next && !digit_index_next[0] && queue_count_next != 3'd0;
+      take_high_data  <= message_next && !digit_index_next[0] && queue_count_next == 3'd0;
     end
   end
 
   // HALF-BLOCK QUEUE
   // Entry 0 is the head. The merge holds one credit per entry, so a half never finds it full.
-  logic push;
-
-  assign push = valid_q;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count <= 3'd0;
     end else begin
-      queue_count <= queue_count + 3'(push) - 3'(pop);
+      queue_count <= queue_count_next;
     end
   end
 

@@ -1,4 +1,4 @@
-// AES-128 and AES-256 key schedule producing one round key a cycle.
+// AES-128 and AES-256 key schedule producing one round key every two cycles.
 module txsec_key_expand (
   input  logic         clk,
   input  logic         rst,
@@ -20,24 +20,30 @@ module txsec_key_expand (
   logic       mode_256;
   logic [7:0] rcon;
   logic       rotate;
+  logic       phase;                    // 1: S-box output registered, key steps
 
   // AES-256 rotates and adds rcon only for round keys of even number.
   assign rotate = ~mode_256 | ~entry[0];
 
-  assign write_valid = busy;
+  assign write_valid = busy & ~phase;
   assign write_entry = entry;
-  assign write_last  = busy & (entry == (mode_256 ? 4'd14 : 4'd10));
+  assign write_last  = write_valid & (entry == (mode_256 ? 4'd14 : 4'd10));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy  <= 1'b0;
+      phase <= 1'b0;
       entry <= 4'd0;
     end else if (start) begin
       busy  <= 1'b1;
+      phase <= 1'b0;
       entry <= 4'd0;
     end else if (busy) begin
       busy  <= ~write_last;
-      entry <= entry + 4'd1;
+      phase <= ~phase & ~write_last;
+      if (phase) begin
+        entry <= entry + 4'd1;
+      end
     end
   end
 
@@ -48,7 +54,7 @@ module txsec_key_expand (
     end else if (start) begin
       mode_256 <= cipher;
       rcon     <= 8'h01;
-    end else if (busy && rotate) begin
+    end else if (busy && phase && rotate) begin
       rcon     <= {rcon[6:0], 1'b0} ^ (rcon[7] ? 8'h1b : 8'h00);
     end
   end
@@ -61,10 +67,11 @@ module txsec_key_expand (
 
   // SUBWORD
   // source_word holds the last word of the newest round key, already rotated when the next
-  // step rotates (SubWord and RotWord commute). The loop through the S-boxes is then one
-  // XOR and the register's input mux.
+  // step rotates (SubWord and RotWord commute). The S-box output is registered in the first
+  // phase and used in the second.
   logic [31:0] source_word;
   logic [31:0] substituted;
+  logic [31:0] substituted_q;
   logic        rotate_next;
 
   assign rotate_next = ~mode_256 | entry[0];
@@ -74,6 +81,10 @@ module txsec_key_expand (
       .in_byte  (source_word[31 - 8 * i -: 8]),
       .out_byte (substituted[31 - 8 * i -: 8])
     );
+  end
+
+  always_ff @(posedge clk) begin
+    substituted_q <= substituted;
   end
 
   // NEXT ROUND KEY
@@ -90,16 +101,16 @@ module txsec_key_expand (
   assign prefix[63:32]  = key_a[127:96] ^ key_a[95:64] ^ key_a[63:32] ^ round_constant;
   assign prefix[31:0]   = key_a[127:96] ^ key_a[95:64] ^ key_a[63:32] ^ key_a[31:0] ^ round_constant;
 
-  assign expanded = prefix ^ {4{substituted}};
+  assign expanded = prefix ^ {4{substituted_q}};
 
   txsec_clock_gate u_gate_key (
     .clk_i     (clk),
-    .en_i      (start | busy),
+    .en_i      (start | (busy & phase)),
     .scan_en_i (scan_en),
     .gclk_o    (key_gclk)
   );
 
-  // The gate only opens for start or busy, so the load select is the local busy flop.
+  // The gate only opens for start or the second phase, so the load select is the local busy flop.
   always_ff @(posedge key_gclk) begin
     if (!busy) begin
       key_a       <= key[255:128];

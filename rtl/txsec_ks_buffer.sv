@@ -23,8 +23,8 @@ module txsec_ks_buffer (
   // POP
   // The pop comes from another shift group, so it lands in a flop before any logic.
   logic       pop_sampled;
-  logic [2:0] head;
-  logic [2:0] read_index;
+  logic [7:0] head;                     // one-hot
+  logic [7:0] head_next;                // one-hot, head + 1
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -34,17 +34,19 @@ module txsec_ks_buffer (
     end
   end
 
+  // Both selects are kept as one-hot flops, so the read muxes start from flops and the pop
+  // flop only picks between their outputs.
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= 3'd0;
+      head      <= 8'b0000_0001;
+      head_next <= 8'b0000_0010;
     end else if (pop_sampled) begin
-      head <= head + 3'd1;
+      head      <= head_next;
+      head_next <= {head_next[6:0], head_next[7]};
     end
   end
 
   // The outputs move to the next entry as soon as the pop is sampled.
-  assign read_index = head + {2'd0, pop_sampled};
-
   assign credit_return = pop_sampled;
 
   // ENTRIES
@@ -65,7 +67,7 @@ module txsec_ks_buffer (
         entry_valid[i] <= 1'b0;
       end else if (write_here) begin
         entry_valid[i] <= 1'b1;
-      end else if (pop_sampled && head == i) begin
+      end else if (pop_sampled && head[i]) begin
         entry_valid[i] <= 1'b0;
       end
     end
@@ -87,8 +89,18 @@ module txsec_ks_buffer (
   end
 
   // HEAD OUTPUT
-  assign ks_valid = entry_valid[read_index];
-  assign ks_first = entry_first[read_index];
-  assign ks_data  = entry_data[read_index];
+  logic [129:0] head_word;
+  logic [129:0] next_word;
+
+  always_comb begin
+    head_word = '0;
+    next_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      head_word = head_word | ({130{head[i]}} & {entry_valid[i], entry_first[i], entry_data[i]});
+      next_word = next_word | ({130{head_next[i]}} & {entry_valid[i], entry_first[i], entry_data[i]});
+    end
+  end
+
+  assign {ks_valid, ks_first, ks_data} = pop_sampled ? next_word : head_word;
 
 endmodule

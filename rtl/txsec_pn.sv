@@ -88,15 +88,23 @@ module txsec_pn (
   end
 
   // STORE
-  logic        store_write;
-  logic [50:0] store_word;
+  // A word is {cipher, keyid, next}, where next is the PN the following new MPDU takes. Bit 48
+  // of next is set once the counter is all ones, so nothing wider than a mux follows the read.
+  logic        write_valid;
+  logic [5:0]  write_slot;
+  logic [47:0] write_counter;
+  logic [1:0]  write_keyid;
+  logic        write_cipher;
+  logic [51:0] write_word;
   logic [63:0] store_data;
+
+  assign write_word = {write_cipher, write_keyid, {1'b0, write_counter} + 49'd1};
 
   txsec_rf_64x64 u_store (
     .wclk  (clk),
-    .we    (store_write),
-    .waddr (result_slot),
-    .wdata ({13'd0, store_word}),
+    .we    (write_valid),
+    .waddr (write_slot),
+    .wdata ({12'd0, write_word}),
     .rclk  (clk),
     .re    (issue_valid),
     .raddr (issue_slot),
@@ -136,34 +144,47 @@ module txsec_pn (
   end
 
   // BYPASS
-  // The store returns the old word when the read is sampled on the edge that
-  // writes it, so that write is kept one cycle and replaces the read. The hit
-  // and the slot flag are decided at issue to keep the write enable short.
+  // The execute stage's write reaches the store two edges later, so a request right behind it
+  // takes the word from the write stage. The store returns the old word when the read is sampled
+  // on the edge that writes it, so that word is kept one cycle in the bypass register. Both hits
+  // and the slot flag are decided at issue, leaving only a mux after the store.
+  logic        exec_write;
+  logic        exec_forward;
   logic        exec_bypass;
   logic        exec_slot_valid;
-  logic [50:0] bypass_word;
-  logic [50:0] current_word;
+  logic [51:0] bypass_word;
+  logic [51:0] current_word;
   logic [63:0] slot_valid;
-  logic        same_slot;
   logic        flag_change;
 
-  assign same_slot   = result_slot == issue_slot;
+  assign exec_write  = exec_valid & (((exec_op == OP_NEW) & exec_header_ok & exec_slot_valid)
+                                     | (exec_op == OP_SET) | (exec_op == OP_INSTALL));
   assign flag_change = exec_valid & ((exec_op == OP_INSTALL) | (exec_op == OP_DELETE));
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
-      exec_bypass     <= store_write & same_slot;
-      exec_slot_valid <= (flag_change & same_slot) ? (exec_op == OP_INSTALL) : slot_valid[issue_slot];
+      exec_forward    <= exec_write & (result_slot == issue_slot);
+      exec_bypass     <= write_valid & (write_slot == issue_slot);
+      exec_slot_valid <= (flag_change & (result_slot == issue_slot)) ? (exec_op == OP_INSTALL)
+                                                                     : slot_valid[issue_slot];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (exec_valid) begin
-      bypass_word <= store_word;
+    if (write_valid) begin
+      bypass_word <= write_word;
     end
   end
 
-  assign current_word = exec_bypass ? bypass_word : store_data[50:0];
+  always_comb begin
+    if (exec_forward) begin
+      current_word = write_word;
+    end else if (exec_bypass) begin
+      current_word = bypass_word;
+    end else begin
+      current_word = store_data[51:0];
+    end
+  end
 
   // SLOT FLAGS
   always_ff @(posedge clk) begin
@@ -177,20 +198,21 @@ module txsec_pn (
   end
 
   // ASSIGNMENT
-  logic [47:0] counter;
-  logic [47:0] counter_next;
+  // An exhausted slot reports its all-ones counter and writes it back unchanged.
+  logic [47:0] next_pn;
+  logic [47:0] assigned;
   logic        exhausted;
   logic        is_mpdu;
   logic        is_new;
 
-  assign counter           = current_word[47:0];
-  assign counter_next      = counter + 48'd1;
-  assign exhausted         = &counter;
+  assign exhausted         = current_word[48];
+  assign next_pn           = current_word[47:0];
+  assign assigned          = next_pn | {48{exhausted}};
   assign is_new            = exec_op == OP_NEW;
   assign is_mpdu           = (exec_op == OP_NEW) | (exec_op == OP_RETRY);
   assign result_valid      = exec_valid & is_mpdu;
-  assign result_keyid      = current_word[49:48];
-  assign result_cipher     = current_word[50];
+  assign result_keyid      = current_word[50:49];
+  assign result_cipher     = current_word[51];
   assign result_slot_valid = exec_slot_valid;
 
   // Drop checks in order: header, slot valid, PN exhaustion
@@ -209,35 +231,41 @@ module txsec_pn (
   always_comb begin
     if (~exec_header_ok | ~result_slot_valid) begin
       result_pn = 48'd0;
-    end else if (is_new & exhausted) begin
-      result_pn = counter;
     end else if (is_new) begin
-      result_pn = counter_next;
+      result_pn = assigned;
     end else begin
       result_pn = exec_pn;
     end
   end
 
-  // STORE WRITE
-  always_comb begin
-    store_write = 1'b0;
-    store_word  = {exec_cipher, exec_keyid, 48'd0};
-    if (exec_valid) begin
+  // WRITE STAGE
+  // The stage holds the counter, and the store takes the counter plus one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= exec_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exec_write) begin
+      write_slot <= result_slot;
       case (exec_op)
-        // An exhausted counter is written back unchanged, so the write
-        // enable does not wait for the 48-bit compare.
         OP_NEW: begin
-          store_write = exec_header_ok & exec_slot_valid;
-          store_word  = {current_word[50:48], counter_next | {48{exhausted}}};
+          write_counter <= assigned;
+          write_keyid   <= current_word[50:49];
+          write_cipher  <= current_word[51];
         end
         OP_SET: begin
-          store_write = 1'b1;
-          store_word  = {current_word[50:48], exec_pn};
-        end
-        OP_INSTALL: begin
-          store_write = 1'b1;
+          write_counter <= exec_pn;
+          write_keyid   <= current_word[50:49];
+          write_cipher  <= current_word[51];
         end
         default: begin
+          write_counter <= 48'd0;
+          write_keyid   <= exec_keyid;
+          write_cipher  <= exec_cipher;
         end
       endcase
     end
@@ -248,6 +276,8 @@ module txsec_pn (
   logic [7:0]  event_code;
   logic [3:0]  event_opcode;
   logic        event_detail;
+  logic [47:0] status_pn;
+  logic        status_decrement;
 
   always_comb begin
     event_valid  = 1'b0;
@@ -284,17 +314,22 @@ module txsec_pn (
     end
   end
 
+  // A slot read returns the counter, which is one below the stored word. The register keeps the
+  // word and the subtraction follows it, away from the store read.
   always_ff @(posedge clk) begin
     if (event_valid) begin
       st_front_code       <= event_code;
       st_front_slot       <= result_slot;
       st_front_tid        <= is_mpdu ? result_tid : 4'd0;
       st_front_opcode     <= event_opcode;
-      st_front_pn         <= event_detail ? (is_mpdu ? result_pn : counter) : 48'd0;
+      status_pn           <= event_detail ? (is_mpdu ? result_pn : next_pn) : 48'd0;
+      status_decrement    <= event_detail & ~is_mpdu;
       st_front_keyid      <= event_detail ? result_keyid : 2'd0;
       st_front_cipher     <= event_detail & result_cipher;
       st_front_slot_valid <= event_detail & result_slot_valid;
     end
   end
+
+  assign st_front_pn = status_pn - {47'd0, status_decrement};
 
 endmodule

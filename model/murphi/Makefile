@@ -37,4 +37,4 @@ pn-no-forward:
 
 # Two cycles between requests without any bypass
 pn-no-bypass:
-	$(call verify,pn_no_bypass,$(PIPELINE),-e 's/GAP: 1;/GAP: 2;/' -e 's/FORWARD_WRITE_STAGE: true;/FORWARD_WRITE_STAGE: false;/' -e 's/BYPASS_CYCLES: 2;/BYPASS_CYCLES: 0;/',slot read does not return the counter)
+	$(call verify,pn_no_bypass,$(PIPELINE),-e 's/GAP: 1;/GAP: 2;/' -e 's/FORWARD_WRITE_STAGE: true;/FORWARD_WRITE_STAGE: false;/' -e 's/BYPASS_CYCLES: 1;/BYPASS_CYCLES: 0;/',slot read does not return the counter)
