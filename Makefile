@@ -23,7 +23,7 @@ export BUILD_DIR := $(BUILD)
 OPENROAD := openroad -no_init -exit
 COMMON := $(FLOW_DIR)/load.tcl $(BLOCK_DIR)/setup.tcl
 
-.PHONY: synth scan floorplan pdn place ci-flow check-floorplan place-report clean FORCE
+.PHONY: synth scan floorplan pdn place ci-flow check-floorplan place-report model clean FORCE
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/1_scan.odb
@@ -90,6 +90,12 @@ check-floorplan: $(BUILD)/3_stitch.odb
 place-report: export QT_QPA_PLATFORM := offscreen
 place-report: $(BUILD)/3_place.odb
 	$(call run,3_report,$(OPENROAD) $(FLOW_DIR)/report_place.tcl)
+
+# MODEL CHECKING
+# The Murphi models run outside CI; rumur comes from the distribution's packages
+model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model/murphi model
 
 clean:
 	rm -rf $(BUILD)

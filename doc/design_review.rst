@@ -7,10 +7,10 @@ was reviewed again. Rows O, E and B come from the first review (ordinary operati
 and errors and mode changes, budgets) and rows R2 from the second. *TXSEC specification* and
 *TXSEC interface* carry every fix.
 
-The last column names what covers each case: a bench run by its plusargs, the PN model
-(make model), a check of the flow, a sign-off analysis or one of the project's scripts. It
-says what would fail on the fault, not that it has passed. Every serious case names a test
-or run that fails on it.
+The last column names what covers each case: a bench run by its plusargs, the Murphi models
+(make model), a check of the flow, a sign-off analysis or one of the project's
+scripts. It says what would fail on the fault, not that it has passed. Every serious case
+names a test or run that fails on it.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +37,10 @@ or run that fails on it.
        leaves the ring seven cycles before it. A buffer filled in exit order gives the old
        MPDU's last block the new MPDU's tag mask.
      - serious
-     - Each block carries the keystream-buffer index taken at injection and writes that
-       entry. The merge reads in index order.
+     - Each ring position has a countdown, and a job starts only when its first four blocks
+       will find free positions, so blocks leave in index order. Each block also carries the
+       keystream-buffer index taken at injection and writes that entry, as a second guard.
+       The merge reads in index order.
      - +test=mixed +seed=1 and +seed=2, alternating ciphers back to back, every keystream
        block checked against its counter.
    * - O3
@@ -124,7 +126,7 @@ or run that fails on it.
      - The flow's scan checks on the placed design, shift-mode hold at the fast corner.
    * - B2
      - One controller drives all 24 scan_in on one edge. A group 3 chain head captures up
-       to 1,470 ps later at SS in the same cycle, a hold race that per-group port budgets
+       to about 1.7 ns later at SS in the same cycle, a hold race that per-group port budgets
        never show.
      - serious
      - Scan ports are timed against shift_clk0. Chains of groups 1 to 3 start with a
@@ -167,7 +169,8 @@ or run that fails on it.
      - minor
      - The minimum is 20.55 Gbit/s, which allows only the measurement window's few cycles.
        The cell ceiling stays at 100,000 because synthesis settings alone move the count by
-       half.
+       half. U stays 2, because a third round unit would add several thousand cells for no
+       rate the requirements need.
      - +test=workload against the limit.
    * - B8
      - H was loaded once per job while jobs run ahead of GHASH, so an MPDU followed by one
@@ -207,8 +210,10 @@ or run that fails on it.
        cycle, so the queue manager can see a transfer that the block did not take, and
        units that enter reset on different edges can take a beat while the port is open.
      - serious
-     - rst_n is synchronised on both edges. A registered port_open gates both ports,
-       closing before the first unit enters reset and opening after the last leaves it.
+     - rst_n is synchronised on both edges. Two port-open flops, ingress_open in group 3
+       and egress_open in group 0, gate the ports. They close at the third edge with rst_n
+       low, one edge before the units take the reset, and open one edge after the units
+       leave it.
      - +test=reset, a reset in each cycle of a transfer, asserting no handshake from the
        fourth edge, the release window and an access in the first cycle after reset. The
        four-state reset simulation.
@@ -227,11 +232,15 @@ or run that fails on it.
        cycle cannot hold.
      - moderate
      - One shared chain tapped after each step, with the common path credited in the
-       stagger and hold checks. A step of about 265 ps at FF plus the tree allowance meets
-       250 ps.
+       stagger and hold checks. Seven HB4xp67 cells a step, about 262 to 281 ps at FF
+       before wire, with wire and balanced trees meet 250 ps, to be confirmed on the routed
+       design.
      - The flow's scan checks (stagger at the flops after clock tree synthesis, with OCV
        and common-path credit), shift-mode hold at the fast corner.
 
-The PN model (make model) covers the PN read-increment-write pipeline for back-to-back
-MPDUs of one slot and for PN set, install and delete between them, which the requirements
-list as a known risk. Each counterexample it finds becomes a bench test.
+The PN pipeline model covers the PN read-increment-write pipeline for back-to-back MPDUs of
+one slot and for PN set, install and delete between them, which the requirements list as a
+known risk. The message model covers the key install against jobs in flight. Both pass, and
+their variants without the write-stage forward, without the bypass and with a stale idle
+report fail, as *TXSEC specification* states under Models. Each counterexample they find
+becomes a bench test.

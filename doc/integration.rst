@@ -50,7 +50,8 @@ Port budgets
 Every input is modelled with a BUFx2 driver and every output with a 5 fF load. The ingress
 pins are on the west edge, the egress pins on the east edge, and clock, reset and test pins
 on the south edge. The framer computes the FCS in the same cycle, which is why the egress
-budget is 65%. m_axis_tready reaches only a register stage at the east edge.
+budget is 65%. m_axis_tready reaches only five flops and one clock-gate enable in the output
+stage at the east edge.
 
 Queue manager
 -------------
@@ -62,11 +63,12 @@ Queue manager
 - A reset invalidates every key slot and leaves the PN counters unspecified. The queue
   manager installs every key again. A key install sets the counter to 0, so when a key is
   installed again the queue manager follows it with a PN set to the last PN used with that
-  key, before any MPDU of the slot. A (key, PN) pair must never be used twice.
+  key, before any MPDU of the slot. A (key, PN) pair must never be used twice, and a PN set
+  below the last PN used with the key breaks that, because the block does not check it.
 - A key is installed in one slot only, because each slot counts its own PNs.
 - For the rate-buffer guarantee the queue manager offers the packets of a PPDU without
   gaps, with MPDUs of at most 11,454 bytes. A key install inside a PPDU holds s_axis_tready
-  low for up to about 90 cycles (estimate), which the guarantee covers.
+  low for up to about 105 cycles (estimate), which the guarantee covers.
 - Status packets wait while a PPDU is open and the block holds eight. A queue manager that
   keeps at most eight slot reads outstanding never loses one. Events beyond that are
   counted in the next status packet sent.
@@ -131,9 +133,9 @@ The controller must keep to these rules.
 
 Inside the block the four shift groups take scan_clk from one shared delay line, each
 adjacent pair at least 250 ps apart at the flops. Group 0 takes it without delay and group 3
-latest, about 1.5 ns later at the slow corner. The chains of groups 1 to 3 start with a
-lockup latch clocked by group 0's clock, so the controller sees 24 chains that all shift on
-one edge.
+latest, about 1.6 to 1.7 ns later at the slow corner. The chains of groups 1 to 3 start with
+a lockup latch clocked by group 0's clock, so the controller sees 24 chains that all shift
+on one edge.
 
 Scan chains
 ~~~~~~~~~~~

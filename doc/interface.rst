@@ -220,7 +220,8 @@ Configuration effects
   cipher are stored and the slot becomes valid. Later packets wait, with s_axis_tready low,
   until this is done.
 - PN set. The slot's PN counter takes the value, so the next new MPDU of the slot gets
-  value + 1. The valid flag, key ID and cipher are unchanged.
+  value + 1. The valid flag, key ID and cipher are unchanged. A value below the last PN
+  used makes the block use PNs again, and the block does not check for it.
 - Key delete. The slot becomes invalid, and later MPDUs of the slot are dropped (0x10). The
   round keys are not erased.
 - Slot read. A status packet (0x01) reports the slot's PN counter, key ID, cipher and valid

@@ -11,8 +11,8 @@ in ASAP7 as the single level ``txsec``.
 
 The block is sized for a four-stream 320 MHz radio with an 11.5 Gbit/s PHY peak. Everything
 seen at the ports is specified in *TXSEC interface*, and this document gives the design and
-derives its sizes and margins. Cell counts and every figure that rests on the macros'
-typical-only views are estimates until trial synthesis and the first routed design.
+derives its sizes and margins. Every figure that rests on the macros' typical-only views is
+an estimate until the first routed design, and bench figures are measured on the RTL.
 
 Data flow
 ---------
@@ -58,9 +58,9 @@ A length error is known only when the input ends, after part of the MPDU may hav
 an MPDU is aborted. It is sent at full length with the abort bit on its last beat, every
 output byte that comes from a padding byte is zero and the MIC is zero. An encrypted padding
 byte would be the keystream itself, and a retry of the MPDU reuses its PN, so that keystream
-would later protect real bytes. For the same reason we never send a tag over bytes the
-queue manager did not supply, because the retry's tag would share its nonce. The merge learns of the
-error from the end record, which is pushed before any padding word is written, so it is
+would later protect real bytes. For the same reason we never send a tag over bytes the queue
+manager did not supply, because the retry's tag would share its nonce. The merge learns of
+the error from the end record, which is pushed before any padding word is written, so it is
 visible before the first padding byte is read.
 
 Units
@@ -85,13 +85,13 @@ the end-record queue are written in group 3 and read in group 0.
    * - Ingress FIFO
      - u_in_fifo
      - 3, 0
-     - 256 x 64 bits in two 128x64 register files (even and odd words), end-record queue of
-       four in flops
+     - 256 x 64 bits in two 128x64 register files (even and odd words) whose outputs form the
+       two-word first-word-fall-through store, end-record queue of four in flops
    * - PN unit
      - u_pn
      - 3
-     - 64x64 PN store, read, 48-bit increment and write, bypass of in-flight writes, slot
-       valid bits in flops
+     - 64x64 PN store holding the next PN, 3:1 read mux (write stage, bypass register,
+       store), registered write-back, slot valid bits in flops
    * - Configuration
      - u_config
      - 3
@@ -99,16 +99,17 @@ the end-record queue are written in group 3 and read in group 0.
    * - Job queue
      - u_job_queue
      - 3
-     - Two job records, an AES side and a merge side
+     - Two job records, an AES side and a merge side, an entry freed once both have passed
+       it
    * - AES core
      - u_aes
      - 2
-     - Ring of two round units, injection, rk0 and H per job entry, key expander with four
-       S-boxes, four 256x128 round-key banks
+     - Ring of two round units, a countdown per ring position, injection, rk0 and H per job
+       entry, key expander with four S-boxes, four 256x128 round-key banks
    * - Keystream buffer
      - u_ks_buffer
      - 1
-     - Eight 128-bit entries written by index, read in index order
+     - Eight 128-bit entries written by index, read in index order from one-hot head flops
    * - GHASH
      - u_ghash
      - 1
@@ -120,30 +121,136 @@ the end-record queue are written in group 3 and read in group 0.
    * - Status queue
      - u_status
      - 0
-     - Eight entries, two push ports, lost count
+     - Eight entries, a push port each for the front end and the merge, lost count
    * - Egress
      - u_egress
      - 0
-     - Rate buffer of 512 x 64 bits in four 128x64 register files, start rule, three-entry
-       output stage
+     - Rate buffer of 512 x 64 bits in four 128x64 register files, start rule, abort flags
+       of 32 MPDUs, output register behind a two-entry buffer
+
+Ingress FIFO
+~~~~~~~~~~~~
+
+Words alternate between the even and the odd register file. The read side keeps at most two
+words issued ahead of its head, each held on its own macro's output, so the two macro outputs
+act as the two-word first-word-fall-through store. The head word comes straight from a macro
+and a pop reaches no read enable through logic. A word is readable 3 cycles after its input
+handshake.
+
+The read pointer goes back to the write side through relays in groups 1 and 2 and lands in a
+group 3 flop, so the write side sees freed space three cycles late. Its space flag is
+registered one word short, so a write in the same cycle cannot overrun it.
 
 PN unit
 ~~~~~~~
 
-The PN store holds one word per slot with the PN counter, key ID and cipher. An MPDU reads
-its slot's word, adds one and writes it back a few cycles later. Two MPDUs of one slot can
-follow each other closely enough that the second read returns a stale word. The unit
-compares the slot of every read with the slots of the writes still in flight, and the
-youngest matching write is bypassed into the increment. PN set, key
-install and key delete travel the same pipeline, so they are ordered against MPDUs by the
-same bypass. The slot valid bits are flops, so reset clears every slot without touching the
-macro.
+The PN store holds one word per slot.
 
-The PN model (make model) covers this pipeline cycle by cycle with its tables, at the
-smallest size at which two requests collide. It checks that new MPDUs of one slot get
-strictly increasing PNs in stream order, that a PN set, install or delete is seen by every
-later request and by no earlier one, and that the pipeline never deadlocks. What it leaves
-out is recorded with the model.
+.. list-table:: PN store word
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [48:0]
+     - next, the PN the slot's next new MPDU gets. Bit 48 is set once the counter is
+       exhausted (2^48 - 1 used).
+   * - [50:49]
+     - Key ID
+   * - [51]
+     - Cipher
+   * - [63:52]
+     - Zero
+
+Every request (new, retry and reserved-kind MPDUs, PN set, key install, key delete, slot read
+and the status of a malformed configuration packet) passes three stages in stream order. The
+store is read at issue. In the execute stage a 3:1 mux picks the newest copy of the word, the
+PN is assigned and the drop checks are made. The write stage holds the counter (the assigned
+PN, the PN set value or 0 for an install) with the key ID and cipher, and the store takes
+counter + 1, computed from those flops, one edge later. A new MPDU gets next. An exhausted
+slot drops it (0x11) and writes its all-ones counter back unchanged. A slot read reports
+next - 1, subtracted after the status register and away from the store read.
+
+Two requests of one slot can follow each other on consecutive cycles, so the mux has three
+inputs.
+
+- Write stage. The request ahead is one cycle older and its word has not yet been written.
+- Bypass register. The request two ahead writes the store at the edge that samples the
+  read, and the macro then returns the old word, so the written word is kept one more cycle
+  in this register.
+- Store, in every other case.
+
+Both hits are decided at issue by comparing slots, so only the mux follows the macro read.
+The MPDU and configuration request ports never fire in one cycle, because configuration
+requests are made only while the ingress is parked on a configuration packet.
+
+The slot valid flags are flops, so reset clears every slot without touching the macro. A
+request samples its flag at issue with the execute stage's install or delete forwarded, and
+the flag changes at the end of that execute cycle.
+
+Models
+~~~~~~
+
+Two Murphi models cover the front end, run by ``make model``. Each also runs with
+a protection removed, and those runs must fail, so a model that checks nothing cannot pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Run
+     - Contents
+     - Result
+   * - pn-pipeline
+     - The PN pipeline cycle by cycle: read at issue, hits decided at issue, write-stage
+       forward, bypass register, store read before write at one edge, requests on
+       consecutive cycles
+     - No error, about 5.2 million states, 154 s
+   * - pn-no-forward
+     - The same without the write-stage forward
+     - Fails, slot read does not return the counter
+   * - pn-no-bypass
+     - No forward and no bypass, requests two cycles apart
+     - Fails, slot read does not return the counter
+   * - messages
+     - Front end, job queue, AES core, key install and merge as atomic messages
+     - No error
+   * - messages-stale-idle
+     - The same with an idle report taken without waiting for the last job push
+     - Fails, install starts with a job still on the AES side
+
+The PN pipeline model checks every request against a reference kept in stream order. A new
+MPDU gets the counter + 1, PNs of one key strictly increase, exhaustion drops happen in
+stream order, a PN set keeps the key ID and cipher, a retry and a slot read see the key ID
+and cipher of the latest install, and a slot read returns the counter and valid flag as they
+stand. The message model checks that the round keys and H a job uses belong to the install
+ahead of it in the stream, that an install never starts while a job is on the AES side, and
+that jobs stay in order.
+
+The models give these rules, which the RTL follows.
+
+- The bypass register alone is not enough for requests on consecutive cycles (a PN set
+  followed at once by a slot read), so the write stage is forwarded too.
+- A PN set rewrites the whole word and keeps the key ID and cipher.
+- The slot valid flags are read and written in one stage.
+- An idle report from the AES core counts only if it was made after the last job push, so
+  the configuration unit waits 4 cycles after its last push (see `Key install`_).
+- A PN set to a value below the last PN used lets the block reuse PNs. The block does not
+  check for it, and keeping PNs unique is the queue manager's duty.
+
+What each model leaves out:
+
+- PN pipeline. Two slots, PNs 0 to 3 and two key generations standing for key ID and
+  cipher. One request port, at most one request a cycle. No header drops (0x12), no retry PN
+  values, no status codes, and the slot read is checked on the stored word, not after the
+  subtraction. The flags are read in the execute stage rather than at issue with a forward.
+  Nothing downstream of the PN result.
+- Messages. No cycle timing, so crossings and relays appear only as interleavings. The
+  counter is updated atomically (the PN pipeline is the other model's subject). Two slots,
+  two job entries, PNs 0 to 3 and one retry PN. A dropped job passes the AES side before the
+  merge sends it, so a merge that finishes a dropped job before the AES core takes it, and
+  the job queue's free rule for that case, are not covered. No ring, keystream buffer, GHASH
+  or status queue.
 
 AES core
 --------
@@ -203,28 +310,55 @@ an MPDU is never hashed with the following MPDU's H.
 Injection and the keystream buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The injector sends J0 first and then inc32 counters, one block every R/U cycles (7 for
-AES-256, 5 for AES-128), when a ring position, a keystream credit and rk0 are all ready. Even
-injection makes keystream block k of a job leave the ring 2R + (R/U)k cycles after J0 enters,
-which is the schedule that defines payload at the engine's rate.
+The ring has four positions, one for each value of the cycle number mod 4. A block holds its
+position for 2R cycles, and each position has a countdown, loaded at injection (27 for
+AES-256, 19 for AES-128) and free again at 0. The injector sends J0 first and then inc32
+counters.
 
-Each block takes its keystream-buffer index as a credit at injection and writes that entry
-when it leaves. A GCMP-128 block injected one cycle behind a GCMP-256 block leaves seven
-cycles before it, so the merge reads strictly in index order and never in exit order. The
-first entry of each job is E_K(J0), which the merge keeps aside as the tag mask.
+- A job starts, with J0, only when its first four blocks, R/U cycles apart, will each find
+  a free position, and a keystream credit, rk0 and H are ready. Otherwise the blocks of the
+  previous job would push its schedule off the R/U grid for good.
+- Each later block goes exactly R/U cycles (7 for AES-256, 5 for AES-128) after the
+  previous one. A block that finds no credit waits a multiple of 4 cycles, which keeps it on
+  its grid position.
 
-U = 3 is allowed by the requirements after trial synthesis. Because 14 is not a multiple of
-3, entry points rotate and the bank mapping above is no longer free of conflicts. If the cell
-count calls for U = 3, the bank schedule is designed and reviewed again before the RTL
-changes.
+With credits available, the blocks of one job therefore leave the ring exactly R/U cycles
+apart, and keystream block k leaves 2R + (R/U)k cycles after J0 enters. That is the schedule
+that defines payload at the engine's rate.
+
+A GCMP-128 job cannot start within eight cycles of a GCMP-256 injection, because that
+block's position still counts 20 or more. A GCMP-128 block thus never overtakes a GCMP-256
+block, and blocks leave the ring in index order. Each block still takes its keystream-buffer
+index as a credit at injection and writes that entry when it leaves, which guards the order
+a second time. The merge reads in index order. The first entry of each job is E_K(J0), which
+the merge keeps aside as the tag mask.
+
+The core takes jobs in entry order. It keeps the entry it expects next (expected_entry,
+toggled at each take), and a job on the AES side counts only when its entry matches. A
+dropped job is taken without AES work.
+
+The keystream buffer keeps its head and head + 1 as one-hot flops. The read muxes start from
+those flops, and the sampled pop only picks between their two outputs.
+
+Round units
+~~~~~~~~~~~
+
+U stays 2. It meets the rate (see `Throughput`_), and placement already gives about 46,000
+cells (see `Sign-off`_). A third round unit would add about 16 S-boxes, a pair of ring
+stages and its bank ports, several thousand cells, and with the clock tree, repair and hold
+buffers still to come it would move the count further from the planned 50,000. With U = 3
+the entry points would also rotate, because 14 is not a multiple of 3, and the bank mapping
+above would no longer be free of conflicts.
 
 Key install
 ~~~~~~~~~~~
 
-The configuration unit holds s_axis_tready low from the install's last beat. It waits three
-cycles after its last job push, because aes_idle reaches group 3 over a backward crossing,
-then waits for aes_idle (no job waiting, ring empty). The key expander writes one round key a
-cycle into the banks, the ring computes E_K(0) with the new keys and writes it as entry 15,
+The configuration unit holds s_axis_tready low from the install's last beat. A job push
+reaches the AES core's idle flag and its landing flop in group 3 in three cycles, so an idle
+report counts only from the fourth cycle after the last push. The unit then waits for
+aes_idle (no job waiting, no job in flight, ring empty, no install). The key expander writes
+one round key every two cycles into the banks, because its S-box output is registered before
+the next key is formed. The ring computes E_K(0) with the new keys and writes it as entry 15,
 and kx_done releases the stream. The PN store word is written through the PN pipeline with
 counter 0, the new key ID and the cipher, and the slot becomes valid.
 
@@ -290,26 +424,34 @@ total would be 23.
 The merge is in group 0 and GHASH in group 1, so the ciphertext reaches the multiplier over
 a backward crossing, which must go flop to flop with no logic between. The budget above has
 no cycle for that crossing. The keystream XOR is fed from group 0, so its output register is
-a group 0 flop, and GHASH's input register in group 1 takes the word one cycle later. Counted that way the path is 20 cycles, exactly the bound.
-The latency run measures the real figure, and the RTL must not add any other stage on this
-path.
+a group 0 flop, and GHASH's input register in group 1 takes the word one cycle later.
+Counted that way the estimate is 20 cycles, exactly the bound. The latency run measures the
+real figure (see `Sign-off`_), and the RTL must not add any other stage on this path.
 
 The ring takes 2R cycles per block and starts only after the header, so a payload offered
 right behind its header waits for keystream, about 46 cycles for a GCMP-256 MPDU with a
-64-byte payload. The bench reports that figure without a bound.
+64-byte payload. The bench reports that figure without a bound, and it grows with the
+payload (see `Sign-off`_ for the latency run's MPDUs of about 1,000 bytes).
 
 Egress and the rate buffer
 --------------------------
 
 The rate buffer is a FIFO of 512 x 64 bits in four register files, with one control word
-(length and tuser bits) ahead of each packet. The output stage rebuilds tkeep, tlast and
-tuser from the control word.
+ahead of each MPDU. The control word holds the number of data words, the last beat's tkeep
+and byte count, the PPDU flags and whether the MPDU closes a PPDU, and the output stage
+rebuilds tkeep, tlast and tuser from it. An MPDU's first beat writes its control word and its
+first data word in the same cycle, into two of the four macros. The abort bit is known only
+at an MPDU's last beat, so it is kept apart in a side queue of 32 flags, one per MPDU in the
+buffer, and the buffer takes no new MPDU while it holds 32. Status packets do not enter the
+buffer. The output stage takes their two beats from the status queue between PPDUs.
 
-m_axis_tready arrives 578 ps into the 888.9 ps cycle. It drives only the pop of a
-three-entry register stage next to the m_axis pins. The macro read enable depends on the
-stage's registered occupancy, so no path runs from tready to a macro pin. Three entries keep
-one beat a cycle flowing while the read decided one cycle earlier is still in the macro's
-output register.
+The output stage is an output register next to the m_axis pins, behind a two-entry buffer.
+m_axis_tready arrives 578 ps into the 888.9 ps cycle. It reaches only five flops (the output
+valid flag, the buffer's head and tail pointers and its two-bit count) and the enable of the
+output register's clock gate, and every data select is registered. The macro read enable
+depends on the stage's registered occupancy, so no path runs from tready to a macro pin. The
+three entries keep one beat a cycle flowing while the read decided one cycle earlier is
+still in the macro's output register.
 
 Start rule and underrun
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,12 +468,14 @@ argument runs as follows.
   (see `Job queue`_).
 - The buffer can lose bytes only while the engine stalls, at 1.28 bytes a cycle at most.
   512 bytes cover a stall of 400 cycles.
-- Inside a PPDU the longest stall is a key install between two of its MPDUs, about 95
-  cycles (table below), which costs about 122 bytes. The threshold leaves a margin of four.
+- Inside a PPDU the longest stall is a key install between two of its MPDUs, about 110
+  cycles (table below), which costs about 141 bytes. The threshold leaves a margin of more
+  than three.
 - Dropped MPDUs are sent as zeros from the FIFO without AES work, so they never stall the
   output. PN set, key delete, slot read and no-op cost a cycle or two.
-- The buffer holds 4 KB, so 512 bytes are always reached, even with one control word per
-  short MPDU, and a PPDU shorter than 512 bytes starts once it is complete.
+- The buffer holds 4 KB and up to 32 MPDUs of at least 25 output bytes each, so 512 bytes
+  are always reached, even with one control word per short MPDU, and a PPDU shorter than
+  512 bytes starts once it is complete.
 
 .. list-table:: Output stall caused by a key install inside a PPDU (estimate)
    :header-rows: 1
@@ -339,8 +483,8 @@ argument runs as follows.
 
    * - Step
      - Cycles
-   * - Round keys, one a cycle (AES-256)
-     - 15
+   * - Round keys, one every two cycles (AES-256)
+     - 30
    * - H through the ring and write of entry 15
      - 30
    * - kx_done to group 3, stream released
@@ -354,7 +498,7 @@ argument runs as follows.
    * - Merge XOR and rate-buffer write
      - 2
    * - Total
-     - 95
+     - 110
 
 The ring drains the earlier MPDUs' blocks before the install starts, while the merge is
 still sending those MPDUs, so that wait does not stall the output.
@@ -386,7 +530,7 @@ Memories
      - u_pn.u_store.u_rf
      - 1
      - 8.36 x 28.0
-     - PN store, one word per slot (PN, key ID, cipher)
+     - PN store, one word per slot (next PN, key ID, cipher)
      - 1.2
    * - fakeregfile_128x64
      - u_in_fifo.u_ram_even.u_rf, u_in_fifo.u_ram_odd.u_rf
@@ -466,10 +610,15 @@ Reset
 The block has one reset, rst_n, and one functional clock, so no part of it is ever reset
 alone. ASAP7 has no scan flop with an asynchronous reset, so every unit uses a synchronous,
 active-high reset. rst_n passes through a two-flop synchroniser on both edges, with no
-asynchronous clear, and then through reset registers per group to the units. A registered
-port_open gates s_axis_tready and m_axis_tvalid. It closes before the first unit enters
-reset and opens after the last unit leaves it. In scan_mode the internal reset is held
-inactive. The two synchroniser flops are the only flops outside the scan chains.
+asynchronous clear, and then through one reset flop per group to the units. Both
+synchroniser flops run on group 3's clock, the latest shift edge, so every path from them to
+the group flops runs forward. Each group flop's output is gated by ~scan_mode, so in scan
+mode the internal reset is inactive and a capture never resets the units, whatever the
+chains loaded. The two synchroniser flops are the only flops outside the scan chains.
+
+Two port-open flops gate the ports, ingress_open in group 3 for s_axis_tready and
+egress_open in group 0 for m_axis_tvalid and m_axis_tready. Each looks only at its own
+group's reset flop, because all four take the same edge.
 
 .. list-table:: Reset entry, counted in edges of clk at which rst_n is sampled low
    :header-rows: 1
@@ -482,17 +631,19 @@ inactive. The two synchroniser flops are the only flops outside the scan chains.
    * - 2
      - Synchronised reset asserted
    * - 3
-     - port_open falls. A handshake can still complete at this edge.
+     - The group reset flops take 1, and ingress_open and egress_open fall. A handshake can
+       still complete at this edge.
    * - 4
-     - No handshake on either port from here on. The first unit takes its reset at this
-       edge or later.
+     - No handshake on either port from here on. Every unit takes its reset at this edge.
 
 If rst_n falls inside the first flop's setup window, every event moves one edge later. That
 edge does not count as one at which rst_n is low, and the interface's bound of the fourth
 edge is counted the same way.
 
-On release the same path delays the rising edge, and port_open opens only after the last
-unit has left reset, which gives the release window of 3 to 12 cycles in *TXSEC interface*.
+On release the same path delays the rising edge. The group reset flops clear at the third
+edge at which rst_n is high, so the units run from the fourth, and both port-open flops open
+at the fourth. The ports therefore reopen 4 cycles after release (5 when the edge lands in
+the setup window), inside the release window of 3 to 12 cycles in *TXSEC interface*.
 After a reset the ingress discards every beat up to and including the first beat with tlast,
 because the queue manager may have been in the middle of a packet. The queue manager sends a
 one-beat no-op first so that nothing real is lost.
@@ -560,10 +711,12 @@ so with matched trees of delay T and a mismatch m the step must be
 
    s >= (250 + 0.10 T + m) / 0.95.
 
-With ideal trees that is 263 ps, so the line is built with a step of about 265 ps at the
-fast corner, and the flow lengthens it by the measured tree term after clock tree synthesis.
-For T = 80 ps and m = 10 ps the step comes to 282 ps. The line is about 1.8 times slower
-at SS, which puts a step near 490 ps and group 3 about 1,470 ps behind group 0 there.
+With ideal trees that is 263 ps, and for T = 80 ps and m = 10 ps it comes to 282 ps. The
+line has 7 HB4xp67 cells a step, about 262 to 281 ps at FF and 528 to 573 ps at SS before
+wire, which puts group 3 about 1.6 to 1.7 ns behind group 0 at SS. The low end at FF is
+about 1 ps short of the ideal-tree figure, so the step rests on the wire and on the group
+trees, which the flow balances after clock tree synthesis. The step is confirmed on the
+routed design.
 
 Separate lines per group would not meet this. OCV then acts on the whole of both lines, and
 the stagger from group g to g + 1 is 0.95 (g + 1) s - 1.05 g s = (0.95 - 0.10 g) s. For
@@ -585,8 +738,8 @@ and repaired there.
 
    * - Term
      - ps
-   * - Step, late (1.05 s, s = 265 ps)
-     - 278
+   * - Step, late (1.05 s, s = 281 ps)
+     - 295
    * - OCV on the group trees (0.10 T, T = 80 ps)
      - 8
    * - Tree mismatch m
@@ -596,12 +749,12 @@ and repaired there.
    * - Hold uncertainty
      - 8
    * - Clock pin to D pin, at least
-     - 314
+     - 331
 
-The repair cells slow down by about 1.8 at SS, so the same path is about 565 ps there.
+The repair cells slow down by about 1.8 at SS, so the same path is about 600 ps there.
 Functional setup at SS leaves about 820 ps for a flop-to-flop path (888.9 ps less 27 ps of
 uncertainty, the setup time and OCV on the clock tree), so one boundary fits with about
-250 ps to spare and two do not. Hence these rules, which the group script checks:
+220 ps to spare and two do not. Hence these rules, which the group script checks:
 
 - A backward signal goes from a flop output straight to a flop input, with no logic
   between, over one group boundary.
@@ -629,7 +782,7 @@ uncertainty, the setup time and OCV on the clock tree), so one boundary fits wit
      - 1 cycle
    * - job_merge_done
      - 0 to 3
-     - 3 cycles, relayed in groups 1 and 2
+     - 3 cycles, relayed in groups 1 and 2, then 4 cycles of merge hold-off
    * - Ingress FIFO read pointer, end-record pop
      - 0 to 3
      - 3 cycles, relayed in groups 1 and 2
@@ -639,11 +792,11 @@ Chains and scan ports
 
 One test controller drives all 24 scan_in ports on one edge, so every scan port is timed in
 shift against shift_clk0 at 40% of the shift period. A group 3 chain head captures up to
-1,470 ps after that edge at SS, which would race a scan_in change. The chains of groups 1 to
-3 therefore start with a lockup latch (DLLx1, u_lockup1_0 to u_lockup3_5) clocked by
+about 1.7 ns after that edge at SS, which would race a scan_in change. The chains of groups
+1 to 3 therefore start with a lockup latch (DLLx1, u_lockup1_0 to u_lockup3_5) clocked by
 shift_clk0 and open while it is low. The latch is closed while scan_in may change and passes
 the new value only in the second half of the period. Chain tails reach scan_out within the
-3 ns that the 40% output budget leaves. Group 3's tail arrives at about 2 ns at SS
+3 ns that the 40% output budget leaves. Group 3's tail arrives at about 2.2 ns at SS
 (estimate).
 
 Functional inputs are held static by the SoC during shift, which the shift constraints state
@@ -709,7 +862,8 @@ Scan insertion, the clock tree, repair and hold buffers add 8 to 24% to the synt
 cells, and taps add about 150 um2. In the estimated core that would give 48 to 51%. The
 outline is therefore fixed from the first routed design's area, as (routed cells + taps +
 macros) / 0.46 at 1.4:1, and joins the limits at RTL freeze. At the upper end of the growth
-that core is about 28,850 um2, or 201 x 144 um.
+that core is about 28,850 um2, or 201 x 144 um. The cell counts so far (see `Sign-off`_)
+stay below the 50,000 of the estimate.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -887,6 +1041,29 @@ Sign-off
 The cell ceiling of 100,000 is twice the estimate, because synthesis settings alone move the
 count by half. The size is checked against the 50,000 placed instances separately.
 
+.. list-table:: Figures so far
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Figure
+     - Value
+     - Source
+   * - gcmp256_gbps
+     - 20.57 (3,584 cycles per 512 blocks)
+     - Bench on RTL, +test=workload
+   * - tag_latency_cycles
+     - 17
+     - Bench on RTL, +test=latency
+   * - Latency with the payload right behind the header (no bound)
+     - 352 cycles
+     - Bench on RTL, +test=latency
+   * - Standard cells after synthesis
+     - 44,494 plus 11 macros
+     - Synthesis
+   * - Standard cells after placement
+     - 45,867
+     - Placement, without 5,022 taps and the macros
+
 SLVT is used only on paths that miss with LVT, and its share of cells (at most 35%) is
 watched from the first placement. Hold buffers are budgeted at about 6% of cell area against
 the 8% cap. The 1,110 macro inputs left after the write masks are tied off have 50 ps of
@@ -919,20 +1096,21 @@ Sizes and margins
      - Slot reads outstanding during a PPDU
    * - Rate-buffer threshold
      - 512 bytes
-     - 400 cycles of stall at the PHY rate against about 95 for a key install
+     - 400 cycles of stall at the PHY rate against about 110 for a key install
    * - rst_n low time
      - 16 cycles
-     - 8 cycles at the units, group skew, synchroniser
+     - Relay depth, reset stages added in timing closure
 
 Throughput
 ~~~~~~~~~~
 
 A GCMP-256 block spends 2R = 28 cycles in the ring and four blocks are in flight, so the
 ring delivers one block per 14/U = 7 cycles, or 128 bits x 1.125 GHz / 7 = 20.57 Gbit/s.
-GCMP-128 gives one block per 5 cycles, 28.8 Gbit/s. Against the 11.5 Gbit/s PHY that is a margin of 1.79,
-which pays for J0 (one block per MPDU) and for key installs. The bench measures 512 blocks
-inside one MPDU, 3,584 cycles. The minimum of 20.55 Gbit/s corresponds to 3,587.7 cycles, so
-it allows only the few cycles of the measurement window.
+GCMP-128 gives one block per 5 cycles, 28.8 Gbit/s. Against the 11.5 Gbit/s PHY that is a
+margin of 1.79, which pays for J0 (one block per MPDU) and for key installs. The bench
+measures 512 blocks inside one MPDU. The minimum of 20.55 Gbit/s corresponds to 3,587.7
+cycles, so it allows only the few cycles of the measurement window (see `Sign-off`_ for the
+RTL's figure).
 
 Keystream buffer
 ~~~~~~~~~~~~~~~~
@@ -949,12 +1127,18 @@ first blocks leave the ring.
 Job queue
 ~~~~~~~~~
 
-A job entry is held from its push until the merge has sent the MIC and job_merge_done has
-crossed back to group 3 (three cycles). A single entry would leave the ring idle from the
-last injection of each job until the merge finishes it, about 50 cycles per MPDU. With two
-entries the core takes the next job as soon as it has injected the last block of the
-current one. A third entry would let the ring run further ahead on streams of short MPDUs,
-which already stay above the PHY rate with two, as follows.
+A job entry is freed only once both sides have passed it, because a dropped job can finish
+in the merge before the AES core takes it. The AES side passes it when job_aes_take lands in
+group 3. The merge side passes it when the merge has sent the MIC and job_merge_done has
+crossed back to group 3, through relays in groups 1 and 2 and the landing flop. Until then
+the merge side still shows the finished record, so the merge holds off for 4 cycles after
+job_merge_done before it accepts the next one.
+
+A single entry would leave the ring idle from the last injection of each job until the merge
+finishes it, about 50 cycles per MPDU. With two entries the core takes the next job as soon
+as it has injected the last block of the current one. A third entry would let the ring run
+further ahead on streams of short MPDUs, which already stay above the PHY rate with two, as
+follows.
 
 For a stream of short MPDUs of n payload blocks, the third job can be pushed only when the
 first one finishes, about 51 cycles after the first job's last injection, so two MPDUs take
@@ -974,16 +1158,22 @@ operation the only events are slot reads, which the queue manager issues and can
 queue manager that keeps at most eight slot reads outstanding never loses one. Drops and
 aborts are faults and can come in bursts (a key delete inside a long aggregate drops every
 later MPDU of that slot), so the queue keeps the first eight and counts the rest. The count
-is eight bits and saturates. Eight entries of about 75 bits cost about 600 flops.
+is eight bits and saturates. Eight entries of 74 bits cost about 600 flops.
+
+Events come from two sources, each in its own order. Every stream-ordered event of the front
+end leaves through the PN pipeline (drops 0x10 to 0x12, slot read 0x01, and 0x30, 0x31 and
+0x32), so the front end is one ordered source. The merge is the other and raises aborts as
+each aborted MPDU finishes. Order within a source is kept, and order between the two is
+free. When both push in one cycle the merge's event goes first, because its MPDU is older,
+and with one entry left the front end's event is the one counted as lost.
 
 Reset length
 ~~~~~~~~~~~~
 
-Both edges of rst_n pass through the same synchroniser and the same per-group registers, so
-every group sees a pulse as long as rst_n's, less one cycle when an edge lands in the first
-flop's setup window. We allow the groups to enter and leave reset up to three cycles apart,
-the depth of the relays. A unit in reset can still receive a stale event from a neighbour
-that entered reset up to three cycles later, through a relay up to three flops deep, so it
-must stay in reset for at least seven cycles, and we require eight at every unit. rst_n
-must therefore be low for at least nine cycles, and we specify 16, which keeps eight at every unit if the
-reset distribution gains register stages during timing closure.
+Both edges of rst_n pass through the same synchroniser, and in functional mode the four
+group reset registers take the same edge of clk. Every group therefore enters and leaves
+reset together, and every unit is held in reset for as many edges as rst_n is sampled low,
+at least 16. The relays and landing flops on backward paths (at most three deep) are reset
+with their groups, so no stale event survives into a unit once it leaves reset. The 16
+cycles leave margin for register stages the reset distribution may gain during timing
+closure.
