@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is setup at
+the slow corner (SS, 0.63 V, 100 C) in functional mode with 5% OCV and 27 ps
+of uncertainty. Placement runs use ideal clocks and the placement parasitics
+estimate, so hold is not judged there. Macro timing rests on typical-only
+views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - :doc:`r01_first_placement`
+     - 1bbec20
+     - placement
+     - -218.3
+     - -120.1
+     - not judged
+     - 0 (estimate)
+     - not run
+     - 47,004
+     - 6,659.8
+   * - :doc:`r02_rtl_paths`
+     - ec47e06
+     - placement
+     - -27.7
+     - -3.2
+     - not judged
+     - not run
+     - not run
+     - 45,867
+     - 6,688.3
