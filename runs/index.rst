@@ -21,7 +21,7 @@ views and is an estimate.
      - Cells
      - Cell area (um2)
    * - :doc:`r01_first_placement`
-     - 1bbec20
+     - d5f7555 (see record)
      - placement
      - -218.3
      - -120.1

@@ -2,7 +2,9 @@ Run 1: first placement of the full design
 =========================================
 
 The first full netlist (44,494 standard cells, 48 clock gates and 11 macros
-after synthesis at SS) was placed on the designed floorplan. The core was
+after synthesis at SS) was placed on the designed floorplan. Its RTL was that
+of commit d5f7555 with part of the merge and ingress fixes of commit 1bbec20
+already in the tree, which touch no path below. The core was
 sized from the scan netlist's cell area plus 15%, so the die is 220.75 x
 157.68 um and utilisation is 43.2%, below the 46% that the outline will be
 fixed to from the first routed design.
