@@ -61,3 +61,8 @@ reason = "scan_mode holds the internal reset inactive in both test modes"
 # POWER
 [power]
 workload = "test=workload"
+
+# MUTANTS
+[[mutants.keep]]
+module = "txsec_delay_line"
+reason = "a chain of delay cells on scan_clk that acts only in shift mode; its delays are its function, and the scan shift simulation covers it"

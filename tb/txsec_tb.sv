@@ -1101,6 +1101,42 @@ module txsec_tb;
     end
     wait_idle();
 
+    // key install right behind MPDUs of every kind, with no gap, then checked by known answers
+    fr_mode = 0;
+    for (int round = 0; round < 16; round++) begin
+      int kind = round % 4;
+      int s128 = 40 + 2 * (round / 8), s256 = 41 + 2 * (round / 8);
+      int ahead = (round / 4) % 2 == 0 ? (chance(50) ? s128 : s256) : c;
+      int header_length = random_header_length();
+      int payload = chance(50) ? 0 : random_size(1, 3000);
+      send_install(s128, 1, 2'(random_below(4)), random_key());
+      send_install(s256, 0, 2'(random_below(4)), random_key());
+      if (ahead == c) send_install(c, chance(50), 2'(random_below(4)), random_key());
+      if (chance(50)) wait_idle();
+      case (kind)
+        0: send_mpdu(0, ahead, 6, 1, 1, make_mpdu(header_length, payload));
+        1: send_mpdu(1, ahead, 6, 1, 1, make_mpdu(header_length, payload), 48'(random64()));
+        2: send_mpdu(0, chance(50) ? 50 : ahead, 6, 1, 1, make_mpdu(header_length, payload), '0, 0, 0, 0, -1, 0,
+                     chance(50) ? -1 : 20);
+        default: begin
+          send_mpdu(0, ahead, 6, 1, 0, make_mpdu(header_length, payload));
+          send_mpdu(0, 50, 6, 0, 0, make_mpdu(24, random_range(0, 40)));
+          send_mpdu(1, ahead, 6, 0, 1, make_mpdu(26, 0), 48'(random64()));
+        end
+      endcase
+      if (chance(50)) begin
+        send_install(s128, 0, 2'd1, key_from_hex(TC_KEY_128));
+        send_install(s256, 1, 2'd2, key_from_hex(TC_KEY_256));
+      end else begin
+        send_install(s256, 1, 2'd2, key_from_hex(TC_KEY_256));
+        send_install(s128, 0, 2'd1, key_from_hex(TC_KEY_128));
+      end
+      send_known_answers(s128, s256);
+      send_mpdu(0, ahead, 7, 1, 1, make_mpdu(24, random_range(0, 20)));
+    end
+    wait_idle();
+    fr_mode = 1;
+
     // random collisions on three slots
     for (int i = 0; i < 220; i++) begin
       int slot = (i % 7 == 3) ? random_below(64) : (random_below(3) == 0 ? a : (chance(50) ? b : c));
@@ -1220,6 +1256,21 @@ module txsec_tb;
     send_install(b, 0, 2'd0, random_key());
     wait_idle();
 
+    // dropped MPDUs whose tlast or tkeep is also wrong report only their drop code
+    send_pn_set(b, 48'hffff_ffff_ffff);
+    for (int i = 0; i < 12; i++) begin
+      int error = i % 3;
+      int drop = i / 3;
+      byte_q_t m = make_mpdu(26, random_range(20, 300));
+      int slot = drop == 0 ? 52 : (drop == 3 ? b : a);
+      int length = drop == 2 ? 20 : -1;
+      if (drop == 1) m[0][3:2] = 2'd1;
+      send_mpdu(0, slot, 12, 1, 1, m, '0, error == 0 ? random_range(1, 3) : 0, error == 1 ? random_range(1, 3) : 0,
+                error == 2, -1, 0, length);
+      send_mpdu(0, a, 12, 1, 1, make_mpdu(24, random_range(0, 40)));
+    end
+    send_pn_set(b, 48'h0000_0000_2000);
+
     // PN exhaustion, also on a first MPDU
     send_pn_set(a, 48'hffff_ffff_fffe);
     send_mpdu(0, a, 11, 1, 0, make_mpdu(26, 100));
@@ -1238,6 +1289,24 @@ module txsec_tb;
     send_words({config_descriptor(a, 1), 64'h1, random64(), random64()});                         // GCMP-256 with 4 beats
     send_words({config_descriptor(a, 1), 64'h1, random64(), random64(), random64(), random64(), random64()});
     send_words({config_descriptor(a, 1), 64'h0, random64()});
+
+    // discarded configuration packets with several beats after the error, also offered with gaps
+    for (int i = 0; i < 8; i++) begin
+      logic [63:0] words[$];
+      int tail = random_range(2, 5);
+      qm_gap_percent = i < 4 ? 0 : 40;
+      case (i % 4)
+        0: words = {config_descriptor(9, 6 + i)};
+        1: words = {config_descriptor(b, 0)};
+        2: words = {config_descriptor(b, 2), 64'h0};
+        default: words = {config_descriptor(a, 1), 64'h0, random64(), random64()};
+      endcase
+      repeat (tail) words.push_back(random64());
+      send_words(words);
+      send_read(b);
+    end
+    wait_sent();
+    qm_gap_percent = 0;
     send_words({config_descriptor(a, 1)});
     send_words({config_descriptor(a, 2)});
     send_words({config_descriptor(a, 2), 64'h5, 64'h6});
@@ -1272,19 +1341,97 @@ module txsec_tb;
         int slot = installed_slots[random_below(4)];
         if (i > 0 && chance(15)) slot = 3;
         if (i > 0 && chance(10)) length = 20;
+        if (ppdu == 4) length = i == 0 ? random_range(600, 1200) : random_range(header_length, 200);
         send_mpdu(chance(10), slot, random_below(16), i == 0, i == n - 1, make_mpdu(header_length, length - header_length),
                   48'(random64()));
+        if (i < n - 1 && ppdu % 3 == 1) send_install(installed_slots[random_below(4)], chance(50), 2'(random_below(4)), random_key());
       end
     end
     wait_sent();
     wait_idle();
     check_underrun = 0;
-    fr_mode = 0;
     fr_pause_percent = 0;
+
+    // A stalled framer backs the pipeline up until the ingress FIFO is full and s_axis stops. Each release lets a
+    // random number of beats out before the next stall, so the FIFO refills from many read positions.
+    for (int round = 0; round < 6; round++) begin
+      int n = random_range(2, 3);
+      fr_mode = 1;
+      fr_ready_percent = 0;
+      for (int i = 0; i < n; i++) begin
+        int header_length = random_header_length();
+        send_mpdu(chance(20), installed_slots[random_below(4)], random_below(16), i == 0, i == n - 1,
+                  make_mpdu(header_length, random_range(3000, 11454 - header_length)), 48'(random64()));
+      end
+      for (int stall = 0; stall < 4 && drive_q.size() > 0; stall++) begin
+        longint start = cycle;
+        while (cycle - last_progress < 200 && cycle - start < 20000) @(posedge clk);
+        if (cycle - start >= 20000) fail("watchdog: s_axis still moving 20000 cycles into a framer stall");
+        fr_ready_percent = chance(50) ? 100 : random_range(20, 90);
+        wait_cycles(random_range(1, 160));
+        fr_ready_percent = 0;
+      end
+      fr_mode = round % 2;
+      fr_ready_percent = 50;
+      wait_idle();
+    end
+    fr_mode = 0;
+  endtask
+
+  // Back-to-back jobs on alternating keys and ciphers, many without payload, so that each job's H and first round
+  // key are fetched while the job ahead is still hashed. Drops, retries and installs fall between them.
+  task automatic send_job_races(int count);
+    for (int i = 0; i < count; i++) begin
+      int slot = installed_slots[i % installed_slots.size()];
+      int header_length = random_header_length();
+      int action = random_below(100);
+      if (action < 40) begin
+        send_mpdu(0, slot, random_below(16), 1, 1, make_mpdu(header_length, 0));
+      end else if (action < 55) begin
+        send_mpdu(0, slot, random_below(16), 1, 1, make_mpdu(header_length, random_range(1, 48)));
+      end else if (action < 65) begin
+        send_mpdu(1, slot, random_below(16), 1, 1, make_mpdu(header_length, random_range(0, 16)), 48'(random64()));
+      end else if (action < 75) begin
+        send_mpdu(0, 60 + random_below(4), random_below(16), 1, 1, make_mpdu(header_length, random_range(0, 32)));
+      end else if (action < 82) begin
+        send_mpdu(0, slot, random_below(16), 1, 1, make_mpdu(header_length, random_range(0, 32)), '0, 0, 0, 0, -1, 0,
+                  random_range(1, 23));
+      end else if (action < 92) begin
+        slot_cipher[slot] = !slot_cipher[slot];
+        send_install(slot, slot_cipher[slot], 2'(random_below(4)), random_key());
+      end else begin
+        send_mpdu(0, slot, random_below(16), 1, 1, make_mpdu(header_length, random_range(100, 400)));
+      end
+    end
   endtask
 
   task automatic run_short();
     install_slots(4, 0);
+    qm_gap_percent = 0;
+
+    // more short MPDUs than the rate buffer keeps end flags for, held by a stalled framer
+    for (int round = 0; round < 3; round++) begin
+      int n = random_range(40, 60);
+      fr_mode = 1;
+      fr_ready_percent = 0;
+      for (int k = 0; k < n; k++) begin
+        int header_length = random_header_length();
+        bit ppdu_edge = round == 2 || chance(30);
+        send_mpdu(0, installed_slots[random_below(4)], random_below(16), ppdu_edge, ppdu_edge, make_mpdu(header_length,
+                  random_range(0, 24)), '0, 0, 0, chance(30));
+      end
+      wait_cycles(100);
+      while (drive_q.size() > 0 && cycle - last_progress < 200) @(posedge clk);
+      wait_cycles(100);
+      fr_mode = 0;
+      wait_idle();
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      fr_mode = phase;
+      fr_ready_percent = 70;
+      send_job_races(300);
+      wait_idle();
+    end
     for (int phase = 0; phase < 3; phase++) begin
       fr_mode = phase == 1 ? 1 : 0;
       fr_ready_percent = 60;
