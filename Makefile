@@ -101,4 +101,4 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/stitch.mk
--include flow/back.mk
+include flow/back.mk

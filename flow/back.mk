@@ -1,0 +1,34 @@
+# CLOCK TREE, ROUTING AND FINISH
+# The tree starts from the placed database unless a stage in between (scan
+# stitching) names its own output here
+CTS_INPUT ?= $(BUILD)/3_place.odb
+export CTS_INPUT
+
+.PHONY: cts route finish gds
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+
+$(HASHES)/cts: $(CTS_INPUT) FORCE
+	$(call hash,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
+
+$(HASHES)/route: $(BUILD)/4_cts.odb FORCE
+	$(call hash,$< $(FLOW_DIR)/route.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
+
+$(HASHES)/finish: $(BUILD)/5_route.odb FORCE
+	$(call hash,$< $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/checks.tcl $(SDC_FILE) $(COMMON))
+
+$(BUILD)/4_cts.odb: $(HASHES)/cts
+	$(call run,4_cts,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+
+$(BUILD)/5_route.odb: $(HASHES)/route
+	$(call run,5_route,$(OPENROAD) $(FLOW_DIR)/route.tcl)
+
+# The final database, its DEF, the GDS and the picture come from one session.
+# The picture is drawn without a display.
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png: export QT_QPA_PLATFORM := offscreen
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png &: $(HASHES)/finish
+	@rm -f $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png
+	$(call run,6_finish,$(OPENROAD) $(FLOW_DIR)/finish.tcl)

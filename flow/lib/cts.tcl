@@ -1,0 +1,552 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/checks.tcl
+read_db $::env(CTS_INPUT)
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(BLOCK_DIR)/clock.tcl
+set reports $build/reports
+file mkdir $reports
+
+# CELLS BARRED FROM REPAIR
+# The platform's pattern for small drives also bars the delay cells, which
+# hold repair may use
+set barred {}
+foreach cell [get_lib_cells $dont_use] {
+  if {![string match HB*xp67_* [get_name $cell]]} {
+    lappend barred $cell
+  }
+}
+set_dont_use $barred
+unset_dont_use [get_lib_cells HB*xp67_*]
+
+# CONSTRAINTS
+read_constraints $::env(SDC_FILE)
+
+# CLOCK TREE HELPERS
+# A group's tree is followed from its mux through buffers and clock gates. The
+# nets that no clock gate can stop are the ones that macros may hang on. Dummy
+# loads of the tree builder drive no net.
+proc group_tree {mux} {
+  set root [[[[ord::get_db_block] findInst $mux] findITerm Y] getNet]
+  set free_nets {}
+  set nets {}
+  set sinks {}
+  set queue [list [list $root 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net gated
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend nets $net
+    if {!$gated} {
+      lappend free_nets $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend queue [list [[$inst findITerm GCLK] getNet] 1]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] $gated]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $free_nets $nets $sinks]
+}
+
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# Arrival of a clock pin in ps (by its database name), midway between early and late, per corner
+proc pin_arrival {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "clock: no pin $name"
+  }
+  # Arrivals are read only from up-to-date timing
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set times {}
+  dict for {clock corners} $found {
+    dict for {corner seconds} $corners {
+      dict set times $corner [expr {$seconds * 1e12}]
+    }
+  }
+  return $times
+}
+
+# Mean register arrival of one group at one corner
+proc group_mean {mux corner} {
+  set values {}
+  foreach iterm [lindex [group_tree $mux] 2] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend values [dict get [pin_arrival [$iterm getName /]] $corner]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Register arrivals by group: count, mean, lowest and highest per corner
+proc clock_summary {label} {
+  global group_muxes corners reports
+  set handle [open $reports/4_cts_clock_$label.txt w]
+  set all {}
+  foreach mux $group_muxes {
+    set registers {}
+    foreach iterm [lindex [group_tree $mux] 2] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    foreach corner $corners {
+      set values($mux,$corner) {}
+    }
+    foreach iterm $registers {
+      set times [pin_arrival [$iterm getName /]]
+      foreach corner $corners {
+        if {[dict exists $times $corner]} {
+          lappend values($mux,$corner) [dict get $times $corner]
+          lappend all_values($corner) [dict get $times $corner]
+        }
+      }
+    }
+    foreach corner $corners {
+      set list $values($mux,$corner)
+      set mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+      dict set all $mux $corner $mean
+      set line [format "%-18s %-3s registers %5d  mean %6.1f  min %6.1f  max %6.1f ps" $mux $corner \
+        [llength $list] $mean [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
+      puts $handle $line
+      puts "clock: $label $line"
+    }
+  }
+  foreach corner $corners {
+    set list $all_values($corner)
+    set mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+    dict set all all $corner $mean
+    set line [format "%-18s %-3s registers %5d  mean %6.1f  min %6.1f  max %6.1f ps" all $corner \
+      [llength $list] $mean [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
+    puts $handle $line
+    puts "clock: $label $line"
+  }
+  close $handle
+  return $all
+}
+
+# Registers on port paths against the mean arrival of all registers. Ports
+# held by case analysis carry no path and are left out. The search runs
+# through logic up to the first register or macro, and a register reached at
+# its clock pin (through a clock mux) is no port register.
+proc port_registers {label means} {
+  global reports corners port_register_window_pct
+  set block [ord::get_db_block]
+  set window [expr {$port_register_window_pct / 100.0 * [get_property [get_clocks clk] period]}]
+  set clock_pins {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set port [sta::find_pin [$bterm getName]]
+    if {$net eq "NULL" || [sta::pin_sim_logic_value $port] in {0 1} || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq ($input ? "INPUT" : "OUTPUT")} {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+          }
+          if {[regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} {
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+              dict set clock_pins [$inst getName]/CLK 1
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} {
+              continue
+            }
+            if {[$other getIoType] eq ($input ? "OUTPUT" : "INPUT")} {
+              lappend queue [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  set handle [open $reports/4_cts_port_registers_$label.txt w]
+  set outside {}
+  foreach name [dict keys $clock_pins] {
+    set times [pin_arrival $name]
+    set line [format "%-50s" [plain_name $name]]
+    set worst 0.0
+    foreach corner $corners {
+      set offset [expr {[dict get $times $corner] - [dict get $means all $corner]}]
+      append line [format "  %s %+6.1f" $corner $offset]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    puts $handle $line
+    if {abs($worst) > $window} {
+      lappend outside $name $worst
+      puts "clock: $label port register outside [format %.1f $window] ps: $line"
+    }
+  }
+  close $handle
+  puts "clock: $label [dict size $clock_pins] port registers, [expr {[llength $outside] / 2}] outside the window"
+  return $outside
+}
+
+# Clock slew at TT on every pin of the group trees and the mux inputs
+proc clock_slew {label} {
+  global group_muxes reports
+  set pins {}
+  foreach mux $group_muxes {
+    foreach iterm [[[ord::get_db_block] findInst $mux] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
+        lappend pins [$iterm getName /]
+      }
+    }
+    foreach net [lindex [group_tree $mux] 1] {
+      foreach iterm [$net getITerms] {
+        lappend pins [$iterm getName /]
+      }
+    }
+  }
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set handle [open $reports/4_cts_clock_slew_$label.txt w]
+  foreach name $pins {
+    with_output_to_variable text [list report_slews -scenes tt -digits 1 [sta::find_pin $name]]
+    set slew 0.0
+    foreach pair [regexp -all -inline {[0-9.]+:[0-9.]+} $text] {
+      foreach value [split $pair :] {
+        set slew [expr {max($slew, $value)}]
+      }
+    }
+    if {$slew > 60.0} {
+      incr over
+      puts $handle [format "%-50s %6.1f ps" [plain_name $name] $slew]
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [plain_name $name]
+    }
+  }
+  close $handle
+  puts [format "clock: %s slew at TT %.1f ps at worst (%s), %d of %d pins over 60 ps" $label $worst $worst_pin $over [llength $pins]]
+}
+
+# Worst setup and hold slack and setup TNS at the slow and fast corners
+proc corner_slacks {label} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: %s setup WNS %s TNS %s, hold WNS %s TNS %s ps" $label $corner \
+      [sta::format_time [sta::worst_slack_scene $scene max] 1] [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 1] [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 1]]
+  }
+}
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well
+# before the registers, so their clock pins are taken off before the tree
+set macro_hangs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni $macro_clock_pins} {
+      continue
+    }
+    set group ""
+    foreach mux $group_muxes {
+      if {[[[$block findInst $mux] findITerm Y] getNet] eq $net} {
+        set group $mux
+      }
+    }
+    if {$group eq ""} {
+      error "clock: [$iterm getName /] is on [$net getName], which no group mux drives"
+    }
+    lappend macro_hangs [list $iterm $group]
+    $iterm disconnect
+  }
+}
+puts "clock: [llength $macro_hangs] macro clock pins taken off the tree"
+
+# CLOCK TREE
+# The tree builder reconnects the clock pins of kept cells (the synchroniser
+# flops, the group muxes) and stops at a dont_touch instance, so the mark is
+# lifted for the tree alone
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -repair_clock_nets
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+write_db $build/4_1_tree.odb
+set arrivals [clock_summary tree]
+
+# GROUP BALANCE
+# The groups hold different numbers of registers and gates, so their trees
+# differ in depth. Delay buffers at the root of each early group bring its
+# mean arrival to that of the latest group.
+set latest 0.0
+foreach mux $group_muxes {
+  set latest [expr {max($latest, [dict get $arrivals $mux tt])}]
+}
+set inserted 0
+foreach mux $group_muxes {
+  set deficit [expr {$latest - [dict get $arrivals $mux tt]}]
+  set step 0
+  while {$deficit > $group_balance_ps} {
+    set root_net [[[$block findInst $mux] findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [sta::find_pin [$iterm getName /]]
+      }
+    }
+    insert_buffer -buffer_cell $balance_buffer -load_pins $loads \
+      -buffer_name [string map {. _} $mux]_delay$step
+    estimate_parasitics -placement
+    set deficit [expr {$latest - [group_mean $mux tt]}]
+    incr step
+    incr inserted
+    if {$step > 8} {
+      error "clock: $mux stays $deficit ps ahead after $step delay buffers"
+    }
+  }
+}
+puts "clock: $inserted delay buffers inserted to balance the groups"
+
+# MACRO HANGING
+# A macro clock pin loads the tree like fifty register pins, so each macro
+# gets a clock buffer of its own beside its pins for each group that clocks
+# it. The buffer's input goes to the free tree net of the group that brings
+# the pins closest to the target at FF, found in a few rounds of measurement.
+# Only nets driven by tree buffers qualify: the group mux is too weak to
+# drive a wire to a macro besides its root buffer.
+set arrivals [clock_summary balanced]
+set candidates {}
+foreach mux $group_muxes {
+  foreach net [lindex [group_tree $mux] 0] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set times [pin_arrival [$driver getName /]]
+    if {[dict exists $times ff]} {
+      dict lappend candidates $mux [list $net {*}[[$driver getInst] getLocation] [dict get $times ff]]
+    }
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_groups {}
+foreach hang $macro_hangs {
+  lassign $hang iterm mux
+  dict lappend macro_groups [list [[$iterm getInst] getName] $mux] $iterm
+}
+
+# Nearest candidate of the group whose driver arrives within 10 ps of the time asked
+proc hang_point {mux wanted x y} {
+  global candidates
+  set best ""
+  set best_cost 0
+  foreach candidate [dict get $candidates $mux] {
+    lassign $candidate net net_x net_y arrival
+    set cost [expr {abs($net_x - $x) + abs($net_y - $y) + 1e6 * max(0.0, abs($arrival - $wanted) - 10.0)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set points {}
+foreach {key iterms} $macro_groups {
+  lassign $key macro mux
+  set box [[lindex $iterms 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set target [expr {[dict get $arrivals $mux ff] - $macro_advance_ps}]
+  set point [hang_point $mux [expr {$target - 15.0}] $x $y]
+  foreach iterm $iterms {
+    $iterm connect [lindex $point 0]
+  }
+  dict set points $key [list $point $target $x $y]
+}
+estimate_parasitics -placement
+set macro_buffers {}
+foreach {key iterms} $macro_groups {
+  lassign $key macro mux
+  lassign [dict get $points $key] point target x y
+  regexp {mux(\d)} $mux -> group
+  set name [string map {. _ \\ {} [ _ ] _} $macro]_clock$group
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [sta::find_pin [$iterm getName /]]
+  }
+  insert_buffer -buffer_cell $macro_buffer -load_pins $pins -buffer_name $name \
+    -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+  lappend macro_buffers [list $buffer $mux $target $point [lindex $iterms 0] $x $y]
+}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  set next {}
+  foreach entry $macro_buffers {
+    lassign $entry buffer mux target point pin x y
+    set error [expr {[dict get [pin_arrival [$pin getName /]] ff] - $target}]
+    if {abs($error) > $macro_tolerance_ps} {
+      set point [hang_point $mux [expr {[lindex $point 3] - $error}] $x $y]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [lindex $point 0]
+      incr moved
+    }
+    lappend next [list $buffer $mux $target $point $pin $x $y]
+  }
+  set macro_buffers $next
+  puts "clock: macro hanging round $round moved $moved of [llength $macro_buffers] buffers"
+  if {$moved == 0} {
+    break
+  }
+}
+set record [open $reports/4_cts_macro_clocks.txt w]
+puts $record [format "%-40s %-36s %-28s %8s %8s %8s" pin buffer "tree net" ss ff tt]
+estimate_parasitics -placement
+foreach hang $macro_hangs {
+  set iterm [lindex $hang 0]
+  set net [$iterm getNet]
+  set times [pin_arrival [$iterm getName /]]
+  set buffer [[$net getFirstOutput] getInst]
+  set source [[[$buffer findITerm A] getNet] getName]
+  set line [format "%-40s %-36s %-28s %6.1fps %6.1fps %6.1fps" [plain_name [$iterm getName /]] [plain_name [$buffer getName]] [plain_name $source] \
+    [dict get $times ss] [dict get $times ff] [dict get $times tt]]
+  puts $record $line
+  puts "clock: macro $line"
+}
+close $record
+
+# PORT REGISTERS
+# A port register late against the mean moves to the net one buffer up its
+# branch, and an early one goes behind a delay buffer. Registers behind a
+# clock gate stay where they are.
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set outside [port_registers moved$round [clock_summary moved$round]]
+  set moved 0
+  foreach {name offset} $outside {
+    set pin [sta::find_pin $name]
+    set inst [$block findInst [string range $name 0 [string last / $name]-1]]
+    set iterm [$inst findITerm CLK]
+    if {$offset < 0} {
+      insert_buffer -buffer_cell $balance_buffer -load_pins [list $pin] -buffer_name port_delay
+      incr moved
+      continue
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set parent [[$driver findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $parent
+      incr moved
+    }
+  }
+  puts "clock: port registers round $round moved $moved"
+  if {$moved == 0} {
+    break
+  }
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the mean register arrival, so the SDC is read again
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set means [clock_summary built]
+set outside [port_registers built $means]
+clock_slew built
+corner_slacks "cts: before repair"
+
+# TIMING REPAIR
+# Three corners are loaded: setup binds at SS and hold at FF
+repair_timing -setup -setup_margin $setup_margin_ps -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+
+# HOLD LEFTOVERS
+# Hold repair leaves a few checks (RSZ-0064), at the lockup latches behind
+# the scan inputs among others. Each gets one delay cell in front of its data
+# pin per round, while the setup slack there stays clear of the margin.
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set pins {}
+  foreach path_end $ends {
+    lappend pins [get_property $path_end endpoint]
+  }
+  set inserted 0
+  foreach pin $pins {
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack eq "INF" || $setup_slack > $hold_cell_setup_room_ps} {
+      insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name hold_delay
+      incr inserted
+    }
+  }
+  puts "cts: hold leftovers round $round, [llength $pins] endpoints, $inserted delay cells"
+  if {$inserted == 0} {
+    break
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# FINAL CHECKS
+global_connect
+check_supplies
+estimate_parasitics -placement
+set means [clock_summary final]
+set outside [port_registers final $means]
+report_clock_skew -setup > $reports/4_cts_skew.rpt
+report_clock_skew -hold >> $reports/4_cts_skew.rpt
+report_checks -scenes ss -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/4_cts_setup.rpt
+report_checks -scenes ff -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports/4_cts_hold.rpt
+clock_slew final
+corner_slacks "cts: after repair"
+
+write_db $build/4_cts.odb

@@ -1,0 +1,116 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/checks.tcl
+read_db $build/4_cts.odb
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(BLOCK_DIR)/clock.tcl
+set reports $build/reports
+file mkdir $reports
+
+# CELLS BARRED FROM REPAIR
+# The platform's pattern for small drives also bars the delay cells, which
+# hold repair may use
+set barred {}
+foreach cell [get_lib_cells $dont_use] {
+  if {![string match HB*xp67_* [get_name $cell]]} {
+    lappend barred $cell
+  }
+}
+set_dont_use $barred
+unset_dont_use [get_lib_cells HB*xp67_*]
+
+# CONSTRAINTS
+# The tree is built, so port budgets count from the mean register arrival
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Worst setup and hold slack and setup TNS at the slow and fast corners
+proc corner_slacks {label} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: %s setup WNS %s TNS %s, hold WNS %s TNS %s ps" $label $corner \
+      [sta::format_time [sta::worst_slack_scene $scene max] 1] [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 1] [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 1]]
+  }
+}
+
+# GLOBAL ROUTE
+# Pin access crowds M2 and M3, and the grid's straps take part of M5 to M7, so
+# the lower layers give up more of their tracks and the wires climb early
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-$top_signal_layer 0.15
+pin_access
+global_route -congestion_report_file $reports/5_global_congestion.rpt -verbose
+estimate_parasitics -global_routing
+corner_slacks "route: global"
+
+# REPAIR ON GLOBAL ROUTES
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_global_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ps -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_global_congestion_timing.rpt
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+report_checks -scenes ss -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/5_global_setup.rpt
+report_checks -scenes ff -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports/5_global_hold.rpt
+corner_slacks "route: repaired"
+report_clock_skew -setup > $reports/5_global_skew.rpt
+
+write_db $build/5_1_global.odb
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rule, and the checker then spends
+# most of an hour on the scan enable's net to find nothing, so the check and
+# the repair run only for a technology that has rules
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} {
+    set antenna_rules 1
+  }
+}
+puts "route: antenna rules in the technology: $antenna_rules"
+if {$antenna_rules && [check_antennas -report_file $reports/5_global_antennas.rpt] > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
+
+# DETAILED ROUTE
+# The router's result depends on its thread count, which is pinned. Its
+# layers are those of set_routing_layers.
+set_thread_count 8
+detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $build/5_route_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+set antenna_rounds 0
+while {$antenna_rules && [check_antennas -report_file $reports/5_route_antennas.rpt] > 0 && $antenna_rounds < 3} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $build/5_route_maze.log -verbose 1
+  incr antenna_rounds
+}
+
+# FINAL CHECKS
+if {![design_is_routed]} {
+  error "route: the design has unrouted nets"
+}
+set markers 0
+if {[file exists $reports/5_route_drc.rpt]} {
+  set handle [open $reports/5_route_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+}
+puts "route: $markers router violations"
+report_design_area
+
+write_db $build/5_route.odb

@@ -1,0 +1,41 @@
+# GROUP ROOTS
+# Each shift group's tree hangs below the output of its clock mux
+set group_muxes {u_clk_mux0.u_mux u_clk_mux1.u_mux u_clk_mux2.u_mux u_clk_mux3.u_mux}
+
+# TREE CELLS
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set balance_buffer BUFx4_ASAP7_75t_L
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on
+# M5 and above, so the estimate follows M5
+set_wire_rc -clock -layer M5
+
+# GROUP BALANCE
+# A group whose mean register arrival is this far ahead of the latest group at
+# TT gets delay buffers between its mux and its tree
+set group_balance_ps 6
+
+# PORT REGISTERS
+# Port budgets count from the mean register arrival, so registers on port
+# paths stay within this share of the period of it at every corner
+set port_register_window_pct 5.0
+
+# MACRO CLOCKS
+# Macro clock pins are left off the tree and hung on it afterwards, at a point
+# this far ahead of their group's mean register arrival at FF. That takes most
+# of the macros' 50 ps hold off the hold repair.
+set macro_clock_pins {clk rclk wclk}
+set macro_buffer BUFx8_ASAP7_75t_L
+set macro_advance_ps 40
+set macro_tolerance_ps 8
+
+# REPAIR MARGINS
+set setup_margin_ps 0
+set hold_margin_ps 10
+
+# Delay cell for the hold checks that the repair leaves, used where the setup
+# slack at the pin exceeds this
+set hold_cell HB4xp67_ASAP7_75t_L
+set hold_cell_setup_room_ps 100
