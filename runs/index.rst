@@ -40,3 +40,13 @@ views and is an estimate.
      - not run
      - 45,867
      - 6,688.3
+   * - :doc:`r03_first_route`
+     - ec47e06
+     - GDS
+     - -42.5
+     - -1.4
+     - -77.7 SS, -49.4 FF
+     - 0
+     - 0 router violations; deck not run
+     - see record
+     - see record
