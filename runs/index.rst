@@ -41,7 +41,7 @@ views and is an estimate.
      - 45,867
      - 6,688.3
    * - :doc:`r03_first_route`
-     - as run 1
+     - between 0060f02 and d5f7555
      - GDS
      - -42.5
      - -1.4

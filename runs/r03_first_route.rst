@@ -1,7 +1,7 @@
 Run 3: first clock tree, routing and GDS
 ========================================
 
-The placed database of run 1 (RTL before the path changes of run 2, and before scan stitching, so the scan inputs
+A placed database from before run 1 (the RTL of the working tree between commits 0060f02 and d5f7555, before the path changes of run 2, and before scan stitching, so the scan inputs
 of the flops were still open) was taken through the clock tree, routing and
 finish stages, to find the work of closure. Three corners (SS, FF, TT) were
 loaded for repair, and the final timing reads one SPEF extracted from the
