@@ -24,7 +24,6 @@
   "rtl/txsec_rf_128x64.sv",
   "rtl/txsec_rf_64x64.sv",
   "rtl/txsec_rk_bank.sv",
-  "rtl/txsec_sbox.sv",
   "rtl/txsec_status.sv",
   "rtl/txsec_sync_cell.sv",
   "rtl/txsec.sv"

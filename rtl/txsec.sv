@@ -410,15 +410,17 @@ module txsec (
 
   // BACKWARD RELAYS
   // Group 0 state that group 3 needs is registered once in group 1 and once
-  // in group 2 on the way, so no backward path crosses two boundaries.
-  txsec_relay #(.WIDTH(12)) u_relay_fifo1 (
+  // in group 2 on the way, so no backward path crosses two boundaries. The
+  // relays have no reset, which would be logic on the crossing. Their sources
+  // are reset, so they hold reset values from the third reset cycle on.
+  txsec_relay #(.WIDTH(12), .RESET(1'b0)) u_relay_fifo1 (
     .clk (clk1),
     .rst (rst1),
     .d   ({rd_pointer, er_pointer}),
     .q   ({rd_pointer_relay, er_pointer_relay})
   );
 
-  txsec_relay #(.WIDTH(12)) u_relay_fifo2 (
+  txsec_relay #(.WIDTH(12), .RESET(1'b0)) u_relay_fifo2 (
     .clk (clk2),
     .rst (rst2),
     .d   ({rd_pointer_relay, er_pointer_relay}),
@@ -427,14 +429,14 @@ module txsec (
 
   logic job_merge_done_relay;
 
-  txsec_relay #(.WIDTH(1)) u_relay_done1 (
+  txsec_relay #(.WIDTH(1), .RESET(1'b0)) u_relay_done1 (
     .clk (clk1),
     .rst (rst1),
     .d   (job_merge_done),
     .q   (job_merge_done_relay)
   );
 
-  txsec_relay #(.WIDTH(1)) u_relay_done2 (
+  txsec_relay #(.WIDTH(1), .RESET(1'b0)) u_relay_done2 (
     .clk (clk2),
     .rst (rst2),
     .d   (job_merge_done_relay),
@@ -450,10 +452,14 @@ module txsec (
   logic [1:0][127:0]   h_key;
   logic [1:0]          h_ready;
 
-  txsec_aes_core u_aes (
+  txsec_aes_core #(
+    .NONCE_LATE_BITS (34)
+  ) u_aes (
     .clk              (clk2),
     .rst              (rst2),
     .scan_en          (scan_en),
+    .clk_front        (clk3),
+    .rst_front        (rst3),
     .job_aes_valid    (job_aes_valid),
     .job_aes_entry    (job_aes_entry),
     .job_aes_drop     (job_aes_drop),
@@ -484,10 +490,15 @@ module txsec (
   logic         ks_first;
   logic         ks_pop;
 
-  txsec_ks_buffer u_ks_buffer (
+  txsec_ks_buffer #(
+    .WRITE_SIDE_BITS (280),
+    .READ_SIDE_BITS  (92)
+  ) u_ks_buffer (
     .clk           (clk1),
     .rst           (rst1),
     .scan_en       (scan_en),
+    .clk_w         (clk2),
+    .clk_r         (clk0),
     .write_valid   (ks_write_valid),
     .write_index   (ks_write_index),
     .write_first   (ks_write_first),

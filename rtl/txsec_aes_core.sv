@@ -1,10 +1,13 @@
 // AES core with a ring of two round units, block injection, round-key banks and key install.
 module txsec_aes_core #(
-  parameter int ROUND_UNITS = 2
+  parameter int ROUND_UNITS     = 2,
+  parameter int NONCE_LATE_BITS = 0     // nonce flops on clk_front, at most 96
 ) (
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
+  input  logic              clk_front,  // job queue and configuration side
+  input  logic              rst_front,
 
   // job queue, AES side
   input  logic              job_aes_valid,
@@ -257,9 +260,10 @@ module txsec_aes_core #(
   assign install_active = install_state != INSTALL_IDLE;
   assign subkey_write   = ring_exit & unit1_out_subkey;
 
+  // The expander takes only configuration inputs, so it runs on the front side's clock.
   txsec_key_expand u_key_expand (
-    .clk         (clk),
-    .rst         (rst),
+    .clk         (clk_front),
+    .rst         (rst_front),
     .scan_en     (scan_en),
     .start       (kx_start),
     .cipher      (kx_cipher),
@@ -439,7 +443,7 @@ module txsec_aes_core #(
   logic [5:0]  current_slot;
   logic [10:0] current_counter;
   logic [9:0]  current_left;
-  logic [95:0] current_nonce;
+  wire  [95:0] current_nonce;
   logic        nonce_gclk;
 
   // RING POSITION SCHEDULE
@@ -543,6 +547,11 @@ module txsec_aes_core #(
     end
   end
 
+  // NONCE
+  // The low NONCE_LATE_BITS of the nonce are captured on the front side, two cycles after
+  // the start, from the record that the job queue still shows until it has seen the take.
+  // The first counter block goes R/U cycles after J0, at least five, so the late bits are
+  // in place in time. Dropped jobs are taken while a job may be running and are skipped.
   txsec_clock_gate u_gate_nonce (
     .clk_i     (clk),
     .en_i      (start_job),
@@ -550,7 +559,34 @@ module txsec_aes_core #(
     .gclk_o    (nonce_gclk)
   );
 
-  always_ff @(posedge nonce_gclk) current_nonce <= {job_aes_a2, job_aes_pn};
+  logic [95:0]               job_nonce;
+  logic [95:NONCE_LATE_BITS] nonce_early;
+
+  assign job_nonce = {job_aes_a2, job_aes_pn};
+
+  always_ff @(posedge nonce_gclk) nonce_early <= job_nonce[95:NONCE_LATE_BITS];
+
+  assign current_nonce[95:NONCE_LATE_BITS] = nonce_early;
+
+  if (NONCE_LATE_BITS > 0) begin : g_nonce_late
+    logic take_seen;
+    logic late_gclk;
+
+    always_ff @(posedge clk_front) take_seen <= job_aes_take;
+
+    txsec_clock_gate u_gate (
+      .clk_i     (clk_front),
+      .en_i      (take_seen & ~job_aes_drop),
+      .scan_en_i (scan_en),
+      .gclk_o    (late_gclk)
+    );
+
+    logic [NONCE_LATE_BITS-1:0] nonce_late;
+
+    always_ff @(posedge late_gclk) nonce_late <= job_nonce[NONCE_LATE_BITS-1:0];
+
+    assign current_nonce[NONCE_LATE_BITS-1:0] = nonce_late;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -564,14 +600,9 @@ module txsec_aes_core #(
     end
   end
 
-  // The returned credit crosses from the keystream buffer's group, so it is registered first.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      credit_returned <= 1'b0;
-    end else begin
-      credit_returned <= ks_credit_return;
-    end
-  end
+  // The returned credit crosses from the keystream buffer's group, so it is registered first,
+  // without a reset. Its source clears in the second reset cycle and this flop in the third.
+  always_ff @(posedge clk) credit_returned <= ks_credit_return;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -695,6 +726,9 @@ module txsec_aes_core #(
   end
 
   assert property (@(posedge clk) disable iff (rst) !(inject && !ring_free));
+
+  // The late nonce bits are loaded two cycles after a start.
+  assert property (@(posedge clk) disable iff (rst) continue_job |-> !$past(start_job) && !$past(start_job, 2));
 
   assert property (@(posedge clk) disable iff (rst) (busy_time[phase] == 5'd0) == ring_free);
 

@@ -54,17 +54,14 @@ module txsec_config (
   logic [7:0]  discard_code;
 
   // BACKWARD INPUTS
+  // No reset here, because a reset would put a gate in front of the crossing. Both
+  // sources are reset, so these flops hold their reset values after one reset cycle.
   logic aes_idle_seen;
   logic kx_done_seen;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      aes_idle_seen <= 1'b0;
-      kx_done_seen  <= 1'b0;
-    end else begin
-      aes_idle_seen <= aes_idle;
-      kx_done_seen  <= kx_done;
-    end
+    aes_idle_seen <= aes_idle;
+    kx_done_seen  <= kx_done;
   end
 
   // A job pushed in cycle P reaches aes_idle_seen in cycle P + 3, so the

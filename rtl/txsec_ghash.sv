@@ -36,17 +36,11 @@ module txsec_ghash (
   logic         valid_q;
   logic [63:0]  data_q;
 
+  // These capture a backward crossing, which must run flop to flop, so they have no reset.
+  // Their source is held in reset at least as long, so they hold zero when reset ends.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      start_q <= 1'b0;
-      valid_q <= 1'b0;
-    end else begin
-      start_q <= hash_start;
-      valid_q <= hash_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    start_q <= hash_start;
+    valid_q <= hash_valid;
     entry_q <= hash_entry;
     aad_length_q <= hash_aad_length;
     payload_length_q <= hash_payload_length;
@@ -71,7 +65,7 @@ module txsec_ghash (
   logic         block_end;
   logic         pop;
   logic         push;
-  logic [31:0]  message_digit;
+  (* keep *) logic [31:0] digit;  // Y xor message
 
   assign key = h_key[entry_q];
   assign length_block = {56'd0, aad_length_q, 3'd0, 47'd0, payload_length_q, 3'd0};
@@ -90,21 +84,32 @@ module txsec_ghash (
 
 
   // MESSAGE DIGIT
-  // The source of the next digit is chosen a cycle ahead from the next state, so the digit
-  // is a single AND-OR of flops.
+  // The digit fans out to the whole array, so it is formed a cycle ahead where it can be.
+  // Only a high half of the queue head or of the word just arrived is XORed in its own
+  // cycle, the queue case because it follows a block end, where Y is the product itself.
   state_t       state_next;
   logic [1:0]   digit_index_next;
   logic [10:0]  blocks_left_next;
   logic         pad_block_next;
   logic [2:0]   queue_count_next;
   logic         message_next;
-  logic         take_low;
   logic         take_high_queue;
   logic         take_high_data;
+  logic         take_ahead;
+  logic [31:0]  digit_ahead;      // Y xor low half, or Y alone, for the cycle after
+  logic [31:0]  y_top_next;
+  logic [31:0]  head_low_next;
 
-  assign message_digit = ({32{take_low}} & queue[0][31:0])
-                       | ({32{take_high_queue}} & queue[0][63:32])
-                       | ({32{take_high_data}} & data_q[63:32]);
+  // Synthesis would merge the select into the XORs and lengthen the path, so the two XORs
+  // and the digit are kept as nets.
+  (* keep *) logic [31:0] queue_digit;
+  (* keep *) logic [31:0] data_digit;
+
+  assign queue_digit = y_value[127:96] ^ queue[0][63:32];
+  assign data_digit = y_value[127:96] ^ data_q[63:32];
+  assign digit = ({32{take_high_queue}} & queue_digit)
+               | ({32{take_high_data}} & data_digit)
+               | ({32{take_ahead}} & digit_ahead);
 
   always_comb begin
     state_next       = state;
@@ -157,18 +162,41 @@ module txsec_ghash (
       digit_index     <= 2'd0;
       blocks_left     <= 11'd0;
       pad_block       <= 1'b0;
-      take_low        <= 1'b0;
       take_high_queue <= 1'b0;
       take_high_data  <= 1'b0;
+      take_ahead      <= 1'b0;
     end else begin
       state           <= state_next;
       digit_index     <= digit_index_next;
       blocks_left     <= blocks_left_next;
       pad_block       <= pad_block_next;
-      take_low        <= message_next && digit_index_next[0];
       take_high_queue <= message_next && !digit_index_next[0] && queue_count_next != 3'd0;
       take_high_data  <= message_next && !digit_index_next[0] && queue_count_next == 3'd0;
+      take_ahead      <= !(message_next && !digit_index_next[0]);
     end
+  end
+
+  // The top of Y after a block end is zero (length block, empty chain) or the product, which
+  // is taken from a high half only. A low half is never next to a state change, so its select
+  // and the key load both avoid h_ready, which arrives late.
+  logic low_next;
+
+  assign low_next = state == DATA && digit_index_next[0] && !(pad_block && digit_index_next[1]);
+
+  always_comb begin
+    if (state == WAIT_KEY) begin
+      y_top_next = key[127:96];
+    end else if (block_end) begin
+      y_top_next = 32'd0;
+    end else if (step) begin
+      y_top_next = y_value[95:64];
+    end else begin
+      y_top_next = y_value[127:96];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    digit_ahead <= y_top_next ^ ({32{low_next}} & head_low_next);
   end
 
   // HALF-BLOCK QUEUE
@@ -205,6 +233,9 @@ module txsec_ghash (
 
     always_ff @(posedge gclk) entry <= next;
     assign queue[k] = entry;
+    if (k == 0) begin : g_head
+      assign head_low_next = write ? next[31:0] : entry[31:0];
+    end
   end
 
   // MULTIPLIER
@@ -219,7 +250,7 @@ module txsec_ghash (
   txsec_gf_mult u_mult (
     .accumulator  (digit_index == 2'd0 ? 128'd0 : z_value),
     .operand      (v_value),
-    .digit        (y_value[127:96] ^ message_digit),
+    .digit        (digit),
     .product      (product),
     .operand_next (operand_next)
   );

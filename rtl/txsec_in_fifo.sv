@@ -35,16 +35,12 @@ module txsec_in_fifo (
   logic [2:0]  er_pointer_seen;
   logic [2:0]  used_records;
 
-  // Pointers from the read side are captured here with no logic in front,
-  // because they cross back from group 0.
+  // Pointers from the read side are captured here with no logic in front, not
+  // even a reset, because they cross back from group 0. The read pointers and
+  // both relays reach their reset values within three reset cycles.
   always_ff @(posedge clk_w) begin
-    if (rst_w) begin
-      read_pointer_seen <= '0;
-      er_pointer_seen   <= '0;
-    end else begin
-      read_pointer_seen <= rd_pointer_back;
-      er_pointer_seen   <= er_pointer_back;
-    end
+    read_pointer_seen <= rd_pointer_back;
+    er_pointer_seen   <= er_pointer_back;
   end
 
   assign used_words = write_pointer - read_pointer_seen;

@@ -72,15 +72,12 @@ module txsec_job_queue (
   logic       take_seen;
   logic       done_seen;
 
-  // Both returns cross back into this group, so they land in a flop first.
+  // Both returns cross back into this group, so they land in a flop first. It has
+  // no reset, to keep the crossing free of logic, and takes the reset value of its
+  // source within three reset cycles.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      take_seen <= 1'b0;
-      done_seen <= 1'b0;
-    end else begin
-      take_seen <= job_aes_take;
-      done_seen <= job_merge_done;
-    end
+    take_seen <= job_aes_take;
+    done_seen <= job_merge_done;
   end
 
   always_ff @(posedge clk) begin

@@ -1,8 +1,13 @@
 // Keystream buffer of eight blocks, written by index as blocks leave the ring and read in index order.
-module txsec_ks_buffer (
+module txsec_ks_buffer #(
+  parameter int WRITE_SIDE_BITS = 0,    // data flops on clk_w, spread over the entries
+  parameter int READ_SIDE_BITS  = 0     // data flops on clk_r, spread over the entries
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         clk_w,           // ring side
+  input  logic         clk_r,           // merge side
 
   // blocks leaving the ring
   input  logic         write_valid,
@@ -22,17 +27,13 @@ module txsec_ks_buffer (
 
   // POP
   // The pop comes from another shift group, so it lands in a flop before any logic.
+  // That flop has no reset either. The merge's pop flop is reset, so this one is
+  // clear from the second reset cycle on.
   logic       pop_sampled;
   logic [7:0] head;                     // one-hot
   logic [7:0] head_next;                // one-hot, head + 1
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pop_sampled <= 1'b0;
-    end else begin
-      pop_sampled <= ks_pop;
-    end
-  end
+  always_ff @(posedge clk) pop_sampled <= ks_pop;
 
   // Both selects are kept as one-hot flops, so the read muxes start from flops and the pop
   // flop only picks between their outputs.
@@ -54,11 +55,19 @@ module txsec_ks_buffer (
   logic [7:0]   entry_first;
   logic [127:0] entry_data [8];
 
+  // Every entry keeps its low data bits on the ring side's clock and the next ones on the
+  // merge side's clock, to balance the shift groups. Both parts are written from the ring
+  // and read by the merge, so neither adds a backward path. Entry i takes the extra bit of
+  // a count that is no multiple of eight when i is below the remainder.
   for (genvar i = 0; i < 8; i++) begin : g_entry
+    localparam int WriteBits = (WRITE_SIDE_BITS + 7 - i) / 8;
+    localparam int ReadBits  = (READ_SIDE_BITS + 7 - i) / 8;
+    localparam int Low       = WriteBits + ReadBits;
+
     logic         write_here;
     logic         entry_gclk;
     logic         first_bit;
-    logic [127:0] data;
+    wire  [127:0] data;
 
     assign write_here = write_valid & (write_index == i);
 
@@ -79,9 +88,45 @@ module txsec_ks_buffer (
       .gclk_o    (entry_gclk)
     );
 
+    logic [127:Low] data_high;
+
     always_ff @(posedge entry_gclk) begin
       first_bit <= write_first;
-      data      <= write_data;
+      data_high <= write_data[127:Low];
+    end
+
+    assign data[127:Low] = data_high;
+
+    if (WriteBits > 0) begin : g_write_side
+      logic                 write_gclk;
+      logic [WriteBits-1:0] data_write;
+
+      txsec_clock_gate u_gate (
+        .clk_i     (clk_w),
+        .en_i      (write_here),
+        .scan_en_i (scan_en),
+        .gclk_o    (write_gclk)
+      );
+
+      always_ff @(posedge write_gclk) data_write <= write_data[WriteBits-1:0];
+
+      assign data[WriteBits-1:0] = data_write;
+    end
+
+    if (ReadBits > 0) begin : g_read_side
+      logic                read_gclk;
+      logic [Low-1:WriteBits] data_read;
+
+      txsec_clock_gate u_gate (
+        .clk_i     (clk_r),
+        .en_i      (write_here),
+        .scan_en_i (scan_en),
+        .gclk_o    (read_gclk)
+      );
+
+      always_ff @(posedge read_gclk) data_read <= write_data[Low-1:WriteBits];
+
+      assign data[Low-1:WriteBits] = data_read;
     end
 
     assign entry_first[i] = first_bit;

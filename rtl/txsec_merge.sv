@@ -314,7 +314,7 @@ module txsec_merge #(
 
   // WORD PROCESSING
   logic [63:0] word_next;
-  logic [63:0] cipher;            // ciphertext lanes only
+  logic [7:0]  cipher_lane;       // lanes that carry ciphertext, padding aside
 
   always_comb begin
     logic header_byte;
@@ -327,18 +327,15 @@ module txsec_merge #(
       padding_byte = er_valid && (in_word > 12'(er_bytes[13:3])
                                   || (in_word == 12'(er_bytes[13:3]) && 3'(k) >= er_bytes[2:0]));
       plain = lane_byte(rd_data, k);
+      cipher_lane[k] = !header_byte && payload_byte;
       if (padding_byte) begin
         word_next[8 * k +: 8] = 8'd0;
-        cipher[8 * k +: 8] = 8'd0;
       end else if (header_byte) begin
         word_next[8 * k +: 8] = (in_word == 12'd0 && k == 1) ? plain | 8'h40 : plain;
-        cipher[8 * k +: 8] = 8'd0;
       end else if (payload_byte) begin
         word_next[8 * k +: 8] = plain ^ word_keystream[8 * k +: 8];
-        cipher[8 * k +: 8] = plain ^ word_keystream[8 * k +: 8];
       end else begin
         word_next[8 * k +: 8] = 8'd0;
-        cipher[8 * k +: 8] = 8'd0;
       end
     end
   end
@@ -412,15 +409,49 @@ module txsec_merge #(
   end
 
   // CIPHERTEXT HALVES
+  // Byte m of a ciphertext half comes from lane m + header_lane of this word, or of the word
+  // before when that passes lane 7, and takes byte m of the keystream half as it stands,
+  // because the two rotations by header_lane cancel. The keystream and the end record arrive
+  // late, so padding is decided per half byte and both meet the data only in the last gates.
+  logic [63:0] word_half;
+  logic [63:0] plain_half;
+  logic [7:0]  from_word;
+  logic [7:0]  from_lane;
+  logic [7:0]  padding_half;
+  logic        padding_all;
+  logic        padding_here;
   logic [63:0] payload_half;
 
+  assign word_half = window(word, 64'd0, header_lane);
+  assign plain_half = window(rd_data, rd_data, header_lane);
+
+  // The record compare is shared by all bytes, only the lane compare is per byte.
+  assign padding_all = er_valid && in_word > 12'(er_bytes[13:3]);
+  assign padding_here = er_valid && in_word == 12'(er_bytes[13:3]);
+
   always_comb begin
-    if (pending) begin
-      payload_half = window(word, 64'd0, header_lane);
-    end else if (ends_previous) begin
-      payload_half = window(word, cipher, header_lane);
-    end else begin
-      payload_half = window(cipher, 64'd0, header_lane);
+    logic [3:0] position;
+    logic [2:0] lane;
+    logic       wraps;
+    for (int m = 0; m < 8; m++) begin
+      position = 4'(m) + 4'(header_lane);
+      wraps = position[3];
+      lane = position[2:0];
+      from_word[m] = !wraps && (pending || ends_previous);
+      from_lane[m] = !pending && wraps == ends_previous && cipher_lane[lane];
+      padding_half[m] = padding_all || (padding_here && lane >= er_bytes[2:0]);
+    end
+  end
+
+  always_comb begin
+    logic [127:0] pair;
+    logic [7:0]   keystream_byte;
+    pair = {block_order(half_now), block_order(half_before)};
+    for (int m = 0; m < 8; m++) begin
+      keystream_byte = ends_previous ? pair[8 * m +: 8] : pair[64 + 8 * m +: 8];
+      payload_half[8 * m +: 8] = ({8{from_word[m]}} & word_half[8 * m +: 8])
+                               | ({8{from_lane[m] && !padding_half[m]}}
+                                  & (plain_half[8 * m +: 8] ^ keystream_byte));
     end
   end
 

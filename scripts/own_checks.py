@@ -45,12 +45,12 @@ def main():
                     results[f"{prefix}_{name}"] = (verdict, detail.strip())
                     break
             else:
-                if re.match(r"^check(_scan)?[ :]", line) and not re.search(r"(checks failed|all checks passed|^check_scan:\s{2})", line):
+                if re.match(r"^check(_scan)?[ :]", line) and not re.search(r"(checks failed|all checks pass|^check_scan:\s{2})", line):
                     unparsed.append(line)
 
     failures = 0
     text = open(log_path).read()
-    if not re.search(r"(all checks passed|\d+ checks failed)", text):
+    if not re.search(r"(all checks pass(ed)?\b|\d+ checks failed)", text):
         print(f"own checks: FAIL {log_path} has no closing summary, so the check did not run to its end")
         failures += 1
     if not results:
