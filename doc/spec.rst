@@ -67,7 +67,9 @@ Units
 -----
 
 Every unit belongs to one shift group (see `Shift groups and chains`_). The ingress FIFO and
-the end-record queue are written in group 3 and read in group 0.
+the end-record queue are written in group 3 and read in group 0. The key expander, part of
+the job nonce and part of the keystream data sit outside their unit's group to balance the
+groups (see `Group balance`_).
 
 .. list-table::
    :header-rows: 1
@@ -103,13 +105,15 @@ the end-record queue are written in group 3 and read in group 0.
        it
    * - AES core
      - u_aes
-     - 2
+     - 2, 3
      - Ring of two round units, a countdown per ring position, injection, rk0 and H per job
-       entry, key expander with four S-boxes, four 256x128 round-key banks
+       entry, four 256x128 round-key banks, and in group 3 the key expander with four
+       S-boxes and the late nonce bits
    * - Keystream buffer
      - u_ks_buffer
-     - 1
-     - Eight 128-bit entries written by index, read in index order from one-hot head flops
+     - 1, 2, 0
+     - Eight 128-bit entries written by index, read in index order from one-hot head flops,
+       data bits split over three groups
    * - GHASH
      - u_ghash
      - 1
@@ -257,6 +261,11 @@ AES core
 
 Each round unit has two pipeline stages. Stage A is SubBytes and ShiftRows. Stage B is
 MixColumns (bypassed in the last round) and AddRoundKey with the round key read from a bank.
+The S-box is the depth-16 circuit of Boyar and Peralta, and stage A has no slack for its last
+XOR. Stage A therefore ends one XOR short and stage B registers two halves of each byte,
+S(x) = a xor b xor 0x63, which it combines before MixColumns. Stage B holds 256 state flops
+for that reason.
+
 The two units form a ring of four stages with four blocks in flight. A block enters unit 0
 already whitened with rk0, makes R trips through a round unit and leaves after round R at
 unit 1. With U = 2 unit 0 runs the odd rounds and unit 1 the even ones, and both R = 10 and
@@ -322,6 +331,13 @@ counters.
   previous one. A block that finds no credit waits a multiple of 4 cycles, which keeps it on
   its grid position.
 
+J0 is formed straight from the job record. The counter blocks take the nonce (A2 and PN)
+from registers loaded when the job starts, except for its low NONCE_LATE_BITS, which are held
+on group 3's clock (see `Group balance`_). Those are loaded two cycles after the start, from
+the record that the job queue still shows until it has seen job_aes_take. The first counter
+block goes R/U cycles after J0, at least 5, so the late bits are in place in time, and an
+assertion checks that no counter block follows a start within two cycles.
+
 With credits available, the blocks of one job therefore leave the ring exactly R/U cycles
 apart, and keystream block k leaves 2R + (R/U)k cycles after J0 enters. That is the schedule
 that defines payload at the engine's rate.
@@ -358,8 +374,11 @@ reaches the AES core's idle flag and its landing flop in group 3 in three cycles
 report counts only from the fourth cycle after the last push. The unit then waits for
 aes_idle (no job waiting, no job in flight, ring empty, no install). The key expander writes
 one round key every two cycles into the banks, because its S-box output is registered before
-the next key is formed. The ring computes E_K(0) with the new keys and writes it as entry 15,
-and kx_done releases the stream. The PN store word is written through the PN pipeline with
+the next key is formed. It registers the S-box two XOR levels before the output, 17 values a
+byte, and the key step finishes those levels and the XOR with 0x63. The expander runs on
+group 3's clock, fed from the configuration unit in group 3, and writes the banks in group 2,
+so both paths run forward. The ring computes E_K(0) with the new keys and writes it as entry
+15, and kx_done releases the stream. The PN store word is written through the PN pipeline with
 counter 0, the new key ID and the cipher, and the slot becomes valid.
 
 GHASH
@@ -370,6 +389,13 @@ cycle, Z <= Z x^32 xor (digit H) mod the GCM polynomial. This step is one cycle 
 pipelined, because the tag bound leaves no room. The multiplicand (128 bits) fans out to the
 whole partial-product array, so it is registered next to the array and the array is placed
 compact.
+
+The digit fans out to the whole array as well, so it is formed a cycle ahead wherever it
+can be. For a low half the top of Y XOR that half is registered the cycle before, and Y
+alone is registered for the steps without a message. A high half can follow a block end,
+where Y is the product itself, so it is XORed with Y in its own cycle. The digit is thus
+one AND-OR of three terms, two of them a single XOR, ahead of the multiplier, and the step
+stays one cycle.
 
 We use the H-squared form for the last block,
 
@@ -653,9 +679,9 @@ The minimum rst_n low time of 16 cycles is derived under `Sizes and margins`_.
 Shift groups and chains
 -----------------------
 
-The flops form four shift groups, each with exactly a quarter of them, and 24 chains of six
-per group, balanced within 5%. No chain leaves its group. Chain c of group g is scan chain
-6g + c, on scan_in[6g + c] and scan_out[6g + c].
+The flops form four shift groups, each with at most a quarter of them (rounded up), and 24
+chains, six per group, balanced within 5%. No chain leaves its group. Chain c of group g is
+scan chain 6g + c, on scan_in[6g + c] and scan_out[6g + c].
 
 .. list-table::
    :header-rows: 1
@@ -667,31 +693,69 @@ per group, balanced within 5%. No chain leaves its group. Chain c of group g is 
      - Shift clock
    * - 0
      - east
-     - Ingress FIFO read side and end-record read, merge, status queue, egress
+     - Ingress FIFO read side and end-record read, merge, status queue, egress, keystream
+       read-side bits
      - scan_clk at tap 0, earliest edge
    * - 1
      -
-     - Keystream buffer, GHASH
+     - Keystream buffer control and middle data bits, GHASH
      - one step later
    * - 2
      -
-     - AES core, key expander, round-key banks
+     - AES core, round-key banks, keystream write-side bits
      - two steps later
    * - 3
      - west
      - Ingress, header, PN unit and PN store, configuration, job queue, ingress FIFO write
-       side
+       side, key expander, late nonce bits
      - three steps later
 
-Groups are assigned by unit, so their sizes will not come out equal by themselves. A data
-register whose source and enable are in group a and whose sink is in group b (a >= b) can
-be placed in any group from b to a without creating a backward path. Wide data (keystream
-entries, FIFO and output stage words, job records) is split between groups that way to
-balance the counts, and the group script checks the sizes.
-
 Each loop lies inside one group: the AES ring, the GHASH accumulator, the PN
-read-increment-write and the egress ready path. Each macro belongs to the group of the flops
-on its pins.
+read-increment-write and the egress ready path. Each macro port takes the clock of the group
+whose flops it serves. The round-key banks are clocked in group 2 and are also written by
+the key expander in group 3, which is a forward path.
+
+Group balance
+~~~~~~~~~~~~~
+
+Groups assigned by unit do not come out equal. A register whose source and enable are in
+group a and whose sink is in group b (a >= b) can be placed in any group from b to a
+without creating a backward path, and three parts are moved that way.
+
+- Keystream buffer. WRITE_SIDE_BITS data bits, spread over the eight entries, are held on
+  group 2's clock and written from the ring exit with enables decoded there.
+  READ_SIDE_BITS more are held on group 0's clock. The rest of the data and all control
+  stay in group 1.
+- Key expander. It takes only configuration inputs, so it runs on group 3's clock.
+- Job nonce. The low NONCE_LATE_BITS of the nonce are held on group 3's clock and loaded
+  two cycles after the start (see `Injection and the keystream buffer`_).
+
+.. list-table:: Balance parameters
+   :header-rows: 1
+   :widths: 24 16 12 48
+
+   * - Parameter
+     - Instance
+     - Value
+     - Flops moved
+   * - WRITE_SIDE_BITS
+     - u_ks_buffer
+     - 280
+     - group 1 to group 2
+   * - READ_SIDE_BITS
+     - u_ks_buffer
+     - 92
+     - group 1 to group 0
+   * - NONCE_LATE_BITS
+     - u_aes
+     - 34
+     - group 2 to group 3
+
+Every flop counts in the group of its clock, the reset synchronisers too. With these values
+the groups hold 1,732, 1,732, 1,731 and 1,732 of the 6,927 flops (groups 0 to 3), against a
+limit of 1,732. That leaves almost no slack (one flop below the four limits together), so
+the parameters must be retuned whenever the RTL adds, removes or moves flops, and the group
+check confirms the sizes.
 
 Stagger
 ~~~~~~~
@@ -757,7 +821,8 @@ uncertainty, the setup time and OCV on the clock tree), so one boundary fits wit
 220 ps to spare and two do not. Hence these rules, which the group script checks:
 
 - A backward signal goes from a flop output straight to a flop input, with no logic
-  between, over one group boundary.
+  between, over one group boundary. The capture register and the relays therefore carry no
+  reset (see `Reset length`_).
 - A signal that goes further is registered again in each group on the way (txsec_relay).
   Credits, thresholds and the install wait count those cycles.
 
@@ -777,7 +842,7 @@ uncertainty, the setup time and OCV on the clock tree), so one boundary fits wit
    * - Keystream credit return
      - 1 to 2
      - 1 cycle
-   * - job_aes_take, kx_done, aes_idle
+   * - job_aes_take (job queue and late nonce bits), kx_done, aes_idle
      - 2 to 3
      - 1 cycle
    * - job_merge_done
@@ -1099,7 +1164,7 @@ Sizes and margins
      - 400 cycles of stall at the PHY rate against about 110 for a key install
    * - rst_n low time
      - 16 cycles
-     - Relay depth, reset stages added in timing closure
+     - 8 cycles of unit reset, reset stages added in timing closure
 
 Throughput
 ~~~~~~~~~~
@@ -1173,7 +1238,11 @@ Reset length
 Both edges of rst_n pass through the same synchroniser, and in functional mode the four
 group reset registers take the same edge of clk. Every group therefore enters and leaves
 reset together, and every unit is held in reset for as many edges as rst_n is sampled low,
-at least 16. The relays and landing flops on backward paths (at most three deep) are reset
-with their groups, so no stale event survives into a unit once it leaves reset. The 16
-cycles leave margin for register stages the reset distribution may gain during timing
-closure.
+at least 16, while every unit requires only 8.
+
+The capture registers of backward crossings and the relays carry no reset, because a reset
+would put logic on the crossing. Their sources are reset, so after one edge per flop of the
+chain they hold their sources' reset values, and since all groups leave reset on one edge
+they still hold them when reset ends. The deepest chain is 4 flops (the read pointers and
+job_merge_done through both relays into group 3), well inside the 8 cycles. The 16 cycles
+leave margin for register stages the reset distribution may gain during timing closure.
