@@ -98,7 +98,15 @@ module txsec_pn (
   logic [51:0] write_word;
   logic [63:0] store_data;
 
-  assign write_word = {write_cipher, write_keyid, {1'b0, write_counter} + 49'd1};
+  logic [48:0] write_carry;
+
+  // Increment as one AND tree a bit, since this sum is forwarded to the next request in the same cycle
+  assign write_carry[0] = 1'b1;
+  for (genvar bit_index = 1; bit_index <= 48; bit_index++) begin : g_carry
+    assign write_carry[bit_index] = &write_counter[bit_index-1:0];
+  end
+
+  assign write_word = {write_cipher, write_keyid, {1'b0, write_counter} ^ write_carry};
 
   txsec_rf_64x64 u_store (
     .wclk  (clk),

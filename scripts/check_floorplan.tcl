@@ -229,8 +229,8 @@ guarded layers {
 }
 
 # SCAN CHAINS
-# A chain runs from scan_in[i] through lockup latches and scan flops (SI to QN)
-# to scan_out[i]
+# A chain runs from scan_in[i] through port buffers, lockup latches, scan
+# flops (SI to QN) and hold buffers to scan_out[i]
 guarded chains {
   set scan_flops 0
   set open_inputs 0
@@ -259,19 +259,26 @@ guarded chains {
         set complete 1
         break
       }
+      # A scan input on the net wins over a buffer, which may be functional
       set next "NULL"
+      set via_buffer "NULL"
       foreach iterm [$net getITerms] {
         set pin [[$iterm getMTerm] getName]
-        set master [[[$iterm getInst] getMaster] getName]
-        if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
-          set inst [$iterm getInst]
-          set output [expr {[string match SDFH* $master] ? "QN" : "Q"}]
-          if {[string match SDFH* $master]} {
-            incr length
-          }
-          set next [[$inst findITerm $output] getNet]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+          incr length
+          set next [[$inst findITerm QN] getNet]
           break
+        } elseif {[string match DLL* $master] && $pin eq "D"} {
+          set next [[$inst findITerm Q] getNet]
+          break
+        } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A" && $via_buffer eq "NULL"} {
+          set via_buffer [[$inst findITerm Y] getNet]
         }
+      }
+      if {$next eq "NULL"} {
+        set next $via_buffer
       }
       set net $next
     }
