@@ -52,7 +52,7 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
-abc -D $clock_period_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
+abc -D $logic_target_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

@@ -58,6 +58,12 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9
 set clock_period_ps 888.9
 
+# ABC maps logic against the part of the cycle that it really gets: the period
+# less 27 ps of uncertainty, about 90 ps of flop clock-to-output and setup, and
+# about 40 ps for the buffers and wire that placement adds. Mapped against the
+# whole period, it builds long increments as chains of OR5 gates.
+set logic_target_ps [expr {$clock_period_ps - 27 - 90 - 40}]
+
 # SCAN
 set scan_enable_port scan_en
 set scan_excluded {u_reset.*u_flop}
