@@ -99,12 +99,21 @@ module txsec_pn (
   logic [63:0] store_data;
 
   logic [48:0] write_carry;
+  logic [47:0] prefix [0:6];
 
-  // Increment as one AND tree a bit, since this sum is forwarded to the next request in the same cycle
-  assign write_carry[0] = 1'b1;
-  for (genvar bit_index = 1; bit_index <= 48; bit_index++) begin : g_carry
-    assign write_carry[bit_index] = &write_counter[bit_index-1:0];
+  // Increment by a prefix network of six AND levels, since this sum is forwarded to the next request in the same cycle
+  assign prefix[0] = write_counter;
+  for (genvar level = 1; level <= 6; level++) begin : g_level
+    for (genvar bit_index = 0; bit_index < 48; bit_index++) begin : g_bit
+      if (bit_index >= (1 << (level - 1))) begin : g_pair
+        assign prefix[level][bit_index] = prefix[level-1][bit_index] & prefix[level-1][bit_index - (1 << (level - 1))];
+      end else begin : g_pass
+        assign prefix[level][bit_index] = prefix[level-1][bit_index];
+      end
+    end
   end
+
+  assign write_carry = {prefix[6], 1'b1};
 
   assign write_word = {write_cipher, write_keyid, {1'b0, write_counter} ^ write_carry};
 
