@@ -50,3 +50,23 @@ views and is an estimate.
      - 0 router violations; deck not run
      - see record
      - see record
+   * - :doc:`r04_synthesis_target`
+     - 95e9e40
+     - stitched placement
+     - -65.1
+     - -7.3
+     - not judged
+     - not run
+     - not run
+     - 45,656
+     - 6,725.4
+   * - :doc:`r05_prefix_increment`
+     - 38c60f4
+     - stitched placement
+     - -38.5
+     - -4.2
+     - not judged
+     - not run
+     - not run
+     - 45,461
+     - 6,716.1
