@@ -565,7 +565,7 @@ Memories
      - Ingress FIFO, 256 x 64, even and odd words
      - 1.2
    * - fakeregfile_128x64
-     - u_egress.u_ram0.u_rf to u_egress.u_ram3.u_rf
+     - u_egress.g_bank[0].u_ram.u_rf to u_egress.g_bank[3].u_ram.u_rf
      - 4
      - 8.36 x 33.6
      - Rate buffer, 512 x 64 with a control word per packet
