@@ -23,7 +23,7 @@ unset_dont_use [get_lib_cells HB*xp67_*]
 # CONSTRAINTS
 read_constraints $::env(SDC_FILE)
 
-# CLOCK TREE HELPERS
+# CLOCK TREE PROCEDURES
 # A group's tree is followed from its mux through buffers and clock gates. The
 # nets that no clock gate can stop are the ones that macros may hang on. Dummy
 # loads of the tree builder drive no net.
