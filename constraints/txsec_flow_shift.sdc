@@ -45,9 +45,14 @@ set budget [expr {0.40 * $period}]
 # TEST PORTS
 # One test controller drives every chain on the edge of group 0
 set controller [at_mean_arrival shift_clk0]
-set test_inputs [get_ports {scan_mode scan_en scan_in[*]}]
+set test_inputs [get_ports {scan_mode scan_in[*]}]
 set_input_delay {*}$controller -max $budget $test_inputs
 set_input_delay {*}$controller -min 0 $test_inputs
+
+# The test controller changes scan_en only while both clocks are stopped, so it
+# is timed as settled at the budget, early and late. With an early arrival of 0,
+# hold repair would delay the whole scan_en tree by the stagger of group 3.
+set_input_delay {*}$controller $budget [get_ports scan_en]
 set_output_delay {*}$controller -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$controller -min 0 [get_ports {scan_out[*]}]
 

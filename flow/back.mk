@@ -4,9 +4,15 @@
 CTS_INPUT ?= $(BUILD)/3_place.odb
 export CTS_INPUT
 
-.PHONY: cts route finish gds
+.PHONY: cts shift route finish gds
+
+# The flow's own shift constraints, with scan_en free for the scan enable
+# tree and hold repair between the staggered groups
+SHIFT_SDC_FILE := constraints/$(DESIGN)_flow_shift.sdc
+export SHIFT_SDC_FILE
 
 cts: $(BUILD)/4_cts.odb
+shift: $(BUILD)/4_shift.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
@@ -14,7 +20,10 @@ gds: $(BUILD)/6_final.gds
 $(HASHES)/cts: $(CTS_INPUT) FORCE
 	$(call hash,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
 
-$(HASHES)/route: $(BUILD)/4_cts.odb FORCE
+$(HASHES)/shift: $(BUILD)/4_cts.odb FORCE
+	$(call hash,$< $(FLOW_DIR)/shift.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SHIFT_SDC_FILE) $(COMMON))
+
+$(HASHES)/route: $(BUILD)/4_shift.odb FORCE
 	$(call hash,$< $(FLOW_DIR)/route.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
 
 $(HASHES)/finish: $(BUILD)/5_route.odb FORCE
@@ -22,6 +31,9 @@ $(HASHES)/finish: $(BUILD)/5_route.odb FORCE
 
 $(BUILD)/4_cts.odb: $(HASHES)/cts
 	$(call run,4_cts,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+
+$(BUILD)/4_shift.odb: $(HASHES)/shift
+	$(call run,4_shift,$(OPENROAD) $(FLOW_DIR)/shift.tcl)
 
 $(BUILD)/5_route.odb: $(HASHES)/route
 	$(call run,5_route,$(OPENROAD) $(FLOW_DIR)/route.tcl)

@@ -300,8 +300,8 @@ module txsec_egress (
 
   // OUTPUT STAGE
   // The stage is an output register in front of a two-entry buffer. m_axis_tready
-  // reaches only the output register's clock gate and the stage pointers, and
-  // every data select is registered.
+  // arrives late in the cycle, so it reaches the output register as a data enable
+  // and never a clock gate, whose enable is due a tree's depth earlier.
   logic        push;
   logic        pop;
   logic        refill;
@@ -314,7 +314,6 @@ module txsec_egress (
   logic [76:0] buffer_head;
   logic [76:0] output_next;
   logic [76:0] output_beat;
-  logic        output_gclk;
 
   always_comb begin
     push_data = read_word;
@@ -362,14 +361,11 @@ module txsec_egress (
   assign buffer_head = buffer_beat[buffer_head_index];
   assign output_next = (buffer_count != 2'd0) ? buffer_head : push_beat;
 
-  txsec_clock_gate u_output_gate (
-    .clk_i     (clk),
-    .en_i      (refill),
-    .scan_en_i (scan_en),
-    .gclk_o    (output_gclk)
-  );
-
-  always_ff @(posedge output_gclk) output_beat <= output_next;
+  always_ff @(posedge clk) begin
+    if (refill) begin
+      output_beat <= output_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

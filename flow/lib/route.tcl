@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
-read_db $build/4_cts.odb
+read_db $build/4_shift.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,0 +1,67 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/checks.tcl
+read_db $build/4_cts.odb
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(BLOCK_DIR)/clock.tcl
+set reports $build/reports
+file mkdir $reports
+
+# CELLS BARRED FROM REPAIR
+set barred {}
+foreach cell [get_lib_cells $dont_use] {
+  if {![string match HB*xp67_* [get_name $cell]]} {
+    lappend barred $cell
+  }
+}
+set_dont_use $barred
+unset_dont_use [get_lib_cells HB*xp67_*]
+
+# CONSTRAINTS
+# The flow's shift constraints hold the group mux selects and leave scan_en
+# free, so the registers behind clock gates and the backward crossings between
+# groups are timed with the staggered clocks
+set ::clock_tree_built 1
+read_constraints $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc shift_slacks {label} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: %s setup WNS %s, hold WNS %s TNS %s ps" $label $corner \
+      [sta::format_time [sta::worst_slack_scene $scene max] 1] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 1] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 1]]
+  }
+}
+shift_slacks "shift: before repair"
+report_checks -scenes ff -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -format end > $reports/4_shift_hold_before.rpt
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate, and is buffered only here,
+# where no case analysis holds it
+set scan_en_pins [llength [[$block findNet scan_en] getITerms]]
+repair_design
+detailed_placement
+estimate_parasitics -placement
+puts "shift: scan_en drove $scan_en_pins pins before repair, [llength [[$block findNet scan_en] getITerms]] after"
+
+# HOLD REPAIR
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+detailed_placement
+check_placement -verbose
+
+# FINAL CHECKS
+global_connect
+check_supplies
+estimate_parasitics -placement
+report_checks -scenes ff -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} > $reports/4_shift_hold.rpt
+report_checks -scenes ss -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} > $reports/4_shift_setup.rpt
+shift_slacks "shift: after repair"
+
+write_db $build/4_shift.odb
