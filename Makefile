@@ -81,7 +81,8 @@ $(BUILD)/3_place.odb: $(HASHES)/place
 	$(call run,3_place,$(OPENROAD) $(FLOW_DIR)/place.tcl)
 
 # CHECKS AND REPORTS
-check-floorplan: $(BUILD)/3_stitch.odb
+FLOORPLAN_DB ?= $(BUILD)/3_stitch.odb
+check-floorplan: $(FLOORPLAN_DB)
 	@mkdir -p $(LOGS)
 	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || true
 	python3 scripts/own_checks.py $(LOGS)/check_floorplan.log signoff/pending

@@ -473,8 +473,10 @@ buffer. The output stage takes their two beats from the status queue between PPD
 
 The output stage is an output register next to the m_axis pins, behind a two-entry buffer.
 m_axis_tready arrives 578 ps into the 888.9 ps cycle. It reaches only five flops (the output
-valid flag, the buffer's head and tail pointers and its two-bit count) and the enable of the
-output register's clock gate, and every data select is registered. The macro read enable
+valid flag, the buffer's head and tail pointers and its two-bit count) and the data enable of
+the output register, and every data select is registered. The output register has no clock
+gate, because a gate's enable is due a tree's depth before the flops' edge, and that path
+missed by 42.5 ps at SS in run 3. The macro read enable
 depends on the stage's registered occupancy, so no path runs from tready to a macro pin. The
 three entries keep one beat a cycle flowing while the read decided one cycle earlier is
 still in the macro's output register.
@@ -629,6 +631,13 @@ with its SE pin on scan_en. The SoC test controller stops both clocks while scan
 changes. The flow's shift constraints hold the four mux select pins by case analysis and
 leave scan_en free, because OpenSTA passes no edge through an ICG whose SE is held at 1 and
 would leave the gated flops untimed. The sign-off shift mode holds scan_en at 1.
+
+Because the controller changes scan_en only with both clocks stopped, the flow's shift
+constraints time it as settled at its 40% budget, early and late. With an early arrival of
+zero, hold repair would have to delay the whole scan_en tree by the stagger of group 3
+(about 0.85 ns at FF). A stage of its own after clock tree synthesis reads these
+constraints, builds the scan_en buffer tree and repairs hold between the groups. The
+functional stages read the functional constraints only.
 
 Reset
 ~~~~~

@@ -38,9 +38,12 @@ $(BUILD)/4_shift.odb: $(HASHES)/shift
 $(BUILD)/5_route.odb: $(HASHES)/route
 	$(call run,5_route,$(OPENROAD) $(FLOW_DIR)/route.tcl)
 
-# The final database, its DEF, the GDS and the picture come from one session.
+# The final database, its DEF, netlists, GDS, parasitics and the picture come
+# from one session.
+FINAL_FILES := $(addprefix $(BUILD)/6_final,.odb .def .v _pg.v .gds .spef .png)
+
 # The picture is drawn without a display.
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png: export QT_QPA_PLATFORM := offscreen
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png &: $(HASHES)/finish
-	@rm -f $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png
+$(FINAL_FILES): export QT_QPA_PLATFORM := offscreen
+$(FINAL_FILES) &: $(HASHES)/finish
+	@rm -f $(FINAL_FILES)
 	$(call run,6_finish,$(OPENROAD) $(FLOW_DIR)/finish.tcl)

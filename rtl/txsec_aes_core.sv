@@ -171,7 +171,7 @@ module txsec_aes_core #(
   // wide state mux is steered by unit 1's return flop and not by the injection decision.
   assign unit0_in_state = unit1_out_return ? unit1_out_state : inject_state;
 
-  txsec_aes_round u_unit0 (
+  txsec_aes_round #(.STATE_GATE(1'b0)) u_unit0 (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),

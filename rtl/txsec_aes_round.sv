@@ -1,5 +1,7 @@
 // AES round unit with SubBytes and ShiftRows in stage A and MixColumns and AddRoundKey in stage B.
-module txsec_aes_round (
+module txsec_aes_round #(
+  parameter bit STATE_GATE = 1'b1   // clock-gate the stage A state on in_valid
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -44,7 +46,6 @@ module txsec_aes_round (
   logic         a_first;
   logic         a_subkey;
   logic [127:0] a_state;
-  logic         a_gclk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -63,14 +64,23 @@ module txsec_aes_round (
     a_subkey <= in_subkey;
   end
 
-  txsec_clock_gate u_gate_a (
-    .clk_i     (clk),
-    .en_i      (in_valid),
-    .scan_en_i (scan_en),
-    .gclk_o    (a_gclk)
-  );
+  // Stage B reads the state only when a_valid is set, so a free-running state register is
+  // correct too. Unit 0 takes that form, because its in_valid is the injection decision, which
+  // settles too late for a clock gate's enable.
+  if (STATE_GATE) begin : g_state_gate
+    logic a_gclk;
 
-  always_ff @(posedge a_gclk) a_state <= in_state;
+    txsec_clock_gate u_gate_a (
+      .clk_i     (clk),
+      .en_i      (in_valid),
+      .scan_en_i (scan_en),
+      .gclk_o    (a_gclk)
+    );
+
+    always_ff @(posedge a_gclk) a_state <= in_state;
+  end else begin : g_state_free
+    always_ff @(posedge clk) a_state <= in_state;
+  end
 
   // ROUND-KEY ADDRESS
   // Rounds r and r + 2 of one unit alternate between its two banks on bit 1.

@@ -44,6 +44,9 @@ guarded utilisation {
   set unplaced 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     if {![$inst isPlaced]} {
       incr unplaced
     }

@@ -220,10 +220,8 @@ proc clock_slew {label} {
   global group_muxes reports
   set pins {}
   foreach mux $group_muxes {
-    foreach iterm [[[ord::get_db_block] findInst $mux] getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
-        lappend pins [$iterm getName /]
-      }
+    foreach pin {A1 B1} {
+      lappend pins [[[[ord::get_db_block] findInst $mux] findITerm $pin] getName /]
     }
     foreach net [lindex [group_tree $mux] 1] {
       foreach iterm [$net getITerms] {
@@ -305,11 +303,74 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
+
+# CLOCK GATES
+# A gate drives its tree's root buffer over tens of microns, so the RTL's
+# ICGx1 is taken up to ICGx2 before the tree is built
+set strong_gate [[ord::get_db] findMaster $gate_cell]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $strong_gate
+    incr gates
+  }
+}
+detailed_placement
+puts "clock: $gates clock gates taken to [$strong_gate getName]"
+
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
+
+# LEAF BUFFERS
+# In the gated trees the builder leaves some leaf buffers tens of microns from
+# their registers, which breaks 60 ps of clock slew. Each such leaf buffer
+# moves to the middle of its registers, with the dummy loads that it drives.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set sinks {}
+  set dummies {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+    } elseif {![regexp {^(BUF|INV|ICG|HB)} [[$load getMaster] getName]]} {
+      lappend sinks $load
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach load $sinks {
+    lassign [$load getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  lassign [$inst getLocation] buffer_x buffer_y
+  if {abs($x - $buffer_x) + abs($y - $buffer_y) > $leaf_distance_um * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+    foreach moving [list $inst {*}$dummies] {
+      $moving setLocation $x $y
+      $moving setPlacementStatus PLACED
+    }
+    incr moved_leaves
+  }
+}
+detailed_placement
+puts "clock: $moved_leaves leaf buffers moved to their registers"
+
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -462,36 +523,127 @@ foreach hang $macro_hangs {
 }
 close $record
 
+write_db $build/4_1_hung.odb
+
 # PORT REGISTERS
-# A port register late against the mean moves to the net one buffer up its
-# branch, and an early one goes behind a delay buffer. Registers behind a
-# clock gate stay where they are.
-for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  set outside [port_registers moved$round [clock_summary moved$round]]
-  set moved 0
-  foreach {name offset} $outside {
-    set pin [sta::find_pin $name]
-    set inst [$block findInst [string range $name 0 [string last / $name]-1]]
-    set iterm [$inst findITerm CLK]
-    if {$offset < 0} {
-      insert_buffer -buffer_cell $balance_buffer -load_pins [list $pin] -buffer_name port_delay
-      incr moved
+# Port registers sit at the edges, far from the centre of their group's tree,
+# and arrive late. The late ones of each leaf net get a clock buffer of their
+# own, hung on the tree net of their group that brings them to the mean
+# arrival at FF, found in a few rounds of measurement. Early ones go behind a
+# delay buffer. Registers behind a clock gate stay where they are.
+estimate_parasitics -placement
+set means [clock_summary ports]
+set outside [port_registers ports $means]
+set port_target [dict get $means all ff]
+
+set candidates {}
+set free_pins {}
+foreach mux $group_muxes {
+  lassign [group_tree $mux] free_nets
+  foreach net $free_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        dict set free_pins [$iterm getName /] [list $mux $net]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set driver [[[$iterm getNet] getFirstOutput] getInst]
-    if {[string match BUF* [[$driver getMaster] getName]]} {
-      set parent [[$driver findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $parent
-      incr moved
+    set times [pin_arrival [$driver getName /]]
+    if {[dict exists $times ff]} {
+      dict lappend candidates $mux [list $net {*}[[$driver getInst] getLocation] [dict get $times ff]]
     }
   }
-  puts "clock: port registers round $round moved $moved"
+}
+
+set clusters {}
+set delayed 0
+set left {}
+foreach {name offset} $outside {
+  set inst [$block findInst [string range $name 0 [string last / $name]-1]]
+  if {$offset < 0} {
+    set kept_cell [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    insert_buffer -buffer_cell $balance_buffer -load_pins [list [sta::find_pin $name]] -buffer_name port_delay
+    $inst setDoNotTouch $kept_cell
+    incr delayed
+    continue
+  }
+  if {![dict exists $free_pins [[$inst findITerm CLK] getName /]]} {
+    lappend left [plain_name $name]
+    continue
+  }
+  dict lappend clusters [dict get $free_pins [[$inst findITerm CLK] getName /]] $inst
+}
+
+set port_buffers {}
+foreach {key insts} $clusters {
+  lassign $key mux net
+  set x 0
+  set y 0
+  set pins {}
+  set kept_cells {}
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+    lappend pins [sta::find_pin [[$inst findITerm CLK] getName /]]
+    if {[$inst isDoNotTouch]} {
+      lappend kept_cells $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  set x [expr {$x / [llength $insts]}]
+  set y [expr {$y / [llength $insts]}]
+  insert_buffer -buffer_cell $port_clock_buffer -load_pins $pins -buffer_name port_clock \
+    -net_name port_clock_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  foreach inst $kept_cells {
+    $inst setDoNotTouch 1
+  }
+  set buffer [[[[lindex $insts 0] findITerm CLK] getNet] getFirstOutput]
+  lappend port_buffers [list [$buffer getInst] $mux "" $insts $x $y]
+}
+
+# The buffers are all in before any is moved, since insert_buffer stops on the
+# parasitics that a reconnection leaves stale
+set next {}
+foreach entry $port_buffers {
+  lassign $entry buffer mux point insts x y
+  set point [hang_point $mux [expr {$port_target - $port_clock_delay_ps}] $x $y]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $point 0]
+  lappend next [list $buffer $mux $point $insts $x $y]
+}
+set port_buffers $next
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  set next {}
+  foreach entry $port_buffers {
+    lassign $entry buffer mux point insts x y
+    set values {}
+    foreach inst $insts {
+      lappend values [dict get [pin_arrival [[$inst findITerm CLK] getName /]] ff]
+    }
+    set error [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $port_target}]
+    if {abs($error) > $port_tolerance_ps} {
+      set point [hang_point $mux [expr {[lindex $point 3] - $error}] $x $y]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [lindex $point 0]
+      incr moved
+    }
+    lappend next [list $buffer $mux $point $insts $x $y]
+  }
+  set port_buffers $next
+  puts "clock: port hanging round $round moved $moved of [llength $port_buffers] buffers"
   if {$moved == 0} {
     break
   }
 }
+puts "clock: [llength $port_buffers] port clock buffers, $delayed port registers delayed, [llength $left] left behind clock gates[expr {[llength $left] ? ": [join $left {, }]" : ""}]"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean register arrival, so the SDC is read again
@@ -523,7 +675,11 @@ for {set round 0} {$round < 4} {incr round} {
   set inserted 0
   foreach pin $pins {
     set setup_slack [get_property $pin slack_max]
-    if {$setup_slack eq "INF" || $setup_slack > $hold_cell_setup_room_ps} {
+    set room $hold_cell_setup_room_ps
+    if {[string match u_lockup* [get_full_name [get_property $pin instance]]]} {
+      set room $lockup_setup_room_ps
+    }
+    if {$setup_slack eq "INF" || $setup_slack > $room} {
       insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name hold_delay
       incr inserted
     }

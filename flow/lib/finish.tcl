@@ -22,6 +22,8 @@ check_supplies
 # FINAL DATABASE
 write_db $build/6_final.odb
 write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
 report_design_area
 
 # GDS

@@ -207,5 +207,23 @@ source $platform_dir/setRC.tcl
 read_constraints $::env(SDC_FILE)
 check_constraints
 
+# PORT BUFFERS
+# Each switching port gets a buffer of its own at its pin. buffer_ports skips
+# the clocks and the test inputs that the functional constraints hold, and the
+# test inputs switch in test, so they get theirs here.
+set port_buffer BUFx4_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port {scan_en scan_mode} {
+  set net [$block findNet $port]
+  set pin [[lindex [$net getBTerms] 0] getBBox]
+  insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_port_buffer \
+    -location [list [expr {[$pin xCenter] / 1000.0}] [expr {[$pin yCenter] / 1000.0}]]
+}
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_constraints
+
 write_db $build/3_stitch.odb
 write_verilog $build/3_stitch.v

@@ -5,6 +5,13 @@ set group_muxes {u_clk_mux0.u_mux u_clk_mux1.u_mux u_clk_mux2.u_mux u_clk_mux3.u
 # TREE CELLS
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
+
+# Leaf clusters stay small, since the keystream buffer's gated entries spread
+# over the die and a wide leaf breaks 60 ps of clock slew
+set cts_cluster_size 12
+set cts_cluster_diameter 30
+set leaf_distance_um 10
+set gate_cell ICGx2_ASAP7_75t_R
 set balance_buffer BUFx4_ASAP7_75t_L
 
 # CLOCK WIRES
@@ -19,8 +26,12 @@ set group_balance_ps 6
 
 # PORT REGISTERS
 # Port budgets count from the mean register arrival, so registers on port
-# paths stay within this share of the period of it at every corner
+# paths stay within this share of the period of it at every corner. Late ones
+# get a clock buffer of their own, hung this far ahead of the mean at FF.
 set port_register_window_pct 5.0
+set port_clock_buffer BUFx4_ASAP7_75t_L
+set port_clock_delay_ps 12
+set port_tolerance_ps 6
 
 # MACRO CLOCKS
 # Macro clock pins are left off the tree and hung on it afterwards, at a point
@@ -39,3 +50,7 @@ set hold_margin_ps 10
 # slack at the pin exceeds this
 set hold_cell HB4xp67_ASAP7_75t_L
 set hold_cell_setup_room_ps 100
+
+# A lockup latch is open for the second half of the cycle and lends that time
+# to the chain's first flop, so its D pin takes delay cells down to this slack
+set lockup_setup_room_ps 20
