@@ -24,6 +24,17 @@ set_case_analysis 1 [get_ports scan_mode]
 set held_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready}]
 set_case_analysis 0 $held_inputs
 
+# SCAN FLOP DATA PINS
+# Shift holds scan_en at 1, so every scan flop loads SI and its D pin captures
+# nothing. The kit's scan flop also has a hold check on D with no condition,
+# which would time each functional crossing between the staggered groups as a
+# whole step of hold, so that check is cut here.
+set scan_data_pins {}
+foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
+  lappend scan_data_pins [get_pins [get_full_name $cell]/D]
+}
+set_false_path -hold -to $scan_data_pins
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -71,9 +82,11 @@ set_output_delay {*}$egress -max $budget $egress_outputs
 set_output_delay {*}$egress -min 0 $egress_outputs
 
 # RESET
-# rst_n is asynchronous and enters a two-flop synchroniser, whose first stage
-# keeps the functional bound. Its arrival counts from the edge of the group
-# that holds the synchroniser only so that the port is timed at all.
+# rst_n is asynchronous and enters a two-flop synchroniser on group 3's clock.
+# Its arrival counts from that group's edge only so that the port is timed at
+# all, and the reference register's latency then counts in the path, which in
+# shift includes three steps of the delay line. The bound is therefore the
+# shift period, since scan_mode holds the internal reset inactive in shift.
 set_input_delay {*}$ingress 0 [get_ports rst_n]
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

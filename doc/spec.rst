@@ -784,12 +784,17 @@ so with matched trees of delay T and a mismatch m the step must be
 
    s >= (250 + 0.10 T + m) / 0.95.
 
-With ideal trees that is 263 ps, and for T = 80 ps and m = 10 ps it comes to 282 ps. The
-line has 7 HB4xp67 cells a step, about 262 to 281 ps at FF and 528 to 573 ps at SS before
-wire, which puts group 3 about 1.6 to 1.7 ns behind group 0 at SS. The low end at FF is
-about 1 ps short of the ideal-tree figure, so the step rests on the wire and on the group
-trees, which the flow balances after clock tree synthesis. The step is confirmed on the
-routed design.
+The first routed runs put the line's real delay at about twice the table figures: in the
+chain each cell's input slew is slow, and an RVT HB4xp67 added about 41 ps at FF and 85 ps
+at SS. The group trees also differ from the taps by up to about 125 ps at FF (run 6, from
+the placed tree, one corner a session). That leaves a narrow window. At FF each step must
+cover 250 ps, OCV and that mismatch, about 400 ps. At SS group 3 must capture within half
+a shift period (2.5 ns) of group 0, less OCV and the lockup latch's own delay, for the
+lockup latches of `Chains and scan ports`_ to work, which caps the step at about 750 ps.
+RVT slows by a factor of about 2.1 from FF to SS and cannot meet both. SLVT slows by about
+1.65, so the line has 14 SLVT HB4xp67 cells a step, about 460 ps at FF and 770 ps at SS
+(estimates from the same run). The step is confirmed on the routed design by the stagger
+check.
 
 Separate lines per group would not meet this. OCV then acts on the whole of both lines, and
 the stagger from group g to g + 1 is 0.95 (g + 1) s - 1.05 g s = (0.95 - 0.10 g) s. For
@@ -801,33 +806,16 @@ Backward crossings
 
 Data that moves west to east goes from a higher group number to a lower one. It is launched
 after the capturing group's edge and is safe for hold. Data that moves east to west is
-launched a step before its capture edge and needs that much delay at the fast corner. The
-flow's shift constraints leave scan_en free, so these functional paths are timed in shift
-and repaired there.
+launched a step before its capture edge. In shift it goes to a D pin, which captures
+nothing while scan_en is 1, but the kit's scan flop has a hold check on D with no
+condition, so the timer would still ask for a whole step of hold on it. With the measured
+step that is about 460 ps at FF and 800 ps at SS, more than a functional cycle leaves at SS.
+Both shift constraint files therefore cut hold to the scan flops' D pins, with that
+reason beside the exception. What shift depends on, SI to SI inside each group, the lockup latches and
+the scan ports, keeps its checks.
 
-.. list-table:: Hold requirement of a backward crossing over one boundary, FF (estimate)
-   :header-rows: 1
-   :widths: 76 24
-
-   * - Term
-     - ps
-   * - Step, late (1.05 s, s = 281 ps)
-     - 295
-   * - OCV on the group trees (0.10 T, T = 80 ps)
-     - 8
-   * - Tree mismatch m
-     - 10
-   * - Flop hold
-     - 10
-   * - Hold uncertainty
-     - 8
-   * - Clock pin to D pin, at least
-     - 331
-
-The repair cells slow down by about 1.8 at SS, so the same path is about 600 ps there.
-Functional setup at SS leaves about 820 ps for a flop-to-flop path (888.9 ps less 27 ps of
-uncertainty, the setup time and OCV on the clock tree), so one boundary fits with about
-220 ps to spare and two do not. Hence these rules, which the group script checks:
+The functional rules for crossings still hold, since the group script checks them and they
+keep the crossings simple:
 
 - A backward signal goes from a flop output straight to a flop input, with no logic
   between, over one group boundary. The capture register and the relays therefore carry no
@@ -866,11 +854,11 @@ Chains and scan ports
 
 One test controller drives all 24 scan_in ports on one edge, so every scan port is timed in
 shift against shift_clk0 at 40% of the shift period. A group 3 chain head captures up to
-about 1.7 ns after that edge at SS, which would race a scan_in change. The chains of groups
+about 2.4 ns after that edge at SS, which would race a scan_in change. The chains of groups
 1 to 3 therefore start with a lockup latch (DLLx1, u_lockup1_0 to u_lockup3_5) clocked by
 shift_clk0 and open while it is low. The latch is closed while scan_in may change and passes
 the new value only in the second half of the period. Chain tails reach scan_out within the
-3 ns that the 40% output budget leaves. Group 3's tail arrives at about 2.2 ns at SS
+3 ns that the 40% output budget leaves. Group 3's tail arrives at about 2.6 ns at SS
 (estimate).
 
 Functional inputs are held static by the SoC during shift, which the shift constraints state

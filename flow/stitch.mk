@@ -67,12 +67,13 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 # Icarus 13 rejects some of the RTL's SystemVerilog, so slang elaborates it
 # and proc turns the processes into plain Verilog registers and muxes, with
 # no optimisation that could remove an unknown. Kit cells and macros stay
-# instances and are simulated from their own models.
+# instances. The kit ships RVT models only, so each flavour's cells are
+# generated from them, as for the scan shift simulation.
 RESET_SIM := $(BUILD)/reset_sim
 
 xcheck: $(DESIGN_FILES) tests/reset/reset_tb.sv
 	@mkdir -p $(RESET_SIM) $(LOGS)
-	@for path in $(KIT_LIBERTY)/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_RVT_SS_nldm_2*; do \
+	@for path in $(KIT_LIBERTY)/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_SS_nldm_2*; do \
 	  gzip -dcf $$path > $(RESET_SIM)/$$(basename $${path%.gz}); \
 	done
 	yosys -q -l $(LOGS)/xcheck.log -p "read_liberty -lib $(RESET_SIM)/*.lib \
@@ -80,8 +81,10 @@ xcheck: $(DESIGN_FILES) tests/reset/reset_tb.sv
 	  read_slang --top $(DESIGN) --compat=vcs --ignore-assertions $(DESIGN_FILES); \
 	  hierarchy -check -top $(DESIGN); proc; bwmuxmap; opt_clean; \
 	  write_verilog -noattr $(RESET_SIM)/$(DESIGN)_rtl.v" > /dev/null || { tail -n 20 $(LOGS)/xcheck.log; exit 1; }
+	python3 tests/scan/cell_models.py $(RESET_SIM)/$(DESIGN)_rtl.v $(RESET_SIM)/cells.v --kit $(KIT_MODELS) \
+	  >> $(LOGS)/xcheck.log 2>&1 || { tail -n 5 $(LOGS)/xcheck.log; exit 1; }
 	iverilog -g2012 -o $(RESET_SIM)/reset.vvp -s reset_tb tests/reset/reset_tb.sv $(RESET_SIM)/$(DESIGN)_rtl.v \
-	  $(MACRO_MODELS) $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v >> $(LOGS)/xcheck.log 2>&1 \
+	  $(MACRO_MODELS) $(RESET_SIM)/cells.v >> $(LOGS)/xcheck.log 2>&1 \
 	  || { grep -v 'sorry: ifnone' $(LOGS)/xcheck.log | tail -n 20; exit 1; }
 	vvp -n $(RESET_SIM)/reset.vvp >> $(LOGS)/xcheck.log 2>&1 || { grep '^reset_check' $(LOGS)/xcheck.log; exit 1; }
 	@grep -q '^reset_check: PASS' $(LOGS)/xcheck.log || { echo "reset_check: no PASS line in $(LOGS)/xcheck.log"; exit 1; }

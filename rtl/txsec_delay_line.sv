@@ -1,6 +1,6 @@
 // Shared scan_clk delay chain with one tap per delayed shift group.
 module txsec_delay_line #(
-  parameter int STEP_CELLS = 7
+  parameter int STEP_CELLS = 14
 ) (
   input  logic       scan_clk_i,
   output logic [3:1] tap_o
@@ -12,10 +12,11 @@ module txsec_delay_line #(
 
   assign node[0] = scan_clk_i;
 
-  // HB4xp67 is about 38 ps at FF and 78 ps at SS per cell, so seven make a step
-  // of about 265 ps at FF, which keeps 250 ps between groups after 5% OCV.
+  // In the chain each SLVT HB4xp67 adds about 33 ps at FF and 55 ps at SS. The step must
+  // cover 250 ps, OCV and the spread of the group trees at FF, while group 3 stays within half
+  // a shift period of group 0 at SS for the lockup latches. SLVT slows least from FF to SS.
   for (genvar k = 0; k < CELLS; k++) begin : g_cell
-    HB4xp67_ASAP7_75t_R u_delay (
+    HB4xp67_ASAP7_75t_SL u_delay (
       .A (node[k]),
       .Y (node[k+1])
     );
