@@ -35,6 +35,21 @@ foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
 }
 set_false_path -hold -to $scan_data_pins
 
+# MACRO INPUTS
+# No macro is in a chain, and during shift the macros' inputs follow the
+# chains' contents, so whatever the macros store then is never a test result.
+# Their inputs therefore keep no hold check in shift, where a group launches
+# into a macro of a later group a whole step before its edge.
+set macro_inputs {}
+foreach cell [get_cells -filter "ref_name =~ fake*" *] {
+  foreach pin [get_pins [get_full_name $cell]/*] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni {clk rclk wclk}} {
+      lappend macro_inputs $pin
+    }
+  }
+}
+set_false_path -hold -to $macro_inputs
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -43,11 +43,15 @@ report_checks -scenes ff -path_delay min -group_path_count 10 -endpoint_path_cou
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate, and is buffered only here,
 # where no case analysis holds it
-set scan_en_pins [llength [[$block findNet scan_en] getITerms]]
+proc scan_enable_fanout {} {
+  set port_buffer [[[[ord::get_db_block] findNet scan_en] getITerms] 0]
+  return [llength [[[[$port_buffer getInst] findITerm Y] getNet] getITerms]]
+}
+set scan_en_pins [scan_enable_fanout]
 repair_design
 detailed_placement
 estimate_parasitics -placement
-puts "shift: scan_en drove $scan_en_pins pins before repair, [llength [[$block findNet scan_en] getITerms]] after"
+puts "shift: scan_en's port buffer drove [expr {$scan_en_pins - 1}] pins before repair, [expr {[scan_enable_fanout] - 1}] after"
 
 # HOLD REPAIR
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
