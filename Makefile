@@ -103,3 +103,6 @@ clean:
 
 include flow/stitch.mk
 include flow/back.mk
+include flow/checks.mk
+include flow/power.mk
+include flow/signoff.mk

@@ -1,7 +1,7 @@
 # SCAN STITCHING
 # The chains are stitched after placement and before the clock tree, so each
 # chain follows the placed flops of its own shift group
-.PHONY: stitch check-scan handoff-scan scan-sim xcheck
+.PHONY: stitch check-scan handoff-scan check-handoff-scan scan-sim xcheck
 
 # The chains are described and checked on SCAN_DB, and shifted through
 # SCAN_NETLIST, which later stages can point at their own database
@@ -38,6 +38,12 @@ $(SCAN_CHAINS): $(HASHES)/scan_chains
 handoff-scan: $(SCAN_CHAINS)
 	@mkdir -p handoff
 	cp $< handoff/$(DESIGN)_scan_chains.txt
+
+# The committed description must be the one that the database gives
+check-handoff-scan: $(SCAN_CHAINS)
+	@diff -q handoff/$(DESIGN)_scan_chains.txt $< > /dev/null \
+	  || { echo "scan_chains: handoff/$(DESIGN)_scan_chains.txt differs from $(SCAN_DB)'s chains: run make handoff-scan"; exit 1; }
+	@echo "scan_chains: handoff/$(DESIGN)_scan_chains.txt is $(SCAN_DB)'s"
 
 # SCAN TARGETS
 check-scan: $(SCAN_DB)

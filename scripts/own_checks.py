@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Holds the results of the project's own checks to signoff/pending."""
+import argparse
 import re
 import sys
 
 PATTERNS = [
-    (re.compile(r"^check (\w+): (PASS|FAIL)\b(.*)$"), "floorplan"),
+    (re.compile(r"^check (\w+): (PASS|FAIL)\b(.*)$"), None),
     (re.compile(r"^check_scan: (PASS|FAIL) (\w+):(.*)$"), "scan"),
 ]
 
@@ -23,10 +24,13 @@ def read_pending(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: own_checks.py LOG PENDING")
-        return 2
-    log_path, pending_path = sys.argv[1], sys.argv[2]
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("log")
+    parser.add_argument("pending")
+    parser.add_argument("--prefix", default="floorplan",
+                        help="key prefix for 'check NAME:' lines (default floorplan)")
+    args = parser.parse_args()
+    log_path, pending_path = args.log, args.pending
     pending = read_pending(pending_path)
     results = {}
     unparsed = []
@@ -38,11 +42,11 @@ def main():
             for pattern, prefix in PATTERNS:
                 match = pattern.match(line)
                 if match:
-                    if prefix == "floorplan":
+                    if prefix is None:
                         name, verdict, detail = match.groups()
                     else:
                         verdict, name, detail = match.groups()
-                    results[f"{prefix}_{name}"] = (verdict, detail.strip())
+                    results[f"{prefix or args.prefix}_{name}"] = (verdict, detail.strip())
                     break
             else:
                 if re.match(r"^check(_scan)?[ :]", line) and not re.search(r"(checks failed|all checks pass|^check_scan:\s{2})", line):

@@ -1,4 +1,4 @@
-include = "signoff/txsec.limits.toml"
+include = ["signoff/txsec.limits.toml", "signoff/txsec.bumps.toml"]
 design = "design.json"
 patience = 4
 

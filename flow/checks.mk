@@ -1,0 +1,61 @@
+# LAYOUT CHECKS
+# Hold-buffer area, SLVT share and the stagger between shift groups, on the
+# final database unless LAYOUT_DB and LAYOUT_SPEF name others
+.PHONY: check-layout check-stagger check-layout-selftest
+
+LAYOUT_DB ?= $(BUILD)/6_final.odb
+LAYOUT_SPEF ?= $(BUILD)/6_final.spef
+LAYOUT_SELFTEST ?= $(BUILD)/layout_selftest
+STAGGER_CORNERS := ss ff tt
+
+check-layout: $(LAYOUT_DB)
+	@mkdir -p $(LOGS)
+	CHECK_ODB=$< $(OPENROAD) scripts/check_layout.tcl > $(LOGS)/check_layout.log 2>&1 || true
+	python3 scripts/own_checks.py --prefix layout $(LOGS)/check_layout.log signoff/pending
+
+# One corner per session, because generated-clock latencies mix corners when
+# several are loaded
+check-stagger: $(LAYOUT_DB)
+	@mkdir -p $(LOGS)
+	for corner in $(STAGGER_CORNERS); do \
+	  CORNER=$$corner CHECK_ODB=$< CHECK_SPEF=$(LAYOUT_SPEF) $(OPENROAD) scripts/check_stagger.tcl \
+	    > $(LOGS)/check_stagger_$$corner.log 2>&1 || true; \
+	done
+	status=0; \
+	for corner in $(STAGGER_CORNERS); do \
+	  python3 scripts/own_checks.py --prefix layout $(LOGS)/check_stagger_$$corner.log signoff/pending || status=1; \
+	done; \
+	exit $$status
+
+# SELF-TEST
+# Each check must fail on a database broken for it. A check that passes
+# there, or fails without measuring, fails the target. The stagger database
+# has its delay line rewired, so it comes with its own estimated parasitics.
+define bad_database
+	GOOD_ODB=$< BAD_KIND=$(1) BAD_ODB=$(LAYOUT_SELFTEST)/bad_$(1).odb BAD_SPEF=$(LAYOUT_SELFTEST)/bad_$(1).spef \
+	  $(OPENROAD) tests/layout/bad_database.tcl \
+	  > $(LAYOUT_SELFTEST)/bad_$(1).log 2>&1 || { tail -n 5 $(LAYOUT_SELFTEST)/bad_$(1).log; exit 1; }
+	@grep '^bad_database:' $(LAYOUT_SELFTEST)/bad_$(1).log
+endef
+
+check-layout-selftest: $(LAYOUT_DB)
+	@mkdir -p $(LAYOUT_SELFTEST)
+	$(call bad_database,slvt)
+	$(call bad_database,hold)
+	$(call bad_database,stagger)
+	CHECK_ODB=$(LAYOUT_SELFTEST)/bad_slvt.odb $(OPENROAD) scripts/check_layout.tcl \
+	  > $(LAYOUT_SELFTEST)/check_slvt.log 2>&1 || true
+	CHECK_ODB=$(LAYOUT_SELFTEST)/bad_hold.odb $(OPENROAD) scripts/check_layout.tcl \
+	  > $(LAYOUT_SELFTEST)/check_hold.log 2>&1 || true
+	for corner in $(STAGGER_CORNERS); do \
+	  CORNER=$$corner CHECK_ODB=$(LAYOUT_SELFTEST)/bad_stagger.odb CHECK_SPEF=$(LAYOUT_SELFTEST)/bad_stagger.spef \
+	    $(OPENROAD) scripts/check_stagger.tcl > $(LAYOUT_SELFTEST)/check_stagger_$$corner.log 2>&1 || true; \
+	done
+	status=0; \
+	python3 tests/layout/expect_fail.py $(LAYOUT_SELFTEST)/check_slvt.log slvt_share || status=1; \
+	python3 tests/layout/expect_fail.py $(LAYOUT_SELFTEST)/check_hold.log hold_buffers || status=1; \
+	for corner in $(STAGGER_CORNERS); do \
+	  python3 tests/layout/expect_fail.py $(LAYOUT_SELFTEST)/check_stagger_$$corner.log \
+	    stagger_$${corner}_01 stagger_$${corner}_12 stagger_$${corner}_23 || status=1; \
+	done; \
+	exit $$status

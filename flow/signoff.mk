@@ -1,0 +1,44 @@
+# SIGN-OFF
+# make signoff builds the design to GDS, runs the sign-off command whole and
+# then every own check on the routed design. Each step runs even when an
+# earlier one fails, and the target fails at the end if any step failed.
+.PHONY: signoff signoff-steps
+
+FINAL_DB := $(BUILD)/6_final.odb
+
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOG := $(LOGS)/signoff_steps.log
+
+# Own checks on the routed design, by name and make goal
+SIGNOFF_STEPS := \
+  floorplan:check-floorplan@FLOORPLAN_DB=$(FINAL_DB) \
+  scan:check-scan@SCAN_DB=$(FINAL_DB) \
+  chains:check-handoff-scan@SCAN_DB=$(FINAL_DB) \
+  scan-sim:scan-sim@SCAN_DB=$(FINAL_DB)@SCAN_NETLIST=$(BUILD)/6_final.v \
+  xcheck:xcheck \
+  layout:check-layout \
+  stagger:check-stagger \
+  ir-shift:check-ir-shift@SCAN_DB=$(FINAL_DB)@SCAN_NETLIST=$(BUILD)/6_final.v \
+  sources:check-power-sources
+
+signoff: $(FINAL_FILES)
+	@mkdir -p $(LOGS)
+	@: > $(SIGNOFF_LOG)
+	@failed=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff_run.log | grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' ; \
+	verdict=$$(tail -n 1 $(LOGS)/signoff_run.log); \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) echo "signoff: command: $$verdict" >> $(SIGNOFF_LOG);; \
+	  *) echo "signoff: command: FAIL ($$verdict)" >> $(SIGNOFF_LOG); failed=1;; esac; \
+	for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%%:*}; rest=$${step#*:}; goal=$${rest%%@*}; vars=$$(echo "$${rest#$$goal}" | tr '@' ' '); \
+	  echo "== $$name: make $$goal $$vars"; \
+	  if $(MAKE) --no-print-directory $$goal $$vars THREADS=$(THREADS); then \
+	    echo "signoff: $$name: pass" >> $(SIGNOFF_LOG); \
+	  else \
+	    echo "signoff: $$name: FAIL" >> $(SIGNOFF_LOG); failed=1; \
+	  fi; \
+	done; \
+	cat $(SIGNOFF_LOG); \
+	if [ $$failed -ne 0 ]; then echo "signoff: FAIL, see $(SIGNOFF_LOG)"; exit 1; fi; \
+	echo "signoff: every step passed or is listed as pending"

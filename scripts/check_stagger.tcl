@@ -1,0 +1,299 @@
+set failures 0
+
+proc report {name passed detail} {
+  global failures
+  if {$passed} {
+    puts "check $name: PASS $detail"
+  } else {
+    puts "check $name: FAIL $detail"
+    incr failures
+  }
+}
+
+proc finish {} {
+  global failures
+  if {$failures > 0} {
+    puts "check_stagger: $failures checks failed"
+    exit 1
+  }
+  puts "check_stagger: all checks passed"
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+# LIBRARIES OF ONE CORNER
+# Generated-clock latencies mix corners when several are loaded, so the
+# session defines only the corner it measures. That corner is kept in scene,
+# because setup.tcl loops over its corners with a variable named corner.
+set scene [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "none"}]
+set label stagger_$scene
+if {[catch {
+  source [setting BLOCK_DIR]/setup.tcl
+  source [setting FLOW_DIR]/checks.tcl
+  if {$scene ni $corners} {
+    error "CORNER must be one of $corners"
+  }
+  set_thread_count [setting THREADS]
+
+  # Library warnings that the flow suppresses too
+  suppress_message STA 1212
+  suppress_message STA 1111
+
+  define_corners $scene
+  foreach path [concat $lib_files($scene) $macro_libs] {
+    read_liberty $path
+  }
+} message]} {
+  report $label 0 "cannot load the settings: $message"
+  finish
+}
+
+# DESIGN AND CONSTRAINTS
+# The flow's shift constraints leave scan_en free, so the registers behind
+# clock gates get clock arrivals. The SPEF follows the SDC, whose loads it
+# would otherwise miss.
+set sdc_path [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "constraints/txsec_flow_shift.sdc"}]
+if {[catch {
+  set odb_path [setting CHECK_ODB]
+  set spef_path [setting CHECK_SPEF]
+  foreach path [list $odb_path $spef_path $sdc_path] {
+    if {![file readable $path]} {
+      error "cannot read $path"
+    }
+  }
+  read_db $odb_path
+  source $::env(BLOCK_DIR)/clock.tcl
+  set ::clock_tree_built 1
+  read_constraints $sdc_path
+  set_propagated_clock [all_clocks]
+  # A SPEF of another database leaves nets without parasitics and only warns
+  utl::teeStringBegin
+  set failed [catch {read_spef $spef_path} spef_error]
+  set spef_log [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) [^\n]*} $spef_log]
+  if {$failed || [llength $warnings] > 0} {
+    error "read_spef of $spef_path: [expr {$failed ? $spef_error : "[llength $warnings] warnings, first [lindex $warnings 0]"}]"
+  }
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+} message]} {
+  report $label 0 "cannot time the design: $message"
+  finish
+}
+set block [ord::get_db_block]
+
+# GROUP TREES
+# A group's tree is followed from its mux through buffers, inverters and
+# clock gates, as the clock-tree stage does. Dummy loads drive no net.
+proc group_sinks {mux} {
+  set root [[[[ord::get_db_block] findInst $mux] findITerm Y] getNet]
+  set sinks {}
+  set seen [dict create]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Transition that clocks a flop, or empty for latches, macros and gates
+proc active_edge {pin} {
+  set active ""
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "Reg Clk to Q"} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $edges finish
+  return $active
+}
+
+# Early and late arrival in ps of the rising edge of clock at the pin, for
+# the given transition at the pin
+proc arrivals {pin clock transition} {
+  set mark [expr {$transition eq "rise" ? "^" : "v"}]
+  set edge_time [[sta::find_clock $clock] time rise]
+  set early ""
+  set late ""
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) \(clock prop\)} [$path tag] -> name source_mark]} {
+        continue
+      }
+      if {$name ne $clock || $source_mark ne "^"} {
+        continue
+      }
+      set time [expr {([$path arrival] - $edge_time) * 1e12}]
+      if {$side eq "min"} {
+        set early [expr {$early eq "" ? $time : min($early, $time)}]
+      } else {
+        set late [expr {$late eq "" ? $time : max($late, $time)}]
+      }
+    }
+    $paths finish
+  }
+  if {$early eq "" || $late eq ""} {
+    error "[sta::get_full_name $pin] has no rising-edge arrival of $clock"
+  }
+  return [list $early $late]
+}
+
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# TAPS
+# Tap g is the driver of the net that reaches the B1 input of group g's mux:
+# the scan_clk port for group 0 and a cell of the delay line otherwise. The
+# cells from tap g to tap g + 1 form one step.
+proc tap_of {mux} {
+  set net [[[[ord::get_db_block] findInst $mux] findITerm B1] getNet]
+  if {$net eq "NULL"} {
+    error "$mux/B1 is open"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [list $net [$driver getName /]]
+  }
+  set ports [$net getBTerms]
+  if {[llength $ports] != 1} {
+    error "$mux/B1 is driven by neither a cell nor one port"
+  }
+  return [list $net [[lindex $ports 0] getName]]
+}
+
+proc step_cells {from_net to_net} {
+  set cells 0
+  set net $to_net
+  while {$net ne $from_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $cells > 100} {
+      return -1
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return -1
+    }
+    set net [$input getNet]
+    incr cells
+  }
+  return $cells
+}
+
+# ARRIVALS
+# Flop arrivals of every group, early and late, from the SDC's derates
+set problems {}
+set groups [llength $group_muxes]
+for {set group 0} {$group < $groups} {incr group} {
+  set mux [lindex $group_muxes $group]
+  set clock shift_clk$group
+  set flops($group) {}
+  set others($group) 0
+  if {[catch {
+    lassign [tap_of $mux] tap_net($group) tap_name($group)
+    lassign [arrivals [sta::find_pin $tap_name($group)] scan_clk rise] tap_early($group) tap_late($group)
+    foreach iterm [group_sinks $mux] {
+      set pin [sta::find_pin [$iterm getName /]]
+      if {[[[$iterm getInst] getMaster] isBlock] || $pin eq "NULL"} {
+        incr others($group)
+        continue
+      }
+      set edge [active_edge $pin]
+      if {$edge eq ""} {
+        incr others($group)
+        continue
+      }
+      lassign [arrivals $pin $clock $edge] early late
+      lappend flops($group) [list [plain_name [$iterm getName /]] $early $late]
+    }
+    if {[llength $flops($group)] == 0} {
+      error "no flops below $mux"
+    }
+  } message]} {
+    lappend problems "group $group: $message"
+    continue
+  }
+  set earliest [lindex [lsort -real -index 1 $flops($group)] 0]
+  set latest [lindex [lsort -real -index 2 $flops($group)] end]
+  puts [format "stagger: %s group %d tap %s early %.1f late %.1f ps, %d flops from %.1f (early, %s) to %.1f ps (late, %s), %d other sinks" \
+    $scene $group [plain_name $tap_name($group)] $tap_early($group) $tap_late($group) [llength $flops($group)] \
+    [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 2] [lindex $latest 0] $others($group)]
+}
+
+set design_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+    incr design_flops
+  }
+}
+set tree_flops 0
+for {set group 0} {$group < $groups} {incr group} {
+  incr tree_flops [llength $flops($group)]
+}
+puts "stagger: $scene $tree_flops flops in the group trees, $design_flops flop instances in the design"
+
+# STAGGER
+# Group g late against group g + 1 early, both counted from tap g, so the
+# derates cancel on the line that the two groups share up to that tap:
+# 0.95 (s + T_g+1) - 1.05 T_g >= 250 ps
+set required 250.0
+for {set group 0} {$group < $groups - 1} {incr group} {
+  set next [expr {$group + 1}]
+  set name ${label}_$group$next
+  set broken [lsearch -all -inline -regexp $problems "^group ($group|$next):"]
+  if {[llength $broken] > 0} {
+    report $name 0 "cannot be judged: [join $broken {; }]"
+    continue
+  }
+  set cells [step_cells $tap_net($group) $tap_net($next)]
+  if {$cells < 0} {
+    report $name 0 "cannot be judged: tap $next is not reached from tap $group through single-input cells"
+    continue
+  }
+  set late {}
+  foreach flop $flops($group) {
+    lappend late [list [lindex $flop 0] [expr {[lindex $flop 2] - $tap_late($group)}]]
+  }
+  set early {}
+  foreach flop $flops($next) {
+    lappend early [list [lindex $flop 0] [expr {[lindex $flop 1] - $tap_early($group)}]]
+  }
+  lassign [lindex [lsort -real -index 1 $late] end] late_flop late_time
+  lassign [lindex [lsort -real -index 1 $early] 0] early_flop early_time
+  set stagger [expr {$early_time - $late_time}]
+  report $name [expr {$stagger >= $required}] [format \
+    "stagger %.1f ps, required %.0f ps: group %d earliest flop %s at %.1f ps (early), group %d latest flop %s at %.1f ps (late), both from tap %d (%s); step of %d %s, %d and %d flops" \
+    $stagger $required $next $early_flop $early_time $group $late_flop $late_time $group \
+    [plain_name $tap_name($group)] $cells [expr {$cells == 1 ? "cell" : "cells"}] \
+    [llength $flops($group)] [llength $flops($next)]]
+}
+
+finish

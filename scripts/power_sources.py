@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+"""Turns a bump map into feed points on the M9 straps of each supply net under each bump pad."""
+import argparse
+import csv
+import os
+import subprocess
+import sys
+import tempfile
+
+NETS = ("VDD", "VSS")
+TOP = "M9"
+BELOW = "M8"
+
+STRAP_QUERY = """
+read_db {odb}
+set block [ord::get_db_block]
+set out [open {out} w]
+puts $out "dbu [[ord::get_db_tech] getDbUnitsPerMicron]"
+foreach name {{{nets}}} {{
+  set net [$block findNet $name]
+  if {{$net eq "NULL"}} continue
+  foreach wire [$net getSWires] {{
+    foreach box [$wire getWires] {{
+      if {{[$box isVia]}} continue
+      set layer [[$box getTechLayer] getName]
+      if {{$layer in {{{layers}}}}} {{
+        puts $out "$name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }}
+    }}
+  }}
+}}
+close $out
+"""
+
+
+def read_straps(odb):
+    """Boxes in um of the M8 and M9 wires of each supply net."""
+    with tempfile.TemporaryDirectory() as folder:
+        script = os.path.join(folder, "straps.tcl")
+        out = os.path.join(folder, "straps.txt")
+        with open(script, "w") as handle:
+            handle.write(STRAP_QUERY.format(odb=odb, out=out, nets=" ".join(NETS), layers=f"{BELOW} {TOP}"))
+        run = subprocess.run(["openroad", "-no_init", "-exit", script], capture_output=True, text=True)
+        if run.returncode != 0 or not os.path.exists(out):
+            sys.exit(f"power_sources: cannot read the straps of {odb}\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
+        straps = {(net, layer): [] for net in NETS for layer in (BELOW, TOP)}
+        with open(out) as handle:
+            dbu = float(handle.readline().split()[1])
+            for line in handle:
+                net, layer, *box = line.split()
+                straps[(net, layer)].append(tuple(int(value) / dbu for value in box))
+    return straps
+
+
+def read_bumps(path):
+    bumps = []
+    with open(path) as handle:
+        rows = csv.DictReader(line for line in handle if not line.startswith("#"))
+        for row in rows:
+            if row["net"] not in NETS:
+                sys.exit(f"power_sources: {path}: unknown net {row['net']}")
+            bumps.append((row["net"], float(row["x_um"]), float(row["y_um"]), float(row["pad_um"])))
+    if not bumps:
+        sys.exit(f"power_sources: {path} holds no bump")
+    return bumps
+
+
+def inside(x, y, box):
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+
+
+def feed_points(bump, straps):
+    """The crossings of the net's M9 and M8 straps under the pad, so that each point sits on a via stack."""
+    net, x, y, pad = bump
+    left, right, low, high = x - pad / 2, x + pad / 2, y - pad / 2, y + pad / 2
+    points = []
+    for top in straps[(net, TOP)]:
+        centre_x = (top[0] + top[2]) / 2
+        if not left <= centre_x <= right:
+            continue
+        crossings = [(below[1] + below[3]) / 2 for below in straps[(net, BELOW)]
+                     if low <= (below[1] + below[3]) / 2 <= high and below[0] <= centre_x <= below[2]]
+        for centre_y in crossings:
+            if inside(centre_x, centre_y, top):
+                points.append((round(centre_x, 3), round(centre_y, 3)))
+    return sorted(set(points))
+
+
+def check(points, net, straps):
+    """Every point on a strap of its own net and on none of another."""
+    problems = []
+    for x, y in points:
+        if not any(inside(x, y, box) for box in straps[(net, TOP)]):
+            problems.append(f"{net} point ({x:g}, {y:g}) lies on no {TOP} wire of {net}")
+        for other in NETS:
+            if other != net and any(inside(x, y, box) for box in straps[(other, TOP)]):
+                problems.append(f"{net} point ({x:g}, {y:g}) lies on a {TOP} wire of {other}")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--bumps", required=True, help="bump map (net, x_um, y_um, pad_um)")
+    parser.add_argument("--odb", required=True, help="database with the power grid")
+    parser.add_argument("--out", required=True, help="TOML file with the [power] sources")
+    args = parser.parse_args()
+
+    straps = read_straps(args.odb)
+    for net in NETS:
+        for layer in (BELOW, TOP):
+            if not straps[(net, layer)]:
+                sys.exit(f"power_sources: {net} has no {layer} strap in {args.odb}")
+
+    sources = {net: [] for net in NETS}
+    problems = []
+    for bump in read_bumps(args.bumps):
+        net, x, y, _ = bump
+        points = feed_points(bump, straps)
+        if not points:
+            problems.append(f"{net} bump at ({x:g}, {y:g}) covers no crossing of {net} straps on {BELOW} and {TOP}")
+        problems += check(points, net, straps)
+        sources[net] += points
+    for problem in problems:
+        print(f"power_sources: {problem}")
+    if problems:
+        return 1
+
+    with open(args.out, "w") as handle:
+        handle.write(f"# generated by scripts/power_sources.py from {args.bumps} and the {TOP} straps of {args.odb}\n")
+        handle.write("[power]\n")
+        for net in NETS:
+            handle.write(f"sources.{net} = [\n")
+            for x, y in sources[net]:
+                handle.write(f'  ["{TOP}", {x:.3f}, {y:.3f}],\n')
+            handle.write("]\n")
+    counts = ", ".join(f"{len(sources[net])} {net}" for net in NETS)
+    print(f"power_sources: {args.out}: {counts} points, each on a {TOP} strap of its net")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

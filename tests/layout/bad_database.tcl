@@ -1,0 +1,152 @@
+# BAD DATABASES
+# Each kind breaks one layout check on a copy of a good database: slvt
+# swaps logic cells to their SLVT twins, hold puts hold buffers in front of
+# flop data pins, and stagger cuts every step of the delay line to one cell.
+set kind $::env(BAD_KIND)
+source $::env(BLOCK_DIR)/setup.tcl
+
+# The stagger kind estimates parasitics, which takes the libraries of one corner
+if {$kind eq "stagger"} {
+  suppress_message STA 1212
+  suppress_message STA 1111
+  define_corners tt
+  foreach path [concat $lib_files(tt) $macro_libs] {
+    read_liberty $path
+  }
+}
+read_db $::env(GOOD_ODB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc standard_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc cell_area {master} {
+  return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
+switch -- $kind {
+  slvt {
+    # Swap until 45% of the standard cells are SLVT
+    set cells [standard_cells]
+    set slvt 0
+    foreach inst $cells {
+      if {[string match *_SL [[$inst getMaster] getName]]} {
+        incr slvt
+      }
+    }
+    set wanted [expr {int(ceil(0.45 * [llength $cells]))}]
+    foreach inst $cells {
+      if {$slvt >= $wanted} {
+        break
+      }
+      set name [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
+        continue
+      }
+      set twin [$db findMaster ${stem}SL]
+      if {$twin ne "NULL"} {
+        $inst swapMaster $twin
+        incr slvt
+      }
+    }
+    puts "bad_database: $slvt of [llength $cells] standard cells are SLVT"
+    if {$slvt < $wanted} {
+      error "bad_database: only $slvt SLVT cells, $wanted wanted"
+    }
+  }
+  hold {
+    # Hold buffers in front of flop data pins, named as hold repair names
+    # them, until they take 9% of the standard-cell area. A flop gets a
+    # further buffer in each round.
+    set buffer [$db findMaster HB4xp67_ASAP7_75t_R]
+    set total 0.0
+    set hold 0.0
+    foreach inst [standard_cells] {
+      set area [cell_area [$inst getMaster]]
+      set total [expr {$total + $area}]
+      if {[regexp {^hold(_delay)?[0-9]*$} [$inst getName]]} {
+        set hold [expr {$hold + $area}]
+      }
+    }
+    set pins {}
+    foreach inst [$block getInsts] {
+      set iterm [$inst findITerm D]
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+    set index 900000
+    set inserted 0
+    while {$hold < 0.09 * $total} {
+      if {$inserted > 20 * [llength $pins]} {
+        error "bad_database: no flop data pins to buffer"
+      }
+      foreach iterm $pins {
+        if {$hold >= 0.09 * $total} {
+          break
+        }
+        while {[$block findInst hold$index] ne "NULL"} {
+          incr index
+        }
+        set inst [odb::dbInst_create $block $buffer hold$index]
+        set net [odb::dbNet_create $block hold_selftest_net$index]
+        set source [$iterm getNet]
+        $iterm disconnect
+        [$inst findITerm A] connect $source
+        [$inst findITerm Y] connect $net
+        $iterm connect $net
+        $inst setLocation {*}[[$iterm getInst] getLocation]
+        $inst setPlacementStatus PLACED
+        set area [cell_area $buffer]
+        set total [expr {$total + $area}]
+        set hold [expr {$hold + $area}]
+        incr inserted
+      }
+    }
+    puts [format "bad_database: %d hold buffers added, hold cells now %.2f%% of standard-cell area" \
+      $inserted [expr {100 * $hold / $total}]]
+  }
+  stagger {
+    # Each group's mux moves to the net one cell past the previous group's
+    # tap. The routes then no longer fit the nets, so the parasitics are
+    # estimated from placement and written beside the database.
+    source $::env(BLOCK_DIR)/clock.tcl
+    set tap [[[$block findInst [lindex $group_muxes 0]] findITerm B1] getNet]
+    foreach mux [lrange $group_muxes 1 end] {
+      set cell ""
+      foreach iterm [$tap getITerms] {
+        if {[string match u_scan_delay.* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+          set cell [$iterm getInst]
+        }
+      }
+      if {$cell eq ""} {
+        error "bad_database: no delay cell on [$tap getName]"
+      }
+      set tap [[$cell findITerm Y] getNet]
+      set inst [$block findInst $mux]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set input [$inst findITerm B1]
+      $input disconnect
+      $input connect $tap
+      $inst setDoNotTouch $kept
+      puts "bad_database: $mux/B1 moved to [$tap getName], after [$cell getName]"
+    }
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement -spef_file $::env(BAD_SPEF)
+  }
+  default {
+    error "bad_database: unknown kind $kind"
+  }
+}
+
+write_db $::env(BAD_ODB)
