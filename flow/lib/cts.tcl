@@ -676,7 +676,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach pin $pins {
     set setup_slack [get_property $pin slack_max]
     set room $hold_cell_setup_room_ps
-    if {[string match u_lockup* [get_full_name [get_property $pin instance]]]} {
+    if {[string match u_lockup* [get_full_name $pin]]} {
       set room $lockup_setup_room_ps
     }
     if {$setup_slack eq "INF" || $setup_slack > $room} {
