@@ -106,3 +106,4 @@ include flow/back.mk
 include flow/checks.mk
 include flow/power.mk
 include flow/signoff.mk
+include flow/selftest.mk
