@@ -44,7 +44,7 @@ report_checks -scenes ff -path_delay min -group_path_count 10 -endpoint_path_cou
 # scan_en reaches every scan flop and clock gate, and is buffered only here,
 # where no case analysis holds it
 proc scan_enable_fanout {} {
-  set port_buffer [[[[ord::get_db_block] findNet scan_en] getITerms] 0]
+  set port_buffer [lindex [[[ord::get_db_block] findNet scan_en] getITerms] 0]
   return [llength [[[[$port_buffer getInst] findITerm Y] getNet] getITerms]]
 }
 set scan_en_pins [scan_enable_fanout]
