@@ -1103,6 +1103,48 @@ Sign-off
 The cell ceiling of 100,000 is twice the estimate, because synthesis settings alone move the
 count by half. The size is checked against the 50,000 placed instances separately.
 
+``make signoff`` builds the design to GDS, runs the sign-off command whole and then each own
+check on the final database and netlist. Every step runs even when an earlier one fails, and
+the target fails at the end if any step failed or any sign-off check failed outside
+signoff/pending. The own checks are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Pass condition
+   * - Floorplan
+     - Utilization within 1 point of 46% of the core with cells, taps and macros (fill left
+       out; at most 46.5% before the tree), outline 1.4:1, keep-outs, macro orientation, pin
+       sides, routing layers
+   * - Scan
+     - 24 chains within 5% of each other, no chain leaving its group, lockup latches on
+       group 0's clock at the heads of groups 1 to 3, group sizes at most a quarter of the
+       flops, backward crossings flop to flop over one boundary
+   * - Chain description
+     - The committed description equals the one generated from the final database
+   * - Scan shift simulation
+     - An alternating and a random pattern through every chain of the final netlist, with
+       the group clocks staggered by the delay line
+   * - Reset check
+     - No control output unknown in the 256 cycles after a reset, in a four-state simulation
+   * - Hold buffers
+     - Cells inserted by hold repair under 8% of standard-cell area (taps and fill left out)
+   * - SLVT share
+     - At most 35% of standard cells
+   * - Stagger
+     - At least 250 ps between adjacent groups at the flops at SS, FF and TT, one corner a
+       session, with 5% OCV and the shared line credited up to the earlier group's tap
+   * - Shift workload IR
+     - Static drop of each rail at most 3% at 1.25 times the power of the alternating shift,
+       fed only at the bumps of the SoC map, with the macro powers added
+   * - Feed points
+     - The committed sign-off feed points follow from the bump map and the M9 straps
+
+``make check-selftest``, ``make check-layout-selftest`` and ``make check-ir-selftest`` show
+each of these checks failing on a bad input.
+
 .. list-table:: Figures so far
    :header-rows: 1
    :widths: 40 22 38

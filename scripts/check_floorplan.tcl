@@ -54,9 +54,18 @@ guarded utilisation {
   }
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set utilisation [expr {$used / $core_area}]
-  report utilisation [expr {$unplaced == 0 && $utilisation <= $target_utilisation + 0.005}] \
-    [format "%.1f%% of the core (cells, taps and macros), target %.0f%%, %d unplaced" \
-      [expr {100 * $utilisation}] [expr {100 * $target_utilisation}] $unplaced]
+  # The routed design must sit at the target, since the outline is sized from
+  # it. Before the tree and repair, the design only has to fit under it.
+  if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+    set fits [expr {abs($utilisation - $target_utilisation) <= 0.01}]
+    set rule "within 1 point of"
+  } else {
+    set fits [expr {$utilisation <= $target_utilisation + 0.005}]
+    set rule "at most"
+  }
+  report utilisation [expr {$unplaced == 0 && $fits}] \
+    [format "%.1f%% of the core (cells, taps and macros, fill left out), %s %.0f%%, %d unplaced" \
+      [expr {100 * $utilisation}] $rule [expr {100 * $target_utilisation}] $unplaced]
 }
 guarded outline {
   set ratio [expr {double([$die dx]) / [$die dy]}]
