@@ -1,7 +1,8 @@
 # SIGN-OFF
-# make signoff builds the design to GDS, runs the sign-off command whole and
-# then every own check on the routed design. Each step runs even when an
-# earlier one fails, and the target fails at the end if any step failed.
+# make signoff builds the design to GDS, then runs the sign-off command whole
+# in the background while every own check runs on the routed design. Each
+# step runs even when an earlier one fails, and the target fails at the end if
+# any step or the command failed.
 .PHONY: signoff signoff-steps
 
 FINAL_DB := $(BUILD)/6_final.odb
@@ -25,11 +26,8 @@ SIGNOFF_STEPS := \
 signoff: $(FINAL_FILES)
 	@mkdir -p $(LOGS)
 	@: > $(SIGNOFF_LOG)
-	@failed=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff_run.log | grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' ; \
-	verdict=$$(tail -n 1 $(LOGS)/signoff_run.log); \
-	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) echo "signoff: command: $$verdict" >> $(SIGNOFF_LOG);; \
-	  *) echo "signoff: command: FAIL ($$verdict)" >> $(SIGNOFF_LOG); failed=1;; esac; \
+	@signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > $(LOGS)/signoff_run.log 2>&1 & command=$$!; \
+	failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  name=$${step%%:*}; rest=$${step#*:}; goal=$${rest%%@*}; vars=$$(echo "$${rest#$$goal}" | tr '@' ' '); \
 	  echo "== $$name: make $$goal $$vars"; \
@@ -39,6 +37,12 @@ signoff: $(FINAL_FILES)
 	    echo "signoff: $$name: FAIL" >> $(SIGNOFF_LOG); failed=1; \
 	  fi; \
 	done; \
+	echo "== waiting for the sign-off command"; \
+	wait $$command || true; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' $(LOGS)/signoff_run.log || true; \
+	verdict=$$(tail -n 1 $(LOGS)/signoff_run.log); \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) echo "signoff: command: $$verdict" >> $(SIGNOFF_LOG);; \
+	  *) echo "signoff: command: FAIL ($$verdict)" >> $(SIGNOFF_LOG); failed=1;; esac; \
 	cat $(SIGNOFF_LOG); \
 	if [ $$failed -ne 0 ]; then echo "signoff: FAIL, see $(SIGNOFF_LOG)"; exit 1; fi; \
 	echo "signoff: every step passed or is listed as pending"
