@@ -242,7 +242,45 @@ guarded layers {
 
 # SCAN CHAINS
 # A chain runs from scan_in[i] through port buffers, lockup latches, scan
-# flops (SI to QN) and hold buffers to scan_out[i]
+# flops (SI to QN) and hold buffers to scan_out[i]. From each net the search
+# goes through buffers breadth first, because a flop's output also feeds
+# functional buffers, and takes the nearest scan input, latch or port.
+proc chain_step {net target} {
+  set queue [list $net]
+  set visited [dict create]
+  while {[llength $queue] > 0 && [dict size $visited] < 64} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $target] >= 0} {
+      return [list end NULL]
+    }
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        return [list flop [[$inst findITerm QN] getNet]]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        return [list latch [[$inst findITerm Q] getNet]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return [list none NULL]
+}
+
 guarded chains {
   set scan_flops 0
   set open_inputs 0
@@ -264,35 +302,15 @@ guarded chains {
     set net [$port getNet]
     set length 0
     set complete 0
-    set visited [dict create]
-    while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
-      dict set visited [$net getName] 1
-      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] [$target getName]] >= 0 && $length > 0} {
-        set complete 1
+    while {$net ne "NULL"} {
+      lassign [chain_step $net [$target getName]] kind net
+      if {$kind eq "end"} {
+        set complete [expr {$length > 0}]
         break
       }
-      # A scan input on the net wins over a buffer, which may be functional
-      set next "NULL"
-      set via_buffer "NULL"
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] && $pin eq "SI"} {
-          incr length
-          set next [[$inst findITerm QN] getNet]
-          break
-        } elseif {[string match DLL* $master] && $pin eq "D"} {
-          set next [[$inst findITerm Q] getNet]
-          break
-        } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A" && $via_buffer eq "NULL"} {
-          set via_buffer [[$inst findITerm Y] getNet]
-        }
+      if {$kind eq "flop"} {
+        incr length
       }
-      if {$next eq "NULL"} {
-        set next $via_buffer
-      }
-      set net $next
     }
     if {$complete} {
       lappend lengths $length
