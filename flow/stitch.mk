@@ -39,9 +39,10 @@ handoff-scan: $(SCAN_CHAINS)
 	@mkdir -p handoff
 	cp $< handoff/$(DESIGN)_scan_chains.txt
 
-# The committed description must be the one that the database gives
+# The committed description must be the one that the database gives, apart
+# from the comment that names the database's path
 check-handoff-scan: $(SCAN_CHAINS)
-	@diff -q handoff/$(DESIGN)_scan_chains.txt $< > /dev/null \
+	@diff -q <(grep -v '^#' handoff/$(DESIGN)_scan_chains.txt) <(grep -v '^#' $<) > /dev/null \
 	  || { echo "scan_chains: handoff/$(DESIGN)_scan_chains.txt differs from $(SCAN_DB)'s chains: run make handoff-scan"; exit 1; }
 	@echo "scan_chains: handoff/$(DESIGN)_scan_chains.txt is $(SCAN_DB)'s"
 
