@@ -83,10 +83,12 @@ $(BUILD)/3_place.odb: $(HASHES)/place
 # CHECKS AND REPORTS
 FLOORPLAN_DB ?= $(BUILD)/3_stitch.odb
 CHECK_ROUTED ?= 0
+# The routed design's results are held to pending rows of their own
+FLOORPLAN_PREFIX ?= floorplan
 check-floorplan: $(FLOORPLAN_DB)
 	@mkdir -p $(LOGS)
 	CHECK_ODB=$< CHECK_ROUTED=$(CHECK_ROUTED) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || true
-	python3 scripts/own_checks.py $(LOGS)/check_floorplan.log signoff/pending
+	python3 scripts/own_checks.py --prefix $(FLOORPLAN_PREFIX) $(LOGS)/check_floorplan.log signoff/pending
 
 # The picture is drawn without a display
 place-report: export QT_QPA_PLATFORM := offscreen

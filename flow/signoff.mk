@@ -13,7 +13,7 @@ SIGNOFF_LOG := $(LOGS)/signoff_steps.log
 
 # Own checks on the routed design, by name and make goal
 SIGNOFF_STEPS := \
-  floorplan:check-floorplan@FLOORPLAN_DB=$(FINAL_DB)@CHECK_ROUTED=1 \
+  floorplan:check-floorplan@FLOORPLAN_DB=$(FINAL_DB)@CHECK_ROUTED=1@FLOORPLAN_PREFIX=routed \
   scan:check-scan@SCAN_DB=$(FINAL_DB) \
   chains:check-handoff-scan@SCAN_DB=$(FINAL_DB) \
   scan-sim:scan-sim@SCAN_DB=$(FINAL_DB)@SCAN_NETLIST=$(BUILD)/6_final.v \
