@@ -238,6 +238,49 @@ names a test or run that fails on it.
      - The flow's scan checks (stagger at the flops after clock tree synthesis, with OCV
        and common-path credit), shift-mode hold at the fast corner.
 
+Cases from the first routed runs
+--------------------------------
+
+The first clock trees and routed designs showed three faults in the shift plan. They changed
+the architecture, and the fixes below have not yet had a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The HB4xp67 cells of the delay line add about twice their table delay in the chain.
+       With seven RVT cells a step, groups 2 and 3 were 179 ps apart at FF before OCV, while
+       group 3 already sat 2 ns behind group 0 at SS, close to the lockup latches' half
+       period. RVT slows 2.1 times from FF to SS, so no RVT step meets both ends.
+     - serious
+     - 14 SLVT HB4xp67 cells a step (SLVT slows about 1.65 times).
+     - The stagger check at SS, FF and TT on the routed design; shift hold at the lockup
+       latches in sign-off.
+   * - F2
+     - The kit's scan flop checks hold on D with no condition, so in shift every functional
+       crossing from an earlier to a later group asks for a whole step of hold (up to
+       -1.46 ns at FF), which no functional path can carry.
+     - serious
+     - Both shift constraint files cut hold to scan flop D pins, clock gate enables (the
+       sign-off file) and macro inputs. With scan_en at 1 every scan flop loads SI and every
+       gate is open, by the cells' functions, and no macro holds test state.
+     - The scan shift simulation through every chain on the final netlist, with the
+       functional logic toggling around it; sign-off's shift-mode hold on SI pins and
+       lockup latches.
+   * - F3
+     - Port registers moved one buffer up their branch overloaded the upper tree: 414 ps of
+       clock slew at a register and 86 of 282 port registers still outside the window.
+     - moderate
+     - Late port registers of a leaf get a clock buffer of their own, hung at the tree net
+       that brings them to the mean.
+     - Sign-off's clocks check (port skew and clock-pin slew).
+
 The PN pipeline model covers the PN read-increment-write pipeline for back-to-back MPDUs of
 one slot and for PN set, install and delete between them, which the requirements list as a
 known risk. The message model covers the key install against jobs in flight. Both pass, and

@@ -811,7 +811,13 @@ nothing while scan_en is 1, but the kit's scan flop has a hold check on D with n
 condition, so the timer would still ask for a whole step of hold on it. With the measured
 step that is about 460 ps at FF and 800 ps at SS, more than a functional cycle leaves at SS.
 Both shift constraint files therefore cut hold to the scan flops' D pins, with that
-reason beside the exception. What shift depends on, SI to SI inside each group, the lockup latches and
+reason beside the exception, and for the same reason the sign-off shift mode cuts hold to
+clock gate enables and both files cut it to macro inputs. The cuts also cover paths inside
+one group's clock. There the cells' functions are the proof: SDFH loads SI when SE is 1 and
+D only when SE is 0, and an ICG's latch takes ENA or SE, so with SE held at 1 neither D nor
+ENA reaches any state. No macro holds test state. The scan shift simulation on the final
+netlist checks every bit through every chain while the functional logic, the gate enables
+and the macro inputs toggle around it. What shift depends on, SI to SI inside each group, the lockup latches and
 the scan ports, keeps its checks.
 
 The functional rules for crossings still hold, since the group script checks them and they
@@ -1162,11 +1168,17 @@ each of these checks failing on a bad input.
      - 352 cycles
      - Bench on RTL, +test=latency
    * - Standard cells after synthesis
-     - 44,494 plus 11 macros
-     - Synthesis
-   * - Standard cells after placement
-     - 45,867
-     - Placement, without 5,022 taps and the macros
+     - 45,237 plus 11 macros
+     - Sign-off size check, run 8
+   * - Standard cells on the routed design
+     - 50,960 (7,460.3 um2), without taps, fill and the macros
+     - Sign-off placement check, run 8
+   * - Hold cells and SLVT share on the routed design
+     - 4.90% of cell area, 5.1% of cells
+     - Own checks, run 8
+   * - Stagger, smallest pair
+     - 289.4 ps at FF
+     - Own check, run 8
 
 SLVT is used only on paths that miss with LVT, and its share of cells (at most 35%) is
 watched from the first placement. Hold buffers are budgeted at about 6% of cell area against

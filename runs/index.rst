@@ -70,3 +70,23 @@ views and is an estimate.
      - not run
      - 45,461
      - 6,716.1
+   * - :doc:`r06_first_tree`
+     - 3e8f923
+     - clock tree (third attempt)
+     - -52.3 after repair
+     - -1.1
+     - -100.8 SS, -68.3 FF
+     - not run
+     - not run
+     - see record
+     - see record
+   * - :doc:`r08_signoff`
+     - 2822390
+     - GDS and whole sign-off run
+     - -14.4 (sign-off)
+     - -0.12
+     - -5.2 SS, -2.9 FF
+     - 0
+     - 0 router violations; deck clean on its sampled windows
+     - 50,960
+     - 7,460.3
