@@ -19,9 +19,8 @@ whole flow to GDS, and `make signoff` ran the sign-off command whole and
 every own check on it. The command's verdict is SIGNOFF OPEN (24 checks
 pass; rtl, ir, slack and electrical fail only on their rows in
 signoff/pending), and every own check passes or fails only on its pending
-row. Figures come from run 8: RTL
-of commit 2822390, flow stages as of commit e7df480, sign-off and own checks
-of commit e2c1a8e.
+row. Figures come from run 8: RTL of commit 2822390, flow stages as of
+commit e7df480, sign-off and own checks of commit e2c1a8e.
 
 ## Targets and results
 
@@ -43,7 +42,7 @@ of commit e2c1a8e.
 | hold buffers | under 8% of cell area | 4.90% (365.6 of 7,460.3 um2) | own check, run 8 |
 | SLVT share | at most 35% of cells | 5.1% (2,616 of 50,960) | own check, run 8 |
 | utilisation, outline | 46%, 1.4:1, pin sides | 44.4% on a core of 219.5 x 155.5 um (1.41:1 die), pin sides pass; the outline for 46% is proposed below (open) | own check and sign-off placement, run 8 |
-| placed instances | about 50,000 (limit 1.5 times the synthesised cells) | 50,960 cells (45,237 synthesised), 11 macros | sign-off, run 8 |
+| placed instances | about 50,000 (the limits allow 100,000) | 50,960 cells (45,237 synthesised), 11 macros | sign-off, run 8 |
 | scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 288 to 289 flops, groups of 1,730 to 1,732, pass; shift simulation on the final netlist passes | own checks, run 8 |
 
 Figures rest on the macros' typical-only timing views and are estimates there.
@@ -59,7 +58,10 @@ placement, scan stitching, port buffers, the clock tree with the group
 balance, macro clock hanging and port register hanging, the shift stage
 (scan enable tree, shift hold), routing on M2 to M7, fill and GDS. `make
 signoff` runs the sign-off command whole and every own check on the routed
-design, and each own check has been seen to fail on a bad input. Passing in
+design. Each own check script has been seen to fail on a bad input, but not
+yet every item of the floorplan and scan scripts: utilisation, outline, pins,
+layers, clocks, synchronisers, chain ports, lockups, scan enable, group sizes
+and crossings have no bad input of their own yet. Passing in
 the sign-off run: lock, design, bench, coverage, mutants, gatesim, size,
 equiv, structure, crossings, placement, macros, grid, routing, power, drc
 (on the windows that it samples), lvs, corners, parasitics, clocks, sdc,
