@@ -150,11 +150,16 @@ iteration ran for 14 minutes and ended with broken nets::
    Error: checkConnectivity break, net s_axis_tkeep[7]
    (2,616 checkConnectivity breaks in all)
 
-detailed_placement had also moved unchanged neighbours of the new cells, and
-their wires were kept. The stage was taken out again (commit 8f4f851); the
-next attempt locks every unchanged cell around the legalisation, so that only
-new and resized cells move, and destroys the wires of every net whose pins
-moved.
+The stage was taken out again (commit 8f4f851). A second attempt, run by hand
+from a copy of the script on a copy of the routed database, locked every
+unchanged cell around the legalisation, so that only the 76 new and resized
+cells moved, and removed the wires of their 121 nets. It broke 2,613 nets in
+the same way, so moved neighbours were not the cause. The stage extracts
+parasitics in its own session, and extraction drops the router's patches
+from the database, which leaves those nets open for the router. The next
+attempt reads the final stage's SPEF instead of extracting, and also keeps
+repair_timing from swapping pins, since a pin swap on an unchanged cell
+leaves its wires on the wrong pins.
 
 Second sign-off run
 -------------------

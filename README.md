@@ -73,8 +73,9 @@ workload's IR drop and the feed points.
 Open, each with a row in signoff/pending:
 - setup at SS in func and capture, -14.4 ps behind m_axis_tready, and hold of
   -5 ps and -3 ps on SI pins; the ECO stage that should close them broke the
-  wiring on its first attempt and is out of the flow until it locks unchanged
-  cells (run 8's record);
+  wiring twice, because it extracted parasitics in its own session, which
+  drops the router's patches, and is out of the flow until it reads the final
+  stage's SPEF instead (run 8's record);
 - slew at 14 clock gate enables of the keystream buffer, for the same ECO;
 - the functional workload's IR drop, 3.58% and 4.83% against 2.4%, where the
   macros' own Liberty power comes on top of the SRAM figures that the limits
