@@ -305,7 +305,13 @@ module txsec_egress (
   logic        push;
   logic        pop;
   logic        refill;
-  logic        bypass;
+  logic        buffered;
+  logic [1:0]  count_refill;
+  logic [1:0]  count_hold;
+  logic        valid_refill;
+  logic        head_refill;
+  logic        tail_refill;
+  logic        tail_hold;
   logic [63:0] push_data;
   logic [7:0]  push_keep;
   logic        push_last;
@@ -338,7 +344,19 @@ module txsec_egress (
   assign push      = beat_valid_q | status_go | (read_state == STATUS);
   assign pop       = m_axis_tready & output_valid;
   assign refill    = pop | ~output_valid;
-  assign bypass    = refill & (buffer_count == 2'd0);
+  assign buffered  = (buffer_count != 2'd0);
+
+  // m_axis_tready is due late in the cycle, so the next state of the stage is
+  // formed twice from registered state, once for a refill and once for a hold,
+  // and refill only selects between the two. On a refill of an empty buffer the
+  // pushed beat bypasses it; on a hold the output register is valid and a
+  // pushed beat goes to the tail.
+  assign count_refill = buffered ? buffer_count + {1'b0, push} - 2'd1 : 2'd0;
+  assign count_hold   = buffer_count + {1'b0, push};
+  assign valid_refill = buffered | push;
+  assign head_refill  = buffered ? ~buffer_head_index : buffer_head_index;
+  assign tail_refill  = (push & buffered) ? ~buffer_tail : buffer_tail;
+  assign tail_hold    = push ? ~buffer_tail : buffer_tail;
 
   // The credit check keeps the buffer from being full when a beat is pushed,
   // so a push always writes the tail entry.
@@ -359,7 +377,7 @@ module txsec_egress (
   end
 
   assign buffer_head = buffer_beat[buffer_head_index];
-  assign output_next = (buffer_count != 2'd0) ? buffer_head : push_beat;
+  assign output_next = buffered ? buffer_head : push_beat;
 
   always_ff @(posedge clk) begin
     if (refill) begin
@@ -373,18 +391,14 @@ module txsec_egress (
       buffer_head_index <= 1'b0;
       buffer_tail       <= 1'b0;
       buffer_count      <= 2'd0;
+    end else if (refill) begin
+      output_valid      <= valid_refill;
+      buffer_head_index <= head_refill;
+      buffer_tail       <= tail_refill;
+      buffer_count      <= count_refill;
     end else begin
-      if (refill) begin
-        output_valid <= (buffer_count != 2'd0) | push;
-      end
-      if (refill & (buffer_count != 2'd0)) begin
-        buffer_head_index <= ~buffer_head_index;
-      end
-      if (push & ~bypass) begin
-        buffer_tail <= ~buffer_tail;
-      end
-      buffer_count <= buffer_count + {1'b0, push & ~bypass}
-                    - {1'b0, refill & (buffer_count != 2'd0)};
+      buffer_tail       <= tail_hold;
+      buffer_count      <= count_hold;
     end
   end
 
