@@ -35,6 +35,16 @@ foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
 }
 set_false_path -hold -to $scan_data_pins
 
+# CLOCK GATE ENABLES
+# Every clock gate's SE is on scan_en, which holds the gate open through
+# shift, so its ENA pin is not sampled then and keeps no hold check. The
+# sign-off shift constraints make the same cut.
+set gate_enables {}
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+  lappend gate_enables [get_pins [get_full_name $cell]/ENA]
+}
+set_false_path -hold -to $gate_enables
+
 # MACRO INPUTS
 # No macro is in a chain, and during shift the macros' inputs follow the
 # chains' contents, so whatever the macros store then is never a test result.

@@ -49,7 +49,10 @@ estimate_parasitics -global_routing
 corner_slacks "route: global"
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+# Extracted wires come out longer than the global routes, and run 8's
+# sign-off read clock gate enables 17% over Liberty's slew limit, so the
+# repair keeps a margin under the slew and capacitance limits
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_congestion_design.rpt

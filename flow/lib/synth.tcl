@@ -32,10 +32,18 @@ read_slang -D SYNTHESIS --top $design --compat=vcs --ignore-assertions {*}$::env
 hierarchy -check -top $design
 setattr -unset init
 
+# REGISTER IDENTITY
+# Every RTL register keeps a register of its own in the netlist, so that the
+# sign-off comparison with the RTL pairs them one for one: equal registers are
+# not merged (keep) and state machines keep their RTL encoding (-nofsm).
+yosys proc
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$sdff} {t:$dffe} {t:$adffe} {t:$sdffe} {t:$sdffce} {t:$aldff} {t:$dffsr}
+tee -o $build/reports/synth_kept_registers.txt select -count {t:$dff} {t:$adff} {t:$sdff} {t:$dffe} {t:$adffe} {t:$sdffe} {t:$sdffce} {t:$aldff} {t:$dffsr}
+
 # GENERIC SYNTHESIS
 # Wide adders and counters take Kogge-Stone carry trees in place of ripple chains
-synth -top $design -flatten -extra-map +/choices/kogge-stone.v -run :fine
-synth -top $design -flatten -extra-map +/choices/kogge-stone.v -run fine:check
+synth -top $design -flatten -nofsm -extra-map +/choices/kogge-stone.v -run :fine
+synth -top $design -flatten -nofsm -extra-map +/choices/kogge-stone.v -run fine:check
 opt_clean -purge
 
 # Registers are named after the signals they hold, so that timing reports name them

@@ -43,8 +43,10 @@ set macro_advance_ps 40
 set macro_tolerance_ps 8
 
 # REPAIR MARGINS
-set setup_margin_ps 0
-set hold_margin_ps 10
+# Run 8's sign-off extraction read setup 14 ps and hold 15 ps worse than the
+# flow's estimates, on a repair that had stopped at margins of 0 and 10 ps
+set setup_margin_ps 20
+set hold_margin_ps 15
 
 # Delay cell for the hold checks that the repair leaves, used where the setup
 # slack at the pin exceeds this
