@@ -1,8 +1,10 @@
 # CLOCKS
 # Each group clock is scan_clk delayed by its tap of the delay line and passed
 # by the group's clock mux
+# The test controller keeps scan_clk high for at least 2.4 ns, and the lockup
+# latches open on its falling edge, so the narrowest high phase is timed
 set period 5000.0
-create_clock -name scan_clk -period $period [get_ports scan_clk]
+create_clock -name scan_clk -period $period -waveform {0 2400} [get_ports scan_clk]
 foreach group {0 1 2 3} {
   create_generated_clock -name shift_clk$group -source [get_ports scan_clk] -divide_by 1 \
     [get_pins u_clk_mux$group.u_mux/Y]

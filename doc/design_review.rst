@@ -242,7 +242,7 @@ Cases from the first routed runs
 --------------------------------
 
 The first clock trees and routed designs showed three faults in the shift plan. They changed
-the architecture, and the fixes below have not yet had a review of their own.
+the architecture, and the fixes below were reviewed in turn (next section).
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +280,63 @@ the architecture, and the fixes below have not yet had a review of their own.
      - Late port registers of a leaf get a clock buffer of their own, hung at the tree net
        that brings them to the mean.
      - Sign-off's clocks check (port skew and clock-pin slew).
+
+Review of the shift-plan fixes
+------------------------------
+
+The fixes F1 to F3 were reviewed against the requirements and the plan by a reviewer who had
+no part in them, on run 8's routed and extracted design and its sign-off reports. The
+stagger (289.4 ps at FF, 493.2 ps at SS), the hold cuts on scan flop D pins, clock gate
+enables and macro inputs, and the capture mode held. These cases did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1-a
+     - The lockup latches open on scan_clk's falling edge. Sign-off found 139.8 ps of hold
+       at SS from u_lockup3_5 into group 3 with a 50% clock. A controller clock high for
+       2.25 ns would leave -110 ps, and each group 3 chain would take its scan_in bit one
+       cycle early. No document bounded the duty cycle.
+     - moderate
+     - The integration notes require scan_clk high for at least 2.4 ns, and both shift
+       constraint files give scan_clk that waveform.
+     - Sign-off's shift-mode hold at SS on the latch-to-SI paths, with the narrowed
+       waveform (from run 10).
+   * - F1-b
+     - The notes kept the stagger figures of the RVT delay line (group 3 about 1.6 to
+       1.7 ns behind at SS, 0.85 ns at FF) where run 8 measured up to 2.83 ns and 1.65 ns,
+       and said that the chain description gives each group's stagger, which it does not.
+     - minor
+     - The integration notes and the specification give run 8's measured figures and
+       refer to the stagger check for each routed design.
+     - The stagger check at SS, TT and FF.
+   * - F2-a
+     - Nothing bounded how long after a scan_en change the clocks may restart. On run 8,
+       scan_en reaches u_aes.u_key_expand.source_word[14]_reg/SE 3,082 ps after the port at
+       SS, while the clock muxes switch within 640 ps. A controller restarting clk one
+       cycle after lowering scan_en would capture SI into those flops.
+     - serious
+     - The integration notes require both clocks stopped for one scan_clk period (5 ns)
+       after each scan_en change. An own check times scan_en from the port to every scan
+       flop SE, clock gate SE and clock mux select at each corner against that time.
+     - The scan-enable settle item of the stagger check, at SS, TT and FF.
+   * - F3-a
+     - The port window binds at SS (39.9 ps against 44.4 ps on run 8, 26.0 ps at FF), but
+       the tree stage hangs port registers by their FF arrival and skips registers behind
+       clock gates. On run 8 it hung none, and the two registers outside its window
+       (u_egress.buffer_beat[79] and [92]) were gated. A shift of 4.5 ps at SS would put
+       one outside with no remedy in the flow.
+     - moderate
+     - Open. The planned fix gives gated port registers a clock gate of their own, hung
+       like the port buffers, chooses hang points by the worst corner and stops the tree
+       stage when a port register stays outside the window.
+     - Sign-off's clocks check (port skew at every corner).
 
 The PN pipeline model covers the PN read-increment-write pipeline for back-to-back MPDUs of
 one slot and for PN set, install and delete between them, which the requirements list as a

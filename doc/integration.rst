@@ -120,8 +120,15 @@ The block has three modes, selected by scan_mode and scan_en.
 
 The controller must keep to these rules.
 
-- Both clocks are stopped while scan_en changes. The clock muxes switch on scan_en, and a
-  change with a clock running could clip a clock pulse.
+- Both clocks are stopped while scan_en changes, and stay stopped for one scan_clk period
+  (5 ns) after it. The clock muxes switch on scan_en, and a change with a clock running
+  could clip a clock pulse. scan_en reaches the last scan flop through a buffered tree
+  with hold delay cells, about 3.1 ns after the port at the slow corner (run 8), so a clock
+  edge sooner than that after the change would find some flops still in the other mode.
+- scan_clk is high for at least 2.4 ns of each period. The lockup latches at the heads of
+  the chains of groups 1 to 3 are open while group 0's clock is low, and a shorter high
+  phase opens them before group 3 has taken its bit. The shift constraints give scan_clk
+  that waveform.
 - Functional inputs (s_axis_*, m_axis_tready, rst_n) are held static during shift. The
   shift constraints assume so.
 - All 24 scan_in ports are driven, and all 24 scan_out ports sampled, on one scan_clk
@@ -133,7 +140,10 @@ The controller must keep to these rules.
 
 Inside the block the four shift groups take scan_clk from one shared delay line, each
 adjacent pair at least 250 ps apart at the flops. Group 0 takes it without delay and group 3
-latest, about 1.6 to 1.7 ns later at the slow corner. The chains of groups 1 to 3 start with
+latest. On run 8's routed design the flops of group 0 took the edge 306 to 459 ps after
+scan_clk and those of group 3 2,352 to 2,832 ps after it at the slow corner (163 to 247 ps
+and 1,381 to 1,652 ps at the fast corner), figures that the stagger check measures on each
+routed design. The chains of groups 1 to 3 start with
 a lockup latch clocked by group 0's clock, so the controller sees 24 chains that all shift
 on one edge.
 
@@ -152,8 +162,9 @@ stitched and reordered in placement. It gives, for each chain:
 - whether it starts with a lockup latch, and the latch instance
 - its flops in shift order, by instance name
 
-It also gives the mode settings above and each group's stagger as measured on the routed
-design. The controller's patterns are built from that description, not from the RTL.
+It also gives the mode settings above. Each group's stagger comes from the stagger check on
+the same routed design, not from the description. The controller's patterns are built from
+that description, not from the RTL.
 
 Power and bumps
 ---------------

@@ -635,7 +635,7 @@ would leave the gated flops untimed. The sign-off shift mode holds scan_en at 1.
 Because the controller changes scan_en only with both clocks stopped, the flow's shift
 constraints time it as settled at its 40% budget, early and late. With an early arrival of
 zero, hold repair would have to delay the whole scan_en tree by the stagger of group 3
-(about 0.85 ns at FF). A stage of its own after clock tree synthesis reads these
+(up to 1.65 ns at FF on run 8). A stage of its own after clock tree synthesis reads these
 constraints, builds the scan_en buffer tree and repairs hold between the groups. The
 functional stages read the functional constraints only.
 
