@@ -61,7 +61,7 @@ guarded utilisation {
     set rule "within 1 point of"
   } else {
     set fits [expr {$utilisation <= $target_utilisation + 0.005}]
-    set rule "at most"
+    set rule "at most half a point over"
   }
   report utilisation [expr {$unplaced == 0 && $fits}] \
     [format "%.1f%% of the core (cells, taps and macros, fill left out), %s %.0f%%, %d unplaced" \
