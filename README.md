@@ -58,10 +58,9 @@ placement, scan stitching, port buffers, the clock tree with the group
 balance, macro clock hanging and port register hanging, the shift stage
 (scan enable tree, shift hold), routing on M2 to M7, fill and GDS. `make
 signoff` runs the sign-off command whole and every own check on the routed
-design. Each own check script has been seen to fail on a bad input, but not
-yet every item of the floorplan and scan scripts: utilisation, outline, pins,
-layers, clocks, synchronisers, chain ports, lockups, scan enable, group sizes
-and crossings have no bad input of their own yet. Passing in
+design. Every item of each own check script has been seen to fail on a bad
+input of its own (`make check-selftest check-layout-selftest
+check-ir-selftest`). Passing in
 the sign-off run: lock, design, bench, coverage, mutants, gatesim, size,
 equiv, structure, crossings, placement, macros, grid, routing, power, drc
 (on the windows that it samples), lvs, corners, parasitics, clocks, sdc,
