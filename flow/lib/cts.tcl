@@ -144,9 +144,10 @@ proc clock_summary {label} {
 # Registers on port paths against the mean arrival of all registers. Ports
 # held by case analysis carry no path and are left out. The search runs
 # through logic up to the first register or macro, and a register reached at
-# its clock pin (through a clock mux) is no port register.
+# its clock pin (through a clock mux) is no port register. Asynchronous
+# inputs have no port budget, so their synchronisers are left out too.
 proc port_registers {label means} {
-  global reports corners port_register_window_pct
+  global reports corners port_register_window_pct asynchronous_inputs
   set block [ord::get_db_block]
   set window [expr {$port_register_window_pct / 100.0 * [get_property [get_clocks clk] period]}]
   set clock_pins {}
@@ -154,6 +155,9 @@ proc port_registers {label means} {
     set net [$bterm getNet]
     set port [sta::find_pin [$bterm getName]]
     if {$net eq "NULL" || [sta::pin_sim_logic_value $port] in {0 1} || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[$bterm getName] in $asynchronous_inputs} {
       continue
     }
     set input [expr {[$bterm getIoType] eq "INPUT"}]

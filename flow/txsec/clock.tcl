@@ -33,6 +33,11 @@ set port_clock_buffer BUFx4_ASAP7_75t_L
 set port_clock_delay_ps 12
 set port_tolerance_ps 6
 
+# The reset synchroniser's first flop is no port register. Hung late in run 9,
+# it broke hold into the second flop, a kept cell that hold repair cannot
+# buffer (RSZ-3009).
+set asynchronous_inputs {rst_n}
+
 # MACRO CLOCKS
 # Macro clock pins are left off the tree and hung on it afterwards, at a point
 # this far ahead of their group's mean register arrival at FF. That takes most
