@@ -44,12 +44,13 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# The platform gives M8 and M9 no resistance. These values are the kit's
-# extraction rules in the units of its setRC.tcl (kilohm per micron of a
-# minimum-width wire), which the database keeps as 0.336 and 0.356 ohm/sq.
+# The platform gives M8 and M9 no resistance. They take 0.401 ohm/sq, as the
+# sign-off drop analysis reads them, in the units of setRC.tcl (kilohm per
+# micron of a 40 nm wire). The extraction rules' 0.336 and 0.356 ohm/sq read
+# the drop lower.
 source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_layer_rc -layer M8 -resistance 1.0025e-2 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 1.0025e-2 -capacitance 1e-10
 
 # ACTIVITY
 if {[catch {read_sdc $sdc_path} message]} {
