@@ -1,6 +1,7 @@
 # LAYOUT CHECKS
-# Hold-buffer area, SLVT share and the stagger between shift groups, on the
-# final database unless LAYOUT_DB and LAYOUT_SPEF name others
+# Hold-buffer area, SLVT share, the stagger between shift groups and the
+# settling of scan_en, on the final database unless LAYOUT_DB and LAYOUT_SPEF
+# name others
 .PHONY: check-layout check-stagger check-layout-selftest
 
 LAYOUT_DB ?= $(BUILD)/6_final.odb
@@ -29,8 +30,9 @@ check-stagger: $(LAYOUT_DB)
 
 # SELF-TEST
 # Each check must fail on a database broken for it. A check that passes
-# there, or fails without measuring, fails the target. The stagger database
-# has its delay line rewired, so it comes with its own estimated parasitics.
+# there, or fails without measuring, fails the target. The stagger and
+# settle databases have rewired nets, so they come with their own estimated
+# parasitics.
 define bad_database
 	GOOD_ODB=$< BAD_KIND=$(1) BAD_ODB=$(LAYOUT_SELFTEST)/bad_$(1).odb BAD_SPEF=$(LAYOUT_SELFTEST)/bad_$(1).spef \
 	  $(OPENROAD) tests/layout/bad_database.tcl \
@@ -43,6 +45,7 @@ check-layout-selftest: $(LAYOUT_DB)
 	$(call bad_database,slvt)
 	$(call bad_database,hold)
 	$(call bad_database,stagger)
+	$(call bad_database,settle)
 	CHECK_ODB=$(LAYOUT_SELFTEST)/bad_slvt.odb $(OPENROAD) scripts/check_layout.tcl \
 	  > $(LAYOUT_SELFTEST)/check_slvt.log 2>&1 || true
 	CHECK_ODB=$(LAYOUT_SELFTEST)/bad_hold.odb $(OPENROAD) scripts/check_layout.tcl \
@@ -50,6 +53,8 @@ check-layout-selftest: $(LAYOUT_DB)
 	for corner in $(STAGGER_CORNERS); do \
 	  CORNER=$$corner CHECK_ODB=$(LAYOUT_SELFTEST)/bad_stagger.odb CHECK_SPEF=$(LAYOUT_SELFTEST)/bad_stagger.spef \
 	    $(OPENROAD) scripts/check_stagger.tcl > $(LAYOUT_SELFTEST)/check_stagger_$$corner.log 2>&1 || true; \
+	  CORNER=$$corner CHECK_ODB=$(LAYOUT_SELFTEST)/bad_settle.odb CHECK_SPEF=$(LAYOUT_SELFTEST)/bad_settle.spef \
+	    $(OPENROAD) scripts/check_stagger.tcl > $(LAYOUT_SELFTEST)/check_settle_$$corner.log 2>&1 || true; \
 	done
 	status=0; \
 	python3 tests/layout/expect_fail.py $(LAYOUT_SELFTEST)/check_slvt.log slvt_share || status=1; \
@@ -57,5 +62,7 @@ check-layout-selftest: $(LAYOUT_DB)
 	for corner in $(STAGGER_CORNERS); do \
 	  python3 tests/layout/expect_fail.py $(LAYOUT_SELFTEST)/check_stagger_$$corner.log \
 	    stagger_$${corner}_01 stagger_$${corner}_12 stagger_$${corner}_23 || status=1; \
+	  python3 tests/layout/expect_fail.py $(LAYOUT_SELFTEST)/check_settle_$$corner.log \
+	    scan_enable_settle_$$corner || status=1; \
 	done; \
 	exit $$status

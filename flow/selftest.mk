@@ -52,6 +52,9 @@ check-selftest: $(FLOORPLAN_DB) $(SCAN_DB) $(SCAN_NETLIST)
 	$(call selftest_database,cut,$(SCAN_DB))
 	$(call selftest_database,group_size,$(SCAN_DB))
 	$(call selftest_database,crossing,$(SCAN_DB))
+	GOOD_ODB=$(SCAN_DB) BAD_ODB=$(CHECK_SELFTEST)/bad_gate_enable.odb $(OPENROAD) tests/selftest/bad_gate_enable.tcl \
+	  > $(CHECK_SELFTEST)/bad_gate_enable.log 2>&1 || { tail -n 5 $(CHECK_SELFTEST)/bad_gate_enable.log; exit 1; }
+	@grep '^bad_database:' $(CHECK_SELFTEST)/bad_gate_enable.log
 
 # FLOORPLAN AND SCAN CHECKS
 	$(call selftest_floorplan,crowded)
@@ -70,6 +73,7 @@ check-selftest: $(FLOORPLAN_DB) $(SCAN_DB) $(SCAN_NETLIST)
 	$(call selftest_scan,cut)
 	$(call selftest_scan,group_size)
 	$(call selftest_scan,crossing)
+	$(call selftest_scan,gate_enable)
 
 # SCAN SHIFT SIMULATION
 # The chains are described from the good database and shifted through a
@@ -97,7 +101,7 @@ check-selftest: $(FLOORPLAN_DB) $(SCAN_DB) $(SCAN_NETLIST)
 	python3 tests/layout/expect_fail.py $(CHECK_SELFTEST)/floorplan_pin_edge.log pins || status=1; \
 	python3 tests/layout/expect_fail.py $(CHECK_SELFTEST)/floorplan_pin_layer.log layers || status=1; \
 	python3 tests/layout/expect_fail.py $(CHECK_SELFTEST)/floorplan_cut.log chains || status=1; \
-	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_unclocked.log clocks || status=1; \
+	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_unclocked.log clocks crossings || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_open.log chain_count || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_synchroniser.log synchronisers || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_ports.log chain_ports || status=1; \
@@ -107,6 +111,7 @@ check-selftest: $(FLOORPLAN_DB) $(SCAN_DB) $(SCAN_NETLIST)
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_cut.log balance flops_on_chains || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_group_size.log group_sizes || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_crossing.log crossings || status=1; \
+	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_gate_enable.log gate_scan_enable || status=1; \
 	python3 tests/selftest/expect_fail.py scan_sim $(SELFTEST_SHIFT)/logs/scan_sim.log $(SELFTEST_CHAIN) || status=1; \
 	python3 tests/selftest/expect_fail.py reset_check $(SELFTEST_RESET)/logs/xcheck.log || status=1; \
 	exit $$status

@@ -142,6 +142,25 @@ foreach inst [dict keys $on_chain] {
 verdict scan_enable [expr {[llength $off_enable] == 0}] \
   "[llength $off_enable] scan flops with SE off $scan_enable_port[listing $off_enable]"
 
+# The shift constraints drop the hold checks of every clock gate enable,
+# because SE holds the gates open in shift. SE must therefore come from
+# scan_en in its own polarity.
+set gates 0
+set off_gate {}
+foreach inst [$block getInsts] {
+  if {[scan_cell_kind $inst] ne "clock_gate"} {
+    continue
+  }
+  incr gates
+  set pin [$inst findITerm SE]
+  lassign [scan_source [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]] kind source inversions
+  if {$kind ne "port" || $source ne $scan_enable_port || $inversions % 2 != 0} {
+    lappend off_gate [plain [$inst getName]]
+  }
+}
+verdict gate_scan_enable [expr {$gates > 0 && [llength $off_gate] == 0}] \
+  "$gates clock gates, [llength $off_gate] with SE not on $scan_enable_port through buffers and an even number of inverters[listing $off_gate]"
+
 # BALANCE
 if {[llength $lengths] > 0} {
   set shortest [tcl::mathfunc::min {*}$lengths]
@@ -205,7 +224,13 @@ proc source_mask {net} {
     set inst [$driver getInst]
     switch [scan_cell_kind $inst] {
       scan_flop - flop {
-        set mask [expr {1 << [clock_group [[$inst findITerm CLK] getNet]]}]
+        set group [clock_group [[$inst findITerm CLK] getNet]]
+        if {$group < 0} {
+          global unjudged
+          dict set unjudged [plain [$inst getName]] 1
+        } else {
+          set mask [expr {1 << $group}]
+        }
       }
       macro {
         set mask [expr {1 << [macro_pin_group $driver]}]
@@ -316,11 +341,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A flop that no group clocks fails the clocks item, and its crossings cannot
+# be judged, so it fails this one as well
 set allowed [dict create]
 set violations {}
+set unjudged [dict create]
 foreach endpoint $endpoints {
   lassign $endpoint iterm group
   set net [$iterm getNet]
+  if {$group < 0} {
+    dict set unjudged [plain [[$iterm getInst] getName]] 1
+    continue
+  }
   if {$net eq "NULL" || $group < 1} {
     continue
   }
@@ -354,8 +386,8 @@ foreach line $violations {
 }
 close $report
 set direct [join [lmap pair [lsort [dict keys $allowed]] {format "%s: %d" $pair [dict get $allowed $pair]}] {, }]
-verdict crossings [expr {[llength $violations] == 0}] \
-  "[llength $endpoints] endpoints, direct backward crossings by group ([expr {$direct eq "" ? "none" : $direct}]), [llength $violations] breaking the rule, listed in $build/reports/check_scan_crossings.txt"
+verdict crossings [expr {[llength $violations] == 0 && [dict size $unjudged] == 0}] \
+  "[llength $endpoints] endpoints, direct backward crossings by group ([expr {$direct eq "" ? "none" : $direct}]), [llength $violations] breaking the rule, listed in $build/reports/check_scan_crossings.txt, [dict size $unjudged] flops in no group not judged[listing [dict keys $unjudged]]"
 foreach line [lrange $violations 0 19] {
   puts "check_scan:   $line"
 }

@@ -296,4 +296,154 @@ for {set group 0} {$group < $groups - 1} {incr group} {
     [llength $flops($group)] [llength $flops($next)]]
 }
 
+# SCAN ENABLE SETTLE
+# The test controller keeps both clocks stopped for one scan_clk period after
+# each change of scan_en, so scan_en must reach every pin that it switches
+# within that time, less the pin's own setup. The tree is followed from the
+# port through buffers and inverters, and through the select gates of the
+# group muxes to the mux inputs that they drive.
+proc enable_sinks {port muxes} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no connected port $port"
+  }
+  set mux_blocks [lmap mux $muxes {regsub {\.[^.]*$} $mux {}}]
+  set sinks {}
+  set select_outputs {}
+  set seen [dict create]
+  set queue [list [$bterm getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      set output [$inst findITerm Y]
+      set repeater [regexp {^(BUF|HB|INV)} $master]
+      set select [expr {[regsub {\.[^.]*$} $name {}] in $mux_blocks}]
+      if {$name in $muxes} {
+        lappend sinks [list mux $iterm]
+      } elseif {$output ne "NULL" && ($repeater || $select)} {
+        if {!$repeater} {
+          lappend select_outputs [$output getName /]
+        }
+        lappend queue [$output getNet]
+      } elseif {[string match ICG* $master] && $pin eq "SE"} {
+        lappend sinks [list gate $iterm]
+      } elseif {[string match SDF* $master] && $pin eq "SE"} {
+        lappend sinks [list flop $iterm]
+      } else {
+        lappend sinks [list other $iterm]
+      }
+    }
+  }
+  return [list $sinks $select_outputs]
+}
+
+# Latest arrival in ps of a rise or fall at the port, counted from the port's
+# own arrival, so that its input delay drops out
+proc enable_arrival {pin port} {
+  set latest ""
+  foreach transition {rise fall} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set start [$path start_path]
+      if {[sta::get_full_name [$start pin]] ne $port} {
+        continue
+      }
+      set time [expr {([$path arrival] - [$start arrival]) * 1e12}]
+      set latest [expr {$latest eq "" ? $time : max($latest, $time)}]
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# Largest setup in ps of any check arc into the pin, at its slews, or 0
+proc pin_setup {pin} {
+  set setup 0.0
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] ne "setup"} {
+      continue
+    }
+    foreach arc [$edge timing_arcs] {
+      foreach delay [$edge arc_delays $arc] {
+        set setup [expr {max($setup, $delay * 1e12)}]
+      }
+    }
+  }
+  $edges finish
+  return $setup
+}
+
+set item scan_enable_settle_$scene
+if {[catch {
+  set settle [expr {[[sta::find_clock scan_clk] period] * 1e12}]
+  lassign [enable_sinks $scan_enable_port $group_muxes] sinks select_outputs
+  set timed [lsearch -all -inline -not -index 0 $sinks other]
+  if {[llength $timed] == 0} {
+    error "$scan_enable_port reaches no SE pin and no clock mux"
+  }
+
+  # The flow's shift constraints hold the select gates' outputs constant,
+  # which stops the timing there. The case is lifted only now, after the
+  # stagger is measured, because the mux inputs behind the gates must settle
+  # too.
+  foreach pin $select_outputs {
+    unset_case_analysis [get_pins $pin]
+  }
+  sta::worst_slack_cmd max
+
+  set results {}
+  set untimed {}
+  foreach sink $timed {
+    lassign $sink kind iterm
+    set pin_name [plain_name [$iterm getName /]]
+    set pin [sta::find_pin [$iterm getName /]]
+    set arrival [expr {$pin eq "NULL" ? "" : [enable_arrival $pin $scan_enable_port]}]
+    if {$arrival eq ""} {
+      lappend untimed $pin_name
+      continue
+    }
+    set setup [pin_setup $pin]
+    lappend results [list $pin_name $kind $arrival $setup [expr {$settle - $setup - $arrival}]]
+  }
+  if {[llength $untimed] > 0} {
+    error "no arrival from $scan_enable_port at [llength $untimed] of [llength $timed] pins ([join [lrange $untimed 0 2] {, }])"
+  }
+} message]} {
+  report $item 0 "cannot be judged: $message"
+  finish
+}
+
+set counts {}
+foreach kind {flop gate mux other} {
+  dict set counts $kind [llength [lsearch -all -index 0 $sinks $kind]]
+}
+foreach kind {flop gate mux} {
+  set of_kind [lsearch -all -inline -index 1 $results $kind]
+  if {[llength $of_kind] > 0} {
+    lassign [lindex [lsort -real -index 2 $of_kind] end] pin_name kind arrival setup
+    puts [format "settle: %s latest %s pin %s at %.1f ps, setup %.1f ps" $scene $kind $pin_name $arrival $setup]
+  }
+}
+lassign [lindex [lsort -real -index 4 $results] 0] worst_pin worst_kind worst_arrival worst_setup worst_margin
+report $item [expr {$worst_margin > 0}] [format \
+  "margin %.1f ps at %s, reached %.1f ps after %s, with a setup of %.1f ps against the settle time of %.0f ps; %d scan flop SE, %d clock gate SE and %d clock mux select pins, %d other loads; the setup is the pin's largest Liberty setup arc at its slews, none at the mux inputs" \
+  $worst_margin $worst_pin $worst_arrival $scan_enable_port $worst_setup $settle \
+  [dict get $counts flop] [dict get $counts gate] [dict get $counts mux] [dict get $counts other]]
+
 finish

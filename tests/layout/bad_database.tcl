@@ -1,12 +1,14 @@
 # BAD DATABASES
 # Each kind breaks one layout check on a copy of a good database: slvt
 # swaps logic cells to their SLVT twins, hold puts hold buffers in front of
-# flop data pins, and stagger cuts every step of the delay line to one cell.
+# flop data pins, stagger cuts every step of the delay line to one cell, and
+# settle puts a long chain of delay cells in front of one scan flop's SE.
 set kind $::env(BAD_KIND)
 source $::env(BLOCK_DIR)/setup.tcl
 
-# The stagger kind estimates parasitics, which takes the libraries of one corner
-if {$kind eq "stagger"} {
+# The stagger and settle kinds estimate parasitics, which takes the libraries
+# of one corner
+if {$kind in {stagger settle}} {
   suppress_message STA 1212
   suppress_message STA 1111
   define_corners tt
@@ -141,6 +143,39 @@ switch -- $kind {
       $inst setDoNotTouch $kept
       puts "bad_database: $mux/B1 moved to [$tap getName], after [$cell getName]"
     }
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement -spef_file $::env(BAD_SPEF)
+  }
+  settle {
+    # A hold buffer takes about 11 ps at FF, so 400 of them make the pin over
+    # 4 ns later even there. They are stacked on the flop, and the parasitics
+    # are estimated as for the stagger kind.
+    set buffer [$db findMaster HB1xp67_ASAP7_75t_R]
+    set flops {}
+    foreach inst [$block getInsts] {
+      set iterm [$inst findITerm SE]
+      if {[string match SDF* [[$inst getMaster] getName]] && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend flops [list [$inst getName] $iterm]
+      }
+    }
+    if {$buffer eq "NULL" || [llength $flops] == 0} {
+      error "bad_database: no HB1xp67_ASAP7_75t_R or no scan flop with SE connected"
+    }
+    lassign [lindex [lsort -index 0 $flops] 0] flop iterm
+    set location [[$iterm getInst] getLocation]
+    set net [$iterm getNet]
+    set source [$net getName]
+    $iterm disconnect
+    for {set index 0} {$index < 400} {incr index} {
+      set inst [odb::dbInst_create $block $buffer settle_delay$index]
+      [$inst findITerm A] connect $net
+      set net [odb::dbNet_create $block settle_delay_net$index]
+      [$inst findITerm Y] connect $net
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+    }
+    $iterm connect $net
+    puts "bad_database: $index [$buffer getName] cells between net $source and [string map {\\ {}} $flop]/SE"
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement -spef_file $::env(BAD_SPEF)
   }
