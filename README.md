@@ -111,7 +111,7 @@ rumur, which it installs from the distribution's packages.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, bench, coverage and mutants, the flow through placement and stitching, early sign-off, floorplan and scan checks |
+| `bash .ci/run` | the test command: model tests, bench, coverage and mutants, the flow through placement and stitching, early sign-off, floorplan and scan checks and their self-test |
 | `make signoff` | the whole flow to GDS, the sign-off command whole, then every own check on the routed design; fails if any step fails (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make gds` | synthesis through routing, fill and GDS, into build/txsec |
 | `make place` / `make stitch` | synthesis through placement / scan stitching |
