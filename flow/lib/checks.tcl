@@ -70,3 +70,33 @@ proc check_supplies {} {
     error "supply: $unconnected supply pins unconnected"
   }
 }
+
+# LOCKUP LATCH INPUTS
+# A lockup latch borrows, so its D pin reads a setup slack of 0, and setup
+# repair with a margin strips the hold cells ahead of it. Those cells are kept
+# while setup is repaired.
+proc lockup_inputs {} {
+  set cells {}
+  set pins [get_pins -quiet u_lockup*.u_latch/D]
+  if {[llength $pins] > 0} {
+    foreach cell [get_fanin -to $pins -flat -only_cells] {
+      set name [get_full_name $cell]
+      if {$name ne "" && ![string match u_lockup* $name]} {
+        lappend cells $cell
+      }
+    }
+  }
+  return $cells
+}
+
+proc repair_setup_around_lockups {margin} {
+  set held [lockup_inputs]
+  if {[llength $held] > 0} {
+    set_dont_touch $held
+  }
+  repair_timing -setup -setup_margin $margin -verbose
+  if {[llength $held] > 0} {
+    unset_dont_touch $held
+  }
+  puts "repair: [llength $held] cells ahead of the lockup latches kept through setup repair"
+}

@@ -661,7 +661,7 @@ corner_slacks "cts: before repair"
 
 # TIMING REPAIR
 # Three corners are loaded: setup binds at SS and hold at FF
-repair_timing -setup -setup_margin $setup_margin_ps -verbose
+repair_setup_around_lockups $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # HOLD LEFTOVERS

@@ -49,13 +49,20 @@ puts "finish: [file size $build/6_final.gds] bytes of GDS"
 # TIMING ON EXTRACTED PARASITICS
 # The kit has one set of extraction rules, so each corner reads the same SPEF.
 # The database and DEF are written first, since extraction drops the router's
-# patches. The SPEF is read after the SDC, whose loads it would otherwise miss.
+# patches. The port budgets' reference register is chosen when the SDC is
+# read, so the SPEF comes first, and again after the SDC for its loads. In
+# that order run 8's final design read -14.7 ps of setup and -4.7 ps of hold
+# at SS, where sign-off read -14.4 and -5.2; read the other way round, -30.9
+# and +7.8.
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final.spef
+}
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $build/6_final.spef
 }

@@ -20,12 +20,6 @@ foreach cell [get_lib_cells $dont_use] {
 set_dont_use $barred
 unset_dont_use [get_lib_cells HB*xp67_*]
 
-# CONSTRAINTS
-# The tree is built, so port budgets count from the mean register arrival
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
 # Worst setup and hold slack and setup TNS at the slow and fast corners
 proc corner_slacks {label} {
   foreach corner {ss ff} {
@@ -46,6 +40,17 @@ set_global_routing_layer_adjustment M5-$top_signal_layer 0.15
 pin_access
 global_route -congestion_report_file $reports/5_global_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# CONSTRAINTS
+# The tree is built, so port budgets count from the mean register arrival.
+# The register nearest the mean is chosen when the constraints are read, so
+# they are read on the global routes' parasitics, which are estimated again
+# for the ports' loads. Read before any parasitics, in run 9, they took a
+# register 53 ps from the mean at SS as the reference.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 corner_slacks "route: global"
 
 # REPAIR ON GLOBAL ROUTES
@@ -57,7 +62,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -verbose
+repair_setup_around_lockups $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 global_route -start_incremental
 detailed_placement

@@ -22,7 +22,10 @@ unset_dont_use [get_lib_cells HB*xp67_*]
 # The flow's shift constraints hold the group mux selects and leave scan_en
 # free, so the registers behind clock gates and the backward crossings between
 # groups are timed with the staggered clocks
+# The port budgets' reference register is chosen when the constraints are
+# read, so the parasitics come first, and again after for the ports' loads.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
