@@ -45,13 +45,15 @@ report_checks -scenes ff -path_delay min -group_path_count 10 -endpoint_path_cou
 
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate, and is buffered only here,
-# where no case analysis holds it
+# where no case analysis holds it. The functional stages hold it constant and
+# never repair it again, and in run 9 its routed wires took 43 SE pins to
+# 427 ps against Liberty's 320 ps at SS, so the tree keeps a margin.
 proc scan_enable_fanout {} {
   set port_buffer [lindex [[[ord::get_db_block] findNet scan_en] getITerms] 0]
   return [llength [[[[$port_buffer getInst] findITerm Y] getNet] getITerms]]
 }
 set scan_en_pins [scan_enable_fanout]
-repair_design
+repair_design -slew_margin 30 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 puts "shift: scan_en's port buffer drove [expr {$scan_en_pins - 1}] pins before repair, [expr {[scan_enable_fanout] - 1}] after"
