@@ -45,6 +45,15 @@ what = "latch"
 names = ["u_lockup*"]
 reason = "lockup latches at the heads of the chains of shift groups 1 to 3"
 
+# SYNTHESIS
+# Synthesis keeps every register (keep, no FSM re-encoding), yet on run 9
+# these RTL registers had no partner in the netlist: bits that hold a
+# constant (st_merge_code[5], the upper exec_code bits, one keep bit, bit 4
+# of the AAD length), bit 15 of each job record and the AAD half counter
+[[retimed]]
+registers = ["st_merge_code[5]", "u_pn.exec_code[5]", "u_pn.exec_code[4]", "u_ingress.keep_expected[0]", "u_ghash.aad_length_q[4]", "hash_aad_length[4]", "u_job_queue.g_entry[0].entry_record[15]", "u_job_queue.g_entry[1].entry_record[15]", "u_merge.aad_count"]
+reason = "synthesis ties register bits that hold a constant and folds a few equal bits, so these have no partner in the netlist; the registers they feed rest on the random runs"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
