@@ -749,20 +749,21 @@ without creating a backward path, and three parts are moved that way.
      - Flops moved
    * - WRITE_SIDE_BITS
      - u_ks_buffer
-     - 280
+     - 252
      - group 1 to group 2
    * - READ_SIDE_BITS
      - u_ks_buffer
-     - 92
+     - 106
      - group 1 to group 0
    * - NONCE_LATE_BITS
      - u_aes
-     - 34
+     - 52
      - group 2 to group 3
 
 Every flop counts in the group of its clock, the reset synchronisers too. With these values
-the groups hold 1,732, 1,732, 1,731 and 1,732 of the 6,927 flops (groups 0 to 3), against a
-limit of 1,732. That leaves almost no slack (one flop below the four limits together), so
+the groups hold 1,747, 1,748, 1,749 and 1,749 of the 6,993 flops (groups 0 to 3, run 11),
+against a limit of 1,749. That leaves almost no slack (three flops below the four limits
+together), so
 the parameters must be retuned whenever the RTL adds, removes or moves flops, and the group
 check confirms the sizes.
 
