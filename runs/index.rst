@@ -90,3 +90,13 @@ views and is an estimate.
      - 0 router violations; deck clean on its sampled windows
      - 50,960
      - 7,460.3
+   * - :doc:`r09_reference_pin`
+     - 078bd1e
+     - GDS and whole sign-off run
+     - -3.7 (sign-off)
+     - -0.01
+     - -41.1 SS, -21.5 FF
+     - 0
+     - 0 router violations; deck clean on its sampled windows
+     - 52,469
+     - 7,641.5
