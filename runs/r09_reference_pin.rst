@@ -145,3 +145,22 @@ stagger 281.8 ps at FF; scan_en settles 1,926 ps inside the 5 ns at SS. The
 group sizes failed: keeping every register gave group 2 1,795 of 6,993 flops
 against 1,749, and the balance parameters were retuned (commit 0a52921). The
 chain description failed its comparison, as the chains had changed.
+
+ECO stage, third attempt
+------------------------
+
+On a copy of run 8's routed design, the stage was split in two sessions: one
+that extracts and writes the SPEF without writing the database, and the ECO
+itself, which reads the SPEF, repairs with pin swaps off, locks every
+unchanged cell around legalisation and destroys the wires of every net whose
+pins changed. A DEF written before and after ``extract_parasitics`` in one
+session confirmed the cause of the earlier breaks: the router's patches fell
+from 87,158 to 215 rectangles. With extraction in its own session no net
+broke. Both runs (33 cells added and 53 resized, 162 nets rerouted; then 227)
+stopped in the second detailed-route iteration, 37 and 41 minutes in, with
+``[ERROR DRT-1231] Pin u_merge.keystream\[119\]_reg/SI does not have access
+point`` on a net that the ECO had not touched. The repair also showed the
+lockup-latch fault above: with a setup margin of 5 ps it stripped the hold
+cells ahead of the latches (hold -26.2 ps at SS), and with those cells kept
+it ended at +7.8 ps. The stage is not in the flow. The next attempt destroys
+the wires of the nets that DRT-1231 names and routes again.
