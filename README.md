@@ -12,92 +12,106 @@ round-key banks, a 64x64 PN store, two 128x64 ingress FIFO macros and four
 128x64 egress macros), full scan in four staggered shift groups, and three
 modes (func, shift, capture).
 
-![routed design, run 8](runs/r08_final.png)
+![routed design, run 9](runs/r09_final.png)
 
-The design is **not signed off**. Run 8 took the current RTL through the
-whole flow to GDS, and `make signoff` ran the sign-off command whole and
-every own check on it. The command's verdict is SIGNOFF OPEN (24 checks
-pass; rtl, ir, slack and electrical fail only on their rows in
-signoff/pending), and every own check passes or fails only on its pending
-row. Figures come from run 8: RTL of commit 2822390, flow stages as of
-commit e7df480, sign-off and own checks of commit e2c1a8e.
+The design is **not signed off**. Run 9 took the RTL of commit 078bd1e
+through the whole flow to GDS on the 46% outline and the strengthened grid,
+and `make signoff` ran the sign-off command whole and every own check on it
+(commit 7842a8d). The command's verdict was SIGNOFF FAIL: 24 checks pass,
+slack and electrical are open, and rtl, ir and record failed. The ir check
+passed on its figure and failed only because its pending row had become
+stale; rtl passes on the same design once the register bits that synthesis
+leaves without partner are listed (commit 3ac21b8); record held run 8's
+figures. Figures come from run 9 unless a row says otherwise. The flow has
+been mended since run 9 (below), and run 11, on the current RTL, is the run
+that those changes are for.
 
 ## Targets and results
 
 | target | limit | measured | run, source |
 |---|---|---|---|
-| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 8 |
-| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 8 |
-| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass: 99.3% lines, 98.6% branches, 90% and 90% of mutants; gatesim 22 of 22 | sign-off, run 8 |
-| setup, func and capture | no violation at SS and FF | -14.4 ps at SS (m_axis_tready, 22 endpoints, -0.12 ns); met at FF and TT (open) | sign-off, run 8 |
-| setup, shift | no violation | +257 ps at SS | sign-off, run 8 |
-| hold, every mode | no violation at SS and FF | -5.2 ps at SS, -2.9 ps at FF, on SI pins (open) | sign-off, run 8 |
-| clocks | clock-pin slew at most 60 ps at TT; port registers within 44 ps of the mean | 57.4 ps; 39.9 ps | sign-off, run 8 |
-| electrical | Liberty's slew, capacitance and fanout | 14 clock gate enables at 373 ps against 320 ps at SS (open) | sign-off, run 8 |
-| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC clean on the sampled windows, LVS pass | sign-off, run 8 |
-| RTL against final netlist | proved or simulated equal | fail: merged and re-encoded registers leave 98 without partner (open); final against synthesised netlist: pass | sign-off, run 8 |
-| static IR drop, functional workload | 2.4% at 1 times the power | VDD 3.58%, VSS 4.83% at 96.4 mW, 74.5 mW of it the macros' (open, see signoff/pending) | sign-off, run 8 |
-| static IR drop, shift workload | 3% at 1.25 times the power | VDD 2.10%, VSS 2.74% (alternating bump map, a note: 2.87% and 3.11%) | own check, run 8 |
-| shift stagger | 250 ps between adjacent groups at every corner with OCV | at least 289.4 ps (FF, groups 1 and 2); 358.9 ps TT, 493.2 ps SS | own check, run 8 |
-| hold buffers | under 8% of cell area | 4.90% (365.6 of 7,460.3 um2) | own check, run 8 |
-| SLVT share | at most 35% of cells | 5.1% (2,616 of 50,960) | own check, run 8 |
-| utilisation, outline | 46%, 1.4:1, pin sides | 44.4% on a core of 219.5 x 155.5 um (1.41:1 die), pin sides pass; the outline for 46% is proposed below (open) | own check and sign-off placement, run 8 |
-| placed instances | about 50,000 (the limits allow 100,000) | 50,960 cells (45,237 synthesised), 11 macros | sign-off, run 8 |
-| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 288 to 289 flops, groups of 1,730 to 1,732, pass; shift simulation on the final netlist passes | own checks, run 8 |
+| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 9 |
+| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 9 |
+| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass: 99.3% lines, 98.6% branches, 90% and 90% of mutants; gatesim 22 of 22 | sign-off, run 9 |
+| setup, func and capture | no violation at SS and FF | -3.7 ps at SS (b_term_a into bank 3's write data, 3 endpoints); the m_axis_tready paths met (open) | sign-off, run 9 |
+| setup, shift | no violation | +264 ps at SS | sign-off, run 9 |
+| hold, every mode | no violation at SS and FF | -41.1 ps at SS, -21.5 ps at FF, scan_in into the lockup latches (open) | sign-off, run 9 |
+| clocks | clock-pin slew at most 60 ps at TT; port registers within 44 ps of the mean | 43.3 ps; 30.0 ps | sign-off, run 9 |
+| electrical | Liberty's slew, capacitance and fanout | 43 SE pins at up to 427 ps against 320 ps at SS (open) | sign-off, run 9 |
+| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC clean on the sampled windows, LVS pass | sign-off, run 9 |
+| RTL against final netlist | proved or simulated equal | pass with nine register bits listed as moved by synthesis (`--only rtl` on run 9's design); 632 of 22,695 points rest on random cycles | sign-off, run 9 |
+| static IR drop, functional workload | 2.4% at 1 times the power | VDD 2.21%, VSS 2.02% at 96.8 mW | sign-off, run 9 |
+| static IR drop, shift workload | 3% at 1.25 times the power | VDD 1.33%, VSS 1.19% (alternating bump map, a note: 1.55% and 1.45%) | own check, run 9 |
+| shift stagger | 250 ps between adjacent groups at every corner with OCV | at least 281.8 ps (FF, groups 2 and 3); 354.1 ps TT, 488.5 ps SS | own check, run 9 |
+| scan_en settle time | one scan_clk period (5 ns) less setup | 3,008 ps at SS, 1,926 ps to spare | own check, run 9 |
+| hold buffers | under 8% of cell area | 6.01% (459.1 of 7,641.5 um2) | own check, run 9 |
+| SLVT share | at most 35% of cells | 5.5% (2,896 of 52,469) | own check, run 9 |
+| utilisation, outline | 46%, 1.4:1, pin sides | 46.2% on a core of 216.4 x 153.4 um, die 1.400:1, pin sides pass | own check and sign-off placement, run 9 |
+| placed instances | about 50,000 (the limits allow 100,000) | 52,469 cells (45,903 synthesised), 11 macros | sign-off, run 9 |
+| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 288 to 300 flops, pass; groups of 1,731 to 1,795 against 1,749 (fail, retuned in commit 0a52921: 1,747 to 1,749 on run 11's stitched design); shift simulation on the final netlist passes | own checks, run 9 and run 11 |
 
 Figures rest on the macros' typical-only timing views and are estimates there.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the review
-table, the reference model with its known-answer tests, two Murphi models of
-the PN assignment, the full RTL, the self-checking bench (eleven runs, all
-passing, with coverage and mutants at their bars), constraints for the three
-modes, and the flow from synthesis to GDS: scan swap, floorplan, grid to M9,
-placement, scan stitching, port buffers, the clock tree with the group
-balance, macro clock hanging and port register hanging, the shift stage
-(scan enable tree, shift hold), routing on M2 to M7, fill and GDS. `make
-signoff` runs the sign-off command whole and every own check on the routed
-design. Every item of each own check script has been seen to fail on a bad
-input of its own (`make check-selftest check-layout-selftest
-check-ir-selftest`). Passing in
-the sign-off run: lock, design, bench, coverage, mutants, gatesim, size,
-equiv, structure, crossings, placement, macros, grid, routing, power, drc
-(on the windows that it samples), lvs, corners, parasitics, clocks, sdc,
-constrained, exceptions and goals. Passing own checks: scan chains and
-groups, the scan shift simulation on the final netlist, the reset check,
-hold-buffer area, SLVT share, the stagger at every corner, the shift
-workload's IR drop and the feed points.
+table with the review of the shift-plan fixes, the reference model with its
+known-answer tests, two Murphi models of the PN assignment, the full RTL, the
+self-checking bench (eleven runs, all passing, with coverage and mutants at
+their bars), constraints for the three modes, and the flow from synthesis to
+GDS: scan swap, floorplan at 46% and 1.4:1, grid to M9, placement, scan
+stitching, port buffers, the clock tree with the group balance, macro clock
+hanging and port register hanging, the shift stage (scan enable tree, shift
+hold), routing on M2 to M7, fill and GDS. `make signoff` runs the sign-off
+command whole and every own check on the routed design. Every item of each
+own check script has been seen to fail on a bad input of its own (`make
+check-selftest check-layout-selftest check-ir-selftest`), and CI runs the
+first of these. Passing in run 9's sign-off run: lock, design, bench,
+coverage, mutants, gatesim, size, equiv, structure, crossings, placement,
+macros, grid, routing, power, drc (on the windows that it samples), lvs,
+corners, parasitics, clocks, sdc, constrained, exceptions and goals, and the
+IR drop on its figure.
+
+Changed in the flow after run 9, each from a report of that run:
+- the route, shift and final stages read their constraints after the
+  parasitics, since the port budgets' reference register is chosen when the
+  SDC is read; read first, it sat 53 ps past the mean, and the flow's final
+  report differed from sign-off's by 16 ps of setup and 13 ps of hold, where
+  it now agrees within 1 ps on run 8 and run 9;
+- the cells ahead of the lockup latches are kept through setup repair, which
+  upsized them and broke hold there by up to 41 ps;
+- the scan_en tree is built with a slew margin, as no later stage repairs it;
+- the group balance parameters were retuned for the registers that
+  synthesis now keeps, and the chain description was renewed.
 
 Open, each with a row in signoff/pending:
-- setup at SS in func and capture, -14.4 ps behind m_axis_tready, and hold of
-  -5 ps and -3 ps on SI pins; the ECO stage that should close them broke the
-  wiring twice, because it extracted parasitics in its own session, which
-  drops the router's patches, and is out of the flow until it reads the final
-  stage's SPEF instead (run 8's record);
-- slew at 14 clock gate enables of the keystream buffer, for the same ECO;
-- the functional workload's IR drop, 3.58% and 4.83% against 2.4%, where the
-  macros' own Liberty power comes on top of the SRAM figures that the limits
-  add, so the limits overstate the SRAM power the requirements give; the grid
-  near the corner register files is still to be strengthened;
-- the RTL comparison, which synthesis defeats by re-encoding state machines
-  and merging equal registers;
-- the utilisation (44.4% against 46%), which the outline below fixes.
+- hold at SS and FF and setup at SS, for run 11 to confirm. On the global
+  routes of run 11, hold from m_axis_tready into the egress output registers
+  fails by 15 ps at SS and 20 ps at FF while setup on the same paths is at 0:
+  with a 65% input budget the tready path through the output register
+  enables has no room for hold cells. The fix planned is to take the refill
+  gate out of that path and shorten its fanout tree;
+- the electrical row, for the scan_en tree's slew.
 
-Noted and not yet acted on: the flow's own shift constraints do not yet cut
-hold to clock gate enables as the sign-off shift mode does; the DRC deck runs
-on the windows that the command samples, not on all of them.
+Not acted on: the ECO stage on the routed design, which no longer breaks the
+wiring once extraction has a session of its own but stops in detailed
+routing on a pin without access point (run 9's record); the review's F3-a
+(port registers that the tree stage cannot move at SS); the DRC deck runs on
+the windows that the command samples, not on all of them.
 
 ## RTL freeze
 
-The RTL of commit 2822390 is proposed as RTL freeze: no change since has
-touched rtl/, and run 8 is its routed design. Its areas on run 8's routed
-database are 7,460.3 um2 of standard cells (50,960 cells), about 148 um2 of
-taps and 7,537.4 um2 of macros, 15,145.6 um2 in all. At 46% and 1.4:1 that
-fixes the core at 214.7 x 153.4 um (32,925 um2), the die 4.3 um larger each
-way, against the 219.5 x 155.5 um core of run 8. The remaining timing misses
-are in reach of the flow (port register aim, ECO) without RTL change; a later
-RTL change needs a reason from a report, a review or a failing test.
+The RTL of commit 0a52921 is proposed as RTL freeze: its changes over the
+previous proposal (2822390) are the egress output stage's next state formed
+before m_axis_tready selects it (run 8's setup report) and the group balance
+retuned for the registers that synthesis now keeps (run 9's group check).
+Run 9's routed design of the egress change has 7,641.5 um2 of standard cells
+(52,469 cells), about 148 um2 of taps and 7,537.4 um2 of macros, at 46.2% of
+a 216.4 x 153.4 um core (die 220.8 x 157.7 um, 1.400:1), sized by a growth
+of 1.124 over the scan netlist; the group retune moves registers between
+clocks without changing their number. A later RTL change needs a reason
+from a report, a review or a failing test; the planned change to the
+m_axis_tready path has one (run 11's hold report).
 
 ## Tools
 
@@ -116,7 +130,7 @@ rumur, which it installs from the distribution's packages.
 | `make gds` | synthesis through routing, fill and GDS, into build/txsec |
 | `make place` / `make stitch` | synthesis through placement / scan stitching |
 | `make check-floorplan check-scan` | floorplan and scan checks (on the stitched database unless FLOORPLAN_DB, SCAN_DB name others) |
-| `make check-layout check-stagger check-ir-shift` | hold-buffer area and SLVT share, stagger at each corner, shift workload IR, on the final database |
+| `make check-layout check-stagger check-ir-shift` | hold-buffer area and SLVT share, stagger and scan_en settle time at each corner, shift workload IR, on the final database |
 | `make scan-sim xcheck` | scan shift through every chain; four-state reset check |
 | `make check-selftest check-layout-selftest check-ir-selftest` | each own check shown failing on a bad input |
 | `make model` | the Murphi models (outside CI) |
