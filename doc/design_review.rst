@@ -307,7 +307,7 @@ enables and macro inputs, and the capture mode held. These cases did not.
      - The integration notes require scan_clk high for at least 2.4 ns, and both shift
        constraint files give scan_clk that waveform.
      - Sign-off's shift-mode hold at SS on the latch-to-SI paths, with the narrowed
-       waveform (from run 10).
+       waveform (from run 11).
    * - F1-b
      - The notes kept the stagger figures of the RVT delay line (group 3 about 1.6 to
        1.7 ns behind at SS, 0.85 ns at FF) where run 8 measured up to 2.83 ns and 1.65 ns,
