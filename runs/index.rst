@@ -100,3 +100,13 @@ views and is an estimate.
      - 0 router violations; deck clean on its sampled windows
      - 52,469
      - 7,641.5
+   * - :doc:`r11_signoff`
+     - 0a52921
+     - GDS and whole sign-off run
+     - -25.6 (sign-off)
+     - -0.13
+     - +2.4 SS, -10.9 FF
+     - 0
+     - 0 router violations; deck clean on its sampled windows
+     - 52,572
+     - 7,638.9
