@@ -113,7 +113,11 @@ The command's verdict was ``SIGNOFF FAIL txsec (not signed off): 26 passed;
 failed: clocks; open: slack``. Passing: lock, size, structure, design, equiv,
 bench, coverage, placement, crossings, parasitics, electrical, corners, grid,
 lvs, gatesim, power, macros, drc (on the windows that it samples), mutants,
-rtl, ir, constrained, exceptions, sdc, routing and goals.
+rtl, ir, constrained, exceptions, sdc, routing and goals. With the rows for
+clocks and the stagger added, ``make signoff SIGNOFF_FLAGS=--record`` ran
+again on commit c0d89c8 (stages unchanged, none rebuilt) and gave
+``SIGNOFF OPEN txsec (not signed off): 26 passed; open: slack, clocks``; the
+IR drop read VDD 2.21% and VSS 2.01% at 96.8 mW.
 
 Own checks: utilisation 46.2% and outline 1.400:1; groups of 1,747, 1,748,
 1,749 and 1,749 of 6,993 flops against 1,749; chains of 291 and 292 flops;

@@ -18,12 +18,13 @@ The design is **not signed off**. Run 11 took the RTL proposed as freeze
 (commit 0a52921) through the whole flow to GDS on the 46% outline and the
 strengthened grid, with the flow of commit 1159e8b, and `make signoff
 SIGNOFF_FLAGS=--record` ran the sign-off command whole and every own check
-on it (commit 27aa942). The command's verdict was SIGNOFF FAIL: 26 checks
-pass, slack is open on its pending rows, and clocks failed on two items
-that this run showed first (port window at SS, clock slew of the late nonce
-bits); their rows, and one for the stagger own check, were added to
-signoff/pending after the run (commit c0d89c8). Figures come from run 11
-unless a row names run 9.
+on it. The first such run (commit 27aa942) gave SIGNOFF FAIL: clocks failed
+on two items that this run showed first (port window at SS, clock slew of
+the late nonce bits), and the stagger own check missed at FF. With their
+rows added to signoff/pending, the run on commit c0d89c8 gave **SIGNOFF
+OPEN** (26 checks pass; slack and clocks open on their pending rows), and
+every own check passes or fails only on its pending row. Figures come from
+run 11 unless a row names run 9.
 
 ## Targets and results
 
@@ -39,7 +40,7 @@ unless a row names run 9.
 | electrical | Liberty's slew, capacitance and fanout | pass | sign-off, run 11 |
 | routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC clean on the sampled windows, LVS pass | sign-off, run 11 |
 | RTL against final netlist | proved or simulated equal | pass, with nine register bits listed as moved by synthesis | sign-off, run 11 |
-| static IR drop, functional workload | 2.4% at 1 times the power | pass; VDD 2.21%, VSS 2.02% at 96.8 mW on run 9's layout of the same grid | sign-off, runs 11 and 9 |
+| static IR drop, functional workload | 2.4% at 1 times the power | VDD 2.21%, VSS 2.01% at 96.8 mW | sign-off, run 11 |
 | static IR drop, shift workload | 3% at 1.25 times the power | VDD 1.33%, VSS 1.19% (alternating bump map, a note: 1.55% and 1.45%) | own check, run 11 |
 | shift stagger | 250 ps between adjacent groups at every corner with OCV | 247.7 ps at FF between groups 2 and 3 (open); 313.1 ps TT, 441.4 ps SS | own check, run 11 |
 | scan_en settle time | one scan_clk period (5 ns) less setup | 2,739 ps at SS, 2,198 ps to spare | own check, run 11 |
