@@ -795,7 +795,11 @@ lockup latches of `Chains and scan ports`_ to work, which caps the step at about
 RVT slows by a factor of about 2.1 from FF to SS and cannot meet both. SLVT slows by about
 1.65, so the line has 14 SLVT HB4xp67 cells a step, about 460 ps at FF and 770 ps at SS
 (estimates from the same run). The step is confirmed on the routed design by the stagger
-check.
+check. The third step has a 15th cell: groups 2 and 3 have the deepest trees, and on run 11
+that step gave 247.7 ps at FF where the first two gave 390 and 286 ps. Group 3 is the last
+group, so the extra cell moves no other group; it takes about 55 ps at SS off the lockup
+latches' hold into group 3, which had 74 ps there, and the flow's shift stage repairs hold
+on those paths.
 
 Separate lines per group would not meet this. OCV then acts on the whole of both lines, and
 the stagger from group g to g + 1 is 0.95 (g + 1) s - 1.05 g s = (0.95 - 0.10 g) s. For

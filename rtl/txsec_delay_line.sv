@@ -1,12 +1,17 @@
 // Shared scan_clk delay chain with one tap per delayed shift group.
 module txsec_delay_line #(
-  parameter int STEP_CELLS = 14
+  parameter int STEP_CELLS = 14,
+  // Cells added to the third step alone. The trees of groups 2 and 3 are the
+  // deepest, and on run 11 that step gave 247.7 ps of stagger at FF, while the
+  // first two steps gave 390 and 286 ps. Group 3 is the last group, so the
+  // extra delay moves no other group.
+  parameter int LAST_STEP_EXTRA = 1
 ) (
   input  logic       scan_clk_i,
   output logic [3:1] tap_o
 );
 
-  localparam int CELLS = 3 * STEP_CELLS;
+  localparam int CELLS = 3 * STEP_CELLS + LAST_STEP_EXTRA;
 
   logic [CELLS:0] node;
 
@@ -24,6 +29,6 @@ module txsec_delay_line #(
 
   assign tap_o[1] = node[STEP_CELLS];
   assign tap_o[2] = node[2*STEP_CELLS];
-  assign tap_o[3] = node[3*STEP_CELLS];
+  assign tap_o[3] = node[CELLS];
 
 endmodule

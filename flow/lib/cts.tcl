@@ -146,10 +146,10 @@ proc clock_summary {label} {
 # through logic up to the first register or macro, and a register reached at
 # its clock pin (through a clock mux) is no port register. Asynchronous
 # inputs have no port budget, so their synchronisers are left out too.
-proc port_registers {label means} {
+proc port_registers {label means {share 1.0}} {
   global reports corners port_register_window_pct asynchronous_inputs
   set block [ord::get_db_block]
-  set window [expr {$port_register_window_pct / 100.0 * [get_property [get_clocks clk] period]}]
+  set window [expr {$share * $port_register_window_pct / 100.0 * [get_property [get_clocks clk] period]}]
   set clock_pins {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -375,6 +375,85 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "clock: $moved_leaves leaf buffers moved to their registers"
 
+# WIDE LEAVES
+# Behind a clock gate with few registers the builder can hang registers up to
+# 95 um apart on one leaf net: run 11's late nonce bits read 111 ps of clock
+# slew at TT there, against 60. The registers of such a net are halved along
+# the longer side of their box until each part spans at most leaf_span_um
+# (half perimeter), and each part gets a clock buffer at its middle.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $limit} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set split_nets 0
+set split_buffers 0
+set wide {}
+foreach mux $group_muxes {
+  foreach net [lindex [group_tree $mux] 1] {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    set parts [split_sinks $sinks [expr {$leaf_span_um * $dbu}]]
+    if {[llength $parts] > 1} {
+      lappend wide $net $parts
+    }
+  }
+}
+foreach {net parts} $wide {
+  foreach part $parts {
+    set pins {}
+    set kept_cells {}
+    set x 0
+    set y 0
+    foreach sink $part {
+      lassign $sink iterm sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      lappend pins [sta::find_pin [$iterm getName /]]
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} {
+        lappend kept_cells $inst
+        $inst setDoNotTouch 0
+      }
+    }
+    set x [expr {double($x) / [llength $part] / $dbu}]
+    set y [expr {double($y) / [llength $part] / $dbu}]
+    insert_buffer -buffer_cell $leaf_split_buffer -load_pins $pins -buffer_name leaf_split \
+      -net_name leaf_split_net -location [list $x $y]
+    foreach inst $kept_cells {
+      $inst setDoNotTouch 1
+    }
+    incr split_buffers
+  }
+  incr split_nets
+}
+detailed_placement
+puts "clock: $split_nets wide leaf nets split, $split_buffers leaf buffers added"
+
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -537,7 +616,7 @@ write_db $build/4_1_hung.odb
 # delay buffer. Registers behind a clock gate stay where they are.
 estimate_parasitics -placement
 set means [clock_summary ports]
-set outside [port_registers ports $means]
+set outside [port_registers ports $means $port_rehang_share]
 set port_target [dict get $means all ff]
 
 set candidates {}

@@ -11,6 +11,11 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 12
 set cts_cluster_diameter 30
 set leaf_distance_um 10
+
+# A leaf net whose registers span more than this (half perimeter) is split,
+# each part behind a clock buffer of its own
+set leaf_span_um 50
+set leaf_split_buffer BUFx4_ASAP7_75t_L
 set gate_cell ICGx2_ASAP7_75t_R
 set balance_buffer BUFx4_ASAP7_75t_L
 
@@ -29,6 +34,10 @@ set group_balance_ps 6
 # paths stay within this share of the period of it at every corner. Late ones
 # get a clock buffer of their own, hung this far ahead of the mean at FF.
 set port_register_window_pct 5.0
+# Run 11's routed clock put 19 port registers beyond the window at SS, up to
+# 19 ps later than the tree stage's estimate (u_lockup3_0 from +43.2 to
+# +62.7 ps), so registers are hung again from this share of the window on.
+set port_rehang_share 0.85
 set port_clock_buffer BUFx4_ASAP7_75t_L
 set port_clock_delay_ps 12
 set port_tolerance_ps 6
