@@ -4,7 +4,7 @@
 CTS_INPUT ?= $(BUILD)/3_place.odb
 export CTS_INPUT
 
-.PHONY: cts shift route finish gds
+.PHONY: cts shift route extract eco finish gds
 
 # The flow's own shift constraints, with scan_en free for the scan enable
 # tree and hold repair between the staggered groups
@@ -14,6 +14,8 @@ export SHIFT_SDC_FILE
 cts: $(BUILD)/4_cts.odb
 shift: $(BUILD)/4_shift.odb
 route: $(BUILD)/5_route.odb
+extract: $(BUILD)/5_route.spef
+eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -26,7 +28,13 @@ $(HASHES)/shift: $(BUILD)/4_cts.odb FORCE
 $(HASHES)/route: $(BUILD)/4_shift.odb FORCE
 	$(call hash,$< $(FLOW_DIR)/route.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
 
-$(HASHES)/finish: $(BUILD)/5_route.odb FORCE
+$(HASHES)/extract: $(BUILD)/5_route.odb FORCE
+	$(call hash,$< $(FLOW_DIR)/extract.tcl $(COMMON))
+
+$(HASHES)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
+	$(call hash,$^ $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
+
+$(HASHES)/finish: $(BUILD)/5_eco.odb FORCE
 	$(call hash,$< $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/checks.tcl $(SDC_FILE) $(COMMON))
 
 $(BUILD)/4_cts.odb: $(HASHES)/cts
@@ -37,6 +45,14 @@ $(BUILD)/4_shift.odb: $(HASHES)/shift
 
 $(BUILD)/5_route.odb: $(HASHES)/route
 	$(call run,5_route,$(OPENROAD) $(FLOW_DIR)/route.tcl)
+
+# The routed design's parasitics, extracted in a session of their own, and the
+# timing ECO on them
+$(BUILD)/5_route.spef: $(HASHES)/extract
+	$(call run,5_extract,$(OPENROAD) $(FLOW_DIR)/extract.tcl)
+
+$(BUILD)/5_eco.odb: $(HASHES)/eco
+	$(call run,5_eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 # The final database, its DEF, netlists, GDS, parasitics and the picture come
 # from one session.

@@ -66,8 +66,9 @@ puts [format "layout: %d standard cells, %d taps, %d fillers and %d macros left 
 
 # HOLD BUFFERS
 # Hold repair names its buffers hold<N>, and the flow's own delay cells for
-# the checks that repair leaves are named hold_delay<N>. The repair logs are
-# read to confirm that the names still mark the inserted cells.
+# the checks that repair leaves (tree stage and ECO stage) are named
+# hold_delay<N>. The repair logs are read to confirm that the names still
+# mark the inserted cells.
 guarded hold_buffers {
   if {[llength $cells] == 0} {
     error "no standard cells in $odb_path"
@@ -88,7 +89,7 @@ guarded hold_buffers {
 
   set logged 0
   set logs {}
-  foreach stage {4_cts 4_shift 5_route} {
+  foreach stage {4_cts 4_shift 5_route 5_eco} {
     set path $::env(BUILD_DIR)/logs/$stage.log
     if {![file readable $path]} {
       continue
@@ -103,9 +104,12 @@ guarded hold_buffers {
     foreach {line count} [regexp -all -inline -line {^cts: hold leftovers round \d+, \d+ endpoints, (\d+) delay cells} $text] {
       incr logged $count
     }
+    foreach {line count} [regexp -all -inline -line {^eco: (\d+) delay cells at hold endpoints} $text] {
+      incr logged $count
+    }
   }
   if {[llength $logs] == 0} {
-    error "no repair log (4_cts, 4_shift, 5_route) in $::env(BUILD_DIR)/logs"
+    error "no repair log (4_cts, 4_shift, 5_route, 5_eco) in $::env(BUILD_DIR)/logs"
   }
 
   set share [expr {$hold_area / $total}]

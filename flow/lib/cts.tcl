@@ -640,7 +640,31 @@ foreach mux $group_muxes {
   }
 }
 
+# The clock gate above a register: clock buffers and inverters are passed
+# through, and a register with none above it gives ""
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $cell
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      return ""
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
 set clusters {}
+set gated {}
+set port_buffers {}
 set delayed 0
 set left {}
 foreach {name offset} $outside {
@@ -654,13 +678,32 @@ foreach {name offset} $outside {
     continue
   }
   if {![dict exists $free_pins [[$inst findITerm CLK] getName /]]} {
-    lappend left [plain_name $name]
+    set gate [clock_gate_of $inst]
+    if {$gate eq "" || ![dict exists $free_pins [[$gate findITerm CLK] getName /]]} {
+      lappend left [plain_name $name]
+      continue
+    }
+    dict lappend gated $gate $inst
     continue
   }
   dict lappend clusters [dict get $free_pins [[$inst findITerm CLK] getName /]] $inst
 }
 
-set port_buffers {}
+# A late register behind a clock gate moves with the whole gate: the gate's
+# clock pin gets a buffer of its own, hung like the others, and the late
+# registers behind it are what the hanging measures. Run 12's tree stage left
+# u_egress.buffer_beat[119], a chain head behind the output buffer's gate,
+# 50 ps after the mean at SS.
+foreach {gate insts} $gated {
+  lassign [dict get $free_pins [[$gate findITerm CLK] getName /]] mux net
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell $port_clock_buffer -load_pins [list [sta::find_pin [[$gate findITerm CLK] getName /]]] \
+    -buffer_name port_clock -net_name port_clock_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set buffer [[[$gate findITerm CLK] getNet] getFirstOutput]
+  lappend port_buffers [list [$buffer getInst] $mux "" $insts $x $y]
+  puts "clock: gate [plain_name [$gate getName]] hung for [llength $insts] late port registers behind it"
+}
+
 foreach {key insts} $clusters {
   lassign $key mux net
   set x 0

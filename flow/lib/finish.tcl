@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set reports $build/reports
