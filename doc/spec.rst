@@ -1114,6 +1114,20 @@ Sign-off
 The cell ceiling of 100,000 is twice the estimate, because synthesis settings alone move the
 count by half. The size is checked against the 50,000 placed instances separately.
 
+Detailed routing moves setup and hold by tens of picoseconds from the estimate on global
+routes (run 11: setup from 0 to -25.6 ps at SS behind the keystream head, hold -11.6 ps at
+FF behind m_axis_tready). The flow therefore ends with a timing ECO on the routed design.
+The routed database is extracted in a session of its own, and the ECO stage times it on
+those parasitics in all three corners. It mends what is left by threshold swaps alone: on
+the worst path of each endpoint under its margin, a cell takes its faster twin for setup
+or its slower twin for hold, and keeps it only if the endpoint gains and the other check
+stays at its margin or at its value before. A twin has the same footprint and pins, so no
+cell moves and no wire changes, and the final stage's own extraction confirms the result.
+Two other ways were tried on run 11's routed design and left. The resizer's repair replaces
+the extracted parasitics with its own estimate as it starts, so it repairs against the
+wrong wires. Routing the nets of inserted cells again kept the router busy for over 50
+minutes with hundreds of violations in its first passes.
+
 ``make signoff`` builds the design to GDS, runs the sign-off command whole and then each own
 check on the final database and netlist. Every step runs even when an earlier one fails, and
 the target fails at the end if any step failed or any sign-off check failed outside
