@@ -100,3 +100,69 @@ proc repair_setup_around_lockups {margin} {
   }
   puts "repair: [llength $held] cells ahead of the lockup latches kept through setup repair"
 }
+
+# CLOCK NETWORK CELLS
+# repair_timing swaps the threshold of clock buffers for setup: in run 12's
+# tree stage it took group 1's root buffers and balance buffers from LVT to
+# SLVT, which made the group 26 ps early at TT and put four port registers
+# outside the window (up to 74.5 ps at SS). The buffers, inverters and delay
+# cells of the clock network are therefore kept through every repair after
+# the tree. They are found from the clock ports through buffers, inverters,
+# delay cells, clock gates (by their gated output) and the group muxes.
+proc clock_network_cells {} {
+  global group_muxes
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port {clk scan_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  set cells {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend cells $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[string map {\\ {}} [$inst getName]] in $group_muxes} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Marks the clock network cells kept and returns those that were not kept
+# before, for release_cells
+proc keep_clock_network {} {
+  set marked {}
+  foreach inst [clock_network_cells] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend marked $inst
+    }
+  }
+  puts "repair: [llength $marked] clock network cells kept"
+  return $marked
+}
+
+proc release_cells {cells} {
+  foreach inst $cells {
+    $inst setDoNotTouch 0
+  }
+}

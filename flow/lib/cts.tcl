@@ -783,6 +783,7 @@ corner_slacks "cts: before repair"
 
 # TIMING REPAIR
 # Three corners are loaded: setup binds at SS and hold at FF
+set clock_cells [keep_clock_network]
 repair_setup_around_lockups $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
@@ -815,6 +816,7 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+release_cells $clock_cells
 detailed_placement
 check_placement -verbose
 

@@ -154,7 +154,8 @@ proc mend {kind margin other_margin} {
         break
       }
       # A cell that one kind of check moved is not moved back by the other
-      if {[dict exists $tried $inst] || ([dict exists $::swapped $inst] && [dict get $::swapped $inst] != $step)} {
+      if {[dict exists $tried $inst] || [dict exists $::clock_cells $inst] ||
+          ([dict exists $::swapped $inst] && [dict get $::swapped $inst] != $step)} {
         continue
       }
       set old [[$inst getMaster] getName]
@@ -175,6 +176,11 @@ proc mend {kind margin other_margin} {
   return [list [llength $ends] $swaps]
 }
 
+# The clock network keeps its cells as built
+set clock_cells [dict create]
+foreach inst [clock_network_cells] {
+  dict set clock_cells $inst 1
+}
 set swapped [dict create]
 for {set round 0} {$round < $eco_rounds} {incr round} {
   lassign [mend max $eco_setup_margin_ps $eco_hold_margin_ps] setup_ends setup_swaps

@@ -57,6 +57,7 @@ corner_slacks "route: global"
 # Extracted wires come out longer than the global routes, and run 8's
 # sign-off read clock gate enables 17% over Liberty's slew limit, so the
 # repair keeps a margin under the slew and capacitance limits
+set clock_cells [keep_clock_network]
 repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
@@ -64,6 +65,7 @@ global_route -end_incremental -congestion_report_file $reports/5_global_congesti
 estimate_parasitics -global_routing
 repair_setup_around_lockups $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+release_cells $clock_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_congestion_timing.rpt

@@ -53,6 +53,7 @@ proc scan_enable_fanout {} {
   return [llength [[[[$port_buffer getInst] findITerm Y] getNet] getITerms]]
 }
 set scan_en_pins [scan_enable_fanout]
+set clock_cells [keep_clock_network]
 repair_design -slew_margin 30 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
@@ -60,6 +61,7 @@ puts "shift: scan_en's port buffer drove [expr {$scan_en_pins - 1}] pins before 
 
 # HOLD REPAIR
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+release_cells $clock_cells
 detailed_placement
 check_placement -verbose
 
