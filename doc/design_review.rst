@@ -333,10 +333,13 @@ enables and macro inputs, and the capture mode held. These cases did not.
        (u_egress.buffer_beat[79] and [92]) were gated. A shift of 4.5 ps at SS would put
        one outside with no remedy in the flow.
      - moderate
-     - Open. The planned fix gives gated port registers a clock gate of their own, hung
-       like the port buffers, chooses hang points by the worst corner and stops the tree
-       stage when a port register stays outside the window.
-     - Sign-off's clocks check (port skew at every corner).
+     - Partly fixed for run 12. The tree stage hangs again every port register beyond
+       85% of the window at any corner, and hangs the clock gate above a late gated port
+       register on a clock buffer of its own. Every repair after the tree keeps the clock
+       network's cells, whose threshold repair_timing had swapped (run 12's first tree,
+       four port registers out). Still open: hang points are chosen by the FF arrival,
+       and the stage does not stop when a port register stays outside the window.
+     - Sign-off's clocks check (port skew at every corner), from run 12.
 
 The PN pipeline model covers the PN read-increment-write pipeline for back-to-back MPDUs of
 one slot and for PN set, install and delete between them, which the requirements list as a
