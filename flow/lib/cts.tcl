@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
-source $::env(FLOW_DIR)/repair.tcl
 read_db $::env(CTS_INPUT)
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
@@ -785,9 +784,7 @@ corner_slacks "cts: before repair"
 # TIMING REPAIR
 # Three corners are loaded: setup binds at SS and hold at FF
 set clock_cells [keep_clock_network]
-set select_cone [keep_input_cone $late_select_inputs]
 repair_setup_around_lockups $setup_margin_ps
-release_cells $select_cone
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # HOLD LEFTOVERS

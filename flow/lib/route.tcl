@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
-source $::env(FLOW_DIR)/repair.tcl
 read_db $build/4_shift.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
@@ -64,9 +63,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_congestion_design.rpt
 estimate_parasitics -global_routing
-set select_cone [keep_input_cone $late_select_inputs]
 repair_setup_around_lockups $setup_margin_ps
-release_cells $select_cone
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 release_cells $clock_cells
 global_route -start_incremental

@@ -56,12 +56,6 @@ set macro_buffer BUFx8_ASAP7_75t_L
 set macro_advance_ps 40
 set macro_tolerance_ps 8
 
-# LATE SELECT INPUTS
-# Inputs that select the next state of many registers late in the cycle; the
-# cells behind them keep the fanout tree that placement built through every
-# setup repair (run 12: a six-buffer chain behind m_axis_tready)
-set late_select_inputs {m_axis_tready}
-
 # REPAIR MARGINS
 # Run 8's sign-off extraction read setup 14 ps and hold 15 ps worse than the
 # flow's estimates, on a repair that had stopped at margins of 0 and 10 ps
