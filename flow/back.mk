@@ -32,7 +32,7 @@ $(HASHES)/extract: $(BUILD)/5_route.odb FORCE
 	$(call hash,$< $(FLOW_DIR)/extract.tcl $(COMMON))
 
 $(HASHES)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
-	$(call hash,$^ $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
+	$(call hash,$(filter-out FORCE,$^) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
 
 $(HASHES)/finish: $(BUILD)/5_eco.odb FORCE
 	$(call hash,$< $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/checks.tcl $(SDC_FILE) $(COMMON))
