@@ -71,10 +71,13 @@ proc check_supplies {} {
   }
 }
 
-# LOCKUP LATCH INPUTS
+# LOCKUP LATCH INPUTS AND OUTPUTS
 # A lockup latch borrows, so its D pin reads a setup slack of 0, and setup
 # repair with a margin strips the hold cells ahead of it. Those cells are kept
-# while setup is repaired.
+# while setup is repaired, and so are the delay cells after it: in run 12 the
+# repair on global routes, which times the functional mode only, removed the
+# shift stage's delay cell between u_lockup3_0 and its chain's first flop,
+# and shift hold there missed by 46.5 ps at SS.
 proc lockup_inputs {} {
   set cells {}
   set pins [get_pins -quiet u_lockup*.u_latch/D]
@@ -83,6 +86,28 @@ proc lockup_inputs {} {
       set name [get_full_name $cell]
       if {$name ne "" && ![string match u_lockup* $name]} {
         lappend cells $cell
+      }
+    }
+  }
+  # After the latch: the buffers and delay cells from its Q up to the next
+  # register, followed in the database
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match u_lockup*.u_latch [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set queue [list [[$inst findITerm Q] getNet]]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+          lappend cells [get_cells [$load getName]]
+          lappend queue [[$load findITerm Y] getNet]
+        }
       }
     }
   }
