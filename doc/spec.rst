@@ -1187,17 +1187,17 @@ each of these checks failing on a bad input.
      - 352 cycles
      - Bench on RTL, +test=latency
    * - Standard cells after synthesis
-     - 45,237 plus 11 macros
-     - Sign-off size check, run 8
+     - 46,001 plus 11 macros
+     - Sign-off size check, run 12
    * - Standard cells on the routed design
-     - 50,960 (7,460.3 um2), without taps, fill and the macros
-     - Sign-off placement check, run 8
+     - 52,982 (7,688.9 um2), without taps, fill and the macros
+     - Sign-off placement check, run 12
    * - Hold cells and SLVT share on the routed design
-     - 4.90% of cell area, 5.1% of cells
-     - Own checks, run 8
+     - 6.13% of cell area, 5.3% of cells
+     - Own checks, run 12
    * - Stagger, smallest pair
-     - 289.4 ps at FF
-     - Own check, run 8
+     - 264.9 ps at FF, groups 2 and 3
+     - Own check, run 12
 
 SLVT is used only on paths that miss with LVT, and its share of cells (at most 35%) is
 watched from the first placement. Hold buffers are budgeted at about 6% of cell area against

@@ -110,3 +110,13 @@ views and is an estimate.
      - 0 router violations; deck clean on its sampled windows
      - 52,572
      - 7,638.9
+   * - :doc:`r12_clock_keep`
+     - 16c70f4
+     - GDS and whole sign-off run
+     - -53.4 (sign-off)
+     - -2.77
+     - +13.9 SS, +2.8 FF; shift -46.5 SS
+     - 0
+     - 0 router violations; deck clean on its sampled windows
+     - 52,982
+     - 7,688.9

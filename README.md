@@ -12,43 +12,47 @@ round-key banks, a 64x64 PN store, two 128x64 ingress FIFO macros and four
 128x64 egress macros), full scan in four staggered shift groups, and three
 modes (func, shift, capture).
 
-![routed design, run 11](runs/r11_final.png)
+![routed design, run 12](runs/r12_final.png)
 
-The design is **not signed off**. Run 11 took the RTL proposed as freeze
-(commit 0a52921) through the whole flow to GDS on the 46% outline and the
-strengthened grid, with the flow of commit 1159e8b, and `make signoff
-SIGNOFF_FLAGS=--record` ran the sign-off command whole and every own check
-on it. The first such run (commit 27aa942) gave SIGNOFF FAIL: clocks failed
-on two items that this run showed first (port window at SS, clock slew of
-the late nonce bits), and the stagger own check missed at FF. With their
-rows added to signoff/pending, the run on commit c0d89c8 gave **SIGNOFF
-OPEN** (26 checks pass; slack and clocks open on their pending rows), and
-every own check passes or fails only on its pending row. Figures come from
-run 11 unless a row names run 9.
+The design is **not signed off**. Run 12 took the RTL of commit 16c70f4
+(run 11's RTL with one more delay cell in the third step of the scan_clk
+delay line) through the whole flow to GDS on the 46% outline, with the flow
+of commit 93246e2 through routing and of fc123e5 (the same flow, with the
+ECO stage's make rule mended) for extraction, a timing ECO by threshold
+swaps on the routed design's own extraction, fill and GDS. `make signoff SIGNOFF_FLAGS=--record` on commit
+826e3ac ran the sign-off command whole and every own check on it and gave
+**SIGNOFF OPEN** (26 checks pass; slack open on its two pending rows), and
+every own check passes. The first such run, with run 11's pending rows,
+gave SIGNOFF FAIL because the clocks check's two rows (port window, clock
+slew) and the stagger own check's row no longer matched a miss; run 12 met
+all three, and the rows were removed. The lock check had nothing to compare
+in the run's folder, which has no locked copy beside it; run from the
+project's folder it passes, and CI runs it. Figures come from run 12 unless a row names another run.
 
 ## Targets and results
 
 | target | limit | measured | run, source |
 |---|---|---|---|
-| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 11 |
-| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 11 |
-| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass: 99.3% lines, 98.6% branches (run 9), mutants at their bars; gatesim 22 of 22 | sign-off, run 11 |
-| setup, func and capture | no violation at SS and FF | -25.6 ps at SS (u_ks_buffer.head_next into hash_data, 12 endpoints, -0.13 ns); met at TT and FF (open) | sign-off, run 11 |
-| setup, shift | no violation | +1,764 ps at SS | sign-off, run 11 |
-| hold, every mode | no violation at SS and FF | func and capture: +2.4 ps at SS, -5.3 ps at TT, -10.9 ps at FF, m_axis_tready into the egress registers (open); shift: +4.6 ps at FF | sign-off, run 11 |
-| clocks | clock-pin slew at most 60 ps at TT; port registers within 44 ps of the mean | 111 ps at 4 pins of the late nonce bits (fail); 62.7 ps at SS, 19 of 280 port registers over (fail) | sign-off, run 11 |
-| electrical | Liberty's slew, capacitance and fanout | pass | sign-off, run 11 |
-| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC clean on the sampled windows, LVS pass | sign-off, run 11 |
-| RTL against final netlist | proved or simulated equal | pass, with nine register bits listed as moved by synthesis | sign-off, run 11 |
-| static IR drop, functional workload | 2.4% at 1 times the power | VDD 2.21%, VSS 2.01% at 96.8 mW | sign-off, run 11 |
-| static IR drop, shift workload | 3% at 1.25 times the power | VDD 1.33%, VSS 1.19% (alternating bump map, a note: 1.55% and 1.45%) | own check, run 11 |
-| shift stagger | 250 ps between adjacent groups at every corner with OCV | 247.7 ps at FF between groups 2 and 3 (open); 313.1 ps TT, 441.4 ps SS | own check, run 11 |
-| scan_en settle time | one scan_clk period (5 ns) less setup | 2,739 ps at SS, 2,198 ps to spare | own check, run 11 |
-| hold buffers | under 8% of cell area | 5.86% (447.8 of 7,638.9 um2) | own check, run 11 |
-| SLVT share | at most 35% of cells | 4.8% (2,538 of 52,572) | own check, run 11 |
-| utilisation, outline | 46%, 1.4:1, pin sides | 46.2% on a core of 216.4 x 153.4 um, die 1.400:1, pin sides pass | own check and sign-off placement, run 11 |
-| placed instances | about 50,000 (the limits allow 100,000) | 52,572 cells (46,000 synthesised), 11 macros | sign-off, run 11 |
-| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 291 and 292 flops; groups of 1,747 to 1,749 of 6,993 against 1,749; shift simulation on the final netlist passes | own checks, run 11 |
+| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 12 |
+| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 12 |
+| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass: 99.3% lines, 98.6% branches, mutants 90%; gatesim 22 of 22 | sign-off, run 12 |
+| setup, func and capture | no violation at SS and FF | -53.4 ps at SS, 82 endpoints (-2.77 ns), all from m_axis_tready into the egress output registers (open); met at TT and FF | sign-off, run 12 |
+| setup, shift | no violation | +163.8 ps at SS | sign-off, run 12 |
+| hold, func and capture | no violation at SS and FF | +13.9 ps SS, +8.9 ps TT, +2.8 ps FF | sign-off, run 12 |
+| hold, shift | no violation | -46.5 ps at SS, u_lockup3_0 into u_pn.bypass_word[17]/SI, 2 endpoints (open); +8.9 ps TT, +5.0 ps FF | sign-off, run 12 |
+| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 37.8 ps; port registers at most 35.3 ps from the mean (30.0 ps at SS) | sign-off, run 12 |
+| electrical | Liberty's slew, capacitance and fanout | pass | sign-off, run 12 |
+| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, the deck's 258 rules clean on the windows it samples, LVS pass | sign-off, run 12 |
+| RTL against final netlist | proved or simulated equal | pass, with nine register bits listed as moved by synthesis | sign-off, run 12 |
+| static IR drop, functional workload | 2.4% at 1 times the power | VDD 2.21%, VSS 2.02% at 97.1 mW | sign-off, run 12 |
+| static IR drop, shift workload | 3% at 1.25 times the power | VDD 1.33%, VSS 1.19% (alternating bump map, a note: 1.56% and 1.45%) | own check, run 12 |
+| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 264.9 ps (FF, groups 2 and 3); 333.7 ps TT, 464.7 ps SS for that pair | own check, run 12 |
+| scan_en settle time | one scan_clk period (5 ns) less setup | 2,894 ps at SS, 2,044 ps to spare | own check, run 12 |
+| hold buffers | under 8% of cell area | 6.13% (471.0 of 7,688.9 um2) | own check, run 12 |
+| SLVT share | at most 35% of cells | 5.3% (2,813 of 52,982) | own check, run 12 |
+| utilisation, outline | 46%, 1.4:1, pin sides | 46.3% on a core of 216.4 x 153.4 um, die 1.400:1, pin sides pass | own check and sign-off placement, run 12 |
+| placed instances | about 50,000 (the limits allow 100,000) | 52,982 cells (46,001 synthesised), 11 macros | sign-off, run 12 |
+| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 291 and 292 flops; groups of 1,747 to 1,749 of 6,993 against 1,749; shift simulation on the final netlist passes | own checks, run 12 |
 
 Figures rest on the macros' typical-only timing views and are estimates there.
 
@@ -60,61 +64,72 @@ known-answer tests, two Murphi models of the PN assignment, the full RTL, the
 self-checking bench (eleven runs, all passing, with coverage and mutants at
 their bars), constraints for the three modes, and the flow from synthesis to
 GDS: scan swap, floorplan at 46% and 1.4:1, grid to M9, placement, scan
-stitching, port buffers, the clock tree with the group balance, macro clock
-hanging and port register hanging, the shift stage (scan enable tree, shift
-hold), routing on M2 to M7, fill and GDS. `make signoff` runs the sign-off
+stitching, port buffers, the clock tree with the group balance, wide-leaf
+splitting, macro clock hanging and port register hanging, the shift stage
+(scan enable tree, shift hold), routing on M2 to M7, extraction and a timing
+ECO by threshold swaps, fill and GDS. `make signoff` runs the sign-off
 command whole and every own check on the routed design. Every item of each
 own check script has been seen to fail on a bad input of its own (`make
 check-selftest check-layout-selftest check-ir-selftest`), and CI runs the
-first of these. Passing in run 11's sign-off run: lock, size, structure,
-design, equiv, bench, coverage, placement, crossings, parasitics,
-electrical, corners, grid, lvs, gatesim, power, macros, drc (on the windows
-that it samples), mutants, rtl, ir, constrained, exceptions, sdc, routing
-and goals. Every own check passes except the stagger at FF.
+first of these. Passing in run 12's sign-off run: size, structure, design,
+equiv, bench, coverage, placement, crossings, parasitics, electrical,
+corners, grid, lvs, gatesim, power, macros, drc (on the windows that it
+samples), mutants, rtl, ir, clocks, constrained, exceptions, sdc, routing
+and goals. Every own check passes.
 
-Changed in the flow after run 9, each from a report of that run:
-- the route, shift and final stages read their constraints after the
-  parasitics, since the port budgets' reference register is chosen when the
-  SDC is read; read first, it sat 53 ps past the mean, and the flow's final
-  report differed from sign-off's by 16 ps of setup and 13 ps of hold, where
-  it now agrees within 1 ps (runs 8, 9 and 11);
-- the cells ahead of the lockup latches are kept through setup repair, which
-  upsized them and broke hold there by up to 41 ps;
-- the scan_en tree is built with a slew margin, as no later stage repairs it;
-- the group balance parameters were retuned for the registers that
-  synthesis now keeps, and the chain description was renewed.
+Changed after run 11, each from a report of that run or of run 12's tree
+stage:
+- the scan_clk delay line has a 15th cell in its third step (RTL, for the
+  stagger of 247.7 ps at FF between groups 2 and 3, now 264.9 ps);
+- the tree stage splits a leaf net whose registers span more than 50 um,
+  each part behind a clock buffer of its own (the late nonce bits had
+  111 ps of clock slew at TT; now 37.8 ps at worst);
+- port registers are hung again from 85% of the window on, and a late port
+  register behind a clock gate moves with the gate, which gets a clock
+  buffer of its own (19 port registers out at SS in run 11; none now);
+- every repair after the tree keeps the clock network's buffers: the setup
+  repair had swapped clock buffers to SLVT, which moved a whole group after
+  it had been balanced (26 ps at TT in run 12's second tree stage). With the
+  clock kept, run 11's hold misses behind m_axis_tready are gone;
+- the routed design is extracted in a session of its own and a timing ECO
+  swaps cells to their faster or slower threshold twins on those parasitics,
+  without moving a cell or a wire.
 
 Open, each with a row in signoff/pending:
-- hold from m_axis_tready into the egress output registers (-10.9 ps at FF):
-  with a 65% input budget the path through the output register enables has
-  no room for hold cells while its setup sits at 0; the fix planned is to
-  take the refill gate out of that path and shorten its fanout tree;
-- setup at SS from the keystream buffer's head pointer (-25.6 ps), lost in
-  detailed routing after the repair on global routes had met it;
-- the port window at SS (lockup latches up to 62.7 ps after the mean) and the
-  clock slew under the gate of the late nonce bits (111 ps), both after the
-  group retune;
-- the stagger between groups 2 and 3 at FF (247.7 ps against 250 ps).
+- setup at SS from m_axis_tready into the egress output registers
+  (-53.4 ps, 82 endpoints): the tree stage's setup repair rebuilt tready's
+  fanout tree as a chain of six buffers (about 100 ps), and every cell on
+  those paths is SLVT already, so the ECO's swaps cannot reach it. Kept as
+  placement built it, the tree was worse (-87.0 ps in a trial tree stage).
+  The fix planned is in the RTL: tready drives one select level, with the
+  select duplicated per group of output registers;
+- shift hold at SS from u_lockup3_0 into its group 3 chain (-46.5 ps): the
+  setup repair on global routes, which times the functional mode only,
+  removed the shift stage's delay cell after the latch. The flow now keeps
+  the cells after the lockup latches through setup repair as it keeps those
+  before them (commit 6f48955), which no run has exercised yet.
 
-Not acted on: the ECO stage on the routed design, which no longer breaks the
-wiring once extraction has a session of its own but stops in detailed
-routing on a pin without access point (run 9's record); the review's F3-a
-(port registers that the tree stage cannot move at SS); the DRC deck runs on
-the windows that the command samples, not on all of them. Two detailed
-routes at once exceed this machine's memory (run 11's record).
+Not acted on: the review's F3-a is only partly fixed (hang points are still
+chosen by the FF arrival, and the tree stage does not stop on a port
+register outside the window); the DRC deck runs on the windows that the
+command samples, not on all of them. An ECO that inserts cells and routes
+their nets again was tried on run 11's routed design and stopped after
+50 minutes of detailed routing; the resizer's own repair on a routed design
+replaces the extracted parasitics with its estimate (hold at FF read
+-11.6 ps before a repair that changed nothing and -15.6 ps after it), so the
+ECO uses threshold swaps alone. Two detailed routes at once exceed this
+machine's memory (run 11's record).
 
 ## RTL freeze
 
-The RTL of commit 0a52921 is proposed as RTL freeze: its changes over the
-previous proposal (2822390) are the egress output stage's next state formed
-before m_axis_tready selects it (run 8's setup report) and the group balance
-retuned for the registers that synthesis now keeps (run 9's group check).
-Run 11 is its routed design: 7,638.9 um2 of standard cells (52,572 cells),
-about 148 um2 of taps and 7,537.4 um2 of macros, at 46.2% of a 216.4 x
-153.4 um core (die 220.8 x 157.7 um, 1.400:1), sized by a growth of 1.124
-over the scan netlist. A later RTL change needs a reason from a report, a
-review or a failing test; the planned change to the m_axis_tready path has
-one (run 11's hold report).
+The RTL of commit 16c70f4 is proposed as RTL freeze: its one change over
+the previous proposal (0a52921) is the 15th delay cell in the third step
+of the scan_clk delay line, from run 11's stagger check. Run 12 is its
+routed design: 7,688.9 um2 of standard cells (52,982 cells), about 148 um2
+of taps and 7,537.4 um2 of macros, at 46.3% of a 216.4 x 153.4 um core
+(die 220.8 x 157.7 um, 1.400:1). A later RTL change needs a reason from a
+report, a review or a failing test; the planned change to the m_axis_tready
+path has one (run 12's setup report).
 
 ## Tools
 
