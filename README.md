@@ -145,7 +145,7 @@ rumur, which it installs from the distribution's packages.
 |---|---|
 | `bash .ci/run` | the test command: model tests, bench, coverage and mutants, the flow through placement and stitching, early sign-off, floorplan and scan checks and their self-test |
 | `make signoff` | the whole flow to GDS, the sign-off command whole, then every own check on the routed design; fails if any step fails (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make gds` | synthesis through routing, fill and GDS, into build/txsec |
+| `make gds` | synthesis through routing, extraction, the timing ECO, fill and GDS, into build/txsec |
 | `make place` / `make stitch` | synthesis through placement / scan stitching |
 | `make check-floorplan check-scan` | floorplan and scan checks (on the stitched database unless FLOORPLAN_DB, SCAN_DB name others) |
 | `make check-layout check-stagger check-ir-shift` | hold-buffer area and SLVT share, stagger and scan_en settle time at each corner, shift workload IR, on the final database |
