@@ -69,12 +69,12 @@ module txsec_egress (
   logic        beat_abort_q;
 
   // OUTPUT STAGE STATE
-  logic        output_valid;
   logic        buffer_head_index;
   logic        buffer_tail;
   logic [1:0]  buffer_count;
   logic [76:0] buffer_beat [2];
-  logic [1:0]  stage_count;      // beats held in the stage
+  logic [76:0] output_beat;
+  logic [2:0]  stage_count;      // beats held in the stage
 
   // MACRO PINS
   logic [3:0]  bank_we;
@@ -168,10 +168,10 @@ module txsec_egress (
   logic [63:0] read_word;
 
   assign read_word    = bank_rdata[read_bank_q];
-  assign stage_credit = ({1'b0, stage_count} + {1'b0, beat_valid_q}) <= 3'd2;
+  assign stage_credit = (stage_count + {2'd0, beat_valid_q}) <= 3'd2;
   assign start_ok     = (buffered_bytes >= 13'(START_BYTES)) | (closing_count != 6'd0);
   assign status_go    = (read_state == BOUNDARY) & ~ppdu_open & st_valid & ~beat_valid_q
-                      & (stage_count <= 2'd1);
+                      & (stage_count <= 3'd1);
 
   always_comb begin
     issue_control = 1'b0;
@@ -299,27 +299,28 @@ module txsec_egress (
   assign st_pop   = (read_state == STATUS);
 
   // OUTPUT STAGE
-  // The stage is an output register in front of a two-entry buffer. m_axis_tready
-  // arrives late in the cycle, so it reaches the output register as a data enable
-  // and never a clock gate, whose enable is due a tree's depth earlier.
+  // Two output slots in front of a two-entry buffer. m_axis_tready arrives late
+  // in the cycle, so it moves only the slot read pointer and the slot count: a
+  // slot is filled from registered state alone, and the ports take the slot
+  // that the read pointer names.
   logic        push;
   logic        pop;
-  logic        refill;
+  logic        fill;
+  logic        bypass;
+  logic        buffer_write;
+  logic        buffer_read;
   logic        buffered;
-  logic [1:0]  count_refill;
-  logic [1:0]  count_hold;
-  logic        valid_refill;
-  logic        head_refill;
-  logic        tail_refill;
-  logic        tail_hold;
   logic [63:0] push_data;
   logic [7:0]  push_keep;
   logic        push_last;
   logic [3:0]  push_user;
   logic [76:0] push_beat;
   logic [76:0] buffer_head;
-  logic [76:0] output_next;
-  logic [76:0] output_beat;
+  logic [76:0] fill_beat;
+  logic [76:0] slot_beat [2];
+  logic [1:0]  slot_count;
+  logic        slot_read;
+  logic        slot_write;
 
   always_comb begin
     push_data = read_word;
@@ -340,33 +341,24 @@ module txsec_egress (
     end
   end
 
-  assign push_beat = {push_user, push_last, push_keep, push_data};
-  assign push      = beat_valid_q | status_go | (read_state == STATUS);
-  assign pop       = m_axis_tready & output_valid;
-  assign refill    = pop | ~output_valid;
-  assign buffered  = (buffer_count != 2'd0);
+  assign push_beat    = {push_user, push_last, push_keep, push_data};
+  assign push         = beat_valid_q | status_go | (read_state == STATUS);
+  assign buffered     = (buffer_count != 2'd0);
+  assign fill         = (slot_count != 2'd2) & (buffered | push);
+  assign bypass       = fill & ~buffered;
+  assign buffer_read  = fill & buffered;
+  assign buffer_write = push & ~bypass;
+  assign pop          = m_axis_tready & (slot_count != 2'd0);
 
-  // m_axis_tready is due late in the cycle, so the next state of the stage is
-  // formed twice from registered state, once for a refill and once for a hold,
-  // and refill only selects between the two. On a refill of an empty buffer the
-  // pushed beat bypasses it; on a hold the output register is valid and a
-  // pushed beat goes to the tail.
-  assign count_refill = buffered ? buffer_count + {1'b0, push} - 2'd1 : 2'd0;
-  assign count_hold   = buffer_count + {1'b0, push};
-  assign valid_refill = buffered | push;
-  assign head_refill  = buffered ? ~buffer_head_index : buffer_head_index;
-  assign tail_refill  = (push & buffered) ? ~buffer_tail : buffer_tail;
-  assign tail_hold    = push ? ~buffer_tail : buffer_tail;
-
-  // The credit check keeps the buffer from being full when a beat is pushed,
-  // so a push always writes the tail entry.
+  // The credit check keeps the stage from holding more than three beats, so a
+  // push that does not bypass always finds the tail entry free.
   for (genvar k = 0; k < 2; k++) begin : g_buffer
     logic        gclk;
     logic [76:0] beat;
 
     txsec_clock_gate u_gate (
       .clk_i     (clk),
-      .en_i      (push & (buffer_tail == 1'(k))),
+      .en_i      (buffer_write & (buffer_tail == 1'(k))),
       .scan_en_i (scan_en),
       .gclk_o    (gclk)
     );
@@ -377,36 +369,57 @@ module txsec_egress (
   end
 
   assign buffer_head = buffer_beat[buffer_head_index];
-  assign output_next = buffered ? buffer_head : push_beat;
+  assign fill_beat   = buffered ? buffer_head : push_beat;
 
   always_ff @(posedge clk) begin
-    if (refill) begin
-      output_beat <= output_next;
+    if (rst) begin
+      buffer_head_index <= 1'b0;
+      buffer_tail       <= 1'b0;
+      buffer_count      <= 2'd0;
+    end else begin
+      if (buffer_read) begin
+        buffer_head_index <= ~buffer_head_index;
+      end
+      if (buffer_write) begin
+        buffer_tail <= ~buffer_tail;
+      end
+      buffer_count <= buffer_count + {1'b0, buffer_write} - {1'b0, buffer_read};
+    end
+  end
+
+  // SLOTS
+  // An empty slot follows the fill beat, so that the output register shows
+  // known control bits while m_axis_tvalid is low after reset.
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if ((slot_count == 2'd0) | ((slot_count != 2'd2) & (slot_write == 1'(k)))) begin
+        slot_beat[k] <= fill_beat;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      output_valid      <= 1'b0;
-      buffer_head_index <= 1'b0;
-      buffer_tail       <= 1'b0;
-      buffer_count      <= 2'd0;
-    end else if (refill) begin
-      output_valid      <= valid_refill;
-      buffer_head_index <= head_refill;
-      buffer_tail       <= tail_refill;
-      buffer_count      <= count_refill;
+      slot_count <= 2'd0;
+      slot_read  <= 1'b0;
+      slot_write <= 1'b0;
     end else begin
-      buffer_tail       <= tail_hold;
-      buffer_count      <= count_hold;
+      slot_count <= slot_count + {1'b0, fill} - {1'b0, pop};
+      if (pop) begin
+        slot_read <= ~slot_read;
+      end
+      if (fill) begin
+        slot_write <= ~slot_write;
+      end
     end
   end
 
-  assign stage_count   = {1'b0, output_valid} + buffer_count;
+  assign output_beat   = slot_beat[slot_read];
+  assign stage_count   = {1'b0, slot_count} + {1'b0, buffer_count};
   assign m_axis_tdata  = output_beat[63:0];
   assign m_axis_tkeep  = output_beat[71:64];
   assign m_axis_tlast  = output_beat[72];
   assign m_axis_tuser  = output_beat[76:73];
-  assign m_axis_tvalid = output_valid;
+  assign m_axis_tvalid = (slot_count != 2'd0);
 
 endmodule
