@@ -75,3 +75,11 @@ min = 20.55
 [[goal]]
 figure = "bench_tag_latency_cycles"
 max = 20
+
+# Outline at RTL freeze: 46% utilization of the frozen design's 15,374 um2 of
+# cells, taps and macros gives a core of about 33,420 um2 at 1.4:1, or about
+# 35,050 um2 of die with the core margin; the bounds hold 45.5% to 46.5%
+[[goal]]
+figure = "die_area_um2"
+min = 34700
+max = 35400

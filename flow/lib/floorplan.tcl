@@ -17,10 +17,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps take one cell width in every tap distance of every row
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set tap_share [expr {[$tap_master getWidth] / double($dbu) / $tap_distance}]
-set core_area [expr {($cell_area * $growth_margin + $macro_area) / ($target_utilisation - $tap_share)}]
+set core_area [expr {$frozen_area / $target_utilisation}]
 
 # OUTLINE
 # The die is 1.4:1. The core sits inside it by 2.16 um, a whole number of rows,
@@ -34,17 +31,38 @@ set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)
 set rows [expr {int(round(($die_height - 2 * $margin_y) / $row_height))}]
 
 # Macros flush with the north edge keep their pins on the M4 tracks only when
-# that edge lies on the M4 pitch, so the row count is rounded to suit
+# that edge lies on the M4 pitch. Of the two row counts on that pitch around
+# the estimate, the one whose core comes nearer the wanted area is taken.
 set pin_pitch [expr {[[$tech findLayer $pin_layer_horizontal] getPitch] / double($dbu)}]
-while {abs(fmod($margin_y + $rows * $row_height + 1e-9, $pin_pitch)) > 1e-6} {
-  incr rows
+proc on_pitch {rows} {
+  upvar margin_y margin_y row_height row_height pin_pitch pin_pitch
+  return [expr {abs(fmod($margin_y + $rows * $row_height + 1e-9, $pin_pitch)) < 1e-6}]
+}
+set lower $rows
+while {![on_pitch $lower]} {
+  incr lower -1
+}
+set upper $rows
+while {![on_pitch $upper]} {
+  incr upper
+}
+set rows $lower
+set best_error inf
+foreach candidate [list $lower $upper] {
+  set height [expr {$candidate * $row_height + 2 * $margin_y}]
+  set width [expr {round($ratio * $height / $site_width) * $site_width - 2 * $margin_x}]
+  set error [expr {abs($width * $candidate * $row_height - $core_area)}]
+  if {$error < $best_error} {
+    set rows $candidate
+    set best_error $error
+  }
 }
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {round($ratio * $die_height / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2 * $margin_x}]
-puts [format "floorplan: cells %.1f um2 (x %.2f), macros %.1f um2, taps %.2f%%, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $growth_margin $macro_area [expr {100 * $tap_share}] $core_width $core_height $die_width $die_height]
+puts [format "floorplan: scan netlist cells %.1f um2, macros %.1f um2, frozen area %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.1f um2)" \
+  $cell_area $macro_area $frozen_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -78,10 +78,9 @@ set site_width 0.054
 set row_height 0.27
 set outline_ratio 1.4 ;# width to height
 set target_utilisation 0.46
-# The core is sized from the scan netlist's cell area times this growth for
-# the tree, repair and hold buffers: run 8 grew from 6,635.3 um2 of scan
-# netlist to 7,460.3 um2 routed, 1.124 times
-set growth_margin 1.124
+# The outline is fixed at RTL freeze from the routed design of run 12:
+# 15,374 um2 of standard cells, taps and macros at 46%
+set frozen_area 15374.0
 set macro_edge_keepout 14.0
 set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_L
