@@ -833,4 +833,11 @@ report_checks -scenes ff -path_delay min -group_path_count 5 -fields {slew capac
 clock_slew final
 corner_slacks "cts: after repair"
 
+# A port register outside the window fails here rather than at sign-off. The
+# database is kept under another name for the diagnosis.
+if {[llength $outside] > 0} {
+  write_db $build/4_cts_outside.odb
+  error "clock: [expr {[llength $outside] / 2}] port registers outside the window, see $reports/4_cts_port_registers_final.txt"
+}
+
 write_db $build/4_cts.odb
