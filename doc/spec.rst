@@ -130,7 +130,7 @@ groups (see `Group balance`_).
      - u_egress
      - 0
      - Rate buffer of 512 x 64 bits in four 128x64 register files, start rule, abort flags
-       of 32 MPDUs, output register behind a two-entry buffer
+       of 32 MPDUs, two output slots behind a two-entry buffer
 
 Ingress FIFO
 ~~~~~~~~~~~~
@@ -436,7 +436,7 @@ after the last beat.
      - 8
    * - S = product xor L H, tag XOR with E_K(J0) and merge
      - 1
-   * - Egress FIFO write and read, output register
+   * - Egress FIFO write and read, output slot
      - 3
    * - Three MIC beats, when the MPDU does not end on an 8-byte boundary
      - 3
@@ -471,15 +471,24 @@ at an MPDU's last beat, so it is kept apart in a side queue of 32 flags, one per
 buffer, and the buffer takes no new MPDU while it holds 32. Status packets do not enter the
 buffer. The output stage takes their two beats from the status queue between PPDUs.
 
-The output stage is an output register next to the m_axis pins, behind a two-entry buffer.
-m_axis_tready arrives 578 ps into the 888.9 ps cycle. It reaches only five flops (the output
-valid flag, the buffer's head and tail pointers and its two-bit count) and the data enable of
-the output register, and every data select is registered. The output register has no clock
-gate, because a gate's enable is due a tree's depth before the flops' edge, and that path
-missed by 42.5 ps at SS in run 3. The macro read enable
-depends on the stage's registered occupancy, so no path runs from tready to a macro pin. The
-three entries keep one beat a cycle flowing while the read decided one cycle earlier is
-still in the macro's output register.
+The output stage is a pair of output slots next to the m_axis pins, behind a two-entry
+buffer. The ports show the slot that a read pointer names, and m_axis_tvalid is high while
+the slot count is not zero. m_axis_tready arrives 578 ps into the 888.9 ps cycle. It moves
+only the read pointer and the two-bit slot count, three flops in all. A slot is filled from
+the buffer's head, or from the pushed beat when the buffer is empty, whenever the slot count
+is below two, and that decision rests on registered state alone. An empty slot follows the
+fill beat, so the control outputs are known while m_axis_tvalid is low after reset. The macro
+read enable depends on the stage's registered occupancy, so no path runs from tready to a
+macro pin. The stage holds at most three beats, which keeps one beat a cycle flowing while
+the read decided one cycle earlier is still in the macro's output register.
+
+Run 12 had a single output register whose data enable m_axis_tready formed together with the
+valid flag. The enable fanned out to 82 register selects, the tree stage's setup repair built
+that fanout as a chain of six buffers, and the paths missed by 53.4 ps at SS. With the slots,
+the data registers take no part of a tready path, and the slot pointer's fanout to the 77 output
+selects lies on the output paths instead, which have the same 311 ps inside the block but
+start from a register at the clock edge. The port behaviour is the same cycle for cycle,
+because both stages are first-in first-out with the same occupancy count.
 
 Start rule and underrun
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -932,11 +941,38 @@ estimated cell count and the macro views.
      - about 196 x 140 um
 
 Scan insertion, the clock tree, repair and hold buffers add 8 to 24% to the synthesized
-cells, and taps add about 150 um2. In the estimated core that would give 48 to 51%. The
-outline is therefore fixed from the first routed design's area, as (routed cells + taps +
-macros) / 0.46 at 1.4:1, and joins the limits at RTL freeze. At the upper end of the growth
-that core is about 28,850 um2, or 201 x 144 um. The cell counts so far (see `Sign-off`_)
-stay below the 50,000 of the estimate.
+cells, and taps add about 150 um2, so a core sized from synthesis would end at 48 to 51%.
+The outline is therefore fixed at RTL freeze from the routed design of run 12 (commit
+16c70f4), and the floorplan script takes it as a fixed figure rather than from synthesis.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - Routed standard cells, taps and macros, run 12
+     - 15,374 um2
+   * - Core at 46%, 15,374 / 0.46
+     - 33,422 um2
+   * - Rows on the M4 pitch nearest that core at 1.4:1 (568 rows of 0.27 um)
+     - 216.4 x 153.4 um
+   * - Die with 2.16 um core margins
+     - 220.8 x 157.7 um, 34,808 um2
+
+The core margin is a whole number of rows, sites and M4 tracks, and the north edge must lie on
+the M4 pitch so that the macros flush with it keep their pins on track. That allows the row
+count only in steps of eight rows (2.16 um), and the next step up (576 rows) would give a
+die of 35,768 um2 at 45.1%. The limits hold the die between 34,700 and 35,400 um2, which is
+45.5% to 46.5% of the frozen area.
+
+Global placement runs at a target density of 0.60. The free core area outside the macros
+and keep-outs is about 25,600 um2 and the cells take about 7,700 um2, so the placement
+gathers the logic into the middle of the core between the macro rows and leaves the corners
+away from the macro pins empty. That keeps the nets between the macro columns, the round
+units and the egress output short, and run 12 routed at this density with no overflow and no
+router violations. A lower density would spread the logic into the corners and lengthen the
+group trees and the port paths for no gain in routability.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1069,7 +1105,7 @@ Power grid
 
 We read the requirement's bump pitch as the pitch of each rail. VDD bumps sit on a 50 um
 grid and VSS bumps on the same grid offset by 25 um in x and y, each a 16 um pad over the
-M9 straps. On a 196 x 140 um die that is about twelve bumps of each rail. The bumps are the
+M9 straps. On the 220.8 x 157.7 um die that is 15 bumps of VDD and 12 of VSS. The bumps are the
 only feed points in the IR analysis, given as points on the straps under each pad. The SoC's
 bump map is an input of the IR script, and the script also reports the drop with VDD and
 VSS alternating on one 50 um array. That map leaves each rail about six bumps and roughly
