@@ -758,21 +758,21 @@ without creating a backward path, and three parts are moved that way.
      - Flops moved
    * - WRITE_SIDE_BITS
      - u_ks_buffer
-     - 252
+     - 292
      - group 1 to group 2
    * - READ_SIDE_BITS
      - u_ks_buffer
-     - 106
+     - 46
      - group 1 to group 0
    * - NONCE_LATE_BITS
      - u_aes
-     - 52
+     - 73
      - group 2 to group 3
 
-Every flop counts in the group of its clock, the reset synchronisers too. With these values
-the groups hold 1,747, 1,748, 1,749 and 1,749 of the 6,993 flops (groups 0 to 3, run 11),
-against a limit of 1,749. That leaves almost no slack (three flops below the four limits
-together), so
+Every flop counts in the group of its clock, the reset synchronisers too. The egress output
+slots added 77 flops to group 0, which then held 1,828 of 7,072 flops against a limit of
+1,768, so the three parameters were moved by 60, 40 and 21 flops. With these values each
+group holds 1,768 of the 7,072 flops (run 13), exactly the limit. That leaves no slack, so
 the parameters must be retuned whenever the RTL adds, removes or moves flops, and the group
 check confirms the sizes.
 
