@@ -19,6 +19,7 @@
   "rtl/txsec_lockup_latch.sv",
   "rtl/txsec_merge.sv",
   "rtl/txsec_pn.sv",
+  "rtl/txsec_ready_select.sv",
   "rtl/txsec_relay.sv",
   "rtl/txsec_reset_ctrl.sv",
   "rtl/txsec_rf_128x64.sv",

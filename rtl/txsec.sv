@@ -453,7 +453,7 @@ module txsec (
   logic [1:0]          h_ready;
 
   txsec_aes_core #(
-    .NONCE_LATE_BITS (73)
+    .NONCE_LATE_BITS (76)
   ) u_aes (
     .clk              (clk2),
     .rst              (rst2),
@@ -491,8 +491,8 @@ module txsec (
   logic         ks_pop;
 
   txsec_ks_buffer #(
-    .WRITE_SIDE_BITS (292),
-    .READ_SIDE_BITS  (46)
+    .WRITE_SIDE_BITS (299),
+    .READ_SIDE_BITS  (35)
   ) u_ks_buffer (
     .clk           (clk1),
     .rst           (rst1),

@@ -300,16 +300,22 @@ module txsec_egress (
 
   // OUTPUT STAGE
   // Two output slots in front of a two-entry buffer. m_axis_tready arrives late
-  // in the cycle, so it moves only the slot read pointer and the slot count: a
-  // slot is filled from registered state alone, and the ports take the slot
-  // that the read pointer names.
+  // in the cycle, so it moves only the slot count and the slot read selects,
+  // each through one kit select cell between next states formed from
+  // registered state. A slot is filled from registered state alone. The read
+  // select is held in SELECT_COPIES copies of each polarity, so that every
+  // output bit is one AND-OR gate from its slots and its select.
+  localparam int SELECT_COPIES = 8;
+  localparam int SELECT_SPAN   = (77 + SELECT_COPIES - 1) / SELECT_COPIES;
+  localparam int STATE_BITS    = 2 * SELECT_COPIES + 2;
+
   logic        push;
-  logic        pop;
   logic        fill;
   logic        bypass;
   logic        buffer_write;
   logic        buffer_read;
   logic        buffered;
+  logic        occupied;
   logic [63:0] push_data;
   logic [7:0]  push_keep;
   logic        push_last;
@@ -319,8 +325,9 @@ module txsec_egress (
   logic [76:0] fill_beat;
   logic [76:0] slot_beat [2];
   logic [1:0]  slot_count;
-  logic        slot_read;
   logic        slot_write;
+  logic [SELECT_COPIES-1:0] read_first;   // slot 0 on the ports
+  logic [SELECT_COPIES-1:0] read_second;  // slot 1 on the ports
 
   always_comb begin
     push_data = read_word;
@@ -344,11 +351,11 @@ module txsec_egress (
   assign push_beat    = {push_user, push_last, push_keep, push_data};
   assign push         = beat_valid_q | status_go | (read_state == STATUS);
   assign buffered     = (buffer_count != 2'd0);
+  assign occupied     = (slot_count != 2'd0);
   assign fill         = (slot_count != 2'd2) & (buffered | push);
   assign bypass       = fill & ~buffered;
   assign buffer_read  = fill & buffered;
   assign buffer_write = push & ~bypass;
-  assign pop          = m_axis_tready & (slot_count != 2'd0);
 
   // The credit check keeps the stage from holding more than three beats, so a
   // push that does not bypass always finds the tail entry free.
@@ -388,8 +395,8 @@ module txsec_egress (
   end
 
   // SLOTS
-  // An empty slot follows the fill beat, so that the output register shows
-  // known control bits while m_axis_tvalid is low after reset.
+  // An empty slot follows the fill beat, so that the ports show known control
+  // bits while m_axis_tvalid is low after reset.
   for (genvar k = 0; k < 2; k++) begin : g_slot
     always_ff @(posedge clk) begin
       if ((slot_count == 2'd0) | ((slot_count != 2'd2) & (slot_write == 1'(k)))) begin
@@ -400,26 +407,50 @@ module txsec_egress (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_count <= 2'd0;
-      slot_read  <= 1'b0;
       slot_write <= 1'b0;
-    end else begin
-      slot_count <= slot_count + {1'b0, fill} - {1'b0, pop};
-      if (pop) begin
-        slot_read <= ~slot_read;
-      end
-      if (fill) begin
-        slot_write <= ~slot_write;
-      end
+    end else if (fill) begin
+      slot_write <= ~slot_write;
     end
   end
 
-  assign output_beat   = slot_beat[slot_read];
+  // READY SELECT
+  // A pop happens when m_axis_tready is high and a slot is occupied, so the
+  // next state with tready high counts the pop and the one with it low does not.
+  logic [STATE_BITS-1:0] next_ready;
+  logic [STATE_BITS-1:0] next_held;
+  logic [STATE_BITS-1:0] next_state;
+  logic [1:0]            count_filled;
+
+  assign count_filled = slot_count + {1'b0, fill};
+  assign next_held    = rst ? {{SELECT_COPIES{1'b1}}, {SELECT_COPIES{1'b0}}, 2'd0}
+                            : {read_first, read_second, count_filled};
+  assign next_ready   = rst ? {{SELECT_COPIES{1'b1}}, {SELECT_COPIES{1'b0}}, 2'd0}
+                            : {read_first ^ {SELECT_COPIES{occupied}},
+                               read_second ^ {SELECT_COPIES{occupied}},
+                               count_filled - {1'b0, occupied}};
+
+  txsec_ready_select #(.WIDTH(STATE_BITS)) u_ready_select (
+    .select_i     (m_axis_tready),
+    .when_set_i   (next_ready),
+    .when_clear_i (next_held),
+    .next_o       (next_state)
+  );
+
+  always_ff @(posedge clk) begin
+    {read_first, read_second, slot_count} <= next_state;
+  end
+
+  // OUTPUT SELECT
+  for (genvar i = 0; i < 77; i++) begin : g_output
+    assign output_beat[i] = (read_first[i / SELECT_SPAN] & slot_beat[0][i])
+                          | (read_second[i / SELECT_SPAN] & slot_beat[1][i]);
+  end
+
   assign stage_count   = {1'b0, slot_count} + {1'b0, buffer_count};
   assign m_axis_tdata  = output_beat[63:0];
   assign m_axis_tkeep  = output_beat[71:64];
   assign m_axis_tlast  = output_beat[72];
   assign m_axis_tuser  = output_beat[76:73];
-  assign m_axis_tvalid = (slot_count != 2'd0);
+  assign m_axis_tvalid = occupied;
 
 endmodule
