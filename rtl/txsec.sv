@@ -678,7 +678,8 @@ module txsec (
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tvalid (egress_valid),
-    .m_axis_tready (m_axis_tready & egress_open)
+    .m_axis_tready (m_axis_tready),
+    .port_open     (egress_open)
   );
 
   assign m_axis_tvalid = egress_valid & egress_open;

@@ -26,7 +26,8 @@ module txsec_egress (
   output logic        m_axis_tlast,
   output logic [3:0]  m_axis_tuser,
   output logic        m_axis_tvalid,
-  input  logic        m_axis_tready
+  input  logic        m_axis_tready,
+  input  logic        port_open      // a handshake counts only while high
 );
 
   localparam int MPDU_SLOTS = 32;        // MPDUs in the buffer, end flags kept per MPDU
@@ -414,20 +415,23 @@ module txsec_egress (
   end
 
   // READY SELECT
-  // A pop happens when m_axis_tready is high and a slot is occupied, so the
-  // next state with tready high counts the pop and the one with it low does not.
+  // A pop happens when m_axis_tready is high, a slot is occupied and the port
+  // is open, so the next state with tready high counts the pop and the one
+  // with it low does not. The port-open gate stays off the tready path.
   logic [STATE_BITS-1:0] next_ready;
   logic [STATE_BITS-1:0] next_held;
   logic [STATE_BITS-1:0] next_state;
   logic [1:0]            count_filled;
+  logic                  pop_ready;              // a pop if tready is high
 
   assign count_filled = slot_count + {1'b0, fill};
   assign next_held    = rst ? {{SELECT_COPIES{1'b1}}, {SELECT_COPIES{1'b0}}, 2'd0}
                             : {read_first, read_second, count_filled};
+  assign pop_ready    = occupied & port_open;
   assign next_ready   = rst ? {{SELECT_COPIES{1'b1}}, {SELECT_COPIES{1'b0}}, 2'd0}
-                            : {read_first ^ {SELECT_COPIES{occupied}},
-                               read_second ^ {SELECT_COPIES{occupied}},
-                               count_filled - {1'b0, occupied}};
+                            : {read_first ^ {SELECT_COPIES{pop_ready}},
+                               read_second ^ {SELECT_COPIES{pop_ready}},
+                               count_filled - {1'b0, pop_ready}};
 
   txsec_ready_select #(.WIDTH(STATE_BITS)) u_ready_select (
     .select_i     (m_axis_tready),
