@@ -28,6 +28,41 @@ check-stagger: $(LAYOUT_DB)
 	done; \
 	exit $$status
 
+# CLOCK INSERTION
+# Insertion delay of each shift group at SS, TT and FF on the routed design.
+# It is a report with no limit, so it fails only when it cannot measure.
+.PHONY: check-clock-insertion
+
+INSERTION_DB ?= $(BUILD)/6_final.odb
+INSERTION_SPEF ?= $(BUILD)/6_final.spef
+
+check-clock-insertion: $(INSERTION_DB) $(INSERTION_SPEF)
+	@mkdir -p $(LOGS)
+	CHECK_ODB=$(INSERTION_DB) CHECK_SPEF=$(INSERTION_SPEF) $(OPENROAD) scripts/clock_insertion.tcl \
+	  > $(LOGS)/clock_insertion.log 2>&1 || echo "clock_insertion: FAIL openroad exited with $$?" >> $(LOGS)/clock_insertion.log
+	@grep '^clock_insertion: ' $(LOGS)/clock_insertion.log || true
+	@grep -q '^clock_insertion: wrote ' $(LOGS)/clock_insertion.log && ! grep -q '^clock_insertion: FAIL' $(LOGS)/clock_insertion.log \
+	  || { echo "clock_insertion: FAIL, see $(LOGS)/clock_insertion.log"; exit 1; }
+
+# PLACEMENT PICTURES
+# Cells coloured by shift group and by RTL unit, from the final database
+# unless PLACE_DB names another. The pictures take the stage number of the
+# database (6_place_groups.png from 6_final.odb).
+.PHONY: place-pictures
+
+PLACE_DB ?= $(BUILD)/6_final.odb
+PLACE_PREFIX = $(BUILD)/$(firstword $(subst _, ,$(notdir $(PLACE_DB))))_place
+
+place-pictures: export QT_QPA_PLATFORM := offscreen
+place-pictures: $(PLACE_DB)
+	@mkdir -p $(LOGS)
+	@rm -f $(PLACE_PREFIX)_groups.png $(PLACE_PREFIX)_units.png
+	PLACE_DB=$< PLACE_PREFIX=$(PLACE_PREFIX) $(OPENROAD) -python scripts/place_pictures.py \
+	  > $(LOGS)/place_pictures.log 2>&1 || { tail -n 5 $(LOGS)/place_pictures.log; exit 1; }
+	@grep '^place_pictures: ' $(LOGS)/place_pictures.log
+	@test -s $(PLACE_PREFIX)_groups.png && test -s $(PLACE_PREFIX)_units.png \
+	  || { echo "place_pictures: FAIL, a picture is missing"; exit 1; }
+
 # SELF-TEST
 # Each check must fail on a database broken for it. A check that passes
 # there, or fails without measuring, fails the target. The stagger and
