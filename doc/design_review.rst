@@ -337,8 +337,10 @@ enables and macro inputs, and the capture mode held. These cases did not.
        85% of the window at any corner, and hangs the clock gate above a late gated port
        register on a clock buffer of its own. Every repair after the tree keeps the clock
        network's cells, whose threshold repair_timing had swapped (run 12's first tree,
-       four port registers out). Still open: hang points are chosen by the FF arrival,
-       and the stage does not stop when a port register stays outside the window.
+       four port registers out). From run 13 the tree stage reports every port register's
+       offset from the mean at SS, TT and FF after its repair and fails when one lies
+       outside the window at any corner, keeping its database for the diagnosis. Still
+       open: hang points are chosen by the FF arrival.
      - Sign-off's clocks check (port skew at every corner), from run 12.
 
 The PN pipeline model covers the PN read-increment-write pipeline for back-to-back MPDUs of
