@@ -110,3 +110,4 @@ include flow/checks.mk
 include flow/power.mk
 include flow/signoff.mk
 include flow/selftest.mk
+include flow/handoff.mk

@@ -166,6 +166,92 @@ It also gives the mode settings above. Each group's stagger comes from the stagg
 the same routed design, not from the description. The controller's patterns are built from
 that description, not from the RTL.
 
+Hand-off views
+--------------
+
+The SoC takes the block from the views that ``make handoff`` writes into the build folder's
+``handoff`` directory, all from the finish stage's final routed database. Each view is read
+back once by the kind of tool that will use it, and a view that cannot be read is deleted and
+stops the target. ``MANIFEST.txt`` lists each view with its size and the tool that read it.
+The sessions run one after another and each needs up to 3 GB, so ``make -j`` is best left
+out here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 16 40
+
+   * - View
+     - Files
+     - Mode, corner
+     - Read back by
+   * - Layout
+     - txsec.gds
+     -
+     - KLayout: top cell txsec, outline equal to the die, fillers as placed in the DEF
+   * - Abstract
+     - txsec.lef
+     -
+     - OpenROAD read_lef into an empty database: pins by edge and layer, supply pins,
+       obstructions
+   * - Timing model
+     - txsec_ss.lib, txsec_tt.lib, txsec_ff.lib
+     - func at SS, TT, FF
+     - OpenSTA read_liberty: the LEF's signal pins, clk a clock, setup and hold arcs on every
+       s_axis and m_axis input and a clock-to-output arc on each of their outputs
+   * - Netlist
+     - txsec.v
+     -
+     - OpenSTA read_verilog and link_design with no black box
+   * - Power netlist
+     - txsec_pg.v
+     -
+     - Yosys read_verilog and hierarchy, with VDD and VSS ports
+   * - Parasitics
+     - txsec_ss.spef, txsec_tt.spef, txsec_ff.spef
+     - SS, TT, FF
+     - OpenSTA read_spef on txsec.v, every driver with a load annotated
+   * - Constraints
+     - txsec_func.sdc, txsec_shift.sdc, txsec_capture.sdc
+     - func, shift, capture
+     - OpenSTA read_sdc on txsec.v with no warning, and no file named in the text
+   * - Chain description
+     - txsec_scan_chains.txt
+     -
+     - not read back (written by ``make handoff-scan`` from the final database)
+
+We note the following about the views.
+
+- The GDS is the finish stage's own. ASAP7 needs no metal fill, and the filler cells are
+  already in it. The SRAM macros (fakeram_256x128, fakeregfile_128x64, fakeregfile_64x64)
+  are empty cells, because the kit gives them LEF views only, so the SoC merges their
+  layouts.
+- In the LEF, the s_axis pins are on the west edge and the m_axis pins on the east edge,
+  both on M4, and the clock, reset and test pins are on the south edge on M5. VDD and VSS
+  are pins on M8 and M9, and the obstructions cover M1 to M7 over the extent of the block's
+  shapes, which ends 0.57 um short of the north edge. OpenROAD's write_abstract_lef gives
+  the supplies on M9 only and obstructs M8, M9 and the implant layers as well, so the flow
+  cuts the obstructions back to M1 to M7 and adds the M8 straps to the supply pins.
+- Each timing model is written in an OpenROAD session with only its own corner loaded. With
+  several corners loaded, the fast model gets the slow clock-to-output, which hides hold
+  misses at the top. The models are written from the functional SDC without its driving
+  cells, because the model writer counts the clock port's driver into every arc. They carry
+  no derate and no port budget, so the SoC applies its own.
+- The models hold the block's clock tree as min_clock_tree_path and max_clock_tree_path on
+  clk, so setup and hold are given at the clk pin and the SoC's tree must allow for that
+  latency (run 12, rising edge: 426 to 656 ps at SS, 304 to 487 ps at TT, 237 to 390 ps at
+  FF). VDD and VSS are supply pins at each corner's nominal voltage (0.63, 0.70 and 0.77 V at
+  SS, TT and FF).
+- txsec.v holds the logic cells only. Fillers and taps have no signal pins and no Liberty
+  view, so they are left out there and kept, with every supply connection, in txsec_pg.v.
+- The kit has one set of extraction rules, so the three SPEF files hold the same parasitics.
+- The project's SDC files place the port budgets against the mean clock arrival with a
+  procedure of the sign-off setup, which the SoC does not have. The hand-off SDC files are
+  the constraints as read on the final design: each budget names its reference register's
+  clock pin, the clocks are propagated, and nothing is sourced. They are in ps and fF. The
+  reference register is chosen on the layout, so these files belong to one layout only.
+- The chain description is the committed one in ``handoff/``, renewed by
+  ``make handoff-scan`` from the final database.
+
 Power and bumps
 ---------------
 

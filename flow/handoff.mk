@@ -1,0 +1,112 @@
+# HAND-OFF VIEWS
+# make handoff writes the views that chip integration takes of the block into
+# HANDOFF, from the finish stage's files. Each view is read back once by the
+# kind of tool that will use it, and a view that can't be read is deleted and
+# stops the target.
+.PHONY: handoff
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift capture
+PYTHON_EXE ?= python3
+STA := sta -no_init -exit
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _pg.v) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
+  $(HANDOFF)/$(DESIGN)_scan_chains.txt
+
+handoff: $(HANDOFF)/MANIFEST.txt
+
+# Each step logs to its own file and echoes its own summary lines
+define handoff_step
+	@mkdir -p $(LOGS)
+	$(2) > $(LOGS)/handoff_$(1).log 2>&1 || { grep -E '^(\[ERROR|Error|ERROR|handoff)' $(LOGS)/handoff_$(1).log; echo "handoff: $(1) failed, see $(LOGS)/handoff_$(1).log"; exit 1; }
+	@grep -E '^handoff: ' $(LOGS)/handoff_$(1).log || true
+endef
+
+# LAYOUT
+# The finish stage's GDS already holds the fillers, and ASAP7 needs no metal
+# fill, so the GDS is copied as it is
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/6_final.gds $(BUILD)/6_final.def scripts/handoff_gds.py
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call handoff_step,gds,$(PYTHON_EXE) scripts/handoff_gds.py $@ $(BUILD)/6_final.def --design $(DESIGN))
+
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/6_final.odb $(BUILD)/6_final.def flow/lib/handoff_lef.tcl flow/lib/handoff_read_lef.tcl $(BLOCK_DIR)/setup.tcl
+	@mkdir -p $(@D) $(BUILD)/objects
+	$(call handoff_step,lef,HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/lib/handoff_lef.tcl)
+	$(call handoff_step,lef_read,VIEW=$@ DEF_FILE=$(BUILD)/6_final.def $(OPENROAD) flow/lib/handoff_read_lef.tcl)
+
+# NETLISTS
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/6_final.odb flow/lib/handoff_netlist.tcl flow/lib/handoff_read_netlist.tcl $(BLOCK_DIR)/setup.tcl
+	@mkdir -p $(@D)
+	$(call handoff_step,netlist,HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/lib/handoff_netlist.tcl)
+	$(call handoff_step,netlist_read,HANDOFF_DIR=$(HANDOFF) CORNERS="$(HANDOFF_CORNERS)" $(STA) flow/lib/handoff_read_netlist.tcl)
+
+$(HANDOFF)/$(DESIGN)_pg.v: $(BUILD)/6_final_pg.v
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call handoff_step,pg_netlist_read,yosys -p 'read_verilog $@; hierarchy -top $(DESIGN); select -assert-count 2 $(DESIGN)/x:VDD $(DESIGN)/x:VSS; stat')
+	@grep -m1 -E '^ +[0-9]+ cells$$' $(LOGS)/handoff_pg_netlist_read.log | sed 's/^ */handoff: pg netlist: /'
+
+# TIMING MODELS
+# The models are written from a copy of the functional SDC without its
+# driving cells, since the model writer counts the clock port's driver into
+# every arc
+HANDOFF_MODEL_SDC := $(BUILD)/objects/$(DESIGN)_func_model.sdc
+
+$(HANDOFF_MODEL_SDC): $(SDC_FILE)
+	@mkdir -p $(@D)
+	sed -E '/^\s*set_driving_cell\b/d' $< > $@
+	@! grep -n 'set_driving_cell' $@ || { echo "handoff: $@ still sets a driving cell"; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF_MODEL_SDC) $(HANDOFF)/$(DESIGN).lef \
+    flow/lib/handoff_model.tcl flow/lib/handoff_read_liberty.tcl $(FLOW_DIR)/checks.tcl $(COMMON)
+	@mkdir -p $(@D)
+	$(call handoff_step,model_$*,CORNER=$* MODEL_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/lib/handoff_model.tcl)
+	$(call handoff_step,model_$*_read,VIEW=$@ LEF_FILE=$(HANDOFF)/$(DESIGN).lef $(STA) flow/lib/handoff_read_liberty.tcl)
+
+# PARASITICS
+# The kit has one set of extraction rules, so every corner gets the same SPEF
+$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/6_final.spef $(HANDOFF)/$(DESIGN).v flow/lib/handoff_read_netlist.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call handoff_step,spef_$*_read,HANDOFF_DIR=$(HANDOFF) CORNERS=$* SPEF=$@ $(STA) flow/lib/handoff_read_netlist.tcl)
+
+# CONSTRAINTS
+# Each mode's SDC is read on the final design and written out resolved, with
+# no reference to the project's own files
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF)/$(DESIGN).v \
+    flow/lib/handoff_sdc.tcl flow/lib/handoff_read_netlist.tcl $(FLOW_DIR)/checks.tcl $(COMMON)
+	@mkdir -p $(@D)
+	$(call handoff_step,sdc_$*,MODE=$* HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/lib/handoff_sdc.tcl)
+	$(call handoff_step,sdc_$*_read,HANDOFF_DIR=$(HANDOFF) CORNERS="$(HANDOFF_CORNERS)" SDC=$@ $(STA) flow/lib/handoff_read_netlist.tcl)
+
+# CHAIN DESCRIPTION
+# The final database is up to date by now, so the sub-make takes it as it is
+# instead of hashing every stage again
+$(HANDOFF)/$(DESIGN)_scan_chains.txt: $(BUILD)/6_final.odb FORCE
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory handoff-scan SCAN_DB=$< -o $<
+	cp handoff/$(DESIGN)_scan_chains.txt $@
+
+# MANIFEST
+define manifest_line
+printf '%-24s %11s  %s\n' $(notdir $(1)) $$(stat -c %s $(1)) '$(2)' >> $@.new
+endef
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS)
+	@echo "# $(DESIGN) hand-off views, generated by make handoff from $(BUILD)/6_final.*" > $@.new
+	@printf '%-24s %11s  %s\n' view bytes 'read back by' >> $@.new
+	@$(call manifest_line,$(HANDOFF)/$(DESIGN).gds,klayout: top cell and outline against the die and filler count against the DEF)
+	@$(call manifest_line,$(HANDOFF)/$(DESIGN).lef,openroad read_lef into a fresh database: pins by edge and layer and supply pins and obstructions)
+	@$(call manifest_line,$(HANDOFF)/$(DESIGN).v,sta read_verilog and link_design -no_black_boxes at ss tt ff)
+	@$(call manifest_line,$(HANDOFF)/$(DESIGN)_pg.v,yosys read_verilog and hierarchy with VDD and VSS ports)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_line,$(HANDOFF)/$(DESIGN)_$(corner).lib,sta read_liberty: pins as in the LEF and s_axis and m_axis arcs with clk);)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_line,$(HANDOFF)/$(DESIGN)_$(corner).spef,sta read_spef -corner $(corner) on $(DESIGN).v with every loaded driver annotated);)
+	@$(foreach mode,$(HANDOFF_MODES),$(call manifest_line,$(HANDOFF)/$(DESIGN)_$(mode).sdc,sta read_sdc on $(DESIGN).v with no warning and no file named);)
+	@$(call manifest_line,$(HANDOFF)/$(DESIGN)_scan_chains.txt,none (text written by make handoff-scan from the final database))
+	@echo "# The three SPEF files hold the same parasitics, since the kit has one set of extraction rules." >> $@.new
+	@mv $@.new $@
+	@cat $@
