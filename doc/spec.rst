@@ -472,23 +472,39 @@ buffer, and the buffer takes no new MPDU while it holds 32. Status packets do no
 buffer. The output stage takes their two beats from the status queue between PPDUs.
 
 The output stage is a pair of output slots next to the m_axis pins, behind a two-entry
-buffer. The ports show the slot that a read pointer names, and m_axis_tvalid is high while
-the slot count is not zero. m_axis_tready arrives 578 ps into the 888.9 ps cycle. It moves
-only the read pointer and the two-bit slot count, three flops in all. A slot is filled from
-the buffer's head, or from the pushed beat when the buffer is empty, whenever the slot count
-is below two, and that decision rests on registered state alone. An empty slot follows the
-fill beat, so the control outputs are known while m_axis_tvalid is low after reset. The macro
-read enable depends on the stage's registered occupancy, so no path runs from tready to a
-macro pin. The stage holds at most three beats, which keeps one beat a cycle flowing while
-the read decided one cycle earlier is still in the macro's output register.
+buffer. A read select names the slot on the ports, and m_axis_tvalid is high while the slot
+count is not zero. A slot is filled from the buffer's head, or from the pushed beat when the
+buffer is empty, whenever the slot count is below two, and that decision rests on registered
+state alone. An empty slot follows the fill beat, so the control outputs are known while
+m_axis_tvalid is low after reset. The stage holds at most three beats, which keeps one beat
+a cycle flowing while the read decided one cycle earlier is still in the macro's output
+register. The macro read enable depends on the stage's registered occupancy, so no path runs
+from tready to a macro pin.
 
-Run 12 had a single output register whose data enable m_axis_tready formed together with the
-valid flag. The enable fanned out to 82 register selects, the tree stage's setup repair built
-that fanout as a chain of six buffers, and the paths missed by 53.4 ps at SS. With the slots,
-the data registers take no part of a tready path, and the slot pointer's fanout to the 77 output
-selects lies on the output paths instead, which have the same 311 ps inside the block but
-start from a register at the clock edge. The port behaviour is the same cycle for cycle,
-because both stages are first-in first-out with the same occupancy count.
+m_axis_tready arrives 578 ps into the 888.9 ps cycle and leaves 311 ps inside the block. It
+moves only the slot count and the read select. Their next states with and without a pop are
+formed from registered state, and tready chooses between them in one AO22 cell a flop
+(txsec_ready_select), which the RTL instantiates so that synthesis cannot fold tready into
+deeper logic. The read select is held in eight copies of each polarity, and each copy drives
+the AND-OR gates of ten output bits, so an output bit is one gate from its slot registers and
+its select copy. The design has 18 flops behind tready.
+
+.. list-table:: Output stage timing paths
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Path
+     - Cells after the launch
+     - Run
+   * - tready to the stage flops, one output register (run 12)
+     - input buffer, enable gate, six repair buffers, data select
+     - -53.4 ps at SS, 82 endpoints
+   * - tready to the stage flops, two slots, synthesised select (run 13, first placement)
+     - input buffer, AND2, buffer, three gates of the count adder
+     - +8.2 ps at SS, ideal clocks
+   * - Slot select to m_axis_tdata, one select flop (run 13, first placement)
+     - two buffers for 77 loads, NOR2, AO21, buffer, output buffer
+     - -20.1 ps at SS, ideal clocks
 
 Start rule and underrun
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -758,21 +774,21 @@ without creating a backward path, and three parts are moved that way.
      - Flops moved
    * - WRITE_SIDE_BITS
      - u_ks_buffer
-     - 292
+     - 299
      - group 1 to group 2
    * - READ_SIDE_BITS
      - u_ks_buffer
-     - 46
+     - 35
      - group 1 to group 0
    * - NONCE_LATE_BITS
      - u_aes
-     - 73
+     - 76
      - group 2 to group 3
 
 Every flop counts in the group of its clock, the reset synchronisers too. The egress output
-slots added 77 flops to group 0, which then held 1,828 of 7,072 flops against a limit of
-1,768, so the three parameters were moved by 60, 40 and 21 flops. With these values each
-group holds 1,768 of the 7,072 flops (run 13), exactly the limit. That leaves no slack, so
+slots and read select copies added 93 scan flops to group 0, so the three parameters were
+moved by 71, 47 and 24 flops. With these values the groups hold 1,771, 1,772, 1,772 and 1,771
+of the 7,086 scan flops (run 13), against a limit of 1,772. That leaves almost no slack, so
 the parameters must be retuned whenever the RTL adds, removes or moves flops, and the group
 check confirms the sizes.
 
