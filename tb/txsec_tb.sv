@@ -127,6 +127,7 @@ module txsec_tb;
     logic [7:0]  base;           // 6 + 2R
     logic [7:0]  rate;           // R/U
     logic [7:0]  tag;
+    logic [1:0]  mark;           // its handshake cycle goes to mark_cycle
   } drive_beat_t;
 
   drive_beat_t drive_q[$];
@@ -136,6 +137,8 @@ module txsec_tb;
   int          qm_gap_percent = 0;
   bit          t_valid = 0;
   longint      t_cycle = 0;
+  longint      s_beats = 0;
+  longint      mark_cycle [4];
 
   // FRAMER
 
@@ -480,6 +483,7 @@ module txsec_tb;
       if (rise_edges == 13 && !rise_ready_seen) fail("s_axis_tready still low 12 cycles after rst_n rose");
     end
     if (s_handshake || m_handshake) last_progress = cycle;
+    if (s_handshake) s_beats++;
 
     // ingress monitor
     if (armed && low_edges < 4 && s_handshake) begin
@@ -605,6 +609,7 @@ module txsec_tb;
 
     // queue manager
     if (qm_valid && s_axis_tready) begin
+      if (drive_q[0].mark != 0) mark_cycle[drive_q[0].mark] = cycle;
       if (drive_q[0].start) t_valid = 0;
       if (drive_q[0].t_mark) begin
         t_valid = 1;
@@ -1135,6 +1140,34 @@ module txsec_tb;
       send_mpdu(0, ahead, 7, 1, 1, make_mpdu(24, random_range(0, 20)));
     end
     wait_idle();
+
+    // key installs into an idle block, at random distances from the last job push
+    begin
+      int hold [2] = '{-1, -1};
+      for (int round = 0; round < 12; round++) begin
+        int aes256 = round % 2;
+        int cycles;
+        send_mpdu(0, a, 8, 1, 1, make_mpdu(24, random_range(0, 40)));
+        wait_idle();
+        wait_cycles(random_range(4, 19));
+        send_install(a, aes256, 2'(round), random_key());
+        drive_q[$].mark = 1;
+        send_noop();
+        send_noop();
+        drive_q[$].mark = 2;
+        wait_sent();
+        cycles = int'(mark_cycle[2] - mark_cycle[1]);
+        if (hold[aes256] < 0) hold[aes256] = cycles;
+        // With the block idle the install starts at once, so every install of a cipher takes the same time.
+        if (cycles != hold[aes256])
+          fail($sformatf("a GCMP-%0d install into an idle block held s_axis for %0d cycles, an earlier one for %0d",
+                         aes256 ? 256 : 128, cycles, hold[aes256]));
+      end
+      $display("config: an install into an idle block holds s_axis for %0d cycles (GCMP-128) and %0d (GCMP-256)",
+               hold[0], hold[1]);
+    end
+    send_mpdu(0, a, 8, 1, 1, make_mpdu(26, 64));
+    wait_idle();
     fr_mode = 1;
 
     // random collisions on three slots
@@ -1374,6 +1407,33 @@ module txsec_tb;
       fr_mode = round % 2;
       fr_ready_percent = 50;
       wait_idle();
+    end
+
+    // fill level behind a stalled framer, from both parities of the FIFO read position
+    // Every buffer has a fixed size, so the same two MPDUs must fill the block to the same beat each round. The
+    // MPDU sent between rounds has an odd number of words, which moves the FIFO's read position by one.
+    begin
+      longint filled = -1;
+      for (int round = 0; round < 6; round++) begin
+        longint first;
+        fr_mode = 0;
+        if (round > 0)
+          send_mpdu(0, installed_slots[0], 0, 1, 1, make_mpdu(24, 16 * random_range(2, 60) + random_range(1, 8) - 24));
+        wait_idle();
+        fr_mode = 1;
+        fr_ready_percent = 0;
+        first = s_beats;
+        for (int i = 0; i < 2; i++)
+          send_mpdu(0, installed_slots[1], 1, i == 0, i == 1, make_mpdu(26, 4096 - 26));
+        while (s_beats == first || cycle - last_progress < 200) @(posedge clk);
+        if (filled < 0) filled = s_beats - first;
+        if (s_beats - first != filled)
+          fail($sformatf("a stalled framer let s_axis take %0d beats of two 4096-byte MPDUs, an earlier round %0d",
+                         s_beats - first, filled));
+        fr_mode = 0;
+        wait_idle();
+      end
+      $display("framer: a stalled framer lets s_axis take %0d beats of two 4096-byte MPDUs", filled);
     end
     fr_mode = 0;
   endtask

@@ -1,0 +1,52 @@
+TXSEC verification notes
+========================
+
+The self-checking testbench drives the block at its ports against the reference model, in
+eleven runs selected by +test (the sign-off bench runs every one on the RTL and on the
+netlists). The sign-off command draws mutants of the RTL and runs the bench on each. We keep
+a mutant that survives as a listed weakness, or give the bench a better test, and never change
+the design to remove one.
+
+Surviving mutants
+-----------------
+
+Two survivors of the first draw changed only timing at the ports, and the bench now checks
+that timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - What the ports show
+     - Caught by
+   * - u_config.since_push[0] stuck at 0 in the saturation test
+     - The idle report is trusted in one cycle of four, so an install into an idle block holds
+       s_axis up to 3 cycles longer
+     - +test=config: every install of one cipher into an idle block holds s_axis equally long
+   * - u_relay_fifo2.q[3], bit 0 of the returned FIFO read pointer, stuck at 0
+     - The ingress FIFO reports itself full one word early while its read position is odd
+     - +test=framer: two 4096-byte MPDUs behind a stalled framer fill the block to the same
+       beat from either parity of the read position
+
+Both checks compare rounds of one run with each other, and each was seen to fail on a copy of
+the RTL with its mutant written in by hand. *TXSEC interface* states neither property as a
+port rule.
+
+Three mutants survive, and we list them as weaknesses of the bench.
+
+- u_aes.u_bank0.ce stuck at 1. Bank 0 then also reads address 0 in every cycle in which it
+  would be idle. Its output is used only in the cycle after a read that its user asked for
+  (unit 1's round key, the rk0 capture and the whitening of the H block), and those reads
+  are unchanged, so only power changes.
+- '~h_current[e]' inverted in h_ready. h_ready then differs only while the entry's job is
+  on the AES side and not yet taken. The GHASH unit waits for a job's H only after the merge
+  has accepted the job, and the merge accepts it only after finishing the job ahead, which
+  needs every block of that job out of the ring. By then the AES core has taken the job,
+  and a job pushed into an idle block is fetched and taken before the GHASH unit waits. No
+  output changes.
+- 'h_capture && capture_entry == e' inverted in the h_loaded update. H then counts as
+  loaded one cycle after its capture, so a job whose rk0 is read a cycle after its H starts
+  one or more cycles later, with the same bytes. This happens only with jobs back to back,
+  where *TXSEC interface* bounds no timing. Its tag latency bound holds for an idle block,
+  in which rk0 and H are read in the same cycle.
