@@ -42,6 +42,19 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 set_output_delay {*}$outside -max $egress_budget $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
 
+
+# SCAN FLOP SCAN INPUTS
+# scan_en is held at 0, so every scan flop loads D and its SI pin captures
+# nothing. The kit's scan flop also has a setup check on SI with no condition,
+# which would time the lockup latches' half-cycle paths into the chains of
+# groups 1 to 3 through the delay cells that shift hold needs, so setup to SI
+# is cut here. Hold to SI keeps its check.
+set scan_serial_pins {}
+foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
+  lappend scan_serial_pins [get_pins [get_full_name $cell]/SI]
+}
+set_false_path -setup -to $scan_serial_pins
+
 # TEST PORTS
 # Timed at 40% of the clk period, although they carry no function here
 set test_budget [expr {0.40 * $period}]

@@ -487,7 +487,8 @@ formed from registered state, and tready chooses between them in one AO22 cell a
 (txsec_ready_select), which the RTL instantiates so that synthesis cannot fold tready into
 deeper logic. The read select is held in eight copies of each polarity, and each copy drives
 the AND-OR gates of ten output bits, so an output bit is one gate from its slot registers and
-its select copy. The design has 18 flops behind tready.
+its select copy. A copy of the occupancy (output_valid) drives m_axis_tvalid, so the port
+sees one flop and the port-open gate. The design has 19 flops behind tready.
 
 .. list-table:: Output stage timing paths
    :header-rows: 1
@@ -849,6 +850,16 @@ ENA reaches any state. No macro holds test state. The scan shift simulation on t
 netlist checks every bit through every chain while the functional logic, the gate enables
 and the macro inputs toggle around it. What shift depends on, SI to SI inside each group, the lockup latches and
 the scan ports, keeps its checks.
+
+The func and capture constraint files cut setup to the scan flops' SI pins for the mirror
+reason. With scan_en held at 0 the flops load D, but the kit's scan flop checks setup on SI
+with no condition. In func, a lockup latch opens on the falling edge of clk and its chain head
+in group 1 to 3 captures on the next rising edge, so the latch's path has half a cycle, less
+the time it borrows from scan_in. Shift hold at SS needs up to three HB4xp67 delay cells
+after the latch (about 150 ps each at SS), and with them these paths missed setup by up to
+226 ps in func after run 13's shift stage, although SI captures nothing there. The scan
+check confirms that every scan flop's SE is on the scan_en tree, which is the proof. Hold to
+SI keeps its check in every mode.
 
 The functional rules for crossings still hold, since the group script checks them and they
 keep the crossings simple:

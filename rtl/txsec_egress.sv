@@ -308,7 +308,7 @@ module txsec_egress (
   // output bit is one AND-OR gate from its slots and its select.
   localparam int SELECT_COPIES = 8;
   localparam int SELECT_SPAN   = (77 + SELECT_COPIES - 1) / SELECT_COPIES;
-  localparam int STATE_BITS    = 2 * SELECT_COPIES + 2;
+  localparam int STATE_BITS    = 2 * SELECT_COPIES + 3;
 
   logic        push;
   logic        fill;
@@ -329,6 +329,7 @@ module txsec_egress (
   logic        slot_write;
   logic [SELECT_COPIES-1:0] read_first;   // slot 0 on the ports
   logic [SELECT_COPIES-1:0] read_second;  // slot 1 on the ports
+  logic                     output_valid; // a copy of occupied for the port
 
   always_comb begin
     push_data = read_word;
@@ -422,16 +423,18 @@ module txsec_egress (
   logic [STATE_BITS-1:0] next_held;
   logic [STATE_BITS-1:0] next_state;
   logic [1:0]            count_filled;
+  logic [1:0]            count_popped;
   logic                  pop_ready;              // a pop if tready is high
 
   assign count_filled = slot_count + {1'b0, fill};
-  assign next_held    = rst ? {{SELECT_COPIES{1'b1}}, {SELECT_COPIES{1'b0}}, 2'd0}
-                            : {read_first, read_second, count_filled};
+  assign count_popped = count_filled - {1'b0, pop_ready};
   assign pop_ready    = occupied & port_open;
-  assign next_ready   = rst ? {{SELECT_COPIES{1'b1}}, {SELECT_COPIES{1'b0}}, 2'd0}
+  assign next_held    = rst ? {{SELECT_COPIES{1'b1}}, {SELECT_COPIES{1'b0}}, 1'b0, 2'd0}
+                            : {read_first, read_second, count_filled != 2'd0, count_filled};
+  assign next_ready   = rst ? {{SELECT_COPIES{1'b1}}, {SELECT_COPIES{1'b0}}, 1'b0, 2'd0}
                             : {read_first ^ {SELECT_COPIES{pop_ready}},
                                read_second ^ {SELECT_COPIES{pop_ready}},
-                               count_filled - {1'b0, pop_ready}};
+                               count_popped != 2'd0, count_popped};
 
   txsec_ready_select #(.WIDTH(STATE_BITS)) u_ready_select (
     .select_i     (m_axis_tready),
@@ -441,7 +444,7 @@ module txsec_egress (
   );
 
   always_ff @(posedge clk) begin
-    {read_first, read_second, slot_count} <= next_state;
+    {read_first, read_second, output_valid, slot_count} <= next_state;
   end
 
   // OUTPUT SELECT
@@ -455,6 +458,6 @@ module txsec_egress (
   assign m_axis_tkeep  = output_beat[71:64];
   assign m_axis_tlast  = output_beat[72];
   assign m_axis_tuser  = output_beat[76:73];
-  assign m_axis_tvalid = occupied;
+  assign m_axis_tvalid = output_valid;
 
 endmodule
