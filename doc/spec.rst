@@ -787,9 +787,10 @@ without creating a backward path, and three parts are moved that way.
      - group 2 to group 3
 
 Every flop counts in the group of its clock, the reset synchronisers too. The egress output
-slots and read select copies added 93 scan flops to group 0, so the three parameters were
-moved by 71, 47 and 24 flops. With these values the groups hold 1,771, 1,772, 1,772 and 1,771
-of the 7,086 scan flops (run 13), against a limit of 1,772. That leaves almost no slack, so
+slots, the read select copies and the valid copy added 94 scan flops to group 0, so the three
+parameters were moved by 71, 47 and 24 flops. With these values the groups hold 1,772, 1,772,
+1,772 and 1,771 of the 7,087 scan flops (run 13), against a limit of 1,772. That leaves almost
+no slack, so
 the parameters must be retuned whenever the RTL adds, removes or moves flops, and the group
 check confirms the sizes.
 
