@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Bad input for the shift IR check: a map with one bump of each rail, at opposite corners."""
+"""Bad input for the IR checks: a map with one bump of each rail, at opposite corners."""
 import argparse
 import re
+import subprocess
 import sys
 
-LINE = re.compile(r"^check ir_shift_(vdd|vss): (PASS|FAIL) worst drop ([0-9.]+) mV \(([0-9.]+)% of [0-9.]+ V\), limit ([0-9.]+)%")
+
+def line_pattern(workload):
+    return re.compile(rf"^check ir_{workload}_(vdd|vss): (PASS|FAIL) worst drop ([0-9.]+) mV \(([0-9.]+)% of [0-9.]+ V\), limit ([0-9.]+)%")
 
 
 def bad_map(good, out):
@@ -22,11 +25,12 @@ def bad_map(good, out):
     return 0
 
 
-def judge(log):
+def judge(log, workload):
+    pattern = line_pattern(workload)
     found = {}
     with open(log) as handle:
         for line in handle:
-            match = LINE.match(line)
+            match = pattern.match(line)
             if match:
                 found[match[1]] = (match[2], float(match[4]), float(match[5]))
     problems = []
@@ -45,6 +49,18 @@ def judge(log):
     return 0
 
 
+def expect_report_failure(command):
+    command = command[1:] if command[:1] == ["--"] else command
+    result = subprocess.run(command, capture_output=True, text=True)
+    failures = [line for line in result.stdout.splitlines() if line.startswith("ir_report: FAIL")]
+    if result.returncode == 0 or not failures:
+        print(f"ir_selftest: FAIL the IR report gave exit {result.returncode} with {len(failures)} failures on the bad map")
+        print(result.stdout + result.stderr)
+        return 1
+    print(f"ir_selftest: PASS the IR report fails on the bad map: {failures[0][len('ir_report: FAIL '):]}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     steps = parser.add_subparsers(dest="step", required=True)
@@ -52,9 +68,16 @@ def main():
     make.add_argument("good")
     make.add_argument("out")
     check = steps.add_parser("judge", help="require both rails to fail on the bad map")
+    check.add_argument("--workload", default="shift")
     check.add_argument("log")
+    report = steps.add_parser("report", help="require the IR report to fail on the bad map's results")
+    report.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
-    return bad_map(args.good, args.out) if args.step == "map" else judge(args.log)
+    if args.step == "map":
+        return bad_map(args.good, args.out)
+    if args.step == "judge":
+        return judge(args.log, args.workload)
+    return expect_report_failure(args.command)
 
 
 if __name__ == "__main__":

@@ -2,13 +2,33 @@ proc setting {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
 
+# Each workload has its own activity, scope and mode
+set workloads {
+  shift {
+    title "shift workload" run "shift window" activity scan_sim/shift_alternating.vcd scope scan_tb/dut
+    sdc constraints/txsec_shift.sdc
+  }
+  func {
+    title "functional workload" run "workload run" activity func_sim/workload.saif scope workload_tb/bench/dut
+    sdc constraints/txsec_func.sdc
+  }
+}
+set workload [setting IR_WORKLOAD shift]
+if {![dict exists $workloads $workload]} {
+  puts "ir_drop: unknown workload $workload, not one of [dict keys $workloads]"
+  puts "check_ir: 1 checks failed"
+  exit 1
+}
+set stem ir_$workload
+set title [dict get $workloads $workload title]
+
 set block_dir [setting BLOCK_DIR flow/txsec]
 set build [setting BUILD_DIR build/txsec]
 set odb_path [setting IR_ODB $build/6_final.odb]
 set spef_path [setting IR_SPEF $build/6_final.spef]
-set vcd_path [setting IR_VCD $build/scan_sim/shift_alternating.vcd]
-set vcd_scope [setting IR_VCD_SCOPE scan_tb/dut]
-set sdc_path [setting IR_SDC constraints/txsec_shift.sdc]
+set activity_path [setting IR_ACTIVITY $build/[dict get $workloads $workload activity]]
+set activity_scope [setting IR_SCOPE [dict get $workloads $workload scope]]
+set sdc_path [setting IR_SDC [dict get $workloads $workload sdc]]
 set bumps_path [setting IR_BUMPS power/txsec_bumps.csv]
 set alternating_path [setting IR_ALTERNATING power/txsec_bumps_alternating.csv]
 set limits_path [setting IR_LIMITS signoff/txsec.limits.toml]
@@ -17,14 +37,15 @@ set limit_pct 3.0
 set min_annotated_pct 95.0
 set supply 0.7 ;# TT corner
 set reports [setting IR_REPORTS $build/reports]
-set work [setting IR_WORK $build/ir_shift]
+set work [setting IR_WORK $build/$stem]
 file mkdir $reports $work
+file delete $reports/${stem}_rails.csv
 
 # Reasons a rail's check cannot pass, shared by both rails
 set blockers {}
 proc blocked {reason} {
   lappend ::blockers $reason
-  puts "ir_shift: $reason"
+  puts "$::stem: $reason"
 }
 
 # LIBRARIES AND DATABASE
@@ -35,8 +56,8 @@ foreach path [concat $lib_files(tt) $macro_libs] {
   read_liberty -corner tt $path
 }
 if {![file readable $odb_path] || [catch {read_db $odb_path} message]} {
-  puts "check ir_shift_vdd: FAIL cannot read the database $odb_path"
-  puts "check ir_shift_vss: FAIL cannot read the database $odb_path"
+  puts "check ${stem}_vdd: FAIL cannot read the database $odb_path"
+  puts "check ${stem}_vss: FAIL cannot read the database $odb_path"
   puts "check_ir: 2 checks failed"
   exit 1
 }
@@ -190,15 +211,71 @@ proc read_window {path scope} {
   return [list [expr {$seconds * $span}] $nets]
 }
 
-set vcd_nets {}
+# The bench's SAIF holds the toggles and high time of each net over the
+# whole run, which is what sign-off's power check averages too
+proc read_saif_nets {path scope} {
+  set in [open $path]
+  set wanted [split $scope /]
+  set groups {}
+  set nets {}
+  set duration ""
+  while {[gets $in line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^\(DURATION\s+(\d+)\s*\)$} $line -> duration]} continue
+    if {[regexp {^\(TIMESCALE\s+(\d+)\s*([munpf]?s)\s*\)$} $line -> count unit]} {
+      set seconds [expr {$count * [dict get {s 1.0 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15} $unit]}]
+      continue
+    }
+    if {[regexp {^\(INSTANCE\s+"?([^\s"]+)"?$} $line -> name]} {
+      lappend groups $name
+      continue
+    }
+    set opened [regexp -all {\(} $line]
+    set closed [regexp -all {\)} $line]
+    if {$opened > $closed} {
+      lappend groups "([string range $line 1 end]"
+      continue
+    }
+    if {$closed > $opened} {
+      set groups [lrange $groups 0 end-[expr {$closed - $opened}]]
+      continue
+    }
+    if {[lindex $groups end] ne "(NET"
+        || [lsearch -all -inline -not -glob [lrange $groups 0 end-1] (*] ne $wanted} continue
+    if {![regexp {^\((\S+)\s.*\(T1\s+(\d+)\).*\(TC\s+(\d+)\)} $line -> name high toggles]} {
+      error "unread net line: $line"
+    }
+    dict set nets [string map {\\ {}} $name] [list $toggles $high]
+  }
+  close $in
+  if {![info exists seconds] || $duration eq "" || $duration <= 0} {
+    error "no timescale or duration"
+  }
+  if {[dict size $nets] == 0} {
+    error "no net under $scope"
+  }
+  dict for {name values} $nets {
+    lassign $values toggles high
+    dict set nets $name [list $toggles [expr {double($high) / $duration}]]
+  }
+  return [list [expr {$seconds * $duration}] $nets]
+}
+
+set activity_nets {}
 set window 0
-if {![file readable $vcd_path]} {
-  blocked "no shift activity at $vcd_path"
-} elseif {[catch {read_window $vcd_path $vcd_scope} result]} {
-  blocked "cannot read the shift window of $vcd_path: $result"
+if {![file readable $activity_path]} {
+  blocked "no [lindex $title 0] activity at $activity_path"
+} elseif {[catch {
+  if {[file extension $activity_path] eq ".saif"} {
+    read_saif_nets $activity_path $activity_scope
+  } else {
+    read_window $activity_path $activity_scope
+  }
+} result]} {
+  blocked "cannot read the [dict get $workloads $workload run] of $activity_path: $result"
 } else {
-  lassign $result window vcd_nets
-  puts [format "ir_shift: %d nets over a window of %.1f ns in %s" [dict size $vcd_nets] [expr {1e9 * $window}] $vcd_path]
+  lassign $result window activity_nets
+  puts [format "$stem: %d nets over a window of %.1f ns in %s" [dict size $activity_nets] [expr {1e9 * $window}] $activity_path]
 }
 
 # Densities are given in transitions per time unit of the libraries
@@ -209,8 +286,8 @@ foreach inst [sta::network_leaf_instances] {
   foreach pin [get_pins -quiet -of_objects $inst] {
     if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
     set name [string map {\\ {}} [get_full_name [$pin net]]]
-    if {[dict exists $vcd_nets $name]} {
-      lassign [dict get $vcd_nets $name] toggles duty
+    if {[dict exists $activity_nets $name]} {
+      lassign [dict get $activity_nets $name] toggles duty
       dict lappend groups [format "%.6g %.4f" [expr {$per_unit * $toggles / $window}] $duty] $pin
     }
   }
@@ -224,10 +301,13 @@ dict for {key members} $groups {
 # pin of a cell with a Liberty view
 set pins 0
 set annotated 0
+set signal_pins {}
 foreach inst [sta::network_leaf_instances] {
   if {[$inst liberty_cell] eq "NULL"} continue
   foreach pin [get_pins -quiet -of_objects $inst] {
-    if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+    if {[$pin is_pwr_gnd]} continue
+    lappend signal_pins $pin
+    if {[$pin net] eq "NULL"} continue
     incr pins
     if {[lindex [get_property $pin activity] 2] eq "user"} {
       incr annotated
@@ -235,14 +315,17 @@ foreach inst [sta::network_leaf_instances] {
   }
 }
 set annotated_pct [expr {$pins ? 100.0 * $annotated / $pins : 0.0}]
-puts [format "ir_shift: activity from %s on %d of %d pins (%.1f%%)" [file tail $vcd_path] $annotated $pins $annotated_pct]
+puts [format "$stem: activity from %s on %d of %d pins (%.1f%%)" [file tail $activity_path] $annotated $pins $annotated_pct]
 if {$annotated_pct < $min_annotated_pct} {
   blocked [format "activity on %.1f%% of the pins, below %.0f%%" $annotated_pct $min_annotated_pct]
 }
 
 # POWER
 # Each macro's SRAM power from the limits is added to its Liberty power,
-# then every instance is scaled to the analysed multiple of the workload
+# then every instance is scaled to the analysed multiple of the workload.
+# The grid solver adds the timer's own power of each instance to the power
+# set here, so the activity is cleared once the powers are known, and the
+# leakage that the timer still gives is taken off the set power.
 set macro_mw {}
 if {[catch {
   set text [read [set handle [open $limits_path]]]
@@ -259,7 +342,9 @@ set scene [sta::cmd_scene]
 set cell_w 0.0
 set macro_w 0.0
 set macro_count 0
+set left_w 0.0
 if {[catch {
+  set powers {}
   foreach inst [sta::network_leaf_instances] {
     set master [get_property $inst ref_name]
     set watts [lindex [sta::instance_power $inst $scene] 3]
@@ -270,16 +355,24 @@ if {[catch {
     } else {
       set cell_w [expr {$cell_w + $watts}]
     }
+    lappend powers $inst $watts
+  }
+
+  set_power_activity -pins $signal_pins -density 0 -duty 0
+  foreach {inst watts} $powers {
+    set left [lindex [sta::instance_power $inst $scene] 3]
+    set left_w [expr {$left_w + $left}]
     if {$watts > 0} {
-      psm::set_inst_power [sta::sta_to_db_inst $inst] $scene [expr {$scale * $watts}]
+      psm::set_inst_power [sta::sta_to_db_inst $inst] $scene [expr {max(0.0, $scale * $watts - $left)}]
     }
   }
 } message]} {
   blocked "cannot compute the instance powers: $message"
 }
 set total_mw [expr {1e3 * $scale * ($cell_w + $macro_w)}]
-puts [format "ir_shift: power %.2f mW at 1x (cells %.2f, %d macros %.2f), %.2f mW at %gx" \
+puts [format "$stem: power %.2f mW at 1x (cells %.2f, %d macros %.2f), %.2f mW at %gx" \
   [expr {1e3 * ($cell_w + $macro_w)}] [expr {1e3 * $cell_w}] $macro_count [expr {1e3 * $macro_w}] $total_mw $scale]
+puts [format "$stem: the timer's own power with the activity cleared, %.2f mW, is taken off the set powers" [expr {1e3 * $left_w}]]
 if {$macro_count == 0} {
   blocked "no SRAM macro found for the macro powers"
 }
@@ -353,18 +446,75 @@ proc source_boxes {name points} {
   return $boxes
 }
 
-# Macro instances, whose drop is reported apart from the cells'
+# Macros are reported apart from the cells, and physical-only cells, which
+# draw no current, stay out of the average and of the nearest cell
 set macro_names {}
+set physical_names {}
+set logic_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     dict set macro_names [$inst getName] 1
+  } elseif {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+    dict set physical_names [$inst getName] 1
+    continue
   }
+  set box [$inst getBBox]
+  lappend logic_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc nearest_instance {x y} {
+  set x [expr {$x * $::dbu}]
+  set y [expr {$y * $::dbu}]
+  set best ""
+  set best_distance Inf
+  foreach entry $::logic_boxes {
+    lassign $entry name left bottom right top
+    set dx [expr {max($left - $x, 0, $x - $right)}]
+    set dy [expr {max($bottom - $y, 0, $y - $top)}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# MAPS
+# The solver's IR heat map on M1, where the cells take their supply, drawn
+# without a display. Labels need the GUI, so the worst spot is given in the
+# report only. A picture over the size budget is drawn again coarser.
+set picture_budget 300000
+proc draw_map {name path} {
+  file delete $path
+  gui::set_heatmap IRDrop Net $name
+  gui::set_heatmap IRDrop Corner tt
+  gui::set_heatmap IRDrop Layer M1
+  gui::set_heatmap IRDrop GridX 2
+  gui::set_heatmap IRDrop GridY 2
+  gui::set_heatmap IRDrop Alpha 255
+  gui::set_heatmap IRDrop ShowLegend 1
+  gui::set_heatmap IRDrop rebuild
+  foreach resolution {0.3 0.45 0.6} {
+    save_image -resolution $resolution \
+      -display_option [list "Heat Maps/IR Drop" true] \
+      -display_option [list "Layers/*" false] \
+      -display_option [list "Instances/StdCells/*" false] \
+      -display_option [list "Instances/Physical/*" false] $path
+    if {[file exists $path] && [file size $path] <= $::picture_budget} break
+  }
+  if {![file exists $path]} {
+    error "no picture written"
+  }
+  return [file size $path]
 }
 
 # STATIC ANALYSIS
 # Returns the worst drop in volts with its instance and place, overall and
-# among standard cells
-proc analyse {name points tag} {
+# among standard cells, and the average drop over the supply pins of cells
+# and macros
+proc analyse {name points tag picture} {
   set net [$::block findNet $name]
   set port [lindex [$net getBTerms] 0]
   foreach pin [$port getBPins] {
@@ -401,6 +551,8 @@ proc analyse {name points tag} {
   set nominal [expr {$name eq "VDD" ? $::supply : 0.0}]
   set worst {-1 "" 0 0}
   set worst_cell {-1 "" 0 0}
+  set sum 0.0
+  set count 0
   while {[gets $handle line] >= 0} {
     set fields [split $line ,]
     set inst [lindex $fields $column_inst]
@@ -413,12 +565,25 @@ proc analyse {name points tag} {
     if {$drop > [lindex $worst_cell 0] && ![dict exists $::macro_names $inst]} {
       set worst_cell $here
     }
+    if {![dict exists $::physical_names $inst]} {
+      set sum [expr {$sum + $drop}]
+      incr count
+    }
   }
   close $handle
-  if {[lindex $worst 0] < 0} {
+  if {[lindex $worst 0] < 0 || $count == 0} {
     error "no instance voltage in $voltages"
   }
-  return [list $worst $worst_cell]
+
+  # The map is drawn while this net's solution is the solver's last
+  set drawn ""
+  if {$picture ne "" && [catch {draw_map $name $picture} size]} {
+    set drawn "no map: $size"
+    puts "$::stem: $name $drawn"
+  } elseif {$picture ne ""} {
+    puts [format "$::stem: %s map %s, %.0f kB" $name $picture [expr {$size / 1e3}]]
+  }
+  return [list $worst $worst_cell [expr {$sum / $count}] $drawn]
 }
 
 # The alternating map is a note only, and none skips it
@@ -435,12 +600,13 @@ foreach {tag map} $maps {
     continue
   }
   foreach name {VDD VSS} {
+    set picture [expr {$tag eq "bumps" ? "$reports/${stem}_[string tolower $name].png" : ""}]
     if {![dict exists $points $name]} {
       dict set results $tag $name [list error "$map gives no feed point of $name"]
-    } elseif {[catch {analyse $name [dict get $points $name] $tag} found]} {
+    } elseif {[catch {analyse $name [dict get $points $name] $tag $picture} found]} {
       dict set results $tag $name [list error $found]
     } else {
-      dict set results $tag $name [list ok {*}$found [llength [dict get $points $name]]]
+      dict set results $tag $name [list ok {*}[lrange $found 0 1] [llength [dict get $points $name]] {*}[lrange $found 2 3]]
     }
   }
 }
@@ -448,9 +614,10 @@ foreach {tag map} $maps {
 # RESULTS
 set failures 0
 set rows {}
+set rails {}
 foreach name {VDD VSS} {
-  set check ir_shift_[string tolower $name]
-  lassign [dict get $results bumps $name] status worst worst_cell count
+  set check ${stem}_[string tolower $name]
+  lassign [dict get $results bumps $name] status worst worst_cell count average drawn
   if {$status ne "ok"} {
     puts "check $check: FAIL cannot be judged: $worst"
     incr failures
@@ -471,6 +638,16 @@ foreach name {VDD VSS} {
     lassign $place drop inst x y
     lappend rows [list bumps $name $kind [format %.3f [expr {1e3 * $drop}]] [format %.3f [expr {100.0 * $drop / $supply}]] $inst $x $y $count]
   }
+
+  lassign $worst drop inst x y
+  set nearest [expr {[dict exists $physical_names $inst] ? [nearest_instance $x $y] : $inst}]
+  set picture [expr {$drawn eq "" ? "$reports/${stem}_[string tolower $name].png" : "none"}]
+  lappend rails [list $workload $name $scale [format %.3f $total_mw] [format %.4f [expr {1e3 * $drop}]] \
+    [format %.4f $pct] $x $y $inst $nearest [format %.4f [expr {1e3 * $average}]] \
+    [format %.4f [expr {100.0 * $average / $supply}]] $limit_pct $verdict $picture]
+  puts [format "$stem: %s worst %.2f mV (%.2f%%) at (%s, %s) um, %s%s; average %.2f mV (%.2f%%)" \
+    $name [expr {1e3 * $drop}] $pct $x $y $inst [expr {$nearest ne $inst ? " beside $nearest" : ""}] \
+    [expr {1e3 * $average}] [expr {100.0 * $average / $supply}]]
 }
 
 set notes {}
@@ -488,23 +665,30 @@ foreach name [expr {[dict exists $results alternating] ? {VDD VSS} : {}}] {
   }
 }
 if {[llength $notes]} {
-  puts "note ir_shift_alternating: VDD and VSS alternating on one 50 um array, worst drop [join $notes {, }]"
+  puts "note ${stem}_alternating: VDD and VSS alternating on one 50 um array, worst drop [join $notes {, }]"
 }
 
 # REPORTS
-set handle [open $reports/ir_shift_worst.csv w]
+set handle [open $reports/${stem}_worst.csv w]
 puts $handle "map,net,worst_of,drop_mv,drop_pct,instance,x_um,y_um,feed_points"
 foreach row $rows {
   puts $handle [join $row ,]
 }
 close $handle
 
-set handle [open $reports/ir_shift.rpt w]
-puts $handle "Static IR drop of the shift workload at TT ($supply V)"
+set handle [open $reports/${stem}_rails.csv w]
+puts $handle "workload,net,scale,power_mw,worst_mv,worst_pct,x_um,y_um,instance,nearest,average_mv,average_pct,limit_pct,verdict,map"
+foreach rail $rails {
+  puts $handle [join $rail ,]
+}
+close $handle
+
+set handle [open $reports/${stem}.rpt w]
+puts $handle "Static IR drop of the $title at TT ($supply V)"
 puts $handle ""
 puts $handle "database     $odb_path"
 puts $handle "parasitics   $spef_path"
-puts $handle "activity     $vcd_path (scope $vcd_scope), [format %.1f $annotated_pct]% of $pins pins"
+puts $handle "activity     $activity_path (scope $activity_scope), [format %.1f $annotated_pct]% of $pins pins"
 puts $handle "bump map     $bumps_path"
 puts $handle "alternating  $alternating_path"
 puts $handle [format "power        %.2f mW at 1x, cells %.2f, macros %.2f (%d), analysed at %gx: %.2f mW" \
@@ -518,6 +702,14 @@ puts $handle [format "%-12s %-4s %-5s %9s %7s %7s %9s %9s  %s" map net of drop_m
 foreach row $rows {
   lassign $row tag name kind drop pct inst x y count
   puts $handle [format "%-12s %-4s %-5s %9.2f %7.2f %7d %9.2f %9.2f  %s" $tag $name $kind $drop $pct $count $x $y $inst]
+}
+puts $handle ""
+puts $handle "Average drop over the supply pins of cells and macros, bump map"
+puts $handle ""
+puts $handle [format "%-4s %10s %9s  %s" net average_mV average_% map]
+foreach rail $rails {
+  lassign $rail - name - - - - - - - - average average_pct - - picture
+  puts $handle [format "%-4s %10.2f %9.2f  %s" $name $average $average_pct $picture]
 }
 foreach blocker $blockers {
   puts $handle "blocked: $blocker"
