@@ -340,7 +340,10 @@ enables and macro inputs, and the capture mode held. These cases did not.
        four port registers out). From run 13 the tree stage reports every port register's
        offset from the mean at SS, TT and FF after its repair and fails when one lies
        outside the window at any corner, keeping its database for the diagnosis. Still
-       open: hang points are chosen by the FF arrival.
+       open: hang points are chosen by the FF arrival, and the tree stage judges the
+       window on placement parasitics. Run 13's tree stage had every port register inside,
+       and after routing one group 1 register (u_ks_buffer.entry_data[715]) read 46.2 ps
+       from the mean at SS against 44.4 ps.
      - Sign-off's clocks check (port skew at every corner), from run 12.
 
 The PN pipeline model covers the PN read-increment-write pipeline for back-to-back MPDUs of

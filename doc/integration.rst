@@ -238,8 +238,7 @@ We note the following about the views.
   no derate and no port budget, so the SoC applies its own.
 - The models hold the block's clock tree as min_clock_tree_path and max_clock_tree_path on
   clk, so setup and hold are given at the clk pin and the SoC's tree must allow for that
-  latency (run 12, rising edge: 426 to 656 ps at SS, 304 to 487 ps at TT, 237 to 390 ps at
-  FF). VDD and VSS are supply pins at each corner's nominal voltage (0.63, 0.70 and 0.77 V at
+  latency (see `Clock insertion`_). VDD and VSS are supply pins at each corner's nominal voltage (0.63, 0.70 and 0.77 V at
   SS, TT and FF).
 - txsec.v holds the logic cells only. Fillers and taps have no signal pins and no Liberty
   view, so they are left out there and kept, with every supply connection, in txsec_pg.v.
@@ -252,13 +251,58 @@ We note the following about the views.
 - The chain description is the committed one in ``handoff/``, renewed by
   ``make handoff-scan`` from the final database.
 
+Clock insertion
+---------------
+
+The SoC balances its clock tree against the block's insertion delay from the clk pin to the
+register clock pins. The table gives it by shift group, as the own clock insertion report
+reads it on run 13's routed design with its extraction (rising edge of clk, midway between
+early and late). The macros are clocked ahead of the registers on purpose, to leave their
+inputs hold margin.
+
+.. list-table:: Clock insertion at the registers, run 13 (ps, min / mean / max)
+   :header-rows: 1
+
+   * - Clock pins
+     - SS
+     - TT
+     - FF
+   * - Group 0 (1,790)
+     - 468.4 / 517.9 / 553.3
+     - 332.9 / 370.5 / 394.2
+     - 258.8 / 289.1 / 307.2
+   * - Group 1 (1,772)
+     - 470.6 / 523.5 / 606.0
+     - 336.6 / 379.1 / 450.5
+     - 260.4 / 296.5 / 360.2
+   * - Group 2 (1,772)
+     - 479.1 / 515.6 / 572.3
+     - 345.1 / 373.4 / 416.1
+     - 268.7 / 292.0 / 326.3
+   * - Group 3 (1,773)
+     - 473.5 / 495.1 / 528.7
+     - 340.0 / 355.0 / 383.4
+     - 263.5 / 275.5 / 301.1
+   * - All registers (7,107)
+     - 468.4 / 513.0 / 606.0
+     - 332.9 / 369.5 / 450.5
+     - 258.8 / 288.3 / 360.2
+   * - Macro clock pins (18)
+     - 384.3 / 442.1 / 507.7
+     - 271.6 / 316.8 / 361.5
+     - 209.5 / 246.5 / 281.5
+
+The port budgets count from the mean arrival at the registers, so the SoC should balance its
+tree to the mean of each corner. ``make check-clock-insertion`` writes the table again for
+another routed design.
+
 Power and bumps
 ---------------
 
 The block's IR analysis assumes that each rail has its own bumps on a 50 um pitch over the
 block, VDD on one grid and VSS on the same grid offset by 25 um in x and y. Each bump is a
-16 um pad over the M9 straps. On the first die estimate (196 x 140 um) that is about twelve
-bumps of each rail.
+16 um pad over the M9 straps. On the frozen die (220.8 x 157.7 um) that is 15 bumps of VDD
+and 12 of VSS.
 
 The limit is a static drop of 3% per rail at 1.25 times the power of each workload, which
 is 2.4% at 1 times the power. It covers the block's own grid from the bumps to the cells.

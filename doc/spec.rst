@@ -1251,17 +1251,20 @@ each of these checks failing on a bad input.
      - 352 cycles
      - Bench on RTL, +test=latency
    * - Standard cells after synthesis
-     - 46,001 plus 11 macros
-     - Sign-off size check, run 12
+     - 46,399 plus 11 macros
+     - Synthesis report, run 13
    * - Standard cells on the routed design
-     - 52,982 (7,688.9 um2), without taps, fill and the macros
-     - Sign-off placement check, run 12
+     - 53,516 (7,759.9 um2), without taps, fill and the macros
+     - Own layout check, run 13
    * - Hold cells and SLVT share on the routed design
-     - 6.13% of cell area, 5.3% of cells
-     - Own checks, run 12
+     - 5.62% of cell area, 6.2% of cells
+     - Own checks, run 13
    * - Stagger, smallest pair
-     - 264.9 ps at FF, groups 2 and 3
-     - Own check, run 12
+     - 257.1 ps at FF, groups 1 and 2
+     - Own check, run 13
+   * - Clock insertion at the registers, mean at SS, TT and FF
+     - 513.0, 369.5 and 288.3 ps
+     - Own clock insertion report, run 13
 
 SLVT is used only on paths that miss with LVT, and its share of cells (at most 35%) is
 watched from the first placement. Hold buffers are budgeted at about 6% of cell area against
