@@ -120,3 +120,13 @@ views and is an estimate.
      - 0 router violations; deck clean on its sampled windows
      - 52,982
      - 7,688.9
+   * - :doc:`r13_closing`
+     - 71f6f50
+     - GDS and whole sign-off run
+     - -32.5 (sign-off)
+     - -1.33
+     - +15.3 SS, +1.0 TT, -10.5 FF; shift +35.8 SS, +11.8 FF
+     - 0
+     - 0 router violations; deck clean on its sampled windows
+     - 53,516
+     - 7,759.9
