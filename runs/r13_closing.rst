@@ -207,5 +207,13 @@ of 0.60. The egress output slots sit in the strip east of the egress macros.
 
 .. image:: r13_place_units.png
 
-Not run or unchecked: `make handoff` and `make ir-report` on this database;
-the DRC deck on every window.
+After the sign-off, ``make handoff`` built every hand-off view from this
+database and read each one back, and ``make ir-report`` gave the IR drop of
+both workloads at 1.25 times their power: GCMP-256 VDD 2.76% and VSS 2.53%
+at 121.5 mW, shift 0.94% and 0.84% at 53.5 mW, each worst at a register file
+in a corner of the die.
+
+.. image:: r13_ir_func_vdd.png
+
+Not run or unchecked: the DRC deck on every window; the worst port and
+cross-group paths at SS were not listed on this database.

@@ -44,7 +44,7 @@ row names another run.
 | electrical | Liberty's slew, capacitance and fanout | 2 pins over 320 ps at SS, hold13144 into u_aes.current_nonce[88]/D at 328.1 ps (open); capacitance met | sign-off, run 13 |
 | routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, the deck clean on the windows it samples, LVS pass | sign-off, run 13 |
 | RTL against final netlist | proved or simulated equal | pass | sign-off, run 13 |
-| static IR drop, functional workload | 2.4% at 1 times the power | VDD 2.21%, VSS 2.02% at 97.5 mW | sign-off, run 13 |
+| static IR drop, functional workload | 2.4% at 1 times the power | VDD 2.21%, VSS 2.02% at 97.5 mW; at 1.25 times, 2.76% and 2.53% (own report, worst at the corner register files) | sign-off and `make ir-report`, run 13 |
 | static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.94%, VSS 0.84% (alternating bump map, a note: 1.10% and 1.02%) | own check, run 13 |
 | shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 257.1 ps (FF, groups 1 and 2); 322.8 ps TT, 450.8 ps SS for that pair | own check, run 13 |
 | scan_en settle time | one scan_clk period (5 ns) less setup | 3,044 ps at SS, 1,894 ps to spare | own check, run 13 |
@@ -76,8 +76,9 @@ extraction and ECO stages the flow reports every mode's setup and hold
 the window. `make signoff` runs the sign-off command whole and every own
 check on the routed design, including the clock insertion report and
 placement pictures by shift group and by unit. `make handoff` writes the
-hand-off views and reads each one back (built on run 12's final files, not
-yet on run 13's); `make ir-report` gives the IR drop
+hand-off views and reads each one back (built from run 13's final
+database: GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF and the
+three modes' SDC); `make ir-report` gives the IR drop
 of both workloads at 1.25 times their power with maps. Every item of each
 own check script has been seen to fail on a bad input of its own.
 
