@@ -111,7 +111,10 @@ Open, each with a row in signoff/pending:
   clocked about 44 ps after the mean at FF. The route stage's hold repair
   could not add delay within their setup slack;
 - slew at SS on one net (328.1 ps against 320 ps): an HB4xp67 of the route
-  stage's hold repair. The ECO stage does not weigh slew yet.
+  stage's hold repair. The ECO stage does not weigh slew yet;
+- the port window at SS (46.2 ps against 44.4 ps) on one of 366 port
+  registers, u_ks_buffer.entry_data[715] in group 1. The tree stage had it
+  inside the window on placement parasitics, and routing moved it.
 
 Not acted on: hang points are still chosen by the FF arrival (review F3-a);
 the DRC deck runs on the windows that the command samples, not on all of
