@@ -119,8 +119,9 @@ Open, each with a row in signoff/pending:
 Not acted on: hang points are still chosen by the FF arrival (review F3-a);
 the DRC deck runs on the windows that the command samples, not on all of
 them; the clock insertion (about 513 ps mean at SS) has not been shortened;
-CI took 25.5 minutes in its dry run beside a detailed route, against an aim
-of 20. An ECO that inserts cells and routes their nets again was tried on
+CI passed 5 of 5 steps in 28 minutes in its last dry run (a clean clone of
+commit c103206 with an empty HOME, beside the hand-off and IR runs of this
+build), against an aim of 20; the flow through stitching is its long step. An ECO that inserts cells and routes their nets again was tried on
 run 11's routed design and stopped after 50 minutes of detailed routing;
 the resizer's own repair on a routed design replaces the extracted
 parasitics with its estimate, so the ECO uses threshold swaps alone. Two
