@@ -101,12 +101,19 @@ module txsec_pn (
   logic [48:0] write_carry;
   logic [47:0] prefix [0:6];
 
-  // Increment by a prefix network of six AND levels, since this sum is forwarded to the next request in the same cycle
+  // Increment by a prefix network of six AND levels, since this sum is forwarded to the next
+  // request in the same cycle. Each AND is an instantiated kit cell: synthesis keeps instantiated
+  // cells, so the carry stays six gates deep. Left to logic mapping, the network became a chain
+  // of twelve OR5 cells, about 560 ps at the slow corner.
   assign prefix[0] = write_counter;
   for (genvar level = 1; level <= 6; level++) begin : g_level
     for (genvar bit_index = 0; bit_index < 48; bit_index++) begin : g_bit
       if (bit_index >= (1 << (level - 1))) begin : g_pair
-        assign prefix[level][bit_index] = prefix[level-1][bit_index] & prefix[level-1][bit_index - (1 << (level - 1))];
+        AND2x2_ASAP7_75t_R u_and (
+          .A (prefix[level-1][bit_index]),
+          .B (prefix[level-1][bit_index - (1 << (level - 1))]),
+          .Y (prefix[level][bit_index])
+        );
       end else begin : g_pass
         assign prefix[level][bit_index] = prefix[level-1][bit_index];
       end
