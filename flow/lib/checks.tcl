@@ -191,3 +191,150 @@ proc release_cells {cells} {
     $inst setDoNotTouch 0
   }
 }
+
+# HOLD LEFTOVERS
+# Hold repair leaves a few checks (RSZ-0064). Each gets one delay cell per
+# round in front of the pin nearest its endpoint whose setup slack has room:
+# the endpoint itself where it can, else a pin further back on the hold path.
+# Run 13's m_axis_tready paths ended on flops whose D pins kept only 12 to
+# 30 ps of setup slack, from their registered inputs, so no delay could go in
+# front of them; the AO22 select pins that only the port reaches had far
+# more. The route stage's repair left them at -23.6 ps at FF.
+# before, after and estimate are scripts run at global level around each
+# round's edits and ahead of each round's timing.
+proc hold_leftovers {label margin before after estimate} {
+  global hold_cells hold_cell lockup_setup_room_ps
+  for {set round 0} {$round < 4} {incr round} {
+    uplevel #0 $estimate
+    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set targets [dict create]
+    set stuck 0
+    foreach path_end $ends {
+      set lockup [string match u_lockup* [get_full_name [get_property $path_end endpoint]]]
+      set target ""
+      foreach point [lreverse [get_property $path_end points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input" || [catch {sta::sta_to_db_pin $pin} db_pin] ||
+            $db_pin eq "NULL" || $db_pin eq "" || [$db_pin getSigType] eq "CLOCK" ||
+            [[$db_pin getNet] getSigType] eq "CLOCK"} {
+          continue
+        }
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack eq "INF"} {
+          set setup_slack 1e9
+        }
+        # A lockup latch's D pin takes the longest cell down to its own room;
+        # elsewhere the longest cell whose room the setup slack exceeds
+        if {$lockup} {
+          if {$setup_slack > $lockup_setup_room_ps} {
+            set target [list $pin $hold_cell]
+          }
+        } else {
+          foreach entry $hold_cells {
+            lassign $entry cell room
+            if {$setup_slack > $room} {
+              set target [list $pin $cell]
+              break
+            }
+          }
+        }
+        if {$target ne ""} {
+          break
+        }
+      }
+      if {$target eq ""} {
+        incr stuck
+      } else {
+        dict set targets [get_full_name [lindex $target 0]] $target
+      }
+    }
+    if {[dict size $targets] > 0} {
+      uplevel #0 $before
+      dict for {name target} $targets {
+        lassign $target pin cell
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_delay
+      }
+      uplevel #0 $after
+    }
+    puts "$label: hold leftovers round $round, [llength $ends] endpoints under $margin ps, [dict size $targets] delay cells, $stuck without room"
+    if {[dict size $targets] == 0} {
+      break
+    }
+  }
+}
+
+# CLOCK ARRIVALS AND PORT REGISTERS
+# Arrival of a clock pin in ps (by its database name), midway between early and late, per corner
+proc pin_arrival {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "clock: no pin $name"
+  }
+  # Arrivals are read only from up-to-date timing
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set times {}
+  dict for {clock corners} $found {
+    dict for {corner seconds} $corners {
+      dict set times $corner [expr {$seconds * 1e12}]
+    }
+  }
+  return $times
+}
+
+# Registers on port paths, as a dict keyed by their clock pins. Ports held by
+# case analysis carry no path and are left out. The search runs through logic
+# up to the first register or macro, and a register reached at its clock pin
+# (through a clock mux) is no port register. Asynchronous inputs have no port
+# budget, so their synchronisers are left out too.
+proc port_register_clock_pins {} {
+  global asynchronous_inputs
+  set block [ord::get_db_block]
+  set clock_pins {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set port [sta::find_pin [$bterm getName]]
+    if {$net eq "NULL" || [sta::pin_sim_logic_value $port] in {0 1} || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[$bterm getName] in $asynchronous_inputs} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq ($input ? "INPUT" : "OUTPUT")} {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+          }
+          if {[regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} {
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+              dict set clock_pins [$inst getName]/CLK 1
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} {
+              continue
+            }
+            if {[$other getIoType] eq ($input ? "OUTPUT" : "INPUT")} {
+              lappend queue [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $clock_pins
+}

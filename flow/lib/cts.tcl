@@ -65,24 +65,6 @@ proc plain_name {name} {
   return [string map {\\ {}} $name]
 }
 
-# Arrival of a clock pin in ps (by its database name), midway between early and late, per corner
-proc pin_arrival {name} {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "clock: no pin $name"
-  }
-  # Arrivals are read only from up-to-date timing
-  sta::worst_slack_cmd max
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  set times {}
-  dict for {clock corners} $found {
-    dict for {corner seconds} $corners {
-      dict set times $corner [expr {$seconds * 1e12}]
-    }
-  }
-  return $times
-}
-
 # Mean register arrival of one group at one corner
 proc group_mean {mux corner} {
   set values {}
@@ -141,60 +123,12 @@ proc clock_summary {label} {
   return $all
 }
 
-# Registers on port paths against the mean arrival of all registers. Ports
-# held by case analysis carry no path and are left out. The search runs
-# through logic up to the first register or macro, and a register reached at
-# its clock pin (through a clock mux) is no port register. Asynchronous
-# inputs have no port budget, so their synchronisers are left out too.
+# Registers on port paths (checks.tcl) against the mean arrival of all
+# registers
 proc port_registers {label means {share 1.0}} {
-  global reports corners port_register_window_pct asynchronous_inputs
-  set block [ord::get_db_block]
+  global reports corners port_register_window_pct
   set window [expr {$share * $port_register_window_pct / 100.0 * [get_property [get_clocks clk] period]}]
-  set clock_pins {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set port [sta::find_pin [$bterm getName]]
-    if {$net eq "NULL" || [sta::pin_sim_logic_value $port] in {0 1} || [$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    if {[$bterm getName] in $asynchronous_inputs} {
-      continue
-    }
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set queue [list $net]
-    set seen [dict create]
-    while {[llength $queue] > 0} {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      if {[dict exists $seen $net]} {
-        continue
-      }
-      dict set seen $net 1
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq ($input ? "INPUT" : "OUTPUT")} {
-          set inst [$iterm getInst]
-          set master [$inst getMaster]
-          if {[$master isBlock] || [string match ICG* [$master getName]]} {
-            continue
-          }
-          if {[regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} {
-            if {[[$iterm getMTerm] getName] ne "CLK"} {
-              dict set clock_pins [$inst getName]/CLK 1
-            }
-            continue
-          }
-          foreach other [$inst getITerms] {
-            if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} {
-              continue
-            }
-            if {[$other getIoType] eq ($input ? "OUTPUT" : "INPUT")} {
-              lappend queue [$other getNet]
-            }
-          }
-        }
-      }
-    }
-  }
+  set clock_pins [port_register_clock_pins]
   set handle [open $reports/4_cts_port_registers_$label.txt w]
   set outside {}
   foreach name [dict keys $clock_pins] {
@@ -788,34 +722,9 @@ repair_setup_around_lockups $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # HOLD LEFTOVERS
-# Hold repair leaves a few checks (RSZ-0064), at the lockup latches behind
-# the scan inputs among others. Each gets one delay cell in front of its data
-# pin per round, while the setup slack there stays clear of the margin.
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint]
-  set pins {}
-  foreach path_end $ends {
-    lappend pins [get_property $path_end endpoint]
-  }
-  set inserted 0
-  foreach pin $pins {
-    set setup_slack [get_property $pin slack_max]
-    set room $hold_cell_setup_room_ps
-    if {[string match u_lockup* [get_full_name $pin]]} {
-      set room $lockup_setup_room_ps
-    }
-    if {$setup_slack eq "INF" || $setup_slack > $room} {
-      insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name hold_delay
-      incr inserted
-    }
-  }
-  puts "cts: hold leftovers round $round, [llength $pins] endpoints, $inserted delay cells"
-  if {$inserted == 0} {
-    break
-  }
-}
+# The delay cells go in front of the first pin back from each endpoint whose
+# setup slack has room (checks.tcl)
+hold_leftovers cts 0 {} {} {estimate_parasitics -placement}
 release_cells $clock_cells
 detailed_placement
 check_placement -verbose

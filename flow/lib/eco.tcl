@@ -80,8 +80,10 @@ proc twin {inst step} {
     return ""
   }
   set other $stem[lindex $vt_order $index]
+  # The delay cells are barred by the platform's pattern for small drives but
+  # free for repair, as in the tree and route stages
   foreach pattern $dont_use {
-    if {[string match $pattern $other]} {
+    if {[string match $pattern $other] && ![string match HB*xp67_* $other]} {
       return ""
     }
   }
@@ -192,6 +194,268 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     break
   }
 }
+
+# PORT WINDOW
+# Sign-off holds each port register's clock within 5% of the period of the
+# mean register arrival, at every corner. Run 13's routed tree put
+# u_ks_buffer.entry_data[715]_reg 46.2 ps after the mean at SS against
+# 44.4 ps, where the tree stage had it at +9.0 ps on placement parasitics:
+# routed, the clock nets of the keystream buffer's gated entries carried up to
+# 90% more capacitance than the estimate, and the whole branch arrived up to
+# 54 ps later against the mean. A port register within a few picoseconds of
+# the window's edge has the clock buffers on its path, from its leaf upwards,
+# swapped one at a time to the faster twin when late or the slower when early.
+# A swap stays if the register comes nearer the mean, no more port registers
+# stand near the edge than before, and setup and hold keep their floors.
+set eco_port_edge_ps 3
+
+# Mean register arrival at each corner, as the sign-off command takes it: all
+# flops and latches on the clock
+proc register_means {} {
+  set sums [dict create ss 0.0 tt 0.0 ff 0.0]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set times [pin_arrival [$iterm getName /]]
+    foreach corner {ss tt ff} {
+      dict set sums $corner [expr {[dict get $sums $corner] + [dict get $times $corner]}]
+    }
+    incr count
+  }
+  set means [dict create]
+  foreach corner {ss tt ff} {
+    dict set means $corner [expr {[dict get $sums $corner] / $count}]
+  }
+  return $means
+}
+
+# A register's offset from the mean at the corner where it is largest
+proc port_offset {name means} {
+  set times [pin_arrival $name]
+  set worst 0.0
+  foreach corner {ss tt ff} {
+    set offset [expr {[dict get $times $corner] - [dict get $means $corner]}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+proc port_offsets {pins means} {
+  set offsets [dict create]
+  foreach name $pins {
+    dict set offsets $name [port_offset $name $means]
+  }
+  return $offsets
+}
+
+proc count_beyond {offsets limit} {
+  set count 0
+  dict for {name offset} $offsets {
+    if {abs($offset) > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Buffers and inverters above a register's clock pin, from the leaf upwards,
+# up to the first clock gate, mux or port
+proc clock_path_cells {inst} {
+  set cells {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$cell getMaster] getName]]} {
+      break
+    }
+    lappend cells $cell
+    set net [[$cell findITerm A] getNet]
+  }
+  return $cells
+}
+
+proc port_window_round {} {
+  global port_register_window_pct eco_port_edge_ps eco_setup_margin_ps eco_hold_margin_ps
+  set window [expr {$port_register_window_pct / 100.0 * [get_property [get_clocks clk] period]}]
+  set limit [expr {$window - $eco_port_edge_ps}]
+  set pins [dict keys [port_register_clock_pins]]
+  set means [register_means]
+  set offsets [port_offsets $pins $means]
+  set near [count_beyond $offsets $limit]
+  puts [format "eco: %d port registers, %d beyond %.1f ps of the mean (window %.1f ps)" [llength $pins] $near $limit $window]
+  set swaps 0
+  dict for {name offset} $offsets {
+    if {abs($offset) <= $limit} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [string range $name 0 [string last / $name]-1]]
+    set step [expr {$offset > 0 ? 1 : -1}]
+    set setup_floor [expr {min([worst max], $eco_setup_margin_ps)}]
+    set hold_floor [expr {min([worst min], $eco_hold_margin_ps)}]
+    set start $offset
+    foreach cell [clock_path_cells $inst] {
+      set old [[$cell getMaster] getName]
+      set new [twin $cell $step]
+      if {$new eq ""} {
+        continue
+      }
+      swap_to $cell $new
+      set now [port_offset $name $means]
+      set others [port_offsets $pins $means]
+      if {abs($now) < abs($offset) && [count_beyond $others $limit] <= $near &&
+          [worst max] >= $setup_floor && [worst min] >= $hold_floor} {
+        set offset $now
+        set near [count_beyond $others $limit]
+        incr swaps
+        puts [format "eco: port register %s, %s %s -> %s, offset %+.1f ps" [string map {\\ {}} $name] [string map {\\ {}} [$cell getName]] $old $new $now]
+        if {abs($offset) <= $limit} {
+          break
+        }
+      } else {
+        swap_to $cell $old
+      }
+    }
+    puts [format "eco: port register %s from %+.1f to %+.1f ps" [string map {\\ {}} $name] $start $offset]
+  }
+  set means [register_means]
+  set offsets [port_offsets $pins $means]
+  puts [format "eco: after the port round, %d port registers beyond %.1f ps and %d beyond the window, %d swaps" \
+    [count_beyond $offsets $limit] $limit [count_beyond $offsets $window] $swaps]
+}
+
+port_window_round
+corner_slacks "eco: port window"
+
+# SLEW
+# Sign-off holds every pin's slew under the library's limit at every corner,
+# and the rounds above do not weigh it. Run 13's sign-off found hold13144, an
+# HB4xp67 that the route stage's hold repair had put in front of
+# u_aes.current_nonce[88]_reg/D, driving 328.1 ps at SS against 320. The
+# driver of each net whose slew comes within the margin of its limit takes
+# its faster twin, which drives harder on the same footprint. A swap stays if
+# the net's slew falls and hold keeps its floor.
+set eco_slew_margin_pct 3
+set eco_slew_count 200
+
+# Pins nearest their slew limit at every corner: a list of pin, limit and
+# slew in ps. The report is read line by line, and a line it cannot place
+# stops the stage.
+proc slew_pins {} {
+  global eco_slew_count
+  set pins {}
+  foreach corner {ss tt ff} {
+    # The report's body is run in the helper's own scope, so its values go in as a list
+    with_output_to_variable text [list report_check_types -max_slew -max_count $eco_slew_count -scenes $corner -no_line_splits]
+    set rows 0
+    foreach line [split $text "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || [regexp {^(max slew|Pin|-+|Scene\s.*|Corner\s.*)} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)(\s+\((VIOLATED|MET)\))?$} $line -> pin scene limit slew slack]} {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)(\s+\((VIOLATED|MET)\))?$} $line -> pin limit slew slack]} {
+          error "eco: unparsed line of the slew report: $line"
+        }
+      }
+      lappend pins [list $pin $limit $slew]
+      incr rows
+    }
+    if {$rows == 0} {
+      error "eco: the slew report at $corner lists no pin"
+    }
+  }
+  return $pins
+}
+
+# Worst slew of one pin over the corners in ps, read from the same report
+# restricted to the pin's net
+proc pin_slew {name} {
+  set pin [sta::find_pin $name]
+  set net [get_full_name [$pin net]]
+  set worst ""
+  foreach corner {ss tt ff} {
+    with_output_to_variable text [list report_check_types -max_slew -max_count 1000 -scenes $corner -net [get_nets $net] -no_line_splits]
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> other limit slew slack] && $other eq $name} {
+        if {$worst eq "" || $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: the slew report names no pin $name"
+  }
+  return $worst
+}
+
+proc slew_round {} {
+  global eco_slew_margin_pct eco_hold_margin_ps
+  set floor [expr {min([worst min], $eco_hold_margin_ps)}]
+  set drivers [dict create]
+  foreach entry [slew_pins] {
+    lassign $entry name limit slew
+    if {$slew <= $limit * (1.0 - $eco_slew_margin_pct / 100.0)} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    dict set drivers [$driver getInst] [list $name $slew]
+  }
+  set swaps 0
+  dict for {inst entry} $drivers {
+    lassign $entry name slew
+    if {[dict exists $::clock_cells $inst]} {
+      puts "eco: slew at $name, driven by clock cell [$inst getName], left"
+      continue
+    }
+    set old [[$inst getMaster] getName]
+    set new [twin $inst 1]
+    if {$new eq ""} {
+      puts "eco: slew at $name ([format %.1f $slew] ps), driver [$inst getName] ($old) has no faster twin"
+      continue
+    }
+    set before [pin_slew $name]
+    swap_to $inst $new
+    set after [pin_slew $name]
+    if {$after < $before && [worst min] >= $floor} {
+      incr swaps
+      dict set ::swapped $inst 1
+      puts "eco: slew at $name from [format %.1f $before] to [format %.1f $after] ps, [$inst getName] $old -> $new"
+    } else {
+      swap_to $inst $old
+      puts "eco: slew at $name ([format %.1f $before] ps), [$inst getName] $old -> $new left undone"
+    }
+  }
+  return [list [dict size $drivers] $swaps]
+}
+
+lassign [slew_round] slew_drivers slew_swaps
+puts "eco: $slew_drivers drivers within $eco_slew_margin_pct% of a slew limit, $slew_swaps took faster twins"
+corner_slacks "eco: slew"
 
 # RECORD
 set changed 0

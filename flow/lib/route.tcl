@@ -65,6 +65,11 @@ global_route -end_incremental -congestion_report_file $reports/5_global_congesti
 estimate_parasitics -global_routing
 repair_setup_around_lockups $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+# Endpoints that the repair leaves within this margin get delay cells where
+# setup has room (checks.tcl); the new cells are placed and routed globally
+# before each round's timing
+hold_leftovers route $route_leftover_margin_ps {global_route -start_incremental} \
+  {detailed_placement; global_route -end_incremental} {estimate_parasitics -global_routing}
 release_cells $clock_cells
 global_route -start_incremental
 detailed_placement

@@ -62,10 +62,23 @@ set macro_tolerance_ps 8
 set setup_margin_ps 20
 set hold_margin_ps 15
 
-# Delay cell for the hold checks that the repair leaves, used where the setup
-# slack at the pin exceeds this
+# Delay cells for the hold checks that the repair leaves, longest first, each
+# used where the setup slack at the pin exceeds its room: its delay at SS at a
+# light load (about 55, 44 and 31 ps in the kit's tables) and some 25 ps
+# that routing may take. Run 13's m_axis_tready select pins kept 70 to 79 ps
+# of setup slack and missed hold at FF by up to 11 ps, which HB3xp67 (about
+# 23 ps at FF) covers.
 set hold_cell HB4xp67_ASAP7_75t_L
-set hold_cell_setup_room_ps 100
+set hold_cells {
+  {HB4xp67_ASAP7_75t_L 100}
+  {HB3xp67_ASAP7_75t_L 70}
+  {HB2xp67_ASAP7_75t_L 55}
+}
+
+# Hold checks that the route stage's repair leaves under this slack get delay
+# cells where setup has room. Run 13's routed hold at FF read up to 12 ps
+# better than the global routes' estimate on the m_axis_tready paths.
+set route_leftover_margin_ps 5
 
 # A lockup latch is open for the second half of the cycle and lends that time
 # to the chain's first flop, so its D pin takes delay cells down to this slack
