@@ -175,6 +175,13 @@ counter + 1, computed from those flops, one edge later. A new MPDU gets next. An
 slot drops it (0x11) and writes its all-ones counter back unchanged. A slot read reports
 next - 1, subtracted after the status register and away from the store read.
 
+The increment's carry is a prefix network of six AND levels, since the sum is forwarded to a
+request right behind in the same cycle. Its AND gates are kit cells instantiated in the RTL,
+which synthesis keeps as they are. Left to logic mapping, the network became a ripple of
+twelve OR5 cells, about 560 ps at SS, and run 13 missed setup by 32.5 ps behind it. With the
+cells kept, the path from the counter to the job records reads +191 ps at SS after placement
+with an ideal clock (run 14).
+
 Two requests of one slot can follow each other on consecutive cycles, so the mux has three
 inputs.
 
@@ -1191,6 +1198,24 @@ Two other ways were tried on run 11's routed design and left. The resizer's repa
 the extracted parasitics with its own estimate as it starts, so it repairs against the
 wrong wires. Routing the nets of inserted cells again kept the router busy for over 50
 minutes with hundreds of violations in its first passes.
+
+The ECO stage has two more rounds, each by twins alone.
+
+- Port window. A port register within 3 ps of the window's edge (5% of the period from the
+  mean register arrival, at any corner) has the clock buffers above it swapped one at a
+  time, from its leaf upwards, to the faster twin when late or the slower when early. A swap
+  stays if the register comes nearer the mean, no more port registers stand near the edge,
+  and setup and hold keep their floors. The tree stage judges the window on placement
+  parasitics, and routing moved the keystream buffer's gated branches up to 54 ps later
+  against the mean (run 13).
+- Slew. A driver whose pin comes within 3% of its slew limit at any corner takes its faster
+  twin where that lowers the slew and hold keeps its floor.
+
+Hold checks that the repair leaves in the tree and route stages get a delay cell in front of
+the first pin back from the endpoint whose setup slack has room for it: HB4xp67 above
+100 ps, HB3xp67 above 70 ps and HB2xp67 above 55 ps. The m_axis_tready selects need this:
+their D pins have little setup slack from their registered inputs, and their select pins,
+which only the port reaches, have 70 to 79 ps (run 13).
 
 ``make signoff`` builds the design to GDS, runs the sign-off command whole and then each own
 check on the final database and netlist. Every step runs even when an earlier one fails, and
