@@ -208,13 +208,22 @@ proc hold_leftovers {label margin before after estimate} {
     uplevel #0 $estimate
     set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 \
       -endpoint_path_count 1 -unique_paths_to_endpoint]
+    # Reading a slack can update the timing, and path ends go stale then, so
+    # every path's pins are read first
+    set paths {}
+    foreach path_end $ends {
+      set pins {}
+      foreach point [get_property $path_end points] {
+        lappend pins [get_property $point pin]
+      }
+      lappend paths [list [string match u_lockup* [get_full_name [get_property $path_end endpoint]]] [lreverse $pins]]
+    }
     set targets [dict create]
     set stuck 0
-    foreach path_end $ends {
-      set lockup [string match u_lockup* [get_full_name [get_property $path_end endpoint]]]
+    foreach entry $paths {
+      lassign $entry lockup pins
       set target ""
-      foreach point [lreverse [get_property $path_end points]] {
-        set pin [get_property $point pin]
+      foreach pin $pins {
         if {[get_property $pin direction] ne "input" || [catch {sta::sta_to_db_pin $pin} db_pin] ||
             $db_pin eq "NULL" || $db_pin eq "" || [$db_pin getSigType] eq "CLOCK" ||
             [[$db_pin getNet] getSigType] eq "CLOCK"} {
@@ -231,8 +240,8 @@ proc hold_leftovers {label margin before after estimate} {
             set target [list $pin $hold_cell]
           }
         } else {
-          foreach entry $hold_cells {
-            lassign $entry cell room
+          foreach candidate $hold_cells {
+            lassign $candidate cell room
             if {$setup_slack > $room} {
               set target [list $pin $cell]
               break
