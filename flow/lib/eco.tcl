@@ -135,12 +135,15 @@ proc mend {kind margin other_margin} {
   set floor [expr {min([worst $other], $other_margin)}]
   # The path ends go stale at the first swap, so their cells are read first.
   # A lockup latch's D pin reads a setup slack of 0 while it borrows, which no
-  # swap changes, so latch endpoints are left out.
+  # swap changes, so latch endpoints are left out of the setup round. Their
+  # hold is mended: run 14's route stage left the scan_in paths into them at
+  # up to -10 ps at FF in func on the global routes, and no delay cell could
+  # go in front of a pin that reads no setup room.
   set ends {}
   foreach path_end [find_timing_paths -path_delay $kind -slack_max $margin \
       -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [get_property $path_end endpoint]
-    if {[string match u_lockup* [get_full_name $pin]]} {
+    if {$kind eq "max" && [string match u_lockup* [get_full_name $pin]]} {
       continue
     }
     lappend ends [list $pin [lreverse [path_cells $path_end]]]
