@@ -1208,6 +1208,11 @@ The ECO stage has two more rounds, each by twins alone.
   and setup and hold keep their floors. The tree stage judges the window on placement
   parasitics, and routing moved the keystream buffer's gated branches up to 54 ps later
   against the mean (run 13).
+- Hold by the clock. A hold miss that the data-path swaps leave has the clock buffers above
+  its register, up to four levels from the leaf, swapped to their faster twins, so that the
+  register is clocked earlier. A swap stays on the same terms as a port-window swap. The
+  hold round also takes the lockup latches' D pins, which the setup round leaves out since
+  they read 0 while they borrow.
 - Slew. A driver whose pin comes within 3% of its slew limit at any corner takes its faster
   twin where that lowers the slew and hold keeps its floor.
 

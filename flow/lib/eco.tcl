@@ -341,6 +341,65 @@ proc port_window_round {} {
 port_window_round
 corner_slacks "eco: port window"
 
+# HOLD BY THE CLOCK
+# A hold miss that the rounds above leave has the clock buffers above its
+# register swapped one at a time to their faster twins, from the leaf
+# upwards, so that the register is clocked earlier. A swap stays if the
+# endpoint gains, setup and hold keep their floors and no more port registers
+# stand near the window's edge. Run 14's route stage left the scan_in paths
+# into the lockup latches at up to -10 ps at FF on global routes: each path is
+# a delay cell already at its slowest threshold and an input buffer, and the
+# latches were clocked about 40 ps after the mean at FF.
+set eco_clock_levels 4
+
+proc clock_hold_round {} {
+  global eco_hold_margin_ps eco_setup_margin_ps eco_port_edge_ps port_register_window_pct eco_clock_levels
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin_ps -group_path_count 500 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend names [get_full_name [get_property $path_end endpoint]]
+  }
+  set window [expr {$port_register_window_pct / 100.0 * [get_property [get_clocks clk] period]}]
+  set limit [expr {$window - $eco_port_edge_ps}]
+  set ports [dict keys [port_register_clock_pins]]
+  set means [register_means]
+  set near [count_beyond [port_offsets $ports $means] $limit]
+  set swaps 0
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} {
+      continue
+    }
+    set start [get_property $pin slack_min]
+    foreach cell [lrange [clock_path_cells [$db_pin getInst]] 0 [expr {$eco_clock_levels - 1}]] {
+      set before [get_property $pin slack_min]
+      if {$before >= $eco_hold_margin_ps} {
+        break
+      }
+      set old [[$cell getMaster] getName]
+      set new [twin $cell 1]
+      if {$new eq ""} {
+        continue
+      }
+      set setup_floor [expr {min([worst max], $eco_setup_margin_ps)}]
+      set hold_floor [expr {min([worst min], $eco_hold_margin_ps)}]
+      swap_to $cell $new
+      if {[get_property $pin slack_min] > $before + 0.2 && [worst max] >= $setup_floor &&
+          [worst min] >= $hold_floor && [count_beyond [port_offsets $ports $means] $limit] <= $near} {
+        incr swaps
+      } else {
+        swap_to $cell $old
+      }
+    }
+    puts [format "eco: hold at %s from %.1f to %.1f ps by its clock" $name $start [get_property $pin slack_min]]
+  }
+  puts "eco: [llength $names] hold endpoints under $eco_hold_margin_ps ps, $swaps clock buffers took faster twins"
+}
+
+clock_hold_round
+corner_slacks "eco: hold by the clock"
+
 # SLEW
 # Sign-off holds every pin's slew under the library's limit at every corner,
 # and the rounds above do not weigh it. Run 13's sign-off found hold13144, an
