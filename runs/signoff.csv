@@ -6,16 +6,16 @@ txsec,bench_steady_start_ns,29
 txsec,bench_tag_latency_back_to_back_cycles,352
 txsec,bench_tag_latency_cycles,17
 txsec,bench_workload_cycles_per_512_blocks,3584
-txsec,cell_area_um2,7759.87
+txsec,cell_area_um2,7777.77
 txsec,core_area_um2,33192
 txsec,die_area_um2,34808.2
 txsec,excepted_endpoints,22428
 txsec,exceptions,18
-txsec,hold_slack_ns,-0.010458
+txsec,hold_slack_ns,0.00288
 txsec,max_delays_ns,5.8889
 txsec,period_ns,0.8889
-txsec,power_mw,97.5154
-txsec,setup_slack_ns,-0.032465
-txsec,synth_cells,46388
+txsec,power_mw,97.3625
+txsec,setup_slack_ns,0
+txsec,synth_cells,46622
 txsec,timed_endpoints,32200
-txsec,wire_length_um,414055
+txsec,wire_length_um,408440
