@@ -256,11 +256,11 @@ Clock insertion
 
 The SoC balances its clock tree against the block's insertion delay from the clk pin to the
 register clock pins. The table gives it by shift group, as the own clock insertion report
-reads it on run 13's routed design with its extraction (rising edge of clk, midway between
+reads it on run 14's routed design with its extraction (rising edge of clk, midway between
 early and late). The macros are clocked ahead of the registers on purpose, to leave their
 inputs hold margin.
 
-.. list-table:: Clock insertion at the registers, run 13 (ps, min / mean / max)
+.. list-table:: Clock insertion at the registers, run 14 (ps, min / mean / max)
    :header-rows: 1
 
    * - Clock pins
@@ -268,29 +268,29 @@ inputs hold margin.
      - TT
      - FF
    * - Group 0 (1,790)
-     - 468.4 / 517.9 / 553.3
-     - 332.9 / 370.5 / 394.2
-     - 258.8 / 289.1 / 307.2
+     - 460.3 / 513.5 / 560.3
+     - 326.2 / 367.4 / 400.1
+     - 252.6 / 287.0 / 313.7
    * - Group 1 (1,772)
-     - 470.6 / 523.5 / 606.0
-     - 336.6 / 379.1 / 450.5
-     - 260.4 / 296.5 / 360.2
+     - 463.1 / 498.5 / 570.6
+     - 334.3 / 360.5 / 421.1
+     - 260.8 / 282.2 / 334.8
    * - Group 2 (1,772)
-     - 479.1 / 515.6 / 572.3
-     - 345.1 / 373.4 / 416.1
-     - 268.7 / 292.0 / 326.3
+     - 433.5 / 502.1 / 546.6
+     - 310.8 / 364.3 / 404.0
+     - 241.7 / 286.2 / 322.3
    * - Group 3 (1,773)
-     - 473.5 / 495.1 / 528.7
-     - 340.0 / 355.0 / 383.4
-     - 263.5 / 275.5 / 301.1
+     - 454.5 / 494.3 / 553.4
+     - 316.3 / 346.6 / 393.9
+     - 240.2 / 265.3 / 306.4
    * - All registers (7,107)
-     - 468.4 / 513.0 / 606.0
-     - 332.9 / 369.5 / 450.5
-     - 258.8 / 288.3 / 360.2
+     - 433.5 / 502.1 / 570.6
+     - 310.8 / 359.7 / 421.1
+     - 240.2 / 280.2 / 334.8
    * - Macro clock pins (18)
-     - 384.3 / 442.1 / 507.7
-     - 271.6 / 316.8 / 361.5
-     - 209.5 / 246.5 / 281.5
+     - 397.6 / 423.9 / 447.4
+     - 279.3 / 303.2 / 321.6
+     - 212.9 / 236.1 / 252.0
 
 The port budgets count from the mean arrival at the registers, so the SoC should balance its
 tree to the mean of each corner. ``make check-clock-insertion`` writes the table again for
@@ -314,6 +314,10 @@ VSS alternating on one 50 um array. That map gives each rail about six bumps ove
 and roughly doubles the drop, which the early estimate puts at 4.3 to 7%, above the limit.
 The SoC's bump map must therefore give each rail the 50 um pitch, or the block's IR result
 no longer holds.
+
+Run 14's sign-off reads the functional workload's drop at 1 times its power (97.36 mW at TT)
+as VDD 2.21% and VSS 2.02%, against 2.4%. The report below at 1.25 times the power was last
+made on run 13's database.
 
 Run 13's static drop at TT, fed only at the bumps of the SoC map, with each workload at 1.25
 times its power (``make ir-report``; the functional activity is the bench's sustained GCMP-256

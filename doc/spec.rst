@@ -1281,20 +1281,20 @@ each of these checks failing on a bad input.
      - 352 cycles
      - Bench on RTL, +test=latency
    * - Standard cells after synthesis
-     - 46,399 plus 11 macros
-     - Synthesis report, run 13
+     - 46,622 plus 11 macros
+     - Sign-off size check, run 14
    * - Standard cells on the routed design
-     - 53,516 (7,759.9 um2), without taps, fill and the macros
-     - Own layout check, run 13
+     - 53,630 (7,777.8 um2), without taps, fill and the macros
+     - Own layout check, run 14
    * - Hold cells and SLVT share on the routed design
-     - 5.62% of cell area, 6.2% of cells
-     - Own checks, run 13
+     - 5.94% of cell area, 4.3% of cells
+     - Own checks, run 14
    * - Stagger, smallest pair
-     - 257.1 ps at FF, groups 1 and 2
-     - Own check, run 13
+     - 259.0 ps at FF, groups 1 and 2
+     - Own check, run 14
    * - Clock insertion at the registers, mean at SS, TT and FF
-     - 513.0, 369.5 and 288.3 ps
-     - Own clock insertion report, run 13
+     - 502.1, 359.7 and 280.2 ps
+     - Own clock insertion report, run 14
 
 SLVT is used only on paths that miss with LVT, and its share of cells (at most 35%) is
 watched from the first placement. Hold buffers are budgeted at about 6% of cell area against
