@@ -130,3 +130,13 @@ views and is an estimate.
      - 0 router violations; deck clean on its sampled windows
      - 53,516
      - 7,759.9
+   * - :doc:`r14_closing`
+     - 4c2df25
+     - GDS and whole sign-off run
+     - met (sign-off)
+     - 0
+     - +21.5 SS, +10.5 TT, +2.9 FF; shift +31.3 SS, +14.3 FF
+     - 0
+     - 0 router violations; the deck's 258 rules clean
+     - 53,630
+     - 7,777.8

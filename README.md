@@ -12,52 +12,53 @@ round-key banks, a 64x64 PN store, two 128x64 ingress FIFO macros and four
 128x64 egress macros), full scan in four staggered shift groups, and three
 modes (func, shift, capture).
 
-![routed design, run 13](runs/r13_final.png)
+![routed design, run 14](runs/r14_final.png)
 
-The design is **not signed off**. Run 13 took the RTL of commit 71f6f50
-from an empty build folder in the project's own checkout through the whole
-flow of the same commit to GDS, and `make signoff SIGNOFF_FLAGS=--record`
-then ran the sign-off command whole and every own check on it. The lock
-check passed there. Four rows stand in signoff/pending: setup at SS behind
-the PN counter's increment carry, hold at FF behind m_axis_tready, slew over
-the limit on one net at SS, and one port register 1.7 ps outside the port
-window at SS. That first run gave SIGNOFF FAIL (failed: clocks, electrical;
-open: slack), since the slew and port-window misses had no rows yet. With
-those two rows added, the sign-off command alone on the same databases
-(`signoff run signoff/txsec.toml --record`) gave **SIGNOFF OPEN txsec (not signed off): 25 passed; open: slack, clocks, electrical**. Every own check
-passed; the chain description check passed once the committed description
-was renewed from the final database (it still held run 12's chains). Figures come from run 13 (built on commit 71f6f50) unless a
-row names another run.
+The design is **signed off** at run 14. Run 14 took the RTL of commit
+4c2df25 from an empty build folder in the project's own checkout through the
+flow of commit c8fb7fc to GDS, and `make signoff SIGNOFF_FLAGS=--record`
+(commit f30bca5, signoff/pending empty) ran the sign-off command whole and
+every own check on it. The command gave **SIGNOFF PASS txsec: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record**, the lock
+check passing in the project's own checkout, and every own check passed.
+Then `signoff run signoff/txsec.toml --release` on the same databases
+(commit a1a8b59) gave **SIGNOFF PASS txsec: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults**, with the record check comparing
+the figures to runs/signoff.csv. This is **release 1.0**; the commits after
+a1a8b59 change only documents and run records. Figures come from run 14 unless a row names another run;
+runs/r14_closing.rst is its record.
 
 ## Targets and results
 
 | target | limit | measured | run, source |
 |---|---|---|---|
-| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 13 |
-| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 13 |
-| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; mutants 96.7% of all, 90% of control; gatesim 22 of 22 | sign-off, run 13 |
-| setup, func and capture | no violation at SS and FF | -32.5 ps at SS, 117 endpoints (-1.33 ns), all from the PN write counter (open); met at TT and FF | sign-off, run 13 |
-| setup, shift | no violation | +183.9 ps at SS | ECO stage report, run 13 |
-| hold, func and capture | no violation at SS and FF | +15.3 ps SS, +1.0 ps TT, -10.5 ps FF on 16 of the 19 flops behind m_axis_tready (open) | sign-off and ECO stage report, run 13 |
-| hold, shift | no violation | +35.8 ps SS, +23.0 ps TT, +11.8 ps FF | ECO stage report, run 13 |
-| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | clock-pin slew 50.0 ps at worst (hash_valid_reg at TT); port registers: 1 of 366 over, u_ks_buffer.entry_data[715] at 46.2 ps from the mean at SS (open) | sign-off, run 13 |
-| electrical | Liberty's slew, capacitance and fanout | 2 pins over 320 ps at SS, hold13144 into u_aes.current_nonce[88]/D at 328.1 ps (open); capacitance met | sign-off, run 13 |
-| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, the deck clean on the windows it samples, LVS pass | sign-off, run 13 |
-| RTL against final netlist | proved or simulated equal | pass | sign-off, run 13 |
-| static IR drop, functional workload | 2.4% at 1 times the power | VDD 2.21%, VSS 2.02% at 97.5 mW; at 1.25 times, 2.76% and 2.53% (own report, worst at the corner register files) | sign-off and `make ir-report`, run 13 |
-| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.94%, VSS 0.84% (alternating bump map, a note: 1.10% and 1.02%) | own check, run 13 |
-| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 257.1 ps (FF, groups 1 and 2); 322.8 ps TT, 450.8 ps SS for that pair | own check, run 13 |
-| scan_en settle time | one scan_clk period (5 ns) less setup | 3,044 ps at SS, 1,894 ps to spare | own check, run 13 |
-| hold buffers | under 8% of cell area | 5.62% (435.8 of 7,759.9 um2) | own check, run 13 |
-| SLVT share | at most 35% of cells | 6.2% (3,344 of 53,516) | own check, run 13 |
-| utilisation, outline, die area | 46%, 1.4:1, pin sides; die 34,700 to 35,400 um2 | 46.5% on a core of 216.4 x 153.4 um, die 220.8 x 157.7 um (34,808 um2), 1.400:1, pin sides pass | own check and sign-off, run 13 |
-| placed instances | about 50,000 (the limits allow 100,000) | 53,516 cells, 11 macros | own check, run 13 |
-| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains, groups of 1,772, 1,772, 1,772 and 1,771 of 7,087 against 1,772; shift simulation of 14,993 bits on the final netlist passes | own checks, run 13 |
+| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 14 |
+| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 14 |
+| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; lines 99.3%, branches 98.6%; mutants 96.7% of all, 90% of control; gatesim 22 of 22 | sign-off, run 14 |
+| setup, func and capture | no violation at SS, TT and FF | met: worst 0 ps at the lockup latches' D pins, which borrow; outputs +47.2 ps at SS | sign-off, run 14 |
+| setup, shift | no violation | +89.2 ps at SS | sign-off, run 14 |
+| hold, func and capture | no violation at SS, TT and FF | +21.5 ps SS, +10.5 ps TT, +2.9 ps FF (scan_in[17] into u_lockup2_5) | sign-off and ECO stage report, run 14 |
+| hold, shift | no violation | +21.5 ps SS, +14.9 ps TT, +6.7 ps FF | sign-off, run 14 |
+| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 48.5 ps at worst; port registers 0 of 366 over, worst 42.7 ps (u_lockup2_5 at SS) | sign-off, run 14 |
+| electrical | Liberty's slew, capacitance and fanout | met; worst slew 303.6 ps against 320 ps at SS (clkbuf_0_clk3/A) | sign-off, run 14 |
+| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, the deck's 258 rules clean, LVS pass | sign-off, run 14 |
+| RTL against final netlist | proved or simulated equal | pass | sign-off, run 14 |
+| static IR drop, functional workload | 2.4% at 1 times the power | VDD 2.21%, VSS 2.02% at 97.4 mW; at 1.25 times (run 13), 2.76% and 2.53% | sign-off, run 14; `make ir-report`, run 13 |
+| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.95%, VSS 0.84% | own check, run 14 |
+| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 259.0 ps (FF, groups 1 and 2); 446.6 ps at SS for that pair | own check, run 14 |
+| scan_en settle time | one scan_clk period (5 ns) less setup | 2,983 ps at SS, 1,953 ps to spare | own check, run 14 |
+| hold buffers | under 8% of cell area | 5.94% (462.0 of 7,777.8 um2) | own check, run 14 |
+| SLVT share | at most 35% of cells | 4.3% (2,294 of 53,630) | own check, run 14 |
+| utilisation, outline, die area | 46%, 1.4:1, pin sides; die 34,700 to 35,400 um2 | 46.6% on a core of 216.4 x 153.4 um, die 220.75 x 157.68 um (34,808 um2), 1.400:1, pin sides pass | own check and sign-off, run 14 |
+| placed instances | about 50,000 (the limits allow 100,000) | 53,630 cells, 11 macros; 46,622 after synthesis | own check and sign-off, run 14 |
+| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains, groups of 1,772, 1,772, 1,772 and 1,771 of 7,087; shift simulation of 14,993 bits on the final netlist passes | own checks, run 14 |
 
 Figures rest on the macros' typical-only timing views and are estimates there.
-Clock insertion at the registers of run 13 is 468.4 / 513.0 / 606.0 ps (min,
-mean, max) at SS, 332.9 / 369.5 / 450.5 ps at TT and 258.8 / 288.3 /
-360.2 ps at FF; the integration notes give it by group.
+Clock insertion at the registers of run 14 is 433.5 / 502.1 / 570.6 ps (min,
+mean, max) at SS, 310.8 / 359.7 / 421.1 ps at TT and 240.2 / 280.2 /
+334.8 ps at FF; the integration notes give it by group. The thinnest margins
+are hold at FF (+2.9 ps), the port window at SS (42.7 of 44.4 ps) and slew
+at SS (303.6 of 320 ps).
 
 ## What is closed and what is open
 
@@ -70,72 +71,87 @@ modes, and the flow from synthesis to GDS: scan swap, the outline fixed at
 RTL freeze, grid to M9, placement, scan stitching, port buffers, the clock
 tree with the group balance, wide-leaf splitting, macro clock hanging and
 port register hanging, the shift stage, routing on M2 to M7, extraction and
-a timing ECO by threshold swaps, fill and GDS. After the tree, shift,
-extraction and ECO stages the flow reports every mode's setup and hold
-(`make modes-report`), and the tree stage fails on a port register outside
-the window. `make signoff` runs the sign-off command whole and every own
-check on the routed design, including the clock insertion report and
-placement pictures by shift group and by unit. `make handoff` writes the
-hand-off views and reads each one back (built from run 13's final
-database: GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF and the
-three modes' SDC); `make ir-report` gives the IR drop
-of both workloads at 1.25 times their power with maps. Every item of each
-own check script has been seen to fail on a bad input of its own.
+a timing ECO by threshold swaps (setup, hold, hold by the clock, the port
+window and slew), fill and GDS. After the tree, shift, extraction and ECO
+stages the flow reports every mode's setup and hold (`make modes-report`),
+and the tree stage fails on a port register outside the window. `make
+signoff` runs the sign-off command whole and every own check on the routed
+design, including the clock insertion report and placement pictures by
+shift group and by unit. `make handoff` writes the hand-off views and reads
+each one back; `make ir-report` gives the IR drop of both workloads at 1.25
+times their power with maps. Every item of each own check script has been
+seen to fail on a bad input of its own.
 
-Changed after run 12, each from a report of run 12 or of a trial of run 13
-(runs/r13_closing.rst gives the trials):
-- the egress output stage has two output slots behind its two-entry buffer;
-  m_axis_tready reaches only the 19 flops of the slot count, the read
-  selects (eight copies of each polarity) and a valid copy, each through one
-  kit AO22 that the RTL instantiates, and every output bit is one AND-OR from
-  its slots. Run 12's -53.4 ps behind tready is gone; the tready setup now
-  has room at SS, and hold at FF is the new miss;
-- the group balance parameters follow the 94 added flops;
-- func and capture cut setup to the scan flops' SI pins, which capture
-  nothing with scan_en held at 0, so the delay cells that shift hold needs
-  after the lockup latches stay. Shift hold is met at every corner
-  (run 12: -46.5 ps at SS);
-- the outline is fixed at RTL freeze (15,374 um2 over 46%), and the locked
-  limits' die area goal is copied in and met;
-- the own IR script no longer lets the solver add its own instance power to
-  the power it is given (run 12's shift figures were 0.95% and 0.84%, not
-  1.33% and 1.19%).
+Changed after run 13, each from a report of run 13 (runs/r14_closing.rst
+gives the diagnosis):
+- the AND gates of the PN counter's increment carry are kit cells
+  instantiated in the RTL, so synthesis keeps the six-level prefix network;
+  logic mapping had made it a ripple of twelve OR5 cells (about 560 ps at
+  SS), behind run 13's setup miss of -32.5 ps;
+- the hold cells that the tree and route stages add after their repair go in
+  front of the first pin back from the endpoint whose setup slack has room
+  (HB4xp67, HB3xp67 or HB2xp67 by that room): the m_axis_tready flops' D
+  pins had no room, their select pins 70 to 79 ps. Run 13's -10.5 ps at FF
+  is gone;
+- the ECO stage has three more rounds, all by threshold twins: port
+  registers near the window's edge get faster or slower clock buffers above
+  them, hold misses that the data-path swaps leave get faster clock buffers
+  above their register, and drivers within 3% of a slew limit get their
+  faster twin. Its hold round now takes the lockup latches' D pins too.
 
-Open, each with a row in signoff/pending:
-- setup at SS from the PN write counter into the job records and status PN
-  (-32.5 ps, 117 endpoints): synthesis mapped the RTL's six-level prefix
-  network of the increment as a chain of twelve OR5 cells (about 560 ps at
-  SS), already SLVT. The fix is to keep the prefix levels through synthesis;
-- hold at FF from m_axis_tready into 16 of its 19 flops (-10.5 ps): the
-  path is an input buffer and one AO22, and after routing those flops are
-  clocked about 44 ps after the mean at FF. The route stage's hold repair
-  could not add delay within their setup slack;
-- slew at SS on one net (328.1 ps against 320 ps): an HB4xp67 of the route
-  stage's hold repair. The ECO stage does not weigh slew yet;
-- the port window at SS (46.2 ps against 44.4 ps) on one of 366 port
-  registers, u_ks_buffer.entry_data[715] in group 1. The tree stage had it
-  inside the window on placement parasitics, and routing moved it.
+Open: nothing in signoff/pending. Not acted on: hang points are still chosen
+by the FF arrival at the tree stage (review F3-a), and the tree stage judges
+the port window on placement parasitics, which run 13's routed design showed
+off by 16 ps (one standard deviation) at SS and up to 54 ps on the keystream
+buffer's gated branches; the ECO's port round is what holds the window. The
+clock insertion (about 502 ps mean at SS) has not been shortened. The IR report at 1.25 times the power was last made on run 13's
+database. CI passed 5 of 5 steps in about 30 minutes
+in its last dry run (a clean clone of commit 054c97a with an empty HOME,
+beside run 14's tree stage), against an aim of 20; the flow through
+stitching is its long step. An ECO that inserts cells and routes their nets
+again was tried on run 11's routed design and stopped after 50 minutes of
+detailed routing, so the ECO uses threshold swaps alone. Two detailed routes
+at once exceed this machine's memory (run 11's record).
 
-Not acted on: hang points are still chosen by the FF arrival (review F3-a);
-the DRC deck runs on the windows that the command samples, not on all of
-them; the clock insertion (about 513 ps mean at SS) has not been shortened;
-CI passed 5 of 5 steps in 28 minutes in its last dry run (a clean clone of
-commit c103206 with an empty HOME, beside the hand-off and IR runs of this
-build), against an aim of 20; the flow through stitching is its long step. An ECO that inserts cells and routes their nets again was tried on
-run 11's routed design and stopped after 50 minutes of detailed routing;
-the resizer's own repair on a routed design replaces the extracted
-parasitics with its estimate, so the ECO uses threshold swaps alone. Two
-detailed routes at once exceed this machine's memory (run 11's record).
+## Release notes
+
+Release 1.0: run 14's databases, signed off by `make signoff` and by
+`signoff run signoff/txsec.toml --release` (SIGNOFF PASS txsec: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults). Nothing
+is open in signoff/pending.
+
+Delivered, all built from the committed files into build/txsec:
+
+| view | how it is built | read back by |
+|---|---|---|
+| GDS with fill | `make gds` (6_final.gds); `make handoff` copies it | KLayout |
+| LEF abstract (pins by edge and layer, obstructions on M1 to M7, power pins on M8 and M9) | `make handoff` | OpenROAD read_lef |
+| Liberty timing model, func, at SS, TT and FF (one session a corner, SDC without driving cells) | `make handoff` | OpenSTA read_liberty |
+| Verilog netlist with and without power pins | `make handoff` | OpenSTA link, Yosys |
+| SPEF at SS, TT and FF | `make handoff` | OpenSTA read_spef |
+| SDC of func, shift and capture, as the SoC reads them | `make handoff` | OpenSTA read_sdc |
+| chain and shift-group description | committed in handoff/, renewed by `make handoff-scan` | the own chain check and the scan shift simulation |
+| IR drop of both workloads at 1.25 times their power, with maps | `make ir-report` | |
+
+Run for this release: run 14 from an empty build folder, `make signoff`
+(the sign-off command whole and every own check) and `signoff run
+signoff/txsec.toml --release`; `make handoff` built every view above from
+run 14's final database and read each back with the tool named. Not run on run 14's database:
+`make ir-report`, whose last figures (run 13: GCMP-256 2.76% and 2.53%,
+shift 0.94% and 0.84% at 1.25 times the power) stand in the integration
+notes; the sign-off command's IR check and the own shift IR check did run
+on run 14.
 
 ## RTL freeze
 
 RTL freeze was declared at commit 16c70f4 (run 12). Every RTL change since
 names its reason from a report: the egress output stage and its ready select
 (run 12's setup report and run 13's trial placements), the group balance
-(run 13's stitch report), and the valid copy (run 13's trial placement). The
-outline stays that of run 12: 216.4 x 153.4 um of core in a die of
-220.8 x 157.7 um. Run 13's routed design has 7,759.9 um2 of standard cells
-(53,516 cells) and 7,537.4 um2 of macros.
+(run 13's stitch report), the valid copy (run 13's trial placement), and the
+PN increment's kept prefix cells (run 13's setup report). The outline stays
+that of run 12: 216.4 x 153.4 um of core in a die of 220.75 x 157.68 um. Run
+14's routed design has 7,777.8 um2 of standard cells (53,630 cells) and
+7,537.4 um2 of macros.
 
 ## Tools
 
