@@ -316,14 +316,13 @@ The SoC's bump map must therefore give each rail the 50 um pitch, or the block's
 no longer holds.
 
 Run 14's sign-off reads the functional workload's drop at 1 times its power (97.36 mW at TT)
-as VDD 2.21% and VSS 2.02%, against 2.4%. The report below at 1.25 times the power was last
-made on run 13's database.
+as VDD 2.21% and VSS 2.02%, against 2.4%.
 
-Run 13's static drop at TT, fed only at the bumps of the SoC map, with each workload at 1.25
+Run 14's static drop at TT, fed only at the bumps of the SoC map, with each workload at 1.25
 times its power (``make ir-report``; the functional activity is the bench's sustained GCMP-256
 run on the final netlist):
 
-.. list-table:: IR drop at 1.25 times the power, run 13
+.. list-table:: IR drop at 1.25 times the power, run 14
    :header-rows: 1
 
    * - Workload
@@ -334,20 +333,20 @@ run on the final netlist):
      - Average drop
    * - GCMP-256 at full rate
      - VDD
-     - 121.5 mW
+     - 121.3 mW
      - 19.3 mV (2.76%)
      - 6.3, 138.9, at u_in_fifo.u_ram_even
      - 2.8 mV (0.41%)
    * - GCMP-256 at full rate
      - VSS
-     - 121.5 mW
+     - 121.3 mW
      - 17.7 mV (2.53%)
      - 20.3, 16.1, at u_pn.u_store
      - 2.4 mV (0.34%)
    * - Shift, alternating pattern
      - VDD
      - 53.5 mW
-     - 6.6 mV (0.94%)
+     - 6.6 mV (0.95%)
      - 6.3, 138.9, at u_in_fifo.u_ram_even
      - 1.4 mV (0.20%)
    * - Shift, alternating pattern
@@ -355,11 +354,11 @@ run on the final netlist):
      - 53.5 mW
      - 5.9 mV (0.84%)
      - 20.3, 16.1, at u_pn.u_store
-     - 1.2 mV (0.16%)
+     - 1.2 mV (0.17%)
 
 The worst spots sit at register-file macros in the corners of the die, where the bump grid
-is sparsest. The maps are kept with run 13's record. On the alternating map the functional
-drop is 3.25% (VDD) and 2.88% (VSS), so the 50 um pitch per rail is a requirement on the SoC.
+is sparsest. The maps are kept with run 14's record. On the alternating map the functional
+drop is 3.24% (VDD) and 2.88% (VSS), so the 50 um pitch per rail is a requirement on the SoC.
 
 The macros' power figures used in every analysis are estimates (2.5 mW for each 256x128
 bank and 1.2 mW for each register file, active every cycle).

@@ -43,7 +43,7 @@ runs/r14_closing.rst is its record.
 | electrical | Liberty's slew, capacitance and fanout | met; worst slew 303.6 ps against 320 ps at SS (clkbuf_0_clk3/A) | sign-off, run 14 |
 | routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, the deck's 258 rules clean, LVS pass | sign-off, run 14 |
 | RTL against final netlist | proved or simulated equal | pass | sign-off, run 14 |
-| static IR drop, functional workload | 2.4% at 1 times the power | VDD 2.21%, VSS 2.02% at 97.4 mW; at 1.25 times (run 13), 2.76% and 2.53% | sign-off, run 14; `make ir-report`, run 13 |
+| static IR drop, functional workload | 2.4% at 1 times the power | VDD 2.21%, VSS 2.02% at 97.4 mW; at 1.25 times, 2.76% and 2.53% (worst at the corner register files) | sign-off and `make ir-report`, run 14 |
 | static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.95%, VSS 0.84% | own check, run 14 |
 | shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 259.0 ps (FF, groups 1 and 2); 446.6 ps at SS for that pair | own check, run 14 |
 | scan_en settle time | one scan_clk period (5 ns) less setup | 2,983 ps at SS, 1,953 ps to spare | own check, run 14 |
@@ -104,8 +104,7 @@ by the FF arrival at the tree stage (review F3-a), and the tree stage judges
 the port window on placement parasitics, which run 13's routed design showed
 off by 16 ps (one standard deviation) at SS and up to 54 ps on the keystream
 buffer's gated branches; the ECO's port round is what holds the window. The
-clock insertion (about 502 ps mean at SS) has not been shortened. The IR report at 1.25 times the power was last made on run 13's
-database. CI passed 5 of 5 steps in about 30 minutes
+clock insertion (about 502 ps mean at SS) has not been shortened. CI passed 5 of 5 steps in about 30 minutes
 in its last dry run (a clean clone of commit 054c97a with an empty HOME,
 beside run 14's tree stage), against an aim of 20; the flow through
 stitching is its long step. An ECO that inserts cells and routes their nets
@@ -131,16 +130,15 @@ Delivered, all built from the committed files into build/txsec:
 | SPEF at SS, TT and FF | `make handoff` | OpenSTA read_spef |
 | SDC of func, shift and capture, as the SoC reads them | `make handoff` | OpenSTA read_sdc |
 | chain and shift-group description | committed in handoff/, renewed by `make handoff-scan` | the own chain check and the scan shift simulation |
-| IR drop of both workloads at 1.25 times their power, with maps | `make ir-report` | |
+| IR drop of both workloads at 1.25 times their power, with maps | `make ir-report` | none (a report) |
 
 Run for this release: run 14 from an empty build folder, `make signoff`
 (the sign-off command whole and every own check) and `signoff run
 signoff/txsec.toml --release`; `make handoff` built every view above from
-run 14's final database and read each back with the tool named. Not run on run 14's database:
-`make ir-report`, whose last figures (run 13: GCMP-256 2.76% and 2.53%,
-shift 0.94% and 0.84% at 1.25 times the power) stand in the integration
-notes; the sign-off command's IR check and the own shift IR check did run
-on run 14.
+run 14's final database and read each back with the tool named. `make ir-report` gave
+the IR drop of both workloads on run 14 at 1.25 times their power: GCMP-256
+VDD 2.76% and VSS 2.53% at 121.3 mW, shift 0.95% and 0.84% at 53.5 mW,
+with maps (runs/r14_ir_*.png). The CI aim of 20 minutes is not met.
 
 ## RTL freeze
 
