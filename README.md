@@ -104,9 +104,9 @@ by the FF arrival at the tree stage (review F3-a), and the tree stage judges
 the port window on placement parasitics, which run 13's routed design showed
 off by 16 ps (one standard deviation) at SS and up to 54 ps on the keystream
 buffer's gated branches; the ECO's port round is what holds the window. The
-clock insertion (about 502 ps mean at SS) has not been shortened. CI passed 5 of 5 steps in about 30 minutes
-in its last dry run (a clean clone of commit 054c97a with an empty HOME,
-beside run 14's tree stage), against an aim of 20; the flow through
+clock insertion (about 502 ps mean at SS) has not been shortened. CI passed 5 of 5 steps in 29 minutes in its
+last dry run (a clean clone of commit f61ef50 with an empty HOME, beside the
+IR report of run 14), against an aim of 20; the flow through
 stitching is its long step. An ECO that inserts cells and routes their nets
 again was tried on run 11's routed design and stopped after 50 minutes of
 detailed routing, so the ECO uses threshold swaps alone. Two detailed routes
