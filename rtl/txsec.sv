@@ -248,6 +248,7 @@ module txsec (
   txsec_pn u_pn (
     .clk                 (clk3),
     .rst                 (rst3),
+    .scan_en             (scan_en),
     .mpdu_valid          (mpdu_op_valid),
     .mpdu_kind           (mpdu_op_kind),
     .mpdu_slot           (mpdu_op_slot),
@@ -384,6 +385,7 @@ module txsec (
   logic [2:0]  er_pointer_back;
 
   txsec_in_fifo u_in_fifo (
+    .scan_en         (scan_en),
     .clk_w           (clk3),
     .rst_w           (rst3),
     .wr_en           (wr_en),

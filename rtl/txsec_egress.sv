@@ -284,14 +284,15 @@ module txsec_egress (
   // RATE BUFFER
   for (genvar k = 0; k < 4; k++) begin : g_bank
     txsec_rf_128x64 u_ram (
-      .wclk  (clk),
-      .we    (bank_we[k]),
-      .waddr (bank_waddr[k]),
-      .wdata (bank_wdata[k]),
-      .rclk  (clk),
-      .re    (bank_re[k]),
-      .raddr (read_pointer[8:2]),
-      .rdata (bank_rdata[k])
+      .scan_en (scan_en),
+      .wclk    (clk),
+      .we      (bank_we[k]),
+      .waddr   (bank_waddr[k]),
+      .wdata   (bank_wdata[k]),
+      .rclk    (clk),
+      .re      (bank_re[k]),
+      .raddr   (read_pointer[8:2]),
+      .rdata   (bank_rdata[k])
     );
   end
 

@@ -2,6 +2,7 @@
 module txsec_pn (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // MPDU AND RESERVED-KIND REQUESTS
   input  logic        mpdu_valid,
@@ -125,14 +126,15 @@ module txsec_pn (
   assign write_word = {write_cipher, write_keyid, {1'b0, write_counter} ^ write_carry};
 
   txsec_rf_64x64 u_store (
-    .wclk  (clk),
-    .we    (write_valid),
-    .waddr (write_slot),
-    .wdata ({12'd0, write_word}),
-    .rclk  (clk),
-    .re    (issue_valid),
-    .raddr (issue_slot),
-    .rdata (store_data)
+    .scan_en (scan_en),
+    .wclk    (clk),
+    .we      (write_valid),
+    .waddr   (write_slot),
+    .wdata   ({12'd0, write_word}),
+    .rclk    (clk),
+    .re      (issue_valid),
+    .raddr   (issue_slot),
+    .rdata   (store_data)
   );
 
   // EXECUTE STAGE

@@ -1,5 +1,6 @@
 // 64x64 two-port register file with its write mask tied to whole words.
 module txsec_rf_64x64 (
+  input  logic        scan_en,
   input  logic        wclk,
   input  logic        we,
   input  logic [5:0]  waddr,
@@ -10,13 +11,36 @@ module txsec_rf_64x64 (
   output logic [63:0] rdata
 );
 
+  // CLOCK GATES
+  // The macro's Liberty charges every clock edge, enabled or not, so each
+  // clock pin is gated by its port's enable. The macro skips a write and holds
+  // its read data while the enable is low, so gating changes nothing. The
+  // enables stay on the macro too, because scan_en opens the gates in shift.
+  logic write_gclk;
+  logic read_gclk;
+
+  txsec_clock_gate u_gate_write (
+    .clk_i     (wclk),
+    .en_i      (we),
+    .scan_en_i (scan_en),
+    .gclk_o    (write_gclk)
+  );
+
+  txsec_clock_gate u_gate_read (
+    .clk_i     (rclk),
+    .en_i      (re),
+    .scan_en_i (scan_en),
+    .gclk_o    (read_gclk)
+  );
+
+  // MACRO
   fakeregfile_64x64 u_rf (
-    .wclk      (wclk),
+    .wclk      (write_gclk),
     .wen_in    (we),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (rclk),
+    .rclk      (read_gclk),
     .ren_in    (re),
     .raddr_in  (raddr),
     .rdata_out (rdata)
