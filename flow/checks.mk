@@ -45,9 +45,10 @@ check-clock-insertion: $(INSERTION_DB) $(INSERTION_SPEF)
 	  || { echo "clock_insertion: FAIL, see $(LOGS)/clock_insertion.log"; exit 1; }
 
 # PLACEMENT PICTURES
-# Cells coloured by shift group and by RTL unit, from the final database
-# unless PLACE_DB names another. The pictures take the stage number of the
-# database (6_place_groups.png from 6_final.odb).
+# Cells coloured by shift group and by RTL unit, and the clock network by
+# shift group, from the final database unless PLACE_DB names another. The
+# pictures take the stage number of the database (6_place_groups.png from
+# 6_final.odb).
 .PHONY: place-pictures
 
 PLACE_DB ?= $(BUILD)/6_final.odb
@@ -56,11 +57,11 @@ PLACE_PREFIX = $(BUILD)/$(firstword $(subst _, ,$(notdir $(PLACE_DB))))_place
 place-pictures: export QT_QPA_PLATFORM := offscreen
 place-pictures: $(PLACE_DB)
 	@mkdir -p $(LOGS)
-	@rm -f $(PLACE_PREFIX)_groups.png $(PLACE_PREFIX)_units.png
+	@rm -f $(PLACE_PREFIX)_groups.png $(PLACE_PREFIX)_units.png $(PLACE_PREFIX)_clock.png
 	PLACE_DB=$< PLACE_PREFIX=$(PLACE_PREFIX) $(OPENROAD) -python scripts/place_pictures.py \
 	  > $(LOGS)/place_pictures.log 2>&1 || { tail -n 5 $(LOGS)/place_pictures.log; exit 1; }
 	@grep '^place_pictures: ' $(LOGS)/place_pictures.log
-	@test -s $(PLACE_PREFIX)_groups.png && test -s $(PLACE_PREFIX)_units.png \
+	@test -s $(PLACE_PREFIX)_groups.png && test -s $(PLACE_PREFIX)_units.png && test -s $(PLACE_PREFIX)_clock.png \
 	  || { echo "place_pictures: FAIL, a picture is missing"; exit 1; }
 
 # SELF-TEST

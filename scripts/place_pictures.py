@@ -26,12 +26,24 @@ UNIT_COLOURS = {
 }
 TEST_UNITS = ("u_clk_mux", "u_lockup", "u_scan_delay", "u_reset")
 TEST_COLOUR = "#000000"
+ROOT_COLOUR = "#000000"
+KEY_COLOUR = "#ffffff"
+PIN_TINT = 0.3
+
+# Clock marker sizes in um
+MUX_SIZE = 4.0
+GATE_SIZE = 3.0
+REPEATER_SIZE = 1.6
+PIN_SIZE = 0.8
 
 # Nets wider than this (enables, resets, selects) would carry a unit across
 # the whole design, so logic is not assigned through them
 ASSIGN_FANOUT = 24
 
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+
+Layer = collections.namedtuple("Layer", "fill shapes frame line", defaults=(None, 1))
+Entry = collections.namedtuple("Entry", "fill text scale", defaults=(1.0,))
 
 
 def setting(name, default=None):
@@ -66,13 +78,13 @@ def group_tree(block, mux):
     root = block.findInst(mux)
     if root is None:
         fail(f"no group mux {mux}")
-    tree, sinks, seen = [], [], set()
+    tree, sinks, seen = [], [], {}
     queue = collections.deque([output_net(root, "Y")])
     while queue:
         net = queue.popleft()
         if net is None or net.getName() in seen:
             continue
-        seen.add(net.getName())
+        seen[net.getName()] = net
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
@@ -132,9 +144,10 @@ def colour(text):
     return int(text[1:], 16)
 
 
-def draw(path, title, die, macros, classes, legend):
-    """Writes one picture: cell boxes by class, macros and the die outline,
-    with the legend to the right of the die."""
+def draw(path, title, die, macros, classes, legend, inset=None):
+    """Writes one picture: shapes by class, macros and the die outline, with
+    the legend to the right of the die and an optional magnified inset of
+    one area below the legend."""
     layout = kdb.Layout()
     layout.dbu = dbu
     top = layout.create_cell("PLACEMENT")
@@ -142,6 +155,8 @@ def draw(path, title, die, macros, classes, legend):
     width = die.width() * dbu
     height = die.height() * dbu
     text_height = height / 40
+    margin = width * 0.02
+    legend_width = width * 0.5
     properties = []
 
     def layer(number, fill, frame, hollow=False, line=1):
@@ -155,11 +170,11 @@ def draw(path, title, die, macros, classes, legend):
         properties.append(node)
         return index
 
-    # CELLS
-    for number, (fill, boxes) in enumerate(classes, start=10):
-        index = layer(number, fill, fill)
-        shapes = top.shapes(index)
-        for shape in boxes:
+    # SHAPES BY CLASS
+    for number, entry in enumerate(classes, start=10):
+        style = Layer(*entry)
+        shapes = top.shapes(layer(number, style.fill, style.frame or style.fill, line=style.line))
+        for shape in style.shapes:
             shapes.insert(shape)
 
     # MACROS AND OUTLINES
@@ -184,14 +199,43 @@ def draw(path, title, die, macros, classes, legend):
     top.shapes(labels).insert(title_region)
     x = die.right + int(width * 0.03 / dbu)
     y = die.top - int(text_height / dbu)
-    for fill, text in legend:
+    size = int(text_height / dbu)
+    for fill, text, scale in (Entry(*entry) for entry in legend):
         swatch = layer(100 + len(properties), fill, "#000000")
-        size = int(text_height / dbu)
-        top.shapes(swatch).insert(kdb.Box(x, y, x + size, y + size))
-        entry = font.text(text, dbu, text_height * 0.7)
-        entry.move(x + int(size * 1.6), y + int(size * 0.1))
-        top.shapes(labels).insert(entry)
+        side = int(size * scale)
+        offset = (size - side) // 2
+        top.shapes(swatch).insert(kdb.Box(x + offset, y + offset, x + offset + side, y + offset + side))
+        label = font.text(text, dbu, text_height * 0.7)
+        label.move(x + int(size * 1.6), y + int(size * 0.1))
+        top.shapes(labels).insert(label)
         y -= int(text_height * 1.7 / dbu)
+
+    # INSET
+    # The area is framed on the die and drawn again below the legend, as
+    # large as the legend column allows
+    if inset is not None:
+        caption, area, inset_classes = inset
+        right = die.left + int((width + legend_width - margin) / dbu)
+        magnification = min((right - x) / area.width(), (y - size - die.bottom) / area.height())
+        if magnification <= 0:
+            fail(f"no room for the {caption} inset below the legend")
+        label = font.text(f"{caption} ({magnification:.0f}x)", dbu, text_height * 0.7)
+        label.move(x, y)
+        top.shapes(labels).insert(label)
+        y -= int(text_height * 0.6 / dbu)
+        scaled = kdb.ICplxTrans(magnification, 0, False, kdb.Vector(int(x - magnification * area.left),
+                                                                   int(y - magnification * area.top)))
+        clip = kdb.Region(area)
+        for number, entry in enumerate(inset_classes, start=10 + len(classes)):
+            style = Layer(*entry)
+            shapes = top.shapes(layer(number, style.fill, style.frame or style.fill, line=style.line))
+            edges = kdb.Edges([shape for shape in style.shapes if isinstance(shape, kdb.Edge)])
+            shapes.insert((edges & clip).transformed(scaled))
+            for shape in style.shapes:
+                if isinstance(shape, kdb.Box) and shape.overlaps(area):
+                    shapes.insert((shape & area).transformed(scaled))
+        top.shapes(outline).insert(area)
+        top.shapes(outline).insert(area.transformed(scaled))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -201,14 +245,70 @@ def draw(path, title, die, macros, classes, legend):
     for node in properties:
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
-    margin = width * 0.02
-    legend_width = width * 0.5
     window = kdb.DBox(-margin, -margin, width + legend_width, height + text_height * 3)
     pixels_x = 1800
     pixels_y = int(pixels_x * window.height() / window.width())
     view.zoom_box(window)
     view.save_image(path, pixels_x, pixels_y)
     print(f"place_pictures: wrote {path} ({os.path.getsize(path) // 1024} kB)")
+
+
+def midpoint(rect):
+    return kdb.Point((rect.xMin() + rect.xMax()) // 2, (rect.yMin() + rect.yMax()) // 2)
+
+
+def marker(inst, size):
+    """Square of the given side in um, centred on the cell."""
+    middle = midpoint(inst.getBBox())
+    half = int(size / 2 / dbu)
+    return kdb.Box(middle.x - half, middle.y - half, middle.x + half, middle.y + half)
+
+
+def net_edges(net):
+    """Straight lines from the driver pin of a net to each load pin."""
+    drivers = [iterm.getBBox() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    drivers += [bterm.getBBox() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+    if len(drivers) != 1:
+        fail(f"clock net {plain(net.getName())} has {len(drivers)} drivers")
+    start = midpoint(drivers[0])
+    return [kdb.Edge(start, midpoint(iterm.getBBox())) for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+def root_network(block, muxes):
+    """Nets and repeaters from the clk and scan_clk ports down to the group
+    muxes, and the loads other than the muxes that the ports reach."""
+    nets, cells, reached, others = {}, [], set(), []
+    for port in ("clk", "scan_clk"):
+        bterm = block.findBTerm(port)
+        if bterm is None or bterm.getNet() is None:
+            fail(f"no net on port {port}")
+        queue = collections.deque([bterm.getNet()])
+        while queue:
+            net = queue.popleft()
+            if net is None or net.getName() in nets:
+                continue
+            nets[net.getName()] = net
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                if inst.getName() in muxes:
+                    reached.add((port, inst.getName()))
+                elif REPEATER.match(inst.getMaster().getName()):
+                    cells.append(inst)
+                    queue.append(output_net(inst, "Y"))
+                else:
+                    others.append(inst)
+        missing = [mux for mux in muxes if (port, mux) not in reached]
+        if missing:
+            fail(f"{port} does not reach {', '.join(missing)}")
+    return list(nets.values()), cells, others
+
+
+def tint(text, share):
+    value = colour(text)
+    channels = [(value >> shift) & 0xFF for shift in (16, 8, 0)]
+    return "#" + "".join(f"{round(255 - (255 - channel) * share):02x}" for channel in channels)
 
 
 def centre(boxes):
@@ -276,9 +376,11 @@ for row in (2, 1, 0):
 group_of = {}
 tree_cells = set()
 clock_nets = set()
+trees = []
 for group, mux in enumerate(group_muxes):
     tree, sinks, nets = group_tree(block, mux)
-    clock_nets |= nets
+    clock_nets.update(nets)
+    trees.append((tree, list(nets.values())))
     registers = [inst for inst in sinks if not inst.getMaster().isBlock()]
     if not registers:
         fail(f"group {group} has no registers below {mux}")
@@ -320,3 +422,73 @@ for unit, fill in list(UNIT_COLOURS.items()) + [("clock and test", TEST_COLOUR)]
     x, y = centre(boxes)
     print(f"place_pictures: {unit} {len(boxes)} cells, centre at ({x:.0f}, {y:.0f}) um")
 draw(f"{prefix}_units.png", f"{source_name} placement by RTL unit", die, macros, classes, legend)
+
+# CLOCK NETWORK
+# The muxes and the delay line sit in a strip a few um high at the die edge,
+# too dense at die scale, so that strip is repeated as an inset with the
+# cells at their own size. Abutted cells there are framed in white to keep
+# them apart.
+root_nets, root_cells, root_others = root_network(block, group_muxes)
+delay_cells = sum(plain(inst.getName()).startswith("u_scan_delay.") for inst in root_cells)
+print(f"place_pictures: clk and scan_clk reach the group muxes through {len(root_nets)} nets, "
+      f"{delay_cells} delay cells and {len(root_cells) - delay_cells} buffers, "
+      f"{len(root_others)} other loads")
+
+root_edges = [edge for net in root_nets for edge in net_edges(net)]
+group_edges = [[edge for net in nets for edge in net_edges(net)] for tree, nets in trees]
+pins = []
+for group, (tree, nets) in enumerate(trees):
+    members = {inst.getName() for inst in tree}
+    pins.append([iterm for net in nets for iterm in net.getITerms()
+                 if iterm.isInputSignal() and iterm.getInst().getName() not in members])
+
+
+def clock_classes(cell_shape, pin_size, repeater_frame=None):
+    """Pins, nets and clock cells in drawing order, the muxes on top."""
+    classes = []
+    for group, group_pins in enumerate(pins):
+        half = int(pin_size / 2 / dbu)
+        dots = [kdb.Box(point.x - half, point.y - half, point.x + half, point.y + half)
+                for point in (midpoint(iterm.getBBox()) for iterm in group_pins)]
+        classes.append((tint(GROUP_COLOURS[group], PIN_TINT), dots))
+    for group, edges in enumerate(group_edges):
+        classes.append((GROUP_COLOURS[group], edges))
+    classes.append((ROOT_COLOUR, root_edges))
+    for group, (tree, nets) in enumerate(trees):
+        repeaters = [cell_shape(inst, REPEATER_SIZE) for inst in tree
+                     if not inst.getMaster().getName().startswith("ICG")]
+        classes.append(Layer(GROUP_COLOURS[group], repeaters, repeater_frame))
+    classes.append(Layer(ROOT_COLOUR, [cell_shape(inst, REPEATER_SIZE) for inst in root_cells], repeater_frame))
+    for group, (tree, nets) in enumerate(trees):
+        gates = [cell_shape(inst, GATE_SIZE) for inst in tree if inst.getMaster().getName().startswith("ICG")]
+        classes.append(Layer(GROUP_COLOURS[group], gates, "#000000"))
+    for group, mux in enumerate(group_muxes):
+        classes.append(Layer(GROUP_COLOURS[group], [cell_shape(block.findInst(mux), MUX_SIZE)], "#000000", 2))
+    return classes
+
+
+legend = []
+for group, (tree, nets) in enumerate(trees):
+    gates = sum(inst.getMaster().getName().startswith("ICG") for inst in tree)
+    registers = sum(not iterm.getInst().getMaster().isBlock() for iterm in pins[group])
+    legend.append((GROUP_COLOURS[group], f"group {group} tree ({len(nets)} nets, {len(tree)} cells, {gates} gates)"))
+    legend.append((tint(GROUP_COLOURS[group], PIN_TINT), f"group {group} clock pins ({registers} registers, "
+                                                         f"{len(pins[group]) - registers} macro pins)"))
+    print(f"place_pictures: group {group} clock tree {len(nets)} nets, {gates} clock gates, "
+          f"{len(tree) - gates} buffers and inverters, {registers} register and "
+          f"{len(pins[group]) - registers} macro clock pins")
+legend.append((ROOT_COLOUR, f"clk and scan_clk ({delay_cells} delay cells, {len(root_cells) - delay_cells} buffers)"))
+legend.append(Entry(KEY_COLOUR, "group mux"))
+legend.append(Entry(KEY_COLOUR, "clock gate", GATE_SIZE / MUX_SIZE))
+legend.append(Entry(KEY_COLOUR, "buffer, inverter or delay cell", REPEATER_SIZE / MUX_SIZE))
+
+root_area = kdb.Box()
+for inst in root_cells + [block.findInst(mux) for mux in group_muxes]:
+    if plain(inst.getName()).startswith(("u_scan_delay.", "u_clk_mux")):
+        root_area += box(inst.getBBox())
+for port in ("clk", "scan_clk"):
+    root_area += box(block.findBTerm(port).getBBox())
+root_area = root_area.enlarged(int(1.0 / dbu), int(1.0 / dbu)) & die
+inset = ("clock root", root_area, clock_classes(lambda inst, size: box(inst.getBBox()), PIN_SIZE / 4, "#ffffff"))
+draw(f"{prefix}_clock.png", f"{source_name} clock network by shift group", die, macros,
+     clock_classes(marker, PIN_SIZE), legend, inset)
