@@ -13,12 +13,19 @@ file mkdir $reports
 # hold repair may use
 set barred {}
 foreach cell [get_lib_cells $dont_use] {
-  if {![string match HB*xp67_* [get_name $cell]]} {
+  set free [string match HB*xp67_* [get_name $cell]]
+  foreach pattern $dont_use_except {
+    if {[string match $pattern [get_name $cell]]} {
+      set free 1
+    }
+  }
+  if {!$free} {
     lappend barred $cell
   }
 }
 set_dont_use $barred
 unset_dont_use [get_lib_cells HB*xp67_*]
+unset_dont_use [get_lib_cells $dont_use_except]
 
 # CONSTRAINTS
 read_constraints $::env(SDC_FILE)
@@ -204,7 +211,9 @@ proc corner_slacks {label} {
 
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well
-# before the registers, so their clock pins are taken off before the tree
+# before the registers, so their clock pins are taken off before the tree.
+# A macro clock pin behind its own clock gate is taken off by the gate's clock
+# pin, and its arrival is still measured at the macro.
 set macro_hangs {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -215,6 +224,12 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [[$iterm getMTerm] getName] ni $macro_clock_pins} {
       continue
     }
+    set hung $iterm
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set hung [[$driver getInst] findITerm CLK]
+      set net [$hung getNet]
+    }
     set group ""
     foreach mux $group_muxes {
       if {[[[$block findInst $mux] findITerm Y] getNet] eq $net} {
@@ -222,10 +237,10 @@ foreach inst [$block getInsts] {
       }
     }
     if {$group eq ""} {
-      error "clock: [$iterm getName /] is on [$net getName], which no group mux drives"
+      error "clock: [$hung getName /] is on [$net getName], which no group mux drives"
     }
-    lappend macro_hangs [list $iterm $group]
-    $iterm disconnect
+    lappend macro_hangs [list $hung $group $iterm]
+    $hung disconnect
   }
 }
 puts "clock: [llength $macro_hangs] macro clock pins taken off the tree"
@@ -262,6 +277,106 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
+
+# CLOCK PORT NET
+# The tree builder balances the groups ahead of their muxes, with buffers on
+# the clk net that the shift clock bypasses: run 14 had four BUFx12 there for
+# group 0 alone, and two levels of port buffers, about 57 ps at SS. The muxes
+# sit beside the port, so the port drives them directly and the groups are
+# balanced after their muxes, where both modes see it.
+set removed_port_buffers 0
+set port_net [[$block findBTerm clk] getNet]
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach load [$output_net getITerms] {
+      if {[$load getIoType] eq "INPUT"} {
+        lappend loads $load
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach load $loads {
+      set load_inst [$load getInst]
+      set kept_load [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
+      $load disconnect
+      $load connect $port_net
+      $load_inst setDoNotTouch $kept_load
+    }
+    odb::dbNet_destroy $output_net
+    incr removed_port_buffers
+    set changed 1
+    break
+  }
+}
+puts "clock: $removed_port_buffers buffers taken off the clk port net"
+
+# GROUP TRUNKS
+# Run 14's group 3 mux, an AO22x1, drove 100 um of wire to its root buffer:
+# 133 ps and 303.6 ps of slew at SS. Each mux now drives a strong buffer
+# beside it, and a long way to the root gets repeaters along the line.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set trunk_count 0
+foreach mux $group_muxes {
+  set mux_inst [$block findInst $mux]
+  set root_net [[$mux_inst findITerm Y] getNet]
+  set rule [$root_net getNonDefaultRule]
+  set pins {}
+  set x 0
+  set y 0
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lappend pins [sta::find_pin [$iterm getName /]]
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {double($x) / [llength $pins] / $dbu}]
+  set y [expr {double($y) / [llength $pins] / $dbu}]
+  lassign [$mux_inst getLocation] mux_x mux_y
+  set mux_x [expr {double($mux_x) / $dbu}]
+  set mux_y [expr {double($mux_y) / $dbu}]
+  set hops [expr {max(1, int(ceil((abs($x - $mux_x) + abs($y - $mux_y)) / $trunk_step_um)))}]
+  regexp {mux(\d)} $mux -> group
+  for {set hop [expr {$hops - 1}]} {$hop >= 0} {incr hop -1} {
+    set share [expr {double($hop) / $hops}]
+    insert_buffer -buffer_cell $trunk_buffer -load_pins $pins -buffer_name trunk${group}_$hop \
+      -net_name trunk${group}_${hop}_net \
+      -location [list [expr {$mux_x + ($x - $mux_x) * $share}] [expr {$mux_y + ($y - $mux_y) * $share}]]
+    set pins {}
+    foreach iterm [[[$mux_inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend pins [sta::find_pin [$iterm getName /]]
+      }
+    }
+    incr trunk_count
+  }
+  foreach inst [$block getInsts] {
+    if {![string match trunk${group}_* [$inst getName]]} {
+      continue
+    }
+    foreach pin {A Y} {
+      set net [[$inst findITerm $pin] getNet]
+      $net setSigType CLOCK
+      if {$rule ne "NULL"} {
+        $net setNonDefaultRule $rule
+      }
+    }
+  }
+  puts [format "clock: group %d trunk of %d buffers over %.1f um to (%.1f, %.1f)" $group $hops \
+    [expr {abs($x - $mux_x) + abs($y - $mux_y)}] $x $y]
+}
+detailed_placement
+puts "clock: $trunk_count trunk buffers"
 
 # LEAF BUFFERS
 # In the gated trees the builder leaves some leaf buffers tens of microns from
@@ -398,8 +513,24 @@ set arrivals [clock_summary tree]
 
 # GROUP BALANCE
 # The groups hold different numbers of registers and gates, so their trees
-# differ in depth. Delay buffers at the root of each early group bring its
-# mean arrival to that of the latest group.
+# differ in depth. Delay buffers at the end of each early group's trunk bring
+# its mean arrival to that of the latest group. Ahead of them the trunk stays
+# early enough for the macros to hang on.
+proc trunk_end {mux} {
+  set net [[[[ord::get_db_block] findInst $mux] findITerm Y] getNet]
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [string match trunk* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      return $net
+    }
+    set net $next
+  }
+}
 set latest 0.0
 foreach mux $group_muxes {
   set latest [expr {max($latest, [dict get $arrivals $mux tt])}]
@@ -409,7 +540,7 @@ foreach mux $group_muxes {
   set deficit [expr {$latest - [dict get $arrivals $mux tt]}]
   set step 0
   while {$deficit > $group_balance_ps} {
-    set root_net [[[$block findInst $mux] findITerm Y] getNet]
+    set root_net [trunk_end $mux]
     set loads {}
     foreach iterm [$root_net getITerms] {
       if {[$iterm getIoType] eq "INPUT"} {
@@ -452,9 +583,11 @@ foreach mux $group_muxes {
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set macro_groups {}
+set measured [dict create]
 foreach hang $macro_hangs {
-  lassign $hang iterm mux
+  lassign $hang iterm mux macro_pin
   dict lappend macro_groups [list [[$iterm getInst] getName] $mux] $iterm
+  dict set measured $iterm $macro_pin
 }
 
 # Nearest candidate of the group whose driver arrives within 10 ps of the time asked
@@ -480,7 +613,7 @@ foreach {key iterms} $macro_groups {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set target [expr {[dict get $arrivals $mux ff] - $macro_advance_ps}]
-  set point [hang_point $mux [expr {$target - 15.0}] $x $y]
+  set point [hang_point $mux [expr {$target - $macro_hang_delay_ps}] $x $y]
   foreach iterm $iterms {
     $iterm connect [lindex $point 0]
   }
@@ -500,20 +633,32 @@ foreach {key iterms} $macro_groups {
   insert_buffer -buffer_cell $macro_buffer -load_pins $pins -buffer_name $name \
     -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
-  lappend macro_buffers [list $buffer $mux $target $point [lindex $iterms 0] $x $y]
+
+  # Run 15's first tree hung group 0's egress macros on its root net over
+  # 70 um of wire, and the group's mean arrival rose by 80 ps at SS. A tap
+  # buffer beside the tree net's driver now takes that wire off the tree.
+  lassign [[[[lindex $point 0] getFirstOutput] getInst] getLocation] tap_x tap_y
+  insert_buffer -buffer_cell $macro_tap_buffer -load_pins [list [sta::find_pin [[$buffer findITerm A] getName /]]] \
+    -buffer_name ${name}_tap -net_name ${name}_tap_net \
+    -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]]
+  set tap [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  lappend macro_buffers [list $tap $mux $target $point [lindex $iterms 0] $x $y]
 }
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set moved 0
   set next {}
   foreach entry $macro_buffers {
     lassign $entry buffer mux target point pin x y
-    set error [expr {[dict get [pin_arrival [$pin getName /]] ff] - $target}]
+    set error [expr {[dict get [pin_arrival [[dict get $measured $pin] getName /]] ff] - $target}]
     if {abs($error) > $macro_tolerance_ps} {
       set point [hang_point $mux [expr {[lindex $point 3] - $error}] $x $y]
       set input [$buffer findITerm A]
       $input disconnect
       $input connect [lindex $point 0]
+      lassign [[[[lindex $point 0] getFirstOutput] getInst] getLocation] tap_x tap_y
+      $buffer setLocation $tap_x $tap_y
+      $buffer setPlacementStatus PLACED
       incr moved
     }
     lappend next [list $buffer $mux $target $point $pin $x $y]
@@ -527,18 +672,32 @@ for {set round 0} {$round < 4} {incr round} {
 set record [open $reports/4_cts_macro_clocks.txt w]
 puts $record [format "%-40s %-36s %-28s %8s %8s %8s" pin buffer "tree net" ss ff tt]
 estimate_parasitics -placement
+set missed {}
 foreach hang $macro_hangs {
-  set iterm [lindex $hang 0]
+  lassign $hang iterm mux macro_pin
   set net [$iterm getNet]
-  set times [pin_arrival [$iterm getName /]]
+  set times [pin_arrival [$macro_pin getName /]]
   set buffer [[$net getFirstOutput] getInst]
-  set source [[[$buffer findITerm A] getNet] getName]
-  set line [format "%-40s %-36s %-28s %6.1fps %6.1fps %6.1fps" [plain_name [$iterm getName /]] [plain_name [$buffer getName]] [plain_name $source] \
-    [dict get $times ss] [dict get $times ff] [dict get $times tt]]
+  set tap [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  set source [[[$tap findITerm A] getNet] getName]
+  set target [expr {[dict get $arrivals $mux ff] - $macro_advance_ps}]
+  set line [format "%-40s %-36s %-28s %6.1fps %6.1fps %6.1fps  target at FF %6.1fps" [plain_name [$macro_pin getName /]] [plain_name [$buffer getName]] [plain_name $source] \
+    [dict get $times ss] [dict get $times ff] [dict get $times tt] $target]
   puts $record $line
   puts "clock: macro $line"
+  if {abs([dict get $times ff] - $target) > $macro_limit_ps} {
+    lappend missed [plain_name [$macro_pin getName /]]
+  }
 }
 close $record
+
+# Macro inputs need 50 ps of hold at FF, so the macros are hung by their FF
+# arrival. One left well after its target would cost hold cells at every
+# input, so the stage stops on it.
+if {[llength $missed] > 0} {
+  write_db $build/4_cts_macros.odb
+  error "clock: [llength $missed] macro clock pins more than $macro_limit_ps ps from their target at FF: [join $missed {, }]"
+}
 
 write_db $build/4_1_hung.odb
 

@@ -27,8 +27,8 @@ file mkdir $reports
 # MARGINS
 # Run 11's extraction agreed with sign-off within 1 ps, and no wire changes
 # here, so the margins are small
-set eco_setup_margin_ps 3
-set eco_hold_margin_ps 2
+set eco_setup_margin_ps 7
+set eco_hold_margin_ps 7
 set eco_rounds 8
 
 # CONSTRAINTS AND PARASITICS
@@ -82,8 +82,14 @@ proc twin {inst step} {
   set other $stem[lindex $vt_order $index]
   # The delay cells are barred by the platform's pattern for small drives but
   # free for repair, as in the tree and route stages
+  set free [string match HB*xp67_* $other]
+  foreach pattern $::dont_use_except {
+    if {[string match $pattern $other]} {
+      set free 1
+    }
+  }
   foreach pattern $dont_use {
-    if {[string match $pattern $other] && ![string match HB*xp67_* $other]} {
+    if {[string match $pattern $other] && !$free} {
       return ""
     }
   }
@@ -93,8 +99,13 @@ proc twin {inst step} {
   return $other
 }
 
-# The timer follows a master swap in the database
+# The timer follows a master swap in the database. Each cell's first master
+# is kept for the shift check below.
+set original [dict create]
 proc swap_to {inst master} {
+  if {![dict exists $::original $inst]} {
+    dict set ::original $inst [[$inst getMaster] getName]
+  }
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
@@ -210,7 +221,9 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 # swapped one at a time to the faster twin when late or the slower when early.
 # A swap stays if the register comes nearer the mean, no more port registers
 # stand near the edge than before, and setup and hold keep their floors.
-set eco_port_edge_ps 3
+# The window's edge is kept 6 ps away, so that the port registers end within
+# 40 ps of the mean
+set eco_port_edge_ps 6
 
 # Mean register arrival at each corner, as the sign-off command takes it: all
 # flops and latches on the clock
@@ -411,6 +424,10 @@ corner_slacks "eco: hold by the clock"
 set eco_slew_margin_pct 3
 set eco_slew_count 200
 
+# Data nets are held under this slew at every corner as well, well inside the
+# library's 320 ps at SS
+set eco_slew_target_ps 285
+
 # Pins nearest their slew limit at every corner: a list of pin, limit and
 # slew in ps. The report is read line by line, and a line it cannot place
 # stops the stage.
@@ -464,12 +481,12 @@ proc pin_slew {name} {
 }
 
 proc slew_round {} {
-  global eco_slew_margin_pct eco_hold_margin_ps
+  global eco_slew_margin_pct eco_slew_target_ps eco_hold_margin_ps
   set floor [expr {min([worst min], $eco_hold_margin_ps)}]
   set drivers [dict create]
   foreach entry [slew_pins] {
     lassign $entry name limit slew
-    if {$slew <= $limit * (1.0 - $eco_slew_margin_pct / 100.0)} {
+    if {$slew <= min($limit * (1.0 - $eco_slew_margin_pct / 100.0), $eco_slew_target_ps)} {
       continue
     }
     set pin [sta::find_pin $name]
@@ -518,6 +535,101 @@ proc slew_round {} {
 lassign [slew_round] slew_drivers slew_swaps
 puts "eco: $slew_drivers drivers within $eco_slew_margin_pct% of a slew limit, $slew_swaps took faster twins"
 corner_slacks "eco: slew"
+
+# SHIFT HOLD
+# The swaps above are judged in the functional constraints, and the trees are
+# shared with shift: clocking u_lockup2_5 earlier for the port window or func
+# hold takes the same time off shift hold from it to its chain head, and run
+# 12 lost 46.5 ps of shift hold so. The swapped design is timed in the shift
+# constraints at SS and FF, one session a corner, and every swap on a shift
+# hold path under the margin (its data cells and the clock buffers above both
+# of its registers) is undone. Shift hold under the floor after that stops
+# the stage.
+set eco_shift_margin_ps 7
+set eco_shift_floor_ps 5
+
+proc shift_paths {label} {
+  global build eco_shift_margin_ps
+  write_db $build/5_eco_shift.odb
+  set channels {}
+  foreach corner {ss ff} {
+    set data $build/reports/5_eco_shift_${label}_$corner.data
+    file delete $data
+    set ::env(ECO_SHIFT_DB) $build/5_eco_shift.odb
+    set ::env(ECO_SHIFT_SPEF) $build/5_route.spef
+    set ::env(ECO_SHIFT_CORNER) $corner
+    set ::env(ECO_SHIFT_MARGIN) $eco_shift_margin_ps
+    set ::env(ECO_SHIFT_DATA) $data
+    set log $build/logs/5_eco_shift_${label}_$corner.log
+    lappend channels [list $corner $data $log [open |[list openroad -no_init -exit $::env(FLOW_DIR)/eco_shift.tcl >& $log] r]]
+  }
+  set worst [dict create]
+  set paths {}
+  foreach entry $channels {
+    lassign $entry corner data log channel
+    if {[catch {close $channel} message] || ![file readable $data]} {
+      error "eco: the shift session at $corner failed, see $log"
+    }
+    set handle [open $data]
+    foreach line [split [read $handle] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      switch -- [lindex $line 0] {
+        worst { dict set worst $corner [lindex $line 1] }
+        path { lappend paths [list $corner {*}[lrange $line 1 end]] }
+        default { error "eco: unparsed line in $data: $line" }
+      }
+    }
+    close $handle
+    if {![dict exists $worst $corner]} {
+      error "eco: $data gives no worst shift hold"
+    }
+  }
+  foreach corner {ss ff} {
+    puts [format "eco: %s shift hold at %s %s ps, %d paths under %g ps" $label $corner \
+      [dict get $worst $corner] [llength [lsearch -all -index 0 $paths $corner]] $eco_shift_margin_ps]
+  }
+  return [list $worst $paths]
+}
+
+lassign [shift_paths swapped] shift_worst shift_list
+set undone 0
+set block [ord::get_db_block]
+foreach path $shift_list {
+  lassign $path corner slack start end cells
+  set suspects {}
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend suspects $inst
+    }
+  }
+  foreach name [list $start $end] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+      lappend suspects {*}[clock_path_cells $inst]
+    }
+  }
+  foreach inst $suspects {
+    if {[dict exists $original $inst] && [[$inst getMaster] getName] ne [dict get $original $inst]} {
+      puts "eco: shift hold $slack ps at $corner into [string map {\\ {}} $end]: [$inst getName] back to [dict get $original $inst]"
+      swap_to $inst [dict get $original $inst]
+      incr undone
+    }
+  }
+}
+puts "eco: $undone swaps undone for shift hold"
+if {$undone > 0} {
+  lassign [shift_paths undone] shift_worst shift_list
+}
+file delete $build/5_eco_shift.odb
+corner_slacks "eco: shift check"
+foreach corner {ss ff} {
+  if {[dict get $shift_worst $corner] < $eco_shift_floor_ps} {
+    error "eco: shift hold at $corner is [dict get $shift_worst $corner] ps, under $eco_shift_floor_ps ps"
+  }
+}
 
 # RECORD
 set changed 0

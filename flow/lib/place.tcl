@@ -22,6 +22,7 @@ puts "place: $kept kit cells kept as instantiated"
 
 # CELLS BARRED FROM REPAIR
 set_dont_use $dont_use
+unset_dont_use [get_lib_cells $dont_use_except]
 
 # CONSTRAINTS
 read_constraints $::env(SDC_FILE)

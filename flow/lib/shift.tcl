@@ -11,12 +11,19 @@ file mkdir $reports
 # CELLS BARRED FROM REPAIR
 set barred {}
 foreach cell [get_lib_cells $dont_use] {
-  if {![string match HB*xp67_* [get_name $cell]]} {
+  set free [string match HB*xp67_* [get_name $cell]]
+  foreach pattern $dont_use_except {
+    if {[string match $pattern [get_name $cell]]} {
+      set free 1
+    }
+  }
+  if {!$free} {
     lappend barred $cell
   }
 }
 set_dont_use $barred
 unset_dont_use [get_lib_cells HB*xp67_*]
+unset_dont_use [get_lib_cells $dont_use_except]
 
 # CONSTRAINTS
 # The flow's shift constraints hold the group mux selects and leave scan_en

@@ -15,9 +15,31 @@ foreach path $lib_files($synth_corner) {
     set dff_liberty $plain
   }
 }
+# Barred cells are named one by one, since a pattern cannot leave out the
+# exceptions
 set dont_use_args {}
-foreach pattern $dont_use {
-  lappend dont_use_args -dont_use $pattern
+foreach {flag path} $liberty_args {
+  set handle [open $path]
+  foreach {line cell} [regexp -all -inline -line {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} [read $handle]] {
+    set barred 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $cell]} {
+        set barred 1
+      }
+    }
+    foreach pattern $dont_use_except {
+      if {[string match $pattern $cell]} {
+        set barred 0
+      }
+    }
+    if {$barred} {
+      lappend dont_use_args -dont_use $cell
+    }
+  }
+  close $handle
+}
+if {[llength $dont_use_args] < 100} {
+  error "synth: only [expr {[llength $dont_use_args] / 2}] barred cells found in the libraries"
 }
 
 foreach {flag path} $liberty_args {

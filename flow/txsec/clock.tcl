@@ -53,8 +53,11 @@ set asynchronous_inputs {rst_n}
 # of the macros' 50 ps hold off the hold repair.
 set macro_clock_pins {clk rclk wclk}
 set macro_buffer BUFx8_ASAP7_75t_L
+set macro_tap_buffer BUFx4_ASAP7_75t_L
+set macro_hang_delay_ps 35
 set macro_advance_ps 40
 set macro_tolerance_ps 8
+set macro_limit_ps 20
 
 # REPAIR MARGINS
 # Run 8's sign-off extraction read setup 14 ps and hold 15 ps worse than the
@@ -83,3 +86,9 @@ set route_leftover_margin_ps 5
 # A lockup latch is open for the second half of the cycle and lends that time
 # to the chain's first flop, so its D pin takes delay cells down to this slack
 set lockup_setup_room_ps 20
+
+# GROUP TRUNKS
+# Each group mux drives a strong buffer beside it, and a repeater every
+# trunk_step_um on the way to its root
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_step_um 60

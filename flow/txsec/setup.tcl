@@ -50,6 +50,11 @@ foreach tag $vt_tags {
 # SYNTHESIS
 # DFFHQx4 has no scan twin, so it is barred and the flops map to DFFHQN
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# The small-drive pattern also bars the two-input XOR and XNOR of 0.486 um,
+# leaving the 0.594 um XNOR2x2 as the smallest: 7,500 of them were 1,203 um2
+# of run 14's 7,778 um2 of cells
+set dont_use_except {XNOR2xp5_ASAP7_75t_* XOR2xp5_ASAP7_75t_*}
 set synth_corner ss
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
