@@ -111,3 +111,4 @@ include flow/power.mk
 include flow/signoff.mk
 include flow/selftest.mk
 include flow/handoff.mk
+include flow/clock.mk
