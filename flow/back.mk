@@ -11,7 +11,7 @@ export CTS_INPUT
 SHIFT_SDC_FILE := constraints/$(DESIGN)_flow_shift.sdc
 export SHIFT_SDC_FILE
 
-cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_modes.txt
+cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_modes.txt $(BUILD)/reports/4_cts_stagger.txt
 shift: $(BUILD)/4_shift.odb $(BUILD)/reports/4_shift_modes.txt
 route: $(BUILD)/5_route.odb
 extract: $(BUILD)/5_route.spef $(BUILD)/reports/5_route_modes.txt
@@ -32,7 +32,8 @@ $(HASHES)/extract: $(BUILD)/5_route.odb FORCE
 	$(call hash,$< $(FLOW_DIR)/extract.tcl $(COMMON))
 
 $(HASHES)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
-	$(call hash,$(filter-out FORCE,$^) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
+	$(call hash,$(filter-out FORCE,$^) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl \
+	  $(SDC_FILE) constraints/$(DESIGN)_shift.sdc $(COMMON))
 
 $(HASHES)/finish: $(BUILD)/5_eco.odb FORCE
 	$(call hash,$< $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/checks.tcl $(SDC_FILE) $(COMMON))
@@ -40,7 +41,7 @@ $(HASHES)/finish: $(BUILD)/5_eco.odb FORCE
 $(BUILD)/4_cts.odb: $(HASHES)/cts
 	$(call run,4_cts,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
-$(BUILD)/4_shift.odb: $(HASHES)/shift | $(BUILD)/reports/4_cts_modes.txt
+$(BUILD)/4_shift.odb: $(HASHES)/shift | $(BUILD)/reports/4_cts_modes.txt $(BUILD)/reports/4_cts_stagger.txt
 	$(call run,4_shift,$(OPENROAD) $(FLOW_DIR)/shift.tcl)
 
 $(BUILD)/5_route.odb: $(HASHES)/route | $(BUILD)/reports/4_shift_modes.txt
@@ -63,6 +64,30 @@ $(FINAL_FILES): export QT_QPA_PLATFORM := offscreen
 $(FINAL_FILES) &: $(HASHES)/finish | $(BUILD)/reports/5_eco_modes.txt
 	@rm -f $(FINAL_FILES)
 	$(call run,6_finish,$(OPENROAD) $(FLOW_DIR)/finish.tcl)
+
+# STAGGER AFTER THE TREE
+# The trees are shared by shift, so a change to them moves the stagger between
+# the groups. The tree stage's stagger is measured at SS, TT and FF with OCV
+# on its placement parasitics, against run 14's smallest pair rather than the
+# 250 ps limit, and the shift stage waits for it.
+TREE_STAGGER_PS := 259.0
+TREE_STAGGER_CORNERS := ss tt ff
+
+$(HASHES)/4_cts_stagger: $(BUILD)/4_cts.odb FORCE
+	$(call hash,$< $(foreach corner,$(TREE_STAGGER_CORNERS),$(BUILD)/4_cts_$(corner).spef) scripts/check_stagger.tcl $(SHIFT_SDC_FILE) $(COMMON))
+
+$(BUILD)/reports/4_cts_stagger.txt: $(HASHES)/4_cts_stagger
+	@mkdir -p $(LOGS)
+	@rm -f $@
+	@for corner in $(TREE_STAGGER_CORNERS); do \
+	  STAGGER_REQUIRED_PS=$(TREE_STAGGER_PS) CORNER=$$corner CHECK_ODB=$(BUILD)/4_cts.odb CHECK_SPEF=$(BUILD)/4_cts_$$corner.spef \
+	    $(OPENROAD) scripts/check_stagger.tcl > $(LOGS)/4_cts_stagger_$$corner.log 2>&1 || true; \
+	done
+	@grep -h '^check stagger_' $(addprefix $(LOGS)/4_cts_stagger_,$(addsuffix .log,$(TREE_STAGGER_CORNERS))) > $@.new || true
+	@cat $@.new
+	@test $$(grep -c ': PASS ' $@.new) -eq $$(( 3 * $(words $(TREE_STAGGER_CORNERS)) )) \
+	  || { echo "4_cts_stagger: a pair is under $(TREE_STAGGER_PS) ps or was not measured, see $(LOGS)/4_cts_stagger_*.log"; exit 1; }
+	@mv $@.new $@
 
 # TIMING OF THE SIGN-OFF MODES
 # Each repairing stage times one mode, and its repair can undo another mode's:

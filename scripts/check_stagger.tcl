@@ -265,6 +265,9 @@ puts "stagger: $scene $tree_flops flops in the group trees, $design_flops flop i
 # derates cancel on the line that the two groups share up to that tap:
 # 0.95 (s + T_g+1) - 1.05 T_g >= 250 ps
 set required 250.0
+if {[info exists ::env(STAGGER_REQUIRED_PS)] && $::env(STAGGER_REQUIRED_PS) ne ""} {
+  set required $::env(STAGGER_REQUIRED_PS)
+}
 for {set group 0} {$group < $groups - 1} {incr group} {
   set next [expr {$group + 1}]
   set name ${label}_$group$next
@@ -290,7 +293,7 @@ for {set group 0} {$group < $groups - 1} {incr group} {
   lassign [lindex [lsort -real -index 1 $early] 0] early_flop early_time
   set stagger [expr {$early_time - $late_time}]
   report $name [expr {$stagger >= $required}] [format \
-    "stagger %.1f ps, required %.0f ps: group %d earliest flop %s at %.1f ps (early), group %d latest flop %s at %.1f ps (late), both from tap %d (%s); step of %d %s, %d and %d flops" \
+    "stagger %.1f ps, required %.1f ps: group %d earliest flop %s at %.1f ps (early), group %d latest flop %s at %.1f ps (late), both from tap %d (%s); step of %d %s, %d and %d flops" \
     $stagger $required $next $early_flop $early_time $group $late_flop $late_time $group \
     [plain_name $tap_name($group)] $cells [expr {$cells == 1 ? "cell" : "cells"}] \
     [llength $flops($group)] [llength $flops($next)]]

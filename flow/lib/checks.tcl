@@ -280,9 +280,17 @@ proc pin_arrival {name} {
   if {$pin eq "NULL" || $pin eq ""} {
     error "clock: no pin $name"
   }
-  # Arrivals are read only from up-to-date timing
+  # Arrivals are read only from up-to-date timing. A register's active edge
+  # is taken, as sign-off takes it: run 14's lockup latch u_lockup2_5 opens on
+  # the falling edge, and sign-off put it 42.7 ps after the mean at SS where
+  # its rising edge read under 38.4 ps.
   sta::worst_slack_cmd max
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    set edge rise
+  }
+  set found [::clock_arrival::at_vertex $vertex $edge]
   set times {}
   dict for {clock corners} $found {
     dict for {corner seconds} $corners {

@@ -454,6 +454,7 @@ proc split_sinks {sinks limit} {
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set split_nets 0
 set split_buffers 0
+set replaced_leaves 0
 set wide {}
 foreach mux $group_muxes {
   foreach net [lindex [group_tree $mux] 1] {
@@ -473,6 +474,7 @@ foreach mux $group_muxes {
   }
 }
 foreach {net parts} $wide {
+  set created {}
   foreach part $parts {
     set pins {}
     set kept_cells {}
@@ -496,12 +498,53 @@ foreach {net parts} $wide {
     foreach inst $kept_cells {
       $inst setDoNotTouch 1
     }
+    lappend created [[[[lindex $part 0 0] getNet] getFirstOutput] getInst]
     incr split_buffers
   }
   incr split_nets
+
+  # The split buffers would add a level below the leaf buffer, and in run 14
+  # the registers behind them were the latest of groups 0 and 1 (up to 72 ps
+  # after the mean at SS). Where the leaf buffer drives nothing else, the
+  # split buffers take its place on its input net and it is removed.
+  set leaf [$net getFirstOutput]
+  if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf [$leaf getInst]
+  set parent [[$leaf findITerm A] getNet]
+  set others 0
+  set splits {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {$load in $created} {
+      lappend splits $iterm
+    } elseif {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+    } else {
+      incr others
+    }
+  }
+  if {$others > 0} {
+    continue
+  }
+  foreach iterm $splits {
+    $iterm disconnect
+    $iterm connect $parent
+  }
+  foreach dummy $dummies {
+    odb::dbInst_destroy $dummy
+  }
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $net
+  incr replaced_leaves
 }
 detailed_placement
-puts "clock: $split_nets wide leaf nets split, $split_buffers leaf buffers added"
+puts "clock: $split_nets wide leaf nets split, $split_buffers leaf buffers added, $replaced_leaves leaf buffers replaced by them"
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -563,30 +606,12 @@ puts "clock: $inserted delay buffers inserted to balance the groups"
 # MACRO HANGING
 # A macro clock pin loads the tree like fifty register pins, so each macro
 # gets a clock buffer of its own beside its pins for each group that clocks
-# it. The buffer's input goes to the free tree net of the group that brings
-# the pins closest to the target at FF, found in a few rounds of measurement.
-# Only nets driven by tree buffers qualify: the group mux is too weak to
-# drive a wire to a macro besides its root buffer.
+# it, on a branch of its own (below)
 set arrivals [clock_summary balanced]
-set candidates {}
-foreach mux $group_muxes {
-  foreach net [lindex [group_tree $mux] 0] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set times [pin_arrival [$driver getName /]]
-    if {[dict exists $times ff]} {
-      dict lappend candidates $mux [list $net {*}[[$driver getInst] getLocation] [dict get $times ff]]
-    }
-  }
-}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set macro_groups {}
 set measured [dict create]
 foreach hang $macro_hangs {
   lassign $hang iterm mux macro_pin
-  dict lappend macro_groups [list [[$iterm getInst] getName] $mux] $iterm
   dict set measured $iterm $macro_pin
 }
 
@@ -606,69 +631,156 @@ proc hang_point {mux wanted x y} {
   return $best
 }
 
-set points {}
-foreach {key iterms} $macro_groups {
-  lassign $key macro mux
-  set box [[lindex $iterms 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set target [expr {[dict get $arrivals $mux ff] - $macro_advance_ps}]
-  set point [hang_point $mux [expr {$target - $macro_hang_delay_ps}] $x $y]
-  foreach iterm $iterms {
-    $iterm connect [lindex $point 0]
-  }
-  dict set points $key [list $point $target $x $y]
+# MACRO BRANCHES
+# Run 15's first tree hung each macro on the tree net whose arrival suited it,
+# and the nets early enough lay near the trunk, up to 160 um from the macro:
+# eight macro clock pins stayed 20 to 44 ps after their target at FF. Each
+# cluster of a group's macros now gets a branch of its own from the end of the
+# group's trunk, ahead of the balance buffers: repeaters every trunk_step_um
+# to the cluster, a buffer beside each macro, and delay buffers at the
+# branch's root until the macros reach their target at FF.
+set by_macro [dict create]
+foreach hang $macro_hangs {
+  lassign $hang iterm mux macro_pin
+  dict lappend by_macro [list $mux [[$macro_pin getInst] getName]] $iterm
 }
-estimate_parasitics -placement
-set macro_buffers {}
-foreach {key iterms} $macro_groups {
-  lassign $key macro mux
-  lassign [dict get $points $key] point target x y
-  regexp {mux(\d)} $mux -> group
-  set name [string map {. _ \\ {} [ _ ] _} $macro]_clock$group
-  set pins {}
-  foreach iterm $iterms {
-    lappend pins [sta::find_pin [$iterm getName /]]
-  }
-  insert_buffer -buffer_cell $macro_buffer -load_pins $pins -buffer_name $name \
-    -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
-
-  # Run 15's first tree hung group 0's egress macros on its root net over
-  # 70 um of wire, and the group's mean arrival rose by 80 ps at SS. A tap
-  # buffer beside the tree net's driver now takes that wire off the tree.
-  lassign [[[[lindex $point 0] getFirstOutput] getInst] getLocation] tap_x tap_y
-  insert_buffer -buffer_cell $macro_tap_buffer -load_pins [list [sta::find_pin [[$buffer findITerm A] getName /]]] \
-    -buffer_name ${name}_tap -net_name ${name}_tap_net \
-    -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]]
-  set tap [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
-  lappend macro_buffers [list $tap $mux $target $point [lindex $iterms 0] $x $y]
-}
-for {set round 0} {$round < 6} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  set next {}
-  foreach entry $macro_buffers {
-    lassign $entry buffer mux target point pin x y
-    set error [expr {[dict get [pin_arrival [[dict get $measured $pin] getName /]] ff] - $target}]
-    if {abs($error) > $macro_tolerance_ps} {
-      set point [hang_point $mux [expr {[lindex $point 3] - $error}] $x $y]
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect [lindex $point 0]
-      lassign [[[[lindex $point 0] getFirstOutput] getInst] getLocation] tap_x tap_y
-      $buffer setLocation $tap_x $tap_y
-      $buffer setPlacementStatus PLACED
-      incr moved
+set branches {}
+set group_clusters [dict create]
+foreach mux $group_muxes {
+  set members {}
+  dict for {key iterms} $by_macro {
+    lassign $key key_mux macro
+    if {$key_mux ne $mux} {
+      continue
     }
-    lappend next [list $buffer $mux $target $point $pin $x $y]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend members [list $macro $iterms [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
   }
-  set macro_buffers $next
-  puts "clock: macro hanging round $round moved $moved of [llength $macro_buffers] buffers"
-  if {$moved == 0} {
-    break
+  set clusters {}
+  foreach member [lsort -integer -index 2 $members] {
+    lassign $member macro iterms x y
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index 0] first_macro first_iterms first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $macro_cluster_um * $dbu} {
+        lset clusters $index [concat [lindex $clusters $index] [list $member]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $member]
+    }
+  }
+
+  dict set group_clusters $mux $clusters
+  set source [trunk_end $mux]
+  foreach cluster $clusters {
+    foreach member $cluster {
+      foreach iterm [lindex $member 1] {
+        $iterm connect $source
+      }
+    }
   }
 }
+
+# The buffers go in only once every pin is on its net, since insert_buffer
+# stops on the parasitics that a reconnection leaves stale
+estimate_parasitics -placement
+foreach mux $group_muxes {
+  if {![dict exists $group_clusters $mux]} {
+    continue
+  }
+  regexp {mux(\d)} $mux -> group
+  set source [trunk_end $mux]
+  set rule [$source getNonDefaultRule]
+  lassign [[[$source getFirstOutput] getInst] getLocation] source_x source_y
+  set index 0
+  foreach cluster [dict get $group_clusters $mux] {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    set measured_pins {}
+    foreach member $cluster {
+      lassign $member macro iterms x y
+      foreach iterm $iterms {
+        set macro_pin [dict get $measured $iterm]
+        lappend measured_pins $macro_pin
+        if {$macro_pin eq $iterm} {
+          set name [string map {. _ \\ {} [ _ ] _} $macro]_clock$group
+          insert_buffer -buffer_cell $macro_buffer -load_pins [list [sta::find_pin [$iterm getName /]]] \
+            -buffer_name $name -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+          set buffer [[[$iterm getNet] getFirstOutput] getInst]
+          lappend pins [sta::find_pin [[$buffer findITerm A] getName /]]
+        } else {
+          # A clock gate drives its macro pin through a buffer of its own:
+          # run 15's second tree had ICGx2 driving the pin directly, with
+          # 103 ps of slew at FF
+          set box [$macro_pin getBBox]
+          set name [string map {. _ \\ {} [ _ ] _} $macro]_[[$macro_pin getMTerm] getName]_clock$group
+          insert_buffer -buffer_cell $macro_buffer -load_pins [list [sta::find_pin [$macro_pin getName /]]] \
+            -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+          lappend pins [sta::find_pin [$iterm getName /]]
+        }
+      }
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {double($sum_x) / [llength $cluster] / $dbu}]
+    set y [expr {double($sum_y) / [llength $cluster] / $dbu}]
+    set from_x [expr {double($source_x) / $dbu}]
+    set from_y [expr {double($source_y) / $dbu}]
+    set hops [expr {max(1, int(ceil((abs($x - $from_x) + abs($y - $from_y)) / $trunk_step_um)))}]
+    for {set hop $hops} {$hop >= 1} {incr hop -1} {
+      set share [expr {double($hop) / $hops}]
+      insert_buffer -buffer_cell $trunk_buffer -load_pins $pins -buffer_name macro_branch${group}_${index}_$hop \
+        -net_name macro_branch${group}_${index}_${hop}_net \
+        -location [list [expr {$from_x + ($x - $from_x) * $share}] [expr {$from_y + ($y - $from_y) * $share}]]
+      set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+      set repeater [[$net getFirstOutput] getInst]
+      foreach pin {A Y} {
+        set branch_net [[$repeater findITerm $pin] getNet]
+        $branch_net setSigType CLOCK
+        if {$rule ne "NULL"} {
+          $branch_net setNonDefaultRule $rule
+        }
+      }
+      set pins [list [sta::find_pin [[$repeater findITerm A] getName /]]]
+    }
+    lappend branches [list $mux $index [lindex $pins 0] $measured_pins $hops]
+    incr index
+  }
+}
+
+set delays 0
+foreach branch $branches {
+  lassign $branch mux index root_pin measured_pins hops
+  regexp {mux(\d)} $mux -> group
+  set target [expr {[dict get $arrivals $mux ff] - $macro_advance_ps}]
+  for {set step 0} {$step <= $macro_delay_limit} {incr step} {
+    estimate_parasitics -placement
+    set times [lmap pin $measured_pins {dict get [pin_arrival [$pin getName /]] ff}]
+    set error [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+    if {$error >= -$macro_tolerance_ps || $step == $macro_delay_limit} {
+      break
+    }
+    insert_buffer -buffer_cell $balance_buffer -load_pins [list $root_pin] -buffer_name macro_delay${group}_${index}_$step
+    set net [[sta::sta_to_db_pin $root_pin] getNet]
+    set root_pin [sta::find_pin [[[[$net getFirstOutput] getInst] findITerm A] getName /]]
+    incr delays
+  }
+  puts [format "clock: group %d macro branch %d, %d repeaters, %d delay buffers, %d macro clock pins %+.1f ps from the target at FF" \
+    $group $index $hops $step [llength $measured_pins] $error]
+}
+detailed_placement
+puts "clock: [llength $branches] macro branches, $delays delay buffers on them"
 set record [open $reports/4_cts_macro_clocks.txt w]
 puts $record [format "%-40s %-36s %-28s %8s %8s %8s" pin buffer "tree net" ss ff tt]
 estimate_parasitics -placement
@@ -908,4 +1020,6 @@ if {[llength $outside] > 0} {
   error "clock: [expr {[llength $outside] / 2}] port registers outside the window, see $reports/4_cts_port_registers_final.txt"
 }
 
+# Placement parasitics for the stagger report, one file a corner
+estimate_parasitics -placement -spef_file $build/4_cts.spef
 write_db $build/4_cts.odb

@@ -53,11 +53,11 @@ set asynchronous_inputs {rst_n}
 # of the macros' 50 ps hold off the hold repair.
 set macro_clock_pins {clk rclk wclk}
 set macro_buffer BUFx8_ASAP7_75t_L
-set macro_tap_buffer BUFx4_ASAP7_75t_L
-set macro_hang_delay_ps 35
+set macro_cluster_um 40
+set macro_delay_limit 10
 set macro_advance_ps 40
 set macro_tolerance_ps 8
-set macro_limit_ps 20
+set macro_limit_ps 15
 
 # REPAIR MARGINS
 # Run 8's sign-off extraction read setup 14 ps and hold 15 ps worse than the
@@ -80,8 +80,10 @@ set hold_cells {
 
 # Hold checks that the route stage's repair leaves under this slack get delay
 # cells where setup has room. Run 13's routed hold at FF read up to 12 ps
-# better than the global routes' estimate on the m_axis_tready paths.
-set route_leftover_margin_ps 5
+# better than the global routes' estimate on the m_axis_tready paths, and run
+# 14's ECO still had endpoints under 7 ps at FF that no threshold swap could
+# mend.
+set route_leftover_margin_ps 9
 
 # A lockup latch is open for the second half of the cycle and lends that time
 # to the chain's first flop, so its D pin takes delay cells down to this slack
