@@ -225,6 +225,12 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 # 40 ps of the mean
 set eco_port_edge_ps 6
 
+# Swaps stay within three levels of the leaf. On run 14's routed design the
+# round took the root of group 0's register subtree to SLVT for one lockup
+# latch, which moved hundreds of registers and took hold at SS from 21.5 to
+# 1.6 ps.
+set eco_port_levels 3
+
 # Mean register arrival at each corner, as the sign-off command takes it: all
 # flops and latches on the clock
 proc register_means {} {
@@ -303,7 +309,7 @@ proc clock_path_cells {inst} {
 }
 
 proc port_window_round {} {
-  global port_register_window_pct eco_port_edge_ps eco_setup_margin_ps eco_hold_margin_ps
+  global port_register_window_pct eco_port_edge_ps eco_port_levels eco_setup_margin_ps eco_hold_margin_ps
   set window [expr {$port_register_window_pct / 100.0 * [get_property [get_clocks clk] period]}]
   set limit [expr {$window - $eco_port_edge_ps}]
   set pins [dict keys [port_register_clock_pins]]
@@ -321,7 +327,7 @@ proc port_window_round {} {
     set setup_floor [expr {min([worst max], $eco_setup_margin_ps)}]
     set hold_floor [expr {min([worst min], $eco_hold_margin_ps)}]
     set start $offset
-    foreach cell [clock_path_cells $inst] {
+    foreach cell [lrange [clock_path_cells $inst] 0 [expr {$eco_port_levels - 1}]] {
       set old [[$cell getMaster] getName]
       set new [twin $cell $step]
       if {$new eq ""} {
@@ -365,6 +371,32 @@ corner_slacks "eco: port window"
 # latches were clocked about 40 ps after the mean at FF.
 set eco_clock_levels 4
 
+# Port registers below one clock cell: a swap moves only these against the
+# mean, so only they are counted near the window's edge
+proc ports_below {cell port_set} {
+  set pins {}
+  set queue [list [[$cell findITerm Y] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[dict exists $port_set [$iterm getName /]]} {
+        lappend pins [$iterm getName /]
+      }
+    }
+  }
+  return $pins
+}
+
 proc clock_hold_round {} {
   global eco_hold_margin_ps eco_setup_margin_ps eco_port_edge_ps port_register_window_pct eco_clock_levels
   set names {}
@@ -374,9 +406,8 @@ proc clock_hold_round {} {
   }
   set window [expr {$port_register_window_pct / 100.0 * [get_property [get_clocks clk] period]}]
   set limit [expr {$window - $eco_port_edge_ps}]
-  set ports [dict keys [port_register_clock_pins]]
+  set port_set [port_register_clock_pins]
   set means [register_means]
-  set near [count_beyond [port_offsets $ports $means] $limit]
   set swaps 0
   foreach name $names {
     set pin [sta::find_pin $name]
@@ -397,9 +428,11 @@ proc clock_hold_round {} {
       }
       set setup_floor [expr {min([worst max], $eco_setup_margin_ps)}]
       set hold_floor [expr {min([worst min], $eco_hold_margin_ps)}]
+      set local_ports [ports_below $cell $port_set]
+      set local_near [count_beyond [port_offsets $local_ports $means] $limit]
       swap_to $cell $new
       if {[get_property $pin slack_min] > $before + 0.2 && [worst max] >= $setup_floor &&
-          [worst min] >= $hold_floor && [count_beyond [port_offsets $ports $means] $limit] <= $near} {
+          [worst min] >= $hold_floor && [count_beyond [port_offsets $local_ports $means] $limit] <= $local_near} {
         incr swaps
       } else {
         swap_to $cell $old
@@ -412,6 +445,174 @@ proc clock_hold_round {} {
 
 clock_hold_round
 corner_slacks "eco: hold by the clock"
+
+# CLOCK SPREAD
+# Run 14's routed groups spread over 99 to 113 ps at SS, most of it in a few
+# late leaf nets. A register more than eco_spread_half_ps from its group's
+# mean at SS has the clock buffers above it, from the leaf upwards, swapped
+# one at a time to the faster twin when late and the slower when early. A
+# swap stays if the register comes nearer the mean, no register below the
+# swapped buffer leaves the band, setup and hold keep their floors and no
+# more port registers stand near the window's edge.
+set eco_spread_half_ps 44
+set eco_spread_levels 3
+
+# Register clock pins by group, from each mux down through buffers and gates
+proc group_clock_pins {} {
+  global group_muxes
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach mux $group_muxes {
+    set pins {}
+    set queue [list [[[$block findInst $mux] findITerm Y] getNet]]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+          lappend queue [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+          lappend pins [$iterm getName /]
+        }
+      }
+    }
+    dict set groups $mux $pins
+  }
+  return $groups
+}
+
+# Register clock pins below one clock cell
+proc pins_below {cell} {
+  set pins {}
+  set queue [list [[$cell findITerm Y] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+        lappend pins [$iterm getName /]
+      }
+    }
+  }
+  return $pins
+}
+
+proc ss_arrival {name} {
+  return [dict get [pin_arrival $name] ss]
+}
+
+proc spread_report {groups label} {
+  set result [dict create]
+  dict for {mux pins} $groups {
+    set times [lmap name $pins {ss_arrival $name}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "eco: %s %s at SS mean %.1f, from %.1f to %.1f ps, spread %.1f ps" $label $mux $mean $low $high [expr {$high - $low}]]
+    dict set result $mux [list $mean [lmap name $pins time $times {list $name $time}]]
+  }
+  return $result
+}
+
+proc spread_round {} {
+  global eco_spread_half_ps eco_spread_levels eco_setup_margin_ps eco_hold_margin_ps eco_port_edge_ps port_register_window_pct
+  set groups [group_clock_pins]
+  set state [spread_report $groups "before the spread round,"]
+  set window [expr {$port_register_window_pct / 100.0 * [get_property [get_clocks clk] period]}]
+  set limit [expr {$window - $eco_port_edge_ps}]
+  set port_set [port_register_clock_pins]
+  set means [register_means]
+  set block [ord::get_db_block]
+  set swaps 0
+  set tried [dict create]
+  dict for {mux entry} $state {
+    lassign $entry mean times
+    set outliers {}
+    foreach pair $times {
+      lassign $pair name time
+      if {abs($time - $mean) > $eco_spread_half_ps} {
+        lappend outliers [list $name [expr {$time - $mean}]]
+      }
+    }
+    foreach pair [lsort -real -decreasing -index 1 [lmap item $outliers {list [lindex $item 0] [expr {abs([lindex $item 1])}]}]] {
+      set name [lindex $pair 0]
+      set offset [expr {[ss_arrival $name] - $mean}]
+      if {abs($offset) <= $eco_spread_half_ps} {
+        continue
+      }
+      set step [expr {$offset > 0 ? 1 : -1}]
+      set inst [$block findInst [string range $name 0 [string last / $name]-1]]
+      foreach cell [lrange [clock_path_cells $inst] 0 [expr {$eco_spread_levels - 1}]] {
+        if {[dict exists $tried $cell]} {
+          continue
+        }
+        set new [twin $cell $step]
+        if {$new eq ""} {
+          continue
+        }
+        set below [pins_below $cell]
+        set inside {}
+        foreach other $below {
+          if {abs([ss_arrival $other] - $mean) <= $eco_spread_half_ps} {
+            lappend inside $other
+          }
+        }
+        set old [[$cell getMaster] getName]
+        set setup_floor [expr {min([worst max], $eco_setup_margin_ps)}]
+        set hold_floor [expr {min([worst min], $eco_hold_margin_ps)}]
+        set local_ports {}
+        foreach other $below {
+          if {[dict exists $port_set $other]} {
+            lappend local_ports $other
+          }
+        }
+        set local_near [count_beyond [port_offsets $local_ports $means] $limit]
+        swap_to $cell $new
+        set now [expr {[ss_arrival $name] - $mean}]
+        set kept [expr {abs($now) < abs($offset) - 0.5}]
+        foreach other $inside {
+          if {$kept && abs([ss_arrival $other] - $mean) > $eco_spread_half_ps} {
+            set kept 0
+          }
+        }
+        if {$kept && [worst max] >= $setup_floor && [worst min] >= $hold_floor &&
+            [count_beyond [port_offsets $local_ports $means] $limit] <= $local_near} {
+          incr swaps
+          puts [format "eco: spread %s, %s %s -> %s, offset %+.1f -> %+.1f ps" [string map {\\ {}} $name] \
+            [string map {\\ {}} [$cell getName]] $old $new $offset $now]
+          set offset $now
+          if {abs($offset) <= $eco_spread_half_ps} {
+            break
+          }
+        } else {
+          swap_to $cell $old
+          dict set tried $cell 1
+        }
+      }
+    }
+  }
+  spread_report $groups "after the spread round,"
+  puts "eco: $swaps clock buffers swapped for the spread"
+}
+
+spread_round
+corner_slacks "eco: spread"
 
 # SLEW
 # Sign-off holds every pin's slew under the library's limit at every corner,
