@@ -292,7 +292,13 @@ proc count_beyond {offsets limit} {
 # up to the first clock gate, mux or port
 proc clock_path_cells {inst} {
   set cells {}
-  set net [[$inst findITerm CLK] getNet]
+  # Macros have clock pins of other names, and their hold is mended on the
+  # data path alone
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return {}
+  }
+  set net [$clock_pin getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -369,7 +375,10 @@ corner_slacks "eco: port window"
 # into the lockup latches at up to -10 ps at FF on global routes: each path is
 # a delay cell already at its slowest threshold and an input buffer, and the
 # latches were clocked about 40 ps after the mean at FF.
-set eco_clock_levels 4
+# Two levels from the leaf: each swap higher up moves hundreds of registers,
+# and the incremental timing after it made the round take most of an hour on
+# run 14's routed design with the 7 ps margin
+set eco_clock_levels 2
 
 # Port registers below one clock cell: a swap moves only these against the
 # mean, so only they are counted near the window's edge
@@ -455,7 +464,7 @@ corner_slacks "eco: hold by the clock"
 # swapped buffer leaves the band, setup and hold keep their floors and no
 # more port registers stand near the window's edge.
 set eco_spread_half_ps 44
-set eco_spread_levels 3
+set eco_spread_levels 2
 
 # Register clock pins by group, from each mux down through buffers and gates
 proc group_clock_pins {} {
