@@ -388,6 +388,10 @@ proc ports_below {cell port_set} {
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    # The tree builder's dummy loads drive no net
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
@@ -477,6 +481,9 @@ proc group_clock_pins {} {
     while {[llength $queue] > 0} {
       set net [lindex $queue 0]
       set queue [lrange $queue 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
       foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} {
           continue
@@ -504,6 +511,10 @@ proc pins_below {cell} {
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    # The tree builder's dummy loads drive no net
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
@@ -761,7 +772,7 @@ set eco_shift_floor_ps 5
 proc shift_paths {label} {
   global build eco_shift_margin_ps
   write_db $build/5_eco_shift.odb
-  set channels {}
+  set sessions {}
   foreach corner {ss ff} {
     set data $build/reports/5_eco_shift_${label}_$corner.data
     file delete $data
@@ -771,15 +782,15 @@ proc shift_paths {label} {
     set ::env(ECO_SHIFT_MARGIN) $eco_shift_margin_ps
     set ::env(ECO_SHIFT_DATA) $data
     set log $build/logs/5_eco_shift_${label}_$corner.log
-    lappend channels [list $corner $data $log [open |[list openroad -no_init -exit $::env(FLOW_DIR)/eco_shift.tcl >& $log] r]]
+    if {[catch {exec openroad -no_init -exit $::env(FLOW_DIR)/eco_shift.tcl >& $log} message] || ![file readable $data]} {
+      error "eco: the shift session at $corner failed, see $log"
+    }
+    lappend sessions [list $corner $data]
   }
   set worst [dict create]
   set paths {}
-  foreach entry $channels {
-    lassign $entry corner data log channel
-    if {[catch {close $channel} message] || ![file readable $data]} {
-      error "eco: the shift session at $corner failed, see $log"
-    }
+  foreach entry $sessions {
+    lassign $entry corner data
     set handle [open $data]
     foreach line [split [read $handle] "\n"] {
       if {$line eq ""} {
