@@ -562,6 +562,12 @@ proc cell_stage {name master place} {
   if {[string match *u_mux_delay* $name]} {
     return "group balance buffer"
   }
+  if {[regexp {^trunk\d} $name]} {
+    return "trunk buffer"
+  }
+  if {[regexp {^macro_(branch|delay)} $name]} {
+    return "macro branch buffer"
+  }
   if {$place eq "port"} {
     return "port net buffer"
   }
@@ -618,7 +624,7 @@ proc path_stages {path} {
         set place trunk
       } elseif {$stage eq "clock gate"} {
         set place gated
-      } elseif {$place eq "trunk" && $stage ne "group balance buffer"} {
+      } elseif {$place eq "trunk" && $stage ni {"group balance buffer" "trunk buffer"}} {
         set place tree
       }
     } else {
@@ -644,9 +650,9 @@ proc path_stages {path} {
 }
 
 set stage_classes {
-  "port net wire" "port net buffer" "group mux" "trunk wire" "group balance buffer" "root buffer"
+  "port net wire" "port net buffer" "group mux" "trunk buffer" "trunk wire" "group balance buffer" "root buffer"
   "tree levels" "register tree buffer" "tree-builder delay buffer" "clock gate" "gated root"
-  "leaf split buffer" "port register buffer" "macro clock buffer" "leaf buffer" "tree wire"
+  "leaf split buffer" "port register buffer" "macro branch buffer" "macro clock buffer" "leaf buffer" "tree wire"
   "leaf wire" "other clock cell"
 }
 
