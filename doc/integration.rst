@@ -256,11 +256,12 @@ Clock insertion
 
 The SoC balances its clock tree against the block's insertion delay from the clk pin to the
 register clock pins. The table gives it by shift group, as the own clock insertion report
-reads it on run 14's routed design with its extraction (rising edge of clk, midway between
+reads it on run 15's routed design with its extraction (rising edge of clk, midway between
 early and late). The macros are clocked ahead of the registers on purpose, to leave their
-inputs hold margin.
+inputs hold margin. Release 1.0 (run 14) had 433.5 / 502.1 / 570.6 ps at SS, 310.8 /
+359.7 / 421.1 ps at TT and 240.2 / 280.2 / 334.8 ps at FF at the registers.
 
-.. list-table:: Clock insertion at the registers, run 14 (ps, min / mean / max)
+.. list-table:: Clock insertion at the registers, run 15 (ps, min / mean / max)
    :header-rows: 1
 
    * - Clock pins
@@ -268,33 +269,37 @@ inputs hold margin.
      - TT
      - FF
    * - Group 0 (1,790)
-     - 460.3 / 513.5 / 560.3
-     - 326.2 / 367.4 / 400.1
-     - 252.6 / 287.0 / 313.7
+     - 355.6 / 391.9 / 438.7
+     - 260.2 / 287.8 / 320.8
+     - 204.4 / 228.9 / 254.8
    * - Group 1 (1,772)
-     - 463.1 / 498.5 / 570.6
-     - 334.3 / 360.5 / 421.1
-     - 260.8 / 282.2 / 334.8
+     - 334.4 / 376.4 / 425.0
+     - 244.7 / 277.9 / 323.7
+     - 193.6 / 221.9 / 266.4
    * - Group 2 (1,772)
-     - 433.5 / 502.1 / 546.6
-     - 310.8 / 364.3 / 404.0
-     - 241.7 / 286.2 / 322.3
+     - 356.5 / 392.7 / 436.0
+     - 262.0 / 287.9 / 330.0
+     - 208.5 / 228.8 / 269.5
    * - Group 3 (1,773)
-     - 454.5 / 494.3 / 553.4
-     - 316.3 / 346.6 / 393.9
-     - 240.2 / 265.3 / 306.4
+     - 370.8 / 384.7 / 422.0
+     - 271.3 / 282.7 / 313.9
+     - 214.5 / 224.5 / 252.1
    * - All registers (7,107)
-     - 433.5 / 502.1 / 570.6
-     - 310.8 / 359.7 / 421.1
-     - 240.2 / 280.2 / 334.8
+     - 334.4 / 386.4 / 438.7
+     - 244.7 / 284.1 / 330.0
+     - 193.6 / 226.0 / 269.5
    * - Macro clock pins (18)
-     - 397.6 / 423.9 / 447.4
-     - 279.3 / 303.2 / 321.6
-     - 212.9 / 236.1 / 252.0
+     - 277.9 / 291.4 / 314.5
+     - 204.8 / 213.8 / 229.1
+     - 163.2 / 169.5 / 180.0
 
 The port budgets count from the mean arrival at the registers, so the SoC should balance its
 tree to the mean of each corner. ``make check-clock-insertion`` writes the table again for
 another routed design.
+
+The clk pin of run 15 drives the four group muxes (AO22x1 A1 pins) directly, with no buffer
+between, which sign-off's electrical check refuses. The next tree run puts one buffer back,
+which adds that buffer's delay (about 15 to 25 ps at SS) to every figure above.
 
 Power and bumps
 ---------------

@@ -672,6 +672,75 @@ zero, hold repair would have to delay the whole scan_en tree by the stagger of g
 constraints, builds the scan_en buffer tree and repairs hold between the groups. The
 functional stages read the functional constraints only.
 
+Clock network
+~~~~~~~~~~~~~
+
+The clk port drives the four group muxes at the middle of the south edge through one
+buffer. Run 15 had the port drive them directly, and sign-off's electrical check refuses a
+port that meets logic with no buffer or pad between, so the tree stage keeps one buffer
+there. Each mux drives a BUFx12 beside it, and the trunk from there to the group's tree root gets a
+BUFx12 repeater every 60 um. The tree builder grows one tree per group below the root,
+with the group's clock gates and their gated subtrees. Its own latency balancing between
+the groups would sit on the clk net ahead of the muxes, where the shift clocks bypass it,
+so the flow removes it and balances the groups after their muxes instead: BUFx4 delay
+buffers at the end of each early group's trunk bring its mean register arrival at TT to
+within 6 ps of the latest group's. Both modes see that balance.
+
+Every macro clock pin sits behind a clock gate of its own (ICGx1 with the pin's access
+enable and SE on scan_en). The macro views charge each clock edge whether the macro is
+enabled or not, and on run 14's functional workload the ungated clock pins drew 56.1 of
+the 97.4 mW. The gates are taken off the tree before it is built. Each cluster of a
+group's macros then gets a branch from the end of the group's trunk, ahead of its balance
+buffers: BUFx12 repeaters every 60 um, a BUFx8 beside each macro, and BUFx4 delay buffers
+at the branch's root until the macros arrive 40 ps ahead of their group's mean at FF. The
+macros need 50 ps of hold at every corner, and hold binds at FF, so the macros are hung by
+their FF arrival. The tree stage stops on a macro more than 15 ps from its target. One hung
+by its SS arrival instead would come about 18 ps late at FF.
+
+Leaf nets whose registers span more than 50 um are split, each part behind a BUFx4 at its
+middle. The split buffers take the place of the leaf buffer on its input net, so a split
+leaf adds no level. Port registers that arrive late get a clock buffer of their own on an
+earlier tree net, as before. A register's arrival is that of its active edge, as sign-off
+takes it, so the lockup latches, which open on the falling edge, are measured by their
+falling edge.
+
+.. list-table:: Clock path to the median register, run 14, ps at SS
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Stage
+     - Group 0
+     - Group 1
+     - Group 2
+     - Group 3
+   * - Port to the mux input (the tree builder's port-net buffers)
+     - 146
+     - 58
+     - 58
+     - 79
+   * - Group mux
+     - 91
+     - 58
+     - 55
+     - 134
+   * - Group balance and the wire to the root
+     - 10
+     - 116
+     - 127
+     - 27
+   * - Tree, from the root's input to the register
+     - 264
+     - 265
+     - 259
+     - 253
+
+The table is read from run 14's routed design, midway between early and late. Group 0 was
+balanced ahead of its mux, which shift bypasses. Group 3's AO22x1 mux drove about 100 um of
+wire to its root, with 303.6 ps of slew at the root buffer's input, and the other groups
+were delayed after their muxes to match it. With one port buffer in place of the port-net
+buffers and a strong trunk behind each mux, about 100 ps comes off every group. Run 15,
+without the port buffer, had 386.4 ps at SS on average (own clock insertion report).
+
 Reset
 ~~~~~
 
@@ -1199,22 +1268,32 @@ the extracted parasitics with its own estimate as it starts, so it repairs again
 wrong wires. Routing the nets of inserted cells again kept the router busy for over 50
 minutes with hundreds of violations in its first passes.
 
-The ECO stage has two more rounds, each by twins alone.
+The ECO keeps 7 ps of setup and hold, and has four more rounds, each by twins alone.
 
-- Port window. A port register within 3 ps of the window's edge (5% of the period from the
-  mean register arrival, at any corner) has the clock buffers above it swapped one at a
-  time, from its leaf upwards, to the faster twin when late or the slower when early. A swap
-  stays if the register comes nearer the mean, no more port registers stand near the edge,
-  and setup and hold keep their floors. The tree stage judges the window on placement
-  parasitics, and routing moved the keystream buffer's gated branches up to 54 ps later
-  against the mean (run 13).
+- Port window. A port register within 6 ps of the window's edge (5% of the period from the
+  mean register arrival, at any corner) has the clock buffers above it, up to three levels
+  from its leaf, swapped one at a time to the faster twin when late or the slower when
+  early. A swap stays if the register comes nearer the mean, no more port registers below
+  the swapped buffer stand near the edge, and setup and hold keep their floors. The tree
+  stage judges the window on placement parasitics, and routing moved the keystream
+  buffer's gated branches up to 54 ps later against the mean (run 13).
 - Hold by the clock. A hold miss that the data-path swaps leave has the clock buffers above
-  its register, up to four levels from the leaf, swapped to their faster twins, so that the
+  its register, up to two levels from the leaf, swapped to their faster twins, so that the
   register is clocked earlier. A swap stays on the same terms as a port-window swap. The
   hold round also takes the lockup latches' D pins, which the setup round leaves out since
   they read 0 while they borrow.
-- Slew. A driver whose pin comes within 3% of its slew limit at any corner takes its faster
-  twin where that lowers the slew and hold keeps its floor.
+- Spread. A register more than 44 ps from its group's mean at SS has the clock buffers
+  above it, up to two levels from its leaf, swapped to the faster twin when late or the
+  slower when early. A swap stays if the register comes nearer the mean, no register below
+  the buffer leaves the band, and the terms of the other rounds hold.
+- Slew. A driver whose pin comes within 3% of its slew limit at any corner, or above
+  285 ps, takes its faster twin where that lowers the slew and hold keeps its floor.
+
+Every swap is timed in the functional constraints, and the trees are shared by shift. The
+swapped design is therefore timed again in the sign-off shift constraints at SS and FF, one
+session a corner, and every swap on a shift hold path under 7 ps (its data cells and the
+clock buffers above both of its registers) is undone. The stage stops if shift hold stays
+under 5 ps. Run 12 lost 46.5 ps of shift hold to a repair that timed one mode.
 
 Hold checks that the repair leaves in the tree and route stages get a delay cell in front of
 the first pin back from the endpoint whose setup slack has room for it: HB4xp67 above

@@ -318,6 +318,41 @@ while {$changed} {
 }
 puts "clock: $removed_port_buffers buffers taken off the clk port net"
 
+# One buffer stays between the port and the muxes: run 15 had the port drive
+# them directly, which sign-off's electrical check refuses
+set mux_pins {}
+set kept_muxes {}
+set x 0
+set y 0
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lappend mux_pins [sta::find_pin [$iterm getName /]]
+  lassign [$inst getLocation] mux_x mux_y
+  incr x $mux_x
+  incr y $mux_y
+  if {[$inst isDoNotTouch]} {
+    lappend kept_muxes $inst
+    $inst setDoNotTouch 0
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+insert_buffer -buffer_cell $clk_port_buffer -load_pins $mux_pins -buffer_name clk_port_buffer \
+  -net_name clk_port_net -location [list [expr {double($x) / [llength $mux_pins] / $dbu}] [expr {double($y) / [llength $mux_pins] / $dbu}]]
+foreach inst $kept_muxes {
+  $inst setDoNotTouch 1
+}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    set buffer_net [[[$iterm getInst] findITerm Y] getNet]
+    $buffer_net setSigType CLOCK
+    $buffer_net setNonDefaultRule [$port_net getNonDefaultRule]
+  }
+}
+puts "clock: [llength $mux_pins] group mux inputs behind one $clk_port_buffer at the clk port"
+
 # GROUP TRUNKS
 # Run 14's group 3 mux, an AO22x1, drove 100 um of wire to its root buffer:
 # 133 ps and 303.6 ps of slew at SS. Each mux now drives a strong buffer

@@ -89,6 +89,9 @@ set route_leftover_margin_ps 9
 # to the chain's first flop, so its D pin takes delay cells down to this slack
 set lockup_setup_room_ps 20
 
+# CLOCK PORT
+set clk_port_buffer BUFx12_ASAP7_75t_SL
+
 # GROUP TRUNKS
 # Each group mux drives a strong buffer beside it, and a repeater every
 # trunk_step_um on the way to its root
