@@ -346,6 +346,171 @@ enables and macro inputs, and the capture mode held. These cases did not.
        from the mean at SS against 44.4 ps.
      - Sign-off's clocks check (port skew at every corner), from run 12.
 
+Release 1.1 plan
+----------------
+
+The plan for release 1.1 (a shorter clock network, power and area recovery, margin back)
+was reviewed against the requirements and run 14's figures before any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The trees are shared by shift, so a tree change moves the stagger. Groups 1 and 2
+       kept 259.0 ps at FF in run 14 against 250, and run 12's swap of group 1's root moved
+       that pair by 26 ps.
+     - serious
+     - Every tree trial reports each pair's stagger at SS, TT and FF with OCV, and no pair
+       may fall below 259.0 ps. A retune of the delay line is an RTL change with its reason
+       from that report.
+     - The tree stage's stagger report (4_cts_stagger.txt), which stops the flow ahead of
+       the shift stage below 259.0 ps at any corner; the stagger check on the routed design.
+   * - R2
+     - Clock swaps judged in func alone can undo shift hold. u_lockup2_5, the worst register
+       of the port window and of func hold, hands its bit to its chain head in shift, and
+       clocking it earlier takes the same time off shift hold. Run 12 lost 46.5 ps so.
+     - serious
+     - The ECO times its swapped design in the shift constraints at SS and FF, one session
+       a corner, undoes every swap on a shift hold path under 7 ps, and stops when shift hold
+       stays under 5 ps.
+     - The ECO stage's shift check (5_eco_shift_*.data and its log lines); sign-off's
+       shift-mode hold at SS, TT and FF.
+   * - R3
+     - Macro hang points chosen by the SS arrival would leave about 22 ps of the 40 ps
+       advance at FF, where the macros' 50 ps of hold binds, and cost about 2% of cell area
+       in hold cells.
+     - serious
+     - Macros stay hung by their FF arrival. Only port registers could move to the SS
+       arrival, and they have not.
+     - The tree stage stops on a macro clock pin more than 15 ps from its target at FF
+       (4_cts_macro_clocks.txt), which a macro hung by its SS arrival would miss by about
+       18 ps; the hold-buffer check (under 8% of cell area).
+   * - R4
+     - The area target asked for nothing (run 14's own 7,777.8 um2) and had no floor.
+     - moderate
+     - At most 7,600 um2, with the floorplan check's utilization bound kept.
+     - The own layout check (cell area) and the floorplan check on the routed design.
+   * - R5
+     - The slew rows measured the wrong thing. The signal figure of 303.6 ps was a clock
+       pin, and the clock row left out the port buffers and the delay line. Spread within a
+       group of 115 ps asked for nothing.
+     - moderate
+     - Data-net slew is measured with the clock nets left out, and clock slew on every pin
+       from both clock ports through the muxes and the delay line, in func and in shift.
+       Spread within a group is held to 90 ps.
+     - ``make clock-report`` (clock-network slew in both modes, data-net slew); the own
+       clock insertion report (spread by group).
+
+Review of the clock network
+---------------------------
+
+The clock network of release 1.1 (`Clock network` in *TXSEC specification*) was reviewed by
+a reviewer who saw only the requirements and the specification. The cases below are the
+review's findings, with the check that would fail on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Group 3's chains shift out about 2.4 ns behind scan_clk at SS, plus group 3's tree,
+       clock-to-output, the route to the south edge and OCV on the whole launch path. That
+       may exceed the 40% output budget on scan_out[23:18].
+     - serious
+     - None in the design. The shift output budget is timed.
+     - Sign-off's shift-mode setup at SS, which times scan_out against its output delay.
+   * - C2
+     - The stagger was derived for run 14's trees. Moving group 0's balance from ahead of
+       its mux to after it takes about 40 ps at FF off the pair 0 and 1, and pair 1 and 2
+       had 9 ps of margin.
+     - serious
+     - The delay line stays as it is unless the stagger report asks for a retune.
+     - As R1, and sign-off's shift hold from each lockup latch to its chain head.
+   * - C3
+     - The scheme needs scan_clk high for most of its half period, since the lockup
+       latches open on its falling edge, and the clocks must be stopped at known levels
+       while scan_en changes. Neither is measured in shift.
+     - serious
+     - The integration notes state the controller's minimum high time (2.4 ns) and the
+       stop of both clocks for a scan_clk period around each scan_en change.
+     - Sign-off's shift mode, whose constraints use the 2.4 ns high phase; the scan_en
+       settle item of the stagger check.
+   * - C4
+     - The groups are balanced at TT only, and clk reaches the muxes with no common
+       buffer, so OCV acts on the whole insertion of every crossing between groups. The
+       flop-to-flop backward crossings fail hold at FF first.
+     - serious
+     - Shorter trees put less delay under OCV. Hold repair covers the crossings.
+     - Sign-off's func and capture hold at FF; the hold-buffer check; the own clock
+       insertion report, which gives each group's mean at SS, TT and FF.
+   * - C5
+     - The access enables now end at clock gates clocked ahead of their macros, which
+       takes setup from them, and the ingress FIFO's read-port gates sit far from group 0's
+       trunk.
+     - serious
+     - None in the design. The gates' enables are timed endpoints.
+     - Sign-off's func and capture setup at SS; ``make clock-report`` lists the worst setup
+       at flip-flop and macro endpoints.
+   * - C6
+     - The 40 ps macro advance counts from the group mean, not from the registers that feed
+       each macro, and is checked only on placement parasitics.
+     - moderate
+     - Hold repair mends what the advance leaves.
+     - Sign-off's hold at FF on every macro input; the own clock insertion report gives
+       each macro clock pin's arrival on the routed design.
+   * - C7
+     - ECO clock swaps can reach the shared cells (trunks, balance buffers, macro branches)
+       and move a whole group in func and shift.
+     - moderate
+     - The port round stays within three levels of the leaf, the hold round within two,
+       the spread round within two, and every swap is judged in shift too (R2).
+     - The ECO's swap list (5_eco_swaps.txt); the stagger check after the ECO.
+   * - C8
+     - The falling-edge arrival of the lockup latches is not defined against the group
+       means.
+     - moderate
+     - Each register's active edge is measured as latency from its own clock edge, as
+       sign-off measures it, and the 18 latches count among the registers.
+     - Sign-off's port window at every corner.
+   * - C9
+     - What the SoC sees at clk (insertion, pin load, its own input slew) is not stated
+       for the new network.
+     - moderate
+     - The integration notes give the insertion by group from the closing run.
+     - ``make handoff``'s Liberty views, read back by OpenSTA.
+   * - C10
+     - The macro gates are open through shift, so every macro is clocked on every shift
+       edge with random inputs.
+     - moderate
+     - None. No macro holds test state, and the shift workload's IR is checked with the
+       macros at their fixed power.
+     - The shift workload IR check.
+   * - C11
+     - The IR analysis may count the macros' own clock-pin power on top of their fixed
+       figures, and gating would change it.
+     - moderate
+     - The IR checks add each macro's fixed figure to its Liberty power, as sign-off's
+       power run does, so gating lowers only the Liberty part, with the workload's access
+       rate. Both workloads are analysed with the gates in.
+     - The IR checks' power lines, which give the macros apart from the cells.
+   * - C12
+     - The trunks have no stated layer or width, the split buffers load their parent nets,
+       and the south edge holds the muxes, the trunk heads and the delay line together.
+     - minor
+     - The trunks take the tree builder's non-default rule on M4 to M7.
+     - Clock-network slew in ``make clock-report``; the IR maps.
+
 The PN pipeline model covers the PN read-increment-write pipeline for back-to-back MPDUs of
 one slot and for PN set, install and delete between them, which the requirements list as a
 known risk. The message model covers the key install against jobs in flight. Both pass, and

@@ -1360,23 +1360,28 @@ each of these checks failing on a bad input.
      - 352 cycles
      - Bench on RTL, +test=latency
    * - Standard cells after synthesis
-     - 46,622 plus 11 macros
-     - Sign-off size check, run 14
+     - 46,502 plus 11 macros
+     - Sign-off size check, run 15
    * - Standard cells on the routed design
-     - 53,630 (7,777.8 um2), without taps, fill and the macros
-     - Own layout check, run 14
+     - 52,913 (7,432.2 um2), without taps, fill and the macros
+     - Own layout check, run 15
    * - Hold cells and SLVT share on the routed design
-     - 5.94% of cell area, 4.3% of cells
-     - Own checks, run 14
+     - 6.26% of cell area, 17.1% of cells
+     - Own checks, run 15
    * - Stagger, smallest pair
-     - 259.0 ps at FF, groups 1 and 2
-     - Own check, run 14
+     - 296.1 ps at FF, groups 1 and 2
+     - Own check, run 15
    * - Clock insertion at the registers, mean at SS, TT and FF
-     - 502.1, 359.7 and 280.2 ps
-     - Own clock insertion report, run 14
+     - 386.4, 284.1 and 226.0 ps (no port buffer)
+     - Own clock insertion report, run 15
+   * - Functional power at TT
+     - 50.94 mW, of which 18.4 mW the macros' fixed figures
+     - Sign-off power run, run 15
 
-SLVT is used only on paths that miss with LVT, and its share of cells (at most 35%) is
-watched from the first placement. Hold buffers are budgeted at about 6% of cell area against
+Synthesis picks each cell's threshold for its path. Since XNOR2xp5 and XOR2xp5 were
+allowed (run 15), it maps most two-input XNOR gates to the SLVT XNOR2xp5, which is smaller
+than the LVT XNOR2x2 it replaced, and SLVT came to 17.1% of cells. The share (at most 35%)
+is watched from the first placement. Hold buffers are budgeted at about 6% of cell area against
 the 8% cap. The 1,110 macro inputs left after the write masks are tied off have 50 ps of
 hold at every corner, which costs about two buffers a pin, about 5% of cell area if the
 macros are clocked with the flops. HB delay cells are allowed for hold, and the macro clock

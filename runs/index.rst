@@ -140,3 +140,13 @@ views and is an estimate.
      - 0 router violations; the deck's 258 rules clean
      - 53,630
      - 7,777.8
+   * - :doc:`r15_clock_network`
+     - a9c7573
+     - GDS and whole sign-off run (SIGNOFF OPEN: the clk port has no buffer)
+     - met (sign-off)
+     - 0
+     - +11.8 SS, +13.9 TT, +7.3 FF; shift +27.3 SS, +7.3 FF
+     - 0
+     - 0 router violations; the deck's 258 rules clean
+     - 52,913
+     - 7,432.2

@@ -12,53 +12,75 @@ round-key banks, a 64x64 PN store, two 128x64 ingress FIFO macros and four
 128x64 egress macros), full scan in four staggered shift groups, and three
 modes (func, shift, capture).
 
-![routed design, run 14](runs/r14_final.png)
+![routed design, run 15](runs/r15_final.png)
 
-The design is **signed off** at run 14. Run 14 took the RTL of commit
-4c2df25 from an empty build folder in the project's own checkout through the
-flow of commit c8fb7fc to GDS, and `make signoff SIGNOFF_FLAGS=--record`
-(commit f30bca5, signoff/pending empty) ran the sign-off command whole and
-every own check on it. The command gave **SIGNOFF PASS txsec: 28 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults, record**, the lock
-check passing in the project's own checkout, and every own check passed.
-Then `signoff run signoff/txsec.toml --release` on the same databases
-(commit a1a8b59) gave **SIGNOFF PASS txsec: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults**, with the record check comparing
-the figures to runs/signoff.csv. This is **release 1.0**; the commits after
-a1a8b59 change only documents and run records. Figures come from run 14 unless a row names another run;
-runs/r14_closing.rst is its record.
+**Release 1.0 is the signed-off release.** Run 14 (RTL of commit 4c2df25,
+flow of commit c8fb7fc, design files of commit a1a8b59) gave **SIGNOFF PASS
+txsec: 28 passed** under `make signoff` and **SIGNOFF PASS txsec: 29 passed**
+under `signoff run signoff/txsec.toml --release`; runs/r14_closing.rst is its
+record, and the section *Release notes* says how to rebuild it.
+
+Main carries the work towards **release 1.1**: a shorter clock network, the
+macro clocks gated by their access enables, power and area recovery, and
+margin back. Its state is run 15 (RTL of commit a9c7573, stages from the clock
+tree on of commit 2dbf954), built from an empty build folder and signed with
+`make signoff SIGNOFF_FLAGS=--record` and the sign-off command again after
+one pending row: **SIGNOFF OPEN txsec (not signed off): 27 passed; open:
+electrical; not applicable: frozen, antenna, rebuilt, levels, faults,
+record**. The open item is `electrical:port_buffers`: run 15's tree stage
+took every buffer off the clk net, so the clk port meets the four group muxes
+with no buffer between. The tree stage of commit ffc8765 keeps one BUFx12
+there, which has not yet run. Every own check passed on run 15 (the chain
+description after it was renewed from the run). Figures below come from run
+15 unless a row names another run; runs/r15_clock_network.rst is its record.
 
 ## Targets and results
 
 | target | limit | measured | run, source |
 |---|---|---|---|
-| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 14 |
-| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 14 |
-| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; lines 99.3%, branches 98.6%; mutants 96.7% of all, 90% of control; gatesim 22 of 22 | sign-off, run 14 |
-| setup, func and capture | no violation at SS, TT and FF | met: worst 0 ps at the lockup latches' D pins, which borrow; outputs +47.2 ps at SS | sign-off, run 14 |
-| setup, shift | no violation | +89.2 ps at SS | sign-off, run 14 |
-| hold, func and capture | no violation at SS, TT and FF | +21.5 ps SS, +10.5 ps TT, +2.9 ps FF (scan_in[17] into u_lockup2_5) | sign-off and ECO stage report, run 14 |
-| hold, shift | no violation | +21.5 ps SS, +14.9 ps TT, +6.7 ps FF | sign-off, run 14 |
-| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 48.5 ps at worst; port registers 0 of 366 over, worst 42.7 ps (u_lockup2_5 at SS) | sign-off, run 14 |
-| electrical | Liberty's slew, capacitance and fanout | met; worst slew 303.6 ps against 320 ps at SS (clkbuf_0_clk3/A) | sign-off, run 14 |
-| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, the deck's 258 rules clean, LVS pass | sign-off, run 14 |
-| RTL against final netlist | proved or simulated equal | pass | sign-off, run 14 |
-| static IR drop, functional workload | 2.4% at 1 times the power | VDD 2.21%, VSS 2.02% at 97.4 mW; at 1.25 times, 2.76% and 2.53% (worst at the corner register files) | sign-off and `make ir-report`, run 14 |
-| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.95%, VSS 0.84% | own check, run 14 |
-| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 259.0 ps (FF, groups 1 and 2); 446.6 ps at SS for that pair | own check, run 14 |
-| scan_en settle time | one scan_clk period (5 ns) less setup | 2,983 ps at SS, 1,953 ps to spare | own check, run 14 |
-| hold buffers | under 8% of cell area | 5.94% (462.0 of 7,777.8 um2) | own check, run 14 |
-| SLVT share | at most 35% of cells | 4.3% (2,294 of 53,630) | own check, run 14 |
-| utilisation, outline, die area | 46%, 1.4:1, pin sides; die 34,700 to 35,400 um2 | 46.6% on a core of 216.4 x 153.4 um, die 220.75 x 157.68 um (34,808 um2), 1.400:1, pin sides pass | own check and sign-off, run 14 |
-| placed instances | about 50,000 (the limits allow 100,000) | 53,630 cells, 11 macros; 46,622 after synthesis | own check and sign-off, run 14 |
-| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains, groups of 1,772, 1,772, 1,772 and 1,771 of 7,087; shift simulation of 14,993 bits on the final netlist passes | own checks, run 14 |
+| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 15 |
+| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 15 |
+| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; lines 99.3%, branches 98.6%; mutants 100% of all (24 set aside by rule and redrawn), 90% of control; gatesim 22 of 22 | sign-off, run 15 |
+| setup, func and capture | no violation at SS, TT and FF | met: worst 0 ps at the lockup latches' D pins, which borrow; outputs +35.9 ps at SS | sign-off, run 15 |
+| setup, shift | no violation | +161.7 ps at SS | sign-off, run 15 |
+| hold, func and capture | no violation at SS, TT and FF | +11.8 ps SS, +13.9 ps TT, +7.3 ps FF | sign-off, run 15 |
+| hold, shift | no violation | +27.3 ps SS, +16.9 ps TT, +7.3 ps FF | sign-off, run 15 |
+| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 47.9 ps at worst; port registers 0 of 365 over, worst 32.2 ps at SS | sign-off, run 15 |
+| electrical | Liberty's slew, capacitance and fanout; a buffer or pad behind every port | **open**: the clk port meets the group muxes with no buffer (pending); slew, capacitance and fanout met, data-net slew 291.3 ps against 320 ps at SS | sign-off and `make clock-report`, run 15 |
+| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, the deck's 258 rules clean, LVS pass | sign-off, run 15 |
+| RTL against final netlist | proved or simulated equal | pass | sign-off, run 15 |
+| static IR drop, functional workload | 2.4% at 1 times the power | VDD 1.11%, VSS 0.97% at 50.9 mW | sign-off, run 15 |
+| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.94%, VSS 0.83% | own check, run 15 |
+| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 296.1 ps (FF, groups 1 and 2) | own check, run 15 |
+| scan_en settle time | one scan_clk period (5 ns) less setup | 2,117 ps to spare at SS | own check, run 15 |
+| hold buffers | under 8% of cell area | 6.26% (465.2 of 7,432.2 um2) | own check, run 15 |
+| SLVT share | at most 35% of cells | 17.1% (9,066 of 52,913) | own check, run 15 |
+| utilisation, outline, die area | 46%, 1.4:1, pin sides; die 34,700 to 35,400 um2 | 45.5% on a core of 216.4 x 153.4 um, die 220.75 x 157.68 um (34,808 um2), 1.400:1, pin sides pass | own check and sign-off, run 15 |
+| placed instances | about 50,000 (the limits allow 100,000) | 52,913 cells, 11 macros; 46,502 after synthesis | own check and sign-off, run 15 |
+| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains, groups of 1,772, 1,772, 1,772 and 1,771 of 7,087; shift simulation of 14,993 bits on the final netlist passes | own checks, run 15 |
 
 Figures rest on the macros' typical-only timing views and are estimates there.
-Clock insertion at the registers of run 14 is 433.5 / 502.1 / 570.6 ps (min,
-mean, max) at SS, 310.8 / 359.7 / 421.1 ps at TT and 240.2 / 280.2 /
-334.8 ps at FF; the integration notes give it by group. The thinnest margins
-are hold at FF (+2.9 ps), the port window at SS (42.7 of 44.4 ps) and slew
-at SS (303.6 of 320 ps).
+
+### Release 1.1 targets
+
+| figure | target | run 14 (1.0) | run 15 | status |
+|---|---|---|---|---|
+| clock insertion at the registers, mean at SS | at most 400 ps | 502.1 ps | 386.4 ps | met without the port buffer, which adds about 15 to 25 ps |
+| spread within one group at SS | at most 90 ps | 98.9 to 113.1 ps | 51.2 to 90.6 ps | open: group 1, 0.6 ps over |
+| clock-network slew at SS, clk and scan_clk to the clock pins, func and shift | at most 150 ps (clock pins at most 60 ps at TT) | 303.6 ps | 139.5 ps (47.9 ps at TT) | met |
+| functional power at TT (sign-off) | at most 92.5 mW | 97.36 mW | 50.94 mW | met |
+| standard-cell area, routed utilisation | at most 7,600 um2, within 1 point of 46% | 7,777.8 um2 | 7,432.2 um2, 45.5% | met |
+| func and capture hold at FF | at least +5 ps | +2.9 ps | +7.3 ps | met |
+| shift hold at SS and FF | at least +5 ps | +21.5, +6.7 ps | +27.3, +7.3 ps | met |
+| stagger between adjacent groups, every corner with OCV | at least 250 ps, no pair below 259.0 ps | 259.0 ps | 296.1 ps | met |
+| port registers' offset from the mean, every corner | at most 40.0 ps | 42.7 ps | 32.2 ps | met |
+| data-net slew at SS, clock nets left out | at most 290 ps | 299.6 ps | 291.3 ps | open: 1.3 ps over at _69070_/B2 |
+| worst setup at a flip-flop or macro at SS (lockup latches' D pins apart) | at least +5 ps | +12.9 ps | +11.1 ps | met |
+
+Run 14's column is from `make clock-report` and the own clock insertion report
+on run 14's databases; run 15's from the same reports and sign-off on run 15.
+The two misses need a cell of another size where the ECO, which swaps
+thresholds only, found the fastest twin already in place.
 
 ## What is closed and what is open
 
@@ -69,10 +91,11 @@ two Murphi models of the PN assignment, the full RTL, the self-checking bench
 surviving mutants listed with their reasons), constraints for the three
 modes, and the flow from synthesis to GDS: scan swap, the outline fixed at
 RTL freeze, grid to M9, placement, scan stitching, port buffers, the clock
-tree with the group balance, wide-leaf splitting, macro clock hanging and
-port register hanging, the shift stage, routing on M2 to M7, extraction and
+tree with its trunks and group balance, wide-leaf splitting, macro clock
+branches and port register hanging, the shift stage, routing on M2 to M7, extraction and
 a timing ECO by threshold swaps (setup, hold, hold by the clock, the port
-window and slew), fill and GDS. After the tree, shift, extraction and ECO
+window, the spread within a group and slew, each swap timed again in shift),
+fill and GDS. After the tree, shift, extraction and ECO
 stages the flow reports every mode's setup and hold (`make modes-report`),
 and the tree stage fails on a port register outside the window. `make
 signoff` runs the sign-off command whole and every own check on the routed
@@ -82,37 +105,60 @@ each one back; `make ir-report` gives the IR drop of both workloads at 1.25
 times their power with maps. Every item of each own check script has been
 seen to fail on a bad input of its own.
 
-Changed after run 13, each from a report of run 13 (runs/r14_closing.rst
-gives the diagnosis):
-- the AND gates of the PN counter's increment carry are kit cells
-  instantiated in the RTL, so synthesis keeps the six-level prefix network;
-  logic mapping had made it a ripple of twelve OR5 cells (about 560 ps at
-  SS), behind run 13's setup miss of -32.5 ps;
-- the hold cells that the tree and route stages add after their repair go in
-  front of the first pin back from the endpoint whose setup slack has room
-  (HB4xp67, HB3xp67 or HB2xp67 by that room): the m_axis_tready flops' D
-  pins had no room, their select pins 70 to 79 ps. Run 13's -10.5 ps at FF
-  is gone;
-- the ECO stage has three more rounds, all by threshold twins: port
-  registers near the window's edge get faster or slower clock buffers above
-  them, hold misses that the data-path swaps leave get faster clock buffers
-  above their register, and drivers within 3% of a slew limit get their
-  faster twin. Its hold round now takes the lockup latches' D pins too.
+Changed for release 1.1, each from a report of run 14 (runs/r15_clock_network.rst
+gives the breakdown and the diagnosis):
+- every macro clock pin is gated by its access enable (ICG, SE on scan_en):
+  the macro views charge every clock edge, and the macros' clock pins drew
+  54.5 of run 14's 97.1 mW;
+- the clock tree: the tree builder's buffers on the clk net are removed, each
+  group mux drives a BUFx12 trunk with a repeater every 60 um to its root,
+  the group balance sits at the trunk's end, macros hang on branches of their
+  own from the trunk's end with a buffer after each gate, and split leaves
+  add no level. Run 14's group 3 mux drove its root across the die (303.6 ps
+  of slew), and group 0 was balanced ahead of its mux, which shift bypasses;
+- registers are measured on their active edge in the flow, as sign-off does
+  (the lockup latches on the falling one);
+- synthesis may use XNOR2xp5 and XOR2xp5 (the platform's small-drive pattern
+  barred them, leaving 1,203 um2 of XNOR2x2 in run 14);
+- the tree stage reports the stagger at SS, TT and FF against 259.0 ps ahead
+  of the shift stage, and stops on a macro more than 15 ps from its FF
+  target;
+- the ECO keeps 7 ps of setup and hold and 6 ps from the port window's edge,
+  has a spread round and a data-slew target of 285 ps, and times its swaps
+  again in the shift constraints at SS and FF, undoing any on a shift hold
+  path under 7 ps and stopping under 5 ps;
+- `make clock-report` gives the clock path by stage, clock and data slew, the
+  worst flip-flop or macro setup and the power split; `make place-pictures`
+  draws the clock network too.
 
-Open: nothing in signoff/pending. Not acted on: hang points are still chosen
-by the FF arrival at the tree stage (review F3-a), and the tree stage judges
-the port window on placement parasitics, which run 13's routed design showed
-off by 16 ps (one standard deviation) at SS and up to 54 ps on the keystream
-buffer's gated branches; the ECO's port round is what holds the window. The
-clock insertion (about 502 ps mean at SS) has not been shortened. CI passed 5 of 5 steps in 29 minutes in its
-last dry run (a clean clone of commit f61ef50 with an empty HOME, beside the
-IR report of run 14), against an aim of 20; the flow through
-stitching is its long step. An ECO that inserts cells and routes their nets
-again was tried on run 11's routed design and stopped after 50 minutes of
-detailed routing, so the ECO uses threshold swaps alone. Two detailed routes
-at once exceed this machine's memory (run 11's record).
+Open:
+- `electrical:port_buffers` (signoff/pending): the clk port of run 15 meets
+  the group muxes with no buffer. The fix is committed and not yet run.
+- Release 1.1 targets missed by run 15: the spread of group 1 at SS (90.6 ps
+  against 90) and the data-net slew at SS (291.3 ps against 290).
+- Release 1.1 is not declared: `signoff run --release`, `make handoff` and
+  `make ir-report` have not run on a 1.1 candidate.
+- Not acted on: hang points of port registers are still chosen by the FF
+  arrival (review F3-a). After the macro branches went in, groups 0, 2 and 3
+  came out 11 to 16 ps later at SS than group 1 at the tree stage, since the
+  group balance runs before them.
+
+CI passed 5 of 5 steps in 18 minutes in its last dry run (a clean clone of
+commit 0d695e6 with an empty HOME, beside the sign-off command on run 15),
+within the aim of 20. An ECO that inserts cells and routes their nets again
+was tried on run 11's routed design and stopped after 50 minutes of detailed
+routing, so the ECO uses threshold swaps alone. Two detailed routes at once
+exceed this machine's memory (run 11's record).
 
 ## Release notes
+
+Release 1.1 is in progress (see the targets above); main is not a release.
+
+Release 1.0 stays buildable: its design files are those of commit a1a8b59.
+In a clean checkout of that commit, with build/ empty, `make signoff` builds
+it and signs it off, and `signoff run signoff/txsec.toml --release` repeats
+the release verdict; `make handoff` and `make ir-report` give its views and
+IR maps.
 
 Release 1.0: run 14's databases, signed off by `make signoff` and by
 `signoff run signoff/txsec.toml --release` (SIGNOFF PASS txsec: 29
@@ -146,9 +192,10 @@ RTL freeze was declared at commit 16c70f4 (run 12). Every RTL change since
 names its reason from a report: the egress output stage and its ready select
 (run 12's setup report and run 13's trial placements), the group balance
 (run 13's stitch report), the valid copy (run 13's trial placement), and the
-PN increment's kept prefix cells (run 13's setup report). The outline stays
+PN increment's kept prefix cells (run 13's setup report), and the macro clock
+gates (run 14's power split from `make clock-report`). The outline stays
 that of run 12: 216.4 x 153.4 um of core in a die of 220.75 x 157.68 um. Run
-14's routed design has 7,777.8 um2 of standard cells (53,630 cells) and
+15's routed design has 7,432.2 um2 of standard cells (52,913 cells) and
 7,537.4 um2 of macros.
 
 ## Tools
@@ -172,7 +219,8 @@ rumur, which it installs from the distribution's packages.
 | `make scan-sim xcheck` | scan shift through every chain; four-state reset check |
 | `make check-selftest check-layout-selftest check-ir-selftest` | each own check shown failing on a bad input |
 | `make modes-report` | every mode's setup and hold at SS and FF (SS, TT and FF after the ECO) after each repairing stage that has run |
-| `make check-clock-insertion place-pictures` | clock insertion by shift group at SS, TT and FF; placement pictures by shift group and by unit, on the final database |
+| `make check-clock-insertion place-pictures` | clock insertion by shift group at SS, TT and FF; placement pictures by shift group and by unit, and the clock network, on the final database |
+| `make clock-report` | after `make signoff`: each group's clock path by stage at SS, TT and FF, clock and data slew, the worst flip-flop or macro setup, and the power split of sign-off's power run |
 | `make ir-report` | IR drop of both workloads at 1.25 times their power, per rail, with the worst spot and a map |
 | `make handoff` | the hand-off views into build/txsec/handoff, each read back by its reader |
 | `make model` | the Murphi models (outside CI) |
