@@ -128,8 +128,13 @@ command run alone again gave
     SIGNOFF OPEN txsec (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The tree stage now keeps one BUFx12 (SLVT) between the port and the muxes
-(commit ffc8765). That is not yet run, and it adds that buffer's delay to
-every register, about 15 to 25 ps at SS.
+(commit ffc8765). A tree-stage trial of it on run 15's stitched database
+(stopped after the macro branches) put the balanced mean at 415.2 ps at SS
+on placement parasitics, 18.0 ps above run 15's 397.2 ps at the same point.
+Routing took run 15 about 11 ps below its tree-stage figure, so the routed
+mean would come near 404 ps, over the 400 ps target. The group mux (38.3 ps
+at SS) and the two-buffer trunks of groups 1 and 3 (56 and 60 ps) are where
+that could come back.
 
 Targets of release 1.1
 ----------------------

@@ -133,7 +133,9 @@ gives the breakdown and the diagnosis):
 
 Open:
 - `electrical:port_buffers` (signoff/pending): the clk port of run 15 meets
-  the group muxes with no buffer. The fix is committed and not yet run.
+  the group muxes with no buffer. The fix is committed; a tree-stage trial of
+  it put the mean insertion 18 ps higher at SS, which would take the routed
+  mean near 404 ps, over the 400 ps target.
 - Release 1.1 targets missed by run 15: the spread of group 1 at SS (90.6 ps
   against 90) and the data-net slew at SS (291.3 ps against 290).
 - Release 1.1 is not declared: `signoff run --release`, `make handoff` and
