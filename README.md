@@ -145,9 +145,9 @@ Open:
   came out 11 to 16 ps later at SS than group 1 at the tree stage, since the
   group balance runs before them.
 
-CI passed 5 of 5 steps in 18 minutes in its last dry run (a clean clone of
-commit 0d695e6 with an empty HOME, beside the sign-off command on run 15),
-within the aim of 20. An ECO that inserts cells and routes their nets again
+CI passed 5 of 5 steps in 14 minutes in its last dry run (a clean clone of
+commit 17cab5b with an empty HOME, beside a tree-stage trial), within the aim
+of 20; the commits after it change the README and a run record only. An ECO that inserts cells and routes their nets again
 was tried on run 11's routed design and stopped after 50 minutes of detailed
 routing, so the ECO uses threshold swaps alone. Two detailed routes at once
 exceed this machine's memory (run 11's record).
