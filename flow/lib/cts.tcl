@@ -271,6 +271,35 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "clock: $gates clock gates taken to [$strong_gate getName]"
 
+# GROUP MUXES
+# Run 15's clock path by stage gave the RTL's AO22x1 (RVT) 38.3 ps at SS in
+# every group, and its slow edge cost the first trunk buffer a few more; the
+# stronger SLVT mux takes about 22 ps off both together in the kit's tables
+# (47.2 against 24.8 ps into a BUFx12 at SS). The muxes are fixed at the
+# south edge, so each is freed, legalised in its wider footprint and fixed
+# again.
+set mux_master [[ord::get_db] findMaster $group_mux_cell]
+set resized_muxes {}
+foreach mux $group_muxes {
+  set inst [$block findInst $mux]
+  if {$inst eq "NULL" || $mux_master eq "NULL"} {
+    error "clock: no group mux $mux or no master $group_mux_cell"
+  }
+  set status [$inst getPlacementStatus]
+  set kept_mux [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
+  $inst swapMaster $mux_master
+  $inst setDoNotTouch $kept_mux
+  lappend resized_muxes [list $inst $status]
+}
+detailed_placement
+foreach entry $resized_muxes {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+puts "clock: [llength $resized_muxes] group muxes taken to $group_mux_cell"
+
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets

@@ -469,6 +469,12 @@ corner_slacks "eco: hold by the clock"
 # more port registers stand near the window's edge.
 set eco_spread_half_ps 44
 set eco_spread_levels 2
+# Run 15's group 1 kept a register 48.6 ps after its mean, whose leaf buffer
+# and parent were already at SLVT, and ended at 90.6 ps of spread against the
+# 90 ps that the block holds. A group still wider than this after the round
+# gets a second one whose early edge follows its latest register, so that the
+# early registers are brought later instead.
+set eco_spread_target_ps 88
 
 # Register clock pins by group, from each mux down through buffers and gates
 proc group_clock_pins {} {
@@ -550,7 +556,7 @@ proc spread_report {groups label} {
   return $result
 }
 
-proc spread_round {} {
+proc spread_round {{bounds {}}} {
   global eco_spread_half_ps eco_spread_levels eco_setup_margin_ps eco_hold_margin_ps eco_port_edge_ps port_register_window_pct
   set groups [group_clock_pins]
   set state [spread_report $groups "before the spread round,"]
@@ -563,17 +569,23 @@ proc spread_round {} {
   set tried [dict create]
   dict for {mux entry} $state {
     lassign $entry mean times
+    # Offsets from the group's mean that the round accepts, early and late
+    set low [expr {-$eco_spread_half_ps}]
+    set high $eco_spread_half_ps
+    if {[dict exists $bounds $mux]} {
+      lassign [dict get $bounds $mux] low high
+    }
     set outliers {}
     foreach pair $times {
       lassign $pair name time
-      if {abs($time - $mean) > $eco_spread_half_ps} {
+      if {$time - $mean > $high || $time - $mean < $low} {
         lappend outliers [list $name [expr {$time - $mean}]]
       }
     }
     foreach pair [lsort -real -decreasing -index 1 [lmap item $outliers {list [lindex $item 0] [expr {abs([lindex $item 1])}]}]] {
       set name [lindex $pair 0]
       set offset [expr {[ss_arrival $name] - $mean}]
-      if {abs($offset) <= $eco_spread_half_ps} {
+      if {$offset <= $high && $offset >= $low} {
         continue
       }
       set step [expr {$offset > 0 ? 1 : -1}]
@@ -589,7 +601,8 @@ proc spread_round {} {
         set below [pins_below $cell]
         set inside {}
         foreach other $below {
-          if {abs([ss_arrival $other] - $mean) <= $eco_spread_half_ps} {
+          set other_offset [expr {[ss_arrival $other] - $mean}]
+          if {$other_offset <= $high && $other_offset >= $low} {
             lappend inside $other
           }
         }
@@ -605,9 +618,10 @@ proc spread_round {} {
         set local_near [count_beyond [port_offsets $local_ports $means] $limit]
         swap_to $cell $new
         set now [expr {[ss_arrival $name] - $mean}]
-        set kept [expr {abs($now) < abs($offset) - 0.5}]
+        set kept [expr {$offset > 0 ? $now < $offset - 0.5 : $now > $offset + 0.5}]
         foreach other $inside {
-          if {$kept && abs([ss_arrival $other] - $mean) > $eco_spread_half_ps} {
+          set other_offset [expr {[ss_arrival $other] - $mean}]
+          if {$kept && ($other_offset > $high || $other_offset < $low)} {
             set kept 0
           }
         }
@@ -617,7 +631,7 @@ proc spread_round {} {
           puts [format "eco: spread %s, %s %s -> %s, offset %+.1f -> %+.1f ps" [string map {\\ {}} $name] \
             [string map {\\ {}} [$cell getName]] $old $new $offset $now]
           set offset $now
-          if {abs($offset) <= $eco_spread_half_ps} {
+          if {$offset <= $high && $offset >= $low} {
             break
           }
         } else {
@@ -627,11 +641,36 @@ proc spread_round {} {
       }
     }
   }
-  spread_report $groups "after the spread round,"
+  set after [spread_report $groups "after the spread round,"]
   puts "eco: $swaps clock buffers swapped for the spread"
+  return $after
 }
 
-spread_round
+# Bounds for a second round: each group still wider than the target keeps
+# its latest register where it is and brings its early ones within the target
+# of it, and the late edge comes within the target of the earliest
+proc spread_bounds {state} {
+  global eco_spread_target_ps eco_spread_half_ps
+  set bounds [dict create]
+  dict for {mux entry} $state {
+    lassign $entry mean times
+    set offsets [lmap pair $times {expr {[lindex $pair 1] - $mean}}]
+    set early [tcl::mathfunc::min {*}$offsets]
+    set late [tcl::mathfunc::max {*}$offsets]
+    if {$late - $early > $eco_spread_target_ps} {
+      dict set bounds $mux [list [expr {max(-$eco_spread_half_ps, $late - $eco_spread_target_ps)}] \
+        [expr {min($eco_spread_half_ps, $early + $eco_spread_target_ps)}]]
+      puts [format "eco: %s spreads %.1f ps, over %.1f: second round from %+.1f to %+.1f ps" $mux \
+        [expr {$late - $early}] $eco_spread_target_ps {*}[dict get $bounds $mux]]
+    }
+  }
+  return $bounds
+}
+
+set bounds [spread_bounds [spread_round]]
+if {[dict size $bounds] > 0} {
+  spread_bounds [spread_round $bounds]
+}
 corner_slacks "eco: spread"
 
 # SLEW

@@ -63,9 +63,13 @@ corner_slacks "route: global"
 # REPAIR ON GLOBAL ROUTES
 # Extracted wires come out longer than the global routes, and run 8's
 # sign-off read clock gate enables 17% over Liberty's slew limit, so the
-# repair keeps a margin under the slew and capacitance limits
+# repair keeps a margin under the slew and capacitance limits. Run 15's
+# worst data net came out of extraction at 291.3 ps at SS (place4388, a BUFx5,
+# into _69070_/B2) behind a margin of 20%, over the 290 ps that the block
+# holds its data nets to; a margin of 30%, as the shift stage's, aims the
+# global routes at 224 ps.
 set clock_cells [keep_clock_network]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_congestion_design.rpt

@@ -1,6 +1,8 @@
 # GROUP ROOTS
 # Each shift group's tree hangs below the output of its clock mux
 set group_muxes {u_clk_mux0.u_mux u_clk_mux1.u_mux u_clk_mux2.u_mux u_clk_mux3.u_mux}
+# The RTL's AO22x1 (RVT) is taken to this cell before the tree is built
+set group_mux_cell AO22x2_ASAP7_75t_SL
 
 # TREE CELLS
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -94,6 +96,8 @@ set clk_port_buffer BUFx12_ASAP7_75t_SL
 
 # GROUP TRUNKS
 # Each group mux drives a strong buffer beside it, and a repeater every
-# trunk_step_um on the way to its root
-set trunk_buffer BUFx12_ASAP7_75t_L
+# trunk_step_um on the way to its root. SLVT, as the port buffer: run 15's
+# trunks of two buffers took 56 and 60 ps at SS, and the kit's SLVT BUFx12 is
+# about a sixth faster at the same load; a group holds at most three.
+set trunk_buffer BUFx12_ASAP7_75t_SL
 set trunk_step_um 60
