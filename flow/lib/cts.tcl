@@ -618,11 +618,9 @@ estimate_parasitics -placement
 write_db $build/4_1_tree.odb
 set arrivals [clock_summary tree]
 
-# GROUP BALANCE
-# The groups hold different numbers of registers and gates, so their trees
-# differ in depth. Delay buffers at the end of each early group's trunk bring
-# its mean arrival to that of the latest group. Ahead of them the trunk stays
-# early enough for the macros to hang on.
+# GROUP TRUNK ENDS
+# The group balance and the macro branches both start at the end of each
+# group's trunk
 proc trunk_end {mux} {
   set net [[[[ord::get_db_block] findInst $mux] findITerm Y] getNet]
   while 1 {
@@ -638,40 +636,11 @@ proc trunk_end {mux} {
     set net $next
   }
 }
-set latest 0.0
-foreach mux $group_muxes {
-  set latest [expr {max($latest, [dict get $arrivals $mux tt])}]
-}
-set inserted 0
-foreach mux $group_muxes {
-  set deficit [expr {$latest - [dict get $arrivals $mux tt]}]
-  set step 0
-  while {$deficit > $group_balance_ps} {
-    set root_net [trunk_end $mux]
-    set loads {}
-    foreach iterm [$root_net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        lappend loads [sta::find_pin [$iterm getName /]]
-      }
-    }
-    insert_buffer -buffer_cell $balance_buffer -load_pins $loads \
-      -buffer_name [string map {. _} $mux]_delay$step
-    estimate_parasitics -placement
-    set deficit [expr {$latest - [group_mean $mux tt]}]
-    incr step
-    incr inserted
-    if {$step > 8} {
-      error "clock: $mux stays $deficit ps ahead after $step delay buffers"
-    }
-  }
-}
-puts "clock: $inserted delay buffers inserted to balance the groups"
 
 # MACRO HANGING
 # A macro clock pin loads the tree like fifty register pins, so each macro
 # gets a clock buffer of its own beside its pins for each group that clocks
 # it, on a branch of its own (below)
-set arrivals [clock_summary balanced]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set measured [dict create]
 foreach hang $macro_hangs {
@@ -822,6 +791,48 @@ foreach mux $group_muxes {
     incr index
   }
 }
+
+# GROUP BALANCE
+# The groups hold different numbers of registers, gates and macros, so their
+# trees differ in depth and load. Delay buffers at the end of each early
+# group's trunk, after the macro branches leave it, bring its mean arrival to
+# that of the latest group. Run 16's first tree balanced the groups before
+# the branches were on their trunks: the branches' load then put groups 0, 2
+# and 3 12 to 17 ps after group 1 at TT, and 55 of group 0's port registers
+# beyond 85% of the window from the mean of all.
+estimate_parasitics -placement
+set arrivals [clock_summary branched]
+set latest 0.0
+foreach mux $group_muxes {
+  set latest [expr {max($latest, [dict get $arrivals $mux tt])}]
+}
+set inserted 0
+foreach mux $group_muxes {
+  set deficit [expr {$latest - [dict get $arrivals $mux tt]}]
+  set step 0
+  while {$deficit > $group_balance_ps} {
+    set root_net [trunk_end $mux]
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![string match macro_branch* [[$iterm getInst] getName]] &&
+          ![string match macro_delay* [[$iterm getInst] getName]]} {
+        lappend loads [sta::find_pin [$iterm getName /]]
+      }
+    }
+    insert_buffer -buffer_cell $balance_buffer -load_pins $loads \
+      -buffer_name [string map {. _} $mux]_delay$step
+    estimate_parasitics -placement
+    set deficit [expr {$latest - [group_mean $mux tt]}]
+    incr step
+    incr inserted
+    if {$step > 8} {
+      error "clock: $mux stays $deficit ps ahead after $step delay buffers"
+    }
+  }
+}
+puts "clock: $inserted delay buffers inserted to balance the groups"
+
+set arrivals [clock_summary balanced]
 
 set delays 0
 foreach branch $branches {
