@@ -678,13 +678,18 @@ Clock network
 The clk port drives the four group muxes at the middle of the south edge through one
 buffer. Run 15 had the port drive them directly, and sign-off's electrical check refuses a
 port that meets logic with no buffer or pad between, so the tree stage keeps one buffer
-there. Each mux drives a BUFx12 beside it, and the trunk from there to the group's tree root gets a
-BUFx12 repeater every 60 um. The tree builder grows one tree per group below the root,
-with the group's clock gates and their gated subtrees. Its own latency balancing between
-the groups would sit on the clk net ahead of the muxes, where the shift clocks bypass it,
-so the flow removes it and balances the groups after their muxes instead: BUFx4 delay
-buffers at the end of each early group's trunk bring its mean register arrival at TT to
-within 6 ps of the latest group's. Both modes see that balance.
+there. The tree stage takes each mux from the RTL's AO22x1 (RVT) to AO22x2 (SLVT): run 15's
+clock path by stage gave the mux 38.3 ps at SS, and into a BUFx12 at SS the kit's tables give
+47.2 ps for the AO22x1 against 24.8 ps for the AO22x2. Each mux drives an SLVT BUFx12
+beside it, and the trunk from there to the group's tree root gets an SLVT BUFx12 repeater
+every 60 um. The tree builder grows one tree per group below the root, with the group's
+clock gates and their gated subtrees. Its own latency balancing between the groups would
+sit on the clk net ahead of the muxes, where the shift clocks bypass it, so the flow
+removes it and balances the groups after their muxes instead: once the macro branches
+(below) leave the trunk ends, BUFx4 delay buffers at the end of each early group's trunk
+bring its mean register arrival at TT to within 6 ps of the latest group's. Both modes
+see that balance. Balanced before the branches were on the trunks, run 16's first tree had
+groups 0, 2 and 3 12 to 17 ps after group 1 at TT, from the branches' load alone.
 
 Every macro clock pin sits behind a clock gate of its own (ICGx1 with the pin's access
 enable and SE on scan_en). The macro views charge each clock edge whether the macro is
@@ -1254,6 +1259,11 @@ Sign-off
 The cell ceiling of 100,000 is twice the estimate, because synthesis settings alone move the
 count by half. The size is checked against the 50,000 placed instances separately.
 
+The route stage repairs slew and capacitance on the global routes with margins of 30% and
+10% under the library's limits, since extracted wires come out longer: behind a 20% margin
+run 15's worst data net came out of extraction at 291.3 ps at SS, over the 290 ps that the
+block holds its data nets to (the library allows 320 ps).
+
 Detailed routing moves setup and hold by tens of picoseconds from the estimate on global
 routes (run 11: setup from 0 to -25.6 ps at SS behind the keystream head, hold -11.6 ps at
 FF behind m_axis_tready). The flow therefore ends with a timing ECO on the routed design.
@@ -1285,7 +1295,11 @@ The ECO keeps 7 ps of setup and hold, and has four more rounds, each by twins al
 - Spread. A register more than 44 ps from its group's mean at SS has the clock buffers
   above it, up to two levels from its leaf, swapped to the faster twin when late or the
   slower when early. A swap stays if the register comes nearer the mean, no register below
-  the buffer leaves the band, and the terms of the other rounds hold.
+  the buffer leaves the band, and the terms of the other rounds hold. A group still wider
+  than 88 ps after the round gets a second one whose band starts 88 ps before its latest
+  register, so that its early registers come later where its late ones cannot come
+  earlier (run 15's group 1 ended at 90.6 ps with its latest register's leaf buffer and
+  parent already at SLVT).
 - Slew. A driver whose pin comes within 3% of its slew limit at any corner, or above
   285 ps, takes its faster twin where that lowers the slew and hold keeps its floor.
 
