@@ -806,6 +806,33 @@ set latest 0.0
 foreach mux $group_muxes {
   set latest [expr {max($latest, [dict get $arrivals $mux tt])}]
 }
+# Takes one buffer out again, its loads back on its input net
+proc remove_balance_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach load $loads {
+    set load_inst [$load getInst]
+    set kept_load [$load_inst isDoNotTouch]
+    $load_inst setDoNotTouch 0
+    $load disconnect
+    $load connect $input_net
+    $load_inst setDoNotTouch $kept_load
+  }
+  odb::dbNet_destroy $output_net
+}
+
+# A balance buffer at the trunk's end drives the wire to the root: run 16's
+# first balance after the branches took one BUFx4 for each early group and
+# left each 12 to 18 ps after the latest at TT. Each step tries every cell
+# of balance_cells, and none at all, and keeps what leaves the group nearest
+# the latest.
 set inserted 0
 foreach mux $group_muxes {
   set deficit [expr {$latest - [dict get $arrivals $mux tt]}]
@@ -819,10 +846,32 @@ foreach mux $group_muxes {
         lappend loads [sta::find_pin [$iterm getName /]]
       }
     }
-    insert_buffer -buffer_cell $balance_buffer -load_pins $loads \
-      -buffer_name [string map {. _} $mux]_delay$step
+    set name [string map {. _} $mux]_delay$step
+    insert_buffer -buffer_cell $balance_buffer -load_pins $loads -buffer_name $name
+    set buffer [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+    set buffer [$buffer getInst]
+    set best_cell ""
+    set best $deficit
+    foreach cell $balance_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set left [expr {$latest - [group_mean $mux tt]}]
+      puts [format "clock: %s balance step %d with %s leaves %+.1f ps at TT" $mux $step $cell $left]
+      if {abs($left) < abs($best)} {
+        set best $left
+        set best_cell $cell
+      }
+    }
+    if {$best_cell eq ""} {
+      remove_balance_buffer $buffer
+      estimate_parasitics -placement
+      puts [format "clock: %s balance step %d: no buffer, %+.1f ps at TT" $mux $step $deficit]
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_cell]
     estimate_parasitics -placement
     set deficit [expr {$latest - [group_mean $mux tt]}]
+    puts [format "clock: %s balance step %d keeps %s, %+.1f ps at TT" $mux $step $best_cell $deficit]
     incr step
     incr inserted
     if {$step > 8} {

@@ -20,6 +20,9 @@ set leaf_span_um 50
 set leaf_split_buffer BUFx4_ASAP7_75t_L
 set gate_cell ICGx2_ASAP7_75t_R
 set balance_buffer BUFx4_ASAP7_75t_L
+# Cells that a group balance step may take, slowest first; the step keeps the
+# one that leaves its group nearest the latest group at TT
+set balance_cells {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed on
