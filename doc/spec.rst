@@ -685,11 +685,14 @@ beside it, and the trunk from there to the group's tree root gets an SLVT BUFx12
 every 60 um. The tree builder grows one tree per group below the root, with the group's
 clock gates and their gated subtrees. Its own latency balancing between the groups would
 sit on the clk net ahead of the muxes, where the shift clocks bypass it, so the flow
-removes it and balances the groups after their muxes instead: once the macro branches
-(below) leave the trunk ends, BUFx4 delay buffers at the end of each early group's trunk
-bring its mean register arrival at TT to within 6 ps of the latest group's. Both modes
-see that balance. Balanced before the branches were on the trunks, run 16's first tree had
-groups 0, 2 and 3 12 to 17 ps after group 1 at TT, from the branches' load alone.
+removes it and balances the groups after their muxes instead. Once the macro branches
+(below) leave the trunk ends, delay buffers at the end of each early group's trunk bring
+its mean register arrival at TT to within 6 ps of the latest group's. Each step tries a
+BUFx4 (LVT), a BUFx4, BUFx8 or BUFx12 (SLVT) and no buffer at all, and keeps whichever
+leaves the group nearest the latest. Both modes see that balance. Balanced before the
+branches were on the trunks, run 16's first tree had groups 0, 2 and 3 12 to 17 ps after
+group 1 at TT from the branches' load alone, and one BUFx4 at a trunk's end costs about
+30 ps there, more than any group lacked.
 
 Every macro clock pin sits behind a clock gate of its own (ICGx1 with the pin's access
 enable and SE on scan_en). The macro views charge each clock edge whether the macro is
