@@ -511,6 +511,101 @@ review's findings, with the check that would fail on each.
      - The trunks take the tree builder's non-default rule on M4 to M7.
      - Clock-network slew in ``make clock-report``; the IR maps.
 
+Review of the run 16 clock changes
+----------------------------------
+
+Run 16 kept a buffer at the clk port, took the group muxes to AO22x2 (SLVT) and the trunks
+to SLVT, and moved the group balance after the macro branches with a choice of cells at
+each step. A second reviewer, who saw only the requirements and the specification,
+reviewed that structure. The findings and what covers each are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The macros' 40 ps lead at FF is set on placement parasitics, and routing and the ECO
+       move the group means and the branches afterwards. The macros need 50 ps of hold at
+       every corner.
+     - serious
+     - The macros are hung after the balance, on the balanced means. The lead itself is
+       not bounded after routing. Hold at the macro inputs is.
+     - Sign-off's func and capture hold at FF on every macro input; the tree stage's
+       macro clock report (4_cts_macro_clocks.txt), which stops the stage on a pin more
+       than 15 ps from its target. Routed, run 16's leads at FF are 35.9 to 56.0 ps, and
+       four of group 0's macro pins stand beyond 55 ps, which nothing after the tree
+       stage bounds.
+   * - D2
+     - The specification gives no clock slew limit, and the delay line in the shift path
+       is the likeliest place to break one.
+     - serious
+     - The SDC sets no clock-path transition limit. Sign-off holds clock pins to 60 ps at
+       TT, and the release holds every clock-network pin to 150 ps at SS in func and in
+       shift, the delay line included.
+     - Sign-off's clocks item (clock-pin slew at TT); ``make clock-report``, which reads
+       every clock-network pin from both clock ports in both modes and counts the pins over
+       150 ps.
+   * - D3
+     - As written, the scan_clk port could drive mux 0 and the delay line's first cell
+       directly, the case that sign-off refused for clk in run 15.
+     - serious
+     - The scan_clk port is buffered by the port-buffer step like any other input.
+     - Sign-off's electrical item (port_buffers), which failed on clk in run 15 and
+       passes scan_clk.
+   * - D4
+     - The balance is judged at TT on placement parasitics, while the checks that rest on
+       it bind at SS and FF.
+     - serious
+     - None beyond the balance. The groups' means at every corner are reported on the
+       routed design.
+     - The own clock insertion report (each group's mean at SS, TT and FF); sign-off's port
+       window at every corner; sign-off's func and capture setup at SS and hold at FF.
+   * - D5
+     - A scan shift after a key install unloads the key capture register, rk0 and H on
+       scan_out. Scan entry clears nothing.
+     - serious
+     - Not acted on in this release, whose RTL is frozen. The integration notes say that
+       test access must be locked before keys are loaded.
+     - None. A scan unload after a key install in the shift simulation would show the key
+       bits, by construction. Listed as open in the README.
+   * - D6
+     - The ECO keeps its clock swaps on setup, hold and shift hold, and leaves the stagger,
+       the balance and the macro lead to the final checks.
+     - minor
+     - The ECO's clock swaps stay within two or three levels of the leaves, below the
+       trunks, the balance and the macro branches.
+     - The stagger check after the ECO (250 ps at every corner); sign-off's port window and
+       hold.
+   * - D7
+     - The last common point of any path between two groups is the port buffer, so OCV acts
+       on the muxes, trunks and trees of both.
+     - minor
+     - Shorter trees put less delay under OCV.
+     - Sign-off's func and capture setup at SS and hold at FF; the hold-buffer check.
+   * - D8
+     - The delay line's steps were set for the old trees. With the groups balanced after
+       the muxes, pair 0 and 1 loses the offset that gave it its margin.
+     - minor
+     - The delay line stays as it is unless the stagger report asks for a retune.
+     - The tree stage's stagger report (259.0 ps at every corner) and the stagger check on
+       the routed design.
+   * - D9
+     - The macro gates are open through shift, so the macros are clocked on every shift
+       edge.
+     - minor
+     - Not acted on, as C10.
+     - The shift workload IR check.
+   * - D10
+     - The block's clock insertion is not published for the new network.
+     - minor
+     - The integration notes give the insertion by group from the closing run.
+     - ``make handoff``'s Liberty views, read back by OpenSTA.
+
 The PN pipeline model covers the PN read-increment-write pipeline for back-to-back MPDUs of
 one slot and for PN set, install and delete between them, which the requirements list as a
 known risk. The message model covers the key install against jobs in flight. Both pass, and

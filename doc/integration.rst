@@ -256,12 +256,13 @@ Clock insertion
 
 The SoC balances its clock tree against the block's insertion delay from the clk pin to the
 register clock pins. The table gives it by shift group, as the own clock insertion report
-reads it on run 15's routed design with its extraction (rising edge of clk, midway between
-early and late). The macros are clocked ahead of the registers on purpose, to leave their
-inputs hold margin. Release 1.0 (run 14) had 433.5 / 502.1 / 570.6 ps at SS, 310.8 /
+reads it on run 16's routed design with its extraction (rising edge of clk, midway between
+early and late). The clk pin drives one BUFx12 at the middle of the south edge, which drives
+the four group muxes. The macros are clocked ahead of the registers on purpose, to leave
+their inputs hold margin. Release 1.0 (run 14) had 433.5 / 502.1 / 570.6 ps at SS, 310.8 /
 359.7 / 421.1 ps at TT and 240.2 / 280.2 / 334.8 ps at FF at the registers.
 
-.. list-table:: Clock insertion at the registers, run 15 (ps, min / mean / max)
+.. list-table:: Clock insertion at the registers, run 16 (ps, min / mean / max)
    :header-rows: 1
 
    * - Clock pins
@@ -269,37 +270,44 @@ inputs hold margin. Release 1.0 (run 14) had 433.5 / 502.1 / 570.6 ps at SS, 310
      - TT
      - FF
    * - Group 0 (1,790)
-     - 355.6 / 391.9 / 438.7
-     - 260.2 / 287.8 / 320.8
-     - 204.4 / 228.9 / 254.8
+     - 326.9 / 357.9 / 401.2
+     - 246.5 / 270.0 / 302.5
+     - 199.5 / 220.6 / 247.4
    * - Group 1 (1,772)
-     - 334.4 / 376.4 / 425.0
-     - 244.7 / 277.9 / 323.7
-     - 193.6 / 221.9 / 266.4
+     - 322.2 / 366.0 / 406.7
+     - 241.5 / 275.5 / 309.3
+     - 195.5 / 224.2 / 253.3
    * - Group 2 (1,772)
-     - 356.5 / 392.7 / 436.0
-     - 262.0 / 287.9 / 330.0
-     - 208.5 / 228.8 / 269.5
+     - 334.1 / 369.9 / 412.8
+     - 252.4 / 278.1 / 319.8
+     - 206.5 / 226.5 / 267.0
    * - Group 3 (1,773)
-     - 370.8 / 384.7 / 422.0
-     - 271.3 / 282.7 / 313.9
-     - 214.5 / 224.5 / 252.1
+     - 326.1 / 353.8 / 379.8
+     - 245.9 / 267.8 / 288.1
+     - 200.5 / 219.1 / 235.9
    * - All registers (7,107)
-     - 334.4 / 386.4 / 438.7
-     - 244.7 / 284.1 / 330.0
-     - 193.6 / 226.0 / 269.5
+     - 322.2 / 361.9 / 412.8
+     - 241.5 / 272.9 / 319.8
+     - 195.5 / 222.6 / 267.0
    * - Macro clock pins (18)
-     - 277.9 / 291.4 / 314.5
-     - 204.8 / 213.8 / 229.1
-     - 163.2 / 169.5 / 180.0
+     - 259.5 / 282.6 / 307.8
+     - 198.5 / 214.6 / 233.0
+     - 164.6 / 176.2 / 190.6
 
 The port budgets count from the mean arrival at the registers, so the SoC should balance its
 tree to the mean of each corner. ``make check-clock-insertion`` writes the table again for
 another routed design.
 
-The clk pin of run 15 drives the four group muxes (AO22x1 A1 pins) directly, with no buffer
-between, which sign-off's electrical check refuses. The next tree run puts one buffer back,
-which adds that buffer's delay (about 15 to 25 ps at SS) to every figure above.
+The scan_clk pin drives group 0's mux and the first cell of the delay line directly, both
+beside the pin. The SoC's test clock sees those two input pins as its load.
+
+Test access and keys
+--------------------
+
+Scan mode holds the internal reset inactive and clears nothing. The chains hold the key
+capture register, the key expander, rk0 and H of each job entry and the AES state, so a
+shift after a key install unloads key material on scan_out. The SoC must keep test access
+(scan_mode and scan_en) locked once any key has been loaded.
 
 Power and bumps
 ---------------
@@ -320,14 +328,15 @@ and roughly doubles the drop, which the early estimate puts at 4.3 to 7%, above 
 The SoC's bump map must therefore give each rail the 50 um pitch, or the block's IR result
 no longer holds.
 
-Run 14's sign-off reads the functional workload's drop at 1 times its power (97.36 mW at TT)
-as VDD 2.21% and VSS 2.02%, against 2.4%.
+Run 16's sign-off reads the functional workload's drop at 1 times its power (50.94 mW at TT)
+as VDD 1.11% and VSS 1.00%, against 2.4%. Release 1.0 (run 14) read 2.21% and 2.02% at
+97.36 mW, before the macro clocks were gated.
 
-Run 14's static drop at TT, fed only at the bumps of the SoC map, with each workload at 1.25
+Run 16's static drop at TT, fed only at the bumps of the SoC map, with each workload at 1.25
 times its power (``make ir-report``; the functional activity is the bench's sustained GCMP-256
 run on the final netlist):
 
-.. list-table:: IR drop at 1.25 times the power, run 14
+.. list-table:: IR drop at 1.25 times the power, run 16
    :header-rows: 1
 
    * - Workload
@@ -338,32 +347,35 @@ run on the final netlist):
      - Average drop
    * - GCMP-256 at full rate
      - VDD
-     - 121.3 mW
-     - 19.3 mV (2.76%)
-     - 6.3, 138.9, at u_in_fifo.u_ram_even
-     - 2.8 mV (0.41%)
+     - 63.3 mW
+     - 9.7 mV (1.39%)
+     - 142.0, 104.5, at a clock buffer of u_aes.u_unit1
+     - 2.0 mV (0.29%)
    * - GCMP-256 at full rate
      - VSS
-     - 121.3 mW
-     - 17.7 mV (2.53%)
-     - 20.3, 16.1, at u_pn.u_store
-     - 2.4 mV (0.34%)
+     - 63.3 mW
+     - 8.7 mV (1.24%)
+     - 82.5, 92.9, at a delay buffer of the clk tree
+     - 1.6 mV (0.23%)
    * - Shift, alternating pattern
      - VDD
-     - 53.5 mW
+     - 53.1 mW
      - 6.6 mV (0.95%)
      - 6.3, 138.9, at u_in_fifo.u_ram_even
      - 1.4 mV (0.20%)
    * - Shift, alternating pattern
      - VSS
-     - 53.5 mW
-     - 5.9 mV (0.84%)
+     - 53.1 mW
+     - 5.8 mV (0.83%)
      - 20.3, 16.1, at u_pn.u_store
-     - 1.2 mV (0.17%)
+     - 1.1 mV (0.16%)
 
-The worst spots sit at register-file macros in the corners of the die, where the bump grid
-is sparsest. The maps are kept with run 14's record. On the alternating map the functional
-drop is 3.24% (VDD) and 2.88% (VSS), so the 50 um pitch per rail is a requirement on the SoC.
+With the macro clocks gated, the functional workload's worst spots moved from the corner
+macros to the middle of the die, where the AES units' gated trees switch. The shift
+workload's stay at the register-file macros in the corners, where the bump grid is sparsest.
+The maps are kept with run 16's record. On the alternating map the functional drop is 1.63%
+(VDD) and 1.57% (VSS), and run 14's was 3.24% and 2.88%, so the 50 um pitch per rail stays a
+requirement on the SoC.
 
 The macros' power figures used in every analysis are estimates (2.5 mW for each 256x128
 bank and 1.2 mW for each register file, active every cycle).

@@ -746,8 +746,10 @@ The table is read from run 14's routed design, midway between early and late. Gr
 balanced ahead of its mux, which shift bypasses. Group 3's AO22x1 mux drove about 100 um of
 wire to its root, with 303.6 ps of slew at the root buffer's input, and the other groups
 were delayed after their muxes to match it. With one port buffer in place of the port-net
-buffers and a strong trunk behind each mux, about 100 ps comes off every group. Run 15,
-without the port buffer, had 386.4 ps at SS on average (own clock insertion report).
+buffers and a strong trunk behind each mux, about 100 ps comes off every group. Run 16,
+with the port buffer, the SLVT muxes and trunks and the balance after the macro branches,
+has 361.9 ps at SS on average, 272.9 ps at TT and 222.6 ps at FF (own clock insertion
+report), and its groups spread over 53.7 to 84.5 ps at SS.
 
 Reset
 ~~~~~
@@ -1378,26 +1380,26 @@ each of these checks failing on a bad input.
      - Bench on RTL, +test=latency
    * - Standard cells after synthesis
      - 46,502 plus 11 macros
-     - Sign-off size check, run 15
+     - Sign-off size check, run 16
    * - Standard cells on the routed design
-     - 52,913 (7,432.2 um2), without taps, fill and the macros
-     - Own layout check, run 15
+     - 52,727 (7,413.4 um2), without taps, fill and the macros
+     - Own layout check, run 16
    * - Hold cells and SLVT share on the routed design
-     - 6.26% of cell area, 17.1% of cells
-     - Own checks, run 15
+     - 6.02% of cell area, 17.3% of cells
+     - Own checks, run 16
    * - Stagger, smallest pair
-     - 296.1 ps at FF, groups 1 and 2
-     - Own check, run 15
+     - 306.3 ps at FF, groups 0 and 1
+     - Own check, run 16
    * - Clock insertion at the registers, mean at SS, TT and FF
-     - 386.4, 284.1 and 226.0 ps (no port buffer)
-     - Own clock insertion report, run 15
+     - 361.9, 272.9 and 222.6 ps
+     - Own clock insertion report, run 16
    * - Functional power at TT
      - 50.94 mW, of which 18.4 mW the macros' fixed figures
-     - Sign-off power run, run 15
+     - Sign-off power run, run 16
 
 Synthesis picks each cell's threshold for its path. Since XNOR2xp5 and XOR2xp5 were
 allowed (run 15), it maps most two-input XNOR gates to the SLVT XNOR2xp5, which is smaller
-than the LVT XNOR2x2 it replaced, and SLVT came to 17.1% of cells. The share (at most 35%)
+than the LVT XNOR2x2 it replaced, and SLVT came to 17.3% of cells in run 16. The share (at most 35%)
 is watched from the first placement. Hold buffers are budgeted at about 6% of cell area against
 the 8% cap. The 1,110 macro inputs left after the write masks are tied off have 50 ps of
 hold at every corner, which costs about two buffers a pin, about 5% of cell area if the

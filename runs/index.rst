@@ -150,3 +150,13 @@ views and is an estimate.
      - 0 router violations; the deck's 258 rules clean
      - 52,913
      - 7,432.2
+   * - :doc:`r16_closing`
+     - a9c7573
+     - GDS and whole sign-off run, release 1.1 (SIGNOFF PASS, and PASS under --release)
+     - met (sign-off)
+     - 0
+     - +21.2 SS, +14.8 TT, +7.8 FF; shift +21.2 SS, +7.8 FF
+     - 0
+     - 0 router violations; the deck's 258 rules clean
+     - 52,727
+     - 7,413.4

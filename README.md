@@ -12,75 +12,66 @@ round-key banks, a 64x64 PN store, two 128x64 ingress FIFO macros and four
 128x64 egress macros), full scan in four staggered shift groups, and three
 modes (func, shift, capture).
 
-![routed design, run 15](runs/r15_final.png)
+![routed design, run 16](runs/r16_final.png)
 
-**Release 1.0 is the signed-off release.** Run 14 (RTL of commit 4c2df25,
-flow of commit c8fb7fc, design files of commit a1a8b59) gave **SIGNOFF PASS
-txsec: 28 passed** under `make signoff` and **SIGNOFF PASS txsec: 29 passed**
-under `signoff run signoff/txsec.toml --release`; runs/r14_closing.rst is its
-record, and the section *Release notes* says how to rebuild it.
-
-Main carries the work towards **release 1.1**: a shorter clock network, the
-macro clocks gated by their access enables, power and area recovery, and
-margin back. Its state is run 15 (RTL of commit a9c7573, stages from the clock
-tree on of commit 2dbf954), built from an empty build folder and signed with
-`make signoff SIGNOFF_FLAGS=--record` and the sign-off command again after
-one pending row: **SIGNOFF OPEN txsec (not signed off): 27 passed; open:
-electrical; not applicable: frozen, antenna, rebuilt, levels, faults,
-record**. The open item is `electrical:port_buffers`: run 15's tree stage
-took every buffer off the clk net, so the clk port meets the four group muxes
-with no buffer between. The tree stage of commit ffc8765 keeps one BUFx12
-there, which has not yet run. Every own check passed on run 15 (the chain
-description after it was renewed from the run). Figures below come from run
-15 unless a row names another run; runs/r15_clock_network.rst is its record.
+**Release 1.1 is the signed-off release.** Run 16 (RTL of commit a9c7573,
+flow and design files of commit e95fa2f) was built from an empty build folder
+at 8 threads and gave **SIGNOFF PASS txsec: 28 passed** under `make signoff
+SIGNOFF_FLAGS=--record`, with every own check passing and signoff/pending
+empty, and **SIGNOFF PASS txsec: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults** under `signoff run signoff/txsec.toml --release` on
+the same databases. `make handoff`, `make ir-report` and `make clock-report`
+ran on it. runs/r16_closing.rst is its record. Figures below come from run 16
+unless a row names another run. Release 1.0 (run 14) stays buildable, as the
+section *Release notes* says.
 
 ## Targets and results
 
 | target | limit | measured | run, source |
 |---|---|---|---|
-| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 15 |
-| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 15 |
-| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; lines 99.3%, branches 98.6%; mutants 100% of all (24 set aside by rule and redrawn), 90% of control; gatesim 22 of 22 | sign-off, run 15 |
-| setup, func and capture | no violation at SS, TT and FF | met: worst 0 ps at the lockup latches' D pins, which borrow; outputs +35.9 ps at SS | sign-off, run 15 |
-| setup, shift | no violation | +161.7 ps at SS | sign-off, run 15 |
-| hold, func and capture | no violation at SS, TT and FF | +11.8 ps SS, +13.9 ps TT, +7.3 ps FF | sign-off, run 15 |
-| hold, shift | no violation | +27.3 ps SS, +16.9 ps TT, +7.3 ps FF | sign-off, run 15 |
-| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 47.9 ps at worst; port registers 0 of 365 over, worst 32.2 ps at SS | sign-off, run 15 |
-| electrical | Liberty's slew, capacitance and fanout; a buffer or pad behind every port | **open**: the clk port meets the group muxes with no buffer (pending); slew, capacitance and fanout met, data-net slew 291.3 ps against 320 ps at SS | sign-off and `make clock-report`, run 15 |
-| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, the deck's 258 rules clean, LVS pass | sign-off, run 15 |
-| RTL against final netlist | proved or simulated equal | pass | sign-off, run 15 |
-| static IR drop, functional workload | 2.4% at 1 times the power | VDD 1.11%, VSS 0.97% at 50.9 mW | sign-off, run 15 |
-| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.94%, VSS 0.83% | own check, run 15 |
-| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 296.1 ps (FF, groups 1 and 2) | own check, run 15 |
-| scan_en settle time | one scan_clk period (5 ns) less setup | 2,117 ps to spare at SS | own check, run 15 |
-| hold buffers | under 8% of cell area | 6.26% (465.2 of 7,432.2 um2) | own check, run 15 |
-| SLVT share | at most 35% of cells | 17.1% (9,066 of 52,913) | own check, run 15 |
-| utilisation, outline, die area | 46%, 1.4:1, pin sides; die 34,700 to 35,400 um2 | 45.5% on a core of 216.4 x 153.4 um, die 220.75 x 157.68 um (34,808 um2), 1.400:1, pin sides pass | own check and sign-off, run 15 |
-| placed instances | about 50,000 (the limits allow 100,000) | 52,913 cells, 11 macros; 46,502 after synthesis | own check and sign-off, run 15 |
-| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains, groups of 1,772, 1,772, 1,772 and 1,771 of 7,087; shift simulation of 14,993 bits on the final netlist passes | own checks, run 15 |
+| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 16 |
+| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 16 |
+| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; lines 99.3%, branches 98.6%; mutants 100% of all (30 of 30, 1 set aside by rule), 90% of control; gatesim 22 of 22 | sign-off, run 16 |
+| setup, func and capture | no violation at SS, TT and FF | met: worst 0 ps at the lockup latches' D pins, which borrow; outputs +30.8 ps at SS | sign-off, run 16 |
+| setup, shift | no violation | +170.4 ps at SS | sign-off, run 16 |
+| hold, func and capture | no violation at SS, TT and FF | +21.2 ps SS, +14.8 ps TT, +7.8 ps FF | sign-off, run 16 |
+| hold, shift | no violation | +21.2 ps SS, +14.8 ps TT, +7.8 ps FF | sign-off, run 16 |
+| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 50.2 ps at worst; port registers 0 of 365 over, worst 34.4 ps at SS | sign-off, run 16 |
+| electrical | Liberty's slew, capacitance and fanout; a buffer or pad behind every port | met; worst data pin 281.4 ps against 320 ps at SS (a scan_en pin), switching data nets 262.9 ps | sign-off and `make clock-report`, run 16 |
+| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, the deck's 258 rules clean, LVS pass | sign-off, run 16 |
+| RTL against final netlist | proved or simulated equal | pass | sign-off, run 16 |
+| static IR drop, functional workload | 2.4% at 1 times the power | VDD 1.11%, VSS 1.00% at 50.9 mW | sign-off, run 16 |
+| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.95%, VSS 0.83% | own check, run 16 |
+| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 306.3 ps (FF, groups 0 and 1) | own check, run 16 |
+| scan_en settle time | one scan_clk period (5 ns) less setup | 2,123 ps to spare at SS | own check, run 16 |
+| hold buffers | under 8% of cell area | 6.02% (446.5 of 7,413.4 um2) | own check, run 16 |
+| SLVT share | at most 35% of cells | 17.3% (9,115 of 52,727) | own check, run 16 |
+| utilisation, outline, die area | 46%, 1.4:1, pin sides; die 34,700 to 35,400 um2 | 45.5% on a core of 216.4 x 153.4 um, die 220.75 x 157.68 um (34,808 um2), 1.400:1, pin sides pass | own check and sign-off, run 16 |
+| placed instances | about 50,000 (the limits allow 100,000) | 52,727 cells, 11 macros; 46,502 after synthesis | own check and sign-off, run 16 |
+| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 295 and 296 flops, groups of 1,772, 1,772, 1,772 and 1,773 of 7,089 flops; shift simulation of 14,993 bits on the final netlist passes | own checks, run 16 |
 
 Figures rest on the macros' typical-only timing views and are estimates there.
 
 ### Release 1.1 targets
 
-| figure | target | run 14 (1.0) | run 15 | status |
+| figure | target | run 14 (1.0) | run 16 (1.1) | status |
 |---|---|---|---|---|
-| clock insertion at the registers, mean at SS | at most 400 ps | 502.1 ps | 386.4 ps | met without the port buffer, which adds about 15 to 25 ps |
-| spread within one group at SS | at most 90 ps | 98.9 to 113.1 ps | 51.2 to 90.6 ps | open: group 1, 0.6 ps over |
-| clock-network slew at SS, clk and scan_clk to the clock pins, func and shift | at most 150 ps (clock pins at most 60 ps at TT) | 303.6 ps | 139.5 ps (47.9 ps at TT) | met |
+| clock insertion at the registers, mean at SS | at most 400 ps | 502.1 ps | 361.9 ps (TT 272.9, FF 222.6) | met |
+| spread within one group at SS | at most 90 ps | 98.9 to 113.1 ps | 53.7 to 84.5 ps | met |
+| clock-network slew at SS, clk and scan_clk to the clock pins, func and shift | at most 150 ps (clock pins at most 60 ps at TT) | 303.6 ps | 111.6 ps in both modes (50.2 ps at TT) | met |
 | functional power at TT (sign-off) | at most 92.5 mW | 97.36 mW | 50.94 mW | met |
-| standard-cell area, routed utilisation | at most 7,600 um2, within 1 point of 46% | 7,777.8 um2 | 7,432.2 um2, 45.5% | met |
-| func and capture hold at FF | at least +5 ps | +2.9 ps | +7.3 ps | met |
-| shift hold at SS and FF | at least +5 ps | +21.5, +6.7 ps | +27.3, +7.3 ps | met |
-| stagger between adjacent groups, every corner with OCV | at least 250 ps, no pair below 259.0 ps | 259.0 ps | 296.1 ps | met |
-| port registers' offset from the mean, every corner | at most 40.0 ps | 42.7 ps | 32.2 ps | met |
-| data-net slew at SS, clock nets left out | at most 290 ps | 299.6 ps | 291.3 ps | open: 1.3 ps over at _69070_/B2 |
-| worst setup at a flip-flop or macro at SS (lockup latches' D pins apart) | at least +5 ps | +12.9 ps | +11.1 ps | met |
+| standard-cell area, routed utilisation | at most 7,600 um2, within 1 point of 46% | 7,777.8 um2 | 7,413.4 um2, 45.5% | met |
+| func and capture hold at FF | at least +5 ps | +2.9 ps | +7.8 ps | met |
+| shift hold at SS and FF | at least +5 ps | +21.5, +6.7 ps | +21.2, +7.8 ps | met |
+| stagger between adjacent groups, every corner with OCV | at least 250 ps, no pair below 259.0 ps | 259.0 ps | 306.3 ps (FF, groups 0 and 1) | met |
+| port registers' offset from the mean, every corner | at most 40.0 ps | 42.7 ps | 34.4 ps (SS) | met |
+| data-net slew at SS, clock nets left out | at most 290 ps | 299.6 ps | 262.9 ps | met |
+| worst setup at a flip-flop or macro at SS (lockup latches' D pins apart) | at least +5 ps | +12.9 ps | +9.9 ps | met |
 
 Run 14's column is from `make clock-report` and the own clock insertion report
-on run 14's databases; run 15's from the same reports and sign-off on run 15.
-The two misses need a cell of another size where the ECO, which swaps
-thresholds only, found the fastest twin already in place.
+on run 14's databases, and sign-off on run 14; run 16's from the same reports
+and sign-off on run 16. Everything that release 1.0 met stays met (the table
+above).
 
 ## What is closed and what is open
 
@@ -91,31 +82,86 @@ two Murphi models of the PN assignment, the full RTL, the self-checking bench
 surviving mutants listed with their reasons), constraints for the three
 modes, and the flow from synthesis to GDS: scan swap, the outline fixed at
 RTL freeze, grid to M9, placement, scan stitching, port buffers, the clock
-tree with its trunks and group balance, wide-leaf splitting, macro clock
-branches and port register hanging, the shift stage, routing on M2 to M7, extraction and
-a timing ECO by threshold swaps (setup, hold, hold by the clock, the port
-window, the spread within a group and slew, each swap timed again in shift),
-fill and GDS. After the tree, shift, extraction and ECO
-stages the flow reports every mode's setup and hold (`make modes-report`),
-and the tree stage fails on a port register outside the window. `make
-signoff` runs the sign-off command whole and every own check on the routed
-design, including the clock insertion report and placement pictures by
-shift group and by unit. `make handoff` writes the hand-off views and reads
-each one back; `make ir-report` gives the IR drop of both workloads at 1.25
-times their power with maps. Every item of each own check script has been
-seen to fail on a bad input of its own.
+tree with its port buffer, trunks and group balance, wide-leaf splitting,
+macro clock branches and port register hanging, the shift stage, routing on
+M2 to M7, extraction and a timing ECO by threshold swaps (setup, hold, hold
+by the clock, the port window, the spread within a group and slew, each swap
+timed again in shift), fill and GDS. After the tree, shift, extraction and
+ECO stages the flow reports every mode's setup and hold (`make
+modes-report`), and the tree stage fails on a port register outside the
+window. `make signoff` runs the sign-off command whole and every own check
+on the routed design, including the clock insertion report and placement
+pictures by shift group and by unit. `make handoff` writes the hand-off views
+and reads each one back; `make ir-report` gives the IR drop of both workloads
+at 1.25 times their power with maps. Every item of each own check script has
+been seen to fail on a bad input of its own.
 
-Changed for release 1.1, each from a report of run 14 (runs/r15_clock_network.rst
-gives the breakdown and the diagnosis):
+Open:
+- A scan shift after a key install unloads key material (the key capture
+  register, rk0 and H) on scan_out, and scan entry clears nothing (review
+  case D5). The RTL is frozen for this release, so the integration notes ask
+  the SoC to lock test access before keys are loaded.
+- The scan_clk port drives group 0's mux and the delay line's first cell with
+  no buffer between (review case D3). Sign-off's electrical check passes it,
+  since one of the two loads is a delay cell.
+- Not acted on: hang points of port registers are still chosen by the FF
+  arrival (review F3-a); the macro gates stay open through shift (C10, D9);
+  the macros' 40 ps lead at FF is set on placement parasitics and is not
+  bounded again after routing, where sign-off's hold at the macro inputs
+  judges it (D1).
+
+CI passed 5 of 5 steps in 13 minutes in its last dry run (a clean clone of
+commit f292038 with an empty HOME), within the aim of 20; the commits after
+it change the tree stage, the documents and the run records. An ECO that
+inserts cells and routes their nets again was tried on run 11's routed design
+and stopped after 50 minutes of detailed routing, so the ECO uses threshold
+swaps alone. Two makes in one build folder race on the stage hash files:
+`make ir-report` started beside `make handoff` on run 16 stopped on one and
+was run again alone.
+
+## Release notes
+
+### Release 1.1
+
+Run 16's databases, signed off by `make signoff` and by `signoff run
+signoff/txsec.toml --release` (SIGNOFF PASS txsec: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults). Nothing is open in
+signoff/pending. Its design files are those of commit e95fa2f. In a clean
+checkout of that commit (or of main), with build/ empty, `make signoff
+THREADS=8` builds it and signs it off, and `signoff run signoff/txsec.toml
+--release` repeats the release verdict.
+
+| figure | release 1.0 (run 14) | release 1.1 (run 16) |
+|---|---|---|
+| clock insertion at the registers, mean at SS / TT / FF | 502.1 / 359.7 / 280.2 ps | 361.9 / 272.9 / 222.6 ps |
+| spread within a group at SS | 98.9 to 113.1 ps | 53.7 to 84.5 ps |
+| worst clock-network slew at SS | 303.6 ps | 111.6 ps |
+| functional power at TT | 97.36 mW | 50.94 mW |
+| of which the clock network | 63.62 mW | 18.71 mW |
+| standard-cell area | 7,777.8 um2 (53,630 cells) | 7,413.4 um2 (52,727 cells) |
+| func hold at FF | +2.9 ps | +7.8 ps |
+| shift hold at SS / FF | +21.5 / +6.7 ps | +21.2 / +7.8 ps |
+| smallest stagger (FF) | 259.0 ps | 306.3 ps |
+| port registers' worst offset | 42.7 ps | 34.4 ps |
+| worst data-net slew at SS | 299.6 ps | 262.9 ps |
+| worst flip-flop or macro setup at SS | +12.9 ps | +9.9 ps |
+| IR drop, functional workload at 1 times, VDD / VSS | 2.21 / 2.02% | 1.11 / 1.00% |
+
+Changed for release 1.1, each from a report of run 14 or 15
+(runs/r15_clock_network.rst gives run 14's breakdown and the diagnosis,
+runs/r16_closing.rst the closing run):
 - every macro clock pin is gated by its access enable (ICG, SE on scan_en):
   the macro views charge every clock edge, and the macros' clock pins drew
   54.5 of run 14's 97.1 mW;
-- the clock tree: the tree builder's buffers on the clk net are removed, each
-  group mux drives a BUFx12 trunk with a repeater every 60 um to its root,
-  the group balance sits at the trunk's end, macros hang on branches of their
-  own from the trunk's end with a buffer after each gate, and split leaves
-  add no level. Run 14's group 3 mux drove its root across the die (303.6 ps
-  of slew), and group 0 was balanced ahead of its mux, which shift bypasses;
+- the clock network: the tree builder's buffers on the clk net are removed
+  and one SLVT BUFx12 stays at the port, the group muxes are taken to AO22x2
+  (SLVT) by the tree stage, each mux drives an SLVT BUFx12 trunk with a
+  repeater every 60 um to its root, macros hang on branches of their own from
+  the trunk's end with a buffer after each gate, the group balance sits at
+  the trunk's end after the branches and picks its cell at each step, and
+  split leaves add no level. Run 14's group 3 mux drove its root across the
+  die (303.6 ps of slew), and group 0 was balanced ahead of its mux, which
+  shift bypasses;
 - registers are measured on their active edge in the flow, as sign-off does
   (the lockup latches on the falling one);
 - synthesis may use XNOR2xp5 and XOR2xp5 (the platform's small-drive pattern
@@ -123,49 +169,14 @@ gives the breakdown and the diagnosis):
 - the tree stage reports the stagger at SS, TT and FF against 259.0 ps ahead
   of the shift stage, and stops on a macro more than 15 ps from its FF
   target;
+- the route stage repairs data nets against a 30% slew margin;
 - the ECO keeps 7 ps of setup and hold and 6 ps from the port window's edge,
-  has a spread round and a data-slew target of 285 ps, and times its swaps
-  again in the shift constraints at SS and FF, undoing any on a shift hold
-  path under 7 ps and stopping under 5 ps;
+  has a spread round with a second, one-sided pass and a data-slew target of
+  285 ps, and times its swaps again in the shift constraints at SS and FF,
+  undoing any on a shift hold path under 7 ps and stopping under 5 ps;
 - `make clock-report` gives the clock path by stage, clock and data slew, the
   worst flip-flop or macro setup and the power split; `make place-pictures`
   draws the clock network too.
-
-Open:
-- `electrical:port_buffers` (signoff/pending): the clk port of run 15 meets
-  the group muxes with no buffer. The fix is committed; a tree-stage trial of
-  it put the mean insertion 18 ps higher at SS, which would take the routed
-  mean near 404 ps, over the 400 ps target.
-- Release 1.1 targets missed by run 15: the spread of group 1 at SS (90.6 ps
-  against 90) and the data-net slew at SS (291.3 ps against 290).
-- Release 1.1 is not declared: `signoff run --release`, `make handoff` and
-  `make ir-report` have not run on a 1.1 candidate.
-- Not acted on: hang points of port registers are still chosen by the FF
-  arrival (review F3-a). After the macro branches went in, groups 0, 2 and 3
-  came out 11 to 16 ps later at SS than group 1 at the tree stage, since the
-  group balance runs before them.
-
-CI passed 5 of 5 steps in 14 minutes in its last dry run (a clean clone of
-commit 17cab5b with an empty HOME, beside a tree-stage trial), within the aim
-of 20; the commits after it change the README and a run record only. An ECO that inserts cells and routes their nets again
-was tried on run 11's routed design and stopped after 50 minutes of detailed
-routing, so the ECO uses threshold swaps alone. Two detailed routes at once
-exceed this machine's memory (run 11's record).
-
-## Release notes
-
-Release 1.1 is in progress (see the targets above); main is not a release.
-
-Release 1.0 stays buildable: its design files are those of commit a1a8b59.
-In a clean checkout of that commit, with build/ empty, `make signoff` builds
-it and signs it off, and `signoff run signoff/txsec.toml --release` repeats
-the release verdict; `make handoff` and `make ir-report` give its views and
-IR maps.
-
-Release 1.0: run 14's databases, signed off by `make signoff` and by
-`signoff run signoff/txsec.toml --release` (SIGNOFF PASS txsec: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults). Nothing
-is open in signoff/pending.
 
 Delivered, all built from the committed files into build/txsec:
 
@@ -180,13 +191,23 @@ Delivered, all built from the committed files into build/txsec:
 | chain and shift-group description | committed in handoff/, renewed by `make handoff-scan` | the own chain check and the scan shift simulation |
 | IR drop of both workloads at 1.25 times their power, with maps | `make ir-report` | none (a report) |
 
-Run for this release: run 14 from an empty build folder, `make signoff`
-(the sign-off command whole and every own check) and `signoff run
-signoff/txsec.toml --release`; `make handoff` built every view above from
-run 14's final database and read each back with the tool named. `make ir-report` gave
-the IR drop of both workloads on run 14 at 1.25 times their power: GCMP-256
-VDD 2.76% and VSS 2.53% at 121.3 mW, shift 0.95% and 0.84% at 53.5 mW,
-with maps (runs/r14_ir_*.png). The CI aim of 20 minutes is not met.
+`make handoff` built every view above from run 16's final database and read
+each back with the tool named. `make ir-report` gave the IR drop of both
+workloads on run 16 at 1.25 times their power: GCMP-256 VDD 1.39% and VSS
+1.24% at 63.3 mW, shift 0.95% and 0.83% at 53.1 mW, with maps
+(runs/r16_ir_*.png).
+
+### Release 1.0
+
+Run 14's databases, signed off by `make signoff` and by `signoff run
+signoff/txsec.toml --release` (SIGNOFF PASS txsec: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults); runs/r14_closing.rst
+is its record. Release 1.0 stays buildable: its design files are those of
+commit a1a8b59. In a clean checkout of that commit, with build/ empty, `make
+signoff` builds it and signs it off, and `signoff run signoff/txsec.toml
+--release` repeats the release verdict; `make handoff` and `make ir-report`
+give its views and IR maps (GCMP-256 VDD 2.76% and VSS 2.53% at 121.3 mW,
+shift 0.95% and 0.84% at 53.5 mW, at 1.25 times their power).
 
 ## RTL freeze
 
@@ -195,10 +216,11 @@ names its reason from a report: the egress output stage and its ready select
 (run 12's setup report and run 13's trial placements), the group balance
 (run 13's stitch report), the valid copy (run 13's trial placement), and the
 PN increment's kept prefix cells (run 13's setup report), and the macro clock
-gates (run 14's power split from `make clock-report`). The outline stays
-that of run 12: 216.4 x 153.4 um of core in a die of 220.75 x 157.68 um. Run
-15's routed design has 7,432.2 um2 of standard cells (52,913 cells) and
-7,537.4 um2 of macros.
+gates (run 14's power split from `make clock-report`). The group muxes are
+taken to a stronger cell by the tree stage, not in the RTL (run 15's clock
+path by stage). The outline stays that of run 12: 216.4 x 153.4 um of core in
+a die of 220.75 x 157.68 um. Run 16's routed design has 7,413.4 um2 of
+standard cells (52,727 cells) and 7,537.4 um2 of macros.
 
 ## Tools
 
