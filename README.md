@@ -100,7 +100,7 @@ Open:
 - A scan shift after a key install unloads key material (the key capture
   register, rk0 and H) on scan_out, and scan entry clears nothing (review
   case D5). The RTL is frozen for this release, so the integration notes ask
-  the SoC to lock test access before keys are loaded.
+  the SoC to keep test access locked once a key has been loaded.
 - The scan_clk port drives group 0's mux and the delay line's first cell with
   no buffer between (review case D3). Sign-off's electrical check passes it,
   since one of the two loads is a delay cell.
