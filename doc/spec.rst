@@ -1388,7 +1388,7 @@ each of these checks failing on a bad input.
      - 6.02% of cell area, 17.3% of cells
      - Own checks, run 16
    * - Stagger, smallest pair
-     - 306.3 ps at FF, groups 0 and 1
+     - 312.2 ps at FF, groups 1 and 2
      - Own check, run 16
    * - Clock insertion at the registers, mean at SS, TT and FF
      - 361.9, 272.9 and 222.6 ps

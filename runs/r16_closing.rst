@@ -202,7 +202,7 @@ Targets of release 1.1
    * - Stagger between adjacent groups
      - at least 250 ps, none below 259.0 ps
      - 259.0 ps
-     - 306.3 ps at FF, groups 0 and 1
+     - 312.2 ps at FF, groups 1 and 2 (routed; the tree stage read 306.3 ps for groups 0 and 1)
      - own stagger check
    * - Port registers' offset from the mean
      - at most 40.0 ps

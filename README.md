@@ -42,7 +42,7 @@ section *Release notes* says.
 | RTL against final netlist | proved or simulated equal | pass | sign-off, run 16 |
 | static IR drop, functional workload | 2.4% at 1 times the power | VDD 1.11%, VSS 1.00% at 50.9 mW | sign-off, run 16 |
 | static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.95%, VSS 0.83% | own check, run 16 |
-| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 306.3 ps (FF, groups 0 and 1) | own check, run 16 |
+| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 312.2 ps (FF, groups 1 and 2) | own check, run 16 |
 | scan_en settle time | one scan_clk period (5 ns) less setup | 2,123 ps to spare at SS | own check, run 16 |
 | hold buffers | under 8% of cell area | 6.02% (446.5 of 7,413.4 um2) | own check, run 16 |
 | SLVT share | at most 35% of cells | 17.3% (9,115 of 52,727) | own check, run 16 |
@@ -63,7 +63,7 @@ Figures rest on the macros' typical-only timing views and are estimates there.
 | standard-cell area, routed utilisation | at most 7,600 um2, within 1 point of 46% | 7,777.8 um2 | 7,413.4 um2, 45.5% | met |
 | func and capture hold at FF | at least +5 ps | +2.9 ps | +7.8 ps | met |
 | shift hold at SS and FF | at least +5 ps | +21.5, +6.7 ps | +21.2, +7.8 ps | met |
-| stagger between adjacent groups, every corner with OCV | at least 250 ps, no pair below 259.0 ps | 259.0 ps | 306.3 ps (FF, groups 0 and 1) | met |
+| stagger between adjacent groups, every corner with OCV | at least 250 ps, no pair below 259.0 ps | 259.0 ps | 312.2 ps (FF, groups 1 and 2) | met |
 | port registers' offset from the mean, every corner | at most 40.0 ps | 42.7 ps | 34.4 ps (SS) | met |
 | data-net slew at SS, clock nets left out | at most 290 ps | 299.6 ps | 262.9 ps | met |
 | worst setup at a flip-flop or macro at SS (lockup latches' D pins apart) | at least +5 ps | +12.9 ps | +9.9 ps | met |
@@ -141,7 +141,7 @@ THREADS=8` builds it and signs it off, and `signoff run signoff/txsec.toml
 | standard-cell area | 7,777.8 um2 (53,630 cells) | 7,413.4 um2 (52,727 cells) |
 | func hold at FF | +2.9 ps | +7.8 ps |
 | shift hold at SS / FF | +21.5 / +6.7 ps | +21.2 / +7.8 ps |
-| smallest stagger (FF) | 259.0 ps | 306.3 ps |
+| smallest stagger (FF) | 259.0 ps | 312.2 ps |
 | port registers' worst offset | 42.7 ps | 34.4 ps |
 | worst data-net slew at SS | 299.6 ps | 262.9 ps |
 | worst flip-flop or macro setup at SS | +12.9 ps | +9.9 ps |
