@@ -382,6 +382,44 @@ foreach iterm [$port_net getITerms] {
 }
 puts "clock: [llength $mux_pins] group mux inputs behind one $clk_port_buffer at the clk port"
 
+# The scan_clk port drove group 0's mux and the delay line's first cell
+# directly. One buffer ahead of both keeps the stagger, since every group's
+# shift clock passes it.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_pins {}
+set kept_loads {}
+set x 0
+set y 0
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lappend scan_pins [sta::find_pin [$iterm getName /]]
+  lassign [$inst getLocation] load_x load_y
+  incr x $load_x
+  incr y $load_y
+  if {[$inst isDoNotTouch]} {
+    lappend kept_loads $inst
+    $inst setDoNotTouch 0
+  }
+}
+insert_buffer -buffer_cell $clk_port_buffer -load_pins $scan_pins -buffer_name scan_clk_port_buffer \
+  -net_name scan_clk_port_net -location [list [expr {double($x) / [llength $scan_pins] / $dbu}] [expr {double($y) / [llength $scan_pins] / $dbu}]]
+foreach inst $kept_loads {
+  $inst setDoNotTouch 1
+}
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    set buffer_net [[[$iterm getInst] findITerm Y] getNet]
+    $buffer_net setSigType CLOCK
+    if {[$scan_net getNonDefaultRule] ne "NULL"} {
+      $buffer_net setNonDefaultRule [$scan_net getNonDefaultRule]
+    }
+  }
+}
+puts "clock: [llength $scan_pins] scan_clk loads behind one $clk_port_buffer at the scan_clk port"
+
 # GROUP TRUNKS
 # Run 14's group 3 mux, an AO22x1, drove 100 um of wire to its root buffer:
 # 133 ps and 303.6 ps of slew at SS. Each mux now drives a strong buffer
