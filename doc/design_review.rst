@@ -554,12 +554,13 @@ reviewed that structure. The findings and what covers each are below.
      - As written, the scan_clk port could drive mux 0 and the delay line's first cell
        directly, the case that sign-off refused for clk in run 15.
      - serious
-     - None in run 16. Its scan_clk port drives group 0's mux (B1) and the delay line's
-       first cell, both beside the port. Sign-off's electrical item passes it, since one of
-       the two loads is a delay cell.
-     - Open in the README. The loads of the scan_clk port net on the final database, which
-       list the mux; sign-off's electrical item (port_buffers) failed on clk in run 15,
-       where every load was a mux.
+     - None in run 16 (release 1.1). Its scan_clk port drives group 0's mux (B1) and the
+       delay line's first cell, both beside the port, and sign-off's electrical item passes
+       it, since one of the two loads is a delay cell. From run 17 the tree stage puts one
+       BUFx12 ahead of both loads, which every group's shift clock passes.
+     - The loads of the scan_clk port net on the final database (run 16: the mux and the
+       delay cell; run 17: the buffer alone); the stagger check, which run 17 passed at
+       305.9 ps.
    * - D4
      - The balance is judged at TT on placement parasitics, while the checks that rest on
        it bind at SS and FF.

@@ -298,8 +298,9 @@ The port budgets count from the mean arrival at the registers, so the SoC should
 tree to the mean of each corner. ``make check-clock-insertion`` writes the table again for
 another routed design.
 
-The scan_clk pin drives group 0's mux and the first cell of the delay line directly, both
-beside the pin. The SoC's test clock sees those two input pins as its load.
+In release 1.1 (run 16) the scan_clk pin drives group 0's mux and the first cell of the delay
+line directly, both beside the pin, and the SoC's test clock sees those two input pins as
+its load. From run 17 it drives one BUFx12 ahead of both.
 
 Test access and keys
 --------------------

@@ -678,7 +678,9 @@ Clock network
 The clk port drives the four group muxes at the middle of the south edge through one
 buffer. Run 15 had the port drive them directly, and sign-off's electrical check refuses a
 port that meets logic with no buffer or pad between, so the tree stage keeps one buffer
-there. The tree stage takes each mux from the RTL's AO22x1 (RVT) to AO22x2 (SLVT): run 15's
+there. The scan_clk port gets one buffer too, ahead of group 0's mux and the delay line's
+first cell, so that every group's shift clock passes it and the stagger holds. The tree
+stage takes each mux from the RTL's AO22x1 (RVT) to AO22x2 (SLVT): run 15's
 clock path by stage gave the mux 38.3 ps at SS, and into a BUFx12 at SS the kit's tables give
 47.2 ps for the AO22x1 against 24.8 ps for the AO22x2. Each mux drives an SLVT BUFx12
 beside it, and the trunk from there to the group's tree root gets an SLVT BUFx12 repeater

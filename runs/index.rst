@@ -160,3 +160,13 @@ views and is an estimate.
      - 0 router violations; the deck's 258 rules clean
      - 52,727
      - 7,413.4
+   * - :doc:`r17_scan_clk`
+     - a9c7573
+     - GDS and whole sign-off run from run 16's stitched stages, the scan_clk port buffered (SIGNOFF PASS)
+     - met (sign-off)
+     - 0
+     - +18.5 SS, +13.0 TT, +7.8 FF; shift +18.5 SS, +7.8 FF
+     - 0
+     - 0 router violations; the deck's 258 rules clean
+     - 52,751
+     - 7,415.0

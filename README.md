@@ -25,6 +25,13 @@ ran on it. runs/r16_closing.rst is its record. Figures below come from run 16
 unless a row names another run. Release 1.0 (run 14) stays buildable, as the
 section *Release notes* says.
 
+Main adds one change after the release: the tree stage of commit 4dd1893
+puts one buffer between the scan_clk port and its two loads (review case
+D3). Run 17 built it from run 16's stitched stages and gave **SIGNOFF PASS
+txsec: 28 passed** under `make signoff SIGNOFF_FLAGS=--record`, with every
+own check passing; runs/r17_scan_clk.rst compares it with run 16, and
+runs/signoff.csv holds its figures. It is not a release.
+
 ## Targets and results
 
 | target | limit | measured | run, source |
@@ -101,9 +108,11 @@ Open:
   register, rk0 and H) on scan_out, and scan entry clears nothing (review
   case D5). The RTL is frozen for this release, so the integration notes ask
   the SoC to keep test access locked once a key has been loaded.
-- The scan_clk port drives group 0's mux and the delay line's first cell with
-  no buffer between (review case D3). Sign-off's electrical check passes it,
-  since one of the two loads is a delay cell.
+- In release 1.1 (run 16) the scan_clk port drives group 0's mux and the delay
+  line's first cell with no buffer between (review case D3). Sign-off's
+  electrical check passes it, since one of the two loads is a delay cell.
+  Main buffers it (run 17, smallest stagger 305.9 ps); no release has that
+  change yet.
 - Not acted on: hang points of port registers are still chosen by the FF
   arrival (review F3-a); the macro gates stay open through shift (C10, D9);
   the macros' 40 ps lead at FF is set on placement parasitics and is not
@@ -126,10 +135,11 @@ was run again alone.
 Run 16's databases, signed off by `make signoff` and by `signoff run
 signoff/txsec.toml --release` (SIGNOFF PASS txsec: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults). Nothing is open in
-signoff/pending. Its design files are those of commit e95fa2f. In a clean
-checkout of that commit (or of main), with build/ empty, `make signoff
-THREADS=8` builds it and signs it off, and `signoff run signoff/txsec.toml
---release` repeats the release verdict.
+signoff/pending. Its design files are those of commit e95fa2f, unchanged up
+to commit 73c5136, which also holds its record and its runs/signoff.csv. In a
+clean checkout of commit 73c5136, with build/ empty, `make signoff THREADS=8`
+builds it and signs it off, and `signoff run signoff/txsec.toml --release`
+repeats the release verdict.
 
 | figure | release 1.0 (run 14) | release 1.1 (run 16) |
 |---|---|---|
