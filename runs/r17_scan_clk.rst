@@ -62,6 +62,14 @@ scan_clk port drives scan_clk_port_buffer alone. The tree stage's log:
      - 111.6 ps
      - 115.6 ps
      - ``make clock-report``
+   * - Data-net slew at SS, clock nets left out
+     - 262.9 ps
+     - 256.4 ps
+     - ``make clock-report``
+   * - Worst setup at a flip-flop or macro at SS
+     - +9.9 ps
+     - +12.0 ps
+     - ``make clock-report``
    * - Functional power at TT
      - 50.94 mW
      - 50.97 mW
