@@ -119,9 +119,9 @@ Open:
   bounded again after routing, where sign-off's hold at the macro inputs
   judges it (D1).
 
-CI passed 5 of 5 steps in 15 minutes in its last dry run (a clean clone of
-commit 1ab19cf with an empty HOME), within the aim of 20; the commits after
-it change the README only. An ECO that
+CI passed 5 of 5 steps in 14 minutes in its last dry run (a clean clone of
+commit 0fd66bb with an empty HOME), within the aim of 20; the commits after
+it change run 17's record and the README only. An ECO that
 inserts cells and routes their nets again was tried on run 11's routed design
 and stopped after 50 minutes of detailed routing, so the ECO uses threshold
 swaps alone. Two makes in one build folder race on the stage hash files:
