@@ -54,7 +54,8 @@ $(HASHES)/pdn: $(BUILD)/2_floorplan.odb FORCE
 	$(call hash,$< $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/pdn.tcl $(COMMON))
 
 $(HASHES)/place: $(BUILD)/2_pdn.odb FORCE
-	$(call hash,$< $(FLOW_DIR)/place.tcl $(FLOW_DIR)/checks.tcl $(SDC_FILE) $(COMMON))
+	$(call hash,$< $(FLOW_DIR)/place.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/spares.tcl scripts/spare_plan.py \
+	  scripts/scan_trace.tcl $(SDC_FILE) $(COMMON))
 
 # STAGES
 # Each stage logs to its own file and echoes only its own summary lines

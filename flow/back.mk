@@ -23,7 +23,8 @@ $(HASHES)/cts: $(CTS_INPUT) FORCE
 	$(call hash,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
 
 $(HASHES)/shift: $(BUILD)/4_cts.odb FORCE
-	$(call hash,$< $(FLOW_DIR)/shift.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SHIFT_SDC_FILE) $(COMMON))
+	$(call hash,$< $(FLOW_DIR)/shift.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/spares.tcl scripts/scan_trace.tcl $(BLOCK_DIR)/clock.tcl \
+	  $(SHIFT_SDC_FILE) $(COMMON))
 
 $(HASHES)/route: $(BUILD)/4_shift.odb FORCE
 	$(call hash,$< $(FLOW_DIR)/route.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))

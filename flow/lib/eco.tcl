@@ -70,6 +70,9 @@ proc twin {inst step} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour]} {
     return ""
   }
+  if {[string match ${::spare_prefix}* [$inst getName]]} {
+    return ""
+  }
   # A scan flop may take a slower twin for hold, which only slows its clock
   # to output; latches, clock gates and plain flops are left alone
   if {[regexp {^(DFF|DLL|DHL|ICG)} $name] || ([string match SDF* $name] && $step > 0)} {

@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/spares.tcl
+source scripts/scan_trace.tcl
 read_db $build/2_pdn.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
@@ -32,6 +34,13 @@ check_constraints
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
 write_db $build/3_1_global.odb
+
+# SPARE CELLS
+# The clusters follow the global placement, so they sit over the logic, and
+# legalisation and repair see them like any other cell
+place_spare_clusters $build/reports
+place_gate_spares
+keep_spares 0
 
 # DESIGN REPAIR
 estimate_parasitics -placement

@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/spares.tcl
+source scripts/scan_trace.tcl
 read_db $build/4_cts.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
@@ -7,6 +9,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(BLOCK_DIR)/clock.tcl
 set reports $build/reports
 file mkdir $reports
+
+# SPARE CELLS
+# The spare flops are kept from here on, now that the tree is built
+keep_spares 1
 
 # CELLS BARRED FROM REPAIR
 set barred {}
@@ -68,6 +74,11 @@ puts "shift: scan_en's port buffer drove [expr {$scan_en_pins - 1}] pins before 
 
 # HOLD REPAIR
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+
+# SCAN ENABLE SPARES
+# The scan_en tree is complete only after hold repair, which also buffers it
+estimate_parasitics -placement
+place_scan_enable_spares
 release_cells $clock_cells
 detailed_placement
 check_placement -verbose

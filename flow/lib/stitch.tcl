@@ -11,8 +11,14 @@ set chains_per_group [expr {$scan_chains / [llength $groups]}]
 foreach group $groups {
   set members($group) {}
 }
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[scan_cell_kind $inst] ne "scan_flop"} {
+    continue
+  }
+  # Spare flops stay off the chains, their scan inputs tied
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   foreach pattern $scan_excluded {
@@ -34,6 +40,7 @@ set total 0
 foreach group $groups {
   incr total [llength $members($group)]
 }
+puts "stitch: $spare_flops spare flops left off the chains"
 foreach group $groups {
   puts [format "stitch: group %d holds %d scan flops (%.1f%%)" $group [llength $members($group)] \
     [expr {100.0 * [llength $members($group)] / $total}]]
@@ -184,7 +191,7 @@ foreach net [lsort -unique $tie_nets] {
 # SCAN ENABLE
 set open_enables 0
 foreach inst [$block getInsts] {
-  if {[scan_cell_kind $inst] eq "scan_flop"} {
+  if {[scan_cell_kind $inst] eq "scan_flop" && ![string match ${spare_prefix}* [$inst getName]]} {
     lassign [scan_source [[$inst findITerm SE] getNet]] kind source
     if {$kind ne "port" || $source ne $scan_enable_port} {
       incr open_enables

@@ -101,3 +101,48 @@ set power_only_layers {M8 M9}
 
 # PLACEMENT
 set place_density 0.60
+
+# SPARE CELLS
+# Every standard cell has a free spare of each kind within spare_distance_um.
+# Clusters are planned on the global placement, the margin left for the moves
+# of legalisation and repair.
+set spare_prefix spare_
+set spare_distance_um 25.0
+set spare_margin_um 4.0
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 32
+
+# Kind, master and count in each general cluster
+set spare_cluster_cells {
+  inv1 INVx1_ASAP7_75t_L 1
+  inv4 INVx4_ASAP7_75t_L 1
+  buf2 BUFx2_ASAP7_75t_L 1
+  buf4 BUFx4_ASAP7_75t_L 1
+  delay HB1xp67_ASAP7_75t_L 1
+  nand2 NAND2xp5_ASAP7_75t_L 2
+  nor2 NOR2xp33_ASAP7_75t_L 2
+  ao21 AO21x1_ASAP7_75t_L 1
+  oa21 OA21x2_ASAP7_75t_L 1
+  and2 AND2x2_ASAP7_75t_L 1
+  xor2 XOR2xp5_ASAP7_75t_L 1
+  select AO22x1_ASAP7_75t_L 1
+  tiehi TIEHIx1_ASAP7_75t_L 1
+  tielo TIELOx1_ASAP7_75t_L 1
+  flop SDFHx1_ASAP7_75t_L 1
+}
+
+# Beside each macro clock gate, in SLVT for the gate's enable path
+set spare_gate_cells {
+  tielo TIELOx1_ASAP7_75t_L 1
+  inv1 INVx1_ASAP7_75t_SL 1
+  and2 AND2x2_ASAP7_75t_SL 1
+  nor2 NOR2xp33_ASAP7_75t_SL 1
+  buf2 BUFx2_ASAP7_75t_SL 1
+  delay HB1xp67_ASAP7_75t_SL 1
+}
+
+# On the scan_en nets of highest slew after the shift stage's repair
+set spare_scan_enable_cells {
+  buf4 BUFx4_ASAP7_75t_SL 1
+}
+set spare_scan_enable_nets 12
