@@ -37,7 +37,7 @@ $(HASHES)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
 	  $(SDC_FILE) constraints/$(DESIGN)_shift.sdc $(COMMON))
 
 $(HASHES)/finish: $(BUILD)/5_eco.odb FORCE
-	$(call hash,$< $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/checks.tcl $(SDC_FILE) $(COMMON))
+	$(call hash,$< $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/final_views.tcl $(FLOW_DIR)/checks.tcl $(SDC_FILE) $(COMMON))
 
 $(BUILD)/4_cts.odb: $(HASHES)/cts
 	$(call run,4_cts,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
