@@ -117,6 +117,14 @@ proc place_spare_clusters {plan_dir} {
     }
   }
   set core [$block getCoreArea]
+
+  # The stitch stage puts a buffer at every port's pin, inside the core edge
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    puts $placement [format "cell %.3f %.3f" $x $y]
+  }
   puts $placement [format "core %.3f %.3f %.3f %.3f" [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
     [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
   close $placement

@@ -104,11 +104,12 @@ set place_density 0.60
 
 # SPARE CELLS
 # Every standard cell has a free spare of each kind within spare_distance_um.
-# Clusters are planned on the global placement, the margin left for the moves
-# of legalisation and repair.
+# Clusters are planned on the global placement. The margin is left for the
+# moves of legalisation and repair and for the cells that the tree and hold
+# repair add later.
 set spare_prefix spare_
 set spare_distance_um 25.0
-set spare_margin_um 4.0
+set spare_margin_um 6.0
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 32
 
