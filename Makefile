@@ -113,3 +113,4 @@ include flow/signoff.mk
 include flow/selftest.mk
 include flow/handoff.mk
 include flow/clock.mk
+include flow/spares.mk

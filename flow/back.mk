@@ -20,7 +20,7 @@ finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
 $(HASHES)/cts: $(CTS_INPUT) FORCE
-	$(call hash,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
+	$(call hash,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/checks.tcl scripts/scan_trace.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
 
 $(HASHES)/shift: $(BUILD)/4_cts.odb FORCE
 	$(call hash,$< $(FLOW_DIR)/shift.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/spares.tcl scripts/scan_trace.tcl $(BLOCK_DIR)/clock.tcl \

@@ -9,6 +9,7 @@ FINAL_DB := $(BUILD)/6_final.odb
 
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_LOG := $(LOGS)/signoff_steps.log
 
 # Own checks on the routed design, by name and make goal
@@ -23,14 +24,18 @@ SIGNOFF_STEPS := \
   insertion:check-clock-insertion \
   pictures:place-pictures \
   ir-shift:check-ir-shift@SCAN_DB=$(FINAL_DB)@SCAN_NETLIST=$(BUILD)/6_final.v \
-  sources:check-power-sources
+  sources:check-power-sources \
+  spares:spare-report
+
+# A revision adds checks of its own
+SIGNOFF_EXTRA_STEPS ?=
 
 signoff: $(FINAL_FILES)
 	@mkdir -p $(LOGS)
 	@: > $(SIGNOFF_LOG)
-	@signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > $(LOGS)/signoff_run.log 2>&1 & command=$$!; \
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_run.log 2>&1 & command=$$!; \
 	failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(SIGNOFF_EXTRA_STEPS); do \
 	  name=$${step%%:*}; rest=$${step#*:}; goal=$${rest%%@*}; vars=$$(echo "$${rest#$$goal}" | tr '@' ' '); \
 	  echo "== $$name: make $$goal $$vars"; \
 	  if $(MAKE) --no-print-directory $$goal $$vars THREADS=$(THREADS); then \

@@ -81,9 +81,12 @@ def farthest_distance(cells, centres):
 
 # FLOP GROUPS
 # Spare flops go to the groups that are smallest at the time, so that the
-# groups stay within a quarter of all flops; each cluster then takes the group
-# with the most flops within the radius whose quota is left
-def assign_groups(centres, flops, radius):
+# groups stay within a quarter of all flops. Each cluster then takes the group
+# whose nearest flop is closest while the group's quota lasts, the clusters
+# farthest from any flop choosing first. Swaps between clusters follow while
+# they lower the sum of squared distances, so that each spare flop joins a
+# leaf of a group close by.
+def assign_groups(centres, flops):
     sizes = {}
     for _, _, group in flops:
         sizes[group] = sizes.get(group, 0) + 1
@@ -93,21 +96,37 @@ def assign_groups(centres, flops, radius):
         group = min(grown, key=lambda key: (grown[key], key))
         grown[group] += 1
         quota[group] += 1
-    pairs = []
-    for index, (cx, cy) in enumerate(centres):
-        near = {group: 0 for group in sizes}
+    nearest = []
+    for cx, cy in centres:
+        distance = {}
         for x, y, group in flops:
-            if abs(x - cx) + abs(y - cy) <= radius:
-                near[group] += 1
-        for group, count in near.items():
-            pairs.append((count, index, group))
+            gap = abs(x - cx) + abs(y - cy)
+            if group not in distance or gap < distance[group]:
+                distance[group] = gap
+        nearest.append(distance)
     assigned = {}
-    for count, index, group in sorted(pairs, key=lambda pair: (-pair[0], pair[1], pair[2])):
-        if index in assigned or quota[group] == 0:
-            continue
+    distances = {}
+    for index in sorted(range(len(centres)), key=lambda index: (-min(nearest[index].values()), index)):
+        open_groups = [group for group in nearest[index] if quota[group] > 0]
+        group = min(open_groups, key=lambda group: (nearest[index][group], group))
         assigned[index] = group
+        distances[index] = nearest[index][group]
         quota[group] -= 1
-    return assigned, sizes, grown
+    improved = True
+    while improved:
+        improved = False
+        for first in range(len(centres)):
+            for second in range(first + 1, len(centres)):
+                a, b = assigned[first], assigned[second]
+                if a == b:
+                    continue
+                before = nearest[first][a] ** 2 + nearest[second][b] ** 2
+                after = nearest[first][b] ** 2 + nearest[second][a] ** 2
+                if after < before - 1e-9:
+                    assigned[first], assigned[second] = b, a
+                    improved = True
+    distances = {index: nearest[index][assigned[index]] for index in assigned}
+    return assigned, distances, sizes, grown
 
 
 def main():
@@ -135,13 +154,15 @@ def main():
         best = max(points, key=lambda point: min(abs(point[0] - cx) + abs(point[1] - cy) for cx, cy in centres))
         centres.append(best)
 
-    assigned, sizes, grown = assign_groups(centres, flops, radius)
+    assigned, distances, sizes, grown = assign_groups(centres, flops)
     worst = farthest_distance(cells, centres)
     with open(args.plan, "w") as handle:
         for index, (x, y) in enumerate(centres):
             handle.write(f"{index} {x:.3f} {y:.3f} {assigned[index]}\n")
     print(f"spare_plan: {covered} clusters cover {len(cells)} cells within {radius:.1f} um, "
           f"{len(centres)} placed, farthest cell {worst:.1f} um from a centre")
+    far = max(distances, key=distances.get)
+    print(f"spare_plan: farthest spare flop from a flop of its group {distances[far]:.1f} um (cluster {far})")
     print("spare_plan: flops by group before " + ", ".join(f"{group} {sizes[group]}" for group in sorted(sizes))
           + ", after " + ", ".join(f"{group} {grown[group]}" for group in sorted(grown)))
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source scripts/scan_trace.tcl
 read_db $::env(CTS_INPUT)
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
@@ -306,6 +307,70 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
+
+# SPARE FLOPS
+# A spare cluster far from its group's registers leaves its flop a stray sink,
+# which the builder hangs on an upper net of the tree with a long wire (run
+# 18's first tree stage: 158 ps of slew at TT behind spare_c24_flop). Each
+# spare flop goes to the nearest leaf net of its own group that no clock gate
+# drives instead.
+set leaf_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV|ICG|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+  }
+  set above $net
+  while {$leaf && $above ne "NULL" && [$above getFirstOutput] ne "NULL"} {
+    set cell [[$above getFirstOutput] getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set leaf 0
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set above [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$leaf} {
+    lappend leaf_nets [list $net [clock_group $net] {*}[[$driver getInst] getLocation]]
+  }
+}
+set rehung 0
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}*_flop* [$inst getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set group [clock_group [$clock getNet]]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach entry $leaf_nets {
+    lassign $entry net net_group net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$net_group == $group && ($best eq "" || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no leaf net of group $group for [$inst getName]"
+  }
+  if {$best ne [$clock getNet]} {
+    $clock disconnect
+    $clock connect $best
+    incr rehung
+  }
+}
+puts "clock: $rehung spare flops moved to the nearest leaf of their group"
 
 # CLOCK PORT NET
 # The tree builder balances the groups ahead of their muxes, with buffers on
@@ -981,9 +1046,16 @@ write_db $build/4_1_hung.odb
 # own, hung on the tree net of their group that brings them to the mean
 # arrival at FF, found in a few rounds of measurement. Early ones go behind a
 # delay buffer. Registers behind a clock gate stay where they are.
+# A buffer hung on an upper tree net can make other port registers late
+# (run 18's first tree stage: egress_open_reg from inside to 48.8 ps at SS),
+# so a second pass hangs those it moved out
+for {set pass 0} {$pass < $port_hang_passes} {incr pass} {
 estimate_parasitics -placement
-set means [clock_summary ports]
-set outside [port_registers ports $means $port_rehang_share]
+set means [clock_summary [expr {$pass == 0 ? "ports" : "ports_again"}]]
+set outside [port_registers [expr {$pass == 0 ? "ports" : "ports_again"}] $means $port_rehang_share]
+if {$pass > 0 && [llength $outside] == 0} {
+  break
+}
 set port_target [dict get $means all ff]
 
 set candidates {}
@@ -1137,6 +1209,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 puts "clock: [llength $port_buffers] port clock buffers, $delayed port registers delayed, [llength $left] left behind clock gates[expr {[llength $left] ? ": [join $left {, }]" : ""}]"
+}
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean register arrival, so the SDC is read again

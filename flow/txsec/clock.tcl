@@ -43,6 +43,7 @@ set port_register_window_pct 5.0
 # 19 ps later than the tree stage's estimate (u_lockup3_0 from +43.2 to
 # +62.7 ps), so registers are hung again from this share of the window on.
 set port_rehang_share 0.85
+set port_hang_passes 2
 set port_clock_buffer BUFx4_ASAP7_75t_L
 set port_clock_delay_ps 12
 set port_tolerance_ps 6
