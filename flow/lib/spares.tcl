@@ -21,9 +21,11 @@ proc spare_cluster {cluster cells x y clock_net} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set row_height 0.27
 
+  # The net must not take the tie's name, since a SPEF reader takes a node of
+  # a net named like an instance for a pin of that instance (STA-1652)
   set tie_name ${spare_prefix}${cluster}_tie
   set tie [odb::dbInst_create $block [$db findMaster $spare_tie] $tie_name]
-  set tie_net [spare_net $block $tie_name]
+  set tie_net [spare_net $block ${tie_name}_net]
   [$tie findITerm L] connect $tie_net
   set made [list $tie]
 
