@@ -1,7 +1,9 @@
 # CHECK SELF-TEST
 # Every item of the floorplan and scan checks, the scan shift simulation and
 # the reset check must fail on an input broken for it. A check that passes
-# there, or fails without measuring, fails the target. The two simulations
+# there, or fails without measuring, fails the target. Good copies with a
+# spare flop or with macro clock gates rewired as a metal-only revision would
+# rewire them must pass, each detail naming what it found. The two simulations
 # run as their own make targets in build folders of their own, so that they
 # leave the logs and the shift activity of the good runs alone.
 .PHONY: check-selftest
@@ -22,6 +24,12 @@ endef
 define selftest_floorplan
 	CHECK_ODB=$(CHECK_SELFTEST)/bad_$(1).odb $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(CHECK_SELFTEST)/floorplan_$(1).log 2>&1 || true
+endef
+
+define selftest_gate
+	GOOD_ODB=$(SCAN_DB) GATE_KIND=$(1) BAD_ODB=$(CHECK_SELFTEST)/bad_gate_$(1).odb $(OPENROAD) tests/selftest/bad_gate_enable.tcl \
+	  > $(CHECK_SELFTEST)/bad_gate_$(1).log 2>&1 || { tail -n 5 $(CHECK_SELFTEST)/bad_gate_$(1).log; exit 1; }
+	@grep '^bad_database:' $(CHECK_SELFTEST)/bad_gate_$(1).log
 endef
 
 # Each scan check run gets a build folder of its own for its crossing report
@@ -52,9 +60,13 @@ check-selftest: $(FLOORPLAN_DB) $(SCAN_DB) $(SCAN_NETLIST)
 	$(call selftest_database,cut,$(SCAN_DB))
 	$(call selftest_database,group_size,$(SCAN_DB))
 	$(call selftest_database,crossing,$(SCAN_DB))
-	GOOD_ODB=$(SCAN_DB) BAD_ODB=$(CHECK_SELFTEST)/bad_gate_enable.odb $(OPENROAD) tests/selftest/bad_gate_enable.tcl \
-	  > $(CHECK_SELFTEST)/bad_gate_enable.log 2>&1 || { tail -n 5 $(CHECK_SELFTEST)/bad_gate_enable.log; exit 1; }
-	@grep '^bad_database:' $(CHECK_SELFTEST)/bad_gate_enable.log
+	$(call selftest_database,spare,$(SCAN_DB))
+	$(call selftest_database,spare_renamed,$(SCAN_DB))
+	$(call selftest_database,spare_chained,$(SCAN_DB))
+	$(call selftest_gate,scan_mode)
+	$(call selftest_gate,ungated)
+	$(call selftest_gate,flops)
+	$(call selftest_gate,gated)
 
 # FLOORPLAN AND SCAN CHECKS
 	$(call selftest_floorplan,crowded)
@@ -73,7 +85,13 @@ check-selftest: $(FLOORPLAN_DB) $(SCAN_DB) $(SCAN_NETLIST)
 	$(call selftest_scan,cut)
 	$(call selftest_scan,group_size)
 	$(call selftest_scan,crossing)
-	$(call selftest_scan,gate_enable)
+	$(call selftest_scan,spare)
+	$(call selftest_scan,spare_renamed)
+	$(call selftest_scan,spare_chained)
+	$(call selftest_scan,gate_scan_mode)
+	$(call selftest_scan,gate_ungated)
+	$(call selftest_scan,gate_flops)
+	$(call selftest_scan,gate_gated)
 
 # SCAN SHIFT SIMULATION
 # The chains are described from the good database and shifted through a
@@ -111,7 +129,45 @@ check-selftest: $(FLOORPLAN_DB) $(SCAN_DB) $(SCAN_NETLIST)
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_cut.log balance flops_on_chains || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_group_size.log group_sizes || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_crossing.log crossings || status=1; \
-	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_gate_enable.log gate_scan_enable || status=1; \
+	python3 tests/selftest/expect_pass.py $(CHECK_SELFTEST)/scan_spare.log clocks '[1-9][0-9]* of them spare flops' \
+	  flops_on_chains '[1-9][0-9]* spare flops exempted by name, 0 of them on a chain' \
+	  group_sizes '[1-9][0-9]* spare flops counted' || status=1; \
+	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_spare_renamed.log flops_on_chains || status=1; \
+	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_spare_chained.log flops_on_chains || status=1; \
+	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_gate_scan_mode.log gate_scan_enable || status=1; \
+	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_gate_ungated.log gate_scan_enable || status=1; \
+	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_gate_flops.log gate_scan_enable || status=1; \
+	python3 tests/selftest/expect_pass.py $(CHECK_SELFTEST)/scan_gate_gated.log \
+	  gate_scan_enable '\([1-9][0-9]* AND-type with inverted scan_en, [1-9][0-9]* NOR-type with scan_en\), 0 in neither form' || status=1; \
 	python3 tests/selftest/expect_fail.py scan_sim $(SELFTEST_SHIFT)/logs/scan_sim.log $(SELFTEST_CHAIN) || status=1; \
 	python3 tests/selftest/expect_fail.py reset_check $(SELFTEST_RESET)/logs/xcheck.log || status=1; \
+	exit $$status
+
+# SCAN ENABLE SETTLE SELF-TEST
+# The settle search of the stagger check needs the final database, whose
+# scan_en tree is built, so it runs with the layout self-test and not in
+# check-selftest, which CI runs on the stitched design. A macro clock gate
+# whose ENA takes scan_en through an AND2 behind a slow chain must fail at
+# every corner. The same gate without the chain must pass at SS, the corner
+# of least margin.
+.PHONY: check-settle-selftest
+check-layout-selftest: check-settle-selftest
+
+check-settle-selftest: $(LAYOUT_DB)
+	@mkdir -p $(LAYOUT_SELFTEST)
+	$(call bad_database,settle_enable)
+	$(call bad_database,settle_gated)
+	for corner in $(STAGGER_CORNERS); do \
+	  CORNER=$$corner CHECK_ODB=$(LAYOUT_SELFTEST)/bad_settle_enable.odb CHECK_SPEF=$(LAYOUT_SELFTEST)/bad_settle_enable.spef \
+	    $(OPENROAD) scripts/check_stagger.tcl > $(LAYOUT_SELFTEST)/check_settle_enable_$$corner.log 2>&1 || true; \
+	done
+	CORNER=ss CHECK_ODB=$(LAYOUT_SELFTEST)/bad_settle_gated.odb CHECK_SPEF=$(LAYOUT_SELFTEST)/bad_settle_gated.spef \
+	  $(OPENROAD) scripts/check_stagger.tcl > $(LAYOUT_SELFTEST)/check_settle_gated_ss.log 2>&1 || true
+	status=0; \
+	for corner in $(STAGGER_CORNERS); do \
+	  python3 tests/layout/expect_fail.py $(LAYOUT_SELFTEST)/check_settle_enable_$$corner.log \
+	    scan_enable_settle_$$corner || status=1; \
+	done; \
+	python3 tests/selftest/expect_pass.py $(LAYOUT_SELFTEST)/check_settle_gated_ss.log \
+	  scan_enable_settle_ss ' [1-9][0-9]* clock gate ENA ' || status=1; \
 	exit $$status

@@ -68,7 +68,9 @@ puts [format "layout: %d standard cells, %d taps, %d fillers and %d macros left 
 # Hold repair names its buffers hold<N>, and the flow's own delay cells for
 # the checks that repair leaves (tree stage and ECO stage) are named
 # hold_delay<N>. The repair logs are read to confirm that the names still
-# mark the inserted cells.
+# mark the inserted cells. Hold cells are found by name and not by master,
+# so a spare delay cell (spare_*, HB1xp67) is no hold cell, while its area
+# counts in the total like that of every other spare.
 guarded hold_buffers {
   if {[llength $cells] == 0} {
     error "no standard cells in $odb_path"
@@ -77,9 +79,15 @@ guarded hold_buffers {
   set hold_area 0.0
   set hold_count 0
   set hold_masters [dict create]
+  set spare_count 0
+  set spare_area 0.0
   foreach inst $cells {
     set area [cell_area [$inst getMaster]]
     set total [expr {$total + $area}]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      incr spare_count
+      set spare_area [expr {$spare_area + $area}]
+    }
     if {[regexp {^hold(_delay)?[0-9]*$} [$inst getName]]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_count
@@ -116,9 +124,10 @@ guarded hold_buffers {
   set masters [join [lmap {name count} $hold_masters {format "%d %s" $count $name}] ", "]
   set named [expr {$logged == 0 || $hold_count > 0}]
   report hold_buffers [expr {$named && $share < 0.08}] [format \
-    "%.1f of %.1f um2, %.2f%% of standard-cell area, limit 8%%: %d cells named hold<N> or hold_delay<N> (%s), %d inserted by the repair logs (%s); the area counts every standard cell, the hold cells included, and leaves out taps, fillers and macros%s" \
+    "%.1f of %.1f um2, %.2f%% of standard-cell area, limit 8%%: %d cells named hold<N> or hold_delay<N> (%s), %d inserted by the repair logs (%s); the area counts every standard cell, the hold cells and %d spare cells named %s* (%.1f um2, none a hold cell) included, and leaves out taps, fillers and macros%s" \
     $hold_area $total [expr {100 * $share}] $hold_count [expr {$masters eq "" ? "none" : $masters}] \
-    $logged [join $logs ", "] [expr {$named ? "" : "; no instance carries the hold names, so the naming has changed"}]]
+    $logged [join $logs ", "] $spare_count $spare_prefix $spare_area \
+    [expr {$named ? "" : "; no instance carries the hold names, so the naming has changed"}]]
 }
 
 # SLVT SHARE
@@ -130,19 +139,29 @@ guarded slvt_share {
   set slvt 0
   set slvt_area 0.0
   set total 0.0
+  set spare_count 0
+  set spare_slvt 0
+  set spare_area 0.0
   foreach inst $cells {
     set master [$inst getMaster]
     set area [cell_area $master]
     set total [expr {$total + $area}]
-    if {[string match *_SL [$master getName]]} {
+    set is_slvt [string match *_SL [$master getName]]
+    if {$is_slvt} {
       incr slvt
       set slvt_area [expr {$slvt_area + $area}]
+    }
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      incr spare_count
+      incr spare_slvt $is_slvt
+      set spare_area [expr {$spare_area + $area}]
     }
   }
   set share [expr {double($slvt) / [llength $cells]}]
   report slvt_share [expr {$share <= 0.35}] [format \
-    "%d of %d standard cells are SLVT (master name ends in _SL), %.1f%%, limit 35%%; %.1f of %.1f um2 by area (%.1f%%); taps and fillers left out" \
-    $slvt [llength $cells] [expr {100 * $share}] $slvt_area $total [expr {100 * $slvt_area / $total}]]
+    "%d of %d standard cells are SLVT (master name ends in _SL), %.1f%%, limit 35%%; %.1f of %.1f um2 by area (%.1f%%); the counts take in %d spare cells named %s* (%.1f um2), %d of them SLVT; taps and fillers left out" \
+    $slvt [llength $cells] [expr {100 * $share}] $slvt_area $total [expr {100 * $slvt_area / $total}] \
+    $spare_count $spare_prefix $spare_area $spare_slvt]
 }
 
 finish

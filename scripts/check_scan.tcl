@@ -30,7 +30,10 @@ proc listing {names} {
 }
 
 # FLOPS AND THEIR GROUPS
+# Spare flops hang on a group's clock and count in it, but stay off the chains
+set spare_flop_name [string cat ^ $spare_prefix {[cgs][0-9]+_flop(_[0-9]+)?$}]
 set flops {}
+set spare_flops {}
 set synchronisers {}
 set unclocked {}
 foreach inst [$block getInsts] {
@@ -39,6 +42,9 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend flops $inst
+  if {[regexp $spare_flop_name [$inst getName]]} {
+    lappend spare_flops $inst
+  }
   set group [clock_group [[$inst findITerm CLK] getNet]]
   set group_of($inst) $group
   if {$group < 0} {
@@ -51,7 +57,7 @@ foreach inst [$block getInsts] {
   }
 }
 verdict clocks [expr {[llength $unclocked] == 0}] \
-  "[llength $flops] flops, [llength $unclocked] with a clock from no group mux[listing $unclocked]"
+  "[llength $flops] flops, [llength $spare_flops] of them spare flops, [llength $unclocked] with a clock from no group mux[listing $unclocked]"
 
 # CHAINS
 set chains [scan_chains $block $scan_chains]
@@ -73,7 +79,14 @@ verdict chain_count [expr {[llength $chains] == $scan_chains && [llength $broken
 set missing {}
 set plain_flops {}
 set chained_synchronisers {}
+set chained_spares {}
 foreach inst $flops {
+  if {$inst in $spare_flops} {
+    if {[dict exists $on_chain $inst]} {
+      lappend chained_spares [plain [$inst getName]]
+    }
+    continue
+  }
   set excluded [expr {$inst in $synchronisers}]
   if {$excluded} {
     if {[dict exists $on_chain $inst] || [scan_cell_kind $inst] eq "scan_flop"} {
@@ -87,8 +100,8 @@ foreach inst $flops {
     lappend missing [plain [$inst getName]]
   }
 }
-verdict flops_on_chains [expr {[llength $missing] == 0 && [llength $plain_flops] == 0 && [llength $synchronisers] == 2}] \
-  "[dict size $on_chain] scan flops on chains, [llength $missing] scan flops off them[listing $missing], [llength $plain_flops] plain flops besides the synchronisers[listing $plain_flops], [llength $synchronisers] synchroniser flops"
+verdict flops_on_chains [expr {[llength $missing] == 0 && [llength $plain_flops] == 0 && [llength $synchronisers] == 2 && [llength $chained_spares] == 0}] \
+  "[dict size $on_chain] scan flops on chains, [llength $missing] scan flops off them[listing $missing], [llength $plain_flops] plain flops besides the synchronisers[listing $plain_flops], [llength $synchronisers] synchroniser flops, [llength $spare_flops] spare flops exempted by name, [llength $chained_spares] of them on a chain[listing $chained_spares]"
 verdict synchronisers [expr {[llength $chained_synchronisers] == 0}] \
   "synchroniser flops [join [lmap inst $synchronisers {plain [$inst getName]}]] are plain flops on no chain[expr {[llength $chained_synchronisers] ? ", except $chained_synchronisers" : ""}]"
 
@@ -144,22 +157,110 @@ verdict scan_enable [expr {[llength $off_enable] == 0}] \
 
 # The shift constraints drop the hold checks of every clock gate enable,
 # because SE holds the gates open in shift. SE must therefore come from
-# scan_en in its own polarity.
+# scan_en in its own polarity. A gate that clocks only macros may instead
+# have SE tied low and ENA held low by scan_en, so that no macro sees an edge
+# in shift. ENA then comes from an AND-type cell with one input on inverted
+# scan_en, or from a NOR-type cell with one input on scan_en, and the cell's
+# other inputs carry the old enable from logic. A gate that clocks flops
+# keeps SE on scan_en, or its flops would not shift.
+proc gated_enable {net} {
+  global scan_enable_port
+  lassign [scan_source $net] kind inst inversions
+  if {$kind ne "logic" || $inversions % 2 != 0} {
+    return ""
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^AND[0-9]} $master]} {
+    set form AND
+  } elseif {[regexp {^NOR[0-9]} $master]} {
+    set form NOR
+  } else {
+    return ""
+  }
+  set on_enable 0
+  set others 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [scan_source [$iterm getNet]] source_kind source source_inversions
+    if {$source_kind eq "port" && $source eq $scan_enable_port} {
+      if {($source_inversions % 2 == 1) != ($form eq "AND")} {
+        return ""
+      }
+      incr on_enable
+    } elseif {$source_kind in {port tie undriven loop}} {
+      return ""
+    } else {
+      incr others
+    }
+  }
+  return [expr {$on_enable == 1 && $others > 0 ? $form : ""}]
+}
+
+# The cells that a gate's clock output reaches through buffers and inverters
+proc clock_loads {net} {
+  set loads {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[scan_cell_kind $inst] in {buffer inverter}} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $inst
+      }
+    }
+  }
+  return $loads
+}
+
 set gates 0
+set on_scan_enable 0
+set forms [dict create AND 0 NOR 0]
 set off_gate {}
 foreach inst [$block getInsts] {
   if {[scan_cell_kind $inst] ne "clock_gate"} {
     continue
   }
   incr gates
+  set name [plain [$inst getName]]
   set pin [$inst findITerm SE]
   lassign [scan_source [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]] kind source inversions
-  if {$kind ne "port" || $source ne $scan_enable_port || $inversions % 2 != 0} {
-    lappend off_gate [plain [$inst getName]]
+  if {$kind eq "port" && $source eq $scan_enable_port && $inversions % 2 == 0} {
+    incr on_scan_enable
+    continue
   }
+  if {$kind ne "tie" || $inversions != 0 || ![string match TIELO* [[$source getMaster] getName]]} {
+    lappend off_gate "$name SE not on $scan_enable_port"
+    continue
+  }
+  set loads [clock_loads [[$inst findITerm GCLK] getNet]]
+  set macros [lsearch -all -inline -exact [lmap load $loads {scan_cell_kind $load}] macro]
+  if {[llength $loads] == 0 || [llength $macros] != [llength $loads]} {
+    lappend off_gate "$name SE tied low but clocks [expr {[llength $loads] - [llength $macros]}] cells other than macros"
+    continue
+  }
+  set form [gated_enable [[$inst findITerm ENA] getNet]]
+  if {$form eq ""} {
+    lappend off_gate "$name SE tied low with ENA not gated by $scan_enable_port"
+    continue
+  }
+  dict incr forms $form
 }
+set tied [expr {[dict get $forms AND] + [dict get $forms NOR]}]
 verdict gate_scan_enable [expr {$gates > 0 && [llength $off_gate] == 0}] \
-  "$gates clock gates, [llength $off_gate] with SE not on $scan_enable_port through buffers and an even number of inverters[listing $off_gate]"
+  "$gates clock gates: $on_scan_enable with SE on $scan_enable_port through buffers and an even number of inverters, $tied macro gates with SE tied low and ENA held low by $scan_enable_port ([dict get $forms AND] AND-type with inverted $scan_enable_port, [dict get $forms NOR] NOR-type with $scan_enable_port), [llength $off_gate] in neither form[listing $off_gate]"
 
 # BALANCE
 if {[llength $lengths] > 0} {
@@ -171,9 +272,9 @@ if {[llength $lengths] > 0} {
 }
 
 # GROUP SIZES
-# Every flop counts in the group of its clock, the synchronisers too. A
-# quarter is rounded up, since a count that is no multiple of four leaves one
-# group over an exact quarter in any split.
+# Every flop counts in the group of its clock, the synchronisers and spare
+# flops too. A quarter is rounded up, since a count that is no multiple of
+# four leaves one group over an exact quarter in any split.
 set total [llength $flops]
 set limit [expr {($total + 3) / 4}]
 set oversized {}
@@ -191,7 +292,7 @@ foreach group $groups {
   }
 }
 verdict group_sizes [expr {[llength $oversized] == 0}] \
-  "at most a quarter of $total flops ($limit) a group: [join $figures {, }][expr {[llength $oversized] ? ", over in groups $oversized" : ""}]"
+  "at most a quarter of $total flops ($limit) a group, [llength $spare_flops] spare flops counted: [join $figures {, }][expr {[llength $oversized] ? ", over in groups $oversized" : ""}]"
 
 # SOURCE GROUPS OF EVERY NET
 # Each net gets the set of groups whose flops or macro outputs reach it

@@ -302,9 +302,25 @@ for {set group 0} {$group < $groups - 1} {incr group} {
 # SCAN ENABLE SETTLE
 # The test controller keeps both clocks stopped for one scan_clk period after
 # each change of scan_en, so scan_en must reach every pin that it switches
-# within that time, less the pin's own setup. The tree is followed from the
-# port through buffers and inverters, and through the select gates of the
-# group muxes to the mux inputs that they drive.
+# within that time, less the pin's own setup. The search follows scan_en from
+# the port through every combinational cell, which takes in the gates that a
+# metal-only revision puts in front of a clock gate's ENA, and stops at the
+# group muxes and at flops, latches, clock gates and macros. The select gates
+# of the group muxes are followed to the mux inputs that they drive.
+proc combinational {master} {
+  global combinational_masters
+  if {![info exists combinational_masters($master)]} {
+    set roles {}
+    foreach cell [get_lib_cells -quiet */$master] {
+      foreach arcs [$cell timing_arc_sets] {
+        lappend roles [$arcs role]
+      }
+    }
+    set combinational_masters($master) [expr {[lsort -unique $roles] eq "combinational"}]
+  }
+  return $combinational_masters($master)
+}
+
 proc enable_sinks {port muxes} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -331,20 +347,22 @@ proc enable_sinks {port muxes} {
       set name [$inst getName]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      set output [$inst findITerm Y]
-      set repeater [regexp {^(BUF|HB|INV)} $master]
-      set select [expr {[regsub {\.[^.]*$} $name {}] in $mux_blocks}]
       if {$name in $muxes} {
         lappend sinks [list mux $iterm]
-      } elseif {$output ne "NULL" && ($repeater || $select)} {
-        if {!$repeater} {
-          lappend select_outputs [$output getName /]
-        }
-        lappend queue [$output getNet]
-      } elseif {[string match ICG* $master] && $pin eq "SE"} {
-        lappend sinks [list gate $iterm]
+      } elseif {[string match ICG* $master] && $pin in {SE ENA}} {
+        lappend sinks [list [expr {$pin eq "SE" ? "gate" : "enable"}] $iterm]
       } elseif {[string match SDF* $master] && $pin eq "SE"} {
         lappend sinks [list flop $iterm]
+      } elseif {![[$inst getMaster] isBlock] && [combinational $master]} {
+        set select [expr {[regsub {\.[^.]*$} $name {}] in $mux_blocks && ![regexp {^(BUF|HB|INV)} $master]}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            if {$select} {
+              lappend select_outputs [$output getName /]
+            }
+            lappend queue [$output getNet]
+          }
+        }
       } else {
         lappend sinks [list other $iterm]
       }
@@ -433,10 +451,10 @@ if {[catch {
 }
 
 set counts {}
-foreach kind {flop gate mux other} {
+foreach kind {flop gate enable mux other} {
   dict set counts $kind [llength [lsearch -all -index 0 $sinks $kind]]
 }
-foreach kind {flop gate mux} {
+foreach kind {flop gate enable mux} {
   set of_kind [lsearch -all -inline -index 1 $results $kind]
   if {[llength $of_kind] > 0} {
     lassign [lindex [lsort -real -index 2 $of_kind] end] pin_name kind arrival setup
@@ -445,8 +463,8 @@ foreach kind {flop gate mux} {
 }
 lassign [lindex [lsort -real -index 4 $results] 0] worst_pin worst_kind worst_arrival worst_setup worst_margin
 report $item [expr {$worst_margin > 0}] [format \
-  "margin %.1f ps at %s, reached %.1f ps after %s, with a setup of %.1f ps against the settle time of %.0f ps; %d scan flop SE, %d clock gate SE and %d clock mux select pins, %d other loads; the setup is the pin's largest Liberty setup arc at its slews, none at the mux inputs" \
+  "margin %.1f ps at %s, reached %.1f ps after %s, with a setup of %.1f ps against the settle time of %.0f ps; %d scan flop SE, %d clock gate SE, %d clock gate ENA and %d clock mux select pins, %d other loads; the setup is the pin's largest Liberty setup arc at its slews, none at the mux inputs" \
   $worst_margin $worst_pin $worst_arrival $scan_enable_port $worst_setup $settle \
-  [dict get $counts flop] [dict get $counts gate] [dict get $counts mux] [dict get $counts other]]
+  [dict get $counts flop] [dict get $counts gate] [dict get $counts enable] [dict get $counts mux] [dict get $counts other]]
 
 finish

@@ -1,14 +1,17 @@
 # BAD DATABASES
 # Each kind breaks one layout check on a copy of a good database: slvt
 # swaps logic cells to their SLVT twins, hold puts hold buffers in front of
-# flop data pins, stagger cuts every step of the delay line to one cell, and
-# settle puts a long chain of delay cells in front of one scan flop's SE.
+# flop data pins, stagger cuts every step of the delay line to one cell,
+# settle puts a long chain of delay cells in front of one scan flop's SE, and
+# settle_enable ties a macro clock gate's SE low and gates its ENA with
+# scan_en through an AND2 behind such a chain. settle_gated does the same
+# without the chain.
 set kind $::env(BAD_KIND)
 source $::env(BLOCK_DIR)/setup.tcl
 
 # The stagger and settle kinds estimate parasitics, which takes the libraries
 # of one corner
-if {$kind in {stagger settle}} {
+if {$kind in {stagger settle settle_enable settle_gated}} {
   suppress_message STA 1212
   suppress_message STA 1111
   define_corners tt
@@ -29,6 +32,25 @@ proc standard_cells {} {
     }
   }
   return $cells
+}
+
+proc clocks_macro {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} {
+      return 1
+    }
+    if {[regexp {^(BUF|HB)} [[$load getMaster] getName]] && [clocks_macro [[$load findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc cell_area {master} {
@@ -176,6 +198,66 @@ switch -- $kind {
     }
     $iterm connect $net
     puts "bad_database: $index [$buffer getName] cells between net $source and [string map {\\ {}} $flop]/SE"
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement -spef_file $::env(BAD_SPEF)
+  }
+  settle_enable - settle_gated {
+    # The first gate by name whose clock reaches a macro, rewired as the
+    # metal-only revision rewires it. Only settle_enable puts the chain of the
+    # settle kind between scan_en and the inverter, and settle_gated is a good
+    # copy, which the check must pass.
+    set length [expr {$kind eq "settle_enable" ? 400 : 0}]
+    set gates {}
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]] && [clocks_macro [[$inst findITerm GCLK] getNet]]} {
+        lappend gates [list [$inst getName] $inst]
+      }
+    }
+    set gate [lindex [lsort -index 0 $gates] 0 1]
+    set buffer [$db findMaster HB1xp67_ASAP7_75t_R]
+    if {$gate eq "" || $buffer eq "NULL"} {
+      error "bad_database: no clock gate of a macro or no HB1xp67_ASAP7_75t_R"
+    }
+    set location [$gate getLocation]
+    set enable_pin [$gate findITerm ENA]
+    set scan_pin [$gate findITerm SE]
+    set enable [$enable_pin getNet]
+    set net [$scan_pin getNet]
+    set source [$net getName]
+    set kept [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    $enable_pin disconnect
+    $scan_pin disconnect
+
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] settle_tie]
+    set tie_net [odb::dbNet_create $block settle_tie_net]
+    [$tie findITerm L] connect $tie_net
+    $scan_pin connect $tie_net
+    set made [list $tie]
+    for {set index 0} {$index < $length} {incr index} {
+      set inst [odb::dbInst_create $block $buffer settle_delay$index]
+      [$inst findITerm A] connect $net
+      set net [odb::dbNet_create $block settle_delay_net$index]
+      [$inst findITerm Y] connect $net
+      lappend made $inst
+    }
+    set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] settle_inverter]
+    [$inverter findITerm A] connect $net
+    set inverted [odb::dbNet_create $block settle_inverted]
+    [$inverter findITerm Y] connect $inverted
+    set and [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] settle_and]
+    [$and findITerm A] connect $enable
+    [$and findITerm B] connect $inverted
+    set gated [odb::dbNet_create $block settle_enable]
+    [$and findITerm Y] connect $gated
+    $enable_pin connect $gated
+    $gate setDoNotTouch $kept
+    foreach inst [concat $made [list $inverter $and]] {
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+    }
+    puts "bad_database: [string map {\\ {}} [$gate getName]] SE tied low, ENA from settle_and of net\
+      [string map {\\ {}} [$enable getName]] and net $source inverted[expr {$length > 0 ? " behind $length [$buffer getName] cells" : ""}]"
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement -spef_file $::env(BAD_SPEF)
   }

@@ -43,6 +43,45 @@ proc find_port {name} {
   return $bterm
 }
 
+# The first spare flop by name, or a new one in a cluster of its own beside a
+# group 0 flop where the database has none yet. It is made as the spare
+# clusters are, its data and scan inputs on the cluster's tie and its clock
+# on the flop's leaf.
+proc spare_flop {chains} {
+  global spare_prefix
+  set block [ord::get_db_block]
+  set pattern [string cat ^ $spare_prefix {[cgs][0-9]+_flop(_[0-9]+)?$}]
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend spares [list [$inst getName] $inst]
+    }
+  }
+  if {[llength $spares] > 0} {
+    return [lindex [lsort -index 0 $spares] 0 1]
+  }
+  set cluster ${spare_prefix}c00
+  if {[$block findInst ${cluster}_tie] ne "NULL"} {
+    error "bad_database: ${cluster}_tie exists but no spare flop"
+  }
+  set neighbour [middle_flop $chains 0]
+  set location [$neighbour getLocation]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] ${cluster}_tie]
+  set tie_net [odb::dbNet_create $block ${cluster}_tie]
+  [$tie findITerm L] connect $tie_net
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] ${cluster}_flop]
+  foreach pin {D SI SE} {
+    [$flop findITerm $pin] connect $tie_net
+  }
+  [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+  foreach inst [list $tie $flop] {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+  puts "bad_database: spare flop [$flop getName] added on the clock net of [plain [$neighbour getName]]"
+  return $flop
+}
+
 # Redraws a port's pin boxes on another layer, or mirrored to the far edge
 proc redraw_pin {bterm layer mirror} {
   set die [[ord::get_db_block] getDieArea]
@@ -310,6 +349,42 @@ switch -- $kind {
     reconnect [$flop findITerm SI] [[[lindex $members 0] findITerm SI] getNet]
     puts "bad_database: chain $index cut from [llength $members] to [expr {[llength $members] - $position}] flops,\
       [plain [$flop getName]] (position $position) takes the head's SI net"
+  }
+  spare {
+    # A good copy, which the check must pass
+    set flop [spare_flop [scan_chains $block $scan_chains]]
+    puts "bad_database: [$flop getName] stays off the chains"
+  }
+  spare_renamed {
+    set flop [spare_flop [scan_chains $block $scan_chains]]
+    set name [$flop getName]
+    set renamed [string range $name [string length $spare_prefix] end]
+    set kept [$flop isDoNotTouch]
+    $flop setDoNotTouch 0
+    if {[$block findInst $renamed] ne "NULL" || ![$flop rename $renamed]} {
+      error "bad_database: cannot rename $name to $renamed"
+    }
+    $flop setDoNotTouch $kept
+    puts "bad_database: spare flop $name renamed to $renamed, still off the chains"
+  }
+  spare_chained {
+    # The spare flop goes into the first chain of its group, in front of the
+    # chain's middle flop
+    set chains [scan_chains $block $scan_chains]
+    set flop [spare_flop $chains]
+    set group [clock_group [[$flop findITerm CLK] getNet]]
+    if {$group < 0} {
+      error "bad_database: spare flop [$flop getName] is in no group"
+    }
+    set index [expr {$group * $scan_chains / 4}]
+    set next [middle_flop $chains $index]
+    set scan_in [[$next findITerm SI] getNet]
+    set net [odb::dbNet_create $block selftest_spare_chain]
+    reconnect [$flop findITerm SI] $scan_in
+    reconnect [$flop findITerm SE] [[$next findITerm SE] getNet]
+    reconnect [$flop findITerm QN] $net
+    reconnect [$next findITerm SI] $net
+    puts "bad_database: spare flop [$flop getName] put on chain $index (group $group) in front of [plain [$next getName]]"
   }
   default {
     error "bad_database: unknown kind $kind"
