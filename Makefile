@@ -106,6 +106,7 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/stitch.mk
+include tests/eco/eco_test.mk
 include flow/back.mk
 include flow/checks.mk
 include flow/power.mk
@@ -114,3 +115,4 @@ include flow/selftest.mk
 include flow/handoff.mk
 include flow/clock.mk
 include flow/spares.mk
+include flow/eco.mk
