@@ -3,7 +3,7 @@
 # release 1.2's final database, which this checkout's flow rebuilds, takes
 # spare cells already in the base layers and changes wiring on M1 to M7 only.
 # The RTL and constraint changes are patches applied to a copy.
-.PHONY: eco eco-source eco-synth eco-edit eco-route eco-final eco-compare eco-signoff eco-test eco-handoff eco-ir-report
+.PHONY: eco eco-source eco-synth eco-edit eco-route eco-final eco-compare eco-signoff eco-test eco-handoff eco-ir-report eco-selftest
 
 ECO_BUILD := build/$(DESIGN)_eco
 ECO_SOURCE := $(ECO_BUILD)/source
@@ -102,3 +102,12 @@ eco-handoff: $(ECO_FINAL_FILES)
 
 eco-ir-report: $(ECO_FINAL_FILES)
 	$(ECO_MAKE) ir-report THREADS=$(THREADS)
+
+# SELF-TESTS
+# The wiring comparison and the splice each fail on a broken copy, and the
+# macro shift test on a half-done gate of the revision's netlist
+eco-selftest: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_2_route.odb
+	python3 tests/eco/selftest.py --start $(ECO_START) --spliced $(ECO_BUILD)/6_2_route.odb \
+	  --edited $(ECO_BUILD)/6_1_edit.odb --nets $(ECO_BUILD)/eco_nets.txt --wires $(ECO_BUILD)/route/eco_wires.txt \
+	  --dir $(ECO_BUILD)/selftest
+	$(ECO_MAKE) macro-shift-selftest SCAN_DB=$(ECO_BUILD)/6_final.odb THREADS=$(THREADS)
