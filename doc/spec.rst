@@ -1235,6 +1235,167 @@ the project's IR script. The SRAM powers of the memory table (2.5 mW a bank, 1.2
 register file, 18.4 mW in all) are added at each macro in every analysis. Shift current is
 densest in the channels between macros, so the straps there are checked.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a change of function or a timing fix after the
+base layers are frozen needs new metal and vias only. The changes we expect are a gate added
+to or removed from a control or enable path, an inverted condition, a register added, and a
+net rebuffered for timing. A spare keeps every input on a tie cell of its cluster and its
+outputs open, and is taken by rewiring it on M1 to M7.
+
+General clusters
+~~~~~~~~~~~~~~~~
+
+Each general cluster holds the cells below, 17 in all with the cluster's own tie cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Kind
+     - Cell (LVT)
+     - Use
+   * - inv1, inv4
+     - INVx1, INVx4
+     - Inverted condition, a weak and a strong inverter
+   * - buf2, buf4
+     - BUFx2, BUFx4
+     - Rebuffering and repeating a net, two drives
+   * - delay
+     - HB1xp67
+     - Hold fix
+   * - nand2 (2), nor2 (2)
+     - NAND2xp5, NOR2xp33
+     - A gate added to or removed from an enable, two of each
+   * - ao21, oa21
+     - AO21x1, OA21x2
+     - AND-OR and OR-AND terms of a changed condition
+   * - and2
+     - AND2x2
+     - Gating an enable with a buffered output
+   * - xor2
+     - XOR2xp5
+     - Parity, compare and a conditional inversion
+   * - select
+     - AO22x1
+     - 2:1 select, with the cluster's inv1 for the inverted select
+   * - tiehi, tielo
+     - TIEHIx1, TIELOx1
+     - A constant for a pin that a change frees or ties
+   * - flop
+     - SDFHx1
+     - A register added
+   * - (tie)
+     - TIELOx1
+     - Holds every input of the cluster low, not a spare
+
+The spare flop is a scan flop with D, SI and SE on the cluster's tie net, so it can enter a
+chain later by a metal change (SI from the chain's previous flop, its QN to the next SI, SE on
+the nearest scan_en net, and the chain description renewed). Until then it is outside the
+chains. Its clock pin hangs on a leaf of one shift group's tree, since a clock pin on a tie
+net has no arrival, which the ECO stage and the scan check cannot take. A spare flop
+therefore belongs to its group in shift and counts in the group's quarter of all flops. The
+spare flops go to the groups in equal numbers, the largest group taking one fewer, so the
+cluster count is one short of a multiple of four. Run 16's groups held 1,772, 1,772, 1,772
+and 1,773 of 7,089 flops, so 59 spare flops (15, 15, 15 and 14) give 1,787 in each group,
+exactly a quarter of 7,148.
+
+Distance
+~~~~~~~~
+
+Every standard cell has a free spare of each kind within 25 um, counted from cell centre to
+cell centre along x and y. A change that takes a spare adds a detour of up to twice that, 50
+um of M2 and M3 wire, or 8.7 fF and 7 ps of wire delay at SS. At SS the spares' drives turn
+that load into 22 ps behind BUFx2, 11 ps behind BUFx4, 44 ps behind INVx1 and 66 ps behind
+NAND2xp5. A change on a control path with 100 ps of slack therefore keeps positive slack with
+the spare's output buffered, and a change on the paths with less room uses the clusters
+beside the macro clock gates below, whose spares sit within a few microns. A 30 um bound
+would need 39 clusters in place of 59, but the same detour would then cost 53 ps behind
+INVx1.
+
+The clusters are planned on the global placement, over the placed logic and the port pins,
+where the stitch stage later puts the port buffers. A greedy cover on a 3 um grid takes, at
+each step, the point that brings the most cells within 19 um of a centre, and points inside
+or beside a macro are excluded. The 6 um left over are for the moves of legalisation and
+repair and for the cells that the tree and hold repair add later. Further clusters go to the
+points farthest from any centre until the count is one short of a multiple of four. In the
+place stage of run 18 the cover took 58 clusters and 59 were placed.
+
+Macro clock gates and scan_en
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The likeliest late changes are on the clock-gate enables and the scan_en tree, which also
+have the least room. On run 17 the enable pins of the 18 macro clock gates kept 53.4 to
+432.5 ps of setup slack at SS (the PN store's read gate is the lowest, the egress and input
+FIFO read gates follow at 63.5 to 68.3 ps). A gate that takes an AND2 on its enable loses
+about 20 ps in the cell and a few picoseconds of wire. Each macro clock gate therefore has a
+cluster beside it, placed against the gate's right edge. It holds a TIELOx1, and an INVx1,
+AND2x2, NOR2xp33, BUFx2 and HB1xp67 in SLVT, with a tie cell of its own.
+
+The scan_en tree's worst pin was at 281.4 ps of Liberty's 320 ps at SS in run 16 and 279.4 ps
+in run 17, on a net of 34 SE pins behind a hold buffer, mended only by a threshold swap. A
+change that moves or extends a scan_en branch needs a buffer close by, so the shift stage
+places one BUFx4 in SLVT, with its own tie cell, beside the worst-slew pin of each of the 12
+scan_en nets of highest slew once its hold repair is done.
+
+Flow
+~~~~
+
+The general and gate clusters go in at the place stage, after global placement and before
+the design repair, so they lie over the logic that they serve, and legalisation and every
+later stage place around them. The scan_en spares go in at the shift stage, where the
+scan_en tree is complete. Every spare is named by the prefix spare\_ (spare_c07_nand2_1,
+spare_g03_and2, spare_s02_buf4), so scripts and sign-off find them by query.
+
+Every spare but the flops is kept (dont_touch) from the place stage on, which keeps it from
+repair, resizing and the resizer's threshold swaps. The flops are kept from the shift stage
+on, because the tree builder stops on a kept sink (ODB-0370). The ECO stage's threshold
+twins skip every spare by name, and fill only fills the rows between placed cells. Each
+cluster's tie cell holds at most 32 inputs, and Liberty sets no capacitance limit on it.
+
+The own checks count the spares as follows.
+
+- The stitch stage and the scan check leave spare flops off the chains by name and count
+  them in their groups, so the groups stay within a quarter with the spares in.
+- The hold-buffer share counts the spares' area in the cell area and never as hold buffers.
+- The SLVT share counts the spares by their threshold.
+- The spare report (``make spare-report``) gives each kind's count free and used and the
+  largest distance from any standard cell to the nearest free spare of that kind, against
+  25 um.
+
+Area
+~~~~
+
+A general cluster is 1.63 um2, a gate cluster 0.38 um2 and a scan_en spare 0.15 um2. With 59,
+18 and 12 of them the spares take about 105 um2, or 1.4% of the standard-cell area, inside
+the 1% to 2% that we allow, and the routed utilization moves by about 0.7 points in the
+fixed outline.
+
+Metal-only revisions
+~~~~~~~~~~~~~~~~~~~~
+
+A revision after the base layers are frozen starts from the released final database and
+keeps every cell's place, master and threshold. The only timing fix it has is a spare
+buffer, inverter or delay cell on metal. It changes wiring on M1 to M7, and M8 and M9 stay
+as they are. Its RTL and constraint changes are patches that make applies to a copy, and it
+has its own sign-off configuration with the same limits and a frozen table against the
+release.
+
+Routing a few nets on a routed database with the flow's router also moves neighbouring
+nets and the clock trunks, whatever the wires are marked. A moved trunk would shift the
+insertion, the port offsets and the fast-corner hold, which no threshold swap can repair in
+a revision. So the revision's nets are routed in a scratch session read from the DEF, in
+which every other net is made special with its shapes as special wiring, and their new
+wires are spliced into the edited database. A comparison of the two databases, shape by
+shape, shows that only the changed nets differ and that no clock net moved.
+
+The first revision, release 1.2.1, closes the 18 macro clock gates through shift. Each gate
+takes its SE from a spare TIELO and its ENA from a spare AND2 of the old enable and a spare
+INV of the scan_en net that fed SE, all from the gate's own cluster or the nearest free
+one. A gate on the clock input instead would change the kept tree and delay the macros,
+whose lead at FF gives them their hold.
+
 Sign-off
 --------
 

@@ -3,7 +3,7 @@
 # release 1.2's final database, which this checkout's flow rebuilds, takes
 # spare cells already in the base layers and changes wiring on M1 to M7 only.
 # The RTL and constraint changes are patches applied to a copy.
-.PHONY: eco eco-source eco-synth eco-edit eco-route eco-final eco-compare eco-signoff eco-test eco-handoff eco-ir-report eco-selftest
+.PHONY: eco eco-source eco-synth eco-edit eco-route eco-final eco-compare eco-signoff eco-test eco-handoff eco-ir-report eco-selftest eco-gate-report
 
 ECO_BUILD := build/$(DESIGN)_eco
 ECO_SOURCE := $(ECO_BUILD)/source
@@ -24,6 +24,16 @@ define eco_run
 endef
 
 eco: $(ECO_FINAL_FILES) $(ECO_BUILD)/reports/compare_wiring.txt
+
+# MACRO GATES BEFORE THE CHANGE
+# Each gate's enable slack at SS on sign-off's parasitics of the release, and
+# its nearest free spares of the kinds the change takes
+ECO_START_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+
+eco-gate-report: $(ECO_START)
+	@mkdir -p $(ECO_BUILD)/reports
+	$(call eco_run,gate_report,ECO_START=$< ECO_SPEF=$(ECO_START_SPEF) BUILD_DIR=$(ECO_BUILD) $(OPENROAD) eco/gate_report.tcl)
+	grep '^gate_report' $(ECO_LOGS)/gate_report.log > $(ECO_BUILD)/reports/gate_report.txt
 
 # PATCHED SOURCES
 $(ECO_SOURCE)/design.json: eco/rtl.patch eco/constraints.patch design.json $(DESIGN_FILES) $(wildcard constraints/*.sdc)
