@@ -60,11 +60,15 @@ $(BUILD)/5_eco.odb: $(HASHES)/eco | $(BUILD)/reports/5_route_modes.txt
 # from one session.
 FINAL_FILES := $(addprefix $(BUILD)/6_final,.odb .def .v _pg.v .gds .spef .png)
 
-# The picture is drawn without a display.
+# The picture is drawn without a display. A revision's build folder
+# (REVISION=1) holds final files that flow/eco.mk made from a released
+# database, which the stages must never build there.
+ifeq ($(REVISION),)
 $(FINAL_FILES): export QT_QPA_PLATFORM := offscreen
 $(FINAL_FILES) &: $(HASHES)/finish | $(BUILD)/reports/5_eco_modes.txt
 	@rm -f $(FINAL_FILES)
 	$(call run,6_finish,$(OPENROAD) $(FLOW_DIR)/finish.tcl)
+endif
 
 # STAGGER AFTER THE TREE
 # The trees are shared by shift, so a change to them moves the stagger between

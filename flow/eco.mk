@@ -12,8 +12,9 @@ ECO_START := $(BUILD)/6_final.odb
 ECO_FINAL_FILES := $(addprefix $(ECO_BUILD)/6_final,.odb .def .v _pg.v .gds .spef .png)
 
 # The checks and views of the main flow run on the revision's folder, with
-# its final files taken as made, so that make never rebuilds them there
-ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(addprefix -o ,$(ECO_FINAL_FILES)) \
+# its final files taken as made (REVISION=1 reaches every sub-make), so that
+# make never rebuilds them there. The four-state check reads the patched RTL.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) REVISION=1 DESIGN_FILES="$(ECO_DESIGN_FILES)" \
   SDC_FILE=$(ECO_SOURCE)/constraints/$(DESIGN)_func.sdc SHIFT_SDC_FILE=$(ECO_SOURCE)/constraints/$(DESIGN)_flow_shift.sdc \
   MODES_SDC="func $(ECO_SOURCE)/constraints/$(DESIGN)_func.sdc shift $(ECO_SOURCE)/constraints/$(DESIGN)_shift.sdc capture $(ECO_SOURCE)/constraints/$(DESIGN)_capture.sdc"
 
@@ -56,7 +57,11 @@ $(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/design.json $(FLOW_DIR)/synth.tcl $(BLOCK_
 eco-synth: $(ECO_BUILD)/1_synth.v
 
 # REWIRING
+# The release's repair logs come along, since the layout check confirms the
+# hold cells' names from them and the revision adds no cell
 $(ECO_BUILD)/6_1_edit.odb: $(ECO_START) eco/macro_gates.tcl $(FLOW_DIR)/spares.tcl scripts/scan_trace.tcl $(COMMON)
+	@mkdir -p $(ECO_LOGS)
+	cp $(addprefix $(LOGS)/,4_cts.log 4_shift.log 5_route.log 5_eco.log) $(ECO_LOGS)/
 	$(call eco_run,6_1_edit,ECO_START=$< ECO_BUILD=$(ECO_BUILD) BUILD_DIR=$(ECO_BUILD) $(OPENROAD) eco/macro_gates.tcl)
 
 eco-edit: $(ECO_BUILD)/6_1_edit.odb
