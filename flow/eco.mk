@@ -3,6 +3,9 @@
 # release 1.2's final database, which this checkout's flow rebuilds, takes
 # spare cells already in the base layers and changes wiring on M1 to M7 only.
 # The RTL and constraint changes are patches applied to a copy.
+# Inside a revision's own sub-make (BUILD is its folder) these rules would
+# loop back on its own final files, so they are left out there
+ifneq ($(BUILD),build/$(DESIGN)_eco)
 .PHONY: eco eco-source eco-synth eco-edit eco-route eco-final eco-compare eco-signoff eco-test eco-handoff eco-ir-report eco-selftest eco-gate-report
 
 ECO_BUILD := build/$(DESIGN)_eco
@@ -126,3 +129,4 @@ eco-selftest: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_2_route.odb
 	  --edited $(ECO_BUILD)/6_1_edit.odb --nets $(ECO_BUILD)/eco_nets.txt --wires $(ECO_BUILD)/route/eco_wires.txt \
 	  --dir $(ECO_BUILD)/selftest
 	$(ECO_MAKE) macro-shift-selftest SCAN_DB=$(ECO_BUILD)/6_final.odb THREADS=$(THREADS)
+endif
