@@ -23,7 +23,7 @@ proc centre {inst} {
 }
 
 # FREE SPARES OF THE KINDS THE CHANGE TAKES
-set free [dict create tielo {} inv1 {} and2 {}]
+set free [dict create inv1 {} and2 {}]
 foreach inst [$block getInsts] {
   if {![regexp "^${spare_prefix}\[a-z\]\[0-9\]+_(\[a-z0-9\]+?)(_\[0-9\]+)?$" [$inst getName] -> kind] || ![dict exists $free $kind]} {
     continue
@@ -49,7 +49,7 @@ foreach gate [macro_clock_gates] {
   set slack [get_property $path slack]
   lassign [centre $gate] x y
   set line [format "gate_report: %-48s ENA slack %6.1f ps at SS" [string map {\\ {}} $name] $slack]
-  foreach kind {tielo inv1 and2} {
+  foreach kind {inv1 and2} {
     set best 1e12
     set best_name ""
     foreach spare [dict get $free $kind] {

@@ -51,7 +51,7 @@ proc nearest_spare {kind inst} {
   return [list $best [expr {$best_distance / $dbu}]]
 }
 
-set free_spares [dict create tielo {} inv1 {} and2 {}]
+set free_spares [dict create inv1 {} and2 {}]
 foreach inst [$block getInsts] {
   set kind [spare_kind $inst]
   if {[dict exists $free_spares $kind] && [spare_free $inst]} {
@@ -84,14 +84,25 @@ foreach gate $gates {
     error "eco: SE of $name is not on $scan_enable_port"
   }
 
-  lassign [nearest_spare tielo $gate] tie tie_distance
   lassign [nearest_spare inv1 $gate] inverter inverter_distance
   lassign [nearest_spare and2 $gate] and_gate and_distance
+
+  # SE goes to the tie cell that holds the AND2's cluster low. A free tie
+  # spare has no connected pin, so sign-off's frozen check counts it as an
+  # added cell once it drives a net (18 in the first trial).
+  set tie_net [[$and_gate findITerm A] getNet]
+  set tie [[$tie_net getFirstOutput] getInst]
+  if {[scan_cell_kind $tie] ne "tie" || [[$tie getMaster] getName] ne $spare_tie} {
+    error "eco: [$and_gate getName] is not tied low by its cluster's tie cell"
+  }
+  lassign [centre $tie] tie_x tie_y
+  lassign [centre $gate] gate_x gate_y
+  set tie_distance [expr {(abs($tie_x - $gate_x) + abs($tie_y - $gate_y)) / $dbu}]
 
   # Kept cells refuse new connections (ODB-0370), so the mark is lifted for
   # the rewiring and set again after it
   set kept {}
-  foreach inst [list $gate $tie $inverter $and_gate] {
+  foreach inst [list $gate $inverter $and_gate] {
     if {[$inst isDoNotTouch]} {
       lappend kept $inst
       $inst setDoNotTouch 0
@@ -107,12 +118,10 @@ foreach gate $gates {
   }
 
   set label [format eco_gate%02d $index]
-  set tie_net [odb::dbNet_create $block ${label}_se]
   set inverted_net [odb::dbNet_create $block ${label}_scan_en_n]
   set gated_net [odb::dbNet_create $block ${label}_enable]
 
   $se_term disconnect
-  [$tie findITerm L] connect $tie_net
   $se_term connect $tie_net
 
   [$inverter findITerm A] connect $scan_net

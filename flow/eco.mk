@@ -3,9 +3,6 @@
 # release 1.2's final database, which this checkout's flow rebuilds, takes
 # spare cells already in the base layers and changes wiring on M1 to M7 only.
 # The RTL and constraint changes are patches applied to a copy.
-# Inside a revision's own sub-make (BUILD is its folder) these rules would
-# loop back on its own final files, so they are left out there
-ifneq ($(BUILD),build/$(DESIGN)_eco)
 .PHONY: eco eco-source eco-synth eco-edit eco-route eco-final eco-compare eco-signoff eco-test eco-handoff eco-ir-report eco-selftest eco-gate-report
 
 ECO_BUILD := build/$(DESIGN)_eco
@@ -14,12 +11,23 @@ ECO_LOGS := $(ECO_BUILD)/logs
 ECO_START := $(BUILD)/6_final.odb
 ECO_FINAL_FILES := $(addprefix $(ECO_BUILD)/6_final,.odb .def .v _pg.v .gds .spef .png)
 
+ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(ECO_SOURCE)/design.json"))["files"] if not f.startswith("macros/")))')
+
 # The checks and views of the main flow run on the revision's folder, with
 # its final files taken as made (REVISION=1 reaches every sub-make), so that
 # make never rebuilds them there. The four-state check reads the patched RTL.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) REVISION=1 DESIGN_FILES="$(ECO_DESIGN_FILES)" \
   SDC_FILE=$(ECO_SOURCE)/constraints/$(DESIGN)_func.sdc SHIFT_SDC_FILE=$(ECO_SOURCE)/constraints/$(DESIGN)_flow_shift.sdc \
   MODES_SDC="func $(ECO_SOURCE)/constraints/$(DESIGN)_func.sdc shift $(ECO_SOURCE)/constraints/$(DESIGN)_shift.sdc capture $(ECO_SOURCE)/constraints/$(DESIGN)_capture.sdc"
+
+# The macro shift test alone, on the revision's final netlist as it stands.
+# Sign-off's fault runs call it from inside the revision's own sub-make.
+eco-test:
+	$(ECO_MAKE) macro-shift SCAN_DB=$(ECO_BUILD)/6_final.odb THREADS=$(THREADS)
+
+# Inside a revision's own sub-make (BUILD is its folder) the rules below would
+# loop back on its own final files, so they are left out there
+ifneq ($(BUILD),$(ECO_BUILD))
 
 define eco_run
 	@mkdir -p $(ECO_LOGS)
@@ -51,8 +59,6 @@ $(ECO_SOURCE)/design.json: eco/rtl.patch eco/constraints.patch design.json $(DES
 	  json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=1)' $(ECO_SOURCE)
 
 eco-source: $(ECO_SOURCE)/design.json
-
-ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(ECO_SOURCE)/design.json"))["files"] if not f.startswith("macros/")))')
 
 $(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/design.json $(FLOW_DIR)/synth.tcl $(BLOCK_DIR)/setup.tcl
 	$(call eco_run,1_synth,BUILD_DIR=$(ECO_BUILD) DESIGN_FILES="$(ECO_DESIGN_FILES)" yosys -c $(FLOW_DIR)/synth.tcl)
@@ -106,9 +112,6 @@ ECO_SIGNOFF := build/signoff/$(DESIGN)_eco
 ECO_SIGNOFF_FLAGS ?=
 ECO_STEPS ?= macro-shift:macro-shift@SCAN_DB=$(ECO_BUILD)/6_final.odb
 
-# The macro shift test alone, on the revision's final netlist as it stands
-eco-test:
-	$(ECO_MAKE) macro-shift SCAN_DB=$(ECO_BUILD)/6_final.odb THREADS=$(THREADS)
 
 eco-signoff: $(ECO_FINAL_FILES) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/reports/compare_wiring.txt
 	$(ECO_MAKE) signoff SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)" \

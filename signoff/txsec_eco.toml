@@ -13,12 +13,13 @@ gds = "build/txsec_eco/6_final.gds"
 
 # REVISION
 # Every cell keeps its master and place, so the base layers are release 1.2's
-# and only wiring on M1 to M7 changes
+# and only wiring on M1 to M7 changes. The check compares the layers listed,
+# which are those above M7 that the revision must leave as they are.
 [frozen]
 start = "build/txsec/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "metal-only revision: spare cells already in release 1.2 are rewired on M1 to M7"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "metal-only revision: spare cells already in release 1.2 are rewired on M1 to M7, and the power mesh on M8 and M9 stays as released"
 
 [[goal]]
 figure = "cells_added"
