@@ -57,11 +57,12 @@ PLACE_PREFIX = $(BUILD)/$(firstword $(subst _, ,$(notdir $(PLACE_DB))))_place
 place-pictures: export QT_QPA_PLATFORM := offscreen
 place-pictures: $(PLACE_DB)
 	@mkdir -p $(LOGS)
-	@rm -f $(PLACE_PREFIX)_groups.png $(PLACE_PREFIX)_units.png $(PLACE_PREFIX)_clock.png
+	@rm -f $(PLACE_PREFIX)_groups.png $(PLACE_PREFIX)_units.png $(PLACE_PREFIX)_clock.png $(PLACE_PREFIX)_spares.png
 	PLACE_DB=$< PLACE_PREFIX=$(PLACE_PREFIX) $(OPENROAD) -python scripts/place_pictures.py \
 	  > $(LOGS)/place_pictures.log 2>&1 || { tail -n 5 $(LOGS)/place_pictures.log; exit 1; }
 	@grep '^place_pictures: ' $(LOGS)/place_pictures.log
 	@test -s $(PLACE_PREFIX)_groups.png && test -s $(PLACE_PREFIX)_units.png && test -s $(PLACE_PREFIX)_clock.png \
+	  && test -s $(PLACE_PREFIX)_spares.png \
 	  || { echo "place_pictures: FAIL, a picture is missing"; exit 1; }
 
 # SELF-TEST

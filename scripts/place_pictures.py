@@ -30,6 +30,9 @@ ROOT_COLOUR = "#000000"
 KEY_COLOUR = "#ffffff"
 PIN_TINT = 0.3
 
+SPARE_COLOURS = ["#1b72c0", "#d7263d", "#2ca02c"]
+SPARE_SIZE = 1.2
+
 # Clock marker sizes in um
 MUX_SIZE = 4.0
 GATE_SIZE = 3.0
@@ -422,6 +425,28 @@ for unit, fill in list(UNIT_COLOURS.items()) + [("clock and test", TEST_COLOUR)]
     x, y = centre(boxes)
     print(f"place_pictures: {unit} {len(boxes)} cells, centre at ({x:.0f}, {y:.0f}) um")
 draw(f"{prefix}_units.png", f"{source_name} placement by RTL unit", die, macros, classes, legend)
+
+# SPARE CELLS
+# Each spare is drawn as a marker, since a cluster is too small to see at
+# the scale of the die
+spare_prefix = design.evalTclString(f"source {setting('BLOCK_DIR')}/setup.tcl; return $spare_prefix")
+spare_sets = (("c", "general", SPARE_COLOURS[0]), ("g", "at macro gates", SPARE_COLOURS[1]),
+              ("s", "on scan_en", SPARE_COLOURS[2]))
+spares = [inst for inst in cells if inst.getName().startswith(spare_prefix)]
+if not spares:
+    fail(f"{odb_path} has no cell named {spare_prefix}*")
+classes = [(LOGIC_COLOUR, [box(inst.getBBox()) for inst in cells if not inst.getName().startswith(spare_prefix)])]
+legend = [(LOGIC_COLOUR, f"other cells ({len(classes[0][1])})")]
+for letter, text, fill in spare_sets:
+    members = [inst for inst in spares if inst.getName()[len(spare_prefix):].startswith(letter)]
+    clusters = {inst.getName()[len(spare_prefix):].split("_")[0] for inst in members}
+    used = [inst for inst in members if not inst.getName().endswith("_tie")
+            and any(term.getNet() is not None and term.getIoType() == "OUTPUT" and term.getSigType() == "SIGNAL"
+                    for term in inst.getITerms())]
+    classes.append((fill, [marker(inst, SPARE_SIZE) for inst in members]))
+    legend.append((fill, f"spares {text} ({len(clusters)} sets, {len(used)} used)"))
+    print(f"place_pictures: spares {text}, {len(clusters)} clusters, {len(members)} cells with their ties, {len(used)} used")
+draw(f"{prefix}_spares.png", f"{source_name} spare cells", die, macros, classes, legend)
 
 # CLOCK NETWORK
 # The muxes and the delay line sit in a strip a few um high at the die edge,
