@@ -610,6 +610,86 @@ reviewed that structure. The findings and what covers each are below.
      - The integration notes give the insertion by group from the closing run.
      - ``make handoff``'s Liberty views, read back by OpenSTA.
 
+Review of the spare cells and the metal-only revision
+-----------------------------------------------------
+
+Release 1.2 puts spare cells into the base layers, and release 1.2.1 closes the macro
+clock gates through shift by a metal-only revision of it. The plan for both was reviewed
+before the work, looking for faults where its parts meet. The findings and what covers each
+are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The revision's gate form (SE tied low, ENA gated by inverted scan_en) would fail
+       the scan check, which wanted every gate's SE on scan_en, and the shift
+       constraints' reason for cutting hold at ENA pins would no longer be true.
+     - serious
+     - The scan check accepts SE tied low only where ENA is the enable ANDed with inverted
+       scan_en, on a gate that clocks macros alone. The revision's constraints are a patch
+       with the reasons rewritten, and its sign-off shift constraints drop the macro-input
+       cut, which no longer matches a path.
+     - check-selftest: gate_scan_enable fails on SE tied low with ENA ungated, on SE on
+       scan_mode and on the tied form at a gate that clocks flops, and passes on the
+       gated form; the scan check on release 1.2.1's database.
+   * - S2
+     - Equivalence and the functional bench hold scan_en low, where the enable is
+       unchanged, so only a test of its own sees the change, and random shift data can
+       miss it.
+     - serious
+     - The macro shift test shifts data that hold every macro's ce and we high and write
+       another word at the test address. It checks that no macro clock pin toggles in a
+       shift and that words written in one capture read back after the shift.
+     - The macro shift test fails on release 1.2's netlist, each part by itself, and on a
+       half-done gate, which is also a planted fault in the revision's sign-off.
+   * - S3
+     - Neither clock connection of a spare flop suits the base flow: a tied clock stops the
+       ECO stage and fails the scan check's clocks item, a leaf clock breaks the groups'
+       quarter, and a kept spare flop stops the tree builder.
+     - serious
+     - Spare flops hang on leaves, in equal numbers per group (15, 15, 15 and 14), so
+       every group holds exactly a quarter. They are kept only from the shift stage on.
+       The stitch stage and the scan check leave them off the chains by name.
+     - check-selftest: flops_on_chains fails on a spare flop without the prefix and on a
+       spare flop on a chain; group_sizes on release 1.2.
+   * - S4
+     - Routing a few nets on a routed database moves neighbouring nets and clock trunks,
+       which a metal-only revision could not repair.
+     - serious
+     - The changed nets are routed in a scratch session from the DEF with every other net
+       held as special wiring, and their wiring is spliced back.
+     - The wiring comparison of release 1.2 against 1.2.1 (only the changed nets differ,
+       no clock net), which fails on a database with one more net routed again; the frozen
+       check's nets_rerouted.
+   * - S5
+     - The settle search followed only buffers, inverters and mux selects from scan_en,
+       so a path through a gate to an ENA pin was not timed.
+     - moderate
+     - The search follows scan_en through any combinational cell to every clock-gate ENA
+       and SE pin.
+     - check-settle-selftest: the settle item fails where scan_en reaches an ENA pin
+       through an AND2 behind a slow chain.
+   * - S6
+     - The enable slack of the macro gates would be read only after the spares were fixed.
+     - moderate
+     - The macro gates' enable slack was read on run 17 (53.4 ps at worst at SS), and each
+       gate has a cluster of SLVT spares beside it.
+     - The revision's record: each gate's slack at SS before the change and the distance
+       to the spares it took.
+   * - S7
+     - The scan_en tree had no slew room for extra wire (281.4 of 320 ps in run 16).
+     - moderate
+     - Spare SLVT buffers on the 12 scan_en nets of highest slew. The worst scan_en pin
+       slew is a target of the revision.
+     - Sign-off's electrical check on release 1.2.1, and the revision's targets table.
+
 The PN pipeline model covers the PN read-increment-write pipeline for back-to-back MPDUs of
 one slot and for PN set, install and delete between them, which the requirements list as a
 known risk. The message model covers the key install against jobs in flight. Both pass, and

@@ -138,6 +138,13 @@ The controller must keep to these rules.
   functional traffic after a test, scan_mode and scan_en return to 0 and rst_n is held low
   for at least 16 clk cycles, because every flop holds scan data.
 
+From release 1.2.1 on, the SRAM macros see no clock edge while scan_en is high, so a shift
+leaves their contents alone. A word written in one capture can be read back in a later
+capture after a full shift, which RAM-sequential patterns need. In releases 1.2 and before,
+every shift edge clocks every macro and writes whatever the chains hold. Release 1.2 and
+later also carry spare cells, named spare_*, which are outside the chains. Their flops count
+in the shift groups, and the chain description lists only the chained flops.
+
 Inside the block the four shift groups take scan_clk from one shared delay line, each
 adjacent pair at least 250 ps apart at the flops. Group 0 takes it without delay and group 3
 latest. On run 8's routed design the flops of group 0 took the edge 306 to 459 ps after

@@ -1391,9 +1391,10 @@ wires are spliced into the edited database. A comparison of the two databases, s
 shape, shows that only the changed nets differ and that no clock net moved.
 
 The first revision, release 1.2.1, closes the 18 macro clock gates through shift. Each gate
-takes its SE from a spare TIELO and its ENA from a spare AND2 of the old enable and a spare
-INV of the scan_en net that fed SE, all from the gate's own cluster or the nearest free
-one. A gate on the clock input instead would change the kept tree and delay the macros,
+takes its ENA from a spare AND2 of the old enable and a spare INV of the scan_en net that
+fed SE, from the gate's own cluster or the nearest free one, and its SE from the tie cell
+that holds that AND2's cluster low. A free tie spare has no connected pin, so sign-off's
+frozen check would count it as an added cell once it drove a net. A gate on the clock input instead would change the kept tree and delay the macros,
 whose lead at FF gives them their hold.
 
 Sign-off

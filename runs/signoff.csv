@@ -6,16 +6,16 @@ txsec,bench_steady_start_ns,29
 txsec,bench_tag_latency_back_to_back_cycles,352
 txsec,bench_tag_latency_cycles,17
 txsec,bench_workload_cycles_per_512_blocks,3584
-txsec,cell_area_um2,7414.98
+txsec,cell_area_um2,7515.33
 txsec,core_area_um2,33192
 txsec,die_area_um2,34808.2
 txsec,excepted_endpoints,22446
 txsec,exceptions,18
-txsec,hold_slack_ns,0.007785
+txsec,hold_slack_ns,0.007726
 txsec,max_delays_ns,5.8889
 txsec,period_ns,0.8889
-txsec,power_mw,50.9731
+txsec,power_mw,51.2401
 txsec,setup_slack_ns,0
 txsec,synth_cells,46502
 txsec,timed_endpoints,32254
-txsec,wire_length_um,402188
+txsec,wire_length_um,403566
