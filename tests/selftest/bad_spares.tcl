@@ -21,11 +21,12 @@ if {[dict size $general] == 0} {
   error "bad_database: no general spare cluster (spare_c<NN>_*) in $::env(GOOD_ODB)"
 }
 
-# GENERAL CLUSTER NEAREST THE CORE CENTRE
-set core [$block getCoreArea]
-set core_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
-set core_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
-set best Inf
+# MOST ISOLATED GENERAL CLUSTER
+# The clusters are planned closer than the bound, so a cluster whose nearest
+# neighbour is close leaves no cell uncovered when it goes. The cluster whose
+# nearest neighbouring cluster is farthest away is taken, so that its own
+# cells are left about that far from a free spare.
+set centres [dict create]
 dict for {number members} $general {
   set sum_x 0.0
   set sum_y 0.0
@@ -34,14 +35,26 @@ dict for {number members} $general {
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  set distance [expr {abs($sum_x / [llength $members] - $core_x) + abs($sum_y / [llength $members] - $core_y)}]
-  if {$distance < $best} {
-    set best $distance
+  dict set centres $number [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+set best -1
+dict for {number centre} $centres {
+  lassign $centre x y
+  set nearest Inf
+  dict for {other other_centre} $centres {
+    if {$other eq $number} {
+      continue
+    }
+    lassign $other_centre other_x other_y
+    set nearest [expr {min($nearest, abs($other_x - $x) + abs($other_y - $y))}]
+  }
+  if {$nearest > $best} {
+    set best $nearest
     set chosen $number
   }
 }
 set members [dict get $general $chosen]
-set cluster [format "general cluster c%s, %.1f um from the core centre" $chosen [expr {$best / $dbu}]]
+set cluster [format "general cluster c%s, %.1f um from its nearest neighbouring cluster" $chosen [expr {$best / $dbu}]]
 
 switch -- $kind {
   cluster {
