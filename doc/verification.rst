@@ -50,3 +50,21 @@ Three mutants survive, and we list them as weaknesses of the bench.
   one or more cycles later, with the same bytes. This happens only with jobs back to back,
   where *TXSEC interface* bounds no timing. Its tag latency bound holds for an idle block,
   in which rk0 and H are read in the same cycle.
+
+Scan and the macros
+-------------------
+
+The functional bench and the equivalence check both hold scan_en low, so neither sees what
+the macros do in shift. The macro shift test (``make macro-shift``, and ``make eco-test`` on
+the revision) runs on a final netlist with the scan shift simulation's clocking. It loads
+the chains, writes a word into a round-key bank and an egress macro in one capture, shifts
+every chain in full and reads both words back in a later capture. The middle shift's data
+hold each macro's enables high at some of its 296 edges and write another word at the test
+address. The test has two parts, each judged alone.
+
+- Toggle. No macro clock pin may toggle during a shift.
+- Retention. Both words read back unchanged after the shift.
+
+On release 1.2's netlist both parts fail, and on release 1.2.1's both pass. A gate left half
+done (SE tied low, ENA still on its old enable) fails the toggle part, which the revision's
+sign-off plants as a fault and ``make eco-selftest`` shows on one gate.

@@ -170,3 +170,23 @@ views and is an estimate.
      - 0 router violations; the deck's 258 rules clean
      - 52,751
      - 7,415.0
+   * - :doc:`r18_closing`
+     - a9c7573
+     - GDS and whole sign-off run, release 1.2 with spare cells (SIGNOFF PASS)
+     - met (sign-off)
+     - 0
+     - +17.0 SS, +12.4 TT, +7.7 FF; shift +23.0 SS, +7.7 FF
+     - 0
+     - 0 router violations; DRC clean
+     - 53,864
+     - 7,515.3
+   * - :doc:`r19_revision`
+     - a9c7573 and eco/rtl.patch
+     - metal-only revision of run 18, release 1.2.1
+     - met (sign-off)
+     - 0
+     - +17.1 SS, +12.4 TT, +7.8 FF; shift +23.0 SS, +7.8 FF
+     - 0
+     - 0 router violations; DRC clean
+     - 53,864
+     - 7,515.3

@@ -12,73 +12,110 @@ round-key banks, a 64x64 PN store, two 128x64 ingress FIFO macros and four
 128x64 egress macros), full scan in four staggered shift groups, and three
 modes (func, shift, capture).
 
-![routed design, run 16](runs/r16_final.png)
+![routed design, run 19](runs/r19_final.png)
 
-**Release 1.1 is the signed-off release.** Run 16 (RTL of commit a9c7573,
-flow and design files of commit e95fa2f) was built from an empty build folder
-at 8 threads and gave **SIGNOFF PASS txsec: 28 passed** under `make signoff
-SIGNOFF_FLAGS=--record`, with every own check passing and signoff/pending
-empty, and **SIGNOFF PASS txsec: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults** under `signoff run signoff/txsec.toml --release` on
-the same databases. `make handoff`, `make ir-report` and `make clock-report`
-ran on it. runs/r16_closing.rst is its record. Figures below come from run 16
-unless a row names another run. Release 1.0 (run 14) stays buildable, as the
-section *Release notes* says.
+**Release 1.2.1 is the signed-off release.** It is release 1.2 with the
+macro clock gates closed through shift by a metal-only revision: run 19
+rewired spare cells of release 1.2 on M1 to M7 and changed no cell. Release
+1.2 (run 18) carries spare cells in the base layers and the scan_clk port
+buffer of run 17. Both were built in one checkout at 8 threads with
+signoff/pending empty: run 18 from an empty build folder with the design
+files of commit 7ae4ec4, and run 19 from run 18's final database with the
+revision files of commit 8d7fe0b, where both were signed off.
 
-Main adds one change after the release: the tree stage of commit 4dd1893
-puts one buffer between the scan_clk port and its two loads (review case
-D3). Run 17 built it from run 16's stitched stages and gave **SIGNOFF PASS
-txsec: 28 passed** under `make signoff SIGNOFF_FLAGS=--record`, with every
-own check passing; runs/r17_scan_clk.rst compares it with run 16, and
-runs/signoff.csv holds its figures. It is not a release.
+- Run 18: **SIGNOFF PASS txsec: 28 passed** under `make signoff
+  SIGNOFF_FLAGS=--record`, and **SIGNOFF PASS txsec: 29 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults** under `signoff run
+  signoff/txsec.toml --release`. `make handoff`, `make ir-report`, `make
+  clock-report` and `make spare-report` ran on it.
+- Run 19: **SIGNOFF PASS txsec: 30 passed; not applicable: antenna, rebuilt,
+  levels, record** on signoff/txsec_eco.toml under `make REVISION=1
+  eco-signoff ECO_SIGNOFF_FLAGS=--record`, with the frozen check, the goals
+  on cells added, removed, moved and resized (all 0) and the planted
+  half-done gate passing, and **SIGNOFF PASS txsec: 31 passed; not
+  applicable: antenna, rebuilt, levels** under `signoff run
+  signoff/txsec_eco.toml --release`. `make REVISION=1 eco-ir-report` and
+  `eco-handoff` ran on it.
+
+Two own targets are missed in both releases and listed under open items:
+group 0's clock spread at SS (97.5 ps against 90) and one standard cell
+33.6 um from the nearest spare (against 25 um), which fails the spare report
+in both make signoff runs. Every other own check passes. runs/r18_closing.rst
+and runs/r19_revision.rst are the records, and runs/signoff.csv holds run
+19's figures. Figures below come from run 18 unless a row names run 19.
 
 ## Targets and results
 
 | target | limit | measured | run, source |
 |---|---|---|---|
-| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 16 |
-| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 16 |
-| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; lines 99.3%, branches 98.6%; mutants 100% of all (30 of 30, 1 set aside by rule), 90% of control; gatesim 22 of 22 | sign-off, run 16 |
-| setup, func and capture | no violation at SS, TT and FF | met: worst 0 ps at the lockup latches' D pins, which borrow; outputs +30.8 ps at SS | sign-off, run 16 |
-| setup, shift | no violation | +170.4 ps at SS | sign-off, run 16 |
-| hold, func and capture | no violation at SS, TT and FF | +21.2 ps SS, +14.8 ps TT, +7.8 ps FF | sign-off, run 16 |
-| hold, shift | no violation | +21.2 ps SS, +14.8 ps TT, +7.8 ps FF | sign-off, run 16 |
-| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 50.2 ps at worst; port registers 0 of 365 over, worst 34.4 ps at SS | sign-off, run 16 |
-| electrical | Liberty's slew, capacitance and fanout; a buffer or pad behind every port | met; worst data pin 281.4 ps against 320 ps at SS (a scan_en pin), switching data nets 262.9 ps | sign-off and `make clock-report`, run 16 |
-| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, the deck's 258 rules clean, LVS pass | sign-off, run 16 |
-| RTL against final netlist | proved or simulated equal | pass | sign-off, run 16 |
-| static IR drop, functional workload | 2.4% at 1 times the power | VDD 1.11%, VSS 1.00% at 50.9 mW | sign-off, run 16 |
-| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.95%, VSS 0.83% | own check, run 16 |
-| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 312.2 ps (FF, groups 1 and 2) | own check, run 16 |
-| scan_en settle time | one scan_clk period (5 ns) less setup | 2,123 ps to spare at SS | own check, run 16 |
-| hold buffers | under 8% of cell area | 6.02% (446.5 of 7,413.4 um2) | own check, run 16 |
-| SLVT share | at most 35% of cells | 17.3% (9,115 of 52,727) | own check, run 16 |
-| utilisation, outline, die area | 46%, 1.4:1, pin sides; die 34,700 to 35,400 um2 | 45.5% on a core of 216.4 x 153.4 um, die 220.75 x 157.68 um (34,808 um2), 1.400:1, pin sides pass | own check and sign-off, run 16 |
-| placed instances | about 50,000 (the limits allow 100,000) | 52,727 cells, 11 macros; 46,502 after synthesis | own check and sign-off, run 16 |
-| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 295 and 296 flops, groups of 1,772, 1,772, 1,772 and 1,773 of 7,089 flops; shift simulation of 14,993 bits on the final netlist passes | own checks, run 16 |
+| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 18 (RTL of 1.2) and run 19 (patched RTL) |
+| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 18 and run 19 (patched RTL) |
+| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; lines 99.3%, branches 98.6%; mutants 100% of all, 90% of control; gatesim 22 of 22 | sign-off, run 18 |
+| setup, func and capture | no violation at SS, TT and FF | met: worst 0 ps at the lockup latches' D pins, which borrow | sign-off, runs 18 and 19 |
+| setup, shift | no violation | +175.6 ps at SS (run 18), +175.6 ps (run 19) | sign-off |
+| hold, func and capture | no violation at SS, TT and FF | +17.0 ps SS, +12.4 ps TT, +7.7 ps FF (run 18), +17.1 / +12.4 / +7.8 ps (run 19) | sign-off |
+| hold, shift | no violation | +23.0 ps SS, +7.7 ps FF (run 18), +23.0 / +7.8 ps (run 19) | sign-off |
+| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 53.0 ps at worst; worst port register 28.8 ps (run 18), the same in run 19 | sign-off |
+| electrical | Liberty's slew, capacitance and fanout; a buffer or pad behind every port | met; worst scan_en pin 234.6 ps against 320 ps at SS (runs 18 and 19), switching data nets 267.7 ps (run 18) | sign-off and `make clock-report` |
+| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass (runs 18 and 19) | sign-off |
+| RTL against final netlist | proved or simulated equal | pass (run 18 against the RTL, run 19 against the patched RTL) | sign-off |
+| static IR drop, functional workload | 2.4% at 1 times the power | 1.11% at 51.2 mW (run 18), 1.11% at 51.2 mW (run 19) | sign-off |
+| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.94%, VSS 0.84% at 53.3 mW (run 18); 0.55%, 0.48% at 41.1 mW (run 19) | `make ir-report` |
+| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 306.1 ps (FF, groups 1 and 2, run 18), the same in run 19 | own check |
+| scan_en settle time | one scan_clk period (5 ns) less setup | 2,136.6 ps to spare at SS (run 18), the same in run 19 with the 18 new ENA paths in it | own check |
+| hold buffers | under 8% of cell area | 5.86% (440.5 of 7,515.3 um2, spares in the total and never hold cells), run 18 | own check |
+| SLVT share | at most 35% of cells | 16.8% (9,066 of 53,864, 102 of the 1,212 spares SLVT), run 18 | own check |
+| utilisation, outline, die area | 46%, 1.4:1, pin sides; die 34,700 to 35,400 um2 | 45.8% on a core of 216.4 x 153.4 um, die 220.75 x 157.68 um (34,808 um2), run 18 | own check and sign-off |
+| placed instances | about 50,000 (the limits allow 100,000) | 53,864 cells with 1,212 spare cells and ties, 11 macros, run 18 | own check and sign-off |
+| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 295 and 296 flops; groups of 1,787 each of 7,148 flops with the 59 spare flops; shift simulation on the final netlist passes (runs 18 and 19) | own checks |
+| spare cells | a free spare of each kind within 25 um of every standard cell; 1% to 2% of cell area | 1.40% of cell area; every cell within 25 um but one (wire11086, 33.6 um at worst), see open items | own spare report, run 18 |
 
 Figures rest on the macros' typical-only timing views and are estimates there.
 
-### Release 1.1 targets
+Figures rest on the macros' typical-only timing views and are estimates there.
 
-| figure | target | run 14 (1.0) | run 16 (1.1) | status |
+### Release 1.2 targets
+
+Release 1.2 keeps every target that release 1.1 met. Run 18's column is
+from sign-off, the own clock insertion report, `make clock-report`, the
+stagger check and the spare report on run 18; run 16's from the same on run 16.
+
+| figure | target | run 16 (1.1) | run 18 (1.2) | status |
 |---|---|---|---|---|
-| clock insertion at the registers, mean at SS | at most 400 ps | 502.1 ps | 361.9 ps (TT 272.9, FF 222.6) | met |
-| spread within one group at SS | at most 90 ps | 98.9 to 113.1 ps | 53.7 to 84.5 ps | met |
-| clock-network slew at SS, clk and scan_clk to the clock pins, func and shift | at most 150 ps (clock pins at most 60 ps at TT) | 303.6 ps | 111.6 ps in both modes (50.2 ps at TT) | met |
-| functional power at TT (sign-off) | at most 92.5 mW | 97.36 mW | 50.94 mW | met |
-| standard-cell area, routed utilisation | at most 7,600 um2, within 1 point of 46% | 7,777.8 um2 | 7,413.4 um2, 45.5% | met |
-| func and capture hold at FF | at least +5 ps | +2.9 ps | +7.8 ps | met |
-| shift hold at SS and FF | at least +5 ps | +21.5, +6.7 ps | +21.2, +7.8 ps | met |
-| stagger between adjacent groups, every corner with OCV | at least 250 ps, no pair below 259.0 ps | 259.0 ps | 312.2 ps (FF, groups 1 and 2) | met |
-| port registers' offset from the mean, every corner | at most 40.0 ps | 42.7 ps | 34.4 ps (SS) | met |
-| data-net slew at SS, clock nets left out | at most 290 ps | 299.6 ps | 262.9 ps | met |
-| worst setup at a flip-flop or macro at SS (lockup latches' D pins apart) | at least +5 ps | +12.9 ps | +9.9 ps | met |
+| clock insertion at the registers, mean at SS | at most 400 ps | 361.9 ps | 361.7 ps (TT 272.3, FF 221.9) | met |
+| spread within one group at SS | at most 90 ps | 53.7 to 84.5 ps | 67.7 to 97.5 ps (group 0 97.5 ps) | missed in group 0, see open items |
+| clock-network slew at SS, func and shift (clock pins at TT) | at most 150 ps (60 ps) | 111.6 ps (50.2 ps) | 127.7 ps in both modes (53.0 ps) | met |
+| functional power at TT (sign-off) | at most 92.5 mW | 50.94 mW | 51.24 mW | met |
+| standard-cell area with the spares, routed utilisation | at most 7,600 um2, within 1 point of 46% | 7,413.4 um2, 45.5% | 7,515.3 um2, 45.8% | met |
+| func and capture hold at FF | at least +5 ps | +7.8 ps | +7.7 ps | met |
+| shift hold at SS and FF | at least +5 ps | +21.2, +7.8 ps | +23.0, +7.7 ps | met |
+| stagger, every corner with OCV | at least 250 ps, no pair below 259.0 | 312.2 ps | 306.1 ps (FF, groups 1 and 2) | met |
+| port registers' offset from the mean | at most 40.0 ps | 34.4 ps | 28.8 ps | met |
+| data-net slew at SS, clock nets left out | at most 290 ps | 262.9 ps | 267.7 ps | met |
+| worst flip-flop or macro setup at SS | at least +5 ps | +9.9 ps | +11.0 ps | met |
+| scan_clk port behind one buffer (review case D3) | in | no | yes | met |
+| spares within 25 um of every standard cell, 1% to 2% of area | (new) | none | 1.40%; one cell at 33.6 um | missed for one cell, see open items |
 
-Run 14's column is from `make clock-report` and the own clock insertion report
-on run 14's databases, and sign-off on run 14; run 16's from the same reports
-and sign-off on run 16. Everything that release 1.0 met stays met (the table
-above).
+### Release 1.2.1 targets
+
+Run 19 is the revision, on run 18's final database. Its column is from
+sign-off on the revision's configuration (signoff/txsec_eco.toml), the own
+checks on its database, the wiring comparison and the macro shift test.
+
+| figure | target | run 18 (1.2) | run 19 (1.2.1) | status |
+|---|---|---|---|---|
+| sign-off on the revision's configuration | SIGNOFF PASS, and under --release | (release 1.2's own) | SIGNOFF PASS txsec: 30 passed; under --release 31 passed | met |
+| cells added, removed, moved, resized (frozen check) | 0 each | | 0, 0, 0, 0 | met |
+| nets rerouted (frozen check) | the nets the revision touched | | 83 of 83 touched; 0 of 1,212 clock nets changed (wiring comparison) | met |
+| base layers, placement, pins, pin order, outline, ports, clock tree, M8 and M9 | unchanged | | frozen check 11 of 11 items passed | met |
+| macro clock pins toggling in a shift of every chain | none | 21,312 toggles on 18 of 18 pins | none | met |
+| bank and egress words across a full shift | read back unchanged | both overwritten | both read back | met |
+| worst scan_en pin slew at SS | at most 320 ps, no worse than 1.2 | 234.6 ps (SE of u_job_queue.g_entry[0].entry_record[131]_reg) | 234.6 ps, the same pin | met (read by hand in an OpenSTA session on sign-off's SS parasitics; no committed script) |
+| scan_en settle time, the new ENA paths in it | at least 0 ps to spare, 18 ENA pins reached | 2,136.6 ps, 0 ENA pins | 2,136.6 ps, 18 ENA pins reached | met |
+| scan check with the new gate form | pass | pass (81 gates on scan_en) | pass: 63 gates on scan_en, 18 macro gates with SE tied low and ENA gated by inverted scan_en | met |
+| chain description | unchanged | | handoff/txsec_scan_chains.txt is run 19's (chain check) | met |
+| shift workload power and shift IR at 1.25 times | reported before and after | 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84% | 41.1 mW at 1.25 times; VDD 0.55%, VSS 0.48% | reported; the macros draw no clock power in shift |
+| every figure of release 1.2 above | still met | | the same figures: insertion 361.7 ps, spread 67.7 to 97.5 ps, func hold at FF +7.8 ps, shift hold +23.0 / +7.8 ps, stagger 306.1 ps, port offset 28.8 ps, power 51.24 mW, area 7,515.3 um2; the worst macro gate enable slack went from 44.0 to 37.9 ps at SS | met where 1.2 met them; group 0 spread and one spare distance stay missed |
 
 ## What is closed and what is open
 
@@ -88,47 +125,146 @@ two Murphi models of the PN assignment, the full RTL, the self-checking bench
 (eleven runs, all passing, with coverage and mutants at their bars and three
 surviving mutants listed with their reasons), constraints for the three
 modes, and the flow from synthesis to GDS: scan swap, the outline fixed at
-RTL freeze, grid to M9, placement, scan stitching, port buffers, the clock
-tree with its port buffer, trunks and group balance, wide-leaf splitting,
-macro clock branches and port register hanging, the shift stage, routing on
-M2 to M7, extraction and a timing ECO by threshold swaps (setup, hold, hold
-by the clock, the port window, the spread within a group and slew, each swap
-timed again in shift), fill and GDS. After the tree, shift, extraction and
-ECO stages the flow reports every mode's setup and hold (`make
-modes-report`), and the tree stage fails on a port register outside the
-window. `make signoff` runs the sign-off command whole and every own check
-on the routed design, including the clock insertion report and placement
-pictures by shift group and by unit. `make handoff` writes the hand-off views
-and reads each one back; `make ir-report` gives the IR drop of both workloads
-at 1.25 times their power with maps. Every item of each own check script has
-been seen to fail on a bad input of its own.
+RTL freeze, grid to M9, placement with spare cells, scan stitching, port
+buffers, the clock tree with its port buffer, trunks and group balance,
+wide-leaf splitting, macro clock branches and port register hanging, the
+shift stage with its scan_en spares, routing on M2 to M7, extraction and a
+timing ECO by threshold swaps (setup, hold, hold by the clock, the port
+window, the spread within a group, slew and clock pin slew, each swap timed
+again in shift), fill and GDS. A metal-only revision flow (flow/eco.mk)
+rewires spares on a released database, routes the changed nets alone and
+splices them back. `make signoff` runs the sign-off command whole and every
+own check on the routed design, including the clock insertion report,
+placement pictures and the spare report. `make handoff` writes the hand-off
+views and reads each one back; `make ir-report` gives the IR drop of both
+workloads at 1.25 times their power with maps. Every item of each own check
+script has been seen to fail on a bad input of its own.
 
 Open:
+- Group 0's clock spread at SS is 97.5 ps in release 1.2, over the 90 ps
+  target (run 16: 74.3 ps). The ECO stage's clock pin slew round, added in
+  run 18 for hash_valid_reg's 60.064 ps at TT, runs after the spread round,
+  and the faster buffer clocks hash_valid_reg 9.8 ps earlier. Running the
+  slew round first is the fix; no run has tried it. One attempt so far.
+- One standard cell of release 1.2, wire11086 (a repeater that the route
+  stage put in the empty lower right of the core), is 30.4 to 33.6 um from
+  the nearest free spare of each kind, against the 25 um bound; every other
+  cell is within it. The spares are planned on the global placement, before
+  that buffer exists. A later run needs clusters added where the route
+  stage's repair leaves cells uncovered. One attempt so far.
 - A scan shift after a key install unloads key material (the key capture
   register, rk0 and H) on scan_out, and scan entry clears nothing (review
-  case D5). The RTL is frozen for this release, so the integration notes ask
-  the SoC to keep test access locked once a key has been loaded.
-- In release 1.1 (run 16) the scan_clk port drives group 0's mux and the delay
-  line's first cell with no buffer between (review case D3). Sign-off's
-  electrical check passes it, since one of the two loads is a delay cell.
-  Main buffers it (run 17, smallest stagger 305.9 ps); no release has that
-  change yet.
+  case D5). The integration notes ask the SoC to keep test access locked
+  once a key has been loaded.
 - Not acted on: hang points of port registers are still chosen by the FF
-  arrival (review F3-a); the macro gates stay open through shift (C10, D9);
-  the macros' 40 ps lead at FF is set on placement parasitics and is not
-  bounded again after routing, where sign-off's hold at the macro inputs
-  judges it (D1).
+  arrival (review F3-a); the macros' 40 ps lead at FF is set on placement
+  parasitics and is not bounded again after routing, where sign-off's hold
+  at the macro inputs judges it (D1).
+- The revision flow (flow/eco.mk) was exercised on this one change. Its
+  scratch routing session holds every other net as special wiring and takes
+  about 8 minutes of detailed routing at 4 threads for 83 nets, and its
+  splice handles only the wire records that the router wrote here.
 
-CI passed 5 of 5 steps in 14 minutes in its last dry run (a clean clone of
-commit 0fd66bb with an empty HOME), within the aim of 20; the commits after
-it change run 17's record and the README only. An ECO that
-inserts cells and routes their nets again was tried on run 11's routed design
-and stopped after 50 minutes of detailed routing, so the ECO uses threshold
-swaps alone. Two makes in one build folder race on the stage hash files:
-`make ir-report` started beside `make handoff` on run 16 stopped on one and
-was run again alone.
+CI ran 4 of its 5 steps to a pass in a dry run on commit 29599d7 (a clean
+clone with an empty HOME); the fifth failed on the spare report's selftest,
+whose deleted cluster left no cell uncovered at the planned spacing. The
+selftest now takes out the most isolated cluster, and that step was run again
+alone on commit d5e56db. Two makes in one build folder race on the stage
+hash files, so the release steps run one after another in build/txsec, and
+the revision's in build/txsec_eco.
 
 ## Release notes
+
+### Release 1.2.1
+
+Release 1.2 with the 18 macro clock gates closed through shift, so that no
+macro sees a clock edge while scan_en is high (review cases C10 and D9). A
+shift used to clock every macro on every edge and write whatever the chains
+held, so a word written in one capture could not be read in a later one.
+Each gate now takes SE from the tie cell of a spare cluster beside it and ENA
+from a spare AND2 of its old enable and a spare inverter of the scan_en net
+that fed SE. Functional mode and capture are unchanged. The revision is
+metal-only: no cell was added, moved, resized or swapped, and only wiring on
+M1 to M7 changed (83 nets, each routed alone in a scratch session from the
+DEF with every other net held as special wiring, and spliced back). The RTL
+change is eco/rtl.patch and the constraint change eco/constraints.patch,
+which make applies to a copy in build/txsec_eco/source. runs/r19_revision.rst
+is the record, with the gate report taken before the change (every gate kept
+44.0 ps or more of enable slack at SS, with its spares 0.3 to 2.2 um away).
+
+| figure | release 1.2 (run 18) | release 1.2.1 (run 19) |
+|---|---|---|
+| macro clock pins toggling in a shift | 21,312 toggles on 18 of 18 | none |
+| a bank and an egress word across a full shift | overwritten | read back |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 |
+| nets rerouted | | 83 (0 of 1,212 clock nets changed) |
+| worst macro gate enable slack at SS | +44.0 ps | +37.9 ps |
+| worst scan_en pin slew at SS | 234.6 ps | 234.6 ps |
+| scan_en settle, spare at SS | 2,136.6 ps (0 ENA pins) | 2,136.6 ps (18 ENA pins) |
+| func hold at FF, shift hold at SS / FF | +7.7; +23.0 / +7.7 ps | +7.8; +23.0 / +7.8 ps |
+| functional power at TT | 51.24 mW | 51.24 mW |
+| shift workload power and shift IR at 1.25 times, VDD / VSS | 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84% | 41.1 mW at 1.25 times; VDD 0.55%, VSS 0.48% |
+
+### Release 1.2
+
+Release 1.2 carries spare cells in the base layers, so that a change of
+function or a timing fix after the base layers are frozen needs metal and
+vias only. It also holds main's buffer at the scan_clk port (review case D3).
+
+Changed for release 1.2:
+- 59 general spare clusters, planned on the global placement over the placed
+  logic and the port pins, so that every standard cell has a free spare of
+  each kind within 25 um: INVx1 and INVx4, BUFx2 and BUFx4, a hold delay
+  cell, two NAND2 and two NOR2, AO21, OA21, AND2, XOR2, an AO22 as a 2:1
+  select, a tie-high and a tie-low cell, and an SDFHx1 scan flop hung on a
+  leaf of one shift group (15, 15, 15 and 14 of them, so every group holds
+  1,787 of 7,148 flops);
+- a cluster of SLVT spares (tie-low, INV, AND2, NOR2, BUFx2, delay cell)
+  beside each of the 18 macro clock gates, and an SLVT BUFx4 beside the
+  worst pin of each of the 12 scan_en nets of highest slew;
+- every spare is kept from repair, resizing, threshold swaps and the ECO
+  stage's rounds; spare flops stay off the chains;
+- the tree stage moves each spare flop to the nearest ungated leaf of its
+  group, and hangs port registers in a second pass when the first moved
+  others out of the window;
+- the scan check accepts a macro gate with SE tied low where scan_en gates
+  its ENA, the settle search follows scan_en through any gate, and the
+  layout check counts spares in the totals and never as hold cells, each
+  shown failing on a bad input;
+- `make spare-report` gives each kind's free and used count and the largest
+  distance from any standard cell to a free spare of that kind;
+- the ECO stage has a clock pin slew round: the clock buffer driving a
+  register clock pin over 58 ps at TT takes its faster twin (run 18's first
+  sign-off found hash_valid_reg at 60.064 ps against 60);
+- the final views are written by a script of their own, which the revision
+  uses too, and a revision's build folder never builds its final files
+  through the stages.
+
+| figure | release 1.1 (run 16) | release 1.2 (run 18) |
+|---|---|---|
+| clock insertion at the registers, mean at SS / TT / FF | 361.9 / 272.9 / 222.6 ps | 361.7 / 272.3 / 221.9 ps |
+| spread within a group at SS | 53.7 to 84.5 ps | 67.7 to 97.5 ps |
+| functional power at TT | 50.94 mW | 51.24 mW |
+| standard-cell area | 7,413.4 um2 (52,727 cells) | 7,515.3 um2 (53,864 cells, 1,212 of them spares and ties) |
+| func hold at FF | +7.8 ps | +7.7 ps |
+| shift hold at SS / FF | +21.2 / +7.8 ps | +23.0 / +7.7 ps |
+| smallest stagger (FF) | 312.2 ps | 306.1 ps |
+| port registers' worst offset | 34.4 ps | 28.8 ps |
+| IR drop, functional workload at 1 times | 1.11% | 1.11% |
+
+### How to rebuild each release
+
+- Release 1.2: in a clean checkout of commit 8d7fe0b or any later one, with build/
+  empty, `make signoff THREADS=8` builds it and signs it off, and `signoff
+  run signoff/txsec.toml --release` repeats the release verdict. Its design
+  files are those of commit 7ae4ec4; the commits after it change the
+  revision's files, the pictures and the documents only.
+- Release 1.2.1: after release 1.2 in the same checkout, `make REVISION=1
+  eco eco-synth THREADS=4` builds the revision in build/txsec_eco, `make
+  REVISION=1 eco-signoff THREADS=4` signs it off on signoff/txsec_eco.toml
+  with every own check, and `signoff run signoff/txsec_eco.toml --release
+  --out build/signoff/txsec_eco_release` repeats the release verdict.
+- Release 1.1: commit 73c5136, as below. Release 1.0: commit a1a8b59.
 
 ### Release 1.1
 
