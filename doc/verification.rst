@@ -66,5 +66,5 @@ address. The test has two parts, each judged alone.
 - Retention. Both words read back unchanged after the shift.
 
 On release 1.2's netlist both parts fail, and on release 1.2.1's both pass. A gate left half
-done (SE tied low, ENA still on its old enable) fails the toggle part, which the revision's
-sign-off plants as a fault and ``make eco-selftest`` shows on one gate.
+done (SE tied low, ENA still on its old enable) fails the toggle part. The revision's
+sign-off plants that fault on bank 1's gate, and its faults check passed in run 19.
