@@ -665,9 +665,9 @@ are below.
      - serious
      - The changed nets are routed in a scratch session from the DEF with every other net
        held as special wiring, and their wiring is spliced back.
-     - The wiring comparison of release 1.2 against 1.2.1 (only the changed nets differ,
-       no clock net), which fails on a database with one more net routed again; the frozen
-       check's nets_rerouted.
+     - The wiring comparison of release 1.2 against 1.2.1 (only the 83 changed nets
+       differ, no clock net), which was seen to fail on a copy of run 17's database with a
+       stub added to the clk net (tests/eco/selftest.py); the frozen check's nets_rerouted.
    * - S5
      - The settle search followed only buffers, inverters and mux selects from scan_en,
        so a path through a gate to an ENA pin was not timed.
