@@ -20,14 +20,15 @@ finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
 $(HASHES)/cts: $(CTS_INPUT) FORCE
-	$(call hash,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/checks.tcl scripts/scan_trace.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
+	$(call hash,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/spares.tcl scripts/scan_trace.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
 
 $(HASHES)/shift: $(BUILD)/4_cts.odb FORCE
 	$(call hash,$< $(FLOW_DIR)/shift.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/spares.tcl scripts/scan_trace.tcl $(BLOCK_DIR)/clock.tcl \
 	  $(SHIFT_SDC_FILE) $(COMMON))
 
 $(HASHES)/route: $(BUILD)/4_shift.odb FORCE
-	$(call hash,$< $(FLOW_DIR)/route.tcl $(FLOW_DIR)/checks.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
+	$(call hash,$< $(FLOW_DIR)/route.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/spare_top_up.tcl \
+	  scripts/spare_plan.py scripts/scan_trace.tcl $(BLOCK_DIR)/clock.tcl $(SDC_FILE) $(COMMON))
 
 $(HASHES)/extract: $(BUILD)/5_route.odb FORCE
 	$(call hash,$< $(FLOW_DIR)/extract.tcl $(COMMON))

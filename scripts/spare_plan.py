@@ -136,6 +136,8 @@ def main():
     parser.add_argument("--distance", type=float, required=True)
     parser.add_argument("--margin", type=float, required=True)
     parser.add_argument("--groups", type=int, default=4)
+    parser.add_argument("--exact", action="store_true",
+                        help="place only the clusters that the cover needs (a top-up on a built tree)")
     args = parser.parse_args()
 
     cells, flops, macros, core = read_placement(args.placement)
@@ -147,8 +149,10 @@ def main():
     # One spare flop a cluster, and the flop-count rule of the groups wants
     # the spares to leave them equal, so the count is one short of a multiple
     # of the group count. Extra clusters go where the nearest centre is
-    # farthest.
-    wanted = args.groups * math.ceil((covered + 1) / args.groups) - 1
+    # farthest. A top-up (--exact) places only what the cover needs: its
+    # flops go to the smallest groups, which keeps every group within a
+    # quarter rounded up.
+    wanted = covered if args.exact else args.groups * math.ceil((covered + 1) / args.groups) - 1
     points = [centre(key, core) for key in candidates]
     while len(centres) < wanted:
         best = max(points, key=lambda point: min(abs(point[0] - cx) + abs(point[1] - cy) for cx, cy in centres))

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/spares.tcl
 source scripts/scan_trace.tcl
 read_db $::env(CTS_INPUT)
 set block [ord::get_db_block]
@@ -314,35 +315,7 @@ foreach inst $kept {
 # 18's first tree stage: 158 ps of slew at TT behind spare_c24_flop). Each
 # spare flop goes to the nearest leaf net of its own group that no clock gate
 # drives instead.
-set leaf_nets {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
-  }
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV|ICG|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 0
-      break
-    }
-  }
-  set above $net
-  while {$leaf && $above ne "NULL" && [$above getFirstOutput] ne "NULL"} {
-    set cell [[$above getFirstOutput] getInst]
-    set master [[$cell getMaster] getName]
-    if {[string match ICG* $master]} {
-      set leaf 0
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set above [[$cell findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  if {$leaf} {
-    lappend leaf_nets [list $net [clock_group $net] {*}[[$driver getInst] getLocation]]
-  }
-}
+set leaf_nets [ungated_leaf_nets]
 set rehung 0
 foreach inst [$block getInsts] {
   if {![string match ${spare_prefix}*_flop* [$inst getName]]} {
@@ -351,16 +324,7 @@ foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
   set group [clock_group [$clock getNet]]
   lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach entry $leaf_nets {
-    lassign $entry net net_group net_x net_y
-    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$net_group == $group && ($best eq "" || $distance < $best_distance)} {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  set best [lindex [nearest_leaf_net $leaf_nets $group $x $y] 0]
   if {$best eq ""} {
     error "clock: no leaf net of group $group for [$inst getName]"
   }

@@ -88,6 +88,59 @@ proc group_clock_net {group} {
   return [[$mux findITerm Y] getNet]
 }
 
+# LEAF NETS OF THE TREE
+# The nets that a tree buffer drives, with no buffer, inverter or clock gate
+# among their loads and no clock gate above them, each with its group and its
+# driver's place. A spare flop hangs on one of these once the tree is built.
+proc ungated_leaf_nets {} {
+  set leaf_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV|ICG|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    set above $net
+    while {$leaf && $above ne "NULL" && [$above getFirstOutput] ne "NULL"} {
+      set cell [[$above getFirstOutput] getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match ICG* $master]} {
+        set leaf 0
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        set above [[$cell findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaf_nets [list $net [clock_group $net] {*}[[$driver getInst] getLocation]]
+    }
+  }
+  return $leaf_nets
+}
+
+# The leaf net of the group whose driver is nearest to (x, y) in database
+# units, and that distance; an empty net where the group has none
+proc nearest_leaf_net {leaf_nets group x y} {
+  set best ""
+  set best_distance 0
+  foreach entry $leaf_nets {
+    lassign $entry net net_group net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$net_group == $group && ($best eq "" || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 # GENERAL CLUSTERS
 # Planned over the globally placed logic by scripts/spare_plan.py, which also
 # picks each cluster flop's group

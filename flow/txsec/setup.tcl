@@ -110,6 +110,10 @@ set place_density 0.60
 set spare_prefix spare_
 set spare_distance_um 25.0
 set spare_margin_um 6.0
+# Once the route stage's repair is done, a cell farther than the bound less
+# this margin from every general cluster's centre gets a new cluster: the
+# margin is the reach of a cluster's own cells from its centre
+set spare_top_up_margin_um 4.0
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 32
 
