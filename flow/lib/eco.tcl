@@ -561,6 +561,7 @@ proc spread_report {groups label} {
 
 proc spread_round {{bounds {}}} {
   global eco_spread_half_ps eco_spread_levels eco_setup_margin_ps eco_hold_margin_ps eco_port_edge_ps port_register_window_pct
+  global eco_clock_slew_ps
   set groups [group_clock_pins]
   set state [spread_report $groups "before the spread round,"]
   set window [expr {$port_register_window_pct / 100.0 * [get_property [get_clocks clk] period]}]
@@ -619,6 +620,7 @@ proc spread_round {{bounds {}}} {
           }
         }
         set local_near [count_beyond [port_offsets $local_ports $means] $limit]
+        set slew_before [tcl::mathfunc::max 0.0 {*}[lmap other $below {tt_slew $other}]]
         swap_to $cell $new
         set now [expr {[ss_arrival $name] - $mean}]
         set kept [expr {$offset > 0 ? $now < $offset - 0.5 : $now > $offset + 0.5}]
@@ -627,6 +629,10 @@ proc spread_round {{bounds {}}} {
           if {$kept && ($other_offset > $high || $other_offset < $low)} {
             set kept 0
           }
+        }
+        if {$kept} {
+          set slew_after [tcl::mathfunc::max 0.0 {*}[lmap other $below {tt_slew $other}]]
+          set kept [expr {$slew_after <= max($eco_clock_slew_ps, $slew_before)}]
         }
         if {$kept && [worst max] >= $setup_floor && [worst min] >= $hold_floor &&
             [count_beyond [port_offsets $local_ports $means] $limit] <= $local_near} {
@@ -669,6 +675,80 @@ proc spread_bounds {state} {
   }
   return $bounds
 }
+
+# CLOCK PIN SLEW
+# Sign-off holds every register clock pin to 60 ps of slew at TT, which the
+# slew round leaves to the tree. Run 18's routed tree left hash_valid_reg,
+# which the builder hung on an upper net of group 0, at 60.064 ps. The clock
+# buffer that drives a register clock pin over the margin takes its faster
+# twin, and keeps it if the pin's slew falls and setup and hold keep their
+# floors. The round runs ahead of the spread round: run 18 ran it after, and
+# its swap of clkbuf_2_1_0 to SLVT clocked hash_valid_reg 9.8 ps earlier and
+# left group 0 at 97.5 ps of spread, over the 90 ps that the block holds. The
+# spread round then keeps no swap that takes a clock pin below it over the
+# same slew.
+set eco_clock_slew_ps 58.0
+
+proc tt_slew {name} {
+  set pin [sta::find_pin $name]
+  set vertex [lindex [$pin vertices] 0]
+  set slew 0.0
+  foreach edge {rise fall} {
+    set value [sta::Vertex_slew_scenes_string $vertex $edge [list [sta::find_scene tt]] max 0 3]
+    if {![string is double -strict $value]} {
+      error "eco: the slew of $name at TT reads '$value'"
+    }
+    set slew [expr {max($slew, $value)}]
+  }
+  return $slew
+}
+
+proc clock_slew_round {} {
+  global eco_clock_slew_ps eco_hold_margin_ps eco_setup_margin_ps
+  set hold_floor [expr {min([worst min], $eco_hold_margin_ps)}]
+  set setup_floor [expr {min([worst max], $eco_setup_margin_ps)}]
+  set drivers [dict create]
+  dict for {mux pins} [group_clock_pins] {
+    foreach name $pins {
+      set slew [tt_slew $name]
+      if {$slew <= $eco_clock_slew_ps} {
+        continue
+      }
+      set net [sta::sta_to_db_net [[sta::find_pin $name] net]]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict lappend drivers [$driver getInst] $name
+      }
+    }
+  }
+  set swaps 0
+  dict for {inst names} $drivers {
+    set old [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $old -> stem flavour]} {
+      puts "eco: clock pin slew at [lindex $names 0], driver [$inst getName] ($old) has no faster twin"
+      continue
+    }
+    set new ${stem}[expr {$flavour eq "R" ? "L" : "SL"}]
+    set before [tcl::mathfunc::max {*}[lmap name $names {tt_slew $name}]]
+    swap_to $inst $new
+    set after [tcl::mathfunc::max {*}[lmap name $names {tt_slew $name}]]
+    if {$after < $before && [worst min] >= $hold_floor && [worst max] >= $setup_floor} {
+      incr swaps
+      dict set ::swapped $inst 1
+      puts [format "eco: clock pin slew at %s from %.1f to %.1f ps at TT, %s %s -> %s" \
+        [string map {\\ {}} [lindex $names 0]] $before $after [string map {\\ {}} [$inst getName]] $old $new]
+    } else {
+      swap_to $inst $old
+      puts [format "eco: clock pin slew at %s (%.1f ps at TT), %s %s -> %s left undone" \
+        [string map {\\ {}} [lindex $names 0]] $before [string map {\\ {}} [$inst getName]] $old $new]
+    }
+  }
+  return [list [dict size $drivers] $swaps]
+}
+
+lassign [clock_slew_round] clock_slew_drivers clock_slew_swaps
+puts "eco: $clock_slew_drivers clock buffers drive a register clock pin over $eco_clock_slew_ps ps at TT, $clock_slew_swaps took faster twins"
+corner_slacks "eco: clock pin slew"
 
 set bounds [spread_bounds [spread_round]]
 if {[dict size $bounds] > 0} {
@@ -798,76 +878,6 @@ proc slew_round {} {
 lassign [slew_round] slew_drivers slew_swaps
 puts "eco: $slew_drivers drivers within $eco_slew_margin_pct% of a slew limit, $slew_swaps took faster twins"
 corner_slacks "eco: slew"
-
-# CLOCK PIN SLEW
-# Sign-off holds every register clock pin to 60 ps of slew at TT, which the
-# slew round leaves to the tree. Run 18's routed tree left hash_valid_reg,
-# which the builder hung on an upper net of group 0, at 60.064 ps. The clock
-# buffer that drives a register clock pin over the margin takes its faster
-# twin, and keeps it if the pin's slew falls and setup and hold keep their
-# floors.
-set eco_clock_slew_ps 58.0
-
-proc tt_slew {name} {
-  set pin [sta::find_pin $name]
-  set vertex [lindex [$pin vertices] 0]
-  set slew 0.0
-  foreach edge {rise fall} {
-    set value [sta::Vertex_slew_scenes_string $vertex $edge [list [sta::find_scene tt]] max 0 3]
-    if {![string is double -strict $value]} {
-      error "eco: the slew of $name at TT reads '$value'"
-    }
-    set slew [expr {max($slew, $value)}]
-  }
-  return $slew
-}
-
-proc clock_slew_round {} {
-  global eco_clock_slew_ps eco_hold_margin_ps eco_setup_margin_ps
-  set hold_floor [expr {min([worst min], $eco_hold_margin_ps)}]
-  set setup_floor [expr {min([worst max], $eco_setup_margin_ps)}]
-  set drivers [dict create]
-  dict for {mux pins} [group_clock_pins] {
-    foreach name $pins {
-      set slew [tt_slew $name]
-      if {$slew <= $eco_clock_slew_ps} {
-        continue
-      }
-      set net [sta::sta_to_db_net [[sta::find_pin $name] net]]
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL"} {
-        dict lappend drivers [$driver getInst] $name
-      }
-    }
-  }
-  set swaps 0
-  dict for {inst names} $drivers {
-    set old [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $old -> stem flavour]} {
-      puts "eco: clock pin slew at [lindex $names 0], driver [$inst getName] ($old) has no faster twin"
-      continue
-    }
-    set new ${stem}[expr {$flavour eq "R" ? "L" : "SL"}]
-    set before [tcl::mathfunc::max {*}[lmap name $names {tt_slew $name}]]
-    swap_to $inst $new
-    set after [tcl::mathfunc::max {*}[lmap name $names {tt_slew $name}]]
-    if {$after < $before && [worst min] >= $hold_floor && [worst max] >= $setup_floor} {
-      incr swaps
-      dict set ::swapped $inst 1
-      puts [format "eco: clock pin slew at %s from %.1f to %.1f ps at TT, %s %s -> %s" \
-        [string map {\\ {}} [lindex $names 0]] $before $after [string map {\\ {}} [$inst getName]] $old $new]
-    } else {
-      swap_to $inst $old
-      puts [format "eco: clock pin slew at %s (%.1f ps at TT), %s %s -> %s left undone" \
-        [string map {\\ {}} [lindex $names 0]] $before [string map {\\ {}} [$inst getName]] $old $new]
-    }
-  }
-  return [list [dict size $drivers] $swaps]
-}
-
-lassign [clock_slew_round] clock_slew_drivers clock_slew_swaps
-puts "eco: $clock_slew_drivers clock buffers drive a register clock pin over $eco_clock_slew_ps ps at TT, $clock_slew_swaps took faster twins"
-corner_slacks "eco: clock pin slew"
 
 # SHIFT HOLD
 # The swaps above are judged in the functional constraints, and the trees are

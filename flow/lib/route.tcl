@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/spare_top_up.tcl
+source scripts/scan_trace.tcl
 read_db $build/4_shift.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
@@ -83,8 +86,13 @@ hold_leftovers route $route_leftover_margin_ps {global_route -start_incremental}
   {detailed_placement; global_route -end_incremental} {estimate_parasitics -global_routing}
 release_cells $clock_cells
 global_route -start_incremental
+# No later stage adds a cell, so the spares are topped up here where the
+# repair has left cells out of their reach (spare_top_up.tcl)
+set topped_up [top_up_spare_clusters $reports]
+puts "route: $topped_up spare clusters added"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_congestion_timing.rpt
+report_spare_cover "route"
 check_placement -verbose
 global_connect
 check_supplies
