@@ -1322,6 +1322,17 @@ repair and for the cells that the tree and hold repair add later. Further cluste
 points farthest from any centre until the count is one short of a multiple of four. In the
 place stage of run 18 the cover took 58 clusters and 59 were placed.
 
+Repair later puts cells where no logic stood at global placement. In run 18 the shift stage
+put a repeater (wire11086) on a long net in the south-east, 33.6 um from the nearest free
+spares. The route stage therefore tops the clusters up once its repair is done, since no
+later stage adds a cell. Each standard cell that is more than 21 um from the centre of every
+general cluster (the bound less 4 um, the reach of a cluster's own cells from its centre) is
+covered by new general clusters, planned by the same cover. A new cluster's flop goes to a
+group that stays within a quarter of all flops rounded up once the new flops are counted,
+the group whose nearest ungated leaf is closest, and hangs on that leaf. On run 18's
+global-route database a trial of the top-up added two clusters (one in the south-east, one
+above bank 3's clock gate) and took the farthest cell of every kind to 21.9 um or less.
+
 Macro clock gates and scan_en
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1345,7 +1356,8 @@ Flow
 The general and gate clusters go in at the place stage, after global placement and before
 the design repair, so they lie over the logic that they serve, and legalisation and every
 later stage place around them. The scan_en spares go in at the shift stage, where the
-scan_en tree is complete. Every spare is named by the prefix spare\_ (spare_c07_nand2_1,
+scan_en tree is complete. The route stage's top-up clusters go in after its repair on the
+global routes and before detailed routing, and are legalised with the repair's cells. Every spare is named by the prefix spare\_ (spare_c07_nand2_1,
 spare_g03_and2, spare_s02_buf4), so scripts and sign-off find them by query.
 
 Every spare but the flops is kept (dont_touch) from the place stage on, which keeps it from

@@ -14,7 +14,7 @@ emptied.
 
 and ``signoff run signoff/txsec.toml --release`` on the same databases gave
 
-    RELEASE_VERDICT
+    SIGNOFF PASS txsec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Of the own checks, floorplan, scan, scan-sim, xcheck, layout, stagger, insertion, pictures,
 ir-shift and sources passed. Two did not.
