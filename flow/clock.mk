@@ -27,3 +27,16 @@ clock-report: $(NETWORK_DB) $(NETWORK_SPEF)
 	@grep '^clock_network: ' $(LOGS)/clock_network.log || true
 	@grep -q '^clock_network: wrote ' $(LOGS)/clock_network.log && ! grep -q '^clock_network: FAIL' $(LOGS)/clock_network.log \
 	  || { echo "clock_network: FAIL, see $(LOGS)/clock_network.log"; exit 1; }
+
+# SCAN_EN SLEW
+# The worst slews at SS on the scan_en tree, on the final database with
+# sign-off's SS parasitics unless SCAN_EN_DB and SCAN_EN_SPEF name others
+.PHONY: scan-en-slew
+SCAN_EN_DB ?= $(BUILD)/6_final.odb
+SCAN_EN_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+
+scan-en-slew: $(SCAN_EN_DB)
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	SCAN_EN_DB=$< SCAN_EN_SPEF=$(SCAN_EN_SPEF) $(OPENROAD) scripts/scan_en_slew.tcl > $(LOGS)/scan_en_slew.log 2>&1 \
+	  || { grep -E '^(scan_en_slew|\[ERROR|Error)' $(LOGS)/scan_en_slew.log; exit 1; }
+	grep '^scan_en_slew' $(LOGS)/scan_en_slew.log | tee $(BUILD)/reports/scan_en_slew.txt

@@ -3,7 +3,8 @@
 # release 1.2's final database, which this checkout's flow rebuilds, takes
 # spare cells already in the base layers and changes wiring on M1 to M7 only.
 # The RTL and constraint changes are patches applied to a copy.
-.PHONY: eco eco-source eco-synth eco-edit eco-route eco-final eco-compare eco-signoff eco-test eco-handoff eco-ir-report eco-selftest eco-gate-report
+.PHONY: eco eco-source eco-synth eco-edit eco-route eco-final eco-compare eco-signoff eco-test eco-handoff eco-ir-report eco-selftest eco-gate-report \
+  eco-scan-en-slew
 
 ECO_BUILD := build/$(DESIGN)_eco
 ECO_SOURCE := $(ECO_BUILD)/source
@@ -123,6 +124,11 @@ eco-handoff: $(ECO_FINAL_FILES)
 
 eco-ir-report: $(ECO_FINAL_FILES)
 	$(ECO_MAKE) ir-report THREADS=$(THREADS)
+
+# The scan_en tree's worst slews on the revision, with its sign-off's SS
+# parasitics and its patched flow shift constraints
+eco-scan-en-slew: $(ECO_FINAL_FILES)
+	$(ECO_MAKE) scan-en-slew SCAN_EN_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef THREADS=$(THREADS)
 
 # SELF-TESTS
 # The wiring comparison and the splice each fail on a broken copy, and the

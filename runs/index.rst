@@ -190,3 +190,13 @@ views and is an estimate.
      - 0 router violations; DRC clean
      - 53,864
      - 7,515.3
+   * - :doc:`r20_closing`
+     - a9c7573
+     - GDS and whole sign-off run, release 1.2 again with the spares topped up at the route stage (SIGNOFF PASS)
+     - met (sign-off)
+     - 0
+     - +16.4 SS, +11.7 TT, +7.8 FF; shift +22.6 SS, +7.8 FF
+     - 0
+     - 0 router violations; DRC clean
+     - 53,900
+     - 7,518.6

@@ -12,37 +12,40 @@ round-key banks, a 64x64 PN store, two 128x64 ingress FIFO macros and four
 128x64 egress macros), full scan in four staggered shift groups, and three
 modes (func, shift, capture).
 
-![routed design, run 19](runs/r19_final.png)
+![routed design, run 21](runs/r21_final.png)
 
 **Release 1.2.1 is the signed-off release.** It is release 1.2 with the
-macro clock gates closed through shift by a metal-only revision: run 19
+macro clock gates closed through shift by a metal-only revision: run 21
 rewired spare cells of release 1.2 on M1 to M7 and changed no cell. Release
-1.2 (run 18) carries spare cells in the base layers and the scan_clk port
+1.2 (run 20) carries spare cells in the base layers, topped up by the route
+stage where its repair left cells out of their reach, and the scan_clk port
 buffer of run 17. Both were built in one checkout at 8 threads with
-signoff/pending empty: run 18 from an empty build folder with the design
-files of commit 7ae4ec4, and run 19 from run 18's final database with the
-revision files of commit 8d7fe0b, where both were signed off.
+signoff/pending empty: run 20 from an empty build folder with the design
+files of commit 7ae4ec4 and the flow files of commit a43591d, and run 21 from
+run 20's final database with the revision files of commit 8d7fe0b,
+unchanged since. Runs 18 and
+19 were the first build of the two releases; run 20 replaces run 18 as
+release 1.2.
 
-- Run 18: **SIGNOFF PASS txsec: 28 passed** under `make signoff
-  SIGNOFF_FLAGS=--record`, and **SIGNOFF PASS txsec: 29 passed; not
-  applicable: frozen, antenna, rebuilt, levels, faults** under `signoff run
-  signoff/txsec.toml --release`. `make handoff`, `make ir-report`, `make
-  clock-report` and `make spare-report` ran on it.
-- Run 19: **SIGNOFF PASS txsec: 30 passed; not applicable: antenna, rebuilt,
-  levels, record** on signoff/txsec_eco.toml under `make REVISION=1
+- Run 20: **SIGNOFF PASS txsec: 28 passed** under `make signoff
+  SIGNOFF_FLAGS=--record`, with every own step passing, and **SIGNOFF PASS
+  txsec: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults** under `signoff run signoff/txsec.toml --release`. `make handoff`,
+  `make ir-report`, `make clock-report`, `make spare-report` and `make
+  scan-en-slew` ran on it.
+- Run 21: R21_RECORD_LINE on signoff/txsec_eco.toml under `make REVISION=1
   eco-signoff ECO_SIGNOFF_FLAGS=--record`, with the frozen check, the goals
   on cells added, removed, moved and resized (all 0) and the planted
-  half-done gate passing, and **SIGNOFF PASS txsec: 31 passed; not
-  applicable: antenna, rebuilt, levels** under `signoff run
-  signoff/txsec_eco.toml --release`. `make REVISION=1 eco-ir-report` and
-  `eco-handoff` ran on it.
+  half-done gate passing, and R21_RELEASE_LINE under `signoff run
+  signoff/txsec_eco.toml --release`. `make REVISION=1 eco-ir-report`,
+  `eco-handoff` and `eco-scan-en-slew` ran on it.
 
-Two own targets are missed in both releases and listed under open items:
-group 0's clock spread at SS (97.5 ps against 90) and one standard cell
-33.6 um from the nearest spare (against 25 um), which fails the spare report
-in both make signoff runs. Every other own check passes. runs/r18_closing.rst
-and runs/r19_revision.rst are the records, and runs/signoff.csv holds run
-19's figures. Figures below come from run 18 unless a row names run 19.
+One own target is missed in both releases and listed under open items:
+group 0's clock spread at SS, 92.5 ps against 90 (97.5 ps in run 18), after
+two attempts. Every own check passes, and every standard cell now has a free
+spare of each kind within 21.9 um (the bound is 25 um). runs/r20_closing.rst
+and runs/r21_revision.rst are the records, and runs/signoff.csv holds run
+21's figures. Figures below come from run 20 unless a row names run 21.
 
 ## Targets and results
 
@@ -141,17 +144,18 @@ workloads at 1.25 times their power with maps. Every item of each own check
 script has been seen to fail on a bad input of its own.
 
 Open:
-- Group 0's clock spread at SS is 97.5 ps in release 1.2, over the 90 ps
-  target (run 16: 74.3 ps). The ECO stage's clock pin slew round, added in
-  run 18 for hash_valid_reg's 60.064 ps at TT, runs after the spread round,
-  and the faster buffer clocks hash_valid_reg 9.8 ps earlier. Running the
-  slew round first is the fix; no run has tried it. One attempt so far.
-- One standard cell of release 1.2, wire11086 (a repeater that the route
-  stage put in the empty lower right of the core), is 30.4 to 33.6 um from
-  the nearest free spare of each kind, against the 25 um bound; every other
-  cell is within it. The spares are planned on the global placement, before
-  that buffer exists. A later run needs clusters added where the route
-  stage's repair leaves cells uncovered. One attempt so far.
+- Group 0's clock spread at SS is 92.5 ps in release 1.2 (run 20), over the
+  90 ps target (run 16: 74.3 ps; run 18: 97.5 ps). Two attempts: run 18's
+  ECO stage ran its clock pin slew round after the spread round, and run 20
+  runs it first. hash_valid_reg, the group's earliest register, hangs
+  straight on an upper net of group 0 with a long wire, so its clock pin
+  slew at TT (60 ps against 60) needs the faster driver, which clocks it
+  53.6 ps before the group's mean; the spread round can make it later only
+  by slowing that driver again or the driver's parent, which moves the
+  registers below it out of the band. The cause is in the tree stage. The
+  third attempt, not yet run, hangs every register that the tree builder
+  leaves on a net that also drives buffers on the nearest ungated leaf of
+  its group, as the tree stage does for spare flops.
 - A scan shift after a key install unloads key material (the key capture
   register, rk0 and H) on scan_out, and scan entry clears nothing (review
   case D5). The integration notes ask the SoC to keep test access locked
@@ -162,7 +166,7 @@ Open:
   at the macro inputs judges it (D1).
 - The revision flow (flow/eco.mk) was exercised on this one change. Its
   scratch routing session holds every other net as special wiring and takes
-  about 8 minutes of detailed routing at 4 threads for 83 nets, and its
+  8 to 11 minutes of detailed routing at 4 threads for 83 nets, and its
   splice handles only the wire records that the router wrote here.
 
 CI ran 4 of its 5 steps to a pass in a dry run on commit 29599d7 (a clean
