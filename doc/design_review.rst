@@ -655,8 +655,10 @@ are below.
        quarter, and a kept spare flop stops the tree builder.
      - serious
      - Spare flops hang on leaves, in equal numbers per group (15, 15, 15 and 14), so
-       every group holds exactly a quarter. They are kept only from the shift stage on.
-       The stitch stage and the scan check leave them off the chains by name.
+       every group holds exactly a quarter. The route stage's top-up flops go to groups
+       with room under a quarter rounded up (run 20: 1,788, 1,787, 1,788 and 1,787). They
+       are kept only from the shift stage on. The stitch stage and the scan check leave
+       them off the chains by name.
      - check-selftest: flops_on_chains fails on a spare flop without the prefix and on a
        spare flop on a chain; group_sizes on release 1.2.
    * - S4
@@ -688,7 +690,9 @@ are below.
      - moderate
      - Spare SLVT buffers on the 12 scan_en nets of highest slew. The worst scan_en pin
        slew is a target of the revision.
-     - Sign-off's electrical check on release 1.2.1, and the revision's targets table.
+     - Sign-off's electrical check on release 1.2.1, and the scan_en slew report (``make
+       scan-en-slew``, ``make REVISION=1 eco-scan-en-slew``) on both releases in the
+       revision's targets table.
 
 The PN pipeline model covers the PN read-increment-write pipeline for back-to-back MPDUs of
 one slot and for PN set, install and delete between them, which the requirements list as a

@@ -1299,7 +1299,9 @@ therefore belongs to its group in shift and counts in the group's quarter of all
 spare flops go to the groups in equal numbers, the largest group taking one fewer, so the
 cluster count is one short of a multiple of four. Run 16's groups held 1,772, 1,772, 1,772
 and 1,773 of 7,089 flops, so 59 spare flops (15, 15, 15 and 14) give 1,787 in each group,
-exactly a quarter of 7,148.
+exactly a quarter of 7,148. The route stage's top-up clusters (below) bring flops of their
+own, each to a group that stays within a quarter of all flops rounded up: in run 20, two of
+them left the groups at 1,788, 1,787, 1,788 and 1,787 of 7,150.
 
 Distance
 ~~~~~~~~
@@ -1382,7 +1384,8 @@ Area
 A general cluster is 1.63 um2, a gate cluster 0.38 um2 and a scan_en spare 0.15 um2. With 59,
 18 and 12 of them the spares take about 105 um2, or 1.4% of the standard-cell area, inside
 the 1% to 2% that we allow, and the routed utilization moves by about 0.7 points in the
-fixed outline.
+fixed outline. In run 20 the route stage's two top-up clusters took the spares to 108.7 um2,
+1.45% of the standard-cell area, with the routed utilization at 45.8%.
 
 Metal-only revisions
 ~~~~~~~~~~~~~~~~~~~~
