@@ -200,3 +200,13 @@ views and is an estimate.
      - 0 router violations; DRC clean
      - 53,900
      - 7,518.6
+   * - :doc:`r21_revision`
+     - a9c7573 and eco/rtl.patch
+     - metal-only revision of run 20, release 1.2.1
+     - met (sign-off)
+     - 0
+     - +16.4 SS, +12.2 TT, +7.8 FF; shift +22.6 SS, +7.8 FF
+     - 0
+     - 0 router violations; DRC clean
+     - 53,900
+     - 7,518.6

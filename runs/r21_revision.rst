@@ -88,9 +88,138 @@ On release 1.2's netlist (run 20) both parts fail, each by itself::
 
 On run 21's netlist both pass::
 
-MACRO_PASS
+    macro_shift: toggle PASS no macro clock pin toggles in two shifts of 296 cycles, each port enable high at 5 to 263 middle shift edges
+    macro_shift: retention PASS u_aes.u_bank1.u_ram and u_egress.g_bank[0].u_ram.u_rf read back their words across a shift of 296 cycles
+
+The planted half-done gate (SE tied low, ENA still on the old enable) failed the test in
+sign-off's faults check::
+
+    faults: half_done_gate: the command exited with 2 and printed 'macro_shift: toggle FAIL'
 
 Sign-off
 --------
 
-SIGNOFF_SECTION
+``make REVISION=1 eco-signoff ECO_SIGNOFF_FLAGS=--record`` ran the revision's configuration,
+signoff/txsec_eco.toml, with every own check on the revision's database and the macro shift
+test::
+
+    SIGNOFF PASS txsec: 30 passed; not applicable: antenna, rebuilt, levels, record
+    signoff: every step passed or is listed as pending
+
+The frozen check passed all 11 items against run 20's final database (base layers,
+placement, pins, pin order, outline, ports, clock tree, and V7, M8, V8 and M9), with
+cells_added, cells_removed, cells_moved and cells_resized all 0 and nets_rerouted 83, and
+the goals on those figures passed. Every own step passed: floorplan, scan, chains,
+scan-sim, xcheck, layout, stagger, insertion, pictures, ir-shift, sources, spares and
+macro-shift. The spare report passes on the revision with the same distances as on run 20: 18 inverters
+(one of them spare_c44_inv1 of a general cluster) and 18 AND2 cells are used, and SE takes
+its gate cluster's tie. The scan check passed with the new gate form::
+
+    check_scan: PASS gate_scan_enable: 81 clock gates: 63 with SE on scan_en through buffers and an even number of inverters, 18 macro gates with SE tied low and ENA held low by scan_en (18 AND-type with inverted scan_en, 0 NOR-type with scan_en), 0 in neither form
+
+and the settle check reaches the 18 new ENA pins::
+
+    check scan_enable_settle_ss: PASS margin 2167.6 ps at u_ingress.skid_data[43]_reg/SE, reached 2765.6 ps after scan_en, with a setup of 66.8 ps against the settle time of 5000 ps; 7087 scan flop SE, 63 clock gate SE, 18 clock gate ENA and 8 clock mux select pins, 0 other loads; the setup is the pin's largest Liberty setup arc at its slews, none at the mux inputs
+
+The chain check found handoff/txsec_scan_chains.txt to be the revision database's, so the
+chain description is unchanged.
+
+``signoff run signoff/txsec_eco.toml --release`` on the same databases gave
+
+    R21_RELEASE
+
+The scan_en tree
+----------------
+
+``make scan-en-slew`` on run 20 and ``make REVISION=1 eco-scan-en-slew`` on run 21 read the
+scan_en tree's slews at SS on each sign-off's parasitics (scripts/scan_en_slew.tcl)::
+
+    scan_en_slew: 6_final.odb with SS.spef, 162 nets and 7494 pins of the scan_en tree
+    scan_en_slew: 284.1 ps at SS at u_job_queue.g_entry[0].entry_record[131]_reg/SE on net11268
+
+    scan_en_slew: 6_final.odb with SS.spef, 180 nets and 7530 pins of the scan_en tree
+    scan_en_slew: 284.1 ps at SS at u_job_queue.g_entry[0].entry_record[131]_reg/SE on net11268
+
+The revision adds 18 inverter inputs to scan_en nets and 18 inverted nets behind them, and
+the worst pin is unchanged. The same script gives 234.6 ps on run 18, the figure that run
+19's record read by hand: run 18's ECO stage had swapped that pin's driver, hold11268, to LVT
+(the pin came out of routing at 285.2 ps, over the slew round's 285 ps target), where run
+20's came out at 284.1 ps and was left.
+
+The enable slack after the change, read by eco/gate_report.tcl on run 21's final database
+with its sign-off's SS parasitics and the patched functional constraints (an OpenSTA
+session run by hand, not a make target), is 36.3 ps at worst, at the PN store's read gate
+(42.8 ps before).
+
+Release 1.2 against release 1.2.1
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 20 (1.2)
+     - Run 21 (1.2.1)
+     - Source
+   * - Macro clock pin toggles in two shifts of every chain
+     - 21,312 on 18 of 18 pins
+     - none
+     - macro shift test
+   * - Words across a full shift
+     - both overwritten
+     - both read back
+     - macro shift test
+   * - Cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+     - frozen check
+   * - Nets rerouted, clock nets changed
+     -
+     - 83, 0 of 1,212
+     - frozen check, wiring comparison
+   * - Worst macro gate enable slack at SS
+     - +42.8 ps
+     - +36.3 ps (u_pn.u_store.u_gate_read.u_icg)
+     - gate report
+   * - Worst scan_en pin slew at SS
+     - 284.1 ps
+     - 284.1 ps
+     - make scan-en-slew, make REVISION=1 eco-scan-en-slew
+   * - scan_en settle, spare at SS
+     - 2,167.4 ps
+     - 2,167.6 ps, 18 ENA pins reached
+     - own stagger check
+   * - Func hold at SS, TT, FF
+     - +16.4, +11.7, +7.8 ps
+     - +16.4, +12.2, +7.8 ps
+     - sign-off
+   * - Shift setup and hold at SS, shift hold at FF
+     - +175.3, +22.6, +7.8 ps
+     - +175.4, +22.6, +7.8 ps
+     - sign-off
+   * - Port registers' offset, clock-pin slew at TT
+     - 29.1, 53.0 ps
+     - 29.1, 53.0 ps
+     - sign-off
+   * - Clock spread within a group at SS
+     - 68.2 to 92.5 ps
+     - 68.2 to 92.5 ps
+     - own clock insertion report
+   * - Timed and excepted endpoints
+     - 32,254 and 22,446
+     - 30,626 and 20,818
+     - sign-off
+   * - Functional power at TT, IR at 1 times
+     - 51.25 mW, 1.13%
+     - 51.26 mW, 1.13%
+     - sign-off
+   * - Shift workload power and IR at 1.25 times, VDD and VSS
+     - 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84%
+     - R21_SHIFT_IR_RST
+     - make ir-report
+
+The timed endpoints fall by 1,628, since the macros' inputs have no check in shift once
+their clocks are closed there.
+
+Pictures: r21_final.png (the routed design) and r21_spares.png (the spares over the
+outline, the used ones counted).

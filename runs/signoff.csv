@@ -9,13 +9,13 @@ txsec,bench_workload_cycles_per_512_blocks,3584
 txsec,cell_area_um2,7518.6
 txsec,core_area_um2,33192
 txsec,die_area_um2,34808.2
-txsec,excepted_endpoints,22446
-txsec,exceptions,18
-txsec,hold_slack_ns,0.00776
+txsec,excepted_endpoints,20818
+txsec,exceptions,17
+txsec,hold_slack_ns,0.007803
 txsec,max_delays_ns,5.8889
 txsec,period_ns,0.8889
-txsec,power_mw,51.2537
+txsec,power_mw,51.2581
 txsec,setup_slack_ns,0
-txsec,synth_cells,46502
-txsec,timed_endpoints,32254
-txsec,wire_length_um,403573
+txsec,synth_cells,46721
+txsec,timed_endpoints,30626
+txsec,wire_length_um,403621

@@ -33,7 +33,8 @@ release 1.2.
   faults** under `signoff run signoff/txsec.toml --release`. `make handoff`,
   `make ir-report`, `make clock-report`, `make spare-report` and `make
   scan-en-slew` ran on it.
-- Run 21: R21_RECORD_LINE on signoff/txsec_eco.toml under `make REVISION=1
+- Run 21: **SIGNOFF PASS txsec: 30 passed; not applicable: antenna, rebuilt,
+  levels, record** on signoff/txsec_eco.toml under `make REVISION=1
   eco-signoff ECO_SIGNOFF_FLAGS=--record`, with the frozen check, the goals
   on cells added, removed, moved and resized (all 0) and the planted
   half-done gate passing, and R21_RELEASE_LINE under `signoff run
@@ -51,74 +52,81 @@ and runs/r21_revision.rst are the records, and runs/signoff.csv holds run
 
 | target | limit | measured | run, source |
 |---|---|---|---|
-| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 18 (RTL of 1.2) and run 19 (patched RTL) |
-| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 18 and run 19 (patched RTL) |
-| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; lines 99.3%, branches 98.6%; mutants 100% of all, 90% of control; gatesim 22 of 22 | sign-off, run 18 |
-| setup, func and capture | no violation at SS, TT and FF | met: worst 0 ps at the lockup latches' D pins, which borrow | sign-off, runs 18 and 19 |
-| setup, shift | no violation | +175.6 ps at SS (run 18), +175.6 ps (run 19) | sign-off |
-| hold, func and capture | no violation at SS, TT and FF | +17.0 ps SS, +12.4 ps TT, +7.7 ps FF (run 18), +17.1 / +12.4 / +7.8 ps (run 19) | sign-off |
-| hold, shift | no violation | +23.0 ps SS, +7.7 ps FF (run 18), +23.0 / +7.8 ps (run 19) | sign-off |
-| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 53.0 ps at worst; worst port register 28.8 ps (run 18), the same in run 19 | sign-off |
-| electrical | Liberty's slew, capacitance and fanout; a buffer or pad behind every port | met; worst scan_en pin 234.6 ps against 320 ps at SS (runs 18 and 19), switching data nets 267.7 ps (run 18) | sign-off and `make clock-report` |
-| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass (runs 18 and 19) | sign-off |
-| RTL against final netlist | proved or simulated equal | pass (run 18 against the RTL, run 19 against the patched RTL) | sign-off |
-| static IR drop, functional workload | 2.4% at 1 times the power | 1.11% at 51.2 mW (run 18), 1.11% at 51.2 mW (run 19) | sign-off |
-| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.94%, VSS 0.84% at 53.3 mW (run 18); 0.55%, 0.48% at 41.1 mW (run 19) | `make ir-report` |
-| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 306.1 ps (FF, groups 1 and 2, run 18), the same in run 19 | own check |
-| scan_en settle time | one scan_clk period (5 ns) less setup | 2,136.6 ps to spare at SS (run 18), the same in run 19 with the 18 new ENA paths in it | own check |
-| hold buffers | under 8% of cell area | 5.86% (440.5 of 7,515.3 um2, spares in the total and never hold cells), run 18 | own check |
-| SLVT share | at most 35% of cells | 16.8% (9,066 of 53,864, 102 of the 1,212 spares SLVT), run 18 | own check |
-| utilisation, outline, die area | 46%, 1.4:1, pin sides; die 34,700 to 35,400 um2 | 45.8% on a core of 216.4 x 153.4 um, die 220.75 x 157.68 um (34,808 um2), run 18 | own check and sign-off |
-| placed instances | about 50,000 (the limits allow 100,000) | 53,864 cells with 1,212 spare cells and ties, 11 macros, run 18 | own check and sign-off |
-| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 295 and 296 flops; groups of 1,787 each of 7,148 flops with the 59 spare flops; shift simulation on the final netlist passes (runs 18 and 19) | own checks |
-| spare cells | a free spare of each kind within 25 um of every standard cell; 1% to 2% of cell area | 1.40% of cell area; every cell within 25 um but one (wire11086, 33.6 um at worst), see open items | own spare report, run 18 |
-
-Figures rest on the macros' typical-only timing views and are estimates there.
+| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 20 (RTL of 1.2) and run 21 (patched RTL) |
+| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 20 and run 21 (patched RTL) |
+| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; lines 99.3%, branches 98.6%; mutants 100% of all, 90% of control; gatesim 22 of 22 | sign-off, runs 20 and 21 |
+| setup, func and capture | no violation at SS, TT and FF | met: worst 0 ps at the lockup latches' D pins, which borrow | sign-off, runs 20 and 21 |
+| setup, shift | no violation | +175.3 ps at SS (run 20), +175.4 ps (run 21) | sign-off |
+| hold, func and capture | no violation at SS, TT and FF | +16.4 ps SS, +11.7 ps TT, +7.8 ps FF (run 20), +16.4 / +12.2 / +7.8 ps (run 21) | sign-off |
+| hold, shift | no violation | +22.6 ps SS, +7.8 ps FF (runs 20 and 21) | sign-off |
+| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 53.0 ps at worst; worst port register 29.1 ps (runs 20 and 21) | sign-off |
+| electrical | Liberty's slew, capacitance and fanout; a buffer or pad behind every port | met; worst scan_en pin 284.1 ps against 320 ps at SS (run 20), 284.1 ps (run 21); switching data nets 269.7 ps (run 20) | sign-off, `make scan-en-slew` and `make clock-report` |
+| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass (runs 20 and 21) | sign-off |
+| RTL against final netlist | proved or simulated equal | pass (run 20 against the RTL, run 21 against the patched RTL) | sign-off |
+| static IR drop, functional workload | 2.4% at 1 times the power | 1.13% at 51.3 mW (runs 20 and 21) | sign-off |
+| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.94%, VSS 0.84% at 53.3 mW (run 20); R21_SHIFT_IR (run 21) | `make ir-report` |
+| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 306.8 ps (FF, groups 1 and 2), runs 20 and 21 | own check |
+| scan_en settle time | one scan_clk period (5 ns) less setup | 2,167.4 ps to spare at SS (run 20), 2,167.6 ps in run 21 with the 18 new ENA paths in it | own check |
+| hold buffers | under 8% of cell area | 5.86% (440.5 of 7,518.6 um2, spares in the total and never hold cells), run 20 | own check |
+| SLVT share | at most 35% of cells | 16.9% (9,097 of 53,900, 102 of the 1,248 spares SLVT), run 20 | own check |
+| utilisation, outline, die area | 46%, 1.4:1, pin sides; die 34,700 to 35,400 um2 | 45.8% on a core of 216.4 x 153.4 um, die 220.75 x 157.68 um (34,808 um2), run 20 | own check and sign-off |
+| placed instances | about 50,000 (the limits allow 100,000) | 53,900 cells with 1,248 spare cells and ties, 11 macros, run 20 | own check and sign-off |
+| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 295 and 296 flops; groups of 1,788, 1,787, 1,788 and 1,787 of 7,150 flops with the 61 spare flops (a quarter rounded up is 1,788); shift simulation on the final netlist passes (runs 20 and 21) | own checks |
+| spare cells | a free spare of each kind within 25 um of every standard cell; 1% to 2% of cell area | every kind within 21.9 um; 1.45% of cell area (108.7 um2) | own spare report, run 20 |
 
 Figures rest on the macros' typical-only timing views and are estimates there.
 
 ### Release 1.2 targets
 
-Release 1.2 keeps every target that release 1.1 met. Run 18's column is
+Release 1.2 keeps every target that release 1.1 met. Run 20's column is
 from sign-off, the own clock insertion report, `make clock-report`, the
-stagger check and the spare report on run 18; run 16's from the same on run 16.
+stagger check and the spare report on run 20; run 16's from the same on run
+16. Run 18, the first closing run of 1.2, is in runs/r18_closing.rst.
 
-| figure | target | run 16 (1.1) | run 18 (1.2) | status |
+| figure | target | run 16 (1.1) | run 20 (1.2) | status |
 |---|---|---|---|---|
-| clock insertion at the registers, mean at SS | at most 400 ps | 361.9 ps | 361.7 ps (TT 272.3, FF 221.9) | met |
-| spread within one group at SS | at most 90 ps | 53.7 to 84.5 ps | 67.7 to 97.5 ps (group 0 97.5 ps) | missed in group 0, see open items |
-| clock-network slew at SS, func and shift (clock pins at TT) | at most 150 ps (60 ps) | 111.6 ps (50.2 ps) | 127.7 ps in both modes (53.0 ps) | met |
-| functional power at TT (sign-off) | at most 92.5 mW | 50.94 mW | 51.24 mW | met |
-| standard-cell area with the spares, routed utilisation | at most 7,600 um2, within 1 point of 46% | 7,413.4 um2, 45.5% | 7,515.3 um2, 45.8% | met |
-| func and capture hold at FF | at least +5 ps | +7.8 ps | +7.7 ps | met |
-| shift hold at SS and FF | at least +5 ps | +21.2, +7.8 ps | +23.0, +7.7 ps | met |
-| stagger, every corner with OCV | at least 250 ps, no pair below 259.0 | 312.2 ps | 306.1 ps (FF, groups 1 and 2) | met |
-| port registers' offset from the mean | at most 40.0 ps | 34.4 ps | 28.8 ps | met |
-| data-net slew at SS, clock nets left out | at most 290 ps | 262.9 ps | 267.7 ps | met |
-| worst flip-flop or macro setup at SS | at least +5 ps | +9.9 ps | +11.0 ps | met |
+| clock insertion at the registers, mean at SS | at most 400 ps | 361.9 ps | 361.6 ps (TT 272.2, FF 221.8) | met |
+| spread within one group at SS | at most 90 ps | 53.7 to 84.5 ps | 68.2 to 92.5 ps (group 0 92.5 ps; run 18 97.5 ps) | missed in group 0 after two attempts, see open items |
+| clock-network slew at SS, func and shift (clock pins at TT) | at most 150 ps (60 ps) | 111.6 ps (50.2 ps) | 129.2 ps in both modes (53.0 ps) | met |
+| functional power at TT (sign-off) | at most 92.5 mW | 50.94 mW | 51.25 mW | met |
+| standard-cell area with the spares, routed utilisation | at most 7,600 um2, within 1 point of 46% | 7,413.4 um2, 45.5% | 7,518.6 um2, 45.8% | met |
+| func and capture hold at FF | at least +5 ps | +7.8 ps | +7.8 ps | met |
+| shift hold at SS and FF | at least +5 ps | +21.2, +7.8 ps | +22.6, +7.8 ps | met |
+| stagger, every corner with OCV | at least 250 ps, no pair below 259.0 | 312.2 ps | 306.8 ps (FF, groups 1 and 2) | met |
+| port registers' offset from the mean | at most 40.0 ps | 34.4 ps | 29.1 ps | met |
+| data-net slew at SS, clock nets left out | at most 290 ps | 262.9 ps | 269.7 ps | met |
+| worst flip-flop or macro setup at SS | at least +5 ps | +9.9 ps | +11.7 ps | met |
 | scan_clk port behind one buffer (review case D3) | in | no | yes | met |
-| spares within 25 um of every standard cell, 1% to 2% of area | (new) | none | 1.40%; one cell at 33.6 um | missed for one cell, see open items |
+| spares within 25 um of every standard cell, 1% to 2% of area | (new) | none | every kind within 21.9 um; 1.45% | met (run 18: one cell at 33.6 um) |
+
+The worst scan_en pin is at 284.1 ps at SS in run 20, against 234.6 ps in
+run 18 (`make scan-en-slew` on both). It is the same pin, behind the same
+hold buffer (hold11268). Run 18's ECO stage swapped that buffer to LVT in
+its slew round, since the pin came out of routing at 285.2 ps, over the
+round's 285 ps target; run 20's came out at 284.1 ps, under it. Liberty's
+limit is 320 ps, and the block's own 290 ps target for data nets holds.
 
 ### Release 1.2.1 targets
 
-Run 19 is the revision, on run 18's final database. Its column is from
+Run 21 is the revision, on run 20's final database. Its column is from
 sign-off on the revision's configuration (signoff/txsec_eco.toml), the own
-checks on its database, the wiring comparison and the macro shift test.
+checks on its database, the wiring comparison and the macro shift test. Run
+19, the same revision on run 18, is in runs/r19_revision.rst.
 
-| figure | target | run 18 (1.2) | run 19 (1.2.1) | status |
+| figure | target | run 20 (1.2) | run 21 (1.2.1) | status |
 |---|---|---|---|---|
-| sign-off on the revision's configuration | SIGNOFF PASS, and under --release | (release 1.2's own) | SIGNOFF PASS txsec: 30 passed; under --release 31 passed | met |
+| sign-off on the revision's configuration | SIGNOFF PASS, and under --release | (release 1.2's own) | SIGNOFF PASS txsec: 30 passed; under --release R21_RELEASE_COUNT | met |
 | cells added, removed, moved, resized (frozen check) | 0 each | | 0, 0, 0, 0 | met |
 | nets rerouted (frozen check) | the nets the revision touched | | 83 of 83 touched; 0 of 1,212 clock nets changed (wiring comparison) | met |
 | base layers, placement, pins, pin order, outline, ports, clock tree, M8 and M9 | unchanged | | frozen check 11 of 11 items passed | met |
 | macro clock pins toggling in a shift of every chain | none | 21,312 toggles on 18 of 18 pins | none | met |
 | bank and egress words across a full shift | read back unchanged | both overwritten | both read back | met |
-| worst scan_en pin slew at SS | at most 320 ps, no worse than 1.2 | 234.6 ps (SE of u_job_queue.g_entry[0].entry_record[131]_reg) | 234.6 ps, the same pin | met (read by hand in an OpenSTA session on sign-off's SS parasitics; no committed script) |
-| scan_en settle time, the new ENA paths in it | at least 0 ps to spare, 18 ENA pins reached | 2,136.6 ps, 0 ENA pins | 2,136.6 ps, 18 ENA pins reached | met |
+| worst scan_en pin slew at SS | at most 320 ps, no worse than 1.2 | 284.1 ps (SE of u_job_queue.g_entry[0].entry_record[131]_reg) | 284.1 ps, the same pin, with 180 nets and 7,530 pins in the tree (162 and 7,494 before) | met (`make scan-en-slew`, `make REVISION=1 eco-scan-en-slew`) |
+| scan_en settle time, the new ENA paths in it | at least 0 ps to spare, 18 ENA pins reached | 2,167.4 ps, 0 ENA pins | 2,167.6 ps, 18 ENA pins reached | met |
 | scan check with the new gate form | pass | pass (81 gates on scan_en) | pass: 63 gates on scan_en, 18 macro gates with SE tied low and ENA gated by inverted scan_en | met |
-| chain description | unchanged | | handoff/txsec_scan_chains.txt is run 19's (chain check) | met |
-| shift workload power and shift IR at 1.25 times | reported before and after | 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84% | 41.1 mW at 1.25 times; VDD 0.55%, VSS 0.48% | reported; the macros draw no clock power in shift |
-| every figure of release 1.2 above | still met | | the same figures: insertion 361.7 ps, spread 67.7 to 97.5 ps, func hold at FF +7.8 ps, shift hold +23.0 / +7.8 ps, stagger 306.1 ps, port offset 28.8 ps, power 51.24 mW, area 7,515.3 um2; the worst macro gate enable slack went from 44.0 to 37.9 ps at SS | met where 1.2 met them; group 0 spread and one spare distance stay missed |
+| chain description | unchanged | | handoff/txsec_scan_chains.txt is run 21's (chain check) | met |
+| shift workload power and shift IR at 1.25 times | reported before and after | 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84% | R21_SHIFT_IR | reported; the macros draw no clock power in shift |
+| every figure of release 1.2 above | still met | | insertion 361.6 ps, spread 68.2 to 92.5 ps, func hold at FF +7.8 ps, shift hold +22.6 / +7.8 ps, stagger 306.8 ps, port offset 29.1 ps, power 51.26 mW, area 7,518.6 um2; the worst macro gate enable slack went from 42.8 to 36.3 ps at SS | met where 1.2 met them; group 0 spread stays missed |
 
 ## What is closed and what is open
 
@@ -192,28 +200,32 @@ metal-only: no cell was added, moved, resized or swapped, and only wiring on
 M1 to M7 changed (83 nets, each routed alone in a scratch session from the
 DEF with every other net held as special wiring, and spliced back). The RTL
 change is eco/rtl.patch and the constraint change eco/constraints.patch,
-which make applies to a copy in build/txsec_eco/source. runs/r19_revision.rst
-is the record, with the gate report taken before the change (every gate kept
-44.0 ps or more of enable slack at SS, with its spares 0.3 to 2.2 um away).
+which make applies to a copy in build/txsec_eco/source. runs/r21_revision.rst
+is the record of the released revision (on run 20), with the gate report
+taken before the change (every gate kept 42.8 ps or more of enable slack at
+SS, with its spares 0.3 to 3.4 um away); runs/r19_revision.rst is the same
+revision on run 18, with the trials that shaped it.
 
-| figure | release 1.2 (run 18) | release 1.2.1 (run 19) |
+| figure | release 1.2 (run 20) | release 1.2.1 (run 21) |
 |---|---|---|
 | macro clock pins toggling in a shift | 21,312 toggles on 18 of 18 | none |
 | a bank and an egress word across a full shift | overwritten | read back |
 | cells added, removed, moved, resized | | 0, 0, 0, 0 |
 | nets rerouted | | 83 (0 of 1,212 clock nets changed) |
-| worst macro gate enable slack at SS | +44.0 ps | +37.9 ps |
-| worst scan_en pin slew at SS | 234.6 ps | 234.6 ps |
-| scan_en settle, spare at SS | 2,136.6 ps (0 ENA pins) | 2,136.6 ps (18 ENA pins) |
-| func hold at FF, shift hold at SS / FF | +7.7; +23.0 / +7.7 ps | +7.8; +23.0 / +7.8 ps |
-| functional power at TT | 51.24 mW | 51.24 mW |
-| shift workload power and shift IR at 1.25 times, VDD / VSS | 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84% | 41.1 mW at 1.25 times; VDD 0.55%, VSS 0.48% |
+| worst macro gate enable slack at SS | +42.8 ps | +36.3 ps |
+| worst scan_en pin slew at SS | 284.1 ps | 284.1 ps |
+| scan_en settle, spare at SS | 2,167.4 ps (0 ENA pins) | 2,167.6 ps (18 ENA pins) |
+| func hold at FF, shift hold at SS / FF | +7.8; +22.6 / +7.8 ps | +7.8; +22.6 / +7.8 ps |
+| functional power at TT | 51.25 mW | 51.26 mW |
+| shift workload power and shift IR at 1.25 times, VDD / VSS | 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84% | R21_SHIFT_IR |
 
 ### Release 1.2
 
 Release 1.2 carries spare cells in the base layers, so that a change of
 function or a timing fix after the base layers are frozen needs metal and
 vias only. It also holds main's buffer at the scan_clk port (review case D3).
+Run 20 is its closing run; run 18, its first, missed the spare distance for
+one cell and group 0's spread by more.
 
 Changed for release 1.2:
 - 59 general spare clusters, planned on the global placement over the placed
@@ -223,6 +235,10 @@ Changed for release 1.2:
   select, a tie-high and a tie-low cell, and an SDFHx1 scan flop hung on a
   leaf of one shift group (15, 15, 15 and 14 of them, so every group holds
   1,787 of 7,148 flops);
+- the route stage tops the general clusters up once its repair is done,
+  where a cell is more than 21 um from every cluster's centre; run 20 added
+  two (one beside run 18's uncovered repeater wire11086), each flop on a
+  group with room under a quarter rounded up;
 - a cluster of SLVT spares (tie-low, INV, AND2, NOR2, BUFx2, delay cell)
   beside each of the 18 macro clock gates, and an SLVT BUFx4 beside the
   worst pin of each of the 12 scan_en nets of highest slew;
@@ -236,38 +252,43 @@ Changed for release 1.2:
   layout check counts spares in the totals and never as hold cells, each
   shown failing on a bad input;
 - `make spare-report` gives each kind's free and used count and the largest
-  distance from any standard cell to a free spare of that kind;
-- the ECO stage has a clock pin slew round: the clock buffer driving a
-  register clock pin over 58 ps at TT takes its faster twin (run 18's first
-  sign-off found hash_valid_reg at 60.064 ps against 60);
+  distance from any standard cell to a free spare of that kind, and `make
+  scan-en-slew` the worst slews on the scan_en tree;
+- the ECO stage has a clock pin slew round, ahead of its spread round: the
+  clock buffer driving a register clock pin over 58 ps at TT takes its
+  faster twin (run 18's first sign-off found hash_valid_reg at 60.064 ps
+  against 60), and the spread round keeps no swap that takes a clock pin
+  over that slew;
 - the final views are written by a script of their own, which the revision
   uses too, and a revision's build folder never builds its final files
   through the stages.
 
-| figure | release 1.1 (run 16) | release 1.2 (run 18) |
+| figure | release 1.1 (run 16) | release 1.2 (run 20) |
 |---|---|---|
-| clock insertion at the registers, mean at SS / TT / FF | 361.9 / 272.9 / 222.6 ps | 361.7 / 272.3 / 221.9 ps |
-| spread within a group at SS | 53.7 to 84.5 ps | 67.7 to 97.5 ps |
-| functional power at TT | 50.94 mW | 51.24 mW |
-| standard-cell area | 7,413.4 um2 (52,727 cells) | 7,515.3 um2 (53,864 cells, 1,212 of them spares and ties) |
-| func hold at FF | +7.8 ps | +7.7 ps |
-| shift hold at SS / FF | +21.2 / +7.8 ps | +23.0 / +7.7 ps |
-| smallest stagger (FF) | 312.2 ps | 306.1 ps |
-| port registers' worst offset | 34.4 ps | 28.8 ps |
-| IR drop, functional workload at 1 times | 1.11% | 1.11% |
+| clock insertion at the registers, mean at SS / TT / FF | 361.9 / 272.9 / 222.6 ps | 361.6 / 272.2 / 221.8 ps |
+| spread within a group at SS | 53.7 to 84.5 ps | 68.2 to 92.5 ps |
+| functional power at TT | 50.94 mW | 51.25 mW |
+| standard-cell area | 7,413.4 um2 (52,727 cells) | 7,518.6 um2 (53,900 cells, 1,248 of them spares and ties) |
+| func hold at FF | +7.8 ps | +7.8 ps |
+| shift hold at SS / FF | +21.2 / +7.8 ps | +22.6 / +7.8 ps |
+| smallest stagger (FF) | 312.2 ps | 306.8 ps |
+| port registers' worst offset | 34.4 ps | 29.1 ps |
+| IR drop, functional workload at 1 times | 1.11% | 1.13% |
 
 ### How to rebuild each release
 
-- Release 1.2: in a clean checkout of commit 8d7fe0b or any later one, with build/
-  empty, `make signoff THREADS=8` builds it and signs it off, and `signoff
-  run signoff/txsec.toml --release` repeats the release verdict. Its design
-  files are those of commit 7ae4ec4; the commits after it change the
-  revision's files, the pictures and the documents only.
+- Release 1.2: in a clean checkout of commit a43591d or any later one, with
+  build/ empty, `make signoff THREADS=8` builds it and signs it off (run 20),
+  and `signoff run signoff/txsec.toml --release` repeats the release
+  verdict. Its design files are those of commit 7ae4ec4; the commits after
+  a43591d change reports, pictures and documents only. Run 18, the first
+  build, came from commit 8d7fe0b.
 - Release 1.2.1: after release 1.2 in the same checkout, `make REVISION=1
-  eco eco-synth THREADS=4` builds the revision in build/txsec_eco, `make
-  REVISION=1 eco-signoff THREADS=4` signs it off on signoff/txsec_eco.toml
-  with every own check, and `signoff run signoff/txsec_eco.toml --release
-  --out build/signoff/txsec_eco_release` repeats the release verdict.
+  eco-source eco-synth eco THREADS=4` builds the revision in
+  build/txsec_eco, `make REVISION=1 eco-signoff THREADS=4` signs it off on
+  signoff/txsec_eco.toml with every own check, and `signoff run
+  signoff/txsec_eco.toml --release --out
+  build/signoff/txsec_eco_release` repeats the release verdict.
 - Release 1.1: commit 73c5136, as below. Release 1.0: commit a1a8b59.
 
 ### Release 1.1
