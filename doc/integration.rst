@@ -263,43 +263,45 @@ Clock insertion
 
 The SoC balances its clock tree against the block's insertion delay from the clk pin to the
 register clock pins. The table gives it by shift group, as the own clock insertion report
-reads it on run 16's routed design with its extraction (rising edge of clk, midway between
-early and late). The clk pin drives one BUFx12 at the middle of the south edge, which drives
-the four group muxes. The macros are clocked ahead of the registers on purpose, to leave
-their inputs hold margin. Release 1.0 (run 14) had 433.5 / 502.1 / 570.6 ps at SS, 310.8 /
-359.7 / 421.1 ps at TT and 240.2 / 280.2 / 334.8 ps at FF at the registers.
+reads it on release 1.2.1's routed design (run 21) with its extraction (rising edge of clk,
+midway between early and late). The clk pin drives one BUFx12 at the middle of the south
+edge, which drives the four group muxes. The macros are clocked ahead of the registers on
+purpose, to leave their inputs hold margin. The groups count their spare flops. Release 1.0
+(run 14) had 433.5 / 502.1 / 570.6 ps at SS, 310.8 / 359.7 / 421.1 ps at TT and 240.2 /
+280.2 / 334.8 ps at FF at the registers, and release 1.1 (run 16) 322.2 / 361.9 / 412.8 ps,
+241.5 / 272.9 / 319.8 ps and 195.5 / 222.6 / 267.0 ps.
 
-.. list-table:: Clock insertion at the registers, run 16 (ps, min / mean / max)
+.. list-table:: Clock insertion at the registers, run 21 (ps, min / mean / max)
    :header-rows: 1
 
    * - Clock pins
      - SS
      - TT
      - FF
-   * - Group 0 (1,790)
-     - 326.9 / 357.9 / 401.2
-     - 246.5 / 270.0 / 302.5
-     - 199.5 / 220.6 / 247.4
-   * - Group 1 (1,772)
-     - 322.2 / 366.0 / 406.7
-     - 241.5 / 275.5 / 309.3
-     - 195.5 / 224.2 / 253.3
-   * - Group 2 (1,772)
-     - 334.1 / 369.9 / 412.8
-     - 252.4 / 278.1 / 319.8
-     - 206.5 / 226.5 / 267.0
-   * - Group 3 (1,773)
-     - 326.1 / 353.8 / 379.8
-     - 245.9 / 267.8 / 288.1
-     - 200.5 / 219.1 / 235.9
-   * - All registers (7,107)
-     - 322.2 / 361.9 / 412.8
-     - 241.5 / 272.9 / 319.8
-     - 195.5 / 222.6 / 267.0
+   * - Group 0 (1,806)
+     - 305.7 / 358.4 / 398.2
+     - 226.9 / 270.0 / 298.6
+     - 183.8 / 220.2 / 244.9
+   * - Group 1 (1,787)
+     - 321.8 / 364.0 / 405.9
+     - 241.1 / 273.6 / 312.0
+     - 195.2 / 222.3 / 259.1
+   * - Group 2 (1,788)
+     - 339.2 / 369.1 / 407.4
+     - 253.9 / 277.0 / 310.4
+     - 206.1 / 225.2 / 255.8
+   * - Group 3 (1,787)
+     - 320.4 / 355.1 / 398.2
+     - 240.3 / 268.3 / 303.4
+     - 195.6 / 219.4 / 250.4
+   * - All registers (7,168)
+     - 305.7 / 361.6 / 407.4
+     - 226.9 / 272.2 / 312.0
+     - 183.8 / 221.8 / 259.1
    * - Macro clock pins (18)
-     - 259.5 / 282.6 / 307.8
-     - 198.5 / 214.6 / 233.0
-     - 164.6 / 176.2 / 190.6
+     - 259.4 / 280.9 / 308.5
+     - 198.3 / 213.4 / 233.5
+     - 164.4 / 175.2 / 190.9
 
 The port budgets count from the mean arrival at the registers, so the SoC should balance its
 tree to the mean of each corner. ``make check-clock-insertion`` writes the table again for

@@ -67,4 +67,4 @@ address. The test has two parts, each judged alone.
 
 On release 1.2's netlist both parts fail, and on release 1.2.1's both pass. A gate left half
 done (SE tied low, ENA still on its old enable) fails the toggle part. The revision's
-sign-off plants that fault on bank 1's gate, and its faults check passed in run 19.
+sign-off plants that fault on bank 1's gate, and its faults check passed in runs 19 and 21.

@@ -126,7 +126,7 @@ chain description is unchanged.
 
 ``signoff run signoff/txsec_eco.toml --release`` on the same databases gave
 
-    R21_RELEASE
+    SIGNOFF PASS txsec: 31 passed; not applicable: antenna, rebuilt, levels
 
 The scan_en tree
 ----------------
@@ -215,7 +215,7 @@ Release 1.2 against release 1.2.1
      - sign-off
    * - Shift workload power and IR at 1.25 times, VDD and VSS
      - 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84%
-     - R21_SHIFT_IR_RST
+     - 41.1 mW at 1.25 times; VDD 0.55%, VSS 0.48%
      - make ir-report
 
 The timed endpoints fall by 1,628, since the macros' inputs have no check in shift once

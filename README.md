@@ -37,7 +37,8 @@ release 1.2.
   levels, record** on signoff/txsec_eco.toml under `make REVISION=1
   eco-signoff ECO_SIGNOFF_FLAGS=--record`, with the frozen check, the goals
   on cells added, removed, moved and resized (all 0) and the planted
-  half-done gate passing, and R21_RELEASE_LINE under `signoff run
+  half-done gate passing, and **SIGNOFF PASS txsec: 31 passed; not
+  applicable: antenna, rebuilt, levels** under `signoff run
   signoff/txsec_eco.toml --release`. `make REVISION=1 eco-ir-report`,
   `eco-handoff` and `eco-scan-en-slew` ran on it.
 
@@ -64,7 +65,10 @@ and runs/r21_revision.rst are the records, and runs/signoff.csv holds run
 | routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass (runs 20 and 21) | sign-off |
 | RTL against final netlist | proved or simulated equal | pass (run 20 against the RTL, run 21 against the patched RTL) | sign-off |
 | static IR drop, functional workload | 2.4% at 1 times the power | 1.13% at 51.3 mW (runs 20 and 21) | sign-off |
-| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.94%, VSS 0.84% at 53.3 mW (run 20); R21_SHIFT_IR (run 21) | `make ir-report` |
+| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.94%, VSS 0.84% at 53.3 mW (run 20); VDD 0.55%, VSS 0.48% at 41.1 mW (run 21) | `make spare-report` | free and used spares of each kind, the farthest standard cell from a free spare of each kind against 25 um, and the spare area |
+| `make REVISION=1 eco-source eco-synth eco eco-signoff` | the metal-only revision on the final database, in build/txsec_eco, and its sign-off |
+| `make scan-en-slew` | the worst slews at SS on the scan_en tree, on sign-off's SS parasitics (`make REVISION=1 eco-scan-en-slew` on the revision) |
+| `make ir-report` |
 | shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 306.8 ps (FF, groups 1 and 2), runs 20 and 21 | own check |
 | scan_en settle time | one scan_clk period (5 ns) less setup | 2,167.4 ps to spare at SS (run 20), 2,167.6 ps in run 21 with the 18 new ENA paths in it | own check |
 | hold buffers | under 8% of cell area | 5.86% (440.5 of 7,518.6 um2, spares in the total and never hold cells), run 20 | own check |
@@ -115,7 +119,7 @@ checks on its database, the wiring comparison and the macro shift test. Run
 
 | figure | target | run 20 (1.2) | run 21 (1.2.1) | status |
 |---|---|---|---|---|
-| sign-off on the revision's configuration | SIGNOFF PASS, and under --release | (release 1.2's own) | SIGNOFF PASS txsec: 30 passed; under --release R21_RELEASE_COUNT | met |
+| sign-off on the revision's configuration | SIGNOFF PASS, and under --release | (release 1.2's own) | SIGNOFF PASS txsec: 30 passed; under --release 31 passed | met |
 | cells added, removed, moved, resized (frozen check) | 0 each | | 0, 0, 0, 0 | met |
 | nets rerouted (frozen check) | the nets the revision touched | | 83 of 83 touched; 0 of 1,212 clock nets changed (wiring comparison) | met |
 | base layers, placement, pins, pin order, outline, ports, clock tree, M8 and M9 | unchanged | | frozen check 11 of 11 items passed | met |
@@ -125,7 +129,7 @@ checks on its database, the wiring comparison and the macro shift test. Run
 | scan_en settle time, the new ENA paths in it | at least 0 ps to spare, 18 ENA pins reached | 2,167.4 ps, 0 ENA pins | 2,167.6 ps, 18 ENA pins reached | met |
 | scan check with the new gate form | pass | pass (81 gates on scan_en) | pass: 63 gates on scan_en, 18 macro gates with SE tied low and ENA gated by inverted scan_en | met |
 | chain description | unchanged | | handoff/txsec_scan_chains.txt is run 21's (chain check) | met |
-| shift workload power and shift IR at 1.25 times | reported before and after | 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84% | R21_SHIFT_IR | reported; the macros draw no clock power in shift |
+| shift workload power and shift IR at 1.25 times | reported before and after | 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84% | 41.1 mW at 1.25 times; VDD 0.55%, VSS 0.48% | reported; the macros draw no clock power in shift |
 | every figure of release 1.2 above | still met | | insertion 361.6 ps, spread 68.2 to 92.5 ps, func hold at FF +7.8 ps, shift hold +22.6 / +7.8 ps, stagger 306.8 ps, port offset 29.1 ps, power 51.26 mW, area 7,518.6 um2; the worst macro gate enable slack went from 42.8 to 36.3 ps at SS | met where 1.2 met them; group 0 spread stays missed |
 
 ## What is closed and what is open
@@ -177,13 +181,11 @@ Open:
   8 to 11 minutes of detailed routing at 4 threads for 83 nets, and its
   splice handles only the wire records that the router wrote here.
 
-CI ran 4 of its 5 steps to a pass in a dry run on commit 29599d7 (a clean
-clone with an empty HOME); the fifth failed on the spare report's selftest,
-whose deleted cluster left no cell uncovered at the planned spacing. The
-selftest now takes out the most isolated cluster, and that step was run again
-alone on commit d5e56db. Two makes in one build folder race on the stage
-hash files, so the release steps run one after another in build/txsec, and
-the revision's in build/txsec_eco.
+CI (.ci/run) passed all 5 of its steps in a dry run on commit 7a91aef, in a
+clean clone with an empty HOME; the commits after it change documents and
+records only. Two makes in one build folder race on the stage hash files, so
+the release steps run one after another in build/txsec, and the revision's
+in build/txsec_eco.
 
 ## Release notes
 
@@ -217,7 +219,7 @@ revision on run 18, with the trials that shaped it.
 | scan_en settle, spare at SS | 2,167.4 ps (0 ENA pins) | 2,167.6 ps (18 ENA pins) |
 | func hold at FF, shift hold at SS / FF | +7.8; +22.6 / +7.8 ps | +7.8; +22.6 / +7.8 ps |
 | functional power at TT | 51.25 mW | 51.26 mW |
-| shift workload power and shift IR at 1.25 times, VDD / VSS | 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84% | R21_SHIFT_IR |
+| shift workload power and shift IR at 1.25 times, VDD / VSS | 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84% | 41.1 mW at 1.25 times; VDD 0.55%, VSS 0.48% |
 
 ### Release 1.2
 
