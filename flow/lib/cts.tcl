@@ -336,6 +336,86 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $rehung spare flops moved to the nearest leaf of their group"
 
+# STRAY REGISTERS
+# The builder also leaves a few registers straight on a net that drives more
+# tree buffers. Run 20's tree had four: hash_valid_reg and egress_open_reg on
+# group 0's second level, one each in groups 2 and 3. Such a register sees an
+# upper net's long wire and no leaf buffer: after the ECO stage's threshold
+# swaps, run 20's hash_valid_reg was 53.6 ps ahead of its group's mean at SS,
+# which set group 0's spread at 92.5 ps. Each such register on a net that no
+# clock gate drives goes to the nearest leaf net of its group, as the spare
+# flops do; one behind a clock gate would leave its gate and stays.
+proc clock_net_gated {net} {
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set cell [[$net getFirstOutput] getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return 0
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+set strays {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set drives_tree 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|ICG|HB|CKINV)} $master]} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        set drives_tree 1
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  # Nets ahead of the group muxes (the builder's buffers on the clk port
+  # net, taken off below) belong to no group, and their loads are the muxes
+  if {$drives_tree && [clock_group $net] >= 0} {
+    foreach iterm $registers {
+      lappend strays [list $iterm $net]
+    }
+  }
+}
+set rehung 0
+foreach entry $strays {
+  lassign $entry iterm net
+  set inst [$iterm getInst]
+  if {[clock_net_gated $net]} {
+    puts "clock: stray register [plain_name [$inst getName]] stays on [plain_name [$net getName]], behind a clock gate"
+    continue
+  }
+  set group [clock_group $net]
+  lassign [$inst getLocation] x y
+  lassign [nearest_leaf_net $leaf_nets $group $x $y] best distance
+  if {$best eq ""} {
+    error "clock: no leaf net of group $group for [$inst getName]"
+  }
+  set kept_cell [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $best
+  $inst setDoNotTouch $kept_cell
+  incr rehung
+  puts [format "clock: stray register %s of group %d moved from %s to %s, driver %.1f um away" \
+    [plain_name [$inst getName]] $group [plain_name [$net getName]] [plain_name [$best getName]] \
+    [expr {double($distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+}
+puts "clock: $rehung of [llength $strays] stray registers moved to the nearest leaf of their group"
+
 # CLOCK PORT NET
 # The tree builder balances the groups ahead of their muxes, with buffers on
 # the clk net that the shift clock bypasses: run 14 had four BUFx12 there for
