@@ -714,6 +714,20 @@ earlier tree net, as before. A register's arrival is that of its active edge, as
 takes it, so the lockup latches, which open on the falling edge, are measured by their
 falling edge.
 
+The builder leaves a few registers straight on a net that also drives tree buffers, with
+the long wire of an upper level and no leaf buffer of their own: four in runs 18 and 20,
+one each in groups 2 and 3 and two in group 0. One of them, hash_valid_reg, set group 0's
+spread in both runs. Its clock pin slew at TT needed the faster twin of its driver, which
+then clocked it about 54 ps before its group's mean at SS. The tree stage therefore moves
+every register that the builder leaves on such a net, where no clock gate drives that net,
+to the nearest ungated leaf of its group, as it does for the spare flops. A register behind
+a clock gate stays, since moving it would take it off its gate.
+In run 22 (not a release) it moved the four registers, hash_valid_reg 44.4 um from its
+new leaf's driver, and group 0's early edge no longer came from it, but the group spread
+98.5 ps at SS in the own clock insertion report, with a lockup latch earliest and the
+keystream buffer's read-side gated branches latest (*Run 22* record). Releases 1.2 and
+1.2.1 were built before this step.
+
 .. list-table:: Clock path to the median register, run 14, ps at SS
    :header-rows: 1
    :widths: 40 15 15 15 15

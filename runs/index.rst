@@ -210,3 +210,13 @@ views and is an estimate.
      - 0 router violations; DRC clean
      - 53,900
      - 7,518.6
+   * - :doc:`r22_closing`
+     - 7ae4ec4
+     - routed and signed off, third attempt at group 0's spread (not a release)
+     - met (sign-off)
+     - 0
+     - +7.3 FF
+     - 0
+     - 0 router violations; DRC clean (sign-off)
+     - 53,900
+     - 7,518.3

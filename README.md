@@ -43,8 +43,8 @@ release 1.2.
   `eco-handoff` and `eco-scan-en-slew` ran on it.
 
 One own target is missed in both releases and listed under open items:
-group 0's clock spread at SS, 92.5 ps against 90 (97.5 ps in run 18), after
-two attempts. Every own check passes, and every standard cell now has a free
+group 0's clock spread at SS, 92.5 ps against 90, after three attempts (run
+18: 97.5 ps; run 22, the third, signed off but not released: 98.5 ps). Every own check passes, and every standard cell now has a free
 spare of each kind within 21.9 um (the bound is 25 um). runs/r20_closing.rst
 and runs/r21_revision.rst are the records, and runs/signoff.csv holds run
 21's figures. Figures below come from run 20 unless a row names run 21.
@@ -156,18 +156,19 @@ workloads at 1.25 times their power with maps. Every item of each own check
 script has been seen to fail on a bad input of its own.
 
 Open:
-- Group 0's clock spread at SS is 92.5 ps in release 1.2 (run 20), over the
-  90 ps target (run 16: 74.3 ps; run 18: 97.5 ps). Two attempts: run 18's
-  ECO stage ran its clock pin slew round after the spread round, and run 20
-  runs it first. hash_valid_reg, the group's earliest register, hangs
-  straight on an upper net of group 0 with a long wire, so its clock pin
-  slew at TT (60 ps against 60) needs the faster driver, which clocks it
-  53.6 ps before the group's mean; the spread round can make it later only
-  by slowing that driver again or the driver's parent, which moves the
-  registers below it out of the band. The cause is in the tree stage. The
-  third attempt, not yet run, hangs every register that the tree builder
-  leaves on a net that also drives buffers on the nearest ungated leaf of
-  its group, as the tree stage does for spare flops.
+- Group 0's clock spread at SS: target 90 ps, missed after three attempts;
+  the best figure is release 1.2's 92.5 ps (run 20). Run 18 (97.5 ps) ran
+  the ECO stage's clock pin slew round after its spread round; run 20 runs
+  it first; run 22 (98.5 ps, commit 1ddab2d, not a release) moves every
+  register that the tree builder leaves on a net that also drives tree
+  buffers to the nearest ungated leaf of its group. Run 22 mended the early
+  edge that set runs 18 and 20 (hash_valid_reg), and showed what limits the
+  figure: the keystream buffer's read-side gated branches in group 0 arrive
+  late (409.5 ps at SS in run 22, 398.2 in run 20) with no faster twin left
+  for the spread round, and the own clock insertion report takes a lockup
+  latch's rising edge (u_lockup3_5 at 311.0 ps in run 22) while the ECO
+  stage's spread round measures the latch by its falling edge, so the round
+  cannot see that pin at the early edge. runs/r22_closing.rst is the record.
 - A scan shift after a key install unloads key material (the key capture
   register, rk0 and H) on scan_out, and scan entry clears nothing (review
   case D5). The integration notes ask the SoC to keep test access locked
@@ -279,13 +280,15 @@ Changed for release 1.2:
 
 ### How to rebuild each release
 
-- Release 1.2: in a clean checkout of commit a43591d or any later one, with
-  build/ empty, `make signoff THREADS=8` builds it and signs it off (run 20),
-  and `signoff run signoff/txsec.toml --release` repeats the release
-  verdict. Its design files are those of commit 7ae4ec4; the commits after
-  a43591d change reports, pictures and documents only. Run 18, the first
+- Release 1.2: in a clean checkout of commit 0c7fce3 (or any commit from
+  a43591d to it), with build/ empty, `make signoff THREADS=8` builds it and
+  signs it off (run 20), and `signoff run signoff/txsec.toml --release`
+  repeats the release verdict. Its design files are those of commit 7ae4ec4;
+  the commits from a43591d to 0c7fce3 change reports, pictures and documents
+  only. Commit 1ddab2d changed the tree stage (run 22), so main after it
+  builds run 22, which is not a release. Run 18, the first
   build, came from commit 8d7fe0b.
-- Release 1.2.1: after release 1.2 in the same checkout, `make REVISION=1
+- Release 1.2.1: after release 1.2 in the same checkout (0c7fce3), `make REVISION=1
   eco-source eco-synth eco THREADS=4` builds the revision in
   build/txsec_eco, `make REVISION=1 eco-signoff THREADS=4` signs it off on
   signoff/txsec_eco.toml with every own check, and `signoff run
