@@ -56,8 +56,10 @@ hash_valid_reg is no longer the earliest register. Two things left group 0 at 98
   takes the rising edge at every clock pin; the ECO stage's spread round measures a
   lockup latch by its falling edge, its active edge, as the tree stage does, so the round
   never sees this pin at the group's early edge. The two measures disagree on which edge
-  of a latch counts, and the difference was hidden in runs 18 and 20 behind
-  hash_valid_reg (305.7 ps in run 20).
+  of a latch counts (read in the ECO stage's pin_arrival, which takes the active edge, and
+  in the report script, which takes the rising edge). In run 20 hash_valid_reg, at
+  305.7 ps, was earlier than any latch in the report; the latch's run 20 figure was not
+  read.
 - The late edge rose from 398.2 ps in run 20 to 409.5 ps, at
   u_ks_buffer.entry_data[39]_reg behind the keystream buffer's read-side gate of entry 7.
   The spread round took its two buffers to their SLVT twins (from 415.5 to 409.5 ps) and
