@@ -182,9 +182,8 @@ Open:
   8 to 11 minutes of detailed routing at 4 threads for 83 nets, and its
   splice handles only the wire records that the router wrote here.
 
-CI (.ci/run) passed all 5 of its steps in a dry run on commit 7a91aef, in a
-clean clone with an empty HOME; the commits after it change documents and
-records only. Two makes in one build folder race on the stage hash files, so
+CI (.ci/run) passed all 5 of its steps in a dry run on commit e5b3321, in a
+clean clone with an empty HOME; the commits after it change documents only. Two makes in one build folder race on the stage hash files, so
 the release steps run one after another in build/txsec, and the revision's
 in build/txsec_eco.
 
