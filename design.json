@@ -17,14 +17,19 @@
   "rtl/txsec_key_expand.sv",
   "rtl/txsec_ks_buffer.sv",
   "rtl/txsec_lockup_latch.sv",
+  "rtl/txsec_macro_wipe.sv",
   "rtl/txsec_merge.sv",
   "rtl/txsec_pn.sv",
+  "rtl/txsec_port_gate.sv",
   "rtl/txsec_ready_select.sv",
   "rtl/txsec_relay.sv",
   "rtl/txsec_reset_ctrl.sv",
   "rtl/txsec_rf_128x64.sv",
   "rtl/txsec_rf_64x64.sv",
   "rtl/txsec_rk_bank.sv",
+  "rtl/txsec_scan_out_gate.sv",
+  "rtl/txsec_secure_entry.sv",
+  "rtl/txsec_secure_flop.sv",
   "rtl/txsec_status.sv",
   "rtl/txsec_sync_cell.sv",
   "rtl/txsec.sv"

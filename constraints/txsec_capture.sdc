@@ -10,6 +10,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The test protocol finishes the secure entry's clear before the first shift
+# or capture, so its done flag is held at 1. The clear's own paths are timed
+# by the clear timing check.
+set_case_analysis 1 [get_pins u_secure.u_done.u_flop/QN]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -20,6 +20,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The test protocol finishes the secure entry's clear before the first shift
+# or capture, so its done flag is held at 1. The clear's own paths are timed
+# by the clear timing check.
+set_case_analysis 1 [get_pins u_secure.u_done.u_flop/QN]
+
 # The SoC holds the functional inputs still while the chains shift
 set held_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready}]
 set_case_analysis 0 $held_inputs
@@ -36,8 +41,10 @@ foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
 set_false_path -hold -to $scan_data_pins
 
 # CLOCK GATE ENABLES
-# Every clock gate's SE is on scan_en, which holds the gate open through
-# shift, so its ENA pin is not sampled then and keeps no hold check
+# A register clock gate's SE is on scan_en, which holds the gate open through
+# shift, so its ENA pin is not sampled then and keeps no hold check. A macro
+# clock gate's SE is tied low and its ENA is ANDed with inverted scan_en, so
+# ENA is held at 0 through shift and has no path to check.
 set gate_enables {}
 foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
   lappend gate_enables [get_pins [get_full_name $cell]/ENA]
@@ -45,19 +52,9 @@ foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
 set_false_path -hold -to $gate_enables
 
 # MACRO INPUTS
-# No macro is in a chain, and during shift the macros' inputs follow the
-# chains' contents, so whatever the macros store then is never a test result.
-# Their inputs therefore keep no hold check in shift, where a group launches
-# into a macro of a later group a whole step before its edge.
-set macro_inputs {}
-foreach cell [get_cells -filter "ref_name =~ fake*" *] {
-  foreach pin [get_pins [get_full_name $cell]/*] {
-    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni {clk rclk wclk}} {
-      lappend macro_inputs $pin
-    }
-  }
-}
-set_false_path -hold -to $macro_inputs
+# No macro is in a chain, and no macro is clocked in shift, since its clock
+# gates are held closed while scan_en is high. The macros' inputs therefore
+# have no check in shift, and need no cut.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

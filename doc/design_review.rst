@@ -573,10 +573,13 @@ reviewed that structure. The findings and what covers each are below.
      - A scan shift after a key install unloads the key capture register, rk0 and H on
        scan_out. Scan entry clears nothing.
      - serious
-     - Not acted on in this release, whose RTL is frozen. The integration notes say that
-       test access must be locked before keys are loaded.
-     - None. A scan unload after a key install in the shift simulation would show the key
-       bits, by construction. Listed as open in the README.
+     - Closed in release 1.3 by secure test entry (*TXSEC specification*, Secure test
+       entry): the chains are flushed and the macros cleared at scan_mode's rise, scan_out
+       is gated until the clear has finished, and a slot lock and a port lock cover the
+       exit from test. T1 to T5 below list the cases of that change.
+     - The secure entry test on the stitched netlist in CI and on the final netlist in
+       make signoff, each of its parts seen to fail on release 1.2.1's netlist; the scan
+       check's scan_out_gates, scan_shift and flush_length items; sign-off's faults check.
    * - D6
      - The ECO keeps its clock swaps on setup, hold and shift hold, and leaves the stagger,
        the balance and the macro lead to the final checks.
@@ -700,3 +703,63 @@ known risk. The message model covers the key install against jobs in flight. Bot
 their variants without the write-stage forward, without the bypass and with a stale idle
 report fail, as *TXSEC specification* states under Models. Each counterexample they find
 becomes a bench test.
+
+Review of secure test entry
+---------------------------
+
+Release 1.3 answers case D5 in the RTL and the stitch stage, and takes release 1.2.1's macro
+clock gates into the RTL. The plan was reviewed before the work for ways in which the block
+could pass its tests and still leak keys, at mode changes and at the limits of the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - scan_out carries key bits in functional mode, since each port follows its chain's
+       tail in every mode (z_value is linear in H with public digits).
+     - serious
+     - Each scan_out port passes an AND gate, placed by the stitch stage, that opens only
+       with scan_mode high and the clear finished.
+     - Part 1 of the secure entry test (scan_out on every clk edge during traffic); the
+       scan check's scan_out_gates item and its self-test; the planted fault with one
+       port ahead of its gate.
+   * - T2
+     - The RTL has no chains, so an RTL test of the property proves nothing, and release
+       mutants run only the locked bench with scan_mode at 0.
+     - serious
+     - The property is tested on the stitched netlist in CI and on the final netlist in
+       make signoff. The clear's modules are kept from mutants, with that reason, and the
+       faults are planted in netlists.
+     - Sign-off's faults check on each planted fault.
+   * - T3
+     - An oracle that looks for listed registers and key windows misses derived state and
+       unlisted registers such as the ingress beat and skid registers.
+     - serious
+     - Every sequence runs with two key sets in the same slots, and the scan_out and
+       output streams must match outside ciphertext and keystream words. One sequence
+       enters test in the cycle after an install's last beat.
+     - Parts 1 to 6 of the secure entry test, each seen to fail on release 1.2.1.
+   * - T4
+     - A clear that runs on through a shift, or that a frame or an install in flight can
+       undo, skips addresses or leaves round keys readable.
+     - serious
+     - The clear's counter stops while scan_en is high, every flop shifts on clk while it
+       runs, and the macro ports take the clear's writes with the units' ports cut off.
+     - Parts 2 to 4 of the secure entry test (scan_en raised at the first, a middle and
+       the last cycle; entry mid-install, mid-expansion, during H and mid-frame; captures
+       of every bank address); the planted faults for a counter that runs in shift and a
+       bank left one address short.
+   * - T5
+     - After test, slots can read as installed over cleared keys, since a shift can set
+       the slot valid bits.
+     - serious
+     - A keys-cleared flag off the chains closes every slot until a reset. A session left
+       before its clear finished closes the streams until a reset.
+     - Part 5 of the secure entry test (ones in every slot valid bit, test left without a
+       reset); the planted fault with the flag cut from the slot check.

@@ -134,9 +134,14 @@ The controller must keep to these rules.
 - All 24 scan_in ports are driven, and all 24 scan_out ports sampled, on one scan_clk
   edge. They are timed against group 0's shift clock at 40% of the shift period. scan_in may
   change up to 2.0 ns after the edge, and scan_out is valid 3.0 ns after it.
+- After scan_mode rises, with both clocks stopped, the controller applies at least 2,048
+  clk cycles with scan_en low and then 8 more, before the first shift or capture. The
+  block clears its key state in that time (see `Test access and keys`_), and scan_out
+  holds 0 until it is done. scan_en may rise during the clear, which then pauses.
 - In scan_mode the internal reset is held inactive, so rst_n has no effect in test. Before
   functional traffic after a test, scan_mode and scan_en return to 0 and rst_n is held low
-  for at least 16 clk cycles, because every flop holds scan data.
+  for at least 16 clk cycles, because every flop holds scan data. Every key must then be
+  installed again.
 
 From release 1.2.1 on, the SRAM macros see no clock edge while scan_en is high, so a shift
 leaves their contents alone. A word written in one capture can be read back in a later
@@ -158,8 +163,8 @@ Scan chains
 ~~~~~~~~~~~
 
 There are 24 chains, six in each of the four groups, balanced within 5%. Chain c of group g
-is on scan_in[6g + c] and scan_out[6g + c]. The two reset synchroniser flops are the only
-flops outside the chains.
+is on scan_in[6g + c] and scan_out[6g + c]. The two reset synchroniser flops and the 14
+flops of the secure entry unit (u_secure) are the only flops outside the chains.
 
 The flow writes the chain description with the hand-off views, after the chains are
 stitched and reordered in placement. It gives, for each chain:
@@ -314,10 +319,25 @@ its load. From run 17 it drives one BUFx12 ahead of both.
 Test access and keys
 --------------------
 
-Scan mode holds the internal reset inactive and clears nothing. The chains hold the key
-capture register, the key expander, rk0 and H of each job entry and the AES state, so a
-shift after a key install unloads key material on scan_out. The SoC must keep test access
-(scan_mode and scan_en) locked once any key has been loaded.
+From release 1.3 the block keeps its keys from the scan ports on its own. When scan_mode
+rises it runs a clear of 2,048 clk cycles, counted only while scan_en is low. Every scan
+flop then shifts on each clk edge, so the chains empty towards scan_out, and the round-key
+banks, the rate buffer and the ingress FIFO are written with zeros. scan_out holds 0 in
+functional mode and in test until the clear is done. The PN store is kept.
+
+On leaving test, the SoC must:
+
+- hold rst_n low for at least 16 clk cycles with scan_mode and scan_en at 0, and
+- install every key again before sending frames.
+
+Until that reset every slot reads as not installed, so each frame gets the status packet
+or drop of an empty slot. If test is left before the clear has finished, s_axis_tready and
+every m_axis output are held at 0 until the reset.
+
+The SoC's lock on test access stays a second line of defence, and should still keep
+scan_mode and scan_en locked while keys are loaded in the field. Releases 1.2.1 and before
+have no clear: their scan_out ports follow the chain tails in every mode and a shift
+unloads key material, so the lock is their only defence.
 
 Power and bumps
 ---------------

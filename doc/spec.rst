@@ -1014,6 +1014,245 @@ the new value only in the second half of the period. Chain tails reach scan_out 
 Functional inputs are held static by the SoC during shift, which the shift constraints state
 by case analysis. Functional outputs are timed in shift against their own group's clock.
 
+Secure test entry
+-----------------
+
+The block holds up to 64 keys, their round keys and each job's hash subkey H, and the scan
+chains reach every register that holds them. Test access is therefore safe on its own, with
+the SoC's lock on test access as a second line of defence. The property is:
+
+- No scan_out bit and no functional output carries key material in any mode.
+- scan_out holds 0 unless scan_mode is high and the clear has finished.
+- After scan_mode rises, nothing that depends on a key reaches scan_out, whatever the test
+  controller does next: scan_en raised before the first clk edge or in the middle of the
+  clear, clk stopped during a shift, any scan_in data, any number and order of shifts and
+  captures, and captures that read any address of any macro.
+- Entry in the middle of a key expansion, an H computation, an install's beats or a frame
+  clears as well. A session that ends, a reset, an install and a new session clears again.
+- After test mode no frame leaves encrypted under a cleared key, with or without a reset.
+
+State classes
+~~~~~~~~~~~~~
+
+Key material is a key, a round key, H, or state from which one of them can be computed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Class
+     - Registers and macro words
+     - Test entry
+   * - Key material
+     - kx_key and the configuration beat register cfg_data, the ingress beat and skid
+       registers (an install's last key beat), the key expander (key_b, source_word, the
+       S-box stage), u_aes expand_key, rk0_value and h_key of each job entry, the round
+       units' a_state, b_term_a and b_term_b (rk0 XOR a known counter block after the first
+       round), the GHASH accumulator, multiplier operands, H squared, length product and
+       subkey queue, the merge unit's tag mask E_K(J0), and every round-key bank word
+     - registers shifted out and replaced by scan_in data, bank words written with zeros
+   * - Keystream
+     - the keystream buffer's entries, the merge unit's keystream register
+     - registers shifted out
+   * - Ciphertext
+     - merge words, hash_data, GHASH data, egress write and output slots, rate buffer words
+     - registers shifted out, rate buffer words written with zeros
+   * - Plaintext
+     - ingress FIFO words, the FIFO's end record and read registers
+     - registers shifted out, FIFO words written with zeros
+   * - Other
+     - PN store words (next PN, key ID, cipher), job records, status entries, control
+     - registers shifted out, PN store kept
+
+Keystream and ciphertext are not key material, but a capture moves them into the GHASH
+accumulator and the merge unit, where the differential test could not tell them from key
+material. The rate buffer is cleared for the same reason. Plaintext is cleared too, since the
+frames in flight belong to users and the FIFO's two banks cost little beside the others.
+The PN store is kept: its words are sent in clear in every frame header, and the PN
+unit's counters must survive a short test session that the SoC follows with a reset only if
+it chooses to.
+
+Mechanism
+~~~~~~~~~
+
+We compared two ways to clear the state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Register clear
+     - Chain flush (chosen)
+   * - Registers
+     - a clear term on the D input of about 4,800 key, keystream and ciphertext flops
+     - every scan flop shifts on clk while the clear runs, SE forced by one OR gate
+   * - Macros
+     - zeros written at every address of ten macros, units held idle in reset
+     - the same
+   * - Added cells (estimate)
+     - about 6,000, 520 um2
+     - about 1,200, 110 um2
+   * - Utilisation
+     - 48.6%, outside a point of 46%
+     - 46.4%
+   * - Test time
+     - 512 clk cycles once a session
+     - 2,048 clk cycles once a session (1.8 us)
+   * - Coverage
+     - the clear input of every cleared flop is held off the chains, so its stuck-inactive
+       fault is untestable (about 4,800 faults)
+     - the clear's own logic (14 flops and about 1,200 gates) is off the chains
+   * - Timing
+     - a gate on 4,800 D paths in func
+     - SI paths at the clk rate while the clear runs (see below), macro inputs through a mux
+
+The flush needs no gate on any functional register, so it meets the area and utilisation
+targets that the register clear misses. We chose it.
+
+The clear
+~~~~~~~~~
+
+The clear is the secure entry unit (u_secure). It runs on group 3's clock, the latest in
+shift, so every path from it to the other groups runs forward, and it counts clk edges that
+come with scan_mode high and scan_en low. While scan_mode is high and the count
+has not reached 2,048, the signal clearing is high and:
+
+- The shift enable (scan_shift = scan_en OR clearing) is high at every scan flop and every
+  register clock gate, so each clk edge shifts every chain by one. Key material leaves at
+  the tails, where the scan_out gates are closed, and scan_in data enters at the heads.
+- The macro wrappers take their ports from the clear (txsec_macro_wipe). In counts 0 to
+  511 every round-key bank, rate buffer bank and FIFO bank writes zeros at a Gray-coded
+  address taken from count bits 8 to 1, so each address is held for two edges and changes
+  one bit at a time. In counts 512 to 2,047 every port reads address 0, so each macro's read
+  output holds a zero word at the end.
+- scan_out is held at 0.
+
+At the 2,048th counted edge the done flag is set. clearing falls, scan_shift returns to
+scan_en, the macro ports return to the units and the scan_out gates open. The counter and
+the flag stop while scan_en is high, so a shift in the middle of the clear neither skips an
+address nor finishes it early, and the macro gates stay closed during that shift. Both are
+held at zero while scan_mode is low, so the clear never acts in functional mode, from any
+start.
+
+.. list-table:: Secure entry outputs
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Signal
+     - Loads
+     - Function
+   * - clearing
+     - macro wrappers, u_shift
+     - scan_mode AND NOT done
+   * - scan_shift
+     - SE of every scan flop and register clock gate
+     - scan_en OR clearing (u_secure.u_shift)
+   * - out_enable
+     - 24 scan_out gates
+     - scan_mode AND done (u_secure.u_out)
+   * - wipe_write, wipe_address
+     - macro wrappers
+     - write phase and Gray address
+   * - slot_enable
+     - PN unit slot check (u_pn.u_slot_gate)
+     - NOT keys_cleared
+   * - port_lock
+     - s_axis_tready and every m_axis output
+     - NOT finished AND NOT scan_mode
+
+The flush length comes from the shift timing. Inside a group an SI path has the same clock
+tree in shift and in the clear, and shift setup at SS bounds its delay by one shift period
+(5 ns), which is less than six clk periods. A flop therefore holds data from its
+predecessor no more than six clk edges late, and after 6 x 310 = 1,860 edges every chain
+flop holds data that entered at scan_in. 2,048 covers chains of up to 341 flops, and the
+scan check fails a longer chain.
+
+Security-control flops
+~~~~~~~~~~~~~~~~~~~~~~
+
+These flops are plain flops off the chains, because a shift could otherwise set them. The
+scan check exempts them by name and counts them in their group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 54
+
+   * - Flops
+     - Group
+     - Reason
+   * - u_secure.g_count[0..10].u_bit
+     - 3
+     - clear counter, which a loaded count would end early
+   * - u_secure.u_done
+     - 3
+     - opens scan_out and ends the clear
+   * - u_secure.u_finished
+     - 3
+     - whether the last clear finished, which closes the ports if test was left early
+   * - u_secure.u_keys_cleared
+     - 3
+     - slot lock, since a loaded slot valid bit must not reach a frame
+
+With the reset synchroniser's two flops that makes 16 flops outside the chains. The
+finished flag and the slot lock take the reset from that synchroniser, which no shift can
+set.
+
+Leaving test
+~~~~~~~~~~~~
+
+The keys-cleared flag is set by any edge in scan_mode and cleared only by a reset. While it
+is set, every slot reads as not installed, so a frame to any slot gets the status packet or
+drop of an empty slot, even after ones are shifted into every slot valid bit. An install
+that completes during the clear is cleared with the rest and its slot stays closed. A
+reset and a new install open a slot again.
+
+A session left before the clear has finished leaves part of the old state in the chains,
+which the units would run on. The finished flag falls when a clear starts and rises when it
+ends or on a reset, and while it is low with scan_mode low the port lock holds
+s_axis_tready and every m_axis output at 0 until a reset.
+
+Timing of the clear
+~~~~~~~~~~~~~~~~~~~
+
+The capture and shift modes assume a finished clear: their constraints hold done at 1 by
+case analysis on u_secure.u_done, as the protocol guarantees before the first capture or
+shift. The clear itself is a fourth operating state with these paths:
+
+- scan_shift to every SE pin. It changes only when the clear starts, with clocks stopped,
+  and when it ends. A flop that sees the end late shifts once more or loads D from a state
+  that no longer holds key material, and the protocol's wait of 8 clk cycles lets the tree
+  settle (3.1 ns at SS) before the first shift.
+- SI paths at the clk rate, covered by the six-period argument above, so setup to SI stays
+  cut in capture as in func.
+- The counter to the macro ports. Data and the write enable are constant through the write
+  phase and the address changes one bit at a time on every second edge, so a macro samples
+  each address on at least one edge whatever the hold at its pins.
+
+Mutants and tests
+~~~~~~~~~~~~~~~~~
+
+The locked testbench holds scan_mode at 0, so no mutant inside the clear can be caught at a
+release, where an extra bench does not count. The secure entry unit (txsec_secure_entry),
+the macro override (txsec_macro_wipe) and the port gate (txsec_port_gate) are therefore
+kept from mutants, and the slot gate in the PN unit is a kit cell. Their function is tested
+on netlists by the secure entry test, run on the stitched netlist in CI and on the final
+netlist in make signoff, and each of its planted faults must fail it.
+
+Cost
+~~~~
+
+Counted from the RTL's bit widths, before synthesis: 896 AND gates on macro write data,
+about 120 address and enable muxes, 24 scan_out gates, 78 port gates, and about 80 cells of
+counter and flags with 14 flops, about 1,200 cells and 110 um2. The standard-cell area target
+is therefore 7,710 um2.
+
+The clear shifts every chain at 1.125 GHz until the chains hold only scan_in data, about
+300 edges, and then holds still apart from the macro ports. With random state that is about
+half the shift workload's energy per edge (205 pJ) at 5.6 times its rate, about 115 mW for
+0.3 us, and up to 230 mW if a previous session loaded an alternating pattern. Averaged over
+the clear's 1.8 us that is 20 to 40 mW, plus the macro writes (estimates).
+
 Ports
 -----
 

@@ -73,6 +73,7 @@ module txsec (
   logic rst3;
   logic ingress_open;
   logic egress_open;
+  logic rst_n_sync;
 
   txsec_reset_ctrl u_reset (
     .clk0         (clk0),
@@ -86,7 +87,8 @@ module txsec (
     .rst2         (rst2),
     .rst3         (rst3),
     .ingress_open (ingress_open),
-    .egress_open  (egress_open)
+    .egress_open  (egress_open),
+    .rst_n_sync   (rst_n_sync)
   );
 
   // SCAN
@@ -113,7 +115,38 @@ module txsec (
   (* keep *) txsec_lockup_latch u_lockup3_4 (.clk_i (clk0), .d_i (scan_in[22]), .q_o (scan_head[22]));
   (* keep *) txsec_lockup_latch u_lockup3_5 (.clk_i (clk0), .d_i (scan_in[23]), .q_o (scan_head[23]));
 
-  assign scan_out = '0;
+  // SECURE TEST ENTRY
+  // The stitch stage drives each scan_out gate from its chain's tail, so the
+  // RTL ties the gate inputs low.
+  (* keep *) logic scan_shift;
+  logic       clearing;
+  logic       out_enable;
+  logic       wipe_write;
+  logic [7:0] wipe_address;
+  logic       port_lock;
+  logic       slot_enable;
+
+  txsec_secure_entry u_secure (
+    .clk          (clk3),
+    .rst_n_sync   (rst_n_sync),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .clearing     (clearing),
+    .scan_shift   (scan_shift),
+    .out_enable   (out_enable),
+    .wipe_write   (wipe_write),
+    .wipe_address (wipe_address),
+    .port_lock    (port_lock),
+    .slot_enable  (slot_enable)
+  );
+
+  for (genvar k = 0; k < 24; k++) begin : g_scan_out
+    (* keep *) txsec_scan_out_gate u_gate (
+      .tail_i   (1'b0),
+      .enable_i (out_enable),
+      .out_o    (scan_out[k])
+    );
+  end
 
   // GROUP 3: INGRESS, PN, CONFIGURATION, JOB QUEUE
   logic        in_ready;
@@ -145,7 +178,9 @@ module txsec (
   logic [4:0]  job_aad_length;
   logic [9:0]  job_blocks;
 
-  assign s_axis_tready = in_ready & ingress_open;
+  logic ingress_ready;
+
+  assign ingress_ready = in_ready & ingress_open;
 
   txsec_ingress u_ingress (
     .clk               (clk3),
@@ -204,7 +239,7 @@ module txsec (
   txsec_config u_config (
     .clk       (clk3),
     .rst       (rst3),
-    .scan_en   (scan_en),
+    .scan_en   (scan_shift),
     .cfg_valid (cfg_valid),
     .cfg_first (cfg_first),
     .cfg_data  (cfg_data),
@@ -249,6 +284,7 @@ module txsec (
     .clk                 (clk3),
     .rst                 (rst3),
     .scan_en             (scan_en),
+    .slot_enable         (slot_enable),
     .mpdu_valid          (mpdu_op_valid),
     .mpdu_kind           (mpdu_op_kind),
     .mpdu_slot           (mpdu_op_slot),
@@ -314,7 +350,7 @@ module txsec (
   txsec_job_queue u_job_queue (
     .clk                     (clk3),
     .rst                     (rst3),
-    .scan_en                 (scan_en),
+    .scan_en                 (scan_shift),
     .push                    (job_push),
     .push_code               (result_code),
     .push_slot               (result_slot),
@@ -386,6 +422,9 @@ module txsec (
 
   txsec_in_fifo u_in_fifo (
     .scan_en         (scan_en),
+    .clearing        (clearing),
+    .wipe_write      (wipe_write),
+    .wipe_address    (wipe_address[6:0]),
     .clk_w           (clk3),
     .rst_w           (rst3),
     .wr_en           (wr_en),
@@ -455,11 +494,15 @@ module txsec (
   logic [1:0]          h_ready;
 
   txsec_aes_core #(
-    .NONCE_LATE_BITS (76)
+    .NONCE_LATE_BITS (66)
   ) u_aes (
     .clk              (clk2),
     .rst              (rst2),
-    .scan_en          (scan_en),
+    .scan_en          (scan_shift),
+    .clearing         (clearing),
+    .wipe_write       (wipe_write),
+    .wipe_address     (wipe_address),
+    .macro_scan_en    (scan_en),
     .clk_front        (clk3),
     .rst_front        (rst3),
     .job_aes_valid    (job_aes_valid),
@@ -493,12 +536,12 @@ module txsec (
   logic         ks_pop;
 
   txsec_ks_buffer #(
-    .WRITE_SIDE_BITS (299),
-    .READ_SIDE_BITS  (35)
+    .WRITE_SIDE_BITS (292),
+    .READ_SIDE_BITS  (38)
   ) u_ks_buffer (
     .clk           (clk1),
     .rst           (rst1),
-    .scan_en       (scan_en),
+    .scan_en       (scan_shift),
     .clk_w         (clk2),
     .clk_r         (clk0),
     .write_valid   (ks_write_valid),
@@ -525,7 +568,7 @@ module txsec (
   txsec_ghash u_ghash (
     .clk                 (clk1),
     .rst                 (rst1),
-    .scan_en             (scan_en),
+    .scan_en             (scan_shift),
     .hash_start          (hash_start),
     .hash_entry          (hash_entry),
     .hash_aad_length     (hash_aad_length),
@@ -562,7 +605,7 @@ module txsec (
   txsec_merge u_merge (
     .clk                     (clk0),
     .rst                     (rst0),
-    .scan_en                 (scan_en),
+    .scan_en                 (scan_shift),
     .job_merge_valid         (job_merge_valid),
     .job_merge_entry         (job_merge_entry),
     .job_merge_drop          (job_merge_drop),
@@ -627,7 +670,7 @@ module txsec (
   txsec_status u_status (
     .clk                 (clk0),
     .rst                 (rst0),
-    .scan_en             (scan_en),
+    .scan_en             (scan_shift),
     .st_front_valid      (st_front_valid),
     .st_front_code       (st_front_code),
     .st_front_slot       (st_front_slot),
@@ -652,14 +695,22 @@ module txsec (
     .st_pop              (st_pop)
   );
 
-  logic egress_valid;
+  logic        egress_valid;
+  logic [63:0] egress_data;
+  logic [7:0]  egress_keep;
+  logic        egress_last;
+  logic [3:0]  egress_user;
 
   // The pop of the output stage is the port handshake itself, so a beat offered
   // while the port is closed stays in the stage.
   txsec_egress u_egress (
     .clk           (clk0),
     .rst           (rst0),
-    .scan_en       (scan_en),
+    .scan_en       (scan_shift),
+    .clearing      (clearing),
+    .wipe_write    (wipe_write),
+    .wipe_address  (wipe_address[6:0]),
+    .macro_scan_en (scan_en),
     .eg_valid      (eg_valid),
     .eg_ready      (eg_ready),
     .eg_data       (eg_data),
@@ -675,15 +726,31 @@ module txsec (
     .st_beat1      (st_beat1),
     .st_start      (st_start),
     .st_pop        (st_pop),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tkeep  (m_axis_tkeep),
-    .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tdata  (egress_data),
+    .m_axis_tkeep  (egress_keep),
+    .m_axis_tlast  (egress_last),
+    .m_axis_tuser  (egress_user),
     .m_axis_tvalid (egress_valid),
     .m_axis_tready (m_axis_tready),
     .port_open     (egress_open)
   );
 
-  assign m_axis_tvalid = egress_valid & egress_open;
+  // PORT LOCK
+  // Test left before the clear finished closes both streams until a reset
+  txsec_port_gate u_port_gate (
+    .lock_i          (port_lock),
+    .in_ready_i      (ingress_ready),
+    .out_valid_i     (egress_valid & egress_open),
+    .out_data_i      (egress_data),
+    .out_keep_i      (egress_keep),
+    .out_last_i      (egress_last),
+    .out_user_i      (egress_user),
+    .s_axis_tready   (s_axis_tready),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tkeep    (m_axis_tkeep),
+    .m_axis_tlast    (m_axis_tlast),
+    .m_axis_tuser    (m_axis_tuser)
+  );
 
 endmodule

@@ -6,6 +6,10 @@ module txsec_aes_core #(
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
+  input  logic              clearing,     // secure test entry
+  input  logic              wipe_write,
+  input  logic [7:0]        wipe_address,
+  input  logic              macro_scan_en,
   input  logic              clk_front,  // job queue and configuration side
   input  logic              rst_front,
 
@@ -52,43 +56,55 @@ module txsec_aes_core #(
   logic [3:0][127:0] bank_rdata;
 
   txsec_rk_bank u_bank0 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[0]),
-    .we      (bank_we[0]),
-    .addr    (bank_address[0]),
-    .wdata   (bank_wdata[0]),
-    .rdata   (bank_rdata[0])
+    .clk          (clk),
+    .scan_en      (macro_scan_en),
+    .clearing     (clearing),
+    .wipe_write   (wipe_write),
+    .wipe_address (wipe_address),
+    .ce           (bank_ce[0]),
+    .we           (bank_we[0]),
+    .addr         (bank_address[0]),
+    .wdata        (bank_wdata[0]),
+    .rdata        (bank_rdata[0])
   );
 
   txsec_rk_bank u_bank1 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[1]),
-    .we      (bank_we[1]),
-    .addr    (bank_address[1]),
-    .wdata   (bank_wdata[1]),
-    .rdata   (bank_rdata[1])
+    .clk          (clk),
+    .scan_en      (macro_scan_en),
+    .clearing     (clearing),
+    .wipe_write   (wipe_write),
+    .wipe_address (wipe_address),
+    .ce           (bank_ce[1]),
+    .we           (bank_we[1]),
+    .addr         (bank_address[1]),
+    .wdata        (bank_wdata[1]),
+    .rdata        (bank_rdata[1])
   );
 
   txsec_rk_bank u_bank2 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[2]),
-    .we      (bank_we[2]),
-    .addr    (bank_address[2]),
-    .wdata   (bank_wdata[2]),
-    .rdata   (bank_rdata[2])
+    .clk          (clk),
+    .scan_en      (macro_scan_en),
+    .clearing     (clearing),
+    .wipe_write   (wipe_write),
+    .wipe_address (wipe_address),
+    .ce           (bank_ce[2]),
+    .we           (bank_we[2]),
+    .addr         (bank_address[2]),
+    .wdata        (bank_wdata[2]),
+    .rdata        (bank_rdata[2])
   );
 
   txsec_rk_bank u_bank3 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[3]),
-    .we      (bank_we[3]),
-    .addr    (bank_address[3]),
-    .wdata   (bank_wdata[3]),
-    .rdata   (bank_rdata[3])
+    .clk          (clk),
+    .scan_en      (macro_scan_en),
+    .clearing     (clearing),
+    .wipe_write   (wipe_write),
+    .wipe_address (wipe_address),
+    .ce           (bank_ce[3]),
+    .we           (bank_we[3]),
+    .addr         (bank_address[3]),
+    .wdata        (bank_wdata[3]),
+    .rdata        (bank_rdata[3])
   );
 
   // RING

@@ -3,6 +3,10 @@ module txsec_egress (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        clearing,       // secure test entry
+  input  logic        wipe_write,
+  input  logic [6:0]  wipe_address,
+  input  logic        macro_scan_en,
 
   input  logic        eg_valid,
   output logic        eg_ready,
@@ -284,15 +288,18 @@ module txsec_egress (
   // RATE BUFFER
   for (genvar k = 0; k < 4; k++) begin : g_bank
     txsec_rf_128x64 u_ram (
-      .scan_en (scan_en),
-      .wclk    (clk),
-      .we      (bank_we[k]),
-      .waddr   (bank_waddr[k]),
-      .wdata   (bank_wdata[k]),
-      .rclk    (clk),
-      .re      (bank_re[k]),
-      .raddr   (read_pointer[8:2]),
-      .rdata   (bank_rdata[k])
+      .scan_en      (macro_scan_en),
+      .clearing     (clearing),
+      .wipe_write   (wipe_write),
+      .wipe_address (wipe_address),
+      .wclk         (clk),
+      .we           (bank_we[k]),
+      .waddr        (bank_waddr[k]),
+      .wdata        (bank_wdata[k]),
+      .rclk         (clk),
+      .re           (bank_re[k]),
+      .raddr        (read_pointer[8:2]),
+      .rdata        (bank_rdata[k])
     );
   end
 

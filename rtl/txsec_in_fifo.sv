@@ -1,6 +1,9 @@
 // Ingress FIFO of MPDU words and the end-record queue between the ingress and the merge.
 module txsec_in_fifo (
   input  logic        scan_en,
+  input  logic        clearing,       // secure test entry
+  input  logic        wipe_write,
+  input  logic [6:0]  wipe_address,
 
   // WRITE SIDE
   input  logic        clk_w,
@@ -69,27 +72,33 @@ module txsec_in_fifo (
   logic [8:0]  head_pointer;
 
   txsec_rf_128x64 u_ram_even (
-    .scan_en (scan_en),
-    .wclk    (clk_w),
-    .we      (wr_en & ~write_pointer[0]),
-    .waddr   (write_pointer[7:1]),
-    .wdata   (wr_data),
-    .rclk    (clk_r),
-    .re      (read_even),
-    .raddr   (issue_pointer[7:1]),
-    .rdata   (data_even)
+    .scan_en      (scan_en),
+    .clearing     (clearing),
+    .wipe_write   (wipe_write),
+    .wipe_address (wipe_address),
+    .wclk         (clk_w),
+    .we           (wr_en & ~write_pointer[0]),
+    .waddr        (write_pointer[7:1]),
+    .wdata        (wr_data),
+    .rclk         (clk_r),
+    .re           (read_even),
+    .raddr        (issue_pointer[7:1]),
+    .rdata        (data_even)
   );
 
   txsec_rf_128x64 u_ram_odd (
-    .scan_en (scan_en),
-    .wclk    (clk_w),
-    .we      (wr_en & write_pointer[0]),
-    .waddr   (write_pointer[7:1]),
-    .wdata   (wr_data),
-    .rclk    (clk_r),
-    .re      (read_odd),
-    .raddr   (issue_pointer[7:1]),
-    .rdata   (data_odd)
+    .scan_en      (scan_en),
+    .clearing     (clearing),
+    .wipe_write   (wipe_write),
+    .wipe_address (wipe_address),
+    .wclk         (clk_w),
+    .we           (wr_en & write_pointer[0]),
+    .waddr        (write_pointer[7:1]),
+    .wdata        (wr_data),
+    .rclk         (clk_r),
+    .re           (read_odd),
+    .raddr        (issue_pointer[7:1]),
+    .rdata        (data_odd)
   );
 
   // READ SIDE

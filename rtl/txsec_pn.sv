@@ -3,6 +3,7 @@ module txsec_pn (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        slot_enable,          // low after a test session, until reset
 
   // MPDU AND RESERVED-KIND REQUESTS
   input  logic        mpdu_valid,
@@ -183,6 +184,20 @@ module txsec_pn (
   logic [63:0] slot_valid;
   logic        flag_change;
 
+  // A test session since the last reset closes every slot, since a shift can
+  // load any slot valid bit
+  logic slot_read;
+  logic slot_read_open;
+
+  assign slot_read = (flag_change & (result_slot == issue_slot)) ? (exec_op == OP_INSTALL)
+                                                                 : slot_valid[issue_slot];
+
+  AND2x2_ASAP7_75t_R u_slot_gate (
+    .A (slot_read),
+    .B (slot_enable),
+    .Y (slot_read_open)
+  );
+
   assign exec_write  = exec_valid & (((exec_op == OP_NEW) & exec_header_ok & exec_slot_valid)
                                      | (exec_op == OP_SET) | (exec_op == OP_INSTALL));
   assign flag_change = exec_valid & ((exec_op == OP_INSTALL) | (exec_op == OP_DELETE));
@@ -191,8 +206,7 @@ module txsec_pn (
     if (issue_valid) begin
       exec_forward    <= exec_write & (result_slot == issue_slot);
       exec_bypass     <= write_valid & (write_slot == issue_slot);
-      exec_slot_valid <= (flag_change & (result_slot == issue_slot)) ? (exec_op == OP_INSTALL)
-                                                                     : slot_valid[issue_slot];
+      exec_slot_valid <= slot_read_open;
     end
   end
 

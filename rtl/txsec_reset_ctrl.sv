@@ -11,11 +11,11 @@ module txsec_reset_ctrl (
   output logic rst2,
   output logic rst3,
   output logic ingress_open,  // group 3, gates s_axis_tready
-  output logic egress_open    // group 0, gates m_axis_tvalid
+  output logic egress_open,   // group 0, gates m_axis_tvalid
+  output logic rst_n_sync     // group 3, for the secure entry's slot lock
 );
 
   logic rst_n_meta;
-  logic rst_n_sync;
   logic reset_q0;
   logic reset_q1;
   logic reset_q2;

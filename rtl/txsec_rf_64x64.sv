@@ -14,22 +14,28 @@ module txsec_rf_64x64 (
   // CLOCK GATES
   // The macro's Liberty charges every clock edge, enabled or not, so each
   // clock pin is gated by its port's enable. The macro skips a write and holds
-  // its read data while the enable is low, so gating changes nothing. The
-  // enables stay on the macro too, because scan_en opens the gates in shift.
+  // its read data while the enable is low, so gating changes nothing. Both
+  // gates stay closed while scan_en is high, so a shift never clocks the macro
+  // and its contents survive a shift between two captures.
   logic write_gclk;
   logic read_gclk;
+  logic write_enable;
+  logic read_enable;
+
+  assign write_enable = we & ~scan_en;
+  assign read_enable = re & ~scan_en;
 
   txsec_clock_gate u_gate_write (
     .clk_i     (wclk),
-    .en_i      (we),
-    .scan_en_i (scan_en),
+    .en_i      (write_enable),
+    .scan_en_i (1'b0),
     .gclk_o    (write_gclk)
   );
 
   txsec_clock_gate u_gate_read (
     .clk_i     (rclk),
-    .en_i      (re),
-    .scan_en_i (scan_en),
+    .en_i      (read_enable),
+    .scan_en_i (1'b0),
     .gclk_o    (read_gclk)
   );
 

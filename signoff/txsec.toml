@@ -65,7 +65,7 @@ reason = "rst_n is asynchronous to clk and is synchronised on both edges by two 
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "scan_mode holds the internal reset inactive in both test modes"
+reason = "scan_mode holds the internal reset inactive in both test modes; the secure entry's own synchroniser on group 0 only sets its finished flag there"
 
 # POWER
 [power]
@@ -75,3 +75,15 @@ workload = "test=workload"
 [[mutants.keep]]
 module = "txsec_delay_line"
 reason = "a chain of delay cells on scan_clk that acts only in shift mode; its delays are its function, and the scan shift simulation covers it"
+
+[[mutants.keep]]
+module = "txsec_secure_entry"
+reason = "the secure test entry acts only with scan_mode high, which the locked testbench holds at 0; the secure entry test on the stitched and final netlists covers it, with a planted fault for its counter, its scan_out gates and its slot lock"
+
+[[mutants.keep]]
+module = "txsec_macro_wipe"
+reason = "the macro override acts only while the secure entry's clear runs, with scan_mode high; the secure entry test reads every bank address after the clear, with a planted fault that stops one bank a word short"
+
+[[mutants.keep]]
+module = "txsec_port_gate"
+reason = "the port lock acts only after a test session left before its clear finished; the secure entry test covers it"
