@@ -728,6 +728,17 @@ new leaf's driver, and group 0's early edge no longer came from it, but the grou
 keystream buffer's read-side gated branches latest (*Run 22* record). Releases 1.2 and
 1.2.1 were built before this step.
 
+The own clock insertion report now takes each register at its active edge, as this
+section defines a register's arrival and as the tree stage and the ECO stage's spread round
+take it. It used to take the rising edge at every clock pin, so the measure changed for the
+lockup latches, which are now read at their falling edge. Read again on the same routed
+databases, group 0 spreads 92.5 ps at SS in run 20 under both measures, since its earliest
+register is hash_valid_reg and no latch comes earlier even by its rising edge. In run 22
+it spreads 98.5 ps under the old measure and 72.4 ps under the new one, from
+u_egress.keep_last_q[1]_reg at 337.1 ps to 409.5 ps. Run 22's figure is under the 90 ps
+target, but run 22 is not a release, and the target is met only by a new run recorded
+under the new measure. Until then run 20's 92.5 ps stays the best figure.
+
 .. list-table:: Clock path to the median register, run 14, ps at SS
    :header-rows: 1
    :widths: 40 15 15 15 15

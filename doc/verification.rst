@@ -33,10 +33,14 @@ Both checks compare rounds of one run with each other, and each was seen to fail
 the RTL with its mutant written in by hand. *TXSEC interface* states neither property as a
 port rule.
 
-Three mutants survive, and we list them as weaknesses of the bench.
+Four mutants survive the draw of release 1.3, and we list them as weaknesses of the bench.
 
-- u_aes.u_bank0.ce stuck at 1. Bank 0 then also reads address 0 in every cycle in which it
-  would be idle. Its output is used only in the cycle after a read that its user asked for
+- g_scan_out[0].u_gate.enable_i stuck at 0 (the scan_out enable at one gate's pin). That
+  scan_out port then stays 0 in test too. The locked bench holds scan_mode at 0 and never
+  reads scan_out, so no run of it can see the port. The scan shift simulation and the
+  secure entry test, which shift through every chain of the netlist, fail on it.
+- u_aes.u_bank3.ce stuck at 1 at the clear's override (u_bank0 in the draws before 1.3).
+  The bank then also reads in every cycle in which it would be idle. Its output is used only in the cycle after a read that its user asked for
   (unit 1's round key, the rk0 capture and the whitening of the H block), and those reads
   are unchanged, so only power changes.
 - '~h_current[e]' inverted in h_ready. h_ready then differs only while the entry's job is

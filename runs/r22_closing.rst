@@ -1,5 +1,5 @@
 Run 22: stray registers moved to leaves, third attempt at group 0's spread
-=========================================================================
+==========================================================================
 
 Run 22 is the third attempt at group 0's clock spread at SS, which runs 18 and 20 missed
 (97.5 and 92.5 ps against 90). The design files are those of release 1.2 (commit 7ae4ec4,
@@ -111,3 +111,61 @@ Figures
 
 Run 22's figures not in the table were not read for this record. Picture: r22_final.png
 (the routed design).
+
+Measure change
+--------------
+
+The own clock insertion report now takes each register at its active edge, as the tree
+stage and the ECO stage's spread round do (*TXSEC specification*, Clock network). The
+lockup latches are read at their falling edge, where the report used to take the rising
+edge at every clock pin. Runs 20 and 22 were measured again on their final databases and
+SPEF with the changed script. Groups 1 to 3 and the macro clock pins came out as before.
+
+.. list-table:: Group 0 at SS, ps
+   :header-rows: 1
+
+   * - Run
+     - Measure
+     - Earliest
+     - Latest
+     - Spread
+   * - 20
+     - old, rising edge
+     - 305.7 (hash_valid_reg)
+     - 398.2 (u_ks_buffer.entry_data[39]_reg)
+     - 92.5
+   * - 20
+     - new, active edge
+     - 305.7 (hash_valid_reg)
+     - 398.2 (u_ks_buffer.entry_data[39]_reg)
+     - 92.5
+   * - 22
+     - old, rising edge
+     - 311.0 (u_lockup3_5.u_latch)
+     - 409.5 (u_ks_buffer.entry_data[39]_reg)
+     - 98.5
+   * - 22
+     - new, active edge
+     - 337.1 (u_egress.keep_last_q[1]_reg)
+     - 409.5 (u_ks_buffer.entry_data[39]_reg)
+     - 72.4
+
+All 18 lockup latches are in group 0. In run 20 they arrive at 337.9 ps or later at SS by
+their rising edge and 364.3 ps or later by their falling edge, so hash_valid_reg stays
+earliest. In run 22 u_lockup3_5 moves from 311.0 to 340.1 ps at SS. It stays group 0's
+earliest pin at TT (247.0 ps, 60.9 ps of spread against 74.1 before) and at FF (196.2 ps,
+54.6 against 60.9). Group 0's mean at SS moves from 358.4 to 358.7 ps in run 20 and from
+358.0 to 358.2 ps in run 22.
+
+Run 22's 72.4 ps is under the 90 ps target. Run 22 is not a release, and the target is
+met only by a new run recorded under the new measure, so run 20's 92.5 ps stays the best
+figure. Each run was measured at 4 threads with its saved build folder as RUN and a
+scratch folder of its own as SCRATCH, so that the run's own reports stayed as they were::
+
+    FLOW_DIR=flow/lib BLOCK_DIR=flow/txsec SDC_FILE=constraints/txsec_func.sdc THREADS=4 \
+      BUILD_DIR=SCRATCH CHECK_ODB=RUN/6_final.odb CHECK_SPEF=RUN/6_final.spef \
+      openroad -no_init -exit scripts/clock_insertion.tcl
+
+On both runs the changed script reports::
+
+    clock_insertion: 18 clock pins measured by their falling edge, first u_lockup1_0.u_latch/CLK

@@ -70,6 +70,9 @@ if {[catch {
 } message]} {
   fail "cannot time the design: $message"
 }
+if {[info commands ::clock_arrival::active_edge] eq ""} {
+  fail "$sdc_path did not load the sign-off clock arrival procedures"
+}
 
 # ANNOTATION
 # Extraction writes nothing for a net without loads, so only drivers with a
@@ -147,19 +150,31 @@ proc group_sinks {mux} {
   return $sinks
 }
 
-# Latency in ps of the rising edge of clk at a pin, midway between early and
-# late, as a dict by corner. The tag pattern takes propagated clocks only.
+# Latency in ps of the active edge of clk at a pin, midway between early and
+# late, as a dict by corner. The edge is the one the flow's pin_arrival
+# takes: a lockup latch opens on the falling edge and is measured there, and a
+# pin whose edge cannot be told takes the rising edge. The tag pattern takes
+# propagated clocks only.
 proc pin_latency {pin} {
-  set edge_time [[sta::find_clock clk] time rise]
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    set edge rise
+  }
+  if {$edge eq "fall"} {
+    lappend ::falling_pins [plain_name [sta::get_full_name $pin]]
+  }
+  set clock [sta::find_clock clk]
   set early [dict create]
   set late [dict create]
   foreach side {min max} {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    set paths [$vertex path_iterator $edge $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> corner]} {
+      if {![regexp {^\S+ (\S+) \S+ clk ([v^]) \(clock prop\)} [$path tag] -> corner mark]} {
         continue
       }
+      set edge_time [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]
       set time [expr {([$path arrival] - $edge_time) * 1e12}]
       if {$side eq "min"} {
         dict set early $corner [expr {[dict exists $early $corner] ? min($time, [dict get $early $corner]) : $time}]
@@ -180,6 +195,7 @@ proc pin_latency {pin} {
 
 # ARRIVALS
 sta::worst_slack_cmd max
+set falling_pins {}
 set register_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   dict set register_pins [sta::get_full_name $pin] 1
@@ -265,7 +281,7 @@ lappend rows "macro clock pins" "" [lmap macro $macros {lrange $macro 1 2}]
 set text [open $text_path w]
 puts $text "Clock insertion delay of clk at the register clock pins"
 puts $text "[file tail $odb_path] with [file tail $spef_path], [file tail $sdc_path], propagated clocks"
-puts $text "Latency of the rising edge in ps, midway between early and late"
+puts $text "Latency of the active edge in ps (the falling edge at [llength $falling_pins] latch pins), midway between early and late"
 puts $text ""
 puts $text [format "%-17s %-17s %-6s %5s %7s %7s %7s  %s" set mux corner pins min mean max "earliest, latest"]
 set table {}
@@ -314,8 +330,9 @@ foreach {label count cells} $table {
 }
 puts $rst $rule
 puts $rst ""
-puts $rst "Latency of the rising edge of clk in ps, midway between early and late."
+puts $rst "Latency of the active edge of clk in ps (the falling edge at [llength $falling_pins] latch pins), midway between early and late."
 close $rst
 
+puts "clock_insertion: [llength $falling_pins] clock pins measured by their falling edge, first [lindex [lsort $falling_pins] 0]"
 puts "clock_insertion: [llength $outside] registers outside the group trees, [llength $others] other sinks"
 puts "clock_insertion: wrote $text_path and $table_path"

@@ -65,10 +65,7 @@ and runs/r21_revision.rst are the records, and runs/signoff.csv holds run
 | routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass (runs 20 and 21) | sign-off |
 | RTL against final netlist | proved or simulated equal | pass (run 20 against the RTL, run 21 against the patched RTL) | sign-off |
 | static IR drop, functional workload | 2.4% at 1 times the power | 1.13% at 51.3 mW (runs 20 and 21) | sign-off |
-| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.94%, VSS 0.84% at 53.3 mW (run 20); VDD 0.55%, VSS 0.48% at 41.1 mW (run 21) | `make spare-report` | free and used spares of each kind, the farthest standard cell from a free spare of each kind against 25 um, and the spare area |
-| `make REVISION=1 eco-source eco-synth eco eco-signoff` | the metal-only revision on the final database, in build/txsec_eco, and its sign-off |
-| `make scan-en-slew` | the worst slews at SS on the scan_en tree, on sign-off's SS parasitics (`make REVISION=1 eco-scan-en-slew` on the revision) |
-| `make ir-report` |
+| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.94%, VSS 0.84% at 53.3 mW (run 20); VDD 0.55%, VSS 0.48% at 41.1 mW (run 21) | `make ir-report` |
 | shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 306.8 ps (FF, groups 1 and 2), runs 20 and 21 | own check |
 | scan_en settle time | one scan_clk period (5 ns) less setup | 2,167.4 ps to spare at SS (run 20), 2,167.6 ps in run 21 with the 18 new ENA paths in it | own check |
 | hold buffers | under 8% of cell area | 5.86% (440.5 of 7,518.6 um2, spares in the total and never hold cells), run 20 | own check |
@@ -90,7 +87,7 @@ stagger check and the spare report on run 20; run 16's from the same on run
 | figure | target | run 16 (1.1) | run 20 (1.2) | status |
 |---|---|---|---|---|
 | clock insertion at the registers, mean at SS | at most 400 ps | 361.9 ps | 361.6 ps (TT 272.2, FF 221.8) | met |
-| spread within one group at SS | at most 90 ps | 53.7 to 84.5 ps | 68.2 to 92.5 ps (group 0 92.5 ps; run 18 97.5 ps) | missed in group 0 after two attempts, see open items |
+| spread within one group at SS | at most 90 ps | 53.7 to 84.5 ps | 68.2 to 92.5 ps (group 0 92.5 ps; run 18 97.5 ps) | missed in group 0 after three attempts, see open items |
 | clock-network slew at SS, func and shift (clock pins at TT) | at most 150 ps (60 ps) | 111.6 ps (50.2 ps) | 129.2 ps in both modes (53.0 ps) | met |
 | functional power at TT (sign-off) | at most 92.5 mW | 50.94 mW | 51.25 mW | met |
 | standard-cell area with the spares, routed utilisation | at most 7,600 um2, within 1 point of 46% | 7,413.4 um2, 45.5% | 7,518.6 um2, 45.8% | met |
@@ -168,7 +165,11 @@ Open:
   for the spread round, and the own clock insertion report takes a lockup
   latch's rising edge (u_lockup3_5 at 311.0 ps in run 22) while the ECO
   stage's spread round measures the latch by its falling edge, so the round
-  cannot see that pin at the early edge. runs/r22_closing.rst is the record.
+  cannot see that pin at the early edge. The report now takes a latch's
+  active edge as the tree and ECO stages do, and read again under it group 0
+  spreads 92.5 ps at SS in run 20 (unchanged) and 72.4 ps in run 22 (98.5 ps
+  before), though the target is met only by a new run recorded under the
+  new measure. runs/r22_closing.rst is the record.
 - A scan shift after a key install unloads key material (the key capture
   register, rk0 and H) on scan_out, and scan entry clears nothing (review
   case D5). The integration notes ask the SoC to keep test access locked
@@ -421,7 +422,10 @@ rumur, which it installs from the distribution's packages.
 | `make check-clock-insertion place-pictures` | clock insertion by shift group at SS, TT and FF; placement pictures by shift group and by unit, and the clock network, on the final database |
 | `make clock-report` | after `make signoff`: each group's clock path by stage at SS, TT and FF, clock and data slew, the worst flip-flop or macro setup, and the power split of sign-off's power run |
 | `make ir-report` | IR drop of both workloads at 1.25 times their power, per rail, with the worst spot and a map |
+| `make spare-report` | free and used spares of each kind, the farthest standard cell from a free spare of each kind against 25 um, and the spare area |
+| `make scan-en-slew` | the worst slews at SS on the scan_en tree, on sign-off's SS parasitics (`make REVISION=1 eco-scan-en-slew` on the revision) |
 | `make handoff` | the hand-off views into build/txsec/handoff, each read back by its reader |
+| `make REVISION=1 eco-source eco-synth eco eco-signoff` | the metal-only revision on the final database, in build/txsec_eco, and its sign-off |
 | `make model` | the Murphi models (outside CI) |
 | `signoff run signoff/txsec.toml` | the sign-off run alone |
 
