@@ -103,3 +103,32 @@ check-layout-selftest: $(LAYOUT_DB)
 	    scan_enable_settle_$$corner || status=1; \
 	done; \
 	exit $$status
+
+# CLEAR TIMING
+# The secure entry's clear at SS and FF on the routed design, with capture's
+# constraints and its done flag at 0. The self-test shortens the period so
+# that the clear's paths must fail.
+.PHONY: check-clear-timing check-clear-timing-selftest
+
+CLEAR_CORNERS := ss ff
+
+check-clear-timing: $(LAYOUT_DB)
+	@mkdir -p $(LOGS)
+	for corner in $(CLEAR_CORNERS); do \
+	  CORNER=$$corner CHECK_ODB=$< CHECK_SPEF=$(LAYOUT_SPEF) $(OPENROAD) scripts/check_clear_timing.tcl \
+	    > $(LOGS)/check_clear_timing_$$corner.log 2>&1 || true; \
+	done
+	status=0; \
+	for corner in $(CLEAR_CORNERS); do \
+	  grep '^clear_timing: ' $(LOGS)/check_clear_timing_$$corner.log || true; \
+	  python3 scripts/own_checks.py --prefix layout $(LOGS)/check_clear_timing_$$corner.log signoff/pending || status=1; \
+	done; \
+	exit $$status
+
+check-layout-selftest: check-clear-timing-selftest
+
+check-clear-timing-selftest: $(LAYOUT_DB)
+	@mkdir -p $(LAYOUT_SELFTEST)
+	CORNER=ss CLEAR_PERIOD=100 CHECK_ODB=$< CHECK_SPEF=$(LAYOUT_SPEF) $(OPENROAD) scripts/check_clear_timing.tcl \
+	  > $(LAYOUT_SELFTEST)/check_clear_short.log 2>&1 || true
+	python3 tests/layout/expect_fail.py $(LAYOUT_SELFTEST)/check_clear_short.log clear_ss_macro_setup clear_ss_counter_setup

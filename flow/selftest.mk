@@ -63,6 +63,10 @@ check-selftest: $(FLOORPLAN_DB) $(SCAN_DB) $(SCAN_NETLIST)
 	$(call selftest_database,spare,$(SCAN_DB))
 	$(call selftest_database,spare_renamed,$(SCAN_DB))
 	$(call selftest_database,spare_chained,$(SCAN_DB))
+	$(call selftest_database,exempt_unnamed,$(SCAN_DB))
+	$(call selftest_database,scan_out_bypass,$(SCAN_DB))
+	$(call selftest_database,shift_or,$(SCAN_DB))
+	$(call selftest_database,long_chain,$(SCAN_DB))
 	$(call selftest_gate,scan_mode)
 	$(call selftest_gate,ungated)
 	$(call selftest_gate,flops)
@@ -88,6 +92,10 @@ check-selftest: $(FLOORPLAN_DB) $(SCAN_DB) $(SCAN_NETLIST)
 	$(call selftest_scan,spare)
 	$(call selftest_scan,spare_renamed)
 	$(call selftest_scan,spare_chained)
+	$(call selftest_scan,exempt_unnamed)
+	$(call selftest_scan,scan_out_bypass)
+	$(call selftest_scan,shift_or)
+	$(call selftest_scan,long_chain)
 	$(call selftest_scan,gate_scan_mode)
 	$(call selftest_scan,gate_ungated)
 	$(call selftest_scan,gate_flops)
@@ -121,7 +129,7 @@ check-selftest: $(FLOORPLAN_DB) $(SCAN_DB) $(SCAN_NETLIST)
 	python3 tests/layout/expect_fail.py $(CHECK_SELFTEST)/floorplan_cut.log chains || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_unclocked.log clocks crossings || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_open.log chain_count || status=1; \
-	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_synchroniser.log synchronisers || status=1; \
+	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_synchroniser.log exempt_flops || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_ports.log chain_ports || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_groups.log chain_groups || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_lockup.log lockups || status=1; \
@@ -134,6 +142,10 @@ check-selftest: $(FLOORPLAN_DB) $(SCAN_DB) $(SCAN_NETLIST)
 	  group_sizes '[1-9][0-9]* spare flops counted' || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_spare_renamed.log flops_on_chains || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_spare_chained.log flops_on_chains || status=1; \
+	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_exempt_unnamed.log flops_on_chains || status=1; \
+	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_scan_out_bypass.log scan_out_gates || status=1; \
+	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_shift_or.log scan_shift || status=1; \
+	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_long_chain.log flush_length || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_gate_scan_mode.log gate_scan_enable || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_gate_ungated.log gate_scan_enable || status=1; \
 	python3 tests/selftest/expect_fail.py scan $(CHECK_SELFTEST)/scan_gate_flops.log gate_scan_enable || status=1; \

@@ -21,6 +21,7 @@ SIGNOFF_STEPS := \
   xcheck:xcheck \
   layout:check-layout \
   stagger:check-stagger \
+  clear:check-clear-timing \
   insertion:check-clock-insertion \
   pictures:place-pictures \
   ir-shift:check-ir-shift@SCAN_DB=$(FINAL_DB)@SCAN_NETLIST=$(BUILD)/6_final.v \

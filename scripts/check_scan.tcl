@@ -100,10 +100,10 @@ foreach inst $flops {
     lappend missing [plain [$inst getName]]
   }
 }
-verdict flops_on_chains [expr {[llength $missing] == 0 && [llength $plain_flops] == 0 && [llength $synchronisers] == 2 && [llength $chained_spares] == 0}] \
-  "[dict size $on_chain] scan flops on chains, [llength $missing] scan flops off them[listing $missing], [llength $plain_flops] plain flops besides the synchronisers[listing $plain_flops], [llength $synchronisers] synchroniser flops, [llength $spare_flops] spare flops exempted by name, [llength $chained_spares] of them on a chain[listing $chained_spares]"
-verdict synchronisers [expr {[llength $chained_synchronisers] == 0}] \
-  "synchroniser flops [join [lmap inst $synchronisers {plain [$inst getName]}]] are plain flops on no chain[expr {[llength $chained_synchronisers] ? ", except $chained_synchronisers" : ""}]"
+verdict flops_on_chains [expr {[llength $missing] == 0 && [llength $plain_flops] == 0 && [llength $synchronisers] == $scan_excluded_count && [llength $chained_spares] == 0}] \
+  "[dict size $on_chain] scan flops on chains, [llength $missing] scan flops off them[listing $missing], [llength $plain_flops] plain flops besides the exempt ones[listing $plain_flops], [llength $synchronisers] of $scan_excluded_count flops exempt by name ($scan_excluded), [llength $spare_flops] spare flops exempted by name, [llength $chained_spares] of them on a chain[listing $chained_spares]"
+verdict exempt_flops [expr {[llength $chained_synchronisers] == 0}] \
+  "the reset synchroniser and secure entry flops [join [lmap inst $synchronisers {plain [$inst getName]}]] are plain flops on no chain[expr {[llength $chained_synchronisers] ? ", except $chained_synchronisers" : ""}]"
 
 # CHAIN GROUPS, PORTS AND LOCKUP LATCHES
 set lengths {}
@@ -145,15 +145,85 @@ verdict lockups [expr {[llength $latch_faults] == 0}] \
   "lockup latches on group 0's clock head the chains of groups 1 to 3 only[expr {[llength $latch_faults] ? ": [join $latch_faults {, }]" : ""}]"
 
 # SCAN ENABLE
+# Every SE hangs on the secure entry's OR of scan_en and its clear, which must
+# take scan_en in its own polarity
+proc find_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  return $inst
+}
+set shift_cell [find_cell $scan_shift_cell]
+set shift_faults {}
+if {$shift_cell eq "NULL" || ![regexp {^OR2} [[$shift_cell getMaster] getName]]} {
+  lappend shift_faults "no OR2 cell $scan_shift_cell"
+} else {
+  lassign [scan_source [[$shift_cell findITerm A] getNet]] kind source inversions
+  if {$kind ne "port" || $source ne $scan_enable_port || $inversions % 2 != 0} {
+    lappend shift_faults "$scan_shift_cell/A is not on $scan_enable_port"
+  }
+  lassign [scan_source [[$shift_cell findITerm B] getNet]] kind source inversions
+  if {$kind ne "logic" || [plain [$source getName]] ne "u_secure.u_clearing" || $inversions != 0} {
+    lappend shift_faults "$scan_shift_cell/B is not the clear"
+  }
+}
+verdict scan_shift [expr {[llength $shift_faults] == 0}] \
+  "$scan_shift_cell takes $scan_enable_port and the clear[expr {[llength $shift_faults] ? ": [join $shift_faults {, }]" : ""}]"
+
 set off_enable {}
 foreach inst [dict keys $on_chain] {
-  lassign [scan_source [[$inst findITerm SE] getNet]] kind source
-  if {$kind ne "port" || $source ne $scan_enable_port} {
+  lassign [scan_source [[$inst findITerm SE] getNet]] kind source inversions
+  if {$source ne $shift_cell || $inversions % 2 != 0} {
     lappend off_enable [plain [$inst getName]]
   }
 }
-verdict scan_enable [expr {[llength $off_enable] == 0}] \
-  "[llength $off_enable] scan flops with SE off $scan_enable_port[listing $off_enable]"
+verdict scan_enable [expr {[llength $off_enable] == 0 && $shift_cell ne "NULL"}] \
+  "[llength $off_enable] scan flops with SE off $scan_shift_cell[listing $off_enable]"
+
+# SCAN_OUT GATES
+# Each scan_out port is driven through buffers by its gate, whose tail input
+# the chain trace passes and whose other input is the secure entry's enable
+set out_enable [find_cell $scan_out_enable_cell]
+set gate_faults {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend gate_faults "scan_out\[$index\] missing"
+    continue
+  }
+  lassign [scan_source [$port getNet]] kind source inversions
+  set name [format $scan_out_gate $index]
+  if {$kind ne "logic" || [plain [$source getName]] ne $name || $inversions != 0} {
+    lappend gate_faults "scan_out\[$index\] not driven by $name"
+    continue
+  }
+  if {![regexp {^AND2} [[$source getMaster] getName]]} {
+    lappend gate_faults "$name is no AND2"
+    continue
+  }
+  lassign [scan_source [[$source findITerm B] getNet]] kind enable inversions
+  if {$out_enable eq "NULL" || $enable ne $out_enable || $inversions != 0} {
+    lappend gate_faults "$name/B is not on $scan_out_enable_cell"
+  }
+}
+verdict scan_out_gates [expr {[llength $gate_faults] == 0}] \
+  "$scan_chains scan_out ports each through its gate, enabled by $scan_out_enable_cell[listing $gate_faults]"
+
+# FLUSH LENGTH
+# The clear flushes the chains in 2,048 clk edges, and an SI path may take up
+# to six of them, so no chain may exceed 341 flops
+set flush_limit [expr {2048 / 6}]
+set long_chains {}
+foreach chain $chains {
+  lassign $chain index status head latch members
+  if {[llength $members] > $flush_limit} {
+    lappend long_chains "chain $index [llength $members]"
+  }
+}
+verdict flush_length [expr {[llength $long_chains] == 0 && [llength $chains] == $scan_chains}] \
+  "every chain within $flush_limit flops, the clear's flush[listing $long_chains]"
 
 # The shift constraints drop the hold checks of every clock gate enable,
 # because SE holds the gates open in shift. SE must therefore come from
@@ -237,12 +307,12 @@ foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
   set pin [$inst findITerm SE]
   lassign [scan_source [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]] kind source inversions
-  if {$kind eq "port" && $source eq $scan_enable_port && $inversions % 2 == 0} {
+  if {$kind eq "logic" && $source eq $shift_cell && $inversions % 2 == 0} {
     incr on_scan_enable
     continue
   }
   if {$kind ne "tie" || $inversions != 0 || ![string match TIELO* [[$source getMaster] getName]]} {
-    lappend off_gate "$name SE not on $scan_enable_port"
+    lappend off_gate "$name SE not on $scan_shift_cell"
     continue
   }
   set loads [clock_loads [[$inst findITerm GCLK] getNet]]
@@ -260,7 +330,7 @@ foreach inst [$block getInsts] {
 }
 set tied [expr {[dict get $forms AND] + [dict get $forms NOR]}]
 verdict gate_scan_enable [expr {$gates > 0 && [llength $off_gate] == 0}] \
-  "$gates clock gates: $on_scan_enable with SE on $scan_enable_port through buffers and an even number of inverters, $tied macro gates with SE tied low and ENA held low by $scan_enable_port ([dict get $forms AND] AND-type with inverted $scan_enable_port, [dict get $forms NOR] NOR-type with $scan_enable_port), [llength $off_gate] in neither form[listing $off_gate]"
+  "$gates clock gates: $on_scan_enable with SE on $scan_shift_cell through buffers and an even number of inverters, $tied macro gates with SE tied low and ENA held low by $scan_enable_port ([dict get $forms AND] AND-type with inverted $scan_enable_port, [dict get $forms NOR] NOR-type with $scan_enable_port), [llength $off_gate] in neither form[listing $off_gate]"
 
 # BALANCE
 if {[llength $lengths] > 0} {

@@ -115,9 +115,22 @@ proc scan_chains {block count} {
     set head ""
     set status ok
     set net [$port getNet]
+
+    # SCAN_OUT GATE
+    # The chain passes the gate's tail input, which keeps the polarity
+    global scan_out_gate
+    set gate_passed 0
+    if {[info exists scan_out_gate]} {
+      lassign [scan_source $net] kind source passed
+      if {$kind eq "logic" && [string map {\\ {}} [$source getName]] eq [format $scan_out_gate $index]} {
+        set gate_passed $passed
+        set net [[$source findITerm A] getNet]
+      }
+    }
     while {1} {
       lassign [scan_source $net] kind source passed
-      lappend gaps $passed
+      lappend gaps [expr {$passed + $gate_passed}]
+      set gate_passed 0
       if {$kind eq "scan_flop"} {
         if {[dict exists $seen $source]} {
           set status "loops at [string map {\\ {}} [$source getName]]"

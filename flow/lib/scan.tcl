@@ -9,9 +9,13 @@ link_design $design
 # SCAN FLOP SWAP
 # DFFHQN and SDFH store the same polarity at QN, so the swap keeps the function
 set block [ord::get_db_block]
-set scan_enable [$block findNet $scan_enable_port]
+set scan_enable [$block findNet $scan_shift_net]
 if {$scan_enable eq "NULL"} {
-  error "scan: no net $scan_enable_port"
+  error "scan: no net $scan_shift_net"
+}
+set shift_driver [[$block findInst $scan_shift_cell] findITerm Y]
+if {[$shift_driver getNet] ne $scan_enable} {
+  error "scan: $scan_shift_net is not driven by $scan_shift_cell"
 }
 set swapped 0
 set kept {}
@@ -49,8 +53,8 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SE] connect $scan_enable
   incr swapped
 }
-if {[llength $kept] != 2} {
-  error "scan: expected the two synchroniser flops outside the chains, found [llength $kept]: $kept"
+if {[llength $kept] != $scan_excluded_count} {
+  error "scan: expected $scan_excluded_count flops outside the chains, found [llength $kept]: $kept"
 }
 puts "scan: $swapped flops swapped to SDFH, kept as plain flops: $kept"
 

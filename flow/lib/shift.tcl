@@ -61,16 +61,17 @@ report_checks -scenes ff -path_delay min -group_path_count 10 -endpoint_path_cou
 # where no case analysis holds it. The functional stages hold it constant and
 # never repair it again, and in run 9 its routed wires took 43 SE pins to
 # 427 ps against Liberty's 320 ps at SS, so the tree keeps a margin.
-proc scan_enable_fanout {} {
-  set port_buffer [lindex [[[ord::get_db_block] findNet scan_en] getITerms] 0]
-  return [llength [[[[$port_buffer getInst] findITerm Y] getNet] getITerms]]
+proc shift_cell_fanout {} {
+  global scan_shift_cell
+  set output [[[ord::get_db_block] findInst $scan_shift_cell] findITerm Y]
+  return [expr {[llength [[$output getNet] getITerms]] - 1}]
 }
-set scan_en_pins [scan_enable_fanout]
+set shift_pins [shift_cell_fanout]
 set clock_cells [keep_clock_network]
 repair_design -slew_margin 30 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
-puts "shift: scan_en's port buffer drove [expr {$scan_en_pins - 1}] pins before repair, [expr {[scan_enable_fanout] - 1}] after"
+puts "shift: $scan_shift_net's driver $scan_shift_cell drove $shift_pins pins before repair, [shift_cell_fanout] after"
 
 # HOLD REPAIR
 repair_timing -hold -hold_margin $hold_margin_ps -verbose

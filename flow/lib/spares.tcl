@@ -249,11 +249,19 @@ proc place_gate_spares {} {
 
 # SCAN ENABLE TREE
 # One spare beside the worst-slew load of each of the scan_en nets of highest
-# slew, where a rerouted or extended scan_en branch would need a new buffer
+# slew, where a rerouted or extended scan_en branch would need a new buffer.
+# The tree runs from the port through buffers and inverters, and through the
+# secure entry's shift cell on to every SE.
 proc scan_enable_nets {} {
+  global scan_enable_port scan_shift_cell
   set block [ord::get_db_block]
-  set queue [list [$block findNet scan_en]]
+  set shift_cell [$block findInst $scan_shift_cell]
+  if {$shift_cell eq "NULL"} {
+    error "no cell $scan_shift_cell"
+  }
+  set queue [list [$block findNet $scan_enable_port]]
   set nets {}
+  set shift_reached 0
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -266,10 +274,16 @@ proc scan_enable_nets {} {
         continue
       }
       set inst [$term getInst]
-      if {[scan_cell_kind $inst] in {buffer inverter}} {
+      if {$inst eq $shift_cell} {
+        set shift_reached 1
+      }
+      if {[scan_cell_kind $inst] in {buffer inverter} || $inst eq $shift_cell} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
+  }
+  if {!$shift_reached} {
+    error "$scan_enable_port does not reach $scan_shift_cell through buffers and inverters"
   }
   return $nets
 }

@@ -71,7 +71,7 @@ proc hilbert_index {side x y} {
 
 file mkdir $build/reports
 set order_file [open $build/reports/3_stitch_chains.txt w]
-set scan_enable [$block findNet $scan_enable_port]
+set scan_enable [$block findNet $scan_shift_net]
 set tie_nets {}
 foreach group $groups {
   set keyed {}
@@ -148,19 +148,23 @@ foreach group $groups {
     }
 
     # TAIL
-    # The RTL ties scan_out low through a buffer. The buffer is kept, moved
+    # The RTL ties each scan_out gate's tail input low. The gate is moved
     # beside the tail flop and driven by it, so the port load stays off the
-    # tail's functional net.
+    # tail's functional net and scan_out stays closed until the clear is done.
+    set gate_name [format $scan_out_gate $index]
+    set gate [$block findInst [string map {[ \\[ ] \\]} $gate_name]]
+    if {$gate eq "NULL"} {
+      set gate [$block findInst $gate_name]
+    }
+    if {$gate eq "NULL"} {
+      error "stitch: no scan_out gate $gate_name"
+    }
     set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
-    set driver [scan_driver $out_net]
-    if {$driver eq "NULL"} {
-      error "stitch: scan_out\[$index\] has no driver"
+    lassign [scan_source $out_net] kind source
+    if {$source ne $gate} {
+      error "stitch: scan_out\[$index\] is not driven by $gate_name through buffers"
     }
-    set buffer [$driver getInst]
-    if {[scan_cell_kind $buffer] ne "buffer"} {
-      error "stitch: scan_out\[$index\] is driven by [$buffer getName], not by a buffer"
-    }
-    set input [$buffer findITerm A]
+    set input [$gate findITerm A]
     if {[$input getNet] ne "NULL"} {
       set old [$input getNet]
       set old_driver [scan_driver $old]
@@ -170,8 +174,8 @@ foreach group $groups {
       }
     }
     $input connect $previous_net
-    $buffer setLocation {*}[[lindex $flops end] getLocation]
-    $buffer setPlacementStatus PLACED
+    $gate setLocation {*}[[lindex $flops end] getLocation]
+    $gate setPlacementStatus PLACED
     puts [format "stitch: chain %2d group %d %4d flops, head %s, %.0f um of scan wire" \
       $index $group [llength $flops] [expr {$group == 0 ? "scan_in\[$index\]" : "u_lockup${group}_${chain}"}] [expr {$wire / double($dbu)}]]
   }
@@ -189,17 +193,18 @@ foreach net [lsort -unique $tie_nets] {
 }
 
 # SCAN ENABLE
+set shift_cell [$block findInst $scan_shift_cell]
 set open_enables 0
 foreach inst [$block getInsts] {
   if {[scan_cell_kind $inst] eq "scan_flop" && ![string match ${spare_prefix}* [$inst getName]]} {
     lassign [scan_source [[$inst findITerm SE] getNet]] kind source
-    if {$kind ne "port" || $source ne $scan_enable_port} {
+    if {$source ne $shift_cell} {
       incr open_enables
     }
   }
 }
 if {$open_enables > 0} {
-  error "stitch: $open_enables scan flops have SE off $scan_enable_port"
+  error "stitch: $open_enables scan flops have SE off $scan_shift_cell"
 }
 
 # LEGALISATION AND SUPPLIES

@@ -70,8 +70,17 @@ set clock_period_ps 888.9
 set logic_target_ps [expr {$clock_period_ps - 27 - 90 - 40}]
 
 # SCAN
+# Every scan flop and register clock gate takes its SE from the secure entry's
+# OR of scan_en and its clear, so the chains also shift while the clear runs.
+# The reset synchroniser and the secure entry's own flops stay off the chains,
+# since a shift must not set them.
 set scan_enable_port scan_en
-set scan_excluded {u_reset.*u_flop}
+set scan_shift_cell u_secure.u_shift
+set scan_shift_net scan_shift
+set scan_out_gate {g_scan_out[%d].u_gate.u_and}
+set scan_out_enable_cell u_secure.u_out
+set scan_excluded {u_reset.*u_flop u_secure.*u_flop}
+set scan_excluded_count 16
 set scan_chains 24
 
 # Kit cells behind the wrappers, kept as instantiated

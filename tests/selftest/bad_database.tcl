@@ -386,6 +386,54 @@ switch -- $kind {
     reconnect [$next findITerm SI] $net
     puts "bad_database: spare flop [$flop getName] put on chain $index (group $group) in front of [plain [$next getName]]"
   }
+  exempt_unnamed {
+    # A secure entry flop under a name that no exemption matches
+    set flop [$block findInst u_secure.u_done.u_flop]
+    if {$flop eq "NULL"} {
+      error "bad_database: no flop u_secure.u_done.u_flop"
+    }
+    set kept [$flop isDoNotTouch]
+    $flop setDoNotTouch 0
+    if {![$flop rename u_secure_done_flop]} {
+      error "bad_database: cannot rename u_secure.u_done.u_flop"
+    }
+    $flop setDoNotTouch $kept
+    puts "bad_database: u_secure.u_done.u_flop renamed u_secure_done_flop"
+  }
+  scan_out_bypass {
+    # scan_out[5] taken from its chain's tail ahead of the gate
+    set index 5
+    set port [find_port "scan_out\[$index\]"]
+    set gate [$block findInst [string map {[ \\[ ] \\]} [format $scan_out_gate $index]]]
+    if {$gate eq "NULL"} {
+      error "bad_database: no scan_out gate for chain $index"
+    }
+    set tail [[$gate findITerm A] getNet]
+    $port disconnect
+    $port connect $tail
+    puts "bad_database: scan_out\[$index\] moved to [plain [$tail getName]], ahead of [plain [$gate getName]]"
+  }
+  shift_or {
+    # The shift enable loses the clear: its B input goes to scan_en as well
+    set cell [$block findInst $scan_shift_cell]
+    if {$cell eq "NULL"} {
+      error "bad_database: no cell $scan_shift_cell"
+    }
+    reconnect [$cell findITerm B] [[$cell findITerm A] getNet]
+    puts "bad_database: $scan_shift_cell/B moved to [plain [[$cell findITerm A] getNet] getName]]"
+  }
+  long_chain {
+    # Chain 1 continues into chain 0, which doubles its length
+    set chains [scan_chains $block $scan_chains]
+    lassign [lindex $chains 1] index status head latch members
+    if {$status ne "ok"} {
+      error "bad_database: chain 1 cannot be traced ($status)"
+    }
+    set gate [$block findInst [string map {[ \\[ ] \\]} [format $scan_out_gate 0]]]
+    set tail [[$gate findITerm A] getNet]
+    reconnect [[lindex $members 0] findITerm SI] $tail
+    puts "bad_database: [plain [[lindex $members 0] getName]] of chain 1 takes SI from chain 0's tail [plain [$tail getName]]"
+  }
   default {
     error "bad_database: unknown kind $kind"
   }
