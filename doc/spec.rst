@@ -888,24 +888,26 @@ without creating a backward path, and three parts are moved that way.
      - Flops moved
    * - WRITE_SIDE_BITS
      - u_ks_buffer
-     - 299
+     - 292
      - group 1 to group 2
    * - READ_SIDE_BITS
      - u_ks_buffer
-     - 35
+     - 38
      - group 1 to group 0
    * - NONCE_LATE_BITS
      - u_aes
-     - 76
+     - 66
      - group 2 to group 3
 
 Every flop counts in the group of its clock, the reset synchronisers too. The egress output
 slots, the read select copies and the valid copy added 94 scan flops to group 0, so the three
 parameters were moved by 71, 47 and 24 flops. With these values the groups hold 1,772, 1,772,
-1,772 and 1,771 of the 7,087 scan flops (run 13), against a limit of 1,772. That leaves almost
-no slack, so
-the parameters must be retuned whenever the RTL adds, removes or moves flops, and the group
-check confirms the sizes.
+1,772 and 1,771 of the 7,087 scan flops (run 13), against a limit of 1,772. Release 1.3 adds
+the secure entry unit's 14 flops to group 3, so the parameters went from 299, 35 and 76 to
+292, 38 and 66, and with the 63 spare flops the groups hold 1,792, 1,792, 1,791 and 1,791 of
+7,166 flops on the stitched design of run 23, against a limit of 1,792. That leaves almost no
+slack, so the parameters must be retuned whenever the RTL adds, removes or moves flops, and
+the group check confirms the sizes.
 
 Stagger
 ~~~~~~~

@@ -420,7 +420,7 @@ switch -- $kind {
       error "bad_database: no cell $scan_shift_cell"
     }
     reconnect [$cell findITerm B] [[$cell findITerm A] getNet]
-    puts "bad_database: $scan_shift_cell/B moved to [plain [[$cell findITerm A] getNet] getName]]"
+    puts "bad_database: $scan_shift_cell/B moved to [plain [[[$cell findITerm A] getNet] getName]]"
   }
   long_chain {
     # Chain 1 continues into chain 0, which doubles its length
