@@ -19,6 +19,7 @@ SIGNOFF_STEPS := \
   chains:check-handoff-scan@SCAN_DB=$(FINAL_DB) \
   scan-sim:scan-sim@SCAN_DB=$(FINAL_DB)@SCAN_NETLIST=$(BUILD)/6_final.v \
   xcheck:xcheck \
+  macro-shift:macro-shift@SCAN_DB=$(FINAL_DB) \
   layout:check-layout \
   stagger:check-stagger \
   clear:check-clear-timing \

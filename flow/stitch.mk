@@ -54,21 +54,30 @@ check-scan: $(SCAN_DB)
 
 # SCAN SHIFT SIMULATION
 # Every chain of the stitched netlist is shifted with the group clocks
-# staggered by the delay line. The alternating run's activity is kept for the
-# shift workload's IR analysis.
+# staggered by the delay line, after the secure entry's clear, through which
+# scan_out must hold 0. The alternating run's activity is kept for the shift
+# workload's IR analysis. The clear's worst case, with the chains full of the
+# alternating run, comes from a second run of the bench beside the first,
+# since Icarus writes one VCD per run.
 SCAN_SIM := $(BUILD)/scan_sim
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@mkdir -p $(SCAN_SIM) $(LOGS)
-	@rm -f $(SCAN_SIM)/shift_alternating.vcd
+	@rm -f $(SCAN_SIM)/shift_alternating.vcd $(SCAN_SIM)/clear.vcd $(SCAN_SIM)/clear.log
 	python3 tests/scan/cell_models.py $< $(SCAN_SIM)/cells.v --kit $(KIT_MODELS) > $(LOGS)/scan_sim.log 2>&1 \
 	  || { cat $(LOGS)/scan_sim.log; exit 1; }
 	iverilog -g2012 -o $(SCAN_SIM)/scan.vvp -s scan_tb tests/scan/scan_tb.sv $< $(SCAN_SIM)/cells.v $(MACRO_MODELS) \
 	  >> $(LOGS)/scan_sim.log 2>&1 || { grep -v 'sorry: ifnone' $(LOGS)/scan_sim.log | tail -n 20; exit 1; }
-	vvp -n $(SCAN_SIM)/scan.vvp +chains=$(SCAN_CHAINS) +vcd=$(SCAN_SIM)/shift_alternating.vcd \
-	  >> $(LOGS)/scan_sim.log 2>&1 || { grep '^scan_sim' $(LOGS)/scan_sim.log | tail -n 30; exit 1; }
+	status=0; \
+	vvp -n $(SCAN_SIM)/scan.vvp +chains=$(SCAN_CHAINS) +clear_vcd=$(SCAN_SIM)/clear.vcd > $(SCAN_SIM)/clear.log 2>&1 & clear=$$!; \
+	vvp -n $(SCAN_SIM)/scan.vvp +chains=$(SCAN_CHAINS) +vcd=$(SCAN_SIM)/shift_alternating.vcd >> $(LOGS)/scan_sim.log 2>&1 || status=1; \
+	wait $$clear || status=1; \
+	cat $(SCAN_SIM)/clear.log >> $(LOGS)/scan_sim.log; \
+	if [ $$status -ne 0 ]; then grep '^scan_sim' $(LOGS)/scan_sim.log | tail -n 30; exit 1; fi
 	@grep -q '^scan_sim: PASS' $(LOGS)/scan_sim.log || { echo "scan_sim: no PASS line in $(LOGS)/scan_sim.log"; exit 1; }
-	@grep '^scan_sim: PASS' $(LOGS)/scan_sim.log
+	@grep -q '^scan_sim: clear activity' $(LOGS)/scan_sim.log \
+	  || { echo "scan_sim: no clear activity line in $(LOGS)/scan_sim.log"; exit 1; }
+	@grep -E '^scan_sim: (clear [0-9]|PASS|clear activity)' $(LOGS)/scan_sim.log
 
 # FOUR-STATE RESET SIMULATION
 # Icarus 13 rejects some of the RTL's SystemVerilog, so slang elaborates it

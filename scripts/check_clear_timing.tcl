@@ -31,6 +31,7 @@ set scene [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "none"}]
 set label clear_$scene
 if {[catch {
   source [setting BLOCK_DIR]/setup.tcl
+  source [setting FLOW_DIR]/checks.tcl
   if {$scene ni $corners} {
     error "CORNER must be one of $corners"
   }
@@ -93,19 +94,34 @@ foreach cell [get_cells -filter "ref_name =~ fake*" *] {
     }
   }
 }
-set flop_inputs [get_pins -of_objects $secure_flops -filter "direction == input"]
+set flop_inputs [get_pins u_secure.*u_flop/D]
+
+# A macro may take the clear's address a cycle late: the address changes one
+# bit at a time and only on every second edge, so the second edge of each
+# address writes it whole, and data and enables stay constant meanwhile
+set_multicycle_path -setup 2 -from $secure_flops -to $macro_inputs
+set_multicycle_path -hold 1 -from $secure_flops -to $macro_inputs
 if {[llength $secure_flops] == 0 || [llength $macro_inputs] == 0} {
   report $label 0 "found [llength $secure_flops] secure entry flops and [llength $macro_inputs] macro inputs"
   finish
 }
 
-proc worst {from to kind} {
-  set paths [find_timing_paths -from $from -to $to -path_delay $kind -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return ""
+# With clearing held at 1 the override muxes pass only the clear's side, so a
+# pin's own slack is that of the clear's paths. A path search from the flops
+# to 1,500 pins did not end in 15 minutes.
+proc worst {pins kind} {
+  set property [expr {$kind eq "max" ? "slack_max" : "slack_min"}]
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack eq "" || [string is alpha $slack] || abs($slack) > 1e20} {
+      continue
+    }
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name $pin]]
+    }
   }
-  set path [lindex $paths 0]
-  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  return $worst
 }
 
 # SETUP AND HOLD
@@ -118,13 +134,13 @@ foreach {name to kind judged} [list \
     macro_hold $macro_inputs min 0 \
     counter_setup $flop_inputs max 1 \
     counter_hold $flop_inputs min 1] {
-  set found [worst $secure_flops $to $kind]
+  set found [worst $to $kind]
   if {$found eq ""} {
-    report ${label}_$name 0 "no path from the secure entry flops"
+    report ${label}_$name 0 "no timed pin"
     continue
   }
   lassign $found slack endpoint
-  set text [format "%.1f ps at %s" [expr {$slack * 1e12}] [string map {\\ {}} $endpoint]]
+  set text [format "%.1f ps at %s" $slack [string map {\\ {}} $endpoint]]
   if {$judged} {
     report ${label}_$name [expr {$slack >= 0}] "worst slack $text"
   } else {

@@ -303,10 +303,11 @@ for {set group 0} {$group < $groups - 1} {incr group} {
 # The test controller keeps both clocks stopped for one scan_clk period after
 # each change of scan_en, so scan_en must reach every pin that it switches
 # within that time, less the pin's own setup. The search follows scan_en from
-# the port through every combinational cell, which takes in the gates that a
-# metal-only revision puts in front of a clock gate's ENA, and stops at the
-# group muxes and at flops, latches, clock gates and macros. The select gates
-# of the group muxes are followed to the mux inputs that they drive.
+# the port through every combinational cell, which takes in the macro clock
+# gates' ENA logic, the secure entry's shift cell with the whole SE tree
+# behind it, and the logic of the clear's counter and done flag. It stops at
+# the group muxes and at flops, latches, clock gates and macros. The select
+# gates of the group muxes are followed to the mux inputs that they drive.
 proc combinational {master} {
   global combinational_masters
   if {![info exists combinational_masters($master)]} {
@@ -321,7 +322,9 @@ proc combinational {master} {
   return $combinational_masters($master)
 }
 
-proc enable_sinks {port muxes} {
+# Each sink is its kind, its pin and whether the search reached it through
+# the shift cell
+proc enable_sinks {port shift_cell muxes} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -331,9 +334,9 @@ proc enable_sinks {port muxes} {
   set sinks {}
   set select_outputs {}
   set seen [dict create]
-  set queue [list [$bterm getNet]]
+  set queue [list [list [$bterm getNet] 0]]
   while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net behind
     set queue [lrange $queue 1 end]
     if {$net eq "NULL" || [dict exists $seen $net]} {
       continue
@@ -348,11 +351,13 @@ proc enable_sinks {port muxes} {
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {$name in $muxes} {
-        lappend sinks [list mux $iterm]
+        lappend sinks [list mux $iterm $behind]
       } elseif {[string match ICG* $master] && $pin in {SE ENA}} {
-        lappend sinks [list [expr {$pin eq "SE" ? "gate" : "enable"}] $iterm]
+        lappend sinks [list [expr {$pin eq "SE" ? "gate" : "enable"}] $iterm $behind]
       } elseif {[string match SDF* $master] && $pin eq "SE"} {
-        lappend sinks [list flop $iterm]
+        lappend sinks [list flop $iterm $behind]
+      } elseif {[regexp {^(DFF|SDF)} $master] && $pin eq "D"} {
+        lappend sinks [list data $iterm $behind]
       } elseif {![[$inst getMaster] isBlock] && [combinational $master]} {
         set select [expr {[regsub {\.[^.]*$} $name {}] in $mux_blocks && ![regexp {^(BUF|HB|INV)} $master]}]
         foreach output [$inst getITerms] {
@@ -360,11 +365,11 @@ proc enable_sinks {port muxes} {
             if {$select} {
               lappend select_outputs [$output getName /]
             }
-            lappend queue [$output getNet]
+            lappend queue [list [$output getNet] [expr {$behind || [plain_name $name] eq $shift_cell}]]
           }
         }
       } else {
-        lappend sinks [list other $iterm]
+        lappend sinks [list other $iterm $behind]
       }
     }
   }
@@ -413,25 +418,36 @@ proc pin_setup {pin} {
 set item scan_enable_settle_$scene
 if {[catch {
   set settle [expr {[[sta::find_clock scan_clk] period] * 1e12}]
-  lassign [enable_sinks $scan_enable_port $group_muxes] sinks select_outputs
+  lassign [enable_sinks $scan_enable_port $scan_shift_cell $group_muxes] sinks select_outputs
   set timed [lsearch -all -inline -not -index 0 $sinks other]
   if {[llength $timed] == 0} {
     error "$scan_enable_port reaches no SE pin and no clock mux"
   }
+  if {[llength [lsearch -all -index 2 $timed 1]] == 0} {
+    error "$scan_enable_port reaches no SE pin through $scan_shift_cell"
+  }
 
   # The flow's shift constraints hold the select gates' outputs constant,
-  # which stops the timing there. The case is lifted only now, after the
-  # stagger is measured, because the mux inputs behind the gates must settle
-  # too.
+  # which stops the timing there, and hold the secure entry's done flag,
+  # which stops it in the clear's counter logic. The cases are lifted only
+  # now, after the stagger is measured, because the mux inputs behind the
+  # gates and the flops of the clear must settle too.
   foreach pin $select_outputs {
     unset_case_analysis [get_pins $pin]
+  }
+  foreach sink [lsearch -all -inline -index 0 $sinks data] {
+    foreach output [[[lindex $sink 1] getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        unset_case_analysis [sta::find_pin [$output getName /]]
+      }
+    }
   }
   sta::worst_slack_cmd max
 
   set results {}
   set untimed {}
   foreach sink $timed {
-    lassign $sink kind iterm
+    lassign $sink kind iterm behind
     set pin_name [plain_name [$iterm getName /]]
     set pin [sta::find_pin [$iterm getName /]]
     set arrival [expr {$pin eq "NULL" ? "" : [enable_arrival $pin $scan_enable_port]}]
@@ -451,10 +467,11 @@ if {[catch {
 }
 
 set counts {}
-foreach kind {flop gate enable mux other} {
+foreach kind {flop gate data enable mux other} {
   dict set counts $kind [llength [lsearch -all -index 0 $sinks $kind]]
 }
-foreach kind {flop gate enable mux} {
+set behind_shift [llength [lsearch -all -index 2 $timed 1]]
+foreach kind {flop gate data enable mux} {
   set of_kind [lsearch -all -inline -index 1 $results $kind]
   if {[llength $of_kind] > 0} {
     lassign [lindex [lsort -real -index 2 $of_kind] end] pin_name kind arrival setup
@@ -463,8 +480,9 @@ foreach kind {flop gate enable mux} {
 }
 lassign [lindex [lsort -real -index 4 $results] 0] worst_pin worst_kind worst_arrival worst_setup worst_margin
 report $item [expr {$worst_margin > 0}] [format \
-  "margin %.1f ps at %s, reached %.1f ps after %s, with a setup of %.1f ps against the settle time of %.0f ps; %d scan flop SE, %d clock gate SE, %d clock gate ENA and %d clock mux select pins, %d other loads; the setup is the pin's largest Liberty setup arc at its slews, none at the mux inputs" \
+  "margin %.1f ps at %s, reached %.1f ps after %s, with a setup of %.1f ps against the settle time of %.0f ps; %d scan flop SE, %d clock gate SE, %d flop D, %d clock gate ENA and %d clock mux select pins, %d of them through %s, %d other loads; the setup is the pin's largest Liberty setup arc at its slews, none at the mux inputs" \
   $worst_margin $worst_pin $worst_arrival $scan_enable_port $worst_setup $settle \
-  [dict get $counts flop] [dict get $counts gate] [dict get $counts enable] [dict get $counts mux] [dict get $counts other]]
+  [dict get $counts flop] [dict get $counts gate] [dict get $counts data] [dict get $counts enable] [dict get $counts mux] \
+  $behind_shift $scan_shift_cell [dict get $counts other]]
 
 finish

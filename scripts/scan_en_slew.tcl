@@ -1,11 +1,12 @@
 # SCAN_EN SLEW
 # The worst slew at SS on the scan_en tree: every pin of the nets that scan_en
-# reaches from its port through buffers and inverters, spare inverters of a
-# revision included. The flow's shift constraints leave scan_en free, so its
-# nets switch and carry slews; sign-off's shift mode holds it by case
-# analysis. Sign-off's electrical check holds these pins to Liberty's limit
-# with every other pin, and this report names the worst of them, the figure
-# that a change to the scan_en tree must keep.
+# reaches from its port through buffers and inverters, and through the secure
+# entry's shift cell on to every SE, spare inverters of a revision included.
+# The flow's shift constraints leave scan_en free, so its nets switch and
+# carry slews; sign-off's shift mode holds it by case analysis. Sign-off's
+# electrical check holds these pins to Liberty's limit with every other pin,
+# and this report names the worst of them, the figure that a change to the
+# scan_en tree must keep.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/spares.tcl
@@ -33,7 +34,9 @@ foreach corner $corners {
 
 set scene [sta::find_scene ss]
 set slews {}
-set nets [scan_enable_nets]
+if {[catch {scan_enable_nets} nets]} {
+  fail $nets
+}
 foreach net $nets {
   foreach iterm [$net getITerms] {
     set name [$iterm getName /]

@@ -66,6 +66,23 @@ proc shift_cell_fanout {} {
   set output [[[ord::get_db_block] findInst $scan_shift_cell] findITerm Y]
   return [expr {[llength [[$output getNet] getITerms]] - 1}]
 }
+# The clock mux selects on scan_en's port net are kept cells, which repair
+# cannot buffer past, so the net's other loads get a buffer of their own
+set port_buffer [[lindex [[$block findNet $scan_enable_port] getITerms] 0] getInst]
+set port_net [[$port_buffer findITerm Y] getNet]
+set free_loads {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+    lappend free_loads [sta::find_pin [$iterm getName /]]
+  }
+}
+lassign [$port_buffer getLocation] buffer_x buffer_y
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $free_loads -buffer_name scan_en_split \
+  -net_name scan_en_split_net -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]]
+detailed_placement
+puts "shift: [llength $free_loads] loads of $scan_enable_port moved behind their own buffer, away from the kept clock mux selects"
+
 set shift_pins [shift_cell_fanout]
 set clock_cells [keep_clock_network]
 repair_design -slew_margin 30 -cap_margin 10

@@ -3,6 +3,7 @@
 import argparse
 import heapq
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -15,6 +16,17 @@ BACKTRACK_LIMIT = 100
 
 # Functional inputs are held as the scan shift simulation holds them
 HELD_INPUTS = {"rst_n": 1, "scan_mode": 1, "s_axis_tlast": 0, "s_axis_tvalid": 0, "m_axis_tready": 0}
+
+# Flops off the chains as the clear leaves them, by the value on QN: done
+# set with the count wrapped to zero, both locks set, and the reset
+# synchroniser holding rst_n. They keep it through every shift and capture.
+CLEARED_FLOPS = [
+    (r"u_secure\.u_done\.u_flop", 1),
+    (r"u_secure\.g_count\[\d+\]\.u_bit\.u_flop", 0),
+    (r"u_secure\.u_finished\.u_flop", 1),
+    (r"u_secure\.u_keys_cleared\.u_flop", 1),
+    (r"u_reset\.u_sync[12]\.u_flop", 1),
+]
 
 BUFFER = gates.Cell("buffer", ["A"], ["Y"], {"Y": lambda values: values[0]})
 INVERTER = gates.Cell("inverter", ["A"], ["Y"], {"Y": lambda values: 1 - values[0]})
@@ -73,6 +85,13 @@ class Chains:
         self.cycles = max(self.length.values())
 
 
+def cleared_value(instance):
+    for pattern, value in CLEARED_FLOPS:
+        if re.fullmatch(pattern, instance):
+            return value
+    return None
+
+
 # TIME FRAMES
 # A node is a net in a frame. ("load", space, scan_en) is the state left by
 # the full shift of stream space "first" or "middle". ("edge", k, group) is
@@ -109,6 +128,8 @@ class Logic:
                 found = ("port",) if net in design.ports else ("fixed", UNKNOWN)
             elif net in self.flop_of_net:
                 found = ("flop", self.flop_of_net[net])
+            elif pin == "QN" and cleared_value(instance) is not None:
+                found = ("fixed", cleared_value(instance))
             else:
                 cell = design.cell(instance)
                 if cell is not None and cell.tables:
@@ -529,6 +550,8 @@ def main():
         print(f"macro_shift: FAIL {error}")
         return 1
     print(f"macro_shift: {len(plan.gates)} macro clock gates, {chains.count} chains, {plan.cycles} shift cycles")
+    cleared = sorted(name for name in design.instances if cleared_value(name) is not None)
+    print(f"macro_shift: {len(cleared)} flops off the chains taken as the clear leaves them")
     words = {plan.bank: BANK_WORD, plan.egress: EGRESS_WORD}
     addresses = {plan.bank: arguments.bank_address, plan.egress: arguments.egress_address}
     groups = {plan.bank: plan.group[(plan.bank, "clk")], plan.egress: plan.group[(plan.egress, "wclk")]}

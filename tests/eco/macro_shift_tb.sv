@@ -7,14 +7,19 @@ module macro_shift_tb;
   localparam int PORTS = 18;
   localparam real PERIOD = 5.0;        // scan_clk
   localparam real DRIVE = 0.1;         // scan_in changes this long after the edge
-  localparam real CLOCK_HIGH = 0.444;  // the capture pulse of clk
-  localparam real SETTLE = 5.0;        // both clocks stopped around a scan_en change
+  localparam real CLOCK_HIGH = 0.444;  // clk at 1.125 GHz, also the capture pulse
+  localparam real CLOCK_LOW = 0.445;
+  localparam real SETTLE = 5.0;        // both clocks stopped around each change of scan_mode and scan_en
+  localparam int  CLEAR_EDGES = 2048;  // clk edges of the secure entry's clear
+  localparam int  CLEAR_WAIT = 8;      // clk cycles after the clear before the first shift
+  localparam int  RESET_CYCLES = 16;
+  localparam int  RELEASE_CYCLES = 8;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b1;
+  logic        rst_n = 1'b0;
   logic        scan_clk = 1'b0;
-  logic        scan_mode = 1'b1;
-  logic        scan_en = 1'b1;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic [23:0] scan_in = '0;
   wire  [23:0] scan_out;
   wire         s_axis_tready;
@@ -317,6 +322,34 @@ module macro_shift_tb;
     end
   end
 
+  // TEST ENTRY
+  // The clear holds the macro ports until it ends, so it runs before the
+  // first capture
+  task automatic clock_cycles(input int count);
+    repeat (count) begin
+      clk = 1'b1;
+      #(CLOCK_HIGH);
+      clk = 1'b0;
+      #(CLOCK_LOW);
+    end
+  endtask
+
+  task automatic enter_test();
+    #(SETTLE);
+    clock_cycles(RESET_CYCLES);
+    #(SETTLE);
+    rst_n = 1'b1;
+    #(SETTLE);
+    clock_cycles(RELEASE_CYCLES);
+    #(SETTLE);
+    scan_mode = 1'b1;
+    #(SETTLE);
+    clock_cycles(CLEAR_EDGES + CLEAR_WAIT);
+    #(SETTLE);
+    scan_en = 1'b1;
+    #(SETTLE);
+  endtask
+
   // SHIFT AND CAPTURE
   // scan_in[0] is set while scan_clk is low, so the lockup latches pass it
   // before the first edge
@@ -373,7 +406,9 @@ module macro_shift_tb;
       fail_setup("no +plan=<folder with plan.txt, first.hex and middle.hex>");
     end
     read_plan();
-    #(SETTLE);
+    enter_test();
+    $display("macro_shift: after a clear of %0d clk edges u_aes.u_bank%0d.u_ram holds %h at %h, u_egress.g_bank[%0d].u_ram.u_rf %h at %h",
+             CLEAR_EDGES, bank, bank_word(bank, bank_at), bank_at[7:0], egress, egress_word(egress, egress_at), egress_at[6:0]);
 
     shift(1'b0);
     capture();

@@ -3,9 +3,8 @@
 # swaps logic cells to their SLVT twins, hold puts hold buffers in front of
 # flop data pins, stagger cuts every step of the delay line to one cell,
 # settle puts a long chain of delay cells in front of one scan flop's SE, and
-# settle_enable ties a macro clock gate's SE low and gates its ENA with
-# scan_en through an AND2 behind such a chain. settle_gated does the same
-# without the chain.
+# settle_enable puts such a chain where scan_en enters a macro clock gate's
+# ENA logic. settle_gated is the same gate left as it is.
 set kind $::env(BAD_KIND)
 source $::env(BLOCK_DIR)/setup.tcl
 
@@ -55,6 +54,87 @@ proc clocks_macro {net} {
 
 proc cell_area {master} {
   return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
+# A hold buffer takes about 11 ps at FF, so 400 of them make a pin over 4 ns
+# later even there. They are stacked on the pin's cell.
+proc delay_chain {iterm} {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+  if {$buffer eq "NULL"} {
+    error "bad_database: no HB1xp67_ASAP7_75t_R"
+  }
+  set location [[$iterm getInst] getLocation]
+  set net [$iterm getNet]
+  $iterm disconnect
+  for {set index 0} {$index < 400} {incr index} {
+    set inst [odb::dbInst_create $block $buffer settle_delay$index]
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block settle_delay_net$index]
+    [$inst findITerm Y] connect $net
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+  $iterm connect $net
+  return "$index [$buffer getName] cells"
+}
+
+# SCAN_EN TREE
+# The nets that scan_en reaches from its port through buffers and inverters
+proc scan_enable_port_nets {} {
+  global scan_enable_port
+  set nets [dict create]
+  set queue [list [[ord::get_db_block] findNet $scan_enable_port]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $nets $net]} {
+      continue
+    }
+    dict set nets $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# The input pin nearest to net where scan_en enters the logic that drives it,
+# searched back through combinational cells, or empty
+proc scan_enable_entry {net} {
+  set tree [scan_enable_port_nets]
+  set seen [dict create]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $tree [$iterm getNet]]} {
+        return $iterm
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return ""
 }
 
 switch -- $kind {
@@ -169,95 +249,54 @@ switch -- $kind {
     estimate_parasitics -placement -spef_file $::env(BAD_SPEF)
   }
   settle {
-    # A hold buffer takes about 11 ps at FF, so 400 of them make the pin over
-    # 4 ns later even there. They are stacked on the flop, and the parasitics
-    # are estimated as for the stagger kind.
-    set buffer [$db findMaster HB1xp67_ASAP7_75t_R]
+    # The first scan flop by name outside the spares, whose SE is on the tree
+    # behind the shift cell. The parasitics are estimated as for the stagger
+    # kind.
     set flops {}
     foreach inst [$block getInsts] {
       set iterm [$inst findITerm SE]
-      if {[string match SDF* [[$inst getMaster] getName]] && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      if {[string match SDF* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]
+          && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         lappend flops [list [$inst getName] $iterm]
       }
     }
-    if {$buffer eq "NULL" || [llength $flops] == 0} {
-      error "bad_database: no HB1xp67_ASAP7_75t_R or no scan flop with SE connected"
+    if {[llength $flops] == 0} {
+      error "bad_database: no scan flop with SE connected"
     }
     lassign [lindex [lsort -index 0 $flops] 0] flop iterm
-    set location [[$iterm getInst] getLocation]
-    set net [$iterm getNet]
-    set source [$net getName]
-    $iterm disconnect
-    for {set index 0} {$index < 400} {incr index} {
-      set inst [odb::dbInst_create $block $buffer settle_delay$index]
-      [$inst findITerm A] connect $net
-      set net [odb::dbNet_create $block settle_delay_net$index]
-      [$inst findITerm Y] connect $net
-      $inst setLocation {*}$location
-      $inst setPlacementStatus PLACED
-    }
-    $iterm connect $net
-    puts "bad_database: $index [$buffer getName] cells between net $source and [string map {\\ {}} $flop]/SE"
+    set source [[$iterm getNet] getName]
+    puts "bad_database: [delay_chain $iterm] between net $source and [string map {\\ {}} $flop]/SE"
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement -spef_file $::env(BAD_SPEF)
   }
   settle_enable - settle_gated {
-    # The first gate by name whose clock reaches a macro, rewired as the
-    # metal-only revision rewires it. Only settle_enable puts the chain of the
-    # settle kind between scan_en and the inverter, and settle_gated is a good
-    # copy, which the check must pass.
-    set length [expr {$kind eq "settle_enable" ? 400 : 0}]
+    # The first gate by name whose clock reaches a macro, with SE tied low
+    # and ENA held low by scan_en
     set gates {}
     foreach inst [$block getInsts] {
       if {[string match ICG* [[$inst getMaster] getName]] && [clocks_macro [[$inst findITerm GCLK] getNet]]} {
         lappend gates [list [$inst getName] $inst]
       }
     }
+    if {[llength $gates] == 0} {
+      error "bad_database: no clock gate of a macro"
+    }
     set gate [lindex [lsort -index 0 $gates] 0 1]
-    set buffer [$db findMaster HB1xp67_ASAP7_75t_R]
-    if {$gate eq "" || $buffer eq "NULL"} {
-      error "bad_database: no clock gate of a macro or no HB1xp67_ASAP7_75t_R"
+    set gate_name [string map {\\ {}} [$gate getName]]
+    set entry [scan_enable_entry [[$gate findITerm ENA] getNet]]
+    if {$entry eq ""} {
+      error "bad_database: ENA of $gate_name does not take $scan_enable_port"
     }
-    set location [$gate getLocation]
-    set enable_pin [$gate findITerm ENA]
-    set scan_pin [$gate findITerm SE]
-    set enable [$enable_pin getNet]
-    set net [$scan_pin getNet]
-    set source [$net getName]
-    set kept [$gate isDoNotTouch]
-    $gate setDoNotTouch 0
-    $enable_pin disconnect
-    $scan_pin disconnect
-
-    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] settle_tie]
-    set tie_net [odb::dbNet_create $block settle_tie_net]
-    [$tie findITerm L] connect $tie_net
-    $scan_pin connect $tie_net
-    set made [list $tie]
-    for {set index 0} {$index < $length} {incr index} {
-      set inst [odb::dbInst_create $block $buffer settle_delay$index]
-      [$inst findITerm A] connect $net
-      set net [odb::dbNet_create $block settle_delay_net$index]
-      [$inst findITerm Y] connect $net
-      lappend made $inst
+    set entry_name [string map {\\ {}} [$entry getName /]]
+    set source [[$entry getNet] getName]
+    if {$kind eq "settle_enable"} {
+      set kept [[$entry getInst] isDoNotTouch]
+      [$entry getInst] setDoNotTouch 0
+      puts "bad_database: ENA of $gate_name takes $scan_enable_port at $entry_name, now behind [delay_chain $entry] from net $source"
+      [$entry getInst] setDoNotTouch $kept
+    } else {
+      puts "bad_database: ENA of $gate_name takes $scan_enable_port at $entry_name from net $source, left as it is"
     }
-    set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] settle_inverter]
-    [$inverter findITerm A] connect $net
-    set inverted [odb::dbNet_create $block settle_inverted]
-    [$inverter findITerm Y] connect $inverted
-    set and [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] settle_and]
-    [$and findITerm A] connect $enable
-    [$and findITerm B] connect $inverted
-    set gated [odb::dbNet_create $block settle_enable]
-    [$and findITerm Y] connect $gated
-    $enable_pin connect $gated
-    $gate setDoNotTouch $kept
-    foreach inst [concat $made [list $inverter $and]] {
-      $inst setLocation {*}$location
-      $inst setPlacementStatus PLACED
-    }
-    puts "bad_database: [string map {\\ {}} [$gate getName]] SE tied low, ENA from settle_and of net\
-      [string map {\\ {}} [$enable getName]] and net $source inverted[expr {$length > 0 ? " behind $length [$buffer getName] cells" : ""}]"
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement -spef_file $::env(BAD_SPEF)
   }

@@ -65,7 +65,7 @@ proc tie_low {gate index} {
 proc gate_enable {gate index form} {
   set location [$gate getLocation]
   set enable [[$gate findITerm ENA] getNet]
-  set scan_enable [[ord::get_db_block] findNet $scan_enable_port]
+  set scan_enable [[ord::get_db_block] findNet $::scan_enable_port]
   tie_low $gate $index
   set inverted [add_net eco_inverted$index]
   set gated [add_net eco_enable$index]
