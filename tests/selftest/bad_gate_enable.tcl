@@ -113,9 +113,27 @@ switch -- $kind {
     puts "bad_database: SE of clock gate [plain [$gate getName]] moved to net [[$port getNet] getName]"
   }
   ungated {
+    # ENA is taken from ahead of the gate's scan_en AND
     set gate [lindex $macro_gates 0]
-    tie_low $gate 0
-    puts "bad_database: [plain [$gate getName]] SE tied low, ENA left on net [plain [[[$gate findITerm ENA] getNet] getName]]"
+    if {[[$gate findITerm SE] getNet] eq "NULL" || [lindex [scan_source [[$gate findITerm SE] getNet]] 0] ne "tie"} {
+      tie_low $gate 0
+    }
+    lassign [scan_source [[$gate findITerm ENA] getNet]] kind cell
+    set enable ""
+    if {$kind eq "logic"} {
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lassign [scan_source [$iterm getNet]] source_kind source
+          if {!($source_kind eq "port" && $source eq $scan_enable_port)} {
+            set enable [$iterm getNet]
+          }
+        }
+      }
+    }
+    if {$enable ne ""} {
+      reconnect [$gate findITerm ENA] $enable
+    }
+    puts "bad_database: [plain [$gate getName]] SE tied low, ENA on net [plain [[[$gate findITerm ENA] getNet] getName]]"
   }
   flops {
     gate_enable [lindex $flop_gates 0] 0 AND
