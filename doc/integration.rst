@@ -331,8 +331,8 @@ On leaving test, the SoC must:
 - install every key again before sending frames.
 
 Until that reset every slot reads as not installed, so each frame gets the status packet
-or drop of an empty slot. If test is left before the clear has finished, s_axis_tready and
-every m_axis output are held at 0 until the reset.
+or drop of an empty slot. s_axis_tready and every m_axis output are held at 0 while the
+clear runs, and if test is left before it has finished, until the reset.
 
 The SoC's lock on test access stays a second line of defence, and should still keep
 scan_mode and scan_en locked while keys are loaded in the field. Releases 1.2.1 and before

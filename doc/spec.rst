@@ -1139,7 +1139,8 @@ has not reached 2,048, the signal clearing is high and:
   address taken from count bits 8 to 1, so each address is held for two edges and changes
   one bit at a time. In counts 512 to 2,047 every port reads address 0, so each macro's read
   output holds a zero word at the end.
-- scan_out is held at 0.
+- scan_out is held at 0, and so are s_axis_tready and every m_axis output, since the
+  key state shifts through the output registers on its way to the tails.
 
 At the 2,048th counted edge the done flag is set. clearing falls, scan_shift returns to
 scan_en, the macro ports return to the units and the scan_out gates open. The counter and
@@ -1172,7 +1173,7 @@ start.
      - NOT keys_cleared
    * - port_lock
      - s_axis_tready and every m_axis output
-     - NOT finished AND NOT scan_mode
+     - clearing, or NOT finished AND NOT scan_mode
 
 The flush length comes from the shift timing. Inside a group an SI path has the same clock
 tree in shift and in the clear, and shift setup at SS bounds its delay by one shift period

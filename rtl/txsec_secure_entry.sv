@@ -77,13 +77,14 @@ module txsec_secure_entry #(
 
   // PORT LOCK
   // finished falls when a clear starts and rises when it ends, or on a reset.
-  // Leaving test with the clear unfinished closes the functional ports until
-  // a reset, since the chains may still hold part of the key state.
+  // The ports are closed while the clear runs, since key state shifts
+  // through the port registers then, and after test is left with the clear
+  // unfinished, until a reset.
   logic finished;
   logic finished_next;
 
   assign finished_next = clearing ? done_next : (finished | ~rst_n_sync);
-  assign port_lock     = ~finished & ~scan_mode;
+  assign port_lock     = clearing | (~finished & ~scan_mode);
 
   txsec_secure_flop u_finished (
     .clk_i (clk),
