@@ -242,7 +242,7 @@ guarded layers {
 
 # SCAN CHAINS
 # A chain runs from scan_in[i] through port buffers, lockup latches, scan
-# flops (SI to QN) and hold buffers to scan_out[i]. From each net the search
+# flops (SI to QN), hold buffers and its scan_out gate to scan_out[i]. From each net the search
 # goes through buffers breadth first, because a flop's output also feeds
 # functional buffers, and takes the nearest scan input, latch or port.
 proc chain_step {net target} {
@@ -270,7 +270,8 @@ proc chain_step {net target} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set scan_out_gate [string match {g_scan_out*.u_gate.u_and} [string map {\\ {}} [$inst getName]]]
+      if {([regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || $scan_out_gate) && [[$iterm getMTerm] getName] eq "A"} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend queue $output
