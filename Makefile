@@ -106,6 +106,7 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/stitch.mk
+include flow/secure.mk
 include tests/eco/eco_test.mk
 include flow/back.mk
 include flow/checks.mk

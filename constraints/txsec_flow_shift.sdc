@@ -22,10 +22,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_pins u_clk_mux*.u_select/Y]
 set_case_analysis 1 [get_ports scan_mode]
 
-# The test protocol finishes the secure entry's clear before the first shift
-# or capture, so its done flag is held at 1. The clear's own paths are timed
-# by the clear timing check.
-set_case_analysis 1 [get_pins u_secure.u_done.u_flop/QN]
+# The secure entry's done flag stays free here, unlike in the sign-off
+# constraints, so that the shift stage's repair buffers the clear's nets,
+# which every other mode holds constant.
 
 # The SoC holds the functional inputs still while the chains shift
 set held_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready}]

@@ -20,6 +20,7 @@ SIGNOFF_STEPS := \
   scan-sim:scan-sim@SCAN_DB=$(FINAL_DB)@SCAN_NETLIST=$(BUILD)/6_final.v \
   xcheck:xcheck \
   macro-shift:macro-shift@SCAN_DB=$(FINAL_DB) \
+  secure:secure-test@SCAN_DB=$(FINAL_DB)@SECURE_NETLIST=$(BUILD)/6_final.v \
   layout:check-layout \
   stagger:check-stagger \
   clear:check-clear-timing \

@@ -220,3 +220,13 @@ views and is an estimate.
      - 0 router violations; DRC clean (sign-off)
      - 53,900
      - 7,518.3
+   * - :doc:`r23_first_build`
+     - c783500
+     - routed, sign-off fails on electrical (first build of secure test entry, not a release)
+     - met (sign-off)
+     - 0
+     - +7.3 FF; shift +18.1 SS, +7.8 FF
+     - 0
+     - 0 router violations; DRC clean (sign-off)
+     - 53,961
+     - 7,541.3

@@ -14,6 +14,18 @@ modes (func, shift, capture).
 
 ![routed design, run 21](runs/r21_final.png)
 
+**Main now carries release 1.3, which is not signed off yet.** Release 1.3
+adds secure test entry (review case D5): when scan_mode rises, a clear of
+2,048 clk cycles shifts every chain out and writes zeros into the round-key
+banks, the rate buffer and the ingress FIFO, scan_out is gated until it has
+finished, and a slot lock and a port lock cover the exit from test
+(*TXSEC specification*, Secure test entry). It also takes release 1.2.1's
+macro clock gates into the RTL. Run 23, its first build (commit c783500),
+routed cleanly but failed sign-off's electrical check and showed a leak on
+m_axis_tdata during the clear; both are mended on main and wait for the
+closing run (runs/r23_first_build.rst). Until that run, the signed-off
+releases are the two below, which rebuild from their commits.
+
 **Release 1.2.1 is the signed-off release.** It is release 1.2 with the
 macro clock gates closed through shift by a metal-only revision: run 21
 rewired spare cells of release 1.2 on M1 to M7 and changed no cell. Release
@@ -170,10 +182,24 @@ Open:
   spreads 92.5 ps at SS in run 20 (unchanged) and 72.4 ps in run 22 (98.5 ps
   before), though the target is met only by a new run recorded under the
   new measure. runs/r22_closing.rst is the record.
-- A scan shift after a key install unloads key material (the key capture
-  register, rk0 and H) on scan_out, and scan entry clears nothing (review
-  case D5). The integration notes ask the SoC to keep test access locked
-  once a key has been loaded.
+- Release 1.3 (secure test entry, review case D5) is on main and not signed
+  off. Done: the specification of secure test entry with its state classes
+  and the choice between a register clear and a chain flush, the RTL, the
+  stitch stage's scan_out gates, the scan check's new items
+  (scan_shift, scan_out_gates, flush_length and the exempt flops by name),
+  the clear timing check, the scan shift simulation and macro shift test on
+  the new protocol, and the differential secure entry test on netlists
+  (`make secure-test`), which passes all six parts on the stitched netlist
+  with the port-lock fix and fails parts 1 to 6 on release 1.2.1's netlist.
+  Open: the closing run of 1.3 from an empty build folder with the tie-cell
+  and shift-stage fixes that run 23 asked for, the release verdict, the
+  five planted faults under sign-off's faults check, the hand-off views and
+  chain description, `make ir-report` and `make clock-report` on it, the
+  clear's own power and IR from its activity (the scan shift simulation
+  writes it, nothing reads it yet), the macros' FF lead after routing (D1),
+  and the README's 1.2.1-to-1.3 table. Releases 1.2.1 and before still leak
+  keys on scan_out, and for them the SoC's lock on test access is the only
+  defence.
 - Not acted on: hang points of port registers are still chosen by the FF
   arrival (review F3-a); the macros' 40 ps lead at FF is set on placement
   parasitics and is not bounded again after routing, where sign-off's hold
@@ -295,6 +321,10 @@ Changed for release 1.2:
   signoff/txsec_eco.toml --release --out
   build/signoff/txsec_eco_release` repeats the release verdict.
 - Release 1.1: commit 73c5136, as below. Release 1.0: commit a1a8b59.
+- Main from commit ab22f22 on carries release 1.3's RTL, which already holds
+  release 1.2.1's macro gates, so the revision flow on main (flow/eco.mk,
+  eco/) rebuilds release 1.2.1 only from commit 0c7fce3; its patches would
+  not apply to 1.3's RTL. A metal-only revision of 1.3 will replace eco/.
 
 ### Release 1.1
 
@@ -410,13 +440,15 @@ rumur, which it installs from the distribution's packages.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, bench, coverage and mutants, the flow through placement and stitching, early sign-off, floorplan and scan checks and their self-test |
+| `bash .ci/run` | the test command: model tests, bench, coverage and mutants, the flow through placement and stitching, early sign-off, floorplan and scan checks, the secure entry test on the stitched netlist, and the self-tests |
 | `make signoff` | the whole flow to GDS, the sign-off command whole, then every own check on the routed design; fails if any step fails (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make gds` | synthesis through routing, extraction, the timing ECO, fill and GDS, into build/txsec |
 | `make place` / `make stitch` | synthesis through placement / scan stitching |
 | `make check-floorplan check-scan` | floorplan and scan checks (on the stitched database unless FLOORPLAN_DB, SCAN_DB name others) |
 | `make check-layout check-stagger check-ir-shift` | hold-buffer area and SLVT share, stagger and scan_en settle time at each corner, shift workload IR, on the final database |
-| `make scan-sim xcheck` | scan shift through every chain; four-state reset check |
+| `make scan-sim xcheck` | scan shift through every chain after the secure entry's clear; four-state reset check |
+| `make secure-test` | the secure entry test on a netlist (the stitched one unless SECURE_NETLIST and SECURE_CHAINS name others): six sequences, each run with two key sets, whose scan_out streams and outputs must match |
+| `make check-clear-timing` | the secure entry's clear at SS and FF on the routed design |
 | `make check-selftest check-layout-selftest check-ir-selftest` | each own check shown failing on a bad input |
 | `make modes-report` | every mode's setup and hold at SS and FF (SS, TT and FF after the ECO) after each repairing stage that has run |
 | `make check-clock-insertion place-pictures` | clock insertion by shift group at SS, TT and FF; placement pictures by shift group and by unit, and the clock network, on the final database |
