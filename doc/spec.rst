@@ -1253,6 +1253,17 @@ kept from mutants, and the slot gate in the PN unit is a kit cell. Their functio
 on netlists by the secure entry test, run on the stitched netlist in CI and on the final
 netlist in make signoff, and each of its planted faults must fail it.
 
+The secure entry test runs each sequence twice, with complementary key sets in the same
+slots and the same PNs, frames and scan_in data, and the two runs' scan_out streams and
+functional outputs must be equal. The only words it may see differ are ciphertext:
+
+- m_axis_tdata bytes from the MAC header length plus 8 onwards of an MPDU to a slot
+  installed since the last reset (ciphertext, the MIC and the empty lanes after it), and
+- the whole m_axis_tdata word while m_axis_tvalid is low, which can hold a stale beat,
+
+and both only while no test session has run since the last reset. Those bytes are still
+checked against the reference model. Nothing is exempt once scan_mode has risen.
+
 Cost
 ~~~~
 

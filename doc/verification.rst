@@ -72,3 +72,27 @@ address. The test has two parts, each judged alone.
 On release 1.2's netlist both parts fail, and on release 1.2.1's both pass. A gate left half
 done (SE tied low, ENA still on its old enable) fails the toggle part. The revision's
 sign-off plants that fault on bank 1's gate, and its faults check passed in runs 19 and 21.
+
+Secure test entry
+-----------------
+
+The secure entry test (``make secure-test``) simulates the netlist with Verilator and
+kit cells built from their Liberty functions, so all four shift groups take the same edge
+and the delay line's stagger is not modelled. The scan shift simulation, in Icarus with
+the stagger, covers the shift itself. We list these limits of the test.
+
+- The second key set is the complement of the first, so every key bit differs between
+  the runs.
+- The search for 32-bit key windows is a diagnostic. A window that the other run shows in
+  the same place cannot depend on the key and is counted as a coincidence, so on a
+  netlist that passes the comparison the search cannot fail alone.
+- The test's clear drives scan_in so that every register ends at zero. A capture after
+  it can start the key expander, which then writes a word that is not key material into
+  each bank, so the banks read zero only up to the first capture.
+- A flop left out of the clear behind kx_key's running clock gate reloads from cfg_data,
+  which the clear empties, so the two runs stay equal. The test catches that fault only by
+  an unload at the end of the clear, which checks that every flop holds what the clear
+  shifted in.
+- The bench reads flop values to build loaded states and to time part 3's entries. Every
+  verdict comes from the ports.
+
