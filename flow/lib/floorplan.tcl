@@ -181,12 +181,4 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "floorplan: [llength $fixed_cells] cells fixed at the south edge"
 
-# TIE CELLS
-# Synthesis leaves one tie-low cell, whose net would reach every tied macro
-# clock gate across the die (1.9 ns of slew in run 23), so each tied-low pin
-# gets its own. The tie-high net serves only the register files' write masks.
-lassign $tie_low cell port
-set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-repair_tie_fanout -separation 0 $library/$cell/$port
-
 write_db $build/2_floorplan.odb

@@ -33,6 +33,16 @@ check_constraints
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
+
+# TIE CELLS
+# Synthesis leaves one tie-low cell, whose net would reach every tied macro
+# clock gate across the die (1.9 ns of slew in run 23), so each tied-low pin
+# gets its own. The tie-high net serves only the register files' write masks.
+lassign $tie_low cell port
+set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+repair_tie_fanout -separation 0 $library/$cell/$port
+global_connect
+
 write_db $build/3_1_global.odb
 
 # SPARE CELLS
