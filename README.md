@@ -209,8 +209,10 @@ Open:
   8 to 11 minutes of detailed routing at 4 threads for 83 nets, and its
   splice handles only the wire records that the router wrote here.
 
-CI (.ci/run) passed all 5 of its steps in a dry run on commit e5b3321, in a
-clean clone with an empty HOME; the commits after it change documents only. Two makes in one build folder race on the stage hash files, so
+CI (.ci/run) passed all 5 of its steps (ci: 5 passed, 0 failed, 48
+minutes, the secure entry test passing all six parts on the stitched
+netlist) in a dry run on commit cfdb381, in a clean clone with an empty
+HOME; the commits after it change documents only. Two makes in one build folder race on the stage hash files, so
 the release steps run one after another in build/txsec, and the revision's
 in build/txsec_eco.
 
