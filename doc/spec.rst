@@ -707,6 +707,15 @@ macros need 50 ps of hold at every corner, and hold binds at FF, so the macros a
 their FF arrival. The tree stage stops on a macro more than 15 ps from its target. One hung
 by its SS arrival instead would come about 18 ps late at FF.
 
+Routing, extraction and the ECO stage move the group means and the branches after the tree
+stage, so the lead is bounded again on the routed design. A macro clock pin's lead is its
+group's register mean at FF less the pin's own arrival at FF, and it stays between 25 and
+55 ps. Below 25 ps the hold at the macro inputs would need more delay cells than the five or
+so an input that the left edge has room for; above 55 ps the lead, about 1.6 times larger at
+SS, would take more than 85 ps from the setup of the paths into the macros at SS. The clock
+insertion report (check macro_lead) measures every macro clock pin on the final database and
+fails outside the bound.
+
 Leaf nets whose registers span more than 50 um are split, each part behind a BUFx4 at its
 middle. The split buffers take the place of the leaf buffer on its input net, so a split
 leaf adds no level. Port registers that arrive late get a clock buffer of their own on an

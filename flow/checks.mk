@@ -29,8 +29,10 @@ check-stagger: $(LAYOUT_DB)
 	exit $$status
 
 # CLOCK INSERTION
-# Insertion delay of each shift group at SS, TT and FF on the routed design.
-# It is a report with no limit, so it fails only when it cannot measure.
+# Insertion delay of each shift group at SS, TT and FF on the routed design,
+# a report with no limit, and the macros' clock lead at FF, which the
+# specification bounds (check macro_lead). MACRO_LEAD_MIN and MACRO_LEAD_MAX
+# move the bound for the self-test only.
 .PHONY: check-clock-insertion
 
 INSERTION_DB ?= $(BUILD)/6_final.odb
@@ -41,8 +43,11 @@ check-clock-insertion: $(INSERTION_DB) $(INSERTION_SPEF)
 	CHECK_ODB=$(INSERTION_DB) CHECK_SPEF=$(INSERTION_SPEF) $(OPENROAD) scripts/clock_insertion.tcl \
 	  > $(LOGS)/clock_insertion.log 2>&1 || echo "clock_insertion: FAIL openroad exited with $$?" >> $(LOGS)/clock_insertion.log
 	@grep '^clock_insertion: ' $(LOGS)/clock_insertion.log || true
+	@grep '^check macro_lead: ' $(LOGS)/clock_insertion.log || true
 	@grep -q '^clock_insertion: wrote ' $(LOGS)/clock_insertion.log && ! grep -q '^clock_insertion: FAIL' $(LOGS)/clock_insertion.log \
 	  || { echo "clock_insertion: FAIL, see $(LOGS)/clock_insertion.log"; exit 1; }
+	@grep -q '^check macro_lead: ' $(LOGS)/clock_insertion.log || { echo "clock_insertion: FAIL no macro_lead result"; exit 1; }
+	python3 scripts/own_checks.py --prefix clock $(LOGS)/clock_insertion.log signoff/pending
 
 # PLACEMENT PICTURES
 # Cells coloured by shift group and by RTL unit, and the clock network by

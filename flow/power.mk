@@ -32,8 +32,23 @@ IR_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SHIFT_VCD) $(BUMP_MAP)
 # The maps are drawn without a display
 check-ir-shift check-ir-selftest ir-report ir-report-selftest: export QT_QPA_PLATFORM := offscreen
 
-$(SHIFT_VCD): $(BUILD)/6_final.v
+# The scan shift simulation writes the clear's activity beside the shift's
+CLEAR_VCD := $(BUILD)/scan_sim/clear.vcd
+
+$(SHIFT_VCD) $(CLEAR_VCD) &: $(BUILD)/6_final.v
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/6_final.odb SCAN_NETLIST=$<
+
+# CLEAR WORKLOADS
+# The clear's VCD holds every net over its 2,048 clk cycles, too long for the
+# analysis's own VCD reader, so it is counted into SAIF files: the whole clear,
+# and its first 512 cycles, in which the ten cleared macros are written
+CLEAR_WRITE_NS = $(shell python3 -c 'print(round(512 * $(CLOCK_PERIOD_NS), 3))')
+
+$(BUILD)/scan_sim/clear.saif: $(CLEAR_VCD) scripts/vcd_to_saif.py
+	python3 scripts/vcd_to_saif.py $< $@ --scope scan_tb/dut
+
+$(BUILD)/scan_sim/clear_write.saif: $(CLEAR_VCD) scripts/vcd_to_saif.py
+	python3 scripts/vcd_to_saif.py $< $@ --scope scan_tb/dut --to-ns $(CLEAR_WRITE_NS)
 
 check-ir-shift: $(IR_INPUTS)
 	@mkdir -p $(LOGS)
@@ -77,11 +92,11 @@ $(FUNC_SAIF): $(BUILD)/6_final.v $(BENCH_FILES) tests/power/workload_tb.sv scrip
 	@grep -q '^BENCH PASS' $(LOGS)/func_sim.log || { echo "func_sim: no BENCH PASS in $(LOGS)/func_sim.log"; exit 1; }
 	@grep -E '^(FIGURE|run |BENCH)' $(LOGS)/func_sim.log
 
-# Both workloads at 1.25 times their power, for the integration notes. The
+# Every workload at 1.25 times its power, for the integration notes. The
 # functional figure comes in addition to sign-off's ir check at 1 times.
-IR_WORKLOADS := shift func
+IR_WORKLOADS := shift func clear clear_write
 
-ir-report: $(IR_INPUTS) $(FUNC_SAIF)
+ir-report: $(IR_INPUTS) $(FUNC_SAIF) $(BUILD)/scan_sim/clear.saif $(BUILD)/scan_sim/clear_write.saif
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	for workload in $(IR_WORKLOADS); do \
 	  IR_WORKLOAD=$$workload $(OPENROAD) scripts/ir_drop.tcl > $(LOGS)/ir_$$workload.log 2>&1 || true; \

@@ -296,13 +296,27 @@ foreach {label mux entries} $rows {
   }
   lappend table [string totitle $label] $count $cells
 }
+# MACRO LEAD
+# Each macro clock pin leads the mean of its group's registers at FF, which
+# gives the macro inputs their hold; the specification bounds the lead on the
+# routed design (Clock tree, macro clock lead)
+set lead_min [setting MACRO_LEAD_MIN 25.0]
+set lead_max [setting MACRO_LEAD_MAX 55.0]
+set leads {}
+set outside_lead {}
 puts $text ""
 puts $text "MACRO CLOCK PINS"
-puts $text [format "%-40s %-6s %7s %7s %7s" pin group {*}$report_corners]
+puts $text "lead: the mean of the group's registers at FF minus the pin's arrival at FF, bound $lead_min to $lead_max ps"
+puts $text [format "%-40s %-6s %7s %7s %7s %7s" pin group {*}$report_corners lead]
 foreach macro [lsort -index 1 $macros] {
   lassign $macro group name latency
   set times [lmap corner $report_corners {format %7.1f [dict get $latency $corner]}]
-  puts $text [format "%-40s %-6d %s" $name $group [join $times " "]]
+  set lead [expr {[lindex [spread $registers($group) ff] 2] - [dict get $latency ff]}]
+  lappend leads [list $name $lead]
+  if {$lead < $lead_min || $lead > $lead_max} {
+    lappend outside_lead [format "%s %.1f" $name $lead]
+  }
+  puts $text [format "%-40s %-6d %s %7.1f" $name $group [join $times " "] $lead]
 }
 puts $text ""
 puts $text "REGISTERS OUTSIDE THE GROUP TREES ([llength $outside])"
@@ -333,6 +347,17 @@ puts $rst ""
 puts $rst "Latency of the active edge of clk in ps (the falling edge at [llength $falling_pins] latch pins), midway between early and late."
 close $rst
 
+set sorted_leads [lsort -real -index 1 $leads]
+set lead_line [format "%d macro clock pins lead their group's register mean at FF by %.1f to %.1f ps (bound %s to %s), least %s, most %s" \
+  [llength $leads] [lindex $sorted_leads 0 1] [lindex $sorted_leads end 1] $lead_min $lead_max \
+  [lindex $sorted_leads 0 0] [lindex $sorted_leads end 0]]
+if {[llength $outside_lead] > 0} {
+  puts "check macro_lead: FAIL $lead_line; [llength $outside_lead] outside: [join $outside_lead {, }]"
+  puts "clock_insertion: 1 checks failed"
+} else {
+  puts "check macro_lead: PASS $lead_line"
+  puts "clock_insertion: all checks passed"
+}
 puts "clock_insertion: [llength $falling_pins] clock pins measured by their falling edge, first [lindex [lsort $falling_pins] 0]"
 puts "clock_insertion: [llength $outside] registers outside the group trees, [llength $others] other sinks"
 puts "clock_insertion: wrote $text_path and $table_path"

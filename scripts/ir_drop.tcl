@@ -12,6 +12,14 @@ set workloads {
     title "functional workload" run "workload run" activity func_sim/workload.saif scope workload_tb/bench/dut
     sdc constraints/txsec_func.sdc
   }
+  clear {
+    title "clear workload" run "clear window" activity scan_sim/clear.saif scope scan_tb/dut
+    sdc constraints/txsec_capture.sdc drop {u_secure.u_done.u_flop/QN}
+  }
+  clear_write {
+    title "clear write workload" run "clear's write window" activity scan_sim/clear_write.saif scope scan_tb/dut
+    sdc constraints/txsec_capture.sdc drop {u_secure.u_done.u_flop/QN}
+  }
 }
 set workload [setting IR_WORKLOAD shift]
 if {![dict exists $workloads $workload]} {
@@ -74,6 +82,36 @@ set_layer_rc -layer M8 -resistance 1.0025e-2 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 1.0025e-2 -capacitance 1e-10
 
 # ACTIVITY
+# The clear runs with scan_mode high and scan_en low, as capture does, but
+# before done rises: its workloads read the capture constraints without the
+# case analysis that holds done
+if {[dict exists $workloads $workload drop]} {
+  set drop [dict get $workloads $workload drop]
+  set copy $work/$stem.sdc
+  set kept {}
+  set dropped 0
+  if {[catch {
+    set handle [open $sdc_path]
+    foreach line [split [read $handle] \n] {
+      if {[string match {*set_case_analysis*} $line] && [string first $drop $line] >= 0} {
+        incr dropped
+      } else {
+        lappend kept $line
+      }
+    }
+    close $handle
+    set handle [open $copy w]
+    puts $handle [join $kept \n]
+    close $handle
+  } message]} {
+    blocked "cannot copy $sdc_path without the case analysis on $drop: $message"
+  } elseif {$dropped != 1} {
+    blocked "$sdc_path has $dropped case analysis lines on $drop, not 1"
+  } else {
+    puts "$stem: $sdc_path read without its case analysis on $drop"
+  }
+  set sdc_path $copy
+}
 if {[catch {read_sdc $sdc_path} message]} {
   blocked "cannot read $sdc_path: $message"
 }

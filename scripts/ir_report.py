@@ -8,7 +8,9 @@ import sys
 
 RAILS = ("VDD", "VSS")
 PICTURE_BUDGET = 300_000
-TITLES = {"shift": "shift of the alternating pattern", "func": "GCMP-256 at full rate"}
+TITLES = {"shift": "shift of the alternating pattern", "func": "GCMP-256 at full rate",
+          "clear": "secure entry clear, all 2,048 clk cycles at 1.125 GHz (every scan flop shifting alternating data)",
+          "clear_write": "secure entry clear, its first 512 clk cycles (zeros written to the ten cleared macros)"}
 
 
 def read_rails(reports, workload, problems):
@@ -74,10 +76,10 @@ def main():
                           float(row["average_pct"]), limit, place, os.path.basename(picture)))
 
     lines = ["Static IR drop per rail at TT, fed at the bumps of the SoC map", ""]
-    lines.append(f"{'workload':<8} {'net':<4} {'scale':>5} {'power_mW':>9} {'worst_mV':>9} {'worst_%':>8} "
+    lines.append(f"{'workload':<11} {'net':<4} {'scale':>5} {'power_mW':>9} {'worst_mV':>9} {'worst_%':>8} "
                  f"{'x_um':>8} {'y_um':>8} {'avg_mV':>7} {'avg_%':>6} {'limit_%':>7}  {'map':<18} worst spot")
     for workload, net, scale, power, worst_mv, worst, x, y, average_mv, average, limit, place, picture in table:
-        lines.append(f"{workload:<8} {net:<4} {scale:>5g} {power:>9.2f} {worst_mv:>9.2f} {worst:>8.2f} "
+        lines.append(f"{workload:<11} {net:<4} {scale:>5g} {power:>9.2f} {worst_mv:>9.2f} {worst:>8.2f} "
                      f"{x:>8.2f} {y:>8.2f} {average_mv:>7.2f} {average:>6.2f} {limit:>7g}  {picture:<18} {place}")
     lines.append("")
     for workload in args.workloads:
