@@ -533,13 +533,16 @@ reviewed that structure. The findings and what covers each are below.
        move the group means and the branches afterwards. The macros need 50 ps of hold at
        every corner.
      - serious
-     - The macros are hung after the balance, on the balanced means. The lead itself is
-       not bounded after routing. Hold at the macro inputs is.
+     - The macros are hung after the balance, on the balanced means. From release 1.3 the
+       specification bounds the lead on the routed design at 25 to 55 ps (Clock network),
+       and the placement stage puts each macro clock gate beside its pin, since a gate
+       left 38 um away set one pin 18 ps late at the tree stage.
      - Sign-off's func and capture hold at FF on every macro input; the tree stage's
        macro clock report (4_cts_macro_clocks.txt), which stops the stage on a pin more
-       than 15 ps from its target. Routed, run 16's leads at FF are 35.9 to 56.0 ps, and
-       four of group 0's macro pins stand beyond 55 ps, which nothing after the tree
-       stage bounds.
+       than 15 ps from its target; the clock insertion report's check macro_lead on the
+       final database (in make signoff), shown failing with the bound moved to 60 to
+       70 ps on run 23's database. Run 16's leads at FF were 35.9 to 56.0 ps (against the
+       tree stage's means); run 23's, against the routed means, 40.4 to 50.5 ps.
    * - D2
      - The specification gives no clock slew limit, and the delay line in the shift path
        is the likeliest place to break one.

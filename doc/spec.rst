@@ -699,7 +699,13 @@ group 1 at TT from the branches' load alone, and one BUFx4 at a trunk's end cost
 Every macro clock pin sits behind a clock gate of its own (ICGx1 with the pin's access
 enable and SE on scan_en). The macro views charge each clock edge whether the macro is
 enabled or not, and on run 14's functional workload the ungated clock pins drew 56.1 of
-the 97.4 mW. The gates are taken off the tree before it is built. Each cluster of a
+the 97.4 mW. The placement stage puts each gate beside its macro's clock pin, on the pin's side of the
+macro, after global placement, and stops on a gate more than 10 um from its pin after
+legalisation: in the first placement of release 1.3 the placer left the gates of round-key
+bank 3 and of the ingress FIFO's even read port 38 and 34 um away, and the tree stage then
+stopped on bank 3's pin, 18 ps after its target at FF, since the gate's output wire ran the
+whole way to the buffer beside the macro. The gates are taken off the tree before it is
+built. Each cluster of a
 group's macros then gets a branch from the end of the group's trunk, ahead of its balance
 buffers: BUFx12 repeaters every 60 um, a BUFx8 beside each macro, and BUFx4 delay buffers
 at the branch's root until the macros arrive 40 ps ahead of their group's mean at FF. The
