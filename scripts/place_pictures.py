@@ -24,7 +24,7 @@ UNIT_COLOURS = {
     "u_egress": "#00008b",
     "top": "#c9b27c",
 }
-TEST_UNITS = ("u_clk_mux", "u_lockup", "u_scan_delay", "u_reset")
+TEST_UNITS = ("u_clk_mux", "u_lockup", "u_scan_delay", "u_reset", "u_secure", "g_scan_out")
 TEST_COLOUR = "#000000"
 ROOT_COLOUR = "#000000"
 KEY_COLOUR = "#ffffff"
@@ -108,7 +108,7 @@ def unit_of(name):
     """RTL unit of a named instance, or None for a generated name."""
     name = plain(name)
     if "." in name:
-        head = re.sub(r"\d+(_\d+)?$", "", name.split(".")[0])
+        head = re.sub(r"(\[\d+\]|\d+(_\d+)?)$", "", name.split(".")[0])
         return "clock and test" if head in TEST_UNITS else head
     if name.endswith("_reg"):
         return "top"
