@@ -334,6 +334,12 @@ Until that reset every slot reads as not installed, so each frame gets the statu
 or drop of an empty slot. s_axis_tready and every m_axis output are held at 0 while the
 clear runs, and if test is left before it has finished, until the reset.
 
+The clear runs every scan flop at the clk rate. With scan_in toggling on every clk edge, as
+the block's scan shift simulation drives it, the block drew 124.9 mW at TT over the whole
+clear and 137.8 mW over its first 512 cycles, in which the macros are written (run 23),
+against about 51 mW in functional mode. The SoC's supply must allow for that for 1.8 us at
+each test entry; holding scan_in still during the clear should lower it (not simulated).
+
 The SoC's lock on test access stays a second line of defence, and should still keep
 scan_mode and scan_en locked while keys are loaded in the field. Releases 1.2.1 and before
 have no clear: their scan_out ports follow the chain tails in every mode and a shift
@@ -406,6 +412,12 @@ workload's stay at the register-file macros in the corners, where the bump grid 
 The maps are kept with run 16's record. On the alternating map the functional drop is 1.63%
 (VDD) and 1.57% (VSS), and run 14's was 3.24% and 2.88%, so the 50 um pitch per rail stays a
 requirement on the SoC.
+
+The secure entry's clear (Test access and keys) is a third workload. On run 23's final
+netlist, at 1.25 times its power, the whole clear (156.1 mW) drops VDD 2.73% and VSS 2.50%,
+and its first 512 cycles (172.3 mW) VDD 2.93% and VSS 2.49%, the worst spot at the ingress
+FIFO's even macro. Both are within the 3% limit, with little left, so the SoC's bump map
+must keep the 50 um pitch per rail in the top-left corner in particular.
 
 The macros' power figures used in every analysis are estimates (2.5 mW for each 256x128
 bank and 1.2 mW for each register file, active every cycle).
