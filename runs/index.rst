@@ -230,3 +230,13 @@ views and is an estimate.
      - 0 router violations; DRC clean (sign-off)
      - 53,961
      - 7,541.3
+   * - :doc:`r25_closing`
+     - 7d07099
+     - routed, sign-off fails on routing (one M2 spacing violation at round-key bank 3); closing run of release 1.3, not signed off
+     - met (sign-off)
+     - 0
+     - +9.7 FF; shift +26.2 SS, +9.8 FF
+     - 0
+     - 1 router violation; DRC clean (sign-off)
+     - 54,432
+     - 7,592.8
