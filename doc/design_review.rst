@@ -542,7 +542,8 @@ reviewed that structure. The findings and what covers each are below.
        than 15 ps from its target; the clock insertion report's check macro_lead on the
        final database (in make signoff), shown failing with the bound moved to 60 to
        70 ps on run 23's database. Run 16's leads at FF were 35.9 to 56.0 ps (against the
-       tree stage's means); run 23's, against the routed means, 40.4 to 50.5 ps.
+       tree stage's means); run 23's, against the routed means, 40.4 to 50.5 ps, and
+       run 25's 32.0 to 46.6 ps.
    * - D2
      - The specification gives no clock slew limit, and the delay line in the shift path
        is the likeliest place to break one.
