@@ -50,7 +50,8 @@ after its detailed route, or in a keep-out that stops placement repair from putt
 buffer within a few um of a macro's long edge; neither was run.
 
 No release verdict, hand-off views or run record in runs/signoff.csv were made, since the
-sign-off did not pass.
+sign-off did not pass. ``make clock-report``, ``make spare-report``, ``make scan-en-slew``
+and ``make ir-report`` ran on run 25's final database.
 
 Figures
 -------
@@ -101,6 +102,9 @@ Sign-off's figures and the own reports on run 25's final database, beside releas
    * - smallest stagger with OCV
      - 306.8 ps (FF)
      - 319.8 ps (FF, groups 1 and 2)
+   * - scan_en tree's worst pin slew at SS (``make scan-en-slew``)
+     - 284.1 ps, 180 nets and 7,530 pins
+     - 235.9 ps, 387 nets and 7,946 pins
    * - scan_en settle margin at SS
      - 2,167.6 ps
      - 1,770.2 ps (the clear's counter and OR in the search)
@@ -119,6 +123,12 @@ Sign-off's figures and the own reports on run 25's final database, beside releas
    * - shift workload IR at 1 times (own check), VDD / VSS
      - 0.55%, 0.48%
      - 0.56%, 0.49%
+   * - IR at 1.25 times (``make ir-report``), VDD / VSS: functional; shift
+     - 1.39%, 1.24% (run 16); 0.55%, 0.48%
+     - 1.30%, 1.34% at 63.3 mW; 0.56%, 0.49% at 40.7 mW
+   * - IR of the clear at 1.25 times: all 2,048 cycles; its 512 write cycles
+     - no clear
+     - 2.14%, 1.99% at 155.6 mW; 2.94%, 2.28% at 171.8 mW (ingress FIFO's even macro)
    * - bench rate, tag latency
      - 20.57 Gbit/s, 17 cycles
      - 20.57 Gbit/s, 17 cycles

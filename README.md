@@ -174,12 +174,12 @@ the table above.
 | macro clocks in shift | no toggle, words kept | no toggle; bank and egress words read back | met (macro shift test) |
 | chains and groups | 24 within 5%; groups of at most a quarter, exempt flops counted | 24 chains of 293 to 296 flops (1.0% apart); four groups of 1,791 of 7,164 flops, the 61 spare and 16 exempt flops counted | met (scan check) |
 | bench rate, tag latency | at least 20.55 Gbit/s; at most 20 cycles | 20.57; 17 | met |
-| scan_en tree's worst pin slew at SS | at most 290 ps | SCAN_EN_SLEW | SCAN_EN_STATUS |
+| scan_en tree's worst pin slew at SS | at most 290 ps | 235.9 ps at u_aes.g_job_entry[0].rk0_value[26]_reg/SE, with 387 nets and 7,946 pins in the tree (1.2.1: 284.1 ps) | met (`make scan-en-slew`) |
 | scan_en settle, with the ENA pins and the clear's paths | margin at least 0 | 1,770.2 ps at SS | met |
 | the clear's own paths (clear timing check) | at least 0 ps | macro address setup +99.9 ps at SS (two cycles), counter hold +41.3 ps at FF | met |
 | standard-cell area; routed utilisation | at most 7,710 um2 (7,600 plus the estimate of 110); within a point of 46% | 7,592.8 um2; 46.0% | met |
 | macros' FF lead over their group's mean (review case D1) | 25 to 55 ps (specification) | 32.0 to 46.6 ps | met (check macro_lead) |
-| IR at 1.25 times: functional, shift, the clear | 3% per rail | IR_FIGURES | IR_STATUS |
+| IR at 1.25 times: functional, shift, the clear | 3% per rail | functional VDD 1.30%, VSS 1.34% at 63.3 mW; shift 0.56%, 0.49% at 40.7 mW; whole clear 2.14%, 1.99% at 155.6 mW; the clear's 512 write cycles 2.94%, 2.28% at 171.8 mW, at the ingress FIFO's even macro | met (`make ir-report`), the clear's write cycles with 0.06 points left |
 
 ## What is closed and what is open
 
@@ -249,7 +249,7 @@ Open:
 
 CI (.ci/run) passed all 5 of its steps (ci: 5 passed, 0 failed, 48
 minutes, the secure entry test passing all six parts on the stitched
-netlist) in a dry run on commit cfdb381, in a clean clone with an empty
+netlist) in a dry run on commit 93e3a0a, in a clean clone with an empty
 HOME; the commits after it change documents only. Two makes in one build folder race on the stage hash files, so
 the release steps run one after another in build/txsec, and the revision's
 in build/txsec_eco.
