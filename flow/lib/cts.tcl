@@ -757,6 +757,96 @@ foreach {net parts} $wide {
 detailed_placement
 puts "clock: $split_nets wide leaf nets split, $split_buffers leaf buffers added, $replaced_leaves leaf buffers replaced by them"
 
+# LONG TREE NETS
+# The builder can hang a load far from its driver on an upper net of the
+# tree: run 25's clknet_3_6__leaf_clk3_regs ran from its BUFx12 at x = 39 um
+# to two leaf buffers 100 and 109 um away, and read 157.1 ps of slew at SS
+# after routing, against 150. On each net of the builder's buffers, the loads
+# more than tree_reach_um from the driver get repeaters every trunk_step_um
+# on the line to their middle, as the group trunks do.
+set long_nets 0
+set long_repeaters 0
+set long {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] from_x from_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $from_x) + abs($y - $from_y) > $tree_reach_um * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] > 0} {
+    lappend long $inst $far
+  }
+}
+foreach {inst far} $long {
+  set net [[$inst findITerm Y] getNet]
+  set rule [$net getNonDefaultRule]
+  set net_name [$net getName]
+  set pins {}
+  set kept_cells {}
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lappend pins [sta::find_pin [$iterm getName /]]
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    if {[[$iterm getInst] isDoNotTouch]} {
+      lappend kept_cells [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+  set load_count [llength $far]
+  set x [expr {double($x) / [llength $far] / $dbu}]
+  set y [expr {double($y) / [llength $far] / $dbu}]
+  lassign [$inst getLocation] from_x from_y
+  set from_x [expr {double($from_x) / $dbu}]
+  set from_y [expr {double($from_y) / $dbu}]
+  set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  set hops [expr {max(2, int(ceil($distance / $trunk_step_um)))}]
+  set repeaters {}
+  for {set hop [expr {$hops - 1}]} {$hop >= 1} {incr hop -1} {
+    set share [expr {double($hop) / $hops}]
+    insert_buffer -buffer_cell $trunk_buffer -load_pins $pins -buffer_name long_repeater \
+      -net_name long_repeater_net \
+      -location [list [expr {$from_x + ($x - $from_x) * $share}] [expr {$from_y + ($y - $from_y) * $share}]]
+    set repeater [[[[lindex $far 0] getNet] getFirstOutput] getInst]
+    set pins [list [sta::find_pin [[$repeater findITerm A] getName /]]]
+    set far [list [$repeater findITerm A]]
+    lappend repeaters $repeater
+    incr long_repeaters
+  }
+  foreach kept_cell $kept_cells {
+    $kept_cell setDoNotTouch 1
+  }
+  foreach repeater $repeaters {
+    foreach pin {A Y} {
+      set repeater_net [[$repeater findITerm $pin] getNet]
+      $repeater_net setSigType CLOCK
+      if {$rule ne "NULL"} {
+        $repeater_net setNonDefaultRule $rule
+      }
+    }
+  }
+  incr long_nets
+  puts [format "clock: %s, %d loads %.1f um away (their middle), %d repeaters" $net_name \
+    $load_count $distance [llength $repeaters]]
+}
+detailed_placement
+puts "clock: $long_nets long tree nets, $long_repeaters repeaters"
+
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -134,6 +134,87 @@ while {$antenna_rules && [check_antennas -report_file $reports/5_route_antennas.
   incr antenna_rounds
 }
 
+# ROUTER LEFTOVERS
+# The router can end with a violation that its own rounds do not mend: run
+# 25 kept one M2 spacing violation through its last twelve rounds, where a
+# placement repair buffer's output climbed to M3 on the last track beside
+# round-key bank 3's pin edge. Within this session the router keeps its
+# design, and a second detailed_route routes only the nets whose wires are
+# gone (a test on a small block: the same wire length, one round). Each
+# round rips up the nets that the report names and the signal nets of every
+# cell within reach of a violation, and routes them again; a fresh session
+# would route the whole die from the guides (run 25's ECO database: 638
+# violations in the first round). The route stage keeps the report of the
+# first pass beside the last.
+proc report_markers {path} {
+  set markers {}
+  if {![file exists $path]} {
+    return $markers
+  }
+  set handle [open $path]
+  set nets {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:} $line]} {
+      set nets {}
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend nets $name
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend markers [list $nets $x1 $y1 $x2 $y2]
+    }
+  }
+  close $handle
+  return $markers
+}
+if {[file exists $reports/5_route_drc.rpt]} {
+  file copy -force $reports/5_route_drc.rpt $reports/5_route_drc_first.rpt
+}
+set leftover_reach_um {3 6 10}
+set mend_round 0
+set markers [report_markers $reports/5_route_drc.rpt]
+while {[llength $markers] > 0 && $mend_round < [llength $leftover_reach_um]} {
+  set reach [expr {round([lindex $leftover_reach_um $mend_round] * [$block getDbUnitsPerMicron])}]
+  set ripped {}
+  foreach marker $markers {
+    lassign $marker nets x1 y1 x2 y2
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && $net ni $ripped} {
+        lappend ripped $net
+      }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set left [expr {round($x1 * $dbu) - $reach}]
+    set bottom [expr {round($y1 * $dbu) - $reach}]
+    set right [expr {round($x2 * $dbu) + $reach}]
+    set top [expr {round($y2 * $dbu) + $reach}]
+    foreach inst [$block getInsts] {
+      set bbox [$inst getBBox]
+      if {[$bbox xMax] < $left || [$bbox xMin] > $right || [$bbox yMax] < $bottom || [$bbox yMin] > $top
+          || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $ripped} {
+          lappend ripped $net
+        }
+      }
+    }
+  }
+  set names {}
+  foreach net $ripped {
+    lappend names [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr mend_round
+  puts "route: mend round $mend_round, [llength $markers] violations, [llength $names] nets routed again: [join $names {, }]"
+  detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $build/5_route_maze.log -verbose 1
+  set markers [report_markers $reports/5_route_drc.rpt]
+}
+
 # FINAL CHECKS
 if {![design_is_routed]} {
   error "route: the design has unrouted nets"

@@ -18,6 +18,10 @@ set leaf_distance_um 10
 # each part behind a clock buffer of its own
 set leaf_span_um 50
 set leaf_split_buffer BUFx4_ASAP7_75t_L
+# A load of an upper tree net more than this from its driver gets repeaters
+# (run 25: the two longest such nets, 100 and 109 um, broke 150 ps of slew at
+# SS; the next, 88.5 um, read under 123 ps)
+set tree_reach_um 90
 set gate_cell ICGx2_ASAP7_75t_R
 set balance_buffer BUFx4_ASAP7_75t_L
 # Cells that a group balance step may take, slowest first; the step keeps the
