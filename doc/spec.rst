@@ -724,7 +724,11 @@ fails outside the bound.
 
 Leaf nets whose registers span more than 50 um are split, each part behind a BUFx4 at its
 middle. The split buffers take the place of the leaf buffer on its input net, so a split
-leaf adds no level. Port registers that arrive late get a clock buffer of their own on an
+leaf adds no level. A load of an upper tree net more than 90 um from its driver gets
+repeaters (the trunks' BUFx12, one every 60 um on the line to the middle of such loads): in
+run 25 the builder hung two leaf buffers 100 and 109 um from their driver, and the far one
+read 157.1 ps of clock slew at SS after routing, against 150; the next longest net, 88.5 um,
+read under 123 ps. Port registers that arrive late get a clock buffer of their own on an
 earlier tree net, as before. A register's arrival is that of its active edge, as sign-off
 takes it, so the lockup latches, which open on the falling edge, are measured by their
 falling edge.
@@ -1757,6 +1761,20 @@ The route stage repairs slew and capacitance on the global routes with margins o
 10% under the library's limits, since extracted wires come out longer: behind a 20% margin
 run 15's worst data net came out of extraction at 291.3 ps at SS, over the 290 ps that the
 block holds its data nets to (the library allows 320 ps).
+
+The router can end with a violation that its own rounds do not mend. Run 25 kept one M2
+spacing violation through its last twelve rounds: a placement repair buffer's output climbed
+to M3 on the last track beside round-key bank 3's pin edge, and the via's M2 landing came
+16 nm from the macro's obstruction. The route stage therefore mends leftovers in its own
+session, where the router keeps its design and a second detailed route routes only the nets
+whose wires are gone (tried on the flow's example block of about 300 cells: three nets ripped
+up after a detailed route were routed again in one round, with the same total wire length;
+with a violation planted in the report, the mend ripped up 360 nets and routed them to no
+violation in four rounds). Each of
+up to three rounds rips up the nets that the router's report names and the signal nets of
+every cell within 3, 6 and 10 um of a violation, and routes them again. In a new session
+the router routes the whole die again from the guides: on run 25's ECO database it found
+638 violations in its first round and had not converged after 40 minutes.
 
 Detailed routing moves setup and hold by tens of picoseconds from the estimate on global
 routes (run 11: setup from 0 to -25.6 ps at SS behind the keystream head, hold -11.6 ps at
