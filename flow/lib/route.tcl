@@ -84,6 +84,18 @@ repair_timing -hold -hold_margin $hold_margin_ps -verbose
 # before each round's timing
 hold_leftovers route $route_leftover_margin_ps {global_route -start_incremental} \
   {detailed_placement; global_route -end_incremental} {estimate_parasitics -global_routing}
+# SLEW AFTER THE TIMING REPAIR
+# The timing and hold repairs come after the slew repair and can undo it: in
+# run 26 the slew repair left net5910 (a BUFx5 from placement repair and 80
+# loads) within its margin, and after the timing repair the global routes
+# read 315 to 376 ps at its loads at SS, over the library's 320 ps; sign-off
+# read up to 376.7 ps on 32 pins. The slew repair therefore runs once more on
+# the repaired design, with the same margins.
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 10
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 release_cells $clock_cells
 global_route -start_incremental
 # No later stage adds a cell, so the spares are topped up here where the
