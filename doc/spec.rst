@@ -1760,7 +1760,10 @@ count by half. The size is checked against the 50,000 placed instances separatel
 The route stage repairs slew and capacitance on the global routes with margins of 30% and
 10% under the library's limits, since extracted wires come out longer: behind a 20% margin
 run 15's worst data net came out of extraction at 291.3 ps at SS, over the 290 ps that the
-block holds its data nets to (the library allows 320 ps).
+block holds its data nets to (the library allows 320 ps). The timing and hold repairs that
+follow can undo it, so the slew repair runs once more after them: in run 26's first pass
+net5910 (a BUFx5 with 80 loads), left within its margin by the first slew repair, read up
+to 376 ps at SS after the timing repair and failed sign-off's electrical check on 32 pins.
 
 The router can end with a violation that its own rounds do not mend. Run 25 kept one M2
 spacing violation through its last twelve rounds: a placement repair buffer's output climbed
