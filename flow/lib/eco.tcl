@@ -112,9 +112,24 @@ proc swap_to {inst master} {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-# Worst slack over every corner in ps: max for setup, min for hold
+# Worst slack over every corner in ps: max for setup, min for hold. A lockup
+# latch's D pin reads a setup slack of 0 while it borrows, so the worst setup
+# slack of the whole design is 0 whatever a swap does, and a floor taken from
+# it let the clock rounds below take flip-flop setup down to 0: in run 26 the
+# spread round's faster leaf buffer under st_merge_valid_reg took
+# st_merge_slot[0]_reg from over 7 ps to 4.7 ps at SS. Setup is therefore the
+# worst of the flip-flop and macro endpoints, lockup latches left out.
 proc worst {kind} {
-  return [expr {double([sta::format_time [sta::worst_slack_cmd $kind] 4])}]
+  if {$kind eq "min"} {
+    return [expr {double([sta::format_time [sta::worst_slack_cmd min] 4])}]
+  }
+  foreach path_end [find_timing_paths -path_delay max -sort_by_slack \
+      -group_path_count 64 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {![string match u_lockup* [get_full_name [get_property $path_end endpoint]]]} {
+      return [expr {double([get_property $path_end slack])}]
+    }
+  }
+  error "eco: no flip-flop or macro setup endpoint among the 64 worst of each path group"
 }
 
 # The cells of a path end's data path, its registers included, the clock
