@@ -1793,7 +1793,12 @@ the extracted parasitics with its own estimate as it starts, so it repairs again
 wrong wires. Routing the nets of inserted cells again kept the router busy for over 50
 minutes with hundreds of violations in its first passes.
 
-The ECO keeps 7 ps of setup and hold, and has four more rounds, each by twins alone.
+The ECO keeps 7 ps of setup and hold, and has four more rounds, each by twins alone. A
+round's floor for setup is the worst slack of the flip-flop, macro and output endpoints,
+the lockup latches left out: a lockup latch reads 0 while it borrows, so a floor taken over
+the whole design was 0, and in run 26 the spread round kept a faster clock buffer above
+st_merge_slot[0]_reg that took its setup at SS from over 7 ps to 4.7 ps, under the
+block's 5 ps target for flip-flops and macros.
 
 - Port window. A port register within 6 ps of the window's edge (5% of the period from the
   mean register arrival, at any corner) has the clock buffers above it, up to three levels
