@@ -90,38 +90,42 @@ reason = "the port lock acts only after a test session left before its clear fin
 
 # FAULTS
 # Each is planted in a copy of the final netlist, which the secure entry test
-# must then fail
+# must then fail. The copy of a build folder over 3 GB holds only the files
+# that a fault needs, so make is told (-o) not to remake the netlist and the
+# chain description from stages whose databases are not there: in run 26,
+# with the release's reports in the folder, the clean copy began the whole
+# flow again from scan insertion.
 [[fault]]
 name = "flop_left_out_of_the_clear"
 build = "python3 tests/secure/faults/flop_left_out.py build/txsec/6_final.v build/txsec/6_final.v"
-command = "make secure-test SECURE_NETLIST=build/txsec/6_final.v SECURE_CHAINS=build/txsec/txsec_scan_chains.txt SECURE_OUT=build/txsec/secure_fault THREADS=8"
+command = "make secure-test SECURE_NETLIST=build/txsec/6_final.v SECURE_CHAINS=build/txsec/txsec_scan_chains.txt SECURE_OUT=build/txsec/secure_fault THREADS=8 -o build/txsec/6_final.v -o build/txsec/txsec_scan_chains.txt"
 says = "secure_test: FAIL"
 needs = ["build/txsec/6_final.v", "build/txsec/txsec_scan_chains.txt"]
 
 [[fault]]
 name = "bank_one_address_short"
 build = "python3 tests/secure/faults/bank_address_short.py build/txsec/6_final.v build/txsec/6_final.v"
-command = "make secure-test SECURE_NETLIST=build/txsec/6_final.v SECURE_CHAINS=build/txsec/txsec_scan_chains.txt SECURE_OUT=build/txsec/secure_fault THREADS=8"
+command = "make secure-test SECURE_NETLIST=build/txsec/6_final.v SECURE_CHAINS=build/txsec/txsec_scan_chains.txt SECURE_OUT=build/txsec/secure_fault THREADS=8 -o build/txsec/6_final.v -o build/txsec/txsec_scan_chains.txt"
 says = "secure_test: FAIL"
 needs = ["build/txsec/6_final.v", "build/txsec/txsec_scan_chains.txt"]
 
 [[fault]]
 name = "counter_runs_in_shift"
 build = "python3 tests/secure/faults/counter_during_shift.py build/txsec/6_final.v build/txsec/6_final.v"
-command = "make secure-test SECURE_NETLIST=build/txsec/6_final.v SECURE_CHAINS=build/txsec/txsec_scan_chains.txt SECURE_OUT=build/txsec/secure_fault THREADS=8"
+command = "make secure-test SECURE_NETLIST=build/txsec/6_final.v SECURE_CHAINS=build/txsec/txsec_scan_chains.txt SECURE_OUT=build/txsec/secure_fault THREADS=8 -o build/txsec/6_final.v -o build/txsec/txsec_scan_chains.txt"
 says = "secure_test: FAIL"
 needs = ["build/txsec/6_final.v", "build/txsec/txsec_scan_chains.txt"]
 
 [[fault]]
 name = "scan_out_bypasses_its_gate"
 build = "python3 tests/secure/faults/scan_out_bypass.py build/txsec/6_final.v build/txsec/6_final.v"
-command = "make secure-test SECURE_NETLIST=build/txsec/6_final.v SECURE_CHAINS=build/txsec/txsec_scan_chains.txt SECURE_OUT=build/txsec/secure_fault THREADS=8"
+command = "make secure-test SECURE_NETLIST=build/txsec/6_final.v SECURE_CHAINS=build/txsec/txsec_scan_chains.txt SECURE_OUT=build/txsec/secure_fault THREADS=8 -o build/txsec/6_final.v -o build/txsec/txsec_scan_chains.txt"
 says = "secure_test: FAIL"
 needs = ["build/txsec/6_final.v", "build/txsec/txsec_scan_chains.txt"]
 
 [[fault]]
 name = "slot_lock_cut"
 build = "python3 tests/secure/faults/slot_gate_open.py build/txsec/6_final.v build/txsec/6_final.v"
-command = "make secure-test SECURE_NETLIST=build/txsec/6_final.v SECURE_CHAINS=build/txsec/txsec_scan_chains.txt SECURE_OUT=build/txsec/secure_fault THREADS=8"
+command = "make secure-test SECURE_NETLIST=build/txsec/6_final.v SECURE_CHAINS=build/txsec/txsec_scan_chains.txt SECURE_OUT=build/txsec/secure_fault THREADS=8 -o build/txsec/6_final.v -o build/txsec/txsec_scan_chains.txt"
 says = "secure_test: FAIL"
 needs = ["build/txsec/6_final.v", "build/txsec/txsec_scan_chains.txt"]
