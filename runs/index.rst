@@ -240,3 +240,13 @@ views and is an estimate.
      - 1 router violation; DRC clean (sign-off)
      - 54,432
      - 7,592.8
+   * - :doc:`r26_closing`
+     - 7d07099
+     - routed and signed off, closing run of release 1.3 (secure test entry); flow files of ea64bc2
+     - met (sign-off)
+     - 0
+     - +11.8 FF; shift +25.8 SS, +12.1 FF
+     - 0
+     - 0 router violations; DRC clean (sign-off)
+     - 54,397
+     - 7,588.8
