@@ -12,89 +12,76 @@ round-key banks, a 64x64 PN store, two 128x64 ingress FIFO macros and four
 128x64 egress macros), full scan in four staggered shift groups, and three
 modes (func, shift, capture).
 
-![routed design, run 25](runs/r25_final.png)
+![routed design, run 26](runs/r26_final.png)
 
-**Main carries release 1.3, which is built but not signed off.** Release 1.3
-adds secure test entry (review case D5): when scan_mode rises, a clear of
-2,048 clk cycles shifts every chain out and writes zeros into the round-key
-banks, the rate buffer and the ingress FIFO, scan_out is gated until it has
-finished, and a slot lock and a port lock cover the exit from test
-(*TXSEC specification*, Secure test entry). It also takes release 1.2.1's
-macro clock gates into the RTL. Run 25, its closing run (design files of
-commit 7d07099, from an empty build folder at 8 threads with
-signoff/pending empty), ends with
+**Main carries release 1.3, signed off by run 26.** Release 1.3 adds secure
+test entry (review case D5): when scan_mode rises, a clear of 2,048 clk
+cycles shifts every chain out and writes zeros into the round-key banks, the
+rate buffer and the ingress FIFO, scan_out is gated until it has finished,
+and a slot lock and a port lock cover the exit from test (*TXSEC
+specification*, Secure test entry). It also takes release 1.2.1's macro
+clock gates into the RTL. Run 26, its closing run, was built from an empty
+build folder at 8 threads with signoff/pending empty, in four passes in the
+same folder, each rerunning the stages from the one a flow fix changed
+(design files of commit 7d07099, flow files of commit ea64bc2):
 
-    SIGNOFF FAIL txsec (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, record
+- **SIGNOFF PASS txsec: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, record** under `make signoff THREADS=8 SIGNOFF_FLAGS=--record`,
+  with every own step passing (the secure entry test's six parts on the
+  final netlist, the scan shift simulation and the macro shift test on the
+  new protocol among them) and the faults check passing 5 of 5 planted
+  faults;
+- **SIGNOFF PASS txsec: 30 passed; not applicable: frozen, antenna, rebuilt,
+  levels** under `signoff run signoff/txsec.toml --release`;
+- `make handoff`, `make check-handoff-scan`, `make ir-report`, `make
+  clock-report`, `make spare-report` and `make scan-en-slew` ran on it and
+  passed.
 
-on one M2 spacing violation that the router left between a repair buffer's
-wire and round-key bank 3's edge. Every other check of the sign-off command
-passed, the electrical check and the faults check with its five planted
-faults among them, and so did every own step of `make signoff` but the
-placement pictures, which are mended since (runs/r25_closing.rst). The
-release verdict, the hand-off views and runs/signoff.csv wait for a run
-that signs off. Until then the signed-off releases are the two below, which
-rebuild from their commits, and they still leak keys on scan_out.
+Every own target of 1.3 is met (table below), group 0's clock spread among
+them (76.5 ps against 90 ps at SS), which releases 1.2 and 1.2.1 missed.
+runs/r26_closing.rst is the record, with the three flow faults that its
+passes found and mended (a data net that the route stage's timing repair
+took over the slew limit, an ECO setup floor that the lockup latches held at
+0, and the sign-off faults' copies remaking the netlist), and
+runs/signoff.csv holds its figures. Run 25, the first closing run, failed
+sign-off on one router violation (runs/r25_closing.rst).
 
-**Release 1.2.1 is the signed-off release.** It is release 1.2 with the
-macro clock gates closed through shift by a metal-only revision: run 21
-rewired spare cells of release 1.2 on M1 to M7 and changed no cell. Release
-1.2 (run 20) carries spare cells in the base layers, topped up by the route
-stage where its repair left cells out of their reach, and the scan_clk port
-buffer of run 17. Both were built in one checkout at 8 threads with
-signoff/pending empty: run 20 from an empty build folder with the design
-files of commit 7ae4ec4 and the flow files of commit a43591d, and run 21 from
-run 20's final database with the revision files of commit 8d7fe0b,
-unchanged since. Runs 18 and
-19 were the first build of the two releases; run 20 replaces run 18 as
-release 1.2.
-
-- Run 20: **SIGNOFF PASS txsec: 28 passed** under `make signoff
-  SIGNOFF_FLAGS=--record`, with every own step passing, and **SIGNOFF PASS
-  txsec: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-  faults** under `signoff run signoff/txsec.toml --release`. `make handoff`,
-  `make ir-report`, `make clock-report`, `make spare-report` and `make
-  scan-en-slew` ran on it.
-- Run 21: **SIGNOFF PASS txsec: 30 passed; not applicable: antenna, rebuilt,
-  levels, record** on signoff/txsec_eco.toml under `make REVISION=1
-  eco-signoff ECO_SIGNOFF_FLAGS=--record`, with the frozen check, the goals
-  on cells added, removed, moved and resized (all 0) and the planted
-  half-done gate passing, and **SIGNOFF PASS txsec: 31 passed; not
-  applicable: antenna, rebuilt, levels** under `signoff run
-  signoff/txsec_eco.toml --release`. `make REVISION=1 eco-ir-report`,
-  `eco-handoff` and `eco-scan-en-slew` ran on it.
-
-One own target is missed in both releases and listed under open items:
-group 0's clock spread at SS, 92.5 ps against 90, after three attempts (run
-18: 97.5 ps; run 22, the third, signed off but not released: 98.5 ps). Every own check passes, and every standard cell now has a free
-spare of each kind within 21.9 um (the bound is 25 um). runs/r20_closing.rst
-and runs/r21_revision.rst are the records, and runs/signoff.csv holds run
-21's figures. Figures below come from run 20 unless a row names run 21.
+**Releases 1.2 and 1.2.1 are the releases before it.** Release 1.2.1 is
+release 1.2 with the macro clock gates closed through shift by a metal-only
+revision: run 21 rewired spare cells of release 1.2 on M1 to M7 and changed
+no cell. Release 1.2 (run 20) carries spare cells in the base layers. Run 20
+signed off with SIGNOFF PASS (28 passed; under --release 29 passed) and run
+21 with SIGNOFF PASS on signoff/txsec_eco.toml (30 passed; under --release
+31 passed); runs/r20_closing.rst and runs/r21_revision.rst are the records.
+Both still leak keys on scan_out, and for them the SoC's lock on test access
+is the only defence. Group 0's clock spread at SS was missed in both (92.5
+ps against 90). Figures in the first table below come from run 26.
 
 ## Targets and results
 
-| target | limit | measured | run, source |
+| target | limit | measured (run 26, release 1.3) | source |
 |---|---|---|---|
-| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench, run 20 (RTL of 1.2) and run 21 (patched RTL) |
-| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench, run 20 and run 21 (patched RTL) |
-| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; lines 99.3%, branches 98.6%; mutants 100% of all, 90% of control; gatesim 22 of 22 | sign-off, runs 20 and 21 |
-| setup, func and capture | no violation at SS, TT and FF | met: worst 0 ps at the lockup latches' D pins, which borrow | sign-off, runs 20 and 21 |
-| setup, shift | no violation | +175.3 ps at SS (run 20), +175.4 ps (run 21) | sign-off |
-| hold, func and capture | no violation at SS, TT and FF | +16.4 ps SS, +11.7 ps TT, +7.8 ps FF (run 20), +16.4 / +12.2 / +7.8 ps (run 21) | sign-off |
-| hold, shift | no violation | +22.6 ps SS, +7.8 ps FF (runs 20 and 21) | sign-off |
-| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 53.0 ps at worst; worst port register 29.1 ps (runs 20 and 21) | sign-off |
-| electrical | Liberty's slew, capacitance and fanout; a buffer or pad behind every port | met; worst scan_en pin 284.1 ps against 320 ps at SS (run 20), 284.1 ps (run 21); switching data nets 269.7 ps (run 20) | sign-off, `make scan-en-slew` and `make clock-report` |
-| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass (runs 20 and 21) | sign-off |
-| RTL against final netlist | proved or simulated equal | pass (run 20 against the RTL, run 21 against the patched RTL) | sign-off |
-| static IR drop, functional workload | 2.4% at 1 times the power | 1.13% at 51.3 mW (runs 20 and 21) | sign-off |
-| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.94%, VSS 0.84% at 53.3 mW (run 20); VDD 0.55%, VSS 0.48% at 41.1 mW (run 21) | `make ir-report` |
-| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 306.8 ps (FF, groups 1 and 2), runs 20 and 21 | own check |
-| scan_en settle time | one scan_clk period (5 ns) less setup | 2,167.4 ps to spare at SS (run 20), 2,167.6 ps in run 21 with the 18 new ENA paths in it | own check |
-| hold buffers | under 8% of cell area | 5.86% (440.5 of 7,518.6 um2, spares in the total and never hold cells), run 20 | own check |
-| SLVT share | at most 35% of cells | 16.9% (9,097 of 53,900, 102 of the 1,248 spares SLVT), run 20 | own check |
-| utilisation, outline, die area | 46%, 1.4:1, pin sides; die 34,700 to 35,400 um2 | 45.8% on a core of 216.4 x 153.4 um, die 220.75 x 157.68 um (34,808 um2), run 20 | own check and sign-off |
-| placed instances | about 50,000 (the limits allow 100,000) | 53,900 cells with 1,248 spare cells and ties, 11 macros, run 20 | own check and sign-off |
-| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 295 and 296 flops; groups of 1,788, 1,787, 1,788 and 1,787 of 7,150 flops with the 61 spare flops (a quarter rounded up is 1,788); shift simulation on the final netlist passes (runs 20 and 21) | own checks |
-| spare cells | a free spare of each kind within 25 um of every standard cell; 1% to 2% of cell area | every kind within 21.9 um; 1.45% of cell area (108.7 um2) | own spare report, run 20 |
+| GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench |
+| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench |
+| bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; lines 99.2%, branches 97.5%; mutants 93.3% of all, 90% of control; gatesim 22 of 22 | sign-off |
+| setup, func and capture | no violation at SS, TT and FF | met: worst 0 ps at the lockup latches' D pins, which borrow | sign-off |
+| setup, shift | no violation | +170.1 ps at SS | sign-off |
+| hold, func and capture | no violation at SS, TT and FF | +25.8 ps SS, +18.5 ps TT, +11.8 ps FF | sign-off |
+| hold, shift | no violation | +25.8 ps SS, +12.1 ps FF | sign-off |
+| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 38.6 ps at worst; worst port register 37.4 ps | sign-off |
+| electrical | Liberty's slew, capacitance and fanout; a buffer or pad behind every port | met; worst scan_en pin 230.4 ps against 320 ps at SS; switching data nets 273.6 ps | sign-off, `make scan-en-slew` and `make clock-report` |
+| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass | sign-off |
+| RTL against final netlist | proved or simulated equal | pass | sign-off |
+| static IR drop, functional workload | 2.4% at 1 times the power | 1.05% at 51.0 mW | sign-off |
+| static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.56%, VSS 0.49% at 40.7 mW | `make ir-report` |
+| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 318.5 ps (FF, groups 1 and 2) | own check |
+| scan_en settle time | one scan_clk period (5 ns) less setup | 1,600.5 ps to spare at SS, with the ENA pins and the clear's counter and OR in the search | own check |
+| hold buffers | under 8% of cell area | 5.75% (436.7 of 7,588.8 um2, spares in the total and never hold cells) | own check |
+| SLVT share | at most 35% of cells | 17.2% (9,368 of 54,397) | own check |
+| utilisation, outline, die area | 46%, 1.4:1, pin sides; die 34,700 to 35,400 um2 | 46.0% on a core of 216.4 x 153.4 um, die 220.75 x 157.68 um (34,808 um2) | own check and sign-off |
+| placed instances | about 50,000 (the limits allow 100,000) | 54,397 cells with 1,248 spare cells and ties, 11 macros | own check and sign-off |
+| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 293 to 296 flops (1.0% apart); four groups of 1,791 of 7,164 flops, the 61 spare and 16 exempt flops counted; shift simulation on the final netlist passes | own checks |
+| spare cells | a free spare of each kind within 25 um of every standard cell; 1% to 2% of cell area | every kind within 21.49 um; 1.43% of cell area (108.7 um2) | own spare report |
 
 Figures rest on the macros' typical-only timing views and are estimates there.
 
@@ -150,44 +137,46 @@ checks on its database, the wiring comparison and the macro shift test. Run
 | shift workload power and shift IR at 1.25 times | reported before and after | 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84% | 41.1 mW at 1.25 times; VDD 0.55%, VSS 0.48% | reported; the macros draw no clock power in shift |
 | every figure of release 1.2 above | still met | | insertion 361.6 ps, spread 68.2 to 92.5 ps, func hold at FF +7.8 ps, shift hold +22.6 / +7.8 ps, stagger 306.8 ps, port offset 29.1 ps, power 51.26 mW, area 7,518.6 um2; the worst macro gate enable slack went from 42.8 to 36.3 ps at SS | met where 1.2 met them; group 0 spread stays missed |
 
-### Release 1.3 targets (run 25, not signed off)
+### Release 1.3 targets (run 26)
 
-Each figure is from run 25's final database: sign-off's figures, the own
+Each figure is from run 26's final database: sign-off's figures, the own
 reports and checks in `make signoff`, and `make clock-report`, `make
-spare-report` and `make scan-en-slew` on it. Release 1.2.1's figures are in
-the table above.
+spare-report`, `make scan-en-slew` and `make ir-report` on it. Run 25's
+figures are in runs/r25_closing.rst, release 1.2.1's in the table above.
 
-| target | limit | run 25 | status |
+| target | limit | run 26 | status |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, and under --release | SIGNOFF FAIL: 28 passed, routing failed (1 router violation) | missed, open |
-| secure entry test on the final netlist, six parts | every part passes | all six pass | met |
+| sign-off | SIGNOFF PASS, and under --release | SIGNOFF PASS: 29 passed; under --release 30 passed | met |
+| secure entry test on the final netlist, six parts | every part passes | all six pass, each with two key sets | met |
 | planted faults (sign-off's faults check) | each of the five fails the test | 5 of 5 | met |
-| clock insertion mean at SS | at most 400 ps | 344.2 ps (TT 259.2, FF 211.1) | met |
-| spread within a group at SS | at most 90 ps | 73.8, 49.2, 56.3, 50.7 ps (groups 0 to 3) | met on run 25 |
-| clock-network slew at SS (clock pins at TT) | at most 150 ps (60 ps) | 157.1 ps at one leaf buffer of group 3 (37.8 ps) | missed, open |
-| functional power at TT | at most 92.5 mW | 51.03 mW | met |
-| func and capture hold at FF; shift hold at SS and FF | at least +5 ps | +9.7; +26.2 and +9.8 ps | met |
-| stagger with OCV | at least 250 ps, no pair below 259.0 | 319.8 ps (FF, groups 1 and 2) | met |
-| port registers' offset from the mean | at most 40.0 ps | 36.3 ps | met |
-| data-net slew at SS; worst flip-flop or macro setup at SS | at most 290 ps; at least +5 ps | 260.9 ps; +13.0 ps | met |
+| clock insertion mean at SS | at most 400 ps | 343.6 ps (TT 258.7, FF 210.7) | met |
+| spread within a group at SS | at most 90 ps | 76.5, 51.4, 58.9, 59.2 ps (groups 0 to 3) | met, group 0 for the first time in a release |
+| clock-network slew at SS (clock pins at TT) | at most 150 ps (60 ps) | 118.5 ps at clkbuf_leaf_19_clk0_regs/A, 0 of 10,009 pins over 150 (38.6 ps) | met |
+| functional power at TT | at most 92.5 mW | 50.99 mW | met |
+| func and capture hold at FF; shift hold at SS and FF | at least +5 ps | +11.8; +25.8 and +12.1 ps | met |
+| stagger with OCV | at least 250 ps, no pair below 259.0 | 318.5 ps (FF, groups 1 and 2) | met |
+| port registers' offset from the mean | at most 40.0 ps | 37.4 ps | met |
+| data-net slew at SS; worst flip-flop or macro setup at SS | at most 290 ps; at least +5 ps | 273.6 ps; +8.0 ps (u_egress.read_second[0]_reg) | met |
 | spares | each kind within 25 um; 1% to 2% of cell area | within 21.49 um; 1.43% | met |
-| macro clocks in shift | no toggle, words kept | no toggle; bank and egress words read back | met (macro shift test) |
+| macro clocks in shift | no toggle, words kept | no toggle; bank and egress words read back across a shift of 296 cycles | met (macro shift test) |
 | chains and groups | 24 within 5%; groups of at most a quarter, exempt flops counted | 24 chains of 293 to 296 flops (1.0% apart); four groups of 1,791 of 7,164 flops, the 61 spare and 16 exempt flops counted | met (scan check) |
 | bench rate, tag latency | at least 20.55 Gbit/s; at most 20 cycles | 20.57; 17 | met |
-| scan_en tree's worst pin slew at SS | at most 290 ps | 235.9 ps at u_aes.g_job_entry[0].rk0_value[26]_reg/SE, with 387 nets and 7,946 pins in the tree (1.2.1: 284.1 ps) | met (`make scan-en-slew`) |
-| scan_en settle, with the ENA pins and the clear's paths | margin at least 0 | 1,770.2 ps at SS | met |
-| the clear's own paths (clear timing check) | at least 0 ps | macro address setup +99.9 ps at SS (two cycles), counter hold +41.3 ps at FF | met |
-| standard-cell area; routed utilisation | at most 7,710 um2 (7,600 plus the estimate of 110); within a point of 46% | 7,592.8 um2; 46.0% | met |
-| macros' FF lead over their group's mean (review case D1) | 25 to 55 ps (specification) | 32.0 to 46.6 ps | met (check macro_lead) |
-| IR at 1.25 times: functional, shift, the clear | 3% per rail | functional VDD 1.30%, VSS 1.34% at 63.3 mW; shift 0.56%, 0.49% at 40.7 mW; whole clear 2.14%, 1.99% at 155.6 mW; the clear's 512 write cycles 2.94%, 2.28% at 171.8 mW, at the ingress FIFO's even macro | met (`make ir-report`), the clear's write cycles with 0.06 points left |
+| scan_en tree's worst pin slew at SS | at most 290 ps | 230.4 ps at u_aes.g_job_entry[0].rk0_value[103]_reg/SE, with 391 nets and 7,954 pins in the tree (1.2.1: 284.1 ps) | met (`make scan-en-slew`) |
+| scan_en settle, with the ENA pins and the clear's paths | margin at least 0 | 1,600.5 ps at SS | met |
+| the clear's own paths (clear timing check) | at least 0 ps | macro address setup +113.8 ps at SS (two cycles), counter setup +438.6 ps, counter hold +41.1 ps at FF | met |
+| standard-cell area; routed utilisation | at most 7,710 um2 (7,600 plus the estimate of 110); within a point of 46% | 7,588.8 um2; 46.0% | met |
+| macros' FF lead over their group's mean (review case D1) | 25 to 55 ps (specification) | 32.3 to 46.2 ps | met (check macro_lead) |
+| IR at 1.25 times: functional, shift, the clear | 3% per rail | functional VDD 1.31%, VSS 1.19% at 63.3 mW; shift 0.56%, 0.49% at 40.7 mW; whole clear 2.14%, 1.64% at 155.5 mW; the clear's 512 write cycles 2.94%, 2.28% at 171.7 mW, at the ingress FIFO's even macro | met (`make ir-report`), the clear's write cycles with 0.06 points left |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration and verification notes
 (doc/), the review table, the reference model with its known-answer tests,
 two Murphi models of the PN assignment, the full RTL, the self-checking bench
-(eleven runs, all passing, with coverage and mutants at their bars and three
-surviving mutants listed with their reasons), constraints for the three
+(eleven runs, all passing, with coverage and mutants at their bars and the
+four mutants surviving release 1.3's draw listed with their reasons), secure
+test entry with its differential test on the stitched and final netlists and
+five planted faults, constraints for the three
 modes, and the flow from synthesis to GDS: scan swap, the outline fixed at
 RTL freeze, grid to M9, placement with spare cells, scan stitching, port
 buffers, the clock tree with its port buffer, trunks and group balance,
@@ -205,58 +194,42 @@ workloads at 1.25 times their power with maps. Every item of each own check
 script has been seen to fail on a bad input of its own.
 
 Open:
-- Group 0's clock spread at SS: target 90 ps, missed after three attempts;
-  the best figure is release 1.2's 92.5 ps (run 20). Run 18 (97.5 ps) ran
-  the ECO stage's clock pin slew round after its spread round; run 20 runs
-  it first; run 22 (98.5 ps, commit 1ddab2d, not a release) moves every
-  register that the tree builder leaves on a net that also drives tree
-  buffers to the nearest ungated leaf of its group. Run 22 mended the early
-  edge that set runs 18 and 20 (hash_valid_reg), and showed what limits the
-  figure: the keystream buffer's read-side gated branches in group 0 arrive
-  late (409.5 ps at SS in run 22, 398.2 in run 20) with no faster twin left
-  for the spread round, and the own clock insertion report takes a lockup
-  latch's rising edge (u_lockup3_5 at 311.0 ps in run 22) while the ECO
-  stage's spread round measures the latch by its falling edge, so the round
-  cannot see that pin at the early edge. The report now takes a latch's
-  active edge as the tree and ECO stages do, and read again under it group 0
-  spreads 92.5 ps at SS in run 20 (unchanged) and 72.4 ps in run 22 (98.5 ps
-  before), though the target is met only by a new run recorded under the
-  new measure. runs/r22_closing.rst is the record. Run 25 (release 1.3's
-  build, not signed off) gives 73.8 ps under it.
-- Release 1.3 (secure test entry, review case D5) is built (run 25) and not
-  signed off: sign-off's routing check fails on one M2 spacing violation
-  that the router kept at round-key bank 3's edge, from a placement repair
-  buffer 2.5 um beside the macro. Ripping the net up and routing it again in
-  a new session on the routed database was tried twice and did not converge
-  (the router then saw 637 violations over the die). Next: mend it in the
-  route stage's own session, or keep repair buffers off the macros' long
-  edges, and run the closing run again; then the release verdict, `make
-  handoff`, runs/signoff.csv and `make ir-report` on the released database.
-  Run 25 also misses the clock-network slew at SS (157.1 ps against 150 at
-  one leaf buffer of group 3, whose tree builder net runs 90 um), which
-  needs a repeater or a split on that net in the tree stage. Every other
-  target of 1.3 is met on run 25 (table above). Releases 1.2.1 and before
-  still leak keys on scan_out, and for them the SoC's lock on test access
-  is the only defence.
+- The route stage's mend of router leftovers (*TXSEC specification*,
+  Sign-off) has run only on the flow's example block: both of run 26's
+  routes ended with no violation in the router's own rounds, so it never
+  acted on this design.
+- The clear's 512 write cycles drop VDD 2.94% at 1.25 times their power
+  (run 26), 0.06 points under the 3% limit, at the ingress FIFO's even
+  macro in the top-left corner. The activity is the scan shift simulation's,
+  with scan_in toggling on every clk edge; holding scan_in still during the
+  clear should lower it, which was not simulated.
 - Not acted on: hang points of port registers are still chosen by the FF
-  arrival (review F3-a). The macros' FF lead (D1) is now bounded at 25 to
-  55 ps on the routed design by the clock insertion report (run 25: 32.0 to
-  46.6 ps).
-- The revision flow (flow/eco.mk) was exercised on this one change. Its
-  scratch routing session holds every other net as special wiring and takes
-  8 to 11 minutes of detailed routing at 4 threads for 83 nets, and its
-  splice handles only the wire records that the router wrote here.
+  arrival (review F3-a). The macros' FF lead (D1) is bounded at 25 to 55 ps
+  on the routed design by the clock insertion report (run 26: 32.3 to 46.2
+  ps).
+- The revision flow (flow/eco.mk) was exercised on release 1.2.1's one
+  change. Its scratch routing session holds every other net as special
+  wiring and takes 8 to 11 minutes of detailed routing at 4 threads for 83
+  nets, and its splice handles only the wire records that the router wrote
+  there. Its patches (eco/) are release 1.2.1's and do not apply to 1.3's
+  RTL, which already holds that change.
 
-CI (.ci/run) passed all 5 of its steps (ci: 5 passed, 0 failed, 48
-minutes, the secure entry test passing all six parts on the stitched
-netlist) in a dry run on commit 93e3a0a, in a clean clone with an empty
-HOME; the commits after it change documents only. Two makes in one build folder race on the stage hash files, so
-the release steps run one after another in build/txsec, and the revision's
-in build/txsec_eco.
+Group 0's clock spread, missed in releases 1.2 and 1.2.1 after three
+attempts (best 92.5 ps in run 20; runs 18 and 22 97.5 and 98.5 ps), is met
+in release 1.3 at 76.5 ps. The own clock insertion report now takes a
+lockup latch's active (falling) edge, as the tree and ECO stages do; under
+it run 20 reads 92.5 ps (unchanged) and run 22 72.4 ps (98.5 ps before), so
+part of the old miss was the measure (runs/r22_closing.rst).
+
+CI (.ci/run) passed all 5 of its steps (ci: 5 passed, 0 failed) in a dry
+run on commit ea64bc2, in a clean clone with an empty HOME; the commits
+after it change the run record, the README and documents only. Two makes in
+one build folder race on the stage hash files, so the release steps run one
+after another in build/txsec, and the revision's in build/txsec_eco.
 
 ## Release notes
 
-### Release 1.3 (built in run 25, not signed off)
+### Release 1.3 (run 26)
 
 Secure test entry (review case D5, *TXSEC specification*, Secure test entry),
 and release 1.2.1's macro clock gates taken into the RTL. Changed:
@@ -281,17 +254,27 @@ and release 1.2.1's macro clock gates taken into the RTL. Changed:
   clock insertion report's macro lead check (D1); `make ir-report` with the
   clear's two workloads.
 
-| figure | release 1.2.1 (run 21) | run 25 (1.3, not signed off) |
+| figure | release 1.2.1 (run 21) | release 1.3 (run 26) |
 |---|---|---|
 | scan_out during functional traffic and after test entry | chain tails, key material included | 0 until the clear is done; secure entry test passes all six parts |
-| standard-cell area, cells | 7,518.6 um2, 53,900 | 7,592.8 um2, 54,432 |
-| functional power at TT | 51.26 mW | 51.03 mW |
-| func hold at FF; shift hold at SS / FF | +7.8; +22.6 / +7.8 ps | +9.7; +26.2 / +9.8 ps |
-| clock insertion mean at SS; spread at SS | 361.6 ps; 68.2 to 92.5 ps | 344.2 ps; 49.2 to 73.8 ps |
-| clock-network slew at SS | 129.2 ps | 157.1 ps (missed) |
-| smallest stagger; port offset | 306.8 ps; 29.1 ps | 319.8 ps; 36.3 ps |
-| scan_en settle margin at SS | 2,167.6 ps | 1,770.2 ps |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (routing, 1 violation) |
+| standard-cell area, cells | 7,518.6 um2, 53,900 | 7,588.8 um2, 54,397 |
+| functional power at TT | 51.26 mW | 50.99 mW |
+| func hold at FF; shift hold at SS / FF | +7.8; +22.6 / +7.8 ps | +11.8; +25.8 / +12.1 ps |
+| clock insertion mean at SS; spread at SS | 361.6 ps; 68.2 to 92.5 ps | 343.6 ps; 51.4 to 76.5 ps |
+| clock-network slew at SS | 129.2 ps | 118.5 ps |
+| worst flip-flop or macro setup at SS; data-net slew at SS | +11.7 ps; 269.7 ps | +8.0 ps; 273.6 ps |
+| smallest stagger; port offset | 306.8 ps; 29.1 ps | 318.5 ps; 37.4 ps |
+| scan_en worst pin slew; settle margin at SS | 284.1 ps; 2,167.6 ps | 230.4 ps; 1,600.5 ps |
+| IR at 1.25 times, functional VDD / VSS | 1.39%, 1.24% (run 16) | 1.31%, 1.19%; the clear's write cycles 2.94%, 2.28% |
+| sign-off | SIGNOFF PASS; under --release 31 passed | SIGNOFF PASS; under --release 30 passed |
+
+Flow changes made on the way to run 26 (runs/r25_closing.rst,
+runs/r26_closing.rst): placement puts each macro clock gate beside its
+clock pin; the tree stage puts repeaters on builder nets with loads over
+90 um from their driver; the route stage repairs slew once more after its
+timing and hold repairs and mends router leftovers in its own session; the
+ECO stage's setup floor leaves out the lockup latches; the sign-off faults
+run the secure entry test without remaking the netlist.
 
 ### Release 1.2.1
 
@@ -398,10 +381,13 @@ Changed for release 1.2:
   signoff/txsec_eco.toml --release --out
   build/signoff/txsec_eco_release` repeats the release verdict.
 - Release 1.1: commit 73c5136, as below. Release 1.0: commit a1a8b59.
-- Release 1.3 is not signed off. In a clean checkout of main, with build/
-  empty, `make signoff THREADS=8` builds run 25's design again
-  (design files of commit 7d07099; later commits change checks, reports,
-  pictures and documents) and signs it off with the result above.
+- Release 1.3: in a clean checkout of commit ea64bc2 or later on main,
+  with build/ empty, `make signoff THREADS=8` builds run 26's design (design
+  files of commit 7d07099) and signs it off, and `signoff run
+  signoff/txsec.toml --release` repeats the release verdict; `make handoff`,
+  `make ir-report`, `make clock-report`, `make spare-report` and `make
+  scan-en-slew` give its views and reports. The commits after ea64bc2 change
+  the run record, the README and documents only.
 - Main from commit ab22f22 on carries release 1.3's RTL, which already holds
   release 1.2.1's macro gates, so the revision flow on main (flow/eco.mk,
   eco/) rebuilds release 1.2.1 only from commit 0c7fce3; its patches would
