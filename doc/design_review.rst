@@ -543,7 +543,7 @@ reviewed that structure. The findings and what covers each are below.
        final database (in make signoff), shown failing with the bound moved to 60 to
        70 ps on run 23's database. Run 16's leads at FF were 35.9 to 56.0 ps (against the
        tree stage's means); run 23's, against the routed means, 40.4 to 50.5 ps, and
-       run 25's 32.0 to 46.6 ps.
+       run 25's 32.0 to 46.6 ps, and run 26's (release 1.3) 32.3 to 46.2 ps.
    * - D2
      - The specification gives no clock slew limit, and the delay line in the shift path
        is the likeliest place to break one.
@@ -584,6 +584,8 @@ reviewed that structure. The findings and what covers each are below.
      - The secure entry test on the stitched netlist in CI and on the final netlist in
        make signoff, each of its parts seen to fail on release 1.2.1's netlist; the scan
        check's scan_out_gates, scan_shift and flush_length items; sign-off's faults check.
+       On run 26, release 1.3's closing run, all six parts passed on the final netlist and
+       each of the five planted faults failed the test.
    * - D6
      - The ECO keeps its clock swaps on setup, hold and shift hold, and leaves the stagger,
        the balance and the macro lead to the final checks.

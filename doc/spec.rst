@@ -1297,18 +1297,19 @@ half the shift workload's energy per edge (205 pJ) at 5.6 times its rate, about 
 0.3 us, and up to 230 mW if a previous session loaded an alternating pattern. Averaged over
 the clear's 1.8 us that is 20 to 40 mW, plus the macro writes (estimates).
 
-Measured, run 25's routed design has 7,592.8 um2 of standard cells in 54,432 cells, against
-7,518.6 um2 and 53,900 cells in release 1.2.1: 74 um2 and 532 cells more, inside the
-estimate, with the tie cells that each tied pin now gets counted in.
+Measured, run 26's routed design (release 1.3) has 7,588.8 um2 of standard cells in 54,397
+cells, against 7,518.6 um2 and 53,900 cells in release 1.2.1: 70 um2 and 497 cells more,
+inside the estimate, with the tie cells that each tied pin now gets counted in (run 25:
+7,592.8 um2 in 54,432 cells).
 
-The clear's power was measured on run 25's final netlist (``make ir-report``, workloads
+The clear's power was measured on run 26's final netlist (``make ir-report``, workloads
 clear and clear_write), with the activity of the scan shift simulation's clear. That
 simulation drives scan_in with a new alternating bit on every clk edge, so every scan flop
 toggles on every edge for the whole clear, which is the worst case and not the estimate's
-settled chains: 124.5 mW at TT over the 2,048 cycles (68.3 mW in the cells, 56.2 mW in the
+settled chains: 124.4 mW at TT over the 2,048 cycles (68.2 mW in the cells, 56.2 mW in the
 11 macros at their estimated figures), and 137.4 mW over the first 512 cycles, in which the
 ten cleared macros are written. At 1.25 times that power the static drop is VDD 2.14% and
-VSS 1.99% over the whole clear, and VDD 2.94% and VSS 2.28% over the write cycles, at the
+VSS 1.64% over the whole clear (run 25: 1.99% on VSS), and VDD 2.94% and VSS 2.28% over the write cycles, at the
 ingress FIFO's even macro in the top-left corner: within the 3% limit, with little left. The
 estimate above missed by a factor of three to six because it assumed the chains settle on
 scan_in data; a test controller that holds scan_in still during the clear should bring the
