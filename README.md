@@ -268,6 +268,8 @@ and release 1.2.1's macro clock gates taken into the RTL. Changed:
 | IR at 1.25 times, functional VDD / VSS | 1.39%, 1.24% (run 16) | 1.31%, 1.19%; the clear's write cycles 2.94%, 2.28% |
 | sign-off | SIGNOFF PASS; under --release 31 passed | SIGNOFF PASS; under --release 30 passed |
 
+![spare cells, run 26](runs/r26_spares.png)
+
 Flow changes made on the way to run 26 (runs/r25_closing.rst,
 runs/r26_closing.rst): placement puts each macro clock gate beside its
 clock pin; the tree stage puts repeaters on builder nets with loads over
