@@ -2,7 +2,7 @@
 module txsec_pn (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
+  input  logic        scan_en,              // scan_shift: high in shift and in the clear
   input  logic        slot_enable,          // low after a test session, until reset
 
   // MPDU AND RESERVED-KIND REQUESTS

@@ -15,8 +15,9 @@ module txsec_rf_64x64 (
   // The macro's Liberty charges every clock edge, enabled or not, so each
   // clock pin is gated by its port's enable. The macro skips a write and holds
   // its read data while the enable is low, so gating changes nothing. Both
-  // gates stay closed while scan_en is high, so a shift never clocks the macro
-  // and its contents survive a shift between two captures.
+  // gates stay closed while scan_en is high (the block's scan_shift: a shift
+  // or the secure entry's clear), so neither clocks the macro and its contents
+  // survive a shift between two captures and the clear.
   logic write_gclk;
   logic read_gclk;
   logic write_enable;
