@@ -65,7 +65,7 @@ reason = "rst_n is asynchronous to clk and is synchronised on both edges by two 
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "scan_mode holds the internal reset inactive in both test modes; the secure entry's own synchroniser on group 0 only sets its finished flag there"
+reason = "scan_mode holds the group resets inactive in both test modes; rst_n still passes the two-flop synchroniser of u_reset on group 3's clock, the path that func waives, and from it reaches the group reset registers, whose outputs scan_mode masks, the port-open registers and the secure entry's finished flag (group 3), which it can only set; the keys-cleared flag ignores it while scan_mode is high"
 
 # POWER
 [power]

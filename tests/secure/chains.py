@@ -56,7 +56,7 @@ class Description:
             self.scan_flops = int(fields[1])
         elif kind == "unchained_flops":
             self.unchained = fields[1:]
-        elif kind in ("mode", "group"):
+        elif kind in ("mode", "step", "group"):
             pass
         elif kind == "chain":
             match = re.fullmatch(r"chain (\d+) (\S+) (\S+) group (\d+) length (\d+) inversions (\d+) lockup (\S+)",
