@@ -105,7 +105,7 @@ check-layout-selftest: $(LAYOUT_DB)
 	  python3 tests/layout/expect_fail.py $(LAYOUT_SELFTEST)/check_stagger_$$corner.log \
 	    stagger_$${corner}_01 stagger_$${corner}_12 stagger_$${corner}_23 || status=1; \
 	  python3 tests/layout/expect_fail.py $(LAYOUT_SELFTEST)/check_settle_$$corner.log \
-	    scan_enable_settle_$$corner || status=1; \
+	    scan_enable_settle_$$corner scan_mode_settle_$$corner || status=1; \
 	done; \
 	exit $$status
 

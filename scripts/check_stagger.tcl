@@ -324,7 +324,7 @@ proc combinational {master} {
 
 # Each sink is its kind, its pin and whether the search reached it through
 # the shift cell
-proc enable_sinks {port shift_cell muxes} {
+proc enable_sinks {port shift_cell muxes {macros 0}} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -358,6 +358,8 @@ proc enable_sinks {port shift_cell muxes} {
         lappend sinks [list flop $iterm $behind]
       } elseif {[regexp {^(DFF|SDF)} $master] && $pin eq "D"} {
         lappend sinks [list data $iterm $behind]
+      } elseif {$macros && [[$inst getMaster] isBlock]} {
+        lappend sinks [list macro $iterm $behind]
       } elseif {![[$inst getMaster] isBlock] && [combinational $master]} {
         set select [expr {[regsub {\.[^.]*$} $name {}] in $mux_blocks && ![regexp {^(BUF|HB|INV)} $master]}]
         foreach output [$inst getITerms] {
@@ -484,5 +486,66 @@ report $item [expr {$worst_margin > 0}] [format \
   $worst_margin $worst_pin $worst_arrival $scan_enable_port $worst_setup $settle \
   [dict get $counts flop] [dict get $counts gate] [dict get $counts data] [dict get $counts enable] [dict get $counts mux] \
   $behind_shift $scan_shift_cell [dict get $counts other]]
+
+# SCAN MODE SETTLE
+# Both clocks also stay stopped for one scan_clk period after scan_mode rises.
+# scan_mode enters the clear's clearing gate without a register, and through
+# it every macro override and the shift cell with the SE tree behind it, so
+# the clear's first edges need all of those settled. The same search runs from
+# scan_mode, with the macros' input pins as sinks of their own.
+set mode_port scan_mode
+set item scan_mode_settle_$scene
+if {[catch {
+  unset_case_analysis [get_ports $mode_port]
+  sta::worst_slack_cmd max
+  lassign [enable_sinks $mode_port $scan_shift_cell $group_muxes 1] sinks
+  set timed [lsearch -all -inline -not -index 0 $sinks other]
+  if {[llength [lsearch -all -index 2 $timed 1]] == 0} {
+    error "$mode_port reaches no SE pin through $scan_shift_cell"
+  }
+  if {[llength [lsearch -all -index 0 $timed macro]] == 0} {
+    error "$mode_port reaches no macro pin"
+  }
+
+  set results {}
+  set untimed {}
+  foreach sink $timed {
+    lassign $sink kind iterm behind
+    set pin_name [plain_name [$iterm getName /]]
+    set pin [sta::find_pin [$iterm getName /]]
+    set arrival [expr {$pin eq "NULL" ? "" : [enable_arrival $pin $mode_port]}]
+    if {$arrival eq ""} {
+      lappend untimed $pin_name
+      continue
+    }
+    set setup [pin_setup $pin]
+    lappend results [list $pin_name $kind $arrival $setup [expr {$settle - $setup - $arrival}]]
+  }
+  if {[llength $untimed] > 0} {
+    error "no arrival from $mode_port at [llength $untimed] of [llength $timed] pins ([join [lrange $untimed 0 2] {, }])"
+  }
+} message]} {
+  report $item 0 "cannot be judged: $message"
+  finish
+}
+
+set counts {}
+foreach kind {flop gate data enable mux macro other} {
+  dict set counts $kind [llength [lsearch -all -index 0 $sinks $kind]]
+}
+set behind_shift [llength [lsearch -all -index 2 $timed 1]]
+foreach kind {flop gate data enable mux macro} {
+  set of_kind [lsearch -all -inline -index 1 $results $kind]
+  if {[llength $of_kind] > 0} {
+    lassign [lindex [lsort -real -index 2 $of_kind] end] pin_name kind arrival setup
+    puts [format "settle: %s from %s latest %s pin %s at %.1f ps, setup %.1f ps" $scene $mode_port $kind $pin_name $arrival $setup]
+  }
+}
+lassign [lindex [lsort -real -index 4 $results] 0] worst_pin worst_kind worst_arrival worst_setup worst_margin
+report $item [expr {$worst_margin > 0}] [format \
+  "margin %.1f ps at %s, reached %.1f ps after %s, with a setup of %.1f ps against the settle time of %.0f ps; %d scan flop SE, %d clock gate SE, %d flop D, %d clock gate ENA, %d clock mux select and %d macro input pins, %d of them through %s, %d other loads; the setup is the pin's largest Liberty setup arc at its slews, none at the mux inputs" \
+  $worst_margin $worst_pin $worst_arrival $mode_port $worst_setup $settle \
+  [dict get $counts flop] [dict get $counts gate] [dict get $counts data] [dict get $counts enable] [dict get $counts mux] \
+  [dict get $counts macro] $behind_shift $scan_shift_cell [dict get $counts other]]
 
 finish
