@@ -67,8 +67,10 @@ Queue manager
   below the last PN used with the key breaks that, because the block does not check it.
 - A key is installed in one slot only, because each slot counts its own PNs.
 - For the rate-buffer guarantee the queue manager offers the packets of a PPDU without
-  gaps, with MPDUs of at most 11,454 bytes. A key install inside a PPDU holds s_axis_tready
-  low for up to about 105 cycles (estimate), which the guarantee covers.
+  gaps, with MPDUs of at most 11,454 bytes, at most one key install and at most 64 beats of
+  other configuration packets, and no configuration packet with a wrong length, an unknown
+  opcode or the reserved kind. A key install holds s_axis_tready low for up to about 105
+  cycles (estimate).
 - Status packets wait while a PPDU is open and the block holds eight. A queue manager that
   keeps at most eight slot reads outstanding never loses one. Events beyond that are
   counted in the next status packet sent.
@@ -134,7 +136,9 @@ The controller must keep to these rules.
 - All 24 scan_in ports are driven, and all 24 scan_out ports sampled, on one scan_clk
   edge. They are timed against group 0's shift clock at 40% of the shift period. scan_in may
   change up to 2.0 ns after the edge, and scan_out is valid 3.0 ns after it.
-- After scan_mode rises, with both clocks stopped, the controller applies at least 2,048
+- Both clocks stay stopped for at least one scan_clk period (5 ns) after scan_mode rises,
+  as after a change of scan_en, because scan_mode reaches the macro ports and the scan
+  enable of every flop through logic alone. The controller then applies at least 2,048
   clk cycles with scan_en low and then 8 more, before the first shift or capture. The
   block clears its key state in that time (see `Test access and keys`_), and scan_out
   holds 0 until it is done. scan_en may rise during the clear, which then pauses.
@@ -174,7 +178,10 @@ stitched and reordered in placement. It gives, for each chain:
 - whether it starts with a lockup latch, and the latch instance
 - its flops in shift order, by instance name
 
-It also gives the mode settings above. Each group's stagger comes from the stagger check on
+It also gives the mode settings above, the test-entry sequence (scan_mode up with both
+clocks stopped, 5 ns settle, then at least 2,048 + 8 clk cycles with scan_en low and scan_in
+at 0 before the first shift or capture) and the exit (scan_mode and scan_en at 0, then rst_n
+low for at least 16 clk cycles). Each group's stagger comes from the stagger check on
 the same routed design, not from the description. The controller's patterns are built from
 that description, not from the RTL.
 
@@ -323,7 +330,8 @@ From release 1.3 the block keeps its keys from the scan ports on its own. When s
 rises it runs a clear of 2,048 clk cycles, counted only while scan_en is low. Every scan
 flop then shifts on each clk edge, so the chains empty towards scan_out, and the round-key
 banks, the rate buffer and the ingress FIFO are written with zeros. scan_out holds 0 in
-functional mode and in test until the clear is done. The PN store is kept.
+functional mode and in test until the clear is done. The PN store is kept, neither written
+nor read, because its clock gates stay closed through the clear.
 
 On leaving test, the SoC must:
 

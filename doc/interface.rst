@@ -153,8 +153,8 @@ to 16,383 are accepted, and a length of 0 is not allowed.
      - Code
    * - tlast early (on an earlier beat, a descriptor beat included)
      - The MPDU is padded with zero bytes to its length and aborted. On the tlast beat only
-       the lanes below the lowest lane with tkeep clear are received. A missing beat 1
-       reads as zero.
+       the lanes below the lowest lane with tkeep clear are received. A descriptor beat is
+       read whole. A missing beat 1 reads as zero.
      - 0x20
    * - tlast late (the beat with byte length - 1 has no tlast)
      - Bytes past the length are discarded through the beat with tlast, and the MPDU is
@@ -217,13 +217,13 @@ Configuration effects
 
 - Key install. Once every earlier MPDU has had all its AES blocks computed, the slot's
   round keys and H = E_K(0^128) are replaced, its PN counter is set to 0, its key ID and
-  cipher are stored and the slot becomes valid. Later packets wait, with s_axis_tready low,
-  until this is done.
+  cipher are stored and the slot becomes valid. Later packets wait until this is done.
+  s_axis_tready can take one more beat, the first of the next packet, before it falls.
 - PN set. The slot's PN counter takes the value, so the next new MPDU of the slot gets
   value + 1. The valid flag, key ID and cipher are unchanged. A value below the last PN
   used makes the block use PNs again, and the block does not check for it.
 - Key delete. The slot becomes invalid, and later MPDUs of the slot are dropped (0x10). The
-  round keys are not erased.
+  counter, key ID and cipher are kept, and the round keys are not erased.
 - Slot read. A status packet (0x01) reports the slot's PN counter, key ID, cipher and valid
   flag as they stand after every earlier packet.
 - No-op. Nothing.
@@ -264,7 +264,7 @@ data frame is QoS when subtype bit 3 (byte 0 bit 7) is set.
 An MPDU whose length is below its header length, or below 24, is dropped (0x12).
 
 The output MAC header is the input header with byte 1 bit 6 (Protected) set. Every other
-byte is unchanged.
+byte is unchanged, except padding in an aborted MPDU.
 
 .. list-table:: GCMP header, 8 bytes right after the MAC header
    :header-rows: 1
@@ -305,7 +305,7 @@ GHASH_H(AAD, C) XOR E_K(J0) (16 bytes) and H = E_K(0^128).
    * - SC
      - Byte 22 AND 0x0F, then a zero byte
    * - A4
-     - Bytes 24 to 29, if ToDS and FromDS
+     - Bytes 24 to 29, in a data frame with ToDS and FromDS
    * - QC
      - If QoS, the low byte AND 0x0F, then a zero byte
 
@@ -324,10 +324,11 @@ sets lanes 0 to (length - 1) mod 8. tlast marks the last beat.
   the last flag. The block passes the flags on and does not check their sequence.
 - A dropped MPDU (0x10, 0x11, 0x12, known once its header is parsed) is replaced by zero
   bytes of its full output length, with tuser[3] on its last beat and its first and last
-  flags as in its descriptor.
+  flags as in its descriptor. Its zero bytes can leave before its input has arrived, but its
+  last beat waits for the input's last beat.
 - An aborted MPDU (0x20, 0x21, 0x22) is sent with tuser[3] on its last beat. Every output
-  byte that comes from a padding byte is zero, and the 16 MIC bytes are zero. Every other
-  byte is as for a good MPDU.
+  byte that comes from a padding byte is zero, frame control included, and the 16 MIC bytes
+  are zero. Every other byte is as for a good MPDU.
 
 An MPDU gives at most one status event. A dropped MPDU whose tlast or tkeep is also wrong
 reports only its drop code.
@@ -375,7 +376,7 @@ Every other bit is 0. Beat 1 is filled as follows.
 - Slot read (0x01): the slot's counter, key ID, cipher and valid flag.
 - MPDU events: the PN the MPDU was given, or 0 when it was dropped before PN assignment
   (0x10, 0x12), or the counter for 0x11. Key ID, cipher and valid are the slot's as they
-  stood when the MPDU's PN was assigned.
+  stand at the MPDU's place in the stream.
 - Other configuration events (0x30, 0x31, 0x32): zero.
 
 .. list-table:: Status codes
@@ -422,12 +423,15 @@ Rates
 - Throughput. Long GCMP-256 MPDUs are encrypted at one 16-byte block per 7 cycles
   (20.57 Gbit/s at 1.125 GHz) with the framer ready every cycle.
 - Rate buffer. A PPDU starts on m_axis once 512 of its bytes are in the rate buffer or its
-  last MPDU is complete there, whichever comes first. After that, m_axis_tvalid does not
-  drop inside the PPDU as long as three conditions hold. For every t, the framer takes no
-  more than 1.28 t + 8 bytes of the PPDU in the t cycles from its first beat (11.5 Gbit/s).
-  The queue manager offers the PPDU's packets without gaps. No MPDU of the PPDU is longer
-  than 11,454 bytes or has a late tlast. A framer that pulls faster can see tvalid drop
-  inside a PPDU.
+  last MPDU is complete there, whichever comes first. An MPDU without PPDU flags sent while
+  no PPDU is open starts by the same rule, as a PPDU of its own. After that, m_axis_tvalid
+  does not drop inside the PPDU as long as four conditions hold. For every t, the framer
+  takes no more than 1.28 t + 8 bytes of the PPDU in the t cycles from its first beat
+  (11.5 Gbit/s). The queue manager offers the PPDU's packets without gaps. No MPDU of the
+  PPDU is longer than 11,454 bytes or has a late tlast. The PPDU's packets include at most
+  one key install and at most 64 beats of other configuration packets, and no
+  configuration packet with a wrong length, an unknown opcode or the reserved kind. A
+  framer that pulls faster can see tvalid drop inside a PPDU.
 - Tag latency. At most 20 cycles pass from the handshake of an MPDU's last beat on s_axis
   to the handshake of its last beat (the last MIC beat) on m_axis, under these conditions.
   The framer is ready every cycle. The block is otherwise idle, with no other MPDU in
@@ -453,9 +457,9 @@ is low when rst_n is low a setup time before it.
   rst_n is low, until the reset ends.
 - After rst_n rises, s_axis_tready and m_axis_tvalid stay low for at least 3 and at most
   12 cycles. Then the block works from its reset state.
-- In the reset state every key slot is invalid, every buffer is empty, no PPDU is open and
-  no status waits. Each slot's PN counter, key ID and cipher are unspecified until a key
-  install (a PN set gives a known counter only).
+- In the reset state every key slot is invalid, every buffer is empty, no PPDU is open, no
+  status waits and the lost count is 0. Each slot's PN counter, key ID and cipher are
+  unspecified until a key install (a PN set gives a known counter only).
 - After reset the ingress discards every beat up to and including the first beat with
   tlast. The queue manager therefore sends a one-beat no-op (tlast on its only beat) before
   anything else. If it was in the middle of a packet, the rest of that packet is discarded

@@ -49,10 +49,10 @@ Errors
 ~~~~~~
 
 Errors known when the header has been parsed (slot not valid, PN exhausted, bad frame type
-or length) drop the MPDU. The merge reads a dropped MPDU from the FIFO like any other and
-sends zero bytes of its full output length, with the abort bit on the last beat and its PPDU
-flags kept. The PPDU therefore keeps its length, its start and its end, and a drop never
-shortens a PPDU that has already started.
+or length) drop the MPDU. The merge sends zero bytes of its full output length without
+waiting for the FIFO and pops the MPDU's words as they come, with the abort bit on the last
+beat and its PPDU flags kept. The PPDU therefore keeps its length, its start and its end,
+and a drop never shortens a PPDU that has already started.
 
 A length error is known only when the input ends, after part of the MPDU may have left. Such
 an MPDU is aborted. It is sent at full length with the abort bit on its last beat, every
@@ -376,9 +376,12 @@ above would no longer be free of conflicts.
 Key install
 ~~~~~~~~~~~
 
-The configuration unit holds s_axis_tready low from the install's last beat. A job push
-reaches the AES core's idle flag and its landing flop in group 3 in three cycles, so an idle
-report counts only from the fourth cycle after the last push. The unit then waits for
+The configuration unit holds the install's last beat until the install is done. One more
+beat, the first of the next packet, is taken into the ingress skid buffer before
+s_axis_tready falls. With the AES core idle, tready then stays low for 47 cycles with
+GCMP-128 or 63 with GCMP-256, and that packet acts after the install. A job push reaches the
+AES core's idle flag and its landing flop in group 3 in three cycles, so an idle report
+counts only from the fourth cycle after the last push. The configuration unit then waits for
 aes_idle (no job waiting, no job in flight, ring empty, no install). The key expander writes
 one round key every two cycles into the banks, because its S-box output is registered before
 the next key is formed. It registers the S-box two XOR levels before the output, 17 values a
@@ -520,8 +523,10 @@ Start rule and underrun
 A PPDU starts on m_axis once 512 of its bytes are in the rate buffer or its last MPDU is
 complete there, whichever comes first. From then on m_axis_tvalid does not drop inside the
 PPDU, provided the framer pulls no faster than the PHY (1.28 bytes a cycle, counted from the
-PPDU's first beat) and the queue manager offers the PPDU's packets without gaps. The
-argument runs as follows.
+PPDU's first beat), the queue manager offers the PPDU's packets without gaps, and the
+PPDU's packets include at most one key install, at most 64 beats of other configuration
+packets and no configuration packet with a wrong length, an unknown opcode or the reserved
+kind. The argument runs as follows.
 
 - While the engine runs, it writes the buffer faster than the framer drains it. Long
   GCMP-256 MPDUs give 16 bytes per 7 cycles (2.29 bytes a cycle). The slowest stream is
@@ -529,11 +534,12 @@ argument runs as follows.
   (see `Job queue`_).
 - The buffer can lose bytes only while the engine stalls, at 1.28 bytes a cycle at most.
   512 bytes cover a stall of 400 cycles.
-- Inside a PPDU the longest stall is a key install between two of its MPDUs, about 110
-  cycles (table below), which costs about 141 bytes. The threshold leaves a margin of more
-  than three.
-- Dropped MPDUs are sent as zeros from the FIFO without AES work, so they never stall the
-  output. PN set, key delete, slot read and no-op cost a cycle or two.
+- Inside a PPDU the longest stall is the one key install allowed between two of its MPDUs,
+  about 110 cycles (table below), which costs about 141 bytes. The threshold leaves a margin
+  of more than three.
+- Dropped MPDUs are sent as zeros without AES work, so they never stall the output. PN set,
+  key delete, slot read and no-op take one ingress cycle a beat, so the 64 beats allowed
+  cost about 82 bytes more, and the margin stays above two.
 - The buffer holds 4 KB and up to 32 MPDUs of at least 25 output bytes each, so 512 bytes
   are always reached, even with one control word per short MPDU, and a PPDU shorter than
   512 bytes starts once it is complete.
@@ -564,8 +570,9 @@ argument runs as follows.
 The ring drains the earlier MPDUs' blocks before the install starts, while the merge is
 still sending those MPDUs, so that wait does not stall the output.
 
-The guarantee does not cover a PPDU that contains a late tlast, because the ingress discards
-the extra beats one a cycle and the stall grows with the error. It is stated for MPDU lengths
+The guarantee does not cover a PPDU that contains a late tlast, or a configuration packet with
+a wrong length, an unknown opcode or the reserved kind, because the ingress discards the
+extra beats one a cycle and the stall grows with the error. It is stated for MPDU lengths
 up to 11,454 bytes, the largest MPDU of the standard.
 
 Memories
@@ -1094,15 +1101,17 @@ Key material is a key, a round key, H, or state from which one of them can be co
      - registers shifted out, FIFO words written with zeros
    * - Other
      - PN store words (next PN, key ID, cipher), job records, status entries, control
-     - registers shifted out, PN store kept
+     - registers shifted out, PN store kept (its clock gates closed by scan_shift)
 
 Keystream and ciphertext are not key material, but a capture moves them into the GHASH
 accumulator and the merge unit, where the differential test could not tell them from key
 material. The rate buffer is cleared for the same reason. Plaintext is cleared too, since the
 frames in flight belong to users and the FIFO's two banks cost little beside the others.
-The PN store is kept: its words are sent in clear in every frame header, and the PN
-unit's counters must survive a short test session that the SoC follows with a reset only if
-it chooses to.
+The PN store is kept, because its words hold counters, key IDs and cipher flags, never key
+bits, and a counter must never repeat under a key. The slot lock and the reset that the SoC
+must apply after every test session keep a frame from using a slot until it is installed
+again. That reset clears the slot valid flops and leaves the PN store's words as they are,
+and only an install makes a slot valid.
 
 Mechanism
 ~~~~~~~~~
@@ -1158,6 +1167,9 @@ has not reached 2,048, the signal clearing is high and:
   address taken from count bits 8 to 1, so each address is held for two edges and changes
   one bit at a time. In counts 512 to 2,047 every port reads address 0, so each macro's read
   output holds a zero word at the end.
+- The PN store, the only macro the clear leaves alone, takes scan_shift on its write and
+  read clock gates. They stay closed, so the clear neither writes nor reads the store, and
+  it holds exactly what it held when scan_mode rose.
 - scan_out is held at 0, and so are s_axis_tready and every m_axis output, since the
   key state shifts through the output registers on its way to the tails.
 
@@ -1252,6 +1264,13 @@ The capture and shift modes assume a finished clear: their constraints hold done
 case analysis on u_secure.u_done, as the protocol guarantees before the first capture or
 shift. The clear itself is a fourth operating state with these paths:
 
+- scan_mode to the macro ports and every SE pin. clearing is scan_mode AND NOT done, formed
+  from the port with no flop between, and it selects the ports of the ten cleared macros
+  and, through scan_shift, every SE pin. The clear writes address 0 of each cleared macro
+  only at its first two counted edges, which a port select still settling could miss, so
+  both clocks stay stopped for at least one scan_clk period (5 ns) after scan_mode rises, as
+  after a change of scan_en. The settle check times the paths from the scan_mode port
+  through clearing to the macro ports and the SE pins against that bound.
 - scan_shift to every SE pin. It changes only when the clear starts, with clocks stopped,
   and when it ends. A flop that sees the end late shifts once more or loads D from a state
   that no longer holds key material, and the protocol's wait of 8 clk cycles lets the tree
