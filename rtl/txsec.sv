@@ -596,6 +596,7 @@ module txsec (
   logic        eg_ppdu_last;
   logic        eg_abort;
   logic [14:0] eg_length;
+  logic        eg_streaming;
   logic        st_merge_valid;
   logic [7:0]  st_merge_code;
   logic [5:0]  st_merge_slot;
@@ -654,6 +655,7 @@ module txsec (
     .eg_ppdu_last            (eg_ppdu_last),
     .eg_abort                (eg_abort),
     .eg_length               (eg_length),
+    .eg_streaming            (eg_streaming),
     .st_merge_valid          (st_merge_valid),
     .st_merge_code           (st_merge_code),
     .st_merge_slot           (st_merge_slot),
@@ -724,6 +726,7 @@ module txsec (
     .eg_ppdu_last  (eg_ppdu_last),
     .eg_abort      (eg_abort),
     .eg_length     (eg_length),
+    .eg_streaming  (eg_streaming),
     .st_valid      (st_valid),
     .st_beat0      (st_beat0),
     .st_beat1      (st_beat1),

@@ -18,6 +18,7 @@ module txsec_egress (
   input  logic        eg_ppdu_last,
   input  logic        eg_abort,
   input  logic [14:0] eg_length,
+  input  logic        eg_streaming,   // the merge's MPDU has its first payload keystream
 
   input  logic        st_valid,
   input  logic [63:0] st_beat0,
@@ -53,6 +54,7 @@ module txsec_egress (
   logic [4:0]  write_slot;
   logic        write_ppdu_open;
   logic        write_closing;
+  logic        write_inside;     // between an MPDU's first and last beat
   logic [MPDU_SLOTS-1:0] abort_flags;
 
   // READ SIDE STATE
@@ -135,8 +137,10 @@ module txsec_egress (
       write_slot      <= 5'd0;
       write_ppdu_open <= 1'b0;
       write_closing   <= 1'b0;
+      write_inside    <= 1'b0;
     end else if (write_beat) begin
       write_pointer <= write_pointer + {7'd0, write_words};
+      write_inside  <= ~eg_last;
       if (eg_first) begin
         write_closing <= new_closing;
         if (eg_ppdu_first) begin
@@ -174,7 +178,14 @@ module txsec_egress (
 
   assign read_word    = bank_rdata[read_bank_q];
   assign stage_credit = (stage_count + {2'd0, beat_valid_q}) <= 3'd2;
-  assign start_ok     = (buffered_bytes >= 13'(START_BYTES)) | (closing_count != 6'd0);
+  // A PPDU whose last MPDU is being written also starts once that MPDU's payload
+  // has its keystream and 32 bytes wait. From there the engine outruns the PHY,
+  // and only the tag is still to come, which 32 bytes cover, so a short PPDU
+  // need not wait for its MIC before it starts.
+  logic streaming_ok;
+
+  assign streaming_ok = eg_streaming & write_inside & write_closing & (buffered_bytes >= 13'd32);
+  assign start_ok     = (buffered_bytes >= 13'(START_BYTES)) | (closing_count != 6'd0) | streaming_ok;
   assign status_go    = (read_state == BOUNDARY) & ~ppdu_open & st_valid & ~beat_valid_q
                       & (stage_count <= 3'd1);
 

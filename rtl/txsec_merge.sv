@@ -56,6 +56,7 @@ module txsec_merge #(
   output logic         eg_ppdu_last,
   output logic         eg_abort,
   output logic [14:0]  eg_length,
+  output logic         eg_streaming,
 
   output logic         st_merge_valid,
   output logic [7:0]   st_merge_code,
@@ -603,6 +604,20 @@ module txsec_merge #(
       eg_valid <= 1'b1;
     end else if (eg_ready) begin
       eg_valid <= 1'b0;
+    end
+  end
+
+  // STREAMING
+  // Set once the job's first payload word has taken its keystream. The egress
+  // may then start the PPDU that this MPDU closes, since only the tag can still
+  // hold its beats back.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eg_streaming <= 1'b0;
+    end else if (accept) begin
+      eg_streaming <= 1'b0;
+    end else if (word_take && need_keystream) begin
+      eg_streaming <= 1'b1;
     end
   end
 
