@@ -49,7 +49,8 @@ names a test or run that fails on it.
        buffer fills and the block hangs.
      - serious
      - The framer pulls at no more than 11.5 Gbit/s from the PPDU's first beat. A PPDU
-       starts at 512 bytes or when its last MPDU is complete.
+       starts at 512 bytes, when its last MPDU is complete, or when the payload of its last
+       MPDU is being encrypted with 32 bytes waiting.
      - +test=framer, a framer model draining at 1.28 bytes a cycle with an underrun
        assertion, over long aggregates and key installs. A hang fails the run.
    * - O4

@@ -422,8 +422,9 @@ Rates
 
 - Throughput. Long GCMP-256 MPDUs are encrypted at one 16-byte block per 7 cycles
   (20.57 Gbit/s at 1.125 GHz) with the framer ready every cycle.
-- Rate buffer. A PPDU starts on m_axis once 512 of its bytes are in the rate buffer or its
-  last MPDU is complete there, whichever comes first. An MPDU without PPDU flags sent while
+- Rate buffer. A PPDU starts on m_axis once 512 of its bytes are in the rate buffer, once
+  its last MPDU is complete there, or once 32 of its bytes are there and the payload of its
+  last MPDU is being encrypted, whichever comes first. An MPDU without PPDU flags sent while
   no PPDU is open starts by the same rule, as a PPDU of its own. After that, m_axis_tvalid
   does not drop inside the PPDU as long as four conditions hold. For every t, the framer
   takes no more than 1.28 t + 8 bytes of the PPDU in the t cycles from its first beat
@@ -435,9 +436,9 @@ Rates
 - Tag latency. At most 20 cycles pass from the handshake of an MPDU's last beat on s_axis
   to the handshake of its last beat (the last MIC beat) on m_axis, under these conditions.
   The framer is ready every cycle. The block is otherwise idle, with no other MPDU in
-  flight. The MPDU has at least 1,000 output bytes, so that its PPDU has started well
-  before its end and the egress buffer has drained behind it. Its payload is offered at the
-  engine's rate.
+  flight, and the egress buffer is empty. Its payload is offered at the engine's rate. The
+  bound holds for every MPDU length with at least one payload byte, alone in its PPDU or
+  the last of it.
 
 The engine's rate is defined as follows. Let T be the cycle of the handshake of the beat
 that holds MPDU byte 15 (the end of A2). The beat that holds the last byte of 16-byte

@@ -467,7 +467,9 @@ real figure (see `Sign-off`_), and the RTL must not add any other stage on this 
 The ring takes 2R cycles per block and starts only after the header, so a payload offered
 right behind its header waits for keystream, about 46 cycles for a GCMP-256 MPDU with a
 64-byte payload. The bench reports that figure without a bound, and it grows with the
-payload (see `Sign-off`_ for the latency run's MPDUs of about 1,000 bytes).
+payload (see `Sign-off`_). The latency run offers MPDUs of about 1,000 bytes and short ones
+with a 26-byte header and 1 to 760 payload bytes, each alone in its PPDU, at the engine's
+rate.
 
 Egress and the rate buffer
 --------------------------
@@ -520,8 +522,11 @@ sees one flop and the port-open gate. The design has 19 flops behind tready.
 Start rule and underrun
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A PPDU starts on m_axis once 512 of its bytes are in the rate buffer or its last MPDU is
-complete there, whichever comes first. From then on m_axis_tvalid does not drop inside the
+A PPDU starts on m_axis once 512 of its bytes are in the rate buffer, once its last MPDU is
+complete there, or once its last MPDU is being written, that MPDU's first payload word has
+taken its keystream and 32 bytes wait, whichever comes first. The merge flags the keystream
+(eg_streaming) from that word until its next job. The third way lets a short PPDU start
+before its MIC, so that it meets the tag latency bound. From then on m_axis_tvalid does not drop inside the
 PPDU, provided the framer pulls no faster than the PHY (1.28 bytes a cycle, counted from the
 PPDU's first beat), the queue manager offers the PPDU's packets without gaps, and the
 PPDU's packets include at most one key install, at most 64 beats of other configuration
@@ -540,6 +545,12 @@ kind. The argument runs as follows.
 - Dropped MPDUs are sent as zeros without AES work, so they never stall the output. PN set,
   key delete, slot read and no-op take one ingress cycle a beat, so the 64 beats allowed
   cost about 82 bytes more, and the margin stays above two.
+- A PPDU started by the third way has every earlier MPDU complete in the buffer, so no
+  install or configuration packet can fall inside what is left of it. The ring injects one
+  block of the last MPDU every R/U cycles from then on, faster than the PHY drains, and the
+  tag follows the last payload word within about 12 cycles (`Tag latency`_). At 1.28 bytes a
+  cycle those cycles take about 16 bytes, so with the framer's allowance of 8 bytes at the
+  first beat, 8 of the 32 bytes are left.
 - The buffer holds 4 KB and up to 32 MPDUs of at least 25 output bytes each, so 512 bytes
   are always reached, even with one control word per short MPDU, and a PPDU shorter than
   512 bytes starts once it is complete.
@@ -1908,7 +1919,7 @@ each of these checks failing on a bad input.
      - 20.57 (3,584 cycles per 512 blocks)
      - Bench on RTL, +test=workload
    * - tag_latency_cycles
-     - 17
+     - 19
      - Bench on RTL, +test=latency
    * - Latency with the payload right behind the header (no bound)
      - 352 cycles
