@@ -993,6 +993,7 @@ module txsec_tb;
 
   task automatic run_latency();
     int headers[5] = '{24, 26, 30, 32, 36};
+    int short_payloads[8] = '{1, 19, 64, 100, 200, 400, 600, 760};
     fr_mode = 0;
     qm_gap_percent = 0;
     send_install(1, 1, 2'd0, random_key());
@@ -1008,6 +1009,13 @@ module txsec_tb;
             wait_mpdus();
             wait_cycles(40);
           end
+    // short MPDUs, each a PPDU of its own into an empty egress buffer
+    for (int aes256 = 1; aes256 >= 0; aes256--)
+      foreach (short_payloads[p]) begin
+        send_mpdu(0, aes256 ? 1 : 2, 0, 1, 1, make_mpdu(26, short_payloads[p]), '0, 0, 0, 0, aes256, 8'd1);
+        wait_mpdus();
+        wait_cycles(40);
+      end
     $display("FIGURE tag_latency_cycles %0d", latency_max_rate);
     $display("FIGURE tag_latency_back_to_back_cycles %0d", latency_max_back);
     $display("latency: worst at the engine's rate with a %0d-byte header and %0d payload bytes", latency_worst_header, latency_worst_payload);
