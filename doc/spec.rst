@@ -677,8 +677,8 @@ Clocks, resets and modes
      - clk
 
 Each group has its own clock mux (u_clk_mux0 to u_clk_mux3), which selects the delayed
-scan_clk when scan_mode and scan_en are both 1. Clock gating uses a wrapper around ICGx1
-with its SE pin on scan_en. The SoC test controller stops both clocks while scan_en
+scan_clk when scan_mode and scan_en are both 1. Register clock gating uses a wrapper around
+ICGx1 with its SE pin on scan_shift (scan_en, or the secure entry's clear). The SoC test controller stops both clocks while scan_en
 changes. The flow's shift constraints hold the four mux select pins by case analysis and
 leave scan_en free, because OpenSTA passes no edge through an ICG whose SE is held at 1 and
 would leave the gated flops untimed. The sign-off shift mode holds scan_en at 1.
@@ -714,8 +714,9 @@ branches were on the trunks, run 16's first tree had groups 0, 2 and 3 12 to 17 
 group 1 at TT from the branches' load alone, and one BUFx4 at a trunk's end costs about
 30 ps there, more than any group lacked.
 
-Every macro clock pin sits behind a clock gate of its own (ICGx1 with the pin's access
-enable and SE on scan_en). The macro views charge each clock edge whether the macro is
+Every macro clock pin sits behind a clock gate of its own (ICGx1 with SE tied low and the
+pin's access enable ANDed with inverted scan_en, or with inverted scan_shift for the PN
+store). The macro views charge each clock edge whether the macro is
 enabled or not, and on run 14's functional workload the ungated clock pins drew 56.1 of
 the 97.4 mW. The placement stage puts each gate beside its macro's clock pin, on the pin's side of the
 macro, after global placement, and stops on a gate more than 10 um from its pin after
