@@ -280,13 +280,14 @@ module txsec (
   logic        st_front_cipher;
   logic        st_front_slot_valid;
 
-  // The PN store is kept through the secure entry's clear: scan_shift holds
-  // its write and read clock gates closed while the chains shift on clk, so
-  // no chain data passing the PN unit's write-stage flops is ever written.
+  // The PN store is kept through the secure entry's clear: clearing holds its
+  // write and read clock gates closed while the chains shift on clk, so no
+  // chain data passing the PN unit's write-stage flops is ever written.
   txsec_pn u_pn (
     .clk                 (clk3),
     .rst                 (rst3),
-    .scan_en             (scan_shift),
+    .scan_en             (scan_en),
+    .clearing            (clearing),
     .slot_enable         (slot_enable),
     .mpdu_valid          (mpdu_op_valid),
     .mpdu_kind           (mpdu_op_kind),

@@ -2,7 +2,8 @@
 module txsec_pn (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,              // scan_shift: high in shift and in the clear
+  input  logic        scan_en,
+  input  logic        clearing,             // secure test entry
   input  logic        slot_enable,          // low after a test session, until reset
 
   // MPDU AND RESERVED-KIND REQUESTS
@@ -127,15 +128,16 @@ module txsec_pn (
   assign write_word = {write_cipher, write_keyid, {1'b0, write_counter} ^ write_carry};
 
   txsec_rf_64x64 u_store (
-    .scan_en (scan_en),
-    .wclk    (clk),
-    .we      (write_valid),
-    .waddr   (write_slot),
-    .wdata   ({12'd0, write_word}),
-    .rclk    (clk),
-    .re      (issue_valid),
-    .raddr   (issue_slot),
-    .rdata   (store_data)
+    .scan_en  (scan_en),
+    .clearing (clearing),
+    .wclk     (clk),
+    .we       (write_valid),
+    .waddr    (write_slot),
+    .wdata    ({12'd0, write_word}),
+    .rclk     (clk),
+    .re       (issue_valid),
+    .raddr    (issue_slot),
+    .rdata    (store_data)
   );
 
   // EXECUTE STAGE

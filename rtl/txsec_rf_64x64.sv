@@ -1,6 +1,7 @@
 // 64x64 two-port register file with its write mask tied to whole words.
 module txsec_rf_64x64 (
   input  logic        scan_en,
+  input  logic        clearing,
   input  logic        wclk,
   input  logic        we,
   input  logic [5:0]  waddr,
@@ -15,16 +16,17 @@ module txsec_rf_64x64 (
   // The macro's Liberty charges every clock edge, enabled or not, so each
   // clock pin is gated by its port's enable. The macro skips a write and holds
   // its read data while the enable is low, so gating changes nothing. Both
-  // gates stay closed while scan_en is high (the block's scan_shift: a shift
-  // or the secure entry's clear), so neither clocks the macro and its contents
-  // survive a shift between two captures and the clear.
+  // gates stay closed while scan_en is high or the secure entry's clear runs,
+  // so neither a shift nor the clear clocks the macro, and its contents
+  // survive both. The clear's own signal is used rather than scan_shift,
+  // whose SE tree is built only by the shift stage.
   logic write_gclk;
   logic read_gclk;
   logic write_enable;
   logic read_enable;
 
-  assign write_enable = we & ~scan_en;
-  assign read_enable = re & ~scan_en;
+  assign write_enable = we & ~scan_en & ~clearing;
+  assign read_enable = re & ~scan_en & ~clearing;
 
   txsec_clock_gate u_gate_write (
     .clk_i     (wclk),
