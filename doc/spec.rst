@@ -715,8 +715,8 @@ group 1 at TT from the branches' load alone, and one BUFx4 at a trunk's end cost
 30 ps there, more than any group lacked.
 
 Every macro clock pin sits behind a clock gate of its own (ICGx1 with SE tied low and the
-pin's access enable ANDed with inverted scan_en, or with inverted scan_shift for the PN
-store). The macro views charge each clock edge whether the macro is
+pin's access enable ANDed with inverted scan_en, and for the PN store with inverted
+clearing too). The macro views charge each clock edge whether the macro is
 enabled or not, and on run 14's functional workload the ungated clock pins drew 56.1 of
 the 97.4 mW. The placement stage puts each gate beside its macro's clock pin, on the pin's side of the
 macro, after global placement, and stops on a gate more than 10 um from its pin after
@@ -1113,7 +1113,7 @@ Key material is a key, a round key, H, or state from which one of them can be co
      - registers shifted out, FIFO words written with zeros
    * - Other
      - PN store words (next PN, key ID, cipher), job records, status entries, control
-     - registers shifted out, PN store kept (its clock gates closed by scan_shift)
+     - registers shifted out, PN store kept (its clock gates closed by clearing)
 
 Keystream and ciphertext are not key material, but a capture moves them into the GHASH
 accumulator and the merge unit, where the differential test could not tell them from key
@@ -1179,9 +1179,9 @@ has not reached 2,048, the signal clearing is high and:
   address taken from count bits 8 to 1, so each address is held for two edges and changes
   one bit at a time. In counts 512 to 2,047 every port reads address 0, so each macro's read
   output holds a zero word at the end.
-- The PN store, the only macro the clear leaves alone, takes scan_shift on its write and
-  read clock gates. They stay closed, so the clear neither writes nor reads the store, and
-  it holds exactly what it held when scan_mode rose.
+- The PN store, the only macro the clear leaves alone, has clearing in the enables of its
+  write and read clock gates. They stay closed, so the clear neither writes nor reads the
+  store, and it holds exactly what it held when scan_mode rose.
 - scan_out is held at 0, and so are s_axis_tready and every m_axis output, since the
   key state shifts through the output registers on its way to the tails.
 
