@@ -108,6 +108,7 @@ clean:
 include flow/stitch.mk
 include flow/secure.mk
 include tests/eco/eco_test.mk
+include tests/latency/latency_test.mk
 include flow/back.mk
 include flow/checks.mk
 include flow/power.mk
