@@ -492,11 +492,14 @@ report $item [expr {$worst_margin > 0}] [format \
 # scan_mode enters the clear's clearing gate without a register, and through
 # it every macro override and the shift cell with the SE tree behind it, so
 # the clear's first edges need all of those settled. The same search runs from
-# scan_mode, with the macros' input pins as sinks of their own.
+# scan_mode, with the macros' input pins as sinks of their own. scan_en is low
+# when scan_mode rises, so it is held at 0, and a sink that this leaves
+# constant (the group mux inputs) does not switch.
 set mode_port scan_mode
 set item scan_mode_settle_$scene
 if {[catch {
   unset_case_analysis [get_ports $mode_port]
+  set_case_analysis 0 [get_ports $scan_enable_port]
   sta::worst_slack_cmd max
   lassign [enable_sinks $mode_port $scan_shift_cell $group_muxes 1] sinks
   set timed [lsearch -all -inline -not -index 0 $sinks other]
@@ -509,10 +512,15 @@ if {[catch {
 
   set results {}
   set untimed {}
+  set held 0
   foreach sink $timed {
     lassign $sink kind iterm behind
     set pin_name [plain_name [$iterm getName /]]
     set pin [sta::find_pin [$iterm getName /]]
+    if {$pin ne "NULL" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr held
+      continue
+    }
     set arrival [expr {$pin eq "NULL" ? "" : [enable_arrival $pin $mode_port]}]
     if {$arrival eq ""} {
       lappend untimed $pin_name
@@ -523,6 +531,11 @@ if {[catch {
   }
   if {[llength $untimed] > 0} {
     error "no arrival from $mode_port at [llength $untimed] of [llength $timed] pins ([join [lrange $untimed 0 2] {, }])"
+  }
+  foreach kind {flop macro} {
+    if {[llength [lsearch -all -index 1 $results $kind]] == 0} {
+      error "$mode_port switches no $kind pin with $scan_enable_port low"
+    }
   }
 } message]} {
   report $item 0 "cannot be judged: $message"
@@ -543,9 +556,9 @@ foreach kind {flop gate data enable mux macro} {
 }
 lassign [lindex [lsort -real -index 4 $results] 0] worst_pin worst_kind worst_arrival worst_setup worst_margin
 report $item [expr {$worst_margin > 0}] [format \
-  "margin %.1f ps at %s, reached %.1f ps after %s, with a setup of %.1f ps against the settle time of %.0f ps; %d scan flop SE, %d clock gate SE, %d flop D, %d clock gate ENA, %d clock mux select and %d macro input pins, %d of them through %s, %d other loads; the setup is the pin's largest Liberty setup arc at its slews, none at the mux inputs" \
+  "margin %.1f ps at %s, reached %.1f ps after %s, with a setup of %.1f ps against the settle time of %.0f ps; %d scan flop SE, %d clock gate SE, %d flop D, %d clock gate ENA, %d clock mux select and %d macro input pins, %d of them through %s, %d held constant with %s low, %d other loads; the setup is the pin's largest Liberty setup arc at its slews, none at the mux inputs" \
   $worst_margin $worst_pin $worst_arrival $mode_port $worst_setup $settle \
   [dict get $counts flop] [dict get $counts gate] [dict get $counts data] [dict get $counts enable] [dict get $counts mux] \
-  [dict get $counts macro] $behind_shift $scan_shift_cell [dict get $counts other]]
+  [dict get $counts macro] $behind_shift $scan_shift_cell $held $scan_enable_port [dict get $counts other]]
 
 finish
