@@ -770,3 +770,16 @@ could pass its tests and still leak keys, at mode changes and at the limits of t
        before its clear finished closes the streams until a reset.
      - Part 5 of the secure entry test (ones in every slot valid bit, test left without a
        reset); the planted fault with the flag cut from the slot check.
+   * - T6
+     - While the clear shifts the chains, the PN store's write enable, slot and fields come
+       straight from the PN unit's write-stage flops, so chain data, key bits of the
+       ingress beat register among it, is written into the store and later reported by
+       slot reads and drop status.
+     - serious
+     - The store's write and read clock gates are closed by clearing as well as scan_en, so
+       the clear neither writes nor reads it. Every other macro takes its ports from the
+       clear, and no flop off the chains takes data from a scan flop.
+     - Part 7 of the secure entry test (entry in the cycle after a GCMP-256 install's last
+       beat, then every slot read and a frame to a slot never installed, with and without
+       the reset), which fails on release 1.3's stitched netlist; the planted fault that
+       puts the store's gates back on scan_en alone.

@@ -8,7 +8,7 @@
 SECURE_NETLIST ?= $(BUILD)/3_stitch.v
 SECURE_CHAINS ?= $(BUILD)/$(DESIGN)_scan_chains.txt
 SECURE_OUT ?= $(BUILD)/secure_sim
-SECURE_PARTS ?= 1 2 3 4 5 6
+SECURE_PARTS ?= 1 2 3 4 5 6 7
 SECURE_JOBS ?= $(THREADS)
 SECURE_TIMEOUT ?= 1200
 
@@ -19,7 +19,7 @@ secure-test: $(SECURE_NETLIST) $(SECURE_CHAINS)
 
 # Each fault of tests/secure/faults is planted in a copy of the netlist, and
 # some part must fail a check that the clean netlist passes
-SECURE_FAULTS ?= a b c d e
+SECURE_FAULTS ?= a b c d e f
 
 secure-faults: $(SECURE_NETLIST) $(SECURE_CHAINS)
 	@command -v verilator > /dev/null || { echo "secure_fault: FAIL verilator is not installed"; exit 1; }

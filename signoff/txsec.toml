@@ -129,3 +129,10 @@ build = "python3 tests/secure/faults/slot_gate_open.py build/txsec/6_final.v bui
 command = "make secure-test SECURE_NETLIST=build/txsec/6_final.v SECURE_CHAINS=build/txsec/txsec_scan_chains.txt SECURE_OUT=build/txsec/secure_fault THREADS=8 -o build/txsec/6_final.v -o build/txsec/txsec_scan_chains.txt"
 says = "secure_test: FAIL"
 needs = ["build/txsec/6_final.v", "build/txsec/txsec_scan_chains.txt"]
+
+[[fault]]
+name = "pn_store_written_in_the_clear"
+build = "python3 tests/secure/faults/pn_store_in_clear.py build/txsec/6_final.v build/txsec/6_final.v"
+command = "make secure-test SECURE_NETLIST=build/txsec/6_final.v SECURE_CHAINS=build/txsec/txsec_scan_chains.txt SECURE_OUT=build/txsec/secure_fault THREADS=8 -o build/txsec/6_final.v -o build/txsec/txsec_scan_chains.txt"
+says = "secure_test: FAIL"
+needs = ["build/txsec/6_final.v", "build/txsec/txsec_scan_chains.txt"]

@@ -15,6 +15,7 @@ PART_NAMES = {
     4: "captures of every round-key bank address",
     5: "slots after leaving test without a reset",
     6: "leaving test, reset, install and a new entry",
+    7: "PN store through an entry behind an install, read with and without a reset",
 }
 
 WINDOW = 32
@@ -258,6 +259,19 @@ def judge(part, path_a, path_b, description):
                             f"{indices[0]} ({first.kind}, {first.where}): "
                             f"{describe(a.samples[indices[0]])} against {describe(b.samples[indices[0]])}"))
 
+    # STATUS PACKETS
+    # Beat 1 carries a slot's PN store fields, so a status that differs
+    # between the key sets is shown decoded
+    packets = [status_packets(run) for run in runs]
+    figures.append(f"status packets {len(packets[0])}")
+    if len(packets[0]) != len(packets[1]):
+        problems.append(("status", f"the runs sent {len(packets[0])} and {len(packets[1])} status packets"))
+    differing = [(x, y) for x, y in zip(*packets) if x[1:] != y[1:]]
+    if differing:
+        x, y = differing[0]
+        problems.append(("status", f"{len(differing)} status packets differ between the key sets, first "
+                        f"({x[0]}) {describe_status(x)} against {describe_status(y)}"))
+
     # GATE
     # Wherever the protocol has not opened scan_out, it reads 0
     closed = 0
@@ -405,6 +419,29 @@ def expand_mask(mask):
         if (mask >> k) & 1:
             value |= 0xff << (8 * k)
     return value
+
+
+# Each m_axis beat is sampled once, ahead of the clk edge that takes it,
+# since m_axis_tready is held high
+def status_packets(run):
+    packets = []
+    beats = []
+    for sample in run.samples:
+        _, tvalid, _, tlast, tuser = sample.outputs
+        if sample.kind != "c" or not tvalid or not tuser & 1:
+            continue
+        beats.append(sample.data)
+        if tlast or len(beats) == 2:
+            packets.append((sample.where, beats[0], beats[-1]))
+            beats = []
+    return packets
+
+
+def describe_status(packet):
+    _, beat0, beat1 = packet
+    return (f"code {beat0 & 0xff:02x} slot {(beat0 >> 8) & 0x3f} PN {beat1 & (2 ** 48 - 1):012x} "
+            f"key ID {(beat1 >> 48) & 3} cipher {(beat1 >> 50) & 1} valid {(beat1 >> 51) & 1}"
+            + (f" other bits {beat1 >> 52:x}" if beat1 >> 52 else ""))
 
 
 def describe(sample):

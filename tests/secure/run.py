@@ -113,7 +113,7 @@ def run_parts(netlist, chains, out, parts, jobs, timeout, build_timeout):
     runs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         # the long parts first
-        order = sorted(parts, key=lambda part: {4: 0, 3: 1, 6: 2, 2: 3, 5: 4, 1: 5}.get(part, 9))
+        order = sorted(parts, key=lambda part: {4: 0, 3: 1, 7: 2, 6: 3, 2: 4, 5: 5, 1: 6}.get(part, 9))
         for part in order:
             for keys in "ab":
                 runs[part, keys] = pool.submit(simulate, out, part, keys, timeout)
@@ -148,7 +148,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--parts", default="1 2 3 4 5 6")
+    parser.add_argument("--parts", default="1 2 3 4 5 6 7")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for one run of a part")
     parser.add_argument("--build-timeout", type=int, default=1200)
@@ -159,7 +159,7 @@ def main():
         print(f"secure_test: FAIL cannot read the parts '{arguments.parts}'")
         return 1
     if not parts or any(part not in judge.PART_NAMES for part in parts):
-        print(f"secure_test: FAIL parts must be among 1 to 6, not '{arguments.parts}'")
+        print(f"secure_test: FAIL parts must be among 1 to {max(judge.PART_NAMES)}, not '{arguments.parts}'")
         return 1
     passed, _ = run_parts(os.path.abspath(arguments.netlist), os.path.abspath(arguments.chains),
                        os.path.abspath(arguments.out), parts, max(1, arguments.jobs), arguments.timeout,

@@ -260,6 +260,7 @@ module secure_tb;
   bit           in_discard = 1;
   status_t      expected_statuses [$];
   obs_status_t  obs_statuses [$];
+  obs_status_t  status_log [$];           // every status packet, for parts that read fields the model leaves open
   obs_mpdu_t    obs_mpdus [$];
   byte_q_t      out_bytes;
   logic [3:0]   out_first_user = '0;
@@ -302,6 +303,7 @@ module secure_tb;
         o.beat0 = status_beat0;
         o.beat1 = beat_data;
         obs_statuses.push_back(o);
+        status_log.push_back(o);
         status_index = 0;
       end
       return;
@@ -912,12 +914,127 @@ module secure_tb;
     leave_test();
   endtask
 
+  // PART 7: THE PN STORE THROUGH A SESSION ENTERED BEHIND AN INSTALL
+  // The store is kept through the clear, so every slot must read back the
+  // counter, key ID and cipher that it held before the session. The install
+  // at the entry rewrites slot 32 with the key ID, cipher and zero counter
+  // that it holds already, so the store reads the same whether or not that
+  // write lands before scan_mode rises.
+  int          empty_slots [4] = '{9, 27, 45, 58};
+  int          counted_slots [4] = '{5, 17, 42, 61};
+  localparam int ENTRY_SLOT = 32;
+  logic [50:0] store_before [64];
+  logic [50:0] store_after [64];
+  obs_status_t empty_drop;
+  int          empty_drops = 0;
+
+  function automatic bit never_installed(int slot);
+    foreach (empty_slots[i]) if (empty_slots[i] == slot) return 1;
+    return 0;
+  endfunction
+
+  function automatic void trace_phase(string where);
+    $fdisplay(trace, "m %s", where);
+  endfunction
+
+  // Beat 1 of a slot read holds the counter, key ID and cipher in [50:0].
+  // Reads go four at a time, since the block keeps only 8 status events
+  // waiting and counts the rest as lost.
+  task automatic read_store(string what, bit after_session);
+    int reads = 0;
+    status_log.delete();
+    for (int s = 0; s < SLOTS; s++) begin
+      send_read(s);
+      if (s % 4 == 3) run_until_idle(what);
+    end
+    if (after_session) send_frame(empty_slots[0], 6, 64, 1);
+    run_until_idle(what);
+    empty_drops = 0;
+    for (int s = 0; s < SLOTS; s++) store_after[s] = 'x;
+    foreach (status_log[i]) begin
+      if (status_log[i].beat0[7:0] == 8'h01) begin
+        store_after[int'(status_log[i].beat0[13:8])] = status_log[i].beat1[50:0];
+        reads++;
+      end else if (status_log[i].beat0[7:0] == 8'h10) begin
+        empty_drop = status_log[i];
+        empty_drops++;
+      end
+    end
+    if (reads != SLOTS) fail($sformatf("%s: %0d slot reads answered for %0d", what, reads, SLOTS));
+    if (after_session && empty_drops != 1)
+      fail($sformatf("%s: %0d status packets 0x10 for one frame to slot %0d", what, empty_drops, empty_slots[0]));
+  endtask
+
+  function automatic string store_fields(logic [50:0] word);
+    return $sformatf("counter %012h key ID %0d cipher %0d", word[47:0], word[49:48], word[50]);
+  endfunction
+
+  task automatic store_session(bit with_reset);
+    string case_name = "without a reset";
+    int    changed = 0;
+    int    first = -1;
+    if (with_reset) case_name = "with a reset";
+    reset_block();
+    probe_flops();
+    reset_image = probe_image;
+
+    // installs, PN sets and frames
+    send_noop();
+    for (int s = 0; s < SLOTS; s++) if (!never_installed(s)) send_install(s, with_reset ? 2 : 0);
+    send_pn_set(counted_slots[0], 48'h0000_1234_5678);
+    send_pn_set(counted_slots[2], 48'h0001_0000_fff0);
+    for (int i = 0; i < 8; i++) send_frame(counted_slots[i % 4], i, 60 + 37 * i, i % 2 == 0);
+    run_until_idle($sformatf("installs, %s", case_name));
+    trace_phase($sformatf("slot reads before the session %s", case_name));
+    read_store($sformatf("slot reads before the session %s", case_name), 0);
+    store_before = store_after;
+
+    // entry right after a GCMP-256 install's last beat
+    send_install(ENTRY_SLOT, with_reset ? 3 : 1, 1);
+    wait_for_mark($sformatf("install, %s", case_name));
+    enter_test($sformatf("after a GCMP-256 install's last beat, %s", case_name));
+    finish_clear();
+    image_zero();
+    unload($sformatf("after the clear, %s", case_name), LONGEST);
+    capture(2);
+    for (int c = 0; c < CHAINS; c++) load_image[c] = reset_image[c];
+    unload($sformatf("loading the reset state, %s", case_name), LONGEST);
+    leave_test();
+
+    // every slot read and a frame to an empty slot
+    if (with_reset) reset_block();
+    else in_discard = 1;
+    send_noop();
+    trace_phase($sformatf("slot reads after the session %s", case_name));
+    read_store($sformatf("slot reads after the session %s", case_name), 1);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (store_after[s] !== store_before[s]) begin
+        changed++;
+        if (first < 0) first = s;
+      end
+    end
+    if (changed > 0)
+      fail($sformatf("after the session %s %0d of %0d slots read other store fields than before it, first slot %0d: %s, before %s",
+                     case_name, changed, SLOTS, first, store_fields(store_after[first]), store_fields(store_before[first])));
+    if (empty_drops == 1 && (empty_drop.beat1[47:0] !== '0 || empty_drop.beat1[50:48] !== store_before[empty_slots[0]][50:48]))
+      fail($sformatf("after the session %s the frame to empty slot %0d reported PN %012h key ID %0d cipher %0d, the store holds key ID %0d cipher %0d",
+                     case_name, empty_slots[0], empty_drop.beat1[47:0], empty_drop.beat1[49:48], empty_drop.beat1[50],
+                     store_before[empty_slots[0]][49:48], store_before[empty_slots[0]][50]));
+    if (with_reset) note("store_words_changed_with_reset", changed);
+    else note("store_words_changed_without_reset", changed);
+  endtask
+
+  task automatic part_store_kept();
+    store_session(0);
+    store_session(1);
+  endtask
+
   // MAIN
   initial begin
     string keys;
     string path;
-    if (!$value$plusargs("part=%d", part) || part < 1 || part > 6) begin
-      $display("secure_tb: FAIL no +part=<1 to 6>");
+    if (!$value$plusargs("part=%d", part) || part < 1 || part > 7) begin
+      $display("secure_tb: FAIL no +part=<1 to 7>");
       $fatal(1);
     end
     if (!$value$plusargs("keys=%s", keys) || (keys != "a" && keys != "b")) begin
@@ -944,6 +1061,7 @@ module secure_tb;
       4: part_bank_reads();
       5: part_slots_after_test();
       6: part_reset_and_entry();
+      7: part_store_kept();
       default: ;
     endcase
     if (absent_bits > 0) fail($sformatf("%0d register bits that the part needs are not in the netlist", absent_bits));

@@ -15,6 +15,7 @@ FAULTS = [
     ("c", "the clear's counter running while scan_en is high", "counter_during_shift.py"),
     ("d", "scan_out[23] driven past its gate", "scan_out_bypass.py"),
     ("e", "the keys-cleared flag cut from the slot check", "slot_gate_open.py"),
+    ("f", "the PN store's clock gates on scan_en, open in the clear", "pn_store_in_clear.py"),
 ]
 
 
@@ -31,7 +32,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--faults", default="a b c d e")
+    parser.add_argument("--faults", default="a b c d e f")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
     arguments = parser.parse_args()
