@@ -95,4 +95,35 @@ the stagger, covers the shift itself. We list these limits of the test.
   shifted in.
 - The bench reads flop values to build loaded states and to time part 3's entries. Every
   verdict comes from the ports.
+- Part 7 compares the PN store through slot reads, not the macro's contents. Its entry
+  install rewrites slot 32 with the fields it already held, so the part cannot tell whether
+  that install's own write landed before entry. The store words of slots never installed
+  are the simulator's zero contents, which mean nothing in silicon.
+- On release 1.3's netlist the chain data written into the store was partly the same under
+  both key sets (scan_in and control state), and only part 7's comparison with the reads
+  before the session catches that share. The key window search found nothing there,
+  because a status field holds a key fragment shorter than a window.
+
+Tag latency and PHY rate
+------------------------
+
+``make latency-test`` runs a directed bench in two modes on one Verilator build. The locked
+bench's latency run offers eight short payload lengths, and this bench offers every length.
+
+- Latency. One MPDU alone in its PPDU (26-byte QoS data header, GCMP-256 then GCMP-128,
+  payload 0 to 1,000 bytes) at the engine's rate with the framer ready every cycle. Every
+  length with at least one payload byte must meet 20 cycles. Payload 0 is reported without
+  a bound, because it has no payload word to count from.
+- PHY rate. The packets of each PPDU are offered without gaps and a framer model takes at
+  most 1.28 t + 8 bytes in the t cycles from the PPDU's first beat. m_axis_tvalid must not
+  fall inside a started PPDU. The cases are single MPDUs of every payload length up to
+  1,000 bytes, two-MPDU PPDUs with a closing MPDU of every payload up to 600 bytes, the same
+  with a GCMP-256 key install between the two, early tlast and dropped closing MPDUs, and
+  24-byte headers and mixed ciphers.
+
+The latency mode fails on the start rule of release 1.3 (81 cycles at 465 payload bytes),
+and the PHY mode fails on a rule that starts a PPDU at its last MPDU's first beat. Not
+covered: PPDUs back to back without the block idling between them, MPDUs without PPDU
+flags, headers other than 24 and 26 bytes, MPDUs over 1,026 bytes, framer pauses and a
+GCMP-128 key install.
 
