@@ -231,18 +231,21 @@ verdict flush_length [expr {[llength $long_chains] == 0 && [llength $chains] == 
 # have SE tied low and ENA held low by scan_en, so that no macro sees an edge
 # in shift. ENA then comes from an AND-type cell with one input on inverted
 # scan_en, or from a NOR-type cell with one input on scan_en, and the cell's
-# other inputs carry the old enable from logic. A gate that clocks flops
-# keeps SE on scan_en, or its flops would not shift.
+# other inputs carry the old enable from logic. An OR or NAND cell behind an
+# odd number of inverters is the same NOR or AND (the PN store's gates, whose
+# enable also takes the clear). A gate that clocks flops keeps SE on scan_en,
+# or its flops would not shift.
 proc gated_enable {net} {
   global scan_enable_port
   lassign [scan_source $net] kind inst inversions
-  if {$kind ne "logic" || $inversions % 2 != 0} {
+  if {$kind ne "logic"} {
     return ""
   }
   set master [[$inst getMaster] getName]
-  if {[regexp {^AND[0-9]} $master]} {
+  set odd [expr {$inversions % 2}]
+  if {[regexp {^AND[0-9]} $master] && !$odd || [regexp {^NAND[0-9]} $master] && $odd} {
     set form AND
-  } elseif {[regexp {^NOR[0-9]} $master]} {
+  } elseif {[regexp {^NOR[0-9]} $master] && !$odd || [regexp {^OR[0-9]} $master] && $odd} {
     set form NOR
   } else {
     return ""
