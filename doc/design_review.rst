@@ -585,8 +585,8 @@ reviewed that structure. The findings and what covers each are below.
      - The secure entry test on the stitched netlist in CI and on the final netlist in
        make signoff, each of its parts seen to fail on release 1.2.1's netlist; the scan
        check's scan_out_gates, scan_shift and flush_length items; sign-off's faults check.
-       On run 26, release 1.3's closing run, all six parts passed on the final netlist and
-       each of the five planted faults failed the test.
+       On run 27, release 1.3.1's closing run, all seven parts passed on the final netlist
+       and each of the six planted faults failed the test.
    * - D6
      - The ECO keeps its clock swaps on setup, hold and shift hold, and leaves the stagger,
        the balance and the macro lead to the final checks.

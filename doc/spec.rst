@@ -1331,7 +1331,7 @@ the clear's 1.8 us that is 20 to 40 mW, plus the macro writes (estimates).
 Measured, run 26's routed design (release 1.3) has 7,588.8 um2 of standard cells in 54,397
 cells, against 7,518.6 um2 and 53,900 cells in release 1.2.1: 70 um2 and 497 cells more,
 inside the estimate, with the tie cells that each tied pin now gets counted in (run 25:
-7,592.8 um2 in 54,432 cells).
+7,592.8 um2 in 54,432 cells). Run 27's (release 1.3.1) has 7,574.4 um2 in 54,187 cells.
 
 The clear's power was measured on run 26's final netlist (``make ir-report``, workloads
 clear and clear_write), with the activity of the scan shift simulation's clear. That

@@ -250,3 +250,13 @@ views and is an estimate.
      - 0 router violations; DRC clean (sign-off)
      - 54,397
      - 7,588.8
+   * - :doc:`r27_closing`
+     - 0c23a5e
+     - routed and signed off, closing run of release 1.3.1 (PN store kept through the clear, third start rule); flow files of 061130f
+     - met (sign-off)
+     - 0
+     - +8.9 FF; shift +31.1 SS, +13.3 FF
+     - 0
+     - 0 router violations; DRC clean (sign-off)
+     - 54,187
+     - 7,574.4
