@@ -170,7 +170,8 @@ switch -- $kind {
   hold {
     # Hold buffers in front of flop data pins, named as hold repair names
     # them, until they take 9% of the standard-cell area. A flop gets a
-    # further buffer in each round.
+    # further buffer in each round. Spare flops are dont_touch and are left
+    # out.
     set buffer [$db findMaster HB4xp67_ASAP7_75t_R]
     set total 0.0
     set hold 0.0
@@ -184,7 +185,8 @@ switch -- $kind {
     set pins {}
     foreach inst [$block getInsts] {
       set iterm [$inst findITerm D]
-      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+          && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         lappend pins $iterm
       }
     }
