@@ -424,7 +424,9 @@ requirement on the SoC.
 The secure entry's clear (Test access and keys) is a third workload. On run 26's final
 netlist (release 1.3), at 1.25 times its power, the whole clear (155.5 mW) drops VDD 2.14%
 and VSS 1.64%, and its first 512 cycles (171.7 mW) VDD 2.94% and VSS 2.28%, the worst spot at the ingress
-FIFO's even macro. Both are within the 3% limit, with little left, so the SoC's bump map
+FIFO's even macro. On run 27's (release 1.3.1) the whole clear (153.8 mW) drops VDD 2.13%
+and VSS 2.22%, and its first 512 cycles (171.0 mW) VDD 2.93% and VSS 2.31%, at the same
+macro. Both are within the 3% limit, with little left, so the SoC's bump map
 must keep the 50 um pitch per rail in the top-left corner in particular.
 
 The macros' power figures used in every analysis are estimates (2.5 mW for each 256x128

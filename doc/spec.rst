@@ -1341,7 +1341,9 @@ settled chains: 124.4 mW at TT over the 2,048 cycles (68.2 mW in the cells, 56.2
 11 macros at their estimated figures), and 137.4 mW over the first 512 cycles, in which the
 ten cleared macros are written. At 1.25 times that power the static drop is VDD 2.14% and
 VSS 1.64% over the whole clear (run 25: 1.99% on VSS), and VDD 2.94% and VSS 2.28% over the write cycles, at the
-ingress FIFO's even macro in the top-left corner: within the 3% limit, with little left. The
+ingress FIFO's even macro in the top-left corner: within the 3% limit, with little left. On
+run 27's design (release 1.3.1) the same workloads drop VDD 2.13% and VSS 2.22% over the
+whole clear and VDD 2.93% and VSS 2.31% over the write cycles, at the same macro. The
 estimate above missed by a factor of three to six because it assumed the chains settle on
 scan_in data; a test controller that holds scan_in still during the clear should bring the
 cells' part down towards it, which was not simulated.
