@@ -12,39 +12,44 @@ round-key banks, a 64x64 PN store, two 128x64 ingress FIFO macros and four
 128x64 egress macros), full scan in four staggered shift groups, and three
 modes (func, shift, capture).
 
-![routed design, run 26](runs/r26_final.png)
+![routed design, run 27](runs/r27_final.png)
 
-**Main carries release 1.3, signed off by run 26.** Release 1.3 adds secure
-test entry (review case D5): when scan_mode rises, a clear of 2,048 clk
-cycles shifts every chain out and writes zeros into the round-key banks, the
-rate buffer and the ingress FIFO, scan_out is gated until it has finished,
-and a slot lock and a port lock cover the exit from test (*TXSEC
-specification*, Secure test entry). It also takes release 1.2.1's macro
-clock gates into the RTL. Run 26, its closing run, was built from an empty
-build folder at 8 threads with signoff/pending empty, in four passes in the
-same folder, each rerunning the stages from the one a flow fix changed
-(design files of commit 7d07099, flow files of commit ea64bc2):
+**Main carries release 1.3.1, signed off by run 27.** Release 1.3.1 mends
+two faults of release 1.3 in a new layout. The secure entry's clear wrote
+chain data, key bits among it, into the PN store, whose clock gates now also
+take the clear (*TXSEC specification*, The clear). Short PPDUs waited for
+their MIC before starting and missed the tag latency bound by up to 61
+cycles, and a PPDU now also starts once its last MPDU's payload is under way
+with 32 bytes waiting (*TXSEC specification*, Start rule and underrun). The
+test controller must keep both clocks stopped for 5 ns after scan_mode
+rises, which the settle check now times, and the chain description states
+the test entry and exit (*TXSEC integration notes*, SoC test controller).
+Run 27 was built from an empty build folder at 8 threads with
+signoff/pending empty (design files of commit 0c23a5e, flow files of commit
+061130f):
 
 - **SIGNOFF PASS txsec: 29 passed; not applicable: frozen, antenna, rebuilt,
   levels, record** under `make signoff THREADS=8 SIGNOFF_FLAGS=--record`,
-  with every own step passing (the secure entry test's six parts on the
-  final netlist, the scan shift simulation and the macro shift test on the
-  new protocol among them) and the faults check passing 5 of 5 planted
-  faults;
+  with the faults check passing 6 of 6 planted faults and every own step
+  passing but the scan check, whose gate_scan_enable item did not know the
+  form that synthesis gave the PN store's gate enables. After the check's
+  fix (061130f) `make check-scan` on the same database passed all 15 items;
 - **SIGNOFF PASS txsec: 30 passed; not applicable: frozen, antenna, rebuilt,
   levels** under `signoff run signoff/txsec.toml --release`;
-- `make handoff`, `make check-handoff-scan`, `make ir-report`, `make
-  clock-report`, `make spare-report` and `make scan-en-slew` ran on it and
-  passed.
+- `make check-scan`, `make clock-report`, `make scan-en-slew`, `make
+  ir-report` (PASS, 8 rails) and `make handoff` (every view written and
+  read back) ran on it and passed; `make check-layout-selftest` passed
+  after its hold database was mended (34b8874), with the new scan_mode
+  settle item failing on the delayed-SE database at every corner.
 
-Every own target of 1.3 is met (table below), group 0's clock spread among
-them (76.5 ps against 90 ps at SS), which releases 1.2 and 1.2.1 missed.
-runs/r26_closing.rst is the record, with the three flow faults that its
-passes found and mended (a data net that the route stage's timing repair
-took over the slew limit, an ECO setup floor that the lockup latches held at
-0, and the sign-off faults' copies remaking the netlist), and
-runs/signoff.csv holds its figures. Run 25, the first closing run, failed
-sign-off on one router violation (runs/r25_closing.rst).
+Every own target of 1.3.1 and 1.3 is met (tables below). runs/r27_closing.rst
+is the record, with the three starts and the check faults that the run
+found, and runs/signoff.csv holds its figures.
+
+**Release 1.3 (run 26) is the release before it**, signed off with SIGNOFF
+PASS (29 passed; under --release 30 passed); runs/r26_closing.rst is its
+record. Its PN store takes chain data during the clear, and its PPDUs under
+512 bytes miss the tag latency bound.
 
 **Releases 1.2 and 1.2.1 are the releases before it.** Release 1.2.1 is
 release 1.2 with the macro clock gates closed through shift by a metal-only
@@ -55,33 +60,33 @@ signed off with SIGNOFF PASS (28 passed; under --release 29 passed) and run
 31 passed); runs/r20_closing.rst and runs/r21_revision.rst are the records.
 Both still leak keys on scan_out, and for them the SoC's lock on test access
 is the only defence. Group 0's clock spread at SS was missed in both (92.5
-ps against 90). Figures in the first table below come from run 26.
+ps against 90). Figures in the first table below come from run 27.
 
 ## Targets and results
 
-| target | limit | measured (run 26, release 1.3) | source |
+| target | limit | measured (run 27, release 1.3.1) | source |
 |---|---|---|---|
 | GCMP-256 rate (bench figure gcmp256_gbps) | at least 20.55 Gbit/s | 20.57 (3,584 cycles per 512 blocks) | sign-off bench |
-| tag latency (bench figure tag_latency_cycles) | at most 20 cycles | 17 | sign-off bench |
+| tag latency (bench figure tag_latency_cycles) | at most 20 cycles at every MPDU length with a payload | 19 on the locked bench; 19 at worst over every payload of 1 to 1,000 bytes, alone in its PPDU, both ciphers (`make latency-test`) | sign-off bench, own bench |
 | bench on RTL and netlists, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; lines 99.2%, branches 97.5%; mutants 93.3% of all, 90% of control; gatesim 22 of 22 | sign-off |
 | setup, func and capture | no violation at SS, TT and FF | met: worst 0 ps at the lockup latches' D pins, which borrow | sign-off |
-| setup, shift | no violation | +170.1 ps at SS | sign-off |
-| hold, func and capture | no violation at SS, TT and FF | +25.8 ps SS, +18.5 ps TT, +11.8 ps FF | sign-off |
-| hold, shift | no violation | +25.8 ps SS, +12.1 ps FF | sign-off |
-| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 38.6 ps at worst; worst port register 37.4 ps | sign-off |
-| electrical | Liberty's slew, capacitance and fanout; a buffer or pad behind every port | met; worst scan_en pin 230.4 ps against 320 ps at SS; switching data nets 273.6 ps | sign-off, `make scan-en-slew` and `make clock-report` |
+| setup, shift | no violation | +203.5 ps at SS | sign-off |
+| hold, func and capture | no violation at SS, TT and FF | +15.4 ps SS, +20.5 ps TT, +8.9 ps FF | sign-off |
+| hold, shift | no violation | +31.1 ps SS, +13.3 ps FF | sign-off |
+| clocks | clock-pin slew at most 60 ps at TT; port registers within 44.4 ps of the mean | slew 38.2 ps at worst; worst port register 34.0 ps | sign-off |
+| electrical | Liberty's slew, capacitance and fanout; a buffer or pad behind every port | met; worst scan_en pin 172.0 ps against 320 ps at SS; switching data nets 256.6 ps | sign-off, `make scan-en-slew` and `make clock-report` |
 | routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass | sign-off |
 | RTL against final netlist | proved or simulated equal | pass | sign-off |
-| static IR drop, functional workload | 2.4% at 1 times the power | 1.05% at 51.0 mW | sign-off |
+| static IR drop, functional workload | 2.4% at 1 times the power | VDD 1.19%, VSS 1.06% at 51.0 mW | sign-off |
 | static IR drop, shift workload | 3% at 1.25 times the power | VDD 0.56%, VSS 0.49% at 40.7 mW | `make ir-report` |
-| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 318.5 ps (FF, groups 1 and 2) | own check |
-| scan_en settle time | one scan_clk period (5 ns) less setup | 1,600.5 ps to spare at SS, with the ENA pins and the clear's counter and OR in the search | own check |
-| hold buffers | under 8% of cell area | 5.75% (436.7 of 7,588.8 um2, spares in the total and never hold cells) | own check |
-| SLVT share | at most 35% of cells | 17.2% (9,368 of 54,397) | own check |
+| shift stagger | 250 ps between adjacent groups at every corner with OCV | smallest 339.6 ps (FF, groups 0 and 1) | own check |
+| scan_en and scan_mode settle time | one scan_clk period (5 ns) less setup | 2,188.0 ps to spare at SS from scan_en, with the ENA pins and the clear's counter and OR in the search; 2,302.4 ps from scan_mode, through clearing to 1,032 macro input pins (latest 875.4 ps) and every SE pin | own check |
+| hold buffers | under 8% of cell area | 5.69% (430.9 of 7,574.4 um2, spares in the total and never hold cells) | own check |
+| SLVT share | at most 35% of cells | 16.7% (9,052 of 54,187) | own check |
 | utilisation, outline, die area | 46%, 1.4:1, pin sides; die 34,700 to 35,400 um2 | 46.0% on a core of 216.4 x 153.4 um, die 220.75 x 157.68 um (34,808 um2) | own check and sign-off |
-| placed instances | about 50,000 (the limits allow 100,000) | 54,397 cells with 1,248 spare cells and ties, 11 macros | own check and sign-off |
-| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 293 to 296 flops (1.0% apart); four groups of 1,791 of 7,164 flops, the 61 spare and 16 exempt flops counted; shift simulation on the final netlist passes | own checks |
-| spare cells | a free spare of each kind within 25 um of every standard cell; 1% to 2% of cell area | every kind within 21.49 um; 1.43% of cell area (108.7 um2) | own spare report |
+| placed instances | about 50,000 (the limits allow 100,000) | 54,187 cells with 1,248 spare cells and ties, 11 macros | own check and sign-off |
+| scan | 24 chains within 5%, four groups of a quarter, lockup latches | 24 chains of 293 to 297 flops (1.4% apart); four groups of 1,791 or 1,792 of 7,166 flops, the 61 spare flops counted; shift simulation on the final netlist passes | own checks |
+| spare cells | a free spare of each kind within 25 um of every standard cell; 1% to 2% of cell area | every kind within 21.44 um; 1.44% of cell area (108.7 um2) | own spare report |
 
 Figures rest on the macros' typical-only timing views and are estimates there.
 
@@ -137,6 +142,27 @@ checks on its database, the wiring comparison and the macro shift test. Run
 | shift workload power and shift IR at 1.25 times | reported before and after | 53.3 mW at 1.25 times; VDD 0.94%, VSS 0.84% | 41.1 mW at 1.25 times; VDD 0.55%, VSS 0.48% | reported; the macros draw no clock power in shift |
 | every figure of release 1.2 above | still met | | insertion 361.6 ps, spread 68.2 to 92.5 ps, func hold at FF +7.8 ps, shift hold +22.6 / +7.8 ps, stagger 306.8 ps, port offset 29.1 ps, power 51.26 mW, area 7,518.6 um2; the worst macro gate enable slack went from 42.8 to 36.3 ps at SS | met where 1.2 met them; group 0 spread stays missed |
 
+### Release 1.3.1 targets (run 27)
+
+Release 1.3.1 keeps every target of release 1.3, and each is met again on
+run 27's final database (runs/r27_closing.rst has the figures beside run 26's).
+The rows below are the ones that 1.3.1 adds or changes.
+
+| target | limit | run 27 | status |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, and under --release | SIGNOFF PASS: 29 passed; under --release 30 passed | met |
+| secure entry test on the final netlist, seven parts | every part passes | all seven pass, each with two key sets; part 7 (the PN store through an entry behind an install) fails on release 1.3's stitched netlist | met |
+| planted faults (sign-off's faults check) | each of the six fails the test | 6 of 6, the PN store's gates back on scan_en alone caught by part 7 | met |
+| tag latency at every MPDU length with a payload | at most 20 cycles | 19 at worst over payloads of 1 to 1,000 bytes (release 1.3: 81 cycles at 465 bytes); locked bench 19 (release 1.3: 70) | met (`make latency-test`, sign-off bench) |
+| rate buffer guarantee with the new start rule | m_axis_tvalid never low inside a PPDU drained at the PHY rate | 0 of 12,784 PPDUs, short MPDUs, installs, early tlast and drops among them | met (`make latency-test`) |
+| scan_mode settle, through clearing to the macro ports and SE pins | margin at least 0 against 5 ns | 2,302.4 ps at SS | met (stagger check) |
+| chain description | states the test entry and exit | handoff/txsec_scan_chains.txt, run 27's final database | met (chain check) |
+| clock insertion mean at SS; spread at SS | at most 400 ps; at most 90 ps | 333.9 ps; 54.5, 42.1, 49.6, 48.7 ps | met |
+| clock-network slew at SS; worst flip-flop or macro setup at SS | at most 150 ps; at least +5 ps | 94.3 ps; +12.5 ps | met (`make clock-report`) |
+| standard-cell area; functional power at TT | at most 7,710 um2; at most 92.5 mW | 7,574.4 um2; 50.95 mW | met |
+| macros' FF lead over their group's mean | 25 to 55 ps | 31.1 to 42.8 ps | met (check macro_lead) |
+| IR at 1.25 times: functional, shift, the clear | 3% per rail | functional VDD 1.49%, VSS 1.32% at 63.3 mW; shift 0.56%, 0.49% at 40.7 mW; whole clear 2.13%, 2.22% at 153.8 mW; the clear's 512 write cycles 2.93%, 2.31% at 171.0 mW, at the ingress FIFO's even macro | met (`make ir-report`), the write cycles with 0.07 points left |
+
 ### Release 1.3 targets (run 26)
 
 Each figure is from run 26's final database: sign-off's figures, the own
@@ -174,9 +200,11 @@ Closed: the specification, interface, integration and verification notes
 (doc/), the review table, the reference model with its known-answer tests,
 two Murphi models of the PN assignment, the full RTL, the self-checking bench
 (eleven runs, all passing, with coverage and mutants at their bars and the
-four mutants surviving release 1.3's draw listed with their reasons), secure
-test entry with its differential test on the stitched and final netlists and
-five planted faults, constraints for the three
+four mutants surviving release 1.3's draw listed with their reasons), a
+directed bench for the tag latency at every payload length and the rate
+buffer guarantee at the PHY rate, secure test entry with its differential
+test (seven parts) on the stitched and final netlists and six planted
+faults, constraints for the three
 modes, and the flow from synthesis to GDS: scan swap, the outline fixed at
 RTL freeze, grid to M9, placement with spare cells, scan stitching, port
 buffers, the clock tree with its port buffer, trunks and group balance,
@@ -195,17 +223,17 @@ script has been seen to fail on a bad input of its own.
 
 Open:
 - The route stage's mend of router leftovers (*TXSEC specification*,
-  Sign-off) has run only on the flow's example block: both of run 26's
-  routes ended with no violation in the router's own rounds, so it never
-  acted on this design.
-- The clear's 512 write cycles drop VDD 2.94% at 1.25 times their power
-  (run 26), 0.06 points under the 3% limit, at the ingress FIFO's even
-  macro in the top-left corner. The activity is the scan shift simulation's,
+  Sign-off) has run only on the flow's example block: run 27's route, like
+  run 26's two, ended with no violation in the router's own rounds, so it
+  never acted on this design.
+- The clear's 512 write cycles drop VDD 2.93% at 1.25 times their power (run 27),
+  close to the 3% limit, at the ingress FIFO's even macro in the top-left
+  corner. The activity is the scan shift simulation's,
   with scan_in toggling on every clk edge; holding scan_in still during the
   clear should lower it, which was not simulated.
 - Not acted on: hang points of port registers are still chosen by the FF
   arrival (review F3-a). The macros' FF lead (D1) is bounded at 25 to 55 ps
-  on the routed design by the clock insertion report (run 26: 32.3 to 46.2
+  on the routed design by the clock insertion report (run 27: 31.1 to 42.8
   ps).
 - The revision flow (flow/eco.mk) was exercised on release 1.2.1's one
   change. Its scratch routing session holds every other net as special
@@ -213,6 +241,18 @@ Open:
   nets, and its splice handles only the wire records that the router wrote
   there. Its patches (eco/) are release 1.2.1's and do not apply to 1.3's
   RTL, which already holds that change.
+- Tag latency is bounded for MPDUs with at least one payload byte. An MPDU
+  with no payload has no payload word to count from, and one alone in its
+  PPDU reads 45 cycles (GCMP-256) or 37 (GCMP-128) from its last beat.
+- The latency and PHY-rate bench leaves out PPDUs back to back without the
+  block idling between them, MPDUs without PPDU flags, headers other than
+  24 and 26 bytes, MPDUs over 1,026 bytes, framer pauses and a GCMP-128 key
+  install (*TXSEC verification notes*, Tag latency and PHY rate). The start
+  rule's 32-byte guard was not seen to act: without it the PHY mode still
+  passed, with 2 cycles less margin.
+- Part 7 of the secure entry test compares the PN store through slot reads
+  only, and cannot tell whether the entry install's own write landed
+  before entry (*TXSEC verification notes*, Secure test entry).
 
 Group 0's clock spread, missed in releases 1.2 and 1.2.1 after three
 attempts (best 92.5 ps in run 20; runs 18 and 22 97.5 and 98.5 ps), is met
@@ -221,13 +261,50 @@ lockup latch's active (falling) edge, as the tree and ECO stages do; under
 it run 20 reads 92.5 ps (unchanged) and run 22 72.4 ps (98.5 ps before), so
 part of the old miss was the measure (runs/r22_closing.rst).
 
-CI (.ci/run) passed all 5 of its steps (ci: 5 passed, 0 failed) in a dry
-run on commit ea64bc2, in a clean clone with an empty HOME; the commits
-after it change the run record, the README and documents only. Two makes in
+CI (.ci/run) passed all 6 of its steps (ci: 6 passed, 0 failed) in a dry
+run on commit d205e2e, in a clean clone with an empty HOME; the commits
+after it change the layout self-test's hold database (outside CI), the run
+record, the README and documents only. Two makes in
 one build folder race on the stage hash files, so the release steps run one
 after another in build/txsec, and the revision's in build/txsec_eco.
 
 ## Release notes
+
+### Release 1.3.1 (run 27)
+
+Two faults of release 1.3 mended in the RTL, and the test protocol completed.
+Changed:
+- RTL: the PN store's write and read clock gates also take clearing, so the
+  secure entry's clear neither writes nor reads the store; a PPDU also
+  starts once its last MPDU is being written, that MPDU's first payload word
+  has its keystream (eg_streaming from the merge) and 32 bytes wait;
+- test protocol: both clocks stay stopped for 5 ns after scan_mode rises,
+  and the chain description states the entry (scan_mode up, 5 ns, 2,056 clk
+  cycles with scan_en and scan_in low) and the exit (rst_n low for 16 clk
+  cycles);
+- checks and tests: part 7 of the secure entry test and a sixth planted
+  fault; `make latency-test` in CI; the settle check's scan_mode item; the
+  scan check's OR and NAND forms of a macro gate's enable; the locked bench
+  with short MPDUs in its latency run;
+- documents: the rate buffer's guarantee with a fourth condition (one key
+  install and 64 beats of other configuration per PPDU), the beat taken
+  behind a key install, and eight sentences closed with what the block does.
+
+| figure | release 1.3 (run 26) | release 1.3.1 (run 27) |
+|---|---|---|
+| PN store after a test session entered behind a GCMP-256 install | 52 of 64 slots hold chain data (part 7 on the stitched netlist) | kept; part 7 passes on the final netlist |
+| tag latency, worst over payloads of 1 to 1,000 bytes; locked bench | 81 cycles; 70 | 19; 19 |
+| standard-cell area, cells | 7,588.8 um2, 54,397 | 7,574.4 um2, 54,187 |
+| functional power at TT | 50.99 mW | 50.95 mW |
+| func hold at FF; shift hold at SS / FF | +11.8; +25.8 / +12.1 ps | +8.9; +31.1 / +13.3 ps |
+| clock insertion mean at SS; spread at SS | 343.6 ps; 51.4 to 76.5 ps | 333.9 ps; 42.1 to 54.5 ps |
+| clock-network slew at SS; data-net slew at SS | 118.5 ps; 273.6 ps | 94.3 ps; 256.6 ps |
+| worst flip-flop or macro setup at SS | +8.0 ps | +12.5 ps |
+| smallest stagger; port offset | 318.5 ps; 37.4 ps | 339.6 ps; 34.0 ps |
+| scan_en settle margin at SS; scan_mode settle margin | 1,600.5 ps; not measured | 2,188.0 ps; 2,302.4 ps |
+| sign-off | SIGNOFF PASS; under --release 30 passed | SIGNOFF PASS; under --release 30 passed |
+
+![spare cells, run 27](runs/r27_spares.png)
 
 ### Release 1.3 (run 26)
 
@@ -383,13 +460,20 @@ Changed for release 1.2:
   signoff/txsec_eco.toml --release --out
   build/signoff/txsec_eco_release` repeats the release verdict.
 - Release 1.1: commit 73c5136, as below. Release 1.0: commit a1a8b59.
-- Release 1.3: in a clean checkout of commit ea64bc2 or later on main,
-  with build/ empty, `make signoff THREADS=8` builds run 26's design (design
-  files of commit 7d07099) and signs it off, and `signoff run
+- Release 1.3: in a clean checkout of commit 9096a17 (or any commit from
+  ea64bc2 to it), with build/ empty, `make signoff THREADS=8` builds run 26's
+  design (design files of commit 7d07099) and signs it off, and `signoff run
   signoff/txsec.toml --release` repeats the release verdict; `make handoff`,
   `make ir-report`, `make clock-report`, `make spare-report` and `make
-  scan-en-slew` give its views and reports. The commits after ea64bc2 change
-  the run record, the README and documents only.
+  scan-en-slew` give its views and reports. Main after 9096a17 builds
+  release 1.3.1.
+- Release 1.3.1: in a clean checkout of commit 061130f or later on main,
+  with build/ empty, `make signoff THREADS=8` builds run 27's design (design
+  files of commit 0c23a5e) and signs it off, and `signoff run
+  signoff/txsec.toml --release` repeats the release verdict; the same
+  reports follow. The commits after 061130f change the hand-off chain
+  description (rewritten by `make handoff-scan` from the same database), the
+  run record, the README and documents only.
 - Main from commit ab22f22 on carries release 1.3's RTL, which already holds
   release 1.2.1's macro gates, so the revision flow on main (flow/eco.mk,
   eco/) rebuilds release 1.2.1 only from commit 0c7fce3; its patches would
@@ -514,9 +598,10 @@ rumur, which it installs from the distribution's packages.
 | `make gds` | synthesis through routing, extraction, the timing ECO, fill and GDS, into build/txsec |
 | `make place` / `make stitch` | synthesis through placement / scan stitching |
 | `make check-floorplan check-scan` | floorplan and scan checks (on the stitched database unless FLOORPLAN_DB, SCAN_DB name others) |
-| `make check-layout check-stagger check-ir-shift` | hold-buffer area and SLVT share, stagger and scan_en settle time at each corner, shift workload IR, on the final database |
+| `make check-layout check-stagger check-ir-shift` | hold-buffer area and SLVT share, stagger and scan_en and scan_mode settle time at each corner, shift workload IR, on the final database |
 | `make scan-sim xcheck` | scan shift through every chain after the secure entry's clear; four-state reset check |
-| `make secure-test` | the secure entry test on a netlist (the stitched one unless SECURE_NETLIST and SECURE_CHAINS name others): six sequences, each run with two key sets, whose scan_out streams and outputs must match |
+| `make secure-test` | the secure entry test on a netlist (the stitched one unless SECURE_NETLIST and SECURE_CHAINS name others): seven sequences, each run with two key sets, whose scan_out streams and outputs must match |
+| `make latency-test` | the tag latency at every payload of 1 to 1,000 bytes, and the rate buffer guarantee with a framer at the PHY rate |
 | `make check-clear-timing` | the secure entry's clear at SS and FF on the routed design |
 | `make check-selftest check-layout-selftest check-ir-selftest` | each own check shown failing on a bad input |
 | `make modes-report` | every mode's setup and hold at SS and FF (SS, TT and FF after the ECO) after each repairing stage that has run |
