@@ -182,6 +182,11 @@ Sign-off's figures and the own reports on run 26's final database, beside releas
      - no clear
      - 2.14%, 1.99% at 155.6 mW; 2.94%, 2.28% at 171.8 mW
      - 2.14%, 1.64% at 155.5 mW; 2.94%, 2.28% at 171.7 mW (ingress FIFO's even macro)
+   * - the clear's power at TT at 1 times, scan shift simulation's activity: all 2,048
+       cycles (cells, 11 macros at their estimated figures); its 512 write cycles
+     - no clear
+     - 124.5 mW (68.3, 56.2); 137.4 mW
+     - 124.4 mW (68.2, 56.2); 137.4 mW
    * - routing, wire length
      - 0 router violations
      - 1 router violation

@@ -42,9 +42,10 @@ signoff/pending empty (design files of commit 0c23a5e, flow files of commit
   after its hold database was mended (34b8874), with the new scan_mode
   settle item failing on the delayed-SE database at every corner.
 
-Every own target of 1.3.1 and 1.3 is met (tables below). runs/r27_closing.rst
-is the record, with the three starts and the check faults that the run
-found, and runs/signoff.csv holds its figures.
+Every own target of 1.3.1 is met, and every one of 1.3 but the tag
+latency bound (tables below). runs/r27_closing.rst is the record, with the
+three starts and the check faults that the run found, and runs/signoff.csv
+holds its figures.
 
 **Release 1.3 (run 26) is the release before it**, signed off with SIGNOFF
 PASS (29 passed; under --release 30 passed); runs/r26_closing.rst is its
@@ -186,7 +187,7 @@ figures are in runs/r25_closing.rst, release 1.2.1's in the table above.
 | spares | each kind within 25 um; 1% to 2% of cell area | within 21.49 um; 1.43% | met |
 | macro clocks in shift | no toggle, words kept | no toggle; bank and egress words read back across a shift of 296 cycles | met (macro shift test) |
 | chains and groups | 24 within 5%; groups of at most a quarter, exempt flops counted | 24 chains of 293 to 296 flops (1.0% apart); four groups of 1,791 of 7,164 flops, the 61 spare and 16 exempt flops counted | met (scan check) |
-| bench rate, tag latency | at least 20.55 Gbit/s; at most 20 cycles | 20.57; 17 | met |
+| bench rate, tag latency | at least 20.55 Gbit/s; at most 20 cycles | 20.57; 17 on that release's latency run, 70 with short MPDUs (81 at worst, 465 payload bytes) | rate met; tag latency missed for PPDUs under 512 bytes |
 | scan_en tree's worst pin slew at SS | at most 290 ps | 230.4 ps at u_aes.g_job_entry[0].rk0_value[103]_reg/SE, with 391 nets and 7,954 pins in the tree (1.2.1: 284.1 ps) | met (`make scan-en-slew`) |
 | scan_en settle, with the ENA pins and the clear's paths | margin at least 0 | 1,600.5 ps at SS | met |
 | the clear's own paths (clear timing check) | at least 0 ps | macro address setup +113.8 ps at SS (two cycles), counter setup +438.6 ps, counter hold +41.1 ps at FF | met |
