@@ -343,9 +343,9 @@ or drop of an empty slot. s_axis_tready and every m_axis output are held at 0 wh
 clear runs, and if test is left before it has finished, until the reset.
 
 The clear runs every scan flop at the clk rate. With scan_in toggling on every clk edge, as
-the block's scan shift simulation drives it, the block drew 124.4 mW at TT over the whole
-clear and 137.4 mW over its first 512 cycles, in which the macros are written (run 26),
-against about 51 mW in functional mode. The SoC's supply must allow for that for 1.8 us at
+the block's scan shift simulation drives it, release 1.3.1's block (run 27) draws 123 mW at
+TT over the whole clear and 136.8 mW over its first 512 cycles, in which the macros are
+written, against about 51 mW in functional mode (Power and bumps gives the IR drop). The SoC's supply must allow for that for 1.8 us at
 each test entry; holding scan_in still during the clear should lower it (not simulated).
 
 The SoC's lock on test access stays a second line of defence, and should still keep
@@ -421,13 +421,12 @@ The maps are kept with run 16's record. On the alternating map the functional dr
 (VDD) and 1.57% (VSS), and run 14's was 3.24% and 2.88%, so the 50 um pitch per rail stays a
 requirement on the SoC.
 
-The secure entry's clear (Test access and keys) is a third workload. On run 26's final
-netlist (release 1.3), at 1.25 times its power, the whole clear (155.5 mW) drops VDD 2.14%
-and VSS 1.64%, and its first 512 cycles (171.7 mW) VDD 2.94% and VSS 2.28%, the worst spot at the ingress
-FIFO's even macro. On run 27's (release 1.3.1) the whole clear (153.8 mW) drops VDD 2.13%
-and VSS 2.22%, and its first 512 cycles (171.0 mW) VDD 2.93% and VSS 2.31%, at the same
-macro. Both are within the 3% limit, with little left, so the SoC's bump map
-must keep the 50 um pitch per rail in the top-left corner in particular.
+The secure entry's clear (Test access and keys) is a third workload. On run 27's final
+netlist (release 1.3.1), at 1.25 times its power, the whole clear (153.8 mW) drops VDD 2.13%
+and VSS 2.22%, and its first 512 cycles (171.0 mW) VDD 2.93% and VSS 2.31%, VDD's worst
+spot at the ingress FIFO's even macro in the top-left corner. Both are within the 3% limit, the
+write cycles with 0.07 points left, so the SoC's bump map must keep the 50 um pitch per rail
+in the top-left corner in particular.
 
 The macros' power figures used in every analysis are estimates (2.5 mW for each 256x128
 bank and 1.2 mW for each register file, active every cycle).

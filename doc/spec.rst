@@ -1333,20 +1333,19 @@ cells, against 7,518.6 um2 and 53,900 cells in release 1.2.1: 70 um2 and 497 cel
 inside the estimate, with the tie cells that each tied pin now gets counted in (run 25:
 7,592.8 um2 in 54,432 cells). Run 27's (release 1.3.1) has 7,574.4 um2 in 54,187 cells.
 
-The clear's power was measured on run 26's final netlist (``make ir-report``, workloads
-clear and clear_write), with the activity of the scan shift simulation's clear. That
-simulation drives scan_in with a new alternating bit on every clk edge, so every scan flop
-toggles on every edge for the whole clear, which is the worst case and not the estimate's
-settled chains: 124.4 mW at TT over the 2,048 cycles (68.2 mW in the cells, 56.2 mW in the
-11 macros at their estimated figures), and 137.4 mW over the first 512 cycles, in which the
-ten cleared macros are written. At 1.25 times that power the static drop is VDD 2.14% and
-VSS 1.64% over the whole clear (run 25: 1.99% on VSS), and VDD 2.94% and VSS 2.28% over the write cycles, at the
-ingress FIFO's even macro in the top-left corner: within the 3% limit, with little left. On
-run 27's design (release 1.3.1) the same workloads drop VDD 2.13% and VSS 2.22% over the
-whole clear and VDD 2.93% and VSS 2.31% over the write cycles, at the same macro. The
-estimate above missed by a factor of three to six because it assumed the chains settle on
-scan_in data; a test controller that holds scan_in still during the clear should bring the
-cells' part down towards it, which was not simulated.
+The clear's power was measured on run 27's final netlist (release 1.3.1; ``make
+ir-report``, workloads clear and clear_write), with the activity of the scan shift
+simulation's clear. That simulation drives scan_in with a new alternating bit on every clk
+edge, so every scan flop toggles on every edge for the whole clear, which is the worst case
+and not the estimate's settled chains: 123 mW at TT over the 2,048 cycles and 136.8 mW over
+the first 512 cycles, in which the ten cleared macros are written, the 11 macros counted at
+their estimated figures. At 1.25 times that power (153.8 and 171.0 mW) the static drop is
+VDD 2.13% and VSS 2.22% over the whole clear, and VDD 2.93% and VSS 2.31% over the write
+cycles, VDD's worst spot at the ingress FIFO's even macro in the top-left corner: within
+the 3% limit, with 0.07 points left. The estimate above missed by a factor of three to six
+because it assumed the chains settle on scan_in data; a test controller that holds scan_in
+still during the clear should bring the cells' part down towards it, which was not
+simulated.
 
 Ports
 -----

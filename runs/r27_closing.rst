@@ -141,6 +141,13 @@ Sign-off's figures and the own reports on run 27's final database, beside run 26
    * - shift workload IR at 1.25 times, VDD / VSS
      - 0.56%, 0.49%
      - 0.56%, 0.49%
+   * - IR of the clear at 1.25 times, VDD / VSS: all 2,048 cycles; its 512 write cycles
+     - 2.14%, 1.64% at 155.5 mW; 2.94%, 2.28% at 171.7 mW
+     - 2.13%, 2.22% at 153.8 mW; 2.93%, 2.31% at 171.0 mW (VDD at the ingress FIFO's even
+       macro)
+   * - the clear's power at TT at 1 times: all 2,048 cycles; its 512 write cycles
+     - 124.4 mW; 137.4 mW
+     - 123 mW; 136.8 mW (the analysed powers above divided by 1.25)
    * - clock-network slew at SS (clock-pin slew at TT)
      - 118.5 ps (38.6 ps)
      - 94.3 ps at clkbuf_leaf_30_clk0_regs/A, 0 of 10,024 pins over 150 ps (38.2 ps)
