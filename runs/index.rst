@@ -260,3 +260,13 @@ views and is an estimate.
      - 0 router violations; DRC clean (sign-off)
      - 54,187
      - 7,574.4
+   * - :doc:`r28_rebuild`
+     - 0c23a5e
+     - routed and signed off, release 1.3.1 rebuilt on a new machine: same synthesised cells and area, a slightly different route; flow files of 061130f
+     - met (sign-off)
+     - 0
+     - +8.7 FF; shift +25.9 SS, +10.2 FF
+     - 0
+     - 0 router violations; DRC clean (sign-off)
+     - not counted
+     - 7,574.4

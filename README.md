@@ -474,7 +474,11 @@ Changed for release 1.2:
   signoff/txsec.toml --release` repeats the release verdict; the same
   reports follow. The commits after 061130f change the hand-off chain
   description (rewritten by `make handoff-scan` from the same database), the
-  run record, the README and documents only.
+  run record, the README and documents only. On a new machine of the same kind
+  the rebuild (run 28, runs/r28_rebuild.rst) gave the same synthesised cells
+  and standard-cell area and a slightly different route (FF hold +8.7 ps
+  against +8.9), which also passed `make signoff` (SIGNOFF PASS, 30 passed):
+  the flow repeats on one machine, not bit for bit across machines.
 - Main from commit ab22f22 on carries release 1.3's RTL, which already holds
   release 1.2.1's macro gates, so the revision flow on main (flow/eco.mk,
   eco/) rebuilds release 1.2.1 only from commit 0c7fce3; its patches would
