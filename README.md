@@ -254,6 +254,11 @@ Open:
 - Part 7 of the secure entry test compares the PN store through slot reads
   only, and cannot tell whether the entry install's own write landed
   before entry (*TXSEC verification notes*, Secure test entry).
+- The flow does not repeat bit for bit across machines: run 28, from the
+  same files on a new machine, routed slightly differently from run 27
+  (runs/r28_rebuild.rst). Where the two runs first depart was not traced, so
+  a rebuild of release 1.3.1 elsewhere gives a signed-off layout that is not
+  run 27's GDS.
 
 Group 0's clock spread, missed in releases 1.2 and 1.2.1 after three
 attempts (best 92.5 ps in run 20; runs 18 and 22 97.5 and 98.5 ps), is met
@@ -265,7 +270,7 @@ part of the old miss was the measure (runs/r22_closing.rst).
 CI (.ci/run) passed all 6 of its steps (ci: 6 passed, 0 failed) in a dry
 run on commit d205e2e, in a clean clone with an empty HOME; the commits
 after it change the layout self-test's hold database (outside CI), the run
-record, the README and documents only. Two makes in
+record, the README, documents and run 28's record only. Two makes in
 one build folder race on the stage hash files, so the release steps run one
 after another in build/txsec, and the revision's in build/txsec_eco.
 
